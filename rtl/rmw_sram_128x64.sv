@@ -1,0 +1,42 @@
+// SRAM 128x64 with BIST access
+
+module rmw_sram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [6:0]  bist_addr,
+  input  logic        bist_wbit,
+  input  logic        bist_expect,
+  output logic        bist_error
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [6:0]  macro_addr;
+  logic [63:0] macro_wdata;
+
+  // Select BIST or functional access
+  assign macro_ce = bist_en ? bist_ce : ce;
+  assign macro_we = bist_en ? bist_we : we;
+  assign macro_addr = bist_en ? bist_addr : addr;
+  assign macro_wdata = bist_en ? {64{bist_wbit}} : wdata;
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // Compare read data with the expected background
+  assign bist_error = rdata != {64{bist_expect}};
+
+endmodule
