@@ -1,0 +1,187 @@
+MAUVE-RMW design review
+=======================
+
+The plan was reviewed against the specification before design work began, by
+working concrete cases through it. Later changes to the architecture were
+reviewed in the same way. Each fault below is shown by its failing case, and
+all are accepted. The fix is part of the MAUVE-RMW design plan or the
+MAUVE-RMW interface, and the last column names the testbench run, model or
+script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tiles 0x000, 0x004 and 0x008 share bank 0, row 0 of the tag store. Sent
+       back to back, each job reads the word before the previous write has
+       landed, and the last write brings back a stale state for tile 0x004.
+       At a gap of 14 cycles a state read and an earlier state write need the
+       single-port bank in the same cycle.
+     - high
+     - The read wins. The write waits in a pending register and drains in the
+       next cycle without a read, reads see the pending word, and the other
+       seven nibbles come from the newest in-flight state of each tile.
+     - ``make model`` (pipeline model). Testbench ``test=same_tile``: three
+       jobs to one tag word back to back, and every gap from 4 to 16 cycles in
+       one bank.
+   * - R2
+     - Job B to the same tile as job A, 7 cycles later, needs A's group 0 in
+       the cycle in which A's pack reads group 2 from the same macro pair. No
+       fixed read offset and no fixed mapping of groups to pairs serves every
+       gap.
+     - high
+     - Forwarding reads take any free pair cycle before the merge and are
+       held in a two-entry register. Groups 0 and 2 use pair 0, groups 1 and 3
+       pair 1.
+     - ``make model`` over gaps 4 to 27. ``test=same_tile`` at gaps 4, 5, 7
+       and 8, and a third job of the same ping-pong group forwarding from the
+       first.
+   * - R3
+     - Job 5 is poisoned, and its clean return arrives while ``wr_`` carries
+       a beat in every cycle. The byte-enable journal, one single-port macro
+       written by every beat, has no free cycle to read job 5's rows. The
+       return is lost or merged with wrong enables, and the slice stops once
+       32 jobs are parked.
+     - high
+     - A re-sent return has a slot of its own with no ``wr_`` beat in its
+       8-cycle journal-read window. Dependent jobs merge only in cycles with
+       no ``wr_`` beat, which the 32-job window forces.
+     - ``make model`` (deadlock and data). ``test=poison``: one fault at full
+       rate with parked and dependent jobs, and a re-send inside a busy window,
+       which must count as a protocol error.
+   * - R4
+     - A job sent in the first cycle after ``rst_n`` or ``hresetn`` ended was
+       lost in a two-flop synchronizer, and the tag pipeline could not tell
+       when jobs might start. A tag fill after reset also overwrote the states
+       of the first jobs.
+     - high
+     - Both resets are synchronous at the port, ``rmw_ready`` tells when jobs
+       are accepted, and the tag store is only filled on command.
+     - ``test=resets``: a job and an AHB-Lite access in the first cycle after
+       each reset. ``test=protocol``: beats while ``rmw_ready`` is low.
+   * - R5
+     - A core reset alone refilled all 8,192 states with clear and lost the
+       core's copy of CLEAR_COLOR. The next partial write to a compressed tile
+       merged onto the clear colour and lost 248 bytes.
+     - high
+     - The tag store keeps its contents over a core reset alone, and the core
+       reloads its configuration before ``rmw_ready`` rises.
+     - ``test=resets``: core reset alone in mid-traffic, then a partial write
+       to a tile compressed before it, and a fabric reset alone in
+       mid-traffic.
+   * - R6
+     - A line with a hard error is poisoned on every re-read. The job waits
+       for ever, 31 later jobs park and the tag pipeline stops at the window.
+     - high
+     - RETRY_LIMIT bounds the re-reads. At the limit the old bytes are zero,
+       the tile is stored uncompressed with ``dw_poison`` on every beat, and
+       POISON_LIMIT is set.
+     - ``make model`` (no deadlock). ``test=poison`` up to and past the limit.
+       Reference model tests of the limit.
+   * - R7
+     - Job 20 is aborted six cycles after its last beat. The width choice
+       already holds job 23's header and the merge-buffer slot has no room for
+       one, so the re-pack uses wrong widths and bases.
+     - medium
+     - A header table of 32 entries by ``seq[4:0]``, counted in the area
+       estimate.
+     - ``test=abort``: the oldest job, a job during a replay, and aborts
+       naming a retired or unsent job.
+   * - R8
+     - At full rate, job B's merge of group 0 in c9 changes the minimum and
+       maximum before job A chooses its widths in c10, so every header at full
+       rate is wrong.
+     - medium
+     - The final minimum and maximum are copied at the end of c9.
+     - ``test=workload`` and ``test=random`` at full rate against the
+       reference model, ``test=codec``.
+   * - R9
+     - A sizing rule of "nearest to 50,000 cells" with an estimate of about
+       63,000 at 16 pixels picks 8 pixels per cycle. Beat 0 then leaves 8
+       cycles late and a tile takes 8 cycles, failing latency and throughput.
+     - high
+     - ``CODEC_PIXELS`` stays at 16, and the planned size is corrected from
+       the synthesis count instead.
+     - First synthesis count in the run records. ``test=workload`` figures
+       ``cycles_per_tile`` and ``latency_cycles``.
+   * - R10
+     - The limits held 100,000 cells, so the size check allowed 150,000, three
+       times the plan.
+     - medium
+     - 66,667 cells, a ceiling of 100,000. Clock latency and skew are measured
+       by the project's own script, because the sign-off figures leave out the
+       macro clock pins.
+     - Sign-off size check. Clock script in ``make signoff``.
+   * - R11
+     - With a macro clock 30 ps late at FF against its driving flip-flops,
+       each of about 3,400 macro inputs needs two hold buffers, about 500 µm².
+       With scan that is about 11% of the cell area, over the 10% cap.
+     - medium
+     - Macro clock pins arrive 0 to 30 ps before their driving flip-flops, HB
+       delay cells are allowed and hold area is budgeted.
+     - Macro clock arrival report and hold-buffer area script.
+   * - R12
+     - From a south-edge clock pin to a sink 340 µm away in RVT, with a gate
+       level, insertion is about 370 ps at SS, over the 350 ps target.
+     - medium
+     - LVT tree buffers, an M5 and M7 trunk whose wire RC is given to the tree
+       builder, and clock gates at the leaf level.
+     - Insertion and skew script at every corner.
+   * - R13
+     - After a fault or an abort, writes leave after their issue slots, but
+       the data array only takes beats in scheduled slots and gives no
+       backpressure. A re-sent or parked job's write had nowhere to land.
+     - high
+     - ``dw_replay`` is high while writes may leave outside their slots, and
+       the data array then keeps its port free. A beat outside its slot only
+       leaves while ``dw_replay`` is high.
+     - ``test=abort``, ``test=poison`` and ``test=random`` check every beat
+       outside its slot.
+   * - R14
+     - Job A to tile 9 retires 8 cycles after its last beat. Job B to tile 9
+       starts 2 cycles later, and its read return, read in the tag pipeline up
+       to 16 cycles earlier, does not hold A's write. B decodes the stale line.
+     - high
+     - The tag pipeline guarantees RR_MAX_AGE = 16 cycles. Forwarding goes on
+       for FWD_HOLD = 24 cycles after the source's last beat, past its
+       retirement.
+     - ``test=same_tile``: forwarding window edges, with stale returns inside
+       RR_MAX_AGE. Reference model ``forwards()``.
+   * - R15
+     - A job at the retry limit sends ``dw_poison``, but a later job that
+       forwards from it, and its own re-send after an abort, come out clean.
+     - high
+     - A poison bit per job in the header table, inherited by forwarding and
+       driven on every send.
+     - ``test=poison`` with a job forwarding from a poisoned one,
+       ``test=abort`` of a poisoned job. Reference model tests.
+   * - R16
+     - After a fault the tag pipeline only sees a missing write, so it cannot
+       tell which return to send again.
+     - medium
+     - ``rmw_reread_valid`` and ``rmw_reread_seq`` request each re-send.
+     - ``test=poison``.
+   * - R17
+     - An abort names job 10 while job 11, already sent, is 8 cycles past its
+       last beat. Job 11 retires although the data array discarded its write.
+     - high
+     - An abort returns s and every later sent job to the unsent state, and a
+       job's retirement count restarts after the last beat of its latest send.
+     - ``test=abort``: the retirement edge (accepted 8 cycles after the last
+       beat, ignored after 9) with later sent jobs. ``make model``.
+   * - R18
+     - The re-sent return of job 5 arrives 2 cycles after beat 0 of job 9's
+       ``wr_`` channel. Both need the decompressor and the merge in the same
+       cycles.
+     - medium
+     - Beat 0 of a re-sent return is at least 4 cycles away from beat 0 of
+       any other job's channels. The pipeline model keeps the same rule.
+     - ``make model``. ``test=poison`` with re-sends exactly 4 cycles from
+       other jobs. ``test=protocol``: a closer one is counted and the block
+       recovers.

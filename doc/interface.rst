@@ -1,0 +1,927 @@
+MAUVE-RMW interface
+===================
+
+MAUVE-RMW applies partial writes to losslessly compressed 8x8 RGBA8 framebuffer
+tiles for one GPU L2 slice. For each job you send 256 bytes of write data with
+byte enables on the write channel, and the tile's old stored line on the
+read-return channel. The block decodes the old line, merges the write, encodes
+the result and sends it to the data array on the ``dw_`` port, together with the
+tile's new compression state on the ``tu_`` port. It keeps the compression
+state of all 8,192 tiles in its own tag store.
+
+This document specifies what you can see at the ports and registers. The
+internal structure is described in the MAUVE-RMW design plan.
+
+Ports
+-----
+
+Every port on ``clk`` is sampled and driven on the rising edge of ``clk``, and
+every port on ``hclk`` on the rising edge of ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 8 7 53
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 1.1 GHz (0.909 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - south
+     - Core reset, active low, synchronous
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - Fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - south
+     - Fabric reset, active low, synchronous
+   * - ``wr_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - Write-channel beat valid
+   * - ``wr_data``
+     - in
+     - 512
+     - clk
+     - west
+     - Write data. Byte k of beat b is byte 64b+k of the tile.
+   * - ``wr_be``
+     - in
+     - 64
+     - clk
+     - west
+     - Byte enables, bit k for byte k of the beat
+   * - ``wr_tile``
+     - in
+     - 13
+     - clk
+     - west
+     - Tile number, read on beat 0
+   * - ``wr_seq``
+     - in
+     - 6
+     - clk
+     - west
+     - Sequence number, read on beat 0
+   * - ``rr_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - Read-return beat valid
+   * - ``rr_data``
+     - in
+     - 512
+     - clk
+     - west
+     - Old stored line. Beat b is line bits [512b+511:512b].
+   * - ``rr_poison``
+     - in
+     - 1
+     - clk
+     - west
+     - This beat is poisoned
+   * - ``rr_seq``
+     - in
+     - 6
+     - clk
+     - west
+     - Sequence number, on every beat
+   * - ``rmw_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - Level. High while the block accepts jobs.
+   * - ``rmw_reread_valid``
+     - out
+     - 1
+     - clk
+     - west
+     - One-cycle request to send the read return of ``rmw_reread_seq`` again
+   * - ``rmw_reread_seq``
+     - out
+     - 6
+     - clk
+     - west
+     - Sequence number of the job to re-read
+   * - ``dw_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - Data-array write beat valid
+   * - ``dw_data``
+     - out
+     - 512
+     - clk
+     - east
+     - New stored line. Beat b is line bits [512b+511:512b].
+   * - ``dw_beat``
+     - out
+     - 2
+     - clk
+     - east
+     - Beat index, 0 to 3
+   * - ``dw_last``
+     - out
+     - 1
+     - clk
+     - east
+     - Last beat of this write
+   * - ``dw_poison``
+     - out
+     - 1
+     - clk
+     - east
+     - The line is not trustworthy (on every beat of the write)
+   * - ``dw_tile``
+     - out
+     - 13
+     - clk
+     - east
+     - Tile number, on every beat
+   * - ``dw_seq``
+     - out
+     - 6
+     - clk
+     - east
+     - Sequence number, on every beat
+   * - ``dw_replay``
+     - out
+     - 1
+     - clk
+     - east
+     - High while writes may leave outside their issue slots
+   * - ``tu_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - Tag-store update, with ``dw_`` beat 0
+   * - ``tu_tile``
+     - out
+     - 13
+     - clk
+     - east
+     - Tile number of the update
+   * - ``tu_state``
+     - out
+     - 4
+     - clk
+     - east
+     - New state of the tile
+   * - ``da_abort``
+     - in
+     - 1
+     - clk
+     - east
+     - The data array discarded the write of ``da_abort_seq`` and every later one
+   * - ``da_abort_seq``
+     - in
+     - 6
+     - clk
+     - east
+     - Sequence number of the first discarded write
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - south
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - hclk
+     - south
+     - AHB-Lite slave outputs. ``hresp`` is one bit (0 OKAY, 1 ERROR).
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - south
+     - Scan chain outputs
+   * - ``bist_start``
+     - in
+     - 1
+     - async
+     - south
+     - Starts the memory BIST on a rising edge
+   * - ``bist_done``
+     - out
+     - 1
+     - clk
+     - south
+     - BIST finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - clk
+     - south
+     - BIST found a fault (valid with ``bist_done``)
+
+The port budgets are the specification's, counted from the mean clock arrival
+at the port registers. West inputs arrive up to 410 ps after the edge. East
+outputs must be valid 360 ps before the next edge, and east inputs arrive up
+to 455 ps after the edge. AHB-Lite ports have 1.25 ns in both directions. In
+scan shift, at 100 MHz, the scan ports have 2.5 ns.
+
+The top-level parameter ``CODEC_PIXELS`` is fixed at 16 and must not be
+overridden.
+
+While a valid output is low, the data outputs that go with it (``dw_data``,
+``dw_beat``, ``dw_last``, ``dw_poison``, ``dw_tile``, ``dw_seq``, ``tu_tile``,
+``tu_state``, ``rmw_reread_seq``) carry no meaning.
+
+The figures that verification needs are collected here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Name
+     - Value
+     - Meaning
+   * - LATENCY
+     - 16 cycles
+     - From c0 of a job to ``dw_`` beat 0 of its issue slot
+   * - Job spacing
+     - 4 cycles
+     - Least distance between job starts on one channel
+   * - Channel skew
+     - 4 cycles
+     - Largest distance between the two channel starts of one job
+   * - Window
+     - 32 jobs
+     - Most unretired jobs
+   * - Retirement delay
+     - 8 cycles
+     - After the last beat of a job's latest send
+   * - RR_MAX_AGE
+     - 16 cycles
+     - A read return reflects every write that ended more than this before it
+   * - FWD_HOLD
+     - 24 cycles
+     - A job forwards from a same-tile job whose last beat left this recently
+       before the job's ``wr_`` beat 0
+   * - Journal-read window
+     - 8 cycles
+     - No ``wr_`` beat from beat 0 of a re-sent return for this long
+   * - RETRY_LIMIT
+     - 0 to 15, reset 3
+     - Most re-reads of one job
+   * - Tag fill
+     - 256 cycles
+     - Duration of a tag fill on ``clk``, after the command has crossed
+
+Jobs
+----
+
+A job is four beats on ``wr_`` and four beats on ``rr_``, each channel on
+consecutive cycles. The ``wr_`` beats carry the write data and byte enables in
+tile order. ``wr_tile`` and ``wr_seq`` are read on beat 0 only. The ``rr_``
+beats carry the tile's stored line, always four beats even when the tile's
+state uses fewer or none, and ``rr_seq`` holds the job's sequence number on
+every beat.
+
+The cycle of beat 0 of the later of the two channels is called c0 (if both
+start in the same cycle, that cycle). Most times in this document count from
+a job's c0. You must keep these rules:
+
+* The two channels of a job start at most 4 cycles apart, in either order.
+* On each channel, job starts are at least 4 cycles apart. So the c0 of
+  successive jobs are at least 4 cycles apart.
+* Jobs arrive in sequence order on both channels. ``wr_seq`` counts up by one
+  per job, modulo 64. The first job after a core reset may carry any sequence
+  number. The k-th first return on ``rr_`` belongs to the k-th job on ``wr_``
+  and carries the same sequence number.
+* At most 32 jobs are unretired. A job counts from its first beat on either
+  channel until it retires. You derive retirement from ``dw_`` and ``da_``
+  as described under Retirement.
+* You send beats only while ``rmw_ready`` is high.
+
+``rmw_ready`` is a level, not a per-beat handshake. It is high while all of
+these hold: the core is out of reset, the core has loaded its copy of the
+configuration since the last core reset, TAG_VALID is set, and neither BIST nor
+a tag fill is running. A beat that arrives while ``rmw_ready`` is low is
+dropped and counted as a protocol error. ``rmw_ready`` falls only when
+``hresetn`` is asserted, when BIST starts and when a tag fill starts. Start
+BIST and TAG_FILL only while no job is unretired. A job that is cut by
+``rmw_ready`` falling is a protocol error.
+
+Tile and compressed format
+--------------------------
+
+A tile is 64 pixels in row-major order. Pixel p is bits [32p+31:32p] of the
+2048-bit line, with its channels R, G, B and A in bytes 0 to 3. Group g is
+pixels 16g to 16g+15, which is beat g of an uncompressed line. The state of a
+tile, kept in the tag store, says how its line is stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - State
+     - Stored line
+     - ``rr_`` beats used
+   * - 0
+     - Clear. Every pixel reads as the CLEAR_COLOR register.
+     - none
+   * - 1 to 4
+     - Compressed in that many beats
+     - 0 to state-1
+   * - 5
+     - Uncompressed, the 64 pixels as they are
+     - 0 to 3
+   * - 6 to 15
+     - Reserved, read as an unreadable line (see Poison)
+     - none
+
+A compressed line begins with a 64-bit header. W is the sum of the four
+channel widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Line bits
+     - Content
+   * - [2c+1:2c], c = 0 to 3
+     - Width code of channel c: 0, 1, 2 or 3 for 0, 2, 4 or 8 bits
+   * - [8c+15:8c+8], c = 0 to 3
+     - Base of channel c
+   * - [63:40]
+     - Zero
+   * - 64+16Wg to 64+16W(g+1)-1
+     - Group g, 16W bits
+   * - above the last group
+     - Zero, to the end of the last beat
+
+Inside a group the channels follow in the order R, G, B, A, and channel c
+starts at bit 16(w\ :sub:`0` + ... + w\ :sub:`c-1`) of the group. The delta of
+pixel i of the group (0 to 15) in channel c is w\ :sub:`c` bits at offset
+w\ :sub:`c` × i from that start, least significant bit first. A channel of
+width 0 has no bits.
+
+Decoding gives channel c of a pixel as base\ :sub:`c` + delta, modulo 256. The
+decoder reads only the fields above. It ignores header bits [63:40], the bits
+after the last group and the beats past the state's count.
+
+Merging takes each byte from the write where its enable is set and from the
+old tile where it is clear.
+
+Encoding chooses for each channel the base as the minimum over the 64 pixels,
+and the width as the smallest of 0, 2, 4 and 8 bits for which the maximum minus
+the minimum is below 2\ :sup:`width`. A channel that is constant has width 0.
+Because the widths are 0, 2, 4 or 8, W is always even and never 30, so W is
+above 28 exactly when all four channels need 8 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - W
+     - State and beats
+     - Stored as
+   * - 0 to 6
+     - 1
+     - Compressed
+   * - 8 to 14
+     - 2
+     - Compressed
+   * - 16 to 22
+     - 3
+     - Compressed
+   * - 24 to 28
+     - 4
+     - Compressed
+   * - 32
+     - 5, 4 beats
+     - Uncompressed
+
+The beat count of a compressed line is ceil((64 + 64W) / 512). The block
+never writes state 0, and it stores every job whose poison bit is set as state
+5 (see Poison). For example, a tile whose every pixel is 0x11223344 is stored
+as state 1 with the header 0x0000_0011_2233_4400 in beat 0 and every other bit
+zero.
+
+The reference model (``model/mauve_model.py``) implements this format, and
+``tests/cases/codec_vectors.hex`` holds vectors made from it.
+
+Data-array write and tag update
+-------------------------------
+
+Each job's new line leaves on ``dw_`` in 1 to 4 beats, as many as its state
+uses, on consecutive cycles. ``dw_beat`` counts from 0, ``dw_last`` marks the
+last beat, and ``dw_tile``, ``dw_seq`` and ``dw_poison`` are the same on every
+beat. ``tu_valid``, ``tu_tile`` and ``tu_state`` go with beat 0, and
+``tu_state`` equals the state that the block writes into its own tag store.
+
+The data array schedules the write when it issues the job, and it gives no
+backpressure. Each job therefore has an issue slot. Beat 0 leaves in cycle
+c0+16, and beat k in c0+16+k. Writes leave in sequence order. While no fault
+or abort is pending, every job leaves exactly in its issue slot, so the block
+takes one job every 4 cycles. A job can only meet its issue slot with its first
+send. A send outside the issue slot is late, and only happens while
+``dw_replay`` is high (see Late writes).
+
+Retirement
+----------
+
+Let t be the cycle of the last beat of a job's latest send. The job retires at
+the end of cycle t+8, unless an accepted abort in cycles t+1 to t+8 names it or
+an earlier job. Jobs retire in sequence order, because they are sent in
+sequence order. A job that has not been sent, or that an abort returned to the
+unsent state, does not retire.
+
+Old tile source
+---------------
+
+The outcome at the ports is the same as applying every job to its tile in
+sequence order. The read return cannot always show that, because a write may
+still be on its way into the data array. Your side guarantees that the ``rr_``
+line reflects every ``dw_`` write whose last beat left more than RR_MAX_AGE (16)
+cycles before the return's beat 0. The block covers the younger ones by
+forwarding.
+
+Let w be the cycle of a job's ``wr_`` beat 0, where the block learns its tile.
+The job forwards when the newest earlier job to the same tile either is
+unretired in cycle w, or retired with the last beat of its latest send in cycle
+w-24 or later (FWD_HOLD). The old tile of a forwarding job is that earlier job's
+merged tile, taken from the merge buffer. Its ``rr_`` data and ``rr_poison``
+are ignored, so they cause no fault and no count, and the job inherits the
+earlier job's poison bit. A job that does not forward decodes its ``rr_`` line
+by the tile's state in the tag store. Its return starts in cycle w-4 or later,
+at least 21 cycles after the last write to the tile, so the line is up to date.
+
+Forwarding never delays a job. Every gap of 4 cycles or more between jobs to
+one tile keeps the 16-cycle latency.
+
+Tag store
+---------
+
+The block holds the 4-bit state of each of the 8,192 tiles. Every job reads its
+tile's state and writes the new one. The store keeps its contents over a core
+reset alone, and only the TAG_FILL command writes state 0 into it (into all
+8,192 tiles, in 256 cycles). Tiles that differ only in ``tile[4:2]`` share one
+32-bit tag word. Jobs to such tiles may follow each other at any spacing, and
+no update is lost.
+
+Poison and re-read
+------------------
+
+A job that does not forward faults when one of its used ``rr_`` beats (see the
+state table) has ``rr_poison`` set. Poison on an unused beat is ignored. A
+faulted job sends nothing in its issue slot. At most 8 cycles after the last
+beat of the poisoned return, the block raises ``rmw_reread_valid`` for one
+cycle with ``rmw_reread_seq`` set to the job's sequence number. Requests for
+different jobs come in the order of their faults.
+
+You answer each request by sending that job's return again, as four ``rr_``
+beats with the same ``rr_seq`` and no ``wr_`` beats with them. Re-sent returns come
+in the order of the requests, at any time after the request, in an issue slot
+of their own:
+
+* Beat 0 of the re-sent return is at least 4 cycles away from beat 0 of every
+  other job's channels, before and after it.
+* No ``wr_`` beat arrives in the journal-read window, which is the 8 cycles
+  starting at beat 0 of the re-sent return.
+
+A re-sent return that was not requested is ignored and counted as a protocol
+error. One that breaks the slot rules is a protocol error too.
+
+While a job waits for its clean return, later jobs to other tiles are merged
+and parked, and wait in order. Later jobs to the same tile are dependent. They
+wait as well, and are merged from the journal in sequence order after the
+faulted job, in cycles with no ``wr_`` beat. Such cycles must come, because no
+job after the faulted one retires and the 32-job window fills. When the clean
+return arrives, the faulted job is merged from the journal, and egress resumes
+with it and sends every parked job in order. These sends are late.
+
+RETRY_LIMIT (reset 3) bounds the re-reads of one job. If the return after the
+last allowed re-read is poisoned as well, or the first return when RETRY_LIMIT
+is 0, the job completes without another request. Its old bytes are taken as
+zero, it is merged from the journal, and it sets its poison bit and the sticky
+POISON_LIMIT bit. Every poisoned return counts once in CNT_POISON, so with
+RETRY_LIMIT = 3 a line that is always poisoned gives three requests and four
+counts. The core's copy of RETRY_LIMIT at the time of the fault applies.
+
+Every job has a poison bit. It is set at the retry limit, by inheritance when
+the job forwards from a job whose bit is set, and by a reserved old state. A
+job whose poison bit is set is stored as state 5 in 4 beats, and every send of
+it drives ``dw_poison`` high on every beat.
+
+A reserved old state (6 to 15) is treated as an unreadable line. The old bytes
+are taken as zero, the poison bit is set and the job is counted as a protocol
+error. There is no re-read, no CNT_POISON count and no POISON_LIMIT. The tag
+store only ever holds states 0 to 5 through the ports, so this case arises only
+from a memory fault and is covered by the reference model alone.
+
+Abort and replay
+----------------
+
+``da_abort`` in cycle u with ``da_abort_seq`` = s means that the data array
+discarded the write of s and every later write. The block accepts it when beat
+0 of the latest send of s left before cycle u and s has not retired. Then:
+
+* s and every later job whose beat 0 left in cycle u+2 or earlier return to
+  the unsent state. A send that has started completes its beats, and the data
+  array discards them with the rest.
+* The next beat 0 to leave after cycle u+2 is that of the re-send of s. The
+  block then re-sends the jobs in sequence order and continues with the jobs
+  that were never sent.
+
+A re-send packs the job's parked merged tile again with the widths, bases,
+state, beat count and poison bit kept for it, so it gives exactly the same
+beats, ``tu_`` update and ``dw_poison`` as the first send. No job's write data
+is merged a second time. The retirement count of a job restarts after the last
+beat of its latest send.
+
+An abort that names a retired job, an unsent job or a sequence number that the
+block does not hold is ignored and counted as a protocol error. Aborts are
+taken one per cycle, in order, so an abort that names a job that the previous
+abort returned to the unsent state is ignored as well. If a fault is pending,
+the re-sends stop at the faulted job, which waits for its clean return as
+described under Poison.
+
+Late writes
+-----------
+
+Normally the data array takes ``dw_`` beats only in issue slots. After a fault
+or an abort, writes leave late, and ``dw_replay`` tells the data array to keep
+its write port free and take ``dw_`` beats in any cycle. You can rely on these
+rules:
+
+* ``dw_replay`` is high in every cycle in which a beat leaves outside its issue
+  slot.
+* It rises no later than cycle u+2 after an abort accepted in cycle u, and no
+  later than cycle c0+16 of a faulted job.
+* It falls within 2 cycles after the last beat of the last late send, once no
+  fault is pending and no later job has missed its issue slot. It is low
+  whenever no job is unretired.
+
+Under sustained full-rate traffic with incompressible tiles, egress cannot
+catch up after a fault, because it needs all 4 cycles of each job. In that case
+``dw_replay`` stays high until the traffic eases.
+
+Protocol errors
+---------------
+
+The block never hangs on a protocol error, and it recovers when the traffic
+follows the rules again. Each cycle in which it detects at least one protocol
+error adds one to CNT_PROTOCOL and sets the sticky PROTOCOL_ERROR bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Error
+     - Outcome
+   * - Beat while ``rmw_ready`` is low
+     - Beat dropped. One count per cycle with a dropped beat. Beats while
+       ``rst_n`` is low are ignored and not counted.
+   * - Abort naming a retired, unsent or unknown job
+     - Ignored, one count per abort
+   * - Re-sent return without a request
+     - Ignored, one count
+   * - Reserved old state
+     - As under Poison, one count per job
+   * - Any other break of the job rules (skew, spacing, sequence, window,
+       re-sent return slot)
+     - At least one count. The data of the jobs involved is undefined.
+
+Resets
+------
+
+Both resets are synchronous to their own clock at the port and are asserted and
+released on its rising edge, as AMBA defines HRESETn. A reset acts from the
+first edge that samples it low. Every valid output of its domain is low no
+later than the second cycle after that edge, and stays low until the reset
+ends. The two resets may overlap in any way, as long as each meets its own
+minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles and at least 10 ns (4 ``hclk`` cycles)
+     - Every unretired job, the counters, REPLAY, the core's configuration copy
+       (reloaded from the registers), BIST status and a running BIST. A running
+       tag fill starts again after the reset.
+     - Tag store contents, TAG_VALID, every fabric register, STICKY
+   * - ``hresetn`` alone
+     - 4 ``hclk`` cycles and at least 16 ``clk`` cycles (6 ``hclk`` cycles at
+       400 MHz)
+     - Every fabric register to its reset value, STICKY, TAG_VALID (so
+       ``rmw_ready`` falls), an outstanding TAG_FILL, the mirror of core-side
+       registers
+     - Every job in flight, which completes normally, the counters, the tag
+       store contents
+   * - Both
+     - Each its own
+     - All of the above
+     - Tag store contents, unused until the next TAG_FILL
+
+After a core reset alone the core reloads its configuration by handshake, and
+``rmw_ready`` rises once that is done, about 6 ``clk`` cycles after ``rst_n``
+rises. If the reset cut a tag fill, the fill runs again first.
+A job that was unretired at the reset is lost. The tiles written by lost jobs
+have undefined contents afterwards, because their state and line may disagree,
+and must be written in full or filled before use. Every other tile keeps its
+state and line.
+
+After a fabric reset alone, ``rmw_ready`` falls within one ``hclk`` and four
+``clk`` cycles after ``hresetn`` is sampled low. TAG_VALID is clear, so you
+must let the jobs in flight retire and then issue TAG_FILL before
+``rmw_ready`` rises again. A fill that was running completes, but it does not
+set TAG_VALID. The
+fabric sends its reset configuration to the core, and the core-side registers
+wait for the mirror's first refresh, which comes at most 40 ``hclk`` cycles
+after ``hresetn`` rises.
+
+A transfer in the first cycle after a reset ends is handled normally. On
+AHB-Lite it is accepted in the first ``hclk`` cycle after ``hresetn`` rises, and
+a job is accepted in the first cycle in which ``rmw_ready`` is high.
+
+Registers
+---------
+
+The registers are reached over 32-bit AHB-Lite on ``hclk``. ``haddr[1:0]`` and
+``hsize`` are ignored, so every access acts on the whole word. IDLE and BUSY
+transfers get OKAY and have no effect. Every OKAY response has no wait state,
+except a read of a core-side register while its mirror is being refreshed
+after a reset (see below). Addresses that are not listed read 0 and ignore
+writes, with OKAY. Writes to read-only registers are ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 11 13 42
+
+   * - Offset
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - fabric
+     - RO
+     - 0x524D5701
+     - Constant
+   * - 0x004
+     - CLEAR_COLOR
+     - fabric
+     - RW
+     - 0x00000000
+     - Colour of state-0 pixels, R in [7:0] to A in [31:24]
+   * - 0x008
+     - RETRY_LIMIT
+     - fabric
+     - RW
+     - 0x00000003
+     - [3:0] most re-reads per job. Other bits read 0.
+   * - 0x00C
+     - COMMAND
+     - core
+     - WO, reads 0
+     - 0x00000000
+     - Bit 0 TAG_FILL: fill all 8,192 states with 0
+   * - 0x010
+     - STATUS
+     - fabric
+     - RO
+     - see below
+     - Ready, tag, fill, core reset and BIST state
+   * - 0x014
+     - STICKY
+     - fabric
+     - RW1C
+     - 0x00000000
+     - Bit 0 POISON_LIMIT, bit 1 PROTOCOL_ERROR
+   * - 0x018
+     - REPLAY
+     - core
+     - RO
+     - 0x00000000
+     - Fault and replay state
+   * - 0x020
+     - CNT_POISON
+     - core
+     - RO
+     - 0x00000000
+     - Poisoned returns
+   * - 0x024
+     - CNT_ABORT
+     - core
+     - RO
+     - 0x00000000
+     - Accepted aborts
+   * - 0x028
+     - CNT_REPLAY
+     - core
+     - RO
+     - 0x00000000
+     - Jobs merged from the journal and re-sends after aborts
+   * - 0x02C
+     - CNT_PROTOCOL
+     - core
+     - RO
+     - 0x00000000
+     - Cycles with a protocol error
+
+The counters are 32 bits wide, saturate at 0xFFFFFFFF and are cleared only by a
+core reset. CNT_REPLAY counts each job merged from the journal (a faulted job,
+also at the retry limit, and each of its dependent jobs) and each re-send after
+an abort.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 63
+
+   * - Bits
+     - STATUS field
+     - Meaning
+   * - 0
+     - READY
+     - ``rmw_ready`` as seen in the fabric domain
+   * - 1
+     - TAG_VALID
+     - A tag fill has completed since the last fabric reset and the last BIST
+       run. Cleared by ``hresetn`` and while BIST runs.
+   * - 2
+     - FILL_BUSY
+     - A TAG_FILL command is outstanding or its fill is running
+   * - 3
+     - CORE_IN_RESET
+     - ``rst_n`` as seen in the fabric domain
+   * - 4
+     - BIST_BUSY
+     - BIST is running
+   * - 5
+     - BIST_DONE
+     - ``bist_done``
+   * - 6
+     - BIST_FAIL
+     - ``bist_fail``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 63
+
+   * - Bits
+     - REPLAY field
+     - Meaning
+   * - [5:0]
+     - OLDEST_FAULTED_SEQ
+     - Sequence number of the oldest faulted job, valid with FAULT_PENDING
+   * - 8
+     - FAULT_PENDING
+     - A faulted job waits for its clean return
+   * - [17:16]
+     - REPLAY_STATE
+     - 0 idle, 1 waiting for a clean return, 2 merging from the journal,
+       3 re-sending after an abort
+
+The core-side registers are read from a mirror in the fabric domain that the
+core refreshes by handshake, so a value read is at most 40 ``hclk`` cycles old.
+After a fabric reset, and after a core reset until the core has sent its first
+refresh, the mirror holds no value. A read of a core-side register then waits,
+with ``hreadyout`` low, until the mirror is refreshed.
+Writes of CLEAR_COLOR and RETRY_LIMIT reach the core's copy by handshake within
+20 ``hclk`` cycles. A job in flight during a change may use either value, so
+change the configuration while no job is in flight. The same holds for the
+reset values that the fabric sends after a fabric reset.
+
+A TAG_FILL command crosses to the core by handshake. The fill waits while BIST
+runs, and a fill that BIST overlaps, or that a core reset cuts, starts again
+from the beginning. A command written while another is outstanding adds one
+more fill. TAG_VALID is set when a fill completes and is not cleared by the
+command itself, but ``rmw_ready`` is low while the fill runs.
+
+STICKY bits are set by events in the core and cleared by writing 1. If an event
+and the clearing write fall in the same cycle, the bit stays set. The events
+reach STICKY with the mirror, so an event less than about 33 ``clk`` cycles
+before a core reset may not set its bit.
+
+While CORE_IN_RESET is set, an access to a core-side register (COMMAND, REPLAY
+and the counters) gets a two-cycle ERROR response and a write is dropped. In
+the first cycle ``hreadyout`` is 0 and ``hresp`` 1, in the second both are 1.
+A read that is waiting for the mirror when CORE_IN_RESET rises ends with the
+same ERROR response. CORE_IN_RESET follows ``rst_n`` through a synchronizer,
+so it rises within 3 ``hclk`` cycles (plus one ``clk`` cycle) after ``rst_n``
+is sampled low, and falls as long after ``rst_n`` rises. An access in those
+cycles may get either response. Fabric registers answer normally during a core
+reset.
+
+BIST and scan
+-------------
+
+A rising edge of ``bist_start``, synchronized into ``clk``, starts a march test
+of all 17 memories. Hold each level of ``bist_start`` for at least 3 ``clk``
+cycles. A rising edge while BIST runs, or while ``rst_n`` is low, is ignored,
+and so is a level that is already high when ``rst_n`` rises. A start clears
+``bist_done`` and ``bist_fail``, and TAG_VALID clears while BIST runs, so
+``rmw_ready`` falls. A run takes about 2,600 ``clk`` cycles.
+``bist_done`` rises when the test ends and stays high, with ``bist_fail``
+valid, until the next start or core reset. BIST destroys the contents of every
+memory, so start it only while no job is unretired, and issue TAG_FILL after
+it.
+
+While ``scan_en`` is high every clock gate is open and the flip-flops shift
+along 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes
+``clk`` and ``hclk``. After scan, apply both resets before functional use.
+
+Where requests meet
+-------------------
+
+Requests can meet on one tile, tag word, memory or port. The outcome of each
+case follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Jobs to one tile, any gap of 4 cycles or more
+     - Applied in sequence order by forwarding. Latency stays 16 cycles.
+   * - Jobs to tiles in one tag word, back to back or any gap
+     - Every state update lands, and each tile reads the state of its newest
+       earlier job
+   * - Merge-buffer writes, pack reads and forwarding reads on one macro pair
+     - Scheduled inside the block, no delay and no effect at the ports
+   * - Journal written by ``wr_`` beats and read by a replay
+     - Reads happen only in the journal-read window of a re-sent return and in
+       cycles with no ``wr_`` beat. A ``wr_`` beat in the window is a protocol
+       error.
+   * - Re-sent return next to another job's channels
+     - Allowed 4 cycles or more from any other beat 0. Closer is a protocol
+       error.
+   * - Poisoned return of a forwarding job
+     - Ignored. The job inherits the poison bit of the job it forwards from.
+   * - Dependent job of a faulted job
+     - Merged from the journal after the faulted job, in sequence order. At the
+       retry limit it inherits the poison bit.
+   * - Two faulted jobs
+     - One request each, in fault order. Egress resumes at the oldest.
+   * - Abort while a send is in progress
+     - The send completes and is discarded by the data array, and the job is
+       re-sent
+   * - Abort during a replay or re-send
+     - Every sent, unretired job from s on returns to unsent. Re-sending
+       restarts at s.
+   * - Abort naming a retired, unsent or unknown job
+     - Ignored, protocol error
+   * - Abort while a fault is pending
+     - Re-sends run up to the faulted job, which then waits for its clean
+       return
+   * - Configuration write while jobs are in flight
+     - Each job uses the old or the new value, in no fixed order
+   * - Core reset with jobs in flight
+     - Jobs lost, their tiles undefined, other tiles intact
+   * - Fabric reset with jobs in flight
+     - Jobs complete, ``rmw_ready`` falls until the next TAG_FILL
+   * - AHB-Lite access to a core-side register during a core reset
+     - ERROR, write dropped
+   * - TAG_FILL or BIST start while jobs are unretired
+     - Not allowed. The outcome for those jobs is undefined, and the block
+       does not hang.
+   * - TAG_FILL while a fill or BIST runs
+     - One more fill runs after the current fill or after BIST

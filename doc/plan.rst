@@ -1,0 +1,541 @@
+MAUVE-RMW design plan
+=====================
+
+MAUVE-RMW is one flat block, ``mauve_rmw``, in ASAP7 with a 1.1 GHz core clock
+and a 400 MHz fabric clock, about 50,000 standard cells and 17 SRAM macros. It
+takes one partial-write job every 4 cycles from the slice's tag pipeline on the
+west edge and sends the recompressed tile to the data array on the east edge
+16 cycles later. This plan gives the structure, pipeline, memories, clocking,
+test and floorplan that the RTL and the layout scripts follow. What is seen at
+the ports and registers is specified in the MAUVE-RMW interface, and the
+targets are the specification's.
+
+Block diagram
+-------------
+
+Data flows from west to east through a band between two rows of macros.
+
+At the west edge, one ingress register takes each channel. The write beats
+are written into the journal (four 64x256 data macros and one 128x64
+byte-enable macro) and into the write skew buffer, where they wait for the
+merge. The read-return beats pass straight on when their job is aligned, and
+otherwise wait in the read skew buffer. In the port cycle of ``wr_`` beat 0
+the tag controller reads the tile's state from the tag store (four 256x32
+macros), and the job table decides whether the job decodes its return,
+forwards from an earlier job to the same tile, or waits behind a faulted job.
+
+The decompressor turns the old line into one 512-bit pixel group per cycle. The
+merge stage takes each byte from the write data or from the old tile, which is
+the decoded group, a group forwarded from the merge buffer through a two-entry
+holding register, or zero. It writes the merged group into the merge buffer
+(eight 64x256 macros in two ping-pong groups) and into the range unit, which
+keeps each channel's minimum and maximum. After the fourth group the width
+choice forms the header, state and beat count from a copy of the final range
+and writes them into the header table. The packer reads the merged groups back
+from the merge buffer and forms 1 to 4 output beats. They leave from its
+output register at the east edge, with the tag update.
+
+Beside this path, the job table tracks every job's status, source, retry count
+and poison bit, and retires jobs 8 cycles after their last beat. The replay
+engine merges faulted and dependent jobs from the journal and re-sends aborted
+jobs from the merge buffer and header table. The control unit in the fabric
+domain holds the AHB-Lite registers and crosses configuration, commands and
+status between the two clocks. The BIST controller drives the test port of all
+17 macro wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Modules
+   * - Top and core pipeline
+     - ``mauve_rmw``, ``rmw_core``, ``rmw_ingress``, ``rmw_skew_buffer``,
+       ``rmw_tag_ctrl``, ``rmw_job_table`` and the merge, journal, replay and
+       egress units
+   * - Codec
+     - ``rmw_unpack``, ``rmw_range``, ``rmw_width_choice``, ``rmw_pack``
+   * - Memory wrappers
+     - ``rmw_sram_64x256``, ``rmw_sram_256x32``, ``rmw_sram_128x64``
+   * - Clocking and test
+     - ``rmw_clock_gate``, ``rmw_gated_register``, ``rmw_sync``,
+       ``rmw_handshake``, ``rmw_bist``
+   * - Control
+     - ``rmw_control``, ``rmw_ahb_slave``, ``rmw_registers``,
+       ``rmw_fill_control``, ``rmw_event_counters``
+
+Pipeline
+--------
+
+Cycle c0 is the port cycle of beat 0 of the later west channel. The codec
+handles 16 pixels (one 512-bit group) per cycle, so ``CODEC_PIXELS`` is 16.
+At 8 the merge and the pack would each take 8 cycles, beat 0 would leave in
+c24 and a tile would take 8 cycles, failing both the latency and the
+throughput target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Cycle
+     - Stage
+     - Place
+   * - c0
+     - Beats at the port. The tag store is read with the port's ``wr_tile`` in
+       the cycle of ``wr_`` beat 0, which may be up to 4 cycles before c0.
+     - West edge, tag store in the south-west
+   * - c1
+     - Ingress registers, poison latched, job created in the job table with
+       its forwarding lookup, journal write of the beat. Beat 0 of the old
+       line enters the decompressor.
+     - West edge
+   * - c2 to c4
+     - Group 0 is decompressed. Its window is selected, each channel is
+       extracted and widened, and the base is added. The old tile's source is decided in c2, the
+       first forwarding read may issue in c2, and a fault is decided in c4.
+     - West third of the band
+   * - c5
+     - Merge group 0 with its write bytes, write it to the merge buffer, update
+       the range
+     - Centre
+   * - c6 to c8
+     - Groups 1 to 3, one per cycle. In c8 the send is committed to its issue
+       slot.
+     - Centre
+   * - c9
+     - Range final, copied at the end of c9 because the next job starts
+       accumulating in c9. Merge-buffer read of group 0 for the pack.
+     - Centre
+   * - c10
+     - Width choice, header, state and beat count, header table write. The
+       packer's input register takes group 0 straight after the merge-buffer
+       read.
+     - Centre
+   * - c11 to c15
+     - The packer subtracts the bases and cuts the deltas, places the channel
+       fields, shifts the group to its place in the line, writes the line
+       buffer and forms beat 0. Groups 1 to 3 follow one cycle apart.
+     - East half
+   * - c16
+     - Packer output register at the east edge. ``dw_`` beat 0 and ``tu_`` at
+       the port, tag-store write requested.
+     - East edge
+
+The first plan had beat 0 at the port in c15, which left one stage of the
+16-cycle bound for wire. That spare stage is the packer's input register in
+c10, straight after the merge-buffer read, because the packing crossbar after
+that read is the expected critical path and the read data must cross from a
+macro row into the band. The packer's output register is the east-edge
+register, so the output budget is spent only on a short wire. Later beats of a
+job follow one cycle apart through every stage.
+
+Each 512-bit stage register loads through clock gates (``rmw_gated_register``),
+so a stall, a park or a cancel drives a few gate enables and not thousands of
+multiplexer selects.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that holds its BIST multiplexer and
+comparator. The macros are single-port with no write mask, read data appears
+in the cycle after the access and holds until the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 52
+
+   * - Instances
+     - Macro
+     - Use
+     - Organization
+   * - ``u_mb_ram[0..7]``
+     - fakeram7_64x256
+     - Merge buffer
+     - 64 slots of 2048 bits, one per sequence number
+   * - ``u_jd_ram[0..3]``
+     - fakeram7_64x256
+     - Journal write data
+     - 32 slots of 2048 bits, by ``seq[4:0]``
+   * - ``u_jb_ram``
+     - fakeram7_128x64
+     - Journal byte enables
+     - 32 slots of 4 rows of 64 bits, by ``seq[4:0]``
+   * - ``u_tag_ram[0..3]``
+     - fakeram7_256x32
+     - Tag store
+     - 8,192 states of 4 bits
+
+The merge buffer holds a job's merged tile in macro ``u_mb_ram[4p + 2q + h]``
+at row {``seq[5:1]``, g[1]}, where p = ``seq[0]`` is the ping-pong group, q =
+g[0] is the macro pair of pixel group g and h is the half of the group (0 for
+bits [255:0], 1 for bits [511:256]). Groups 0 and 2 share pair 0, and groups 1
+and 3 pair 1. Both macros of a pair are always accessed together. The merge
+writes group g in c5+g and the pack reads it in c9+g. A pair therefore sees a
+write in c5 and c7 and a read in c9 and c11 (pair 0), or c6, c8, c10 and c12
+(pair 1). Jobs of one ping-pong group start at least 8 cycles apart, so these
+accesses never collide.
+
+A forwarding read of group g issues in the earliest cycle that is at least c2,
+at least one cycle after the source job's write of that group, and free of
+writes and pack reads on the pair. Reads issue in group order, oldest
+forwarding job first. The read takes an entry of the two-entry holding
+register, which is freed in the merge cycle of that group. The read must issue
+by c4+g. The pipeline model (``make model``) shows that this deadline is met
+for every gap of 4 to 27 cycles between jobs, for chains of jobs to one tile
+and for sources in either ping-pong group. The other two mappings of groups to
+pairs, and a holding register of one entry, each miss it at a gap of 5.
+
+Late sends (re-sends after an abort and parked jobs after a fault) read the
+merge buffer outside the fixed schedule. A late send is committed only if its
+reads miss every pending merge write on the same pair. If a forwarding read
+reaches its deadline on a pair that a late pack read holds, the pack read gives
+way, and that send is cancelled before its beat 0 and committed again.
+
+The journal holds beat b of the job in slot j = ``seq[4:0]`` in macros
+``u_jd_ram[2 b[0]]`` (bits [255:0]) and ``u_jd_ram[2 b[0] + 1]`` (bits
+[511:256]) at row {j, b[1]}, and its byte enables in ``u_jb_ram`` at row {j,
+b}. Each ``wr_`` beat writes one data pair and the byte-enable macro. Because
+the byte-enable macro is written in every beat, a journal read needs a cycle
+with no ``wr_`` beat, which is what the journal-read window of a re-sent
+return and the replay's merges in idle cycles give.
+
+The tag store holds tile t in macro ``u_tag_ram[t[1:0]]``, row ``t[12:5]``,
+bits [4n+3:4n] with n = ``t[4:2]``. A job's read has priority. Its write waits
+in a pending register and drains in the next cycle without a read, and reads
+see the pending word. Because a write replaces the whole 32-bit word, the other
+seven nibbles are taken from the newest in-flight state of each tile in the
+word, so no update is lost.
+
+The header table is made of flip-flops: 32 entries by ``seq[4:0]``, each with
+the four width codes, four bases and the poison bit (1,312 bits). State and
+beat count follow from the codes and the poison bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - Core pipeline, memories, job table, BIST, core side of the crossings
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave, fabric registers, fabric side of the crossings
+
+The two clocks are asynchronous. Setup uncertainty is 25 ps on ``clk`` and
+75 ps on ``hclk``, and hold uncertainty 8 ps on both.
+
+Every flip-flop is a scan flip-flop, so resets are synchronous. ``rst_n`` and
+``hresetn`` are synchronous to their own clocks at the port and are used
+directly by the flip-flops of their domains. The constraints give ``rst_n`` the
+west input budget and ``hresetn`` the AHB-Lite budget. If the ``rst_n`` tree
+cannot reach every core flip-flop within its budget, one register stage is
+added at the south edge, which the interface allows. The wide data registers
+have no reset, and only their valid bits do.
+
+Clock gates are ``ICGx*`` cells inside ``rmw_clock_gate``. Their test enable is
+``scan_en``, so every gate is open during shift. Leaf gates drive about 32
+flip-flops each.
+
+Clock-domain crossings
+----------------------
+
+Every crossing goes through ``rmw_sync`` (two flip-flops) or ``rmw_handshake``
+(request and acknowledge, each through ``rmw_sync``, with the data held in a
+gated register while the request is up). The data of a handshake is stable for
+at least two destination cycles before it is captured, and each crossing path
+is bounded to one ``clk`` period without clock latency, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - CLEAR_COLOR, RETRY_LIMIT
+     - hclk to clk
+     - Handshake of 36 bits after each write and each reset of either side
+   * - Counters, REPLAY, sticky events
+     - clk to hclk
+     - Handshake of 139 bits, repeated continuously (the mirror)
+   * - TAG_FILL
+     - hclk to clk
+     - Level request and acknowledge
+   * - TAG_VALID
+     - hclk to clk
+     - Two-flop synchronizer
+   * - Core activity, ready, BIST busy, done, fail
+     - clk to hclk
+     - Two-flop synchronizers
+   * - ``bist_start``
+     - async to clk
+     - Two-flop synchronizer and edge detect
+
+Scan and BIST
+-------------
+
+Scan inserts 16 chains between ``scan_in[i]`` and ``scan_out[i]``, stitched in
+layout by placement order. Chains 0 to 14 hold the ``clk`` flip-flops (about
+1,500 each) and chain 15 the ``hclk`` flip-flops (about 260). No chain mixes
+the two clocks, so no lockup latch is needed. At 100 MHz, one load of the
+longest chain takes about 15 µs. In the RTL ``scan_out`` is tied to 0.
+
+The BIST controller runs a March C- test (write 0, up read 0 write 1, up read 1
+write 0, down read 0 write 1, down read 1 write 0, read 0) over 256 addresses
+on all 17 macros at once. A macro with fewer rows is enabled and compared only
+while the address is within its rows. A run takes about 2,600
+``clk`` cycles.
+
+Floorplan
+---------
+
+The die is a 4:3 rectangle. Utilization is standard cells with taps plus
+macros over the core area, as OpenROAD's ``report_design_area`` gives it, and
+is 48%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 12 16
+
+   * - Macro
+     - Size (µm)
+     - Area (µm²)
+     - Count
+     - Total (µm²)
+   * - fakeram7_64x256
+     - 33.25 x 46.80
+     - 1,556.1
+     - 12
+     - 18,673.2
+   * - fakeram7_256x32
+     - 8.36 x 42.00
+     - 351.1
+     - 4
+     - 1,404.5
+   * - fakeram7_128x64
+     - 16.72 x 21.60
+     - 361.2
+     - 1
+     - 361.2
+   * - All
+     -
+     -
+     - 17
+     - 20,438.8
+
+The core area is therefore (20,439 µm² + A) / 0.48, where A is the area of
+the standard cells with taps, and its width is the square root of 4/3 of that
+area. The plan's estimate of A = 7,500 µm² gives 58,206 µm² and a core of
+278.6 x 208.9 µm, about 279 x 209 µm. The first synthesis gives A = 16,140 µm²
+(see Sizes and margins), hence 76,206 µm² and a core of about 319 x 239 µm. The
+outline is fixed at RTL freeze from the count at that time, by this formula.
+The die adds a margin for the pins in the same 4:3 ratio.
+
+The macros obstruct M1 to M4 only, so M5 to M7 pass over them. Their pins are
+all on the LEF's west edge, and ASAP7 allows no 90-degree rotation. Each macro
+is therefore placed in R0 or MY, in back-to-back pairs of one macro of each
+orientation with the two pin edges facing a shared channel of standard cells
+about 12 µm wide. Both macros of a pair take the same address, so the 512-bit
+bus of the pair meets them in that channel.
+
+* The west edge holds the ingress registers and the skew buffers in a strip
+  about 24 µm wide, with no macros.
+* A north row and a south row of 64x256 macros leave a centre band for the
+  datapath, which runs west to east. The band is the core height less about
+  98 µm (111 µm at 209 µm, 141 µm at 239 µm).
+* Each row has, from the west, one journal pair (``u_jd_ram[0..1]`` north,
+  ``u_jd_ram[2..3]`` south) next to the ingress, then its merge-buffer group
+  (``u_mb_ram[0..3]`` north for ping-pong group 0, ``u_mb_ram[4..7]`` south
+  for group 1). The pack stage in the east half therefore sees both groups at
+  the same distance. A row is 6 x 33.25 µm of macros plus three 12 µm
+  channels, about 236 µm.
+* The tag store (two back-to-back pairs of 256x32) and the byte-enable journal
+  sit in the south-west, in a second tier above the south journal pair, next
+  to the west pins that address them and to the header path.
+* The fabric domain and the AHB-Lite, scan and BIST pins sit in the south-east,
+  east of the south row. ``clk`` and ``rst_n`` enter at the middle of the south
+  edge.
+* Signals use M1 to M7. M8 and M9 carry the power mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+   * - West
+     - ``wr_*``, ``rr_*``, ``rmw_ready``, ``rmw_reread_*``
+     - 1,124
+     - M4 and M6, about 0.37 µm apart on each
+   * - East
+     - ``dw_*``, ``tu_*``, ``da_*``
+     - 562
+     - M4 and M6
+   * - South
+     - ``clk``, ``rst_n`` at the middle. ``hclk``, ``hresetn``, AHB-Lite,
+       ``scan_*``, ``bist_*`` in the east third.
+     - 126
+     - M5 and M7
+
+Power grid
+----------
+
+The standard-cell rows have M1 and M2 rails. M8 carries horizontal and M9
+vertical straps over the whole core, and via stacks connect M8 to the rails and
+to the macros' power pins on M4. The chip grid feeds the mesh at points on M9.
+The specification's limit on static IR drop is 3% per rail, which is 21 mV at
+0.7 V, taking 3 mW per 64x256 macro and 1.5 mW per other macro (43.5 mW for the
+17 macros). With an estimated 60 mW for the synthesized standard cells, the
+block draws about 150 mA. The 21 mV are shared as about 8 mV in the M9 and M8
+mesh, 8 mV in the via stacks and M4 straps to the macros, and 5 mV along the
+M1 and M2 rails between stacks. The cell power and the shares are estimates until the
+workload's activity gives the power.
+
+Clock tree
+----------
+
+The core tree must keep insertion at or below 350 ps and skew at or below
+80 ps over the core flip-flops and all 17 macro clock pins. ``clk`` enters at
+the middle of the south edge, and the farthest sink is half the core width
+plus its height away, 140 + 209 = 349 µm at the plan's size and 160 + 239 =
+399 µm at the synthesized size. An RVT tree over 340 µm with a gate level
+already costs about 370 ps at SS, so the tree uses LVT buffers, a trunk on M5
+and M7 whose wire RC is given to the tree builder, and clock gates at the leaf
+level. At the larger size the trunk's margin shrinks by the delay of about
+50 µm of buffered wire, which the tree script must show at every corner.
+
+The macro clock pins are taken off the macro tree and hung on the register
+tree. Each arrives 0 to 30 ps before the flip-flops that drive its inputs.
+Every macro input needs 50 ps of hold at every corner (from the typical-only
+SRAM model, an estimate), and about 3,400 macro inputs (264 on each 64x256
+macro, 42 on each 256x32 and 73 on the 128x64) would otherwise need two hold
+buffers each. The project's clock script reports the arrival at every macro
+clock pin against its neighbouring flip-flops. The HB delay cells are allowed
+for hold.
+
+The ``hclk`` tree serves about 260 flip-flops in the south-east and has no
+insertion target of its own.
+
+Sizes and margins
+-----------------
+
+The plan's 7,500 µm² assumed about 13,000 flip-flops among 50,000 cells. The
+RTL elaborates to about 22,700 flip-flops, shared as follows, and the first
+synthesis keeps 22,613 of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Registers
+     - Flip-flops
+     - Basis
+   * - Write skew buffer
+     - 4,620
+     - 8 entries of 576 bits
+   * - Packer, with its line buffer
+     - 3,730
+     -
+   * - Decompressor
+     - 2,680
+     - 3 stages
+   * - Read skew buffer
+     - 2,060
+     - 4 entries of 513 bits
+   * - Job table
+     - 1,890
+     - 64-entry tile table, 32 job entries
+   * - Merge hold, holding register, range
+     - 1,860
+     - 3 x 512 bits, and 320 for the range
+   * - Header table
+     - 1,440
+     - 32 entries
+   * - Tag controller
+     - 1,410
+     - A copy of the tag word for each of 32 jobs
+   * - West ingress registers
+     - 1,200
+     - 595 + 519 bits and beat state
+   * - Pass stages, egress, replay
+     - 1,190
+     -
+   * - Control, crossings, BIST
+     - 620
+     - about 260 of them on ``hclk``
+   * - All
+     - 22,700
+     -
+
+The first synthesis gives 94,608 cells and 16,140 µm² of cells with the
+flip-flops counted as scan flip-flops (SDFHx1, 0.36 µm², 8,200 µm² in all).
+About 14,000 of the cells are inverters after flip-flops that have no true
+output. By the formula under Floorplan the core is then 76,206 µm², about
+319 x 239 µm, and the plan's 279 x 209 µm would be at 63%. The cell count is
+close to the size check's ceiling of 100,000, so any register added for timing
+must be paid for elsewhere. Nothing is padded or cut to meet the plan's figure.
+
+The port budgets follow from the specification's input and output delays,
+counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 22 36
+
+   * - Ports
+     - Outside delay
+     - Inside budget
+     - Spent on
+   * - West inputs, ``rst_n``
+     - 410 ps
+     - 909 - 410 - 25 = 474 ps
+     - Input wire and ingress register setup. ``wr_tile`` also reaches the tag
+       store's address pins, leaving about 420 ps for that wire after the 50 ps
+       macro setup (estimate).
+   * - West outputs
+     - 360 ps
+     - 909 - 360 - 25 = 524 ps
+     - Clock to output and wire
+   * - East outputs
+     - 360 ps
+     - 524 ps
+     - Output register at the edge, clock to output and a short wire
+   * - East inputs
+     - 455 ps
+     - 909 - 455 - 25 = 429 ps
+     - Wire to the abort register
+   * - AHB-Lite, ``hresetn``
+     - 1.25 ns
+     - 2,500 - 1,250 - 75 = 1,175 ps
+     - Address and response logic of the slave
+   * - Scan ports in shift
+     - 2.5 ns
+     - 10,000 - 2,500 - 25 = 7,475 ps
+     - Wire to the first and from the last chain flip-flop
+
+Inside the core a stage has 909 - 25 = 884 ps less setup and clock-to-output,
+about 810 ps of logic and wire at SS with the 5% derates. A macro read costs
+218 ps in the typical-only model and 240 ps with its 10% derate, so a stage
+after a merge-buffer read, such as the packing crossbar, keeps about 570 ps
+(estimate).
+
+Hold buffers may take at most 10% of the standard-cell area, about 1,600 µm²
+at 16,140 µm², or 27,600 HB1xp67 cells. With macro clocks 0 to 30 ps early, a
+macro input needs at most one hold buffer, about 200 µm² for all 3,400
+(estimate). The west inputs, whose minimum delay is 0, need one or two each,
+about 130 µm². The total of about 330 µm² leaves about four fifths of the
+budget for the flip-flop paths found after routing.
+
+The other targets are held as the specification gives them. SLVT is at most
+25% of the cells, and the tree's LVT buffers count towards that share.
