@@ -1,6 +1,6 @@
 {
   "top": "mauve_rmw",
-  "files": [],
+  "files": ["rtl/rmw_clock_gate.sv", "rtl/rmw_sync.sv", "rtl/rmw_gated_register.sv", "rtl/rmw_sram_64x256.sv", "rtl/rmw_sram_256x32.sv", "rtl/rmw_sram_128x64.sv", "rtl/rmw_handshake.sv", "rtl/rmw_ahb_slave.sv", "rtl/rmw_registers.sv", "rtl/rmw_event_counters.sv", "rtl/rmw_fill_control.sv", "rtl/rmw_control.sv", "rtl/rmw_bist.sv", "rtl/rmw_unpack.sv", "rtl/rmw_pack.sv", "rtl/rmw_range.sv", "rtl/rmw_width_choice.sv", "rtl/rmw_skew_buffer.sv", "rtl/rmw_ingress.sv", "rtl/rmw_tag_ctrl.sv", "rtl/rmw_job_table.sv", "rtl/rmw_journal.sv", "rtl/rmw_header_table.sv", "rtl/rmw_merge.sv", "rtl/rmw_merge_buffer.sv", "rtl/rmw_replay.sv", "rtl/rmw_egress.sv", "rtl/rmw_core.sv", "rtl/mauve_rmw.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
@@ -13,7 +13,7 @@
   "model": "model/mauve_model.py",
   "macros": ["fakeram7_64x256", "fakeram7_256x32", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mauve_rmw_func.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mauve_rmw_func.sdc"]},
   "goal": {"figure": "cycles_per_tile", "claimed": 4.0},
   "lineage": {"kind": "own", "documents": []}
 }

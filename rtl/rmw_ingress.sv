@@ -1,0 +1,392 @@
+// Ingress and channel alignment
+
+module rmw_ingress (
+  input clk,
+  input rst_n,
+  input scan_en,
+  input ready,
+
+  // west ports
+  input wr_valid,
+  input [511:0] wr_data,
+  input [63:0] wr_be,
+  input [12:0] wr_tile,
+  input [5:0] wr_seq,
+  input rr_valid,
+  input [511:0] rr_data,
+  input rr_poison,
+  input [5:0] rr_seq,
+
+  // tag read in the port cycle of write beat 0
+  output tag_read,
+  output [12:0] tag_read_tile,
+
+  // job header, write beat 0 in the ingress register
+  output job_create,
+  output [5:0] job_seq,
+  output [12:0] job_tile,
+
+  // journal write
+  output journal_write,
+  output [4:0] journal_slot,
+  output [1:0] journal_beat,
+  output [511:0] journal_data,
+  output [63:0] journal_enables,
+
+  // jobs that wait for a re-sent return
+  input [31:0] awaited,
+
+  // pass start, stage c1
+  output pass_start,
+  output pass_resent,
+  output [5:0] pass_seq,
+  output pass_live_state,
+
+  // aligned beats: old line in c1..c4, write data in c5..c8
+  output [511:0] old_beat,
+  output old_poison,
+  output [511:0] write_beat,
+  output [63:0] write_enables,
+
+  // activity
+  output beat_seen,
+  output quiet,
+  output protocol_error
+);
+
+  // port acceptance
+  wire wr_accept = wr_valid && ready;
+  wire rr_accept = rr_valid && ready;
+
+  reg [1:0] wr_count;
+  reg [1:0] rr_count;
+  reg wr_active;
+  reg rr_active;
+
+  assign tag_read = wr_accept && !wr_active;
+  assign tag_read_tile = wr_tile;
+
+  // expected sequence number of the next first return
+  reg rr_started;
+  reg [5:0] rr_expect;
+
+  // beat counters at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_count <= 2'd0;
+      wr_active <= 1'b0;
+      rr_count <= 2'd0;
+      rr_active <= 1'b0;
+    end else begin
+      if (wr_accept) begin
+        wr_count <= wr_count + 2'd1;
+        wr_active <= wr_count != 2'd3;
+      end else begin
+        wr_count <= 2'd0;
+        wr_active <= 1'b0;
+      end
+      if (rr_accept) begin
+        rr_count <= rr_count + 2'd1;
+        rr_active <= rr_count != 2'd3;
+      end else begin
+        rr_count <= 2'd0;
+        rr_active <= 1'b0;
+      end
+    end
+  end
+
+  wire wr_gap = wr_active && !wr_accept;
+  wire rr_gap = rr_active && !rr_accept;
+
+  // ingress registers at the west edge
+  reg wr_in_valid;
+  reg [1:0] wr_in_beat;
+  reg rr_in_valid;
+  reg [1:0] rr_in_beat;
+  reg rr_in_new;
+  reg rr_in_awaited;
+  reg not_ready_beat;
+  wire [511:0] wr_in_data;
+  wire [63:0] wr_in_enables;
+  wire [18:0] wr_in_header;
+  wire [511:0] rr_in_data;
+  wire [6:0] rr_in_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_in_valid <= 1'b0;
+      rr_in_valid <= 1'b0;
+      not_ready_beat <= 1'b0;
+    end else begin
+      wr_in_valid <= wr_accept;
+      rr_in_valid <= rr_accept;
+      not_ready_beat <= (wr_valid || rr_valid) && !ready;
+    end
+    wr_in_beat <= wr_count;
+    rr_in_beat <= rr_count;
+    rr_in_new <= !rr_started || rr_seq == rr_expect;
+    rr_in_awaited <= awaited[rr_seq[4:0]];
+  end
+
+  rmw_gated_register #(
+    .WIDTH(512 + 64 + 19)
+  ) u_wr_in (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(wr_accept),
+    .d({wr_tile, wr_seq, wr_be, wr_data}),
+    .q({wr_in_header, wr_in_enables, wr_in_data})
+  );
+
+  rmw_gated_register #(
+    .WIDTH(512 + 7)
+  ) u_rr_in (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(rr_accept),
+    .d({rr_poison, rr_seq, rr_data}),
+    .q({rr_in_header, rr_in_data})
+  );
+
+  wire [12:0] wr_in_tile = wr_in_header[18:6];
+  wire [5:0] wr_in_seq = wr_in_header[5:0];
+  wire rr_in_poison = rr_in_header[6];
+  wire [5:0] rr_in_seq = rr_in_header[5:0];
+
+  // write job header and journal
+  reg wr_started;
+  reg [5:0] wr_expect;
+  reg [4:0] wr_current;
+  wire wr_first = wr_in_valid && wr_in_beat == 2'd0;
+  wire wr_seq_error = wr_first && wr_started && wr_in_seq != wr_expect;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_started <= 1'b0;
+      wr_expect <= 6'd0;
+      wr_current <= 5'd0;
+    end else if (wr_first) begin
+      wr_started <= 1'b1;
+      wr_expect <= wr_in_seq + 6'd1;
+      wr_current <= wr_in_seq[4:0];
+    end
+  end
+
+  assign job_create = wr_first;
+  assign job_seq = wr_in_seq;
+  assign job_tile = wr_in_tile;
+
+  assign journal_write = wr_in_valid;
+  assign journal_slot = wr_first ? wr_in_seq[4:0] : wr_current;
+  assign journal_beat = wr_in_beat;
+  assign journal_data = wr_in_data;
+  assign journal_enables = wr_in_enables;
+
+  // read-return classification
+  localparam RETURN_NEW = 2'd0;
+  localparam RETURN_RESENT = 2'd1;
+  localparam RETURN_DROP = 2'd2;
+
+  reg [5:0] rr_current;
+  reg [1:0] rr_class;
+  wire rr_first = rr_in_valid && rr_in_beat == 2'd0;
+  wire rr_is_new = rr_in_new;
+  wire [1:0] rr_kind = rr_first ? (rr_is_new ? RETURN_NEW : (rr_in_awaited ? RETURN_RESENT : RETURN_DROP)) : rr_class;
+  wire rr_seq_error = (rr_in_valid && !rr_first && rr_in_seq != rr_current) || (rr_first && rr_kind == RETURN_DROP);
+
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rr_started <= 1'b0;
+      rr_expect <= 6'd0;
+      rr_current <= 6'd0;
+      rr_class <= RETURN_DROP;
+    end else if (rr_first) begin
+      rr_current <= rr_in_seq;
+      rr_class <= rr_kind;
+      if (rr_is_new) begin
+        rr_started <= 1'b1;
+        rr_expect <= rr_in_seq + 6'd1;
+      end
+    end
+  end
+
+  // pairing of the two channels
+  reg [1:0] wr_waiting;
+  reg [1:0] rr_waiting;
+  reg [5:0] wr_queue [0:1];
+  reg [5:0] rr_queue [0:1];
+  reg [1:0] stream_left;
+  reg stream_resent;
+  reg [2:0] wr_age;
+  reg [2:0] rr_age;
+
+  wire wr_head_now = wr_first;
+  wire rr_head_now = rr_first && rr_kind == RETURN_NEW;
+  wire stream_busy = stream_left != 2'd0;
+  wire align = (wr_waiting != 2'd0 || wr_head_now) && (rr_waiting != 2'd0 || rr_head_now) && !stream_busy;
+  wire resent_now = rr_first && rr_kind == RETURN_RESENT;
+  wire resent_start = resent_now && !stream_busy && !align;
+  wire [5:0] wr_pair_seq = wr_waiting != 2'd0 ? wr_queue[0] : wr_in_seq;
+  wire [5:0] rr_pair_seq = rr_waiting != 2'd0 ? rr_queue[0] : rr_in_seq;
+  wire pair_error = align && wr_pair_seq != rr_pair_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_waiting <= 2'd0;
+      rr_waiting <= 2'd0;
+      stream_left <= 2'd0;
+      stream_resent <= 1'b0;
+      wr_age <= 3'd0;
+      rr_age <= 3'd0;
+    end else begin
+      wr_waiting <= wr_waiting + 2'(wr_head_now) - 2'(align);
+      rr_waiting <= rr_waiting + 2'(rr_head_now) - 2'(align);
+      if (align || resent_start) begin
+        stream_left <= 2'd3;
+        stream_resent <= resent_start;
+      end else if (stream_busy) begin
+        stream_left <= stream_left - 2'd1;
+      end
+      if (align || wr_waiting == 2'd0) begin
+        wr_age <= 3'd0;
+      end else if (wr_age != 3'd7) begin
+        wr_age <= wr_age + 3'd1;
+      end
+      if (align || rr_waiting == 2'd0) begin
+        rr_age <= 3'd0;
+      end else if (rr_age != 3'd7) begin
+        rr_age <= rr_age + 3'd1;
+      end
+    end
+  end
+
+  // waiting job queues
+  always_ff @(posedge clk) begin
+    if (align) begin
+      wr_queue[0] <= wr_queue[1];
+      rr_queue[0] <= rr_queue[1];
+    end
+    if (wr_head_now) begin
+      if (wr_waiting == 2'd0 || (wr_waiting == 2'd1 && align)) begin
+        wr_queue[0] <= wr_in_seq;
+      end else begin
+        wr_queue[1] <= wr_in_seq;
+      end
+    end
+    if (rr_head_now) begin
+      if (rr_waiting == 2'd0 || (rr_waiting == 2'd1 && align)) begin
+        rr_queue[0] <= rr_in_seq;
+      end else begin
+        rr_queue[1] <= rr_in_seq;
+      end
+    end
+  end
+
+  wire skew_error = (wr_age == 3'd3 && wr_waiting != 2'd0 && !align) || (rr_age == 3'd3 && rr_waiting != 2'd0 && !align);
+
+  assign pass_start = align || resent_start;
+  assign pass_resent = resent_start;
+  assign pass_seq = align ? wr_pair_seq : rr_in_seq;
+  assign pass_live_state = align && wr_waiting == 2'd0;
+
+  // old-line beats: bypass when the buffer is empty
+  wire old_active = pass_start || stream_busy;
+  wire old_from_port = resent_start || (stream_busy && stream_resent);
+  wire rr_buffer_empty;
+  wire [512:0] rr_buffer_head;
+  wire rr_new_beat = rr_in_valid && rr_kind == RETURN_NEW;
+  wire rr_pop = old_active && !old_from_port && !rr_buffer_empty;
+  wire rr_push = rr_new_beat && !(old_active && !old_from_port && rr_buffer_empty);
+
+  rmw_skew_buffer #(
+    .WIDTH(513),
+    .DEPTH(4),
+    .INDEX(2)
+  ) u_rr_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(rr_push),
+    .push_data({rr_in_poison, rr_in_data}),
+    .pop(rr_pop),
+    .head(rr_buffer_head),
+    .empty(rr_buffer_empty)
+  );
+
+  wire old_from_buffer = !old_from_port && !rr_buffer_empty;
+  assign old_beat = old_from_buffer ? rr_buffer_head[511:0] : rr_in_data;
+  assign old_poison = old_from_buffer ? rr_buffer_head[512] : rr_in_poison;
+
+  // write beats wait until the merge in c5
+  reg [3:0] new_pass_delay;
+  reg [1:0] write_left;
+  wire write_pop = new_pass_delay[3] || write_left != 2'd0;
+  wire wr_buffer_empty;
+  wire [575:0] wr_buffer_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_pass_delay <= 4'd0;
+      write_left <= 2'd0;
+    end else begin
+      new_pass_delay <= {new_pass_delay[2:0], align};
+      if (new_pass_delay[3]) begin
+        write_left <= 2'd3;
+      end else if (write_left != 2'd0) begin
+        write_left <= write_left - 2'd1;
+      end
+    end
+  end
+
+  rmw_skew_buffer #(
+    .WIDTH(576),
+    .DEPTH(8),
+    .INDEX(3)
+  ) u_wr_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(wr_in_valid),
+    .push_data({wr_in_enables, wr_in_data}),
+    .pop(write_pop),
+    .head(wr_buffer_head),
+    .empty(wr_buffer_empty)
+  );
+
+  assign write_beat = wr_buffer_head[511:0];
+  assign write_enables = wr_buffer_head[575:512];
+
+  // re-sent return slot rule
+  reg [2:0] start_age;
+  reg [2:0] resent_window;
+  wire any_first = wr_first || (rr_first && rr_kind != RETURN_RESENT);
+  wire resent_close = resent_now && start_age < 3'd3;
+  wire resent_crowded = (resent_now && wr_in_valid) || (resent_window != 3'd0 && (wr_in_valid || (rr_first && resent_window > 3'd4)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_age <= 3'd7;
+      resent_window <= 3'd0;
+    end else begin
+      if (any_first || resent_now) begin
+        start_age <= 3'd0;
+      end else if (start_age != 3'd7) begin
+        start_age <= start_age + 3'd1;
+      end
+      if (resent_now) begin
+        resent_window <= 3'd7;
+      end else if (resent_window != 3'd0) begin
+        resent_window <= resent_window - 3'd1;
+      end
+    end
+  end
+
+  // activity for journal merges
+  assign beat_seen = wr_in_valid || rr_in_valid;
+  assign quiet = wr_waiting == 2'd0 && rr_waiting == 2'd0 && !wr_active && !rr_active && rr_buffer_empty && !stream_busy && wr_buffer_empty;
+
+  assign protocol_error = not_ready_beat || wr_gap || rr_gap || wr_seq_error || rr_seq_error || pair_error || skew_error
+                          || resent_close || resent_crowded || (resent_now && !resent_start);
+
+endmodule

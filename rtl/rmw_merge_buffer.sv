@@ -1,0 +1,123 @@
+// Merge buffer ports and forwarding reads
+
+module rmw_merge_buffer (
+  input clk,
+  input rst_n,
+  input scan_en,
+
+  // merge write of group g, stage c5+g
+  input write,
+  input [5:0] write_seq,
+  input [1:0] write_group,
+  input [511:0] write_data,
+
+  // pack read, data the next cycle
+  input pack_read,
+  input [5:0] pack_seq,
+  input [1:0] pack_group,
+  input pack_late,
+  output pack_cancel,
+  output [511:0] pack_data,
+
+  // forwarding read, held in entry group[0] unless issued at its deadline
+  input forward_request,
+  input [5:0] forward_source,
+  input [1:0] forward_group,
+  input forward_due,
+  output forward_grant,
+
+  // old line for the merge
+  input merge_entry,
+  input merge_from_hold,
+  output [511:0] forward_pixels,
+
+  // macros
+  output reg [7:0] ram_ce,
+  output reg [7:0] ram_we,
+  output reg [47:0] ram_addr,
+  output reg [2047:0] ram_wdata,
+  input [2047:0] ram_rdata
+);
+
+  // pair = {seq[0], group[0]}, row = {seq[5:1], group[1]}
+  wire [1:0] write_pair = {write_seq[0], write_group[0]};
+  wire [5:0] write_row = {write_seq[5:1], write_group[1]};
+  wire [1:0] pack_pair = {pack_seq[0], pack_group[0]};
+  wire [5:0] pack_row = {pack_seq[5:1], pack_group[1]};
+  wire [1:0] forward_pair = {forward_source[0], forward_group[0]};
+  wire [5:0] forward_row = {forward_source[5:1], forward_group[1]};
+
+  // merge writes and pack reads win, except that a late pack read gives way at a deadline
+  wire forward_shares = pack_read && pack_seq == forward_source && pack_group == forward_group;
+  wire forward_write_busy = write && write_pair == forward_pair;
+  wire forward_pack_busy = pack_read && pack_pair == forward_pair && !forward_shares;
+
+  assign forward_grant = forward_request && !forward_write_busy && (!forward_pack_busy || (pack_late && forward_due));
+  assign pack_cancel = forward_grant && forward_pack_busy;
+
+  wire forward_read = forward_grant;
+  wire pack_go = pack_read && !pack_cancel;
+
+  // macro ports
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      ram_ce[m] = 1'b0;
+      ram_we[m] = 1'b0;
+      ram_addr[6 * m +: 6] = write_row;
+      ram_wdata[256 * m +: 256] = write_data[256 * (m % 2) +: 256];
+      if (write && write_pair == 2'(m / 2)) begin
+        ram_ce[m] = 1'b1;
+        ram_we[m] = 1'b1;
+      end else if (pack_go && pack_pair == 2'(m / 2)) begin
+        ram_ce[m] = 1'b1;
+        ram_addr[6 * m +: 6] = pack_row;
+      end else if (forward_read && forward_pair == 2'(m / 2)) begin
+        ram_ce[m] = 1'b1;
+        ram_addr[6 * m +: 6] = forward_row;
+      end
+    end
+  end
+
+  // read data selection, the cycle after the read
+  reg [1:0] pack_pair_read;
+  reg [1:0] forward_pair_read;
+  reg hold_load;
+  reg forward_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_load <= 1'b0;
+    end else begin
+      hold_load <= forward_grant && !forward_due;
+    end
+    if (pack_read) begin
+      pack_pair_read <= pack_pair;
+    end
+    if (forward_read) begin
+      forward_pair_read <= forward_pair;
+      forward_entry <= forward_group[0];
+    end
+  end
+
+  // the pack input register follows the read
+  assign pack_data = ram_rdata[512 * pack_pair_read +: 512];
+  wire [511:0] forward_rdata = ram_rdata[512 * forward_pair_read +: 512];
+
+  // holding register, one entry per group parity
+  wire [511:0] hold [0:1];
+
+  for (genvar e = 0; e < 2; e++) begin : gen_hold
+    rmw_gated_register #(
+      .WIDTH(512)
+    ) u_hold (
+      .clk(clk),
+      .scan_en(scan_en),
+      .enable(hold_load && forward_entry == 1'(e)),
+      .d(forward_rdata),
+      .q(hold[e])
+    );
+  end
+
+  assign forward_pixels = merge_from_hold ? hold[merge_entry] : forward_rdata;
+
+endmodule

@@ -1,0 +1,104 @@
+// Replay engine: merges from the journal
+
+module rmw_replay (
+  input clk,
+  input rst_n,
+
+  // job state
+  input [5:0] oldest,
+  input [31:0] dependent,
+  output reg [4:0] candidate_slot,
+  input candidate_ready,
+  input [5:0] candidate_source,
+  input candidate_zero,
+
+  // merge slot
+  input pipeline_empty,
+  input ingress_quiet,
+  input beat_seen,
+  input fill_busy,
+
+  // pass start, stage c1
+  output reg launch_valid,
+  output reg [5:0] launch_seq,
+  output reg [5:0] launch_source,
+  output reg launch_zero,
+
+  // replay count
+  input resend_event,
+  input journal_complete,
+  output evt_replay,
+
+  // status
+  input fault_pending,
+  input journal_busy,
+  input resend_pending,
+  output reg [1:0] replay_state
+);
+
+  // oldest dependent job, checked in the next cycle
+  reg found;
+  reg [4:0] offset;
+  reg candidate_valid;
+
+  always_comb begin
+    found = 1'b0;
+    offset = 5'd0;
+    for (int k = 31; k >= 0; k--) begin
+      if (dependent[5'(oldest[4:0] + 5'(k))]) begin
+        found = 1'b1;
+        offset = 5'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= found;
+    end
+    candidate_slot <= oldest[4:0] + offset;
+  end
+
+  wire start = candidate_valid && candidate_ready && pipeline_empty && ingress_quiet && !beat_seen && !fill_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_valid <= 1'b0;
+    end else begin
+      launch_valid <= start;
+    end
+    launch_seq <= oldest + {1'b0, candidate_slot - oldest[4:0]};
+    launch_source <= candidate_source;
+    launch_zero <= candidate_zero;
+  end
+
+  // one replay event per cycle
+  reg [1:0] pending;
+  wire [1:0] arriving = 2'(resend_event) + 2'(journal_complete);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 2'd0;
+    end else begin
+      pending <= pending + arriving - 2'(pending != 2'd0);
+    end
+  end
+
+  assign evt_replay = pending != 2'd0;
+
+  // status
+  always_comb begin
+    if (fault_pending) begin
+      replay_state = 2'd1;
+    end else if (dependent != 32'd0 || journal_busy) begin
+      replay_state = 2'd2;
+    end else if (resend_pending) begin
+      replay_state = 2'd3;
+    end else begin
+      replay_state = 2'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,144 @@
+// Compression-tag store controller
+
+module rmw_tag_ctrl (
+  input clk,
+  input rst_n,
+
+  // read in the port cycle of write beat 0, state in the next cycle
+  input read,
+  input [12:0] read_tile,
+  output [3:0] state,
+
+  // state write with the tag-store update
+  input write,
+  input [12:0] write_tile,
+  input [3:0] write_state,
+
+  // fill command
+  input fill_start,
+  output reg fill_busy,
+  output reg fill_done,
+
+  // macros
+  output reg [3:0] ram_ce,
+  output reg [3:0] ram_we,
+  output reg [31:0] ram_addr,
+  output reg [127:0] ram_wdata,
+  input [127:0] ram_rdata
+);
+
+  // word and nibble of the last read
+  reg [1:0] read_bank;
+  reg [2:0] read_nibble;
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_bank <= read_tile[1:0];
+      read_nibble <= read_tile[4:2];
+    end
+  end
+
+  wire [31:0] read_word = ram_rdata[32 * read_bank +: 32];
+  assign state = read_word[4 * read_nibble +: 4];
+
+  // an update reads its word, patches one nibble and writes it back
+  reg update_waiting;
+  reg update_reading;
+  reg [12:0] update_tile;
+  reg [3:0] update_state;
+  reg pending_valid;
+  reg [31:0] pending_word;
+
+  wire [9:0] update_address = {update_tile[1:0], update_tile[12:5]};
+  reg [9:0] pending_address;
+
+  // job reads first, then the pending write, then the update read
+  wire drain = pending_valid && !read && !fill_busy;
+  wire update_read = update_waiting && !read && !pending_valid && !fill_busy;
+
+  // patch the word, the previous update has already drained
+  wire [31:0] update_base = ram_rdata[32 * update_tile[1:0] +: 32];
+  reg [31:0] update_word;
+
+  always_comb begin
+    update_word = update_base;
+    update_word[4 * update_tile[4:2] +: 4] = update_state;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_waiting <= 1'b0;
+      update_reading <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      if (write) begin
+        update_waiting <= 1'b1;
+      end else if (update_read) begin
+        update_waiting <= 1'b0;
+      end
+      update_reading <= update_read;
+      if (update_reading) begin
+        pending_valid <= 1'b1;
+      end else if (drain || fill_start) begin
+        pending_valid <= 1'b0;
+      end
+    end
+    if (write) begin
+      update_tile <= write_tile;
+      update_state <= write_state;
+    end
+    if (update_reading) begin
+      pending_word <= update_word;
+      pending_address <= update_address;
+    end
+  end
+
+  // fill engine
+  reg [7:0] fill_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_busy <= 1'b0;
+      fill_done <= 1'b0;
+      fill_row <= 8'd0;
+    end else begin
+      fill_done <= 1'b0;
+      if (fill_start && !fill_busy) begin
+        fill_busy <= 1'b1;
+        fill_row <= 8'd0;
+      end else if (fill_busy) begin
+        fill_row <= fill_row + 8'd1;
+        if (fill_row == 8'd255) begin
+          fill_busy <= 1'b0;
+          fill_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // macro ports
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ram_ce[b] = 1'b0;
+      ram_we[b] = 1'b0;
+      ram_addr[8 * b +: 8] = read_tile[12:5];
+      ram_wdata[32 * b +: 32] = pending_word;
+      if (fill_busy) begin
+        ram_ce[b] = 1'b1;
+        ram_we[b] = 1'b1;
+        ram_addr[8 * b +: 8] = fill_row;
+        ram_wdata[32 * b +: 32] = 32'd0;
+      end else if (read) begin
+        ram_ce[b] = read_tile[1:0] == 2'(b);
+      end else if (drain) begin
+        ram_ce[b] = pending_address[9:8] == 2'(b);
+        ram_we[b] = 1'b1;
+        ram_addr[8 * b +: 8] = pending_address[7:0];
+      end else if (update_read) begin
+        ram_ce[b] = update_tile[1:0] == 2'(b);
+        ram_addr[8 * b +: 8] = update_tile[12:5];
+      end
+    end
+  end
+
+endmodule
