@@ -1,0 +1,46 @@
+# Back-end settings
+
+# Corners
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
+
+# Clocks
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_trunk_layers M5-M7
+set clock_leaf_size 32
+set clock_leaf_diameter 50
+set clock_max_slew 55
+set clock_max_skew 45
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set macro_clock_stages 3
+set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set macro_clock_lead 15
+
+# Repair
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 12
+set hold_buffer_percent 10
+
+# Routing
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
+set route_congestion_iterations 100
+set route_end_iteration 64
+set route_seed 1
+
+# Eco
+set eco_rounds 2
+set eco_hold_margin 5
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rc_rules $platform_dir/rcx_patterns.rules
+set spef_corners {slow typical fast}
+
+# Views
+set handoff_sdc constraints/mauve_rmw_func.sdc

@@ -1,0 +1,65 @@
+# Flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set sram_masters {fakeram7_64x256 fakeram7_256x32 fakeram7_128x64}
+set sram_lefs [lmap master $sram_masters { file join $platform_dir lef $master.lef }]
+set slow_libs {}
+foreach vt {LVT RVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach master $sram_masters { lappend slow_libs $platform_dir/lib/NLDM/$master.lib }
+set site asap7sc7p5t
+set thread_count 8
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* SDFL*}
+set layout_sdc constraints/mauve_rmw_layout.sdc
+
+# Floorplan
+set core_utilization 0.48
+set die_aspect [expr {4.0 / 3.0}]
+set core_margin 2.16
+
+# The outline follows the netlist until RTL freeze, and is then fixed here as {width height}
+set die_size {}
+set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Macros
+set macro_halo 2.16
+set macro_channel_min 6.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 10.0
+set rail_strap_width 0.12
+set rail_strap_spacing 0.072
+set rail_strap_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 20.0
+set macro_strap_width 0.12
+set macro_strap_pitch 3.0
+
+# Routing: M1 holds the cells' pins and rails, and M8 and M9 the power mesh
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Scan
+set scan_chains 16
+
+# The fabric's own chain, which the constraints time on hclk
+set scan_fabric_chain 15
+set scan_enable scan_en
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set sync_first_stage *first_stage*

@@ -1,0 +1,10 @@
+# Picture of the routed design
+
+source flow/config.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
+read_def $::env(BACKEND_DIR)/final/mauve_rmw.def
+
+# Leave the supply grid and fill out so that the signal routes show
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Instances/Physical/Fill cell" false] runs/mauve_rmw_route.png
