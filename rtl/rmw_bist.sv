@@ -28,7 +28,7 @@ module rmw_bist (
   localparam logic [2:0] ELEMENT_READ_ZERO = 3'd5;
 
   localparam logic [4:0] LEAD_CYCLES = 5'd16;
-  localparam logic [1:0] FLUSH_CYCLES = 2'd3;
+  localparam logic [2:0] FLUSH_CYCLES = 3'd4;
 
   logic       start_level;
   logic       start_previous;
@@ -41,7 +41,7 @@ module rmw_bist (
   logic [4:0] lead_count;
   logic       issuing;
   logic       flushing;
-  logic [1:0] flush_count;
+  logic [2:0] flush_count;
 
   logic [2:0] element;
   logic [7:0] address;
@@ -70,6 +70,11 @@ module rmw_bist (
   logic       mask_64x256_q;
   logic       mask_256x32_q;
   logic       mask_128x64_q;
+
+  logic       sample_q;
+  logic       sample_64x256_q;
+  logic       sample_256x32_q;
+  logic       sample_128x64_q;
   logic [16:0] masked_error;
 
   // Synchronize the start request
@@ -120,7 +125,7 @@ module rmw_bist (
       lead_count <= 5'd0;
       issuing <= 1'b0;
       flushing <= 1'b0;
-      flush_count <= 2'd0;
+      flush_count <= 3'd0;
       element <= ELEMENT_WRITE_ZERO;
       address <= 8'd0;
       second_op <= 1'b0;
@@ -155,11 +160,11 @@ module rmw_bist (
       if (last_op && (element == ELEMENT_READ_ZERO)) begin
         issuing <= 1'b0;
         flushing <= 1'b1;
-        flush_count <= FLUSH_CYCLES - 2'd1;
+        flush_count <= FLUSH_CYCLES - 3'd1;
       end
     end else if (flushing) begin
-      flush_count <= flush_count - 2'd1;
-      if (flush_count == 2'd0) begin
+      flush_count <= flush_count - 3'd1;
+      if (flush_count == 3'd0) begin
         flushing <= 1'b0;
         busy_q <= 1'b0;
         done_q <= 1'b1;
@@ -190,7 +195,7 @@ module rmw_bist (
     end
   end
 
-  // Track reads for the compare one cycle after the macro access
+  // Track reads to the cycle the wrappers compare them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_q <= 1'b0;
@@ -207,9 +212,26 @@ module rmw_bist (
     end
   end
 
-  assign masked_error[11:0] = bist_error[11:0] & {12{mask_64x256_q}};
-  assign masked_error[15:12] = bist_error[15:12] & {4{mask_256x32_q}};
-  assign masked_error[16] = bist_error[16] & mask_128x64_q;
+  // The wrappers register their compare, so a result arrives two cycles
+  // after the macro access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_q <= 1'b0;
+      sample_64x256_q <= 1'b0;
+      sample_256x32_q <= 1'b0;
+      sample_128x64_q <= 1'b0;
+    end else begin
+      sample_q <= compare_q;
+      sample_64x256_q <= mask_64x256_q;
+      sample_256x32_q <= mask_256x32_q;
+      sample_128x64_q <= mask_128x64_q;
+    end
+  end
+
+  // Mask the results of macro types that were not read
+  assign masked_error[11:0] = bist_error[11:0] & {12{sample_64x256_q}};
+  assign masked_error[15:12] = bist_error[15:12] & {4{sample_256x32_q}};
+  assign masked_error[16] = bist_error[16] & sample_128x64_q;
 
   // Clear the result one cycle after done falls, so that fail never
   // changes in the same cycle as done for observers in another clock
@@ -218,7 +240,7 @@ module rmw_bist (
       fail_q <= 1'b0;
     end else if (start_delayed) begin
       fail_q <= 1'b0;
-    end else if (compare_q && (masked_error != 17'd0)) begin
+    end else if (sample_q && (masked_error != 17'd0)) begin
       fail_q <= 1'b1;
     end
   end

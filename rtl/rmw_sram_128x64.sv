@@ -20,6 +20,11 @@ module rmw_sram_128x64 (
   logic        macro_we;
   logic [6:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic        bist_read_q;
+  logic        any_one;
+  logic        all_one;
+  logic        mismatch;
+  logic        mismatch_q;
 
   // Select BIST or functional access
   assign macro_ce = bist_en ? bist_ce : ce;
@@ -36,7 +41,26 @@ module rmw_sram_128x64 (
     .ce_in   (macro_ce)
   );
 
-  // Compare read data with the expected background
-  assign bist_error = rdata != {64{bist_expect}};
+  // Mark the cycle that returns BIST read data
+  always_ff @(posedge clk) begin
+    bist_read_q <= bist_en & bist_ce & ~bist_we;
+  end
+
+  // Reduce the read data
+  assign any_one = |rdata;
+  assign all_one = &rdata;
+
+  // The expected value arrives from the controller across the die, so it
+  // selects between the two reductions instead of entering them.
+  assign mismatch = bist_expect ? ~all_one : any_one;
+
+  // Register the compare result
+  always_ff @(posedge clk) begin
+    if (bist_read_q) begin
+      mismatch_q <= mismatch;
+    end
+  end
+
+  assign bist_error = mismatch_q;
 
 endmodule

@@ -20,6 +20,11 @@ module rmw_sram_64x256 (
   logic         macro_we;
   logic [5:0]   macro_addr;
   logic [255:0] macro_wdata;
+  logic         bist_read_q;
+  logic [3:0]   any_one;
+  logic [3:0]   all_one;
+  logic [3:0]   slice_mismatch;
+  logic [3:0]   mismatch_q;
 
   // Select BIST or functional access
   assign macro_ce = bist_en ? bist_ce : ce;
@@ -36,7 +41,28 @@ module rmw_sram_64x256 (
     .ce_in   (macro_ce)
   );
 
-  // Compare read data with the expected background
-  assign bist_error = rdata != {256{bist_expect}};
+  // Mark the cycle that returns BIST read data
+  always_ff @(posedge clk) begin
+    bist_read_q <= bist_en & bist_ce & ~bist_we;
+  end
+
+  // Reduce each 64-bit slice of the read data
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    assign any_one[slice] = |rdata[64*slice +: 64];
+    assign all_one[slice] = &rdata[64*slice +: 64];
+  end
+
+  // The expected value arrives from the controller across the die, so it
+  // selects between the two reductions instead of entering them.
+  assign slice_mismatch = bist_expect ? ~all_one : any_one;
+
+  // Register the slice results
+  always_ff @(posedge clk) begin
+    if (bist_read_q) begin
+      mismatch_q <= slice_mismatch;
+    end
+  end
+
+  assign bist_error = |mismatch_q;
 
 endmodule
