@@ -13,6 +13,7 @@ PNR_SESSION = $(PNR_TOOL) -exit -no_splash -threads 8
 
 # Simulation: file list, top, seed
 SIMULATE = $(SIM_TOOL) sim
+SIM = $(SIMULATE)
 
 # Equivalence of the last netlist of the flow with the RTL, scan held off and its outputs left out.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
