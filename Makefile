@@ -1,7 +1,6 @@
 # MAUVE-RMW build
 
 include tools/tools.mk
--include mk/model.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := build/flow
@@ -169,12 +168,27 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# The whole sign-off, from the routed design
+# The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the own checks
 signoff:
+	$(MAKE) gds views
 	signoff run signoff/mauve_rmw.toml
+	$(MAKE) own-checks
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(FLOW) $(CI)
+
+# Layout, netlist and constraints that the own sign-off checks read
+CHECK_PLACED_DEF := $(FLOW)/place/place.def
+CHECK_FINAL_DEF := $(FLOW)/final/mauve_rmw.def
+CHECK_NETLIST := $(FLOW)/final/mauve_rmw.v
+CHECK_SPEF_SS := $(FLOW)/final/mauve_rmw_slow.spef
+CHECK_SPEF_TT := $(FLOW)/final/mauve_rmw_typical.spef
+CHECK_SPEF_FF := $(FLOW)/final/mauve_rmw_fast.spef
+
+# Models, back end and own sign-off checks
+-include mk/model.mk
+-include mk/backend.mk
+-include mk/checks.mk

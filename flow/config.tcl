@@ -30,6 +30,9 @@ set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Macros
 set macro_halo 2.16
 set macro_channel_min 6.0
+# SRAM pins lie on the M4 track pitch (0.048 um) counted from the macro origin, so each SRAM's y snaps to
+# 2.16 um, a multiple of both that pitch and the row height. On the row height alone the north row lost pin access.
+set macro_grid 2.16
 
 # Pins
 set pin_layers_horizontal {M4 M6}

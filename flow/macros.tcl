@@ -52,7 +52,7 @@ set pair_width [expr {2 * $wide_width}]
 
 # Share the rest of the width out to four equal bands: west ingress, two channels, east egress
 set band [snap [expr {($core_width - 3 * $pair_width) / 4}] $site_width]
-set north_y [expr {$core_y + [snap [expr {$core_height - $wide_height}] $row_height]}]
+set north_y [expr {$core_y + [snap [expr {$core_height - $wide_height}] $macro_grid]}]
 set south_y $core_y
 puts [format "bands of %.3f um between pairs of %.3f um" $band $pair_width]
 
@@ -70,7 +70,7 @@ lassign [size_of [find_macro u_tag_ram 0]] tag_width tag_height
 lassign [size_of [find_macro u_jb_ram ""]] jb_width jb_height
 set tag_channel [snap [expr {($pair_width - 4 * $tag_width - $jb_width) / 2}] $site_width]
 set x [expr {$core_x + $band}]
-set y [expr {$south_y + [snap [expr {$wide_height + $row_height - 1e-3}] $row_height]}]
+set y [expr {$south_y + $macro_grid * ceil(($wide_height + $row_height) / $macro_grid)}]
 put [find_macro u_tag_ram 0] $x $y R0
 put [find_macro u_tag_ram 1] [expr {$x + $tag_width}] $y MY
 set x [expr {$x + 2 * $tag_width + $tag_channel}]
