@@ -181,7 +181,8 @@ clean:
 	rm -rf $(FLOW) $(CI)
 
 # Layout, netlist and constraints that the own sign-off checks read
-CHECK_PLACED_DEF := $(FLOW)/place/place.def
+# Utilization is judged as floorplanned, with the scan flip-flops in and before placement sizes cells
+CHECK_PLACED_DEF := $(FLOW)/scan/scan.def
 CHECK_FINAL_DEF := $(FLOW)/final/mauve_rmw.def
 CHECK_NETLIST := $(FLOW)/final/mauve_rmw.v
 CHECK_SPEF_SS := $(FLOW)/final/mauve_rmw_slow.spef

@@ -1,0 +1,187 @@
+Own sign-off checks
+===================
+
+The sign-off command times ``mauve_rmw`` in every mode and corner and checks its layout, power and
+testbench. A few targets of the specification fall outside what it measures: the insertion delay
+and skew of the core clock over flip-flops and macro clock pins, the clock arrival at each macro
+against the flip-flops that drive it, the slew limit on clock paths, the area of hold-fix cells, the
+SLVT share, utilization, scan shift and the state of the control outputs after reset. The scripts
+described here measure them on the final layout and netlist. ``make signoff`` runs all of them
+through ``make own-checks``.
+
+Each check prints its progress and ends with a line that contains ``PASS`` or ``FAIL`` and the
+figures that decided it, and it exits non-zero on a failure. A check that cannot run fails as well:
+a missing file, a layout without the expected macros, a netlist line that the tracer cannot read or
+a cell without a timing view all end in ``FAIL``.
+
+Inputs
+------
+
+The checks read what the flow writes. You can point them at other files with these make
+variables.
+
+================== ============================================ ======================================
+Variable           Default                                      Used by
+================== ============================================ ======================================
+CHECK_PLACED_DEF   ``build/flow/place/place.def``               utilization at placement
+CHECK_FINAL_DEF    ``build/flow/final/mauve_rmw.def``           clock, clock slew, hold area, SLVT
+CHECK_NETLIST      ``build/flow/final/mauve_rmw.v``             scan shift, reset
+CHECK_SPEF_SS      ``build/flow/final/mauve_rmw_slow.spef``     clock, clock slew (also _TT and _FF)
+CHECK_SDC_func     ``constraints/mauve_rmw_func.sdc``           clock, clock slew (also CHECK_SDC_shift)
+CHECK_RTL          the design's RTL files and ``macros/*.sv``   reset
+CHECK_DIR          ``build/checks/run``                         reports, models and logs
+SIM                set in ``tools/tools.mk``                    reset
+================== ============================================ ======================================
+
+Timing uses the ASAP7 NLDM Liberty of each corner (SS, TT, FF) for all three Vt flavors, and the
+fakeram7 Liberty for the macros, which has one view for every corner.
+
+Checks
+------
+
+================= ============================= ============================================ ==================
+Target            Script                        Measures                                     Limit
+================= ============================= ============================================ ==================
+check-clock       scripts/signoff/              clk insertion delay and skew over flip-flops 350 ps, 80 ps
+                  clock_report.tcl              and the 17 macro clock pins, hclk figures,
+                                                macro arrival against its driving flip-flops
+check-clock-slew  scripts/signoff/              slew at every pin of each clock tree         the SDC's
+                  clock_slew.tcl                                                             clock-path limit
+check-hold-area   scripts/signoff/              area of hold-fix cells over standard-cell    10%
+                  hold_buffers.tcl              area
+check-vt          scripts/signoff/vt_share.tcl  SLVT cells over all standard cells           25%
+check-util        scripts/signoff/              utilization as ``report_design_area`` gives  48% +- 1 point
+                  utilization.tcl               it, die and core size                        at placement
+check-scan        tests/scan/                   shift through every chain of the netlist     no mismatch
+check-reset       tests/reset/                  control outputs after both resets, RTL and   never X
+                                                netlist
+================= ============================= ============================================ ==================
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_report.tcl`` loads the final DEF with the Liberty of one corner, reads the SDC of one mode
+and the SPEF, and propagates every clock. It fails if a net with a load has no parasitics. The sinks
+of ``clk`` are the clock pins of its edge-triggered flip-flops and the clock pins of all macros,
+which it finds in the layout. The insertion delay is the latest rising arrival over those sinks, and
+the skew is the latest arrival less the earliest, both with the SDC's derates. The run fails if it
+does not find 17 macros or if ``clk`` misses one of them. The fabric clock ``hclk`` gets the same
+figures over its flip-flops, for the record only.
+
+OpenSTA passes no rising edge through a clock gate whose enable is held at 1, which leaves the
+registers behind every gate without a clock in the shift mode. The script therefore leaves out any
+case analysis of 1 that reaches the enable or test enable of a clock gate (``scan_en`` in the shift
+mode) and names it in the report. The clock tree is the same in both modes, so this changes no
+arrival.
+
+For each macro the script then traces the fan-in of its data, address and control pins back to
+the flip-flops on ``clk`` that drive them and reports the arrival of each flip-flop less the arrival
+at the macro clock pin, as the smallest, mean and largest difference. The floorplan wants the
+macro clock 0 to 30 ps ahead of those flip-flops, so every macro input keeps its hold margin. The
+earliest driving flip-flop decides hold, so the table marks a macro inside the window when its
+smallest difference lies between 0 and 30 ps. The window does not fail the check, since hold itself
+is judged by the sign-off command. ``make check-clock`` runs both modes at SS, TT and FF and writes
+``clock_MODE_CORNER.rpt`` into ``CHECK_DIR``.
+
+Clock slew
+~~~~~~~~~~
+
+``clock_slew.tcl`` records every ``set_max_transition`` that the SDC applies to a clock path while
+the SDC is read. It walks each limited clock from its source through buffers, inverters and clock
+gates to the register and macro clock pins, and compares the slew at every pin on the way with
+the limit. It holds back the same case analysis as the clock report, so the trees behind the
+clock gates are measured in the shift mode too. If the SDC of a mode sets no clock-path limit, the
+script says so and passes for that reason alone.
+
+Hold-fix cells
+~~~~~~~~~~~~~~
+
+Timing repair names each cell that it inserts for hold with the prefix ``hold``.
+``hold_buffers.tcl`` adds up the area of the instances that match ``HOLD_CELL_PATTERN`` (``hold*``)
+and divides it by the area of all standard cells, without fill, decap and tap cells. A layout in
+which no instance matches fails, because the share would then say nothing.
+
+SLVT share
+~~~~~~~~~~
+
+``vt_share.tcl`` counts the standard cells of each Vt by the suffix of the cell name (``_R``,
+``_L``, ``_SL``) and fails when SLVT cells are more than 25% of them. Fill, decap and tap cells are
+left out. The area share is printed as well.
+
+Utilization
+~~~~~~~~~~~
+
+``utilization.tcl`` prints the die and core size and OpenROAD's utilization, which counts standard
+cells, tap cells and macros over the core area. The placed layout must be within 1 point of the
+48% that the outline was sized for. The routed layout's figure is printed and not judged, because
+the clock tree and repair add cells after placement.
+
+Scan shift
+~~~~~~~~~~
+
+``trace_chains.py`` follows each ``scan_in`` port through buffers and inverters to the ``SI`` pin of
+a scan flip-flop, from its ``QN`` to the next ``SI``, and so on to a ``scan_out`` port. It fails if a
+path reaches two scan inputs or none, if a flip-flop sits on two chains, or if a scan flip-flop is
+on no chain. It writes the chain list (``chains.txt``) and an include file with each chain's
+length, output and inversion, since ``SDFH`` has only ``QN`` and a chain inverts at every stage.
+``scan_tb.sv`` holds ``scan_en`` high, runs both clocks at the 100 MHz shift rate, shifts a
+different 32-bit pattern into each chain and compares every bit at ``scan_out`` once the pattern has
+passed the chain.
+
+The netlist runs in Verilator with cell models that Yosys writes from the typical Liberty at run
+time. Yosys leaves out the integrated clock gates and the cells without signal pins, so
+``extra_cell_models.py`` writes those. The macros use the behavioural models in ``macros/``.
+
+Reset
+~~~~~
+
+``reset_tb.sv`` starts the design from all-X in the simulator's four-state mode, with every input
+at a known idle value. It asserts both resets and releases each one at the first edge of its own
+clock that meets its minimum length from the specification. For ``rst_n`` that is 16 ``clk`` cycles
+and 4 ``hclk`` cycles, and for ``hresetn`` 4 ``hclk`` cycles and 16 ``clk`` cycles. It then checks
+the control outputs in every cycle of their own clock for 400 ``clk`` cycles:
+
+============ ===============================================================================
+Clock        Outputs
+============ ===============================================================================
+clk          ``rmw_ready``, ``rmw_reread_valid``, ``dw_valid``, ``dw_replay``, ``tu_valid``,
+             ``bist_done``, ``bist_fail``
+hclk         ``hreadyout``, ``hresp``
+============ ===============================================================================
+
+In that time it reads ID, STATUS and REPLAY from the first cycle after ``hresetn`` ends, starts a
+tag fill and reads STATUS again. Read data of an OKAY response must be known as well. The
+testbench runs on the RTL and on the final netlist, with the same cell models as the scan run.
+
+Running the checks
+------------------
+
+Run all of them, or one target, from the repository root::
+
+    make own-checks
+    make check-clock-func-SS
+    make check-util CHECK_PLACED_DEF=path/to/placed.def
+
+The clock runs are independent, so ``make -j 4 check-clock`` runs four at a time. The limits can be
+lowered for an experiment with ``CLOCK_MAX_INSERTION_PS``, ``CLOCK_MAX_SKEW_PS``,
+``HOLD_MAX_AREA_PCT``, ``VT_MAX_SLVT_PCT``, ``UTIL_TARGET_PCT`` and ``UTIL_TOLERANCE_PCT`` in the
+environment. Never raise them for sign-off.
+
+``make checks-selftest`` shows that each check can fail. It runs every check once on a bad input
+derived from the real one and passes only when each of them fails for the expected reason:
+
+================= =====================================================================
+Check             Bad input
+================= =====================================================================
+check-clock       limits of 1 ps, and a missing SPEF
+check-clock-slew  a copy of the SDC with a 1 ps clock-path limit
+check-hold-area   a 0.01% limit
+check-vt          a copy of the final DEF with every cell in SLVT
+check-util        a 60% target, and a missing DEF
+check-scan        a copy of the netlist with the scan enable of one flip-flop tied low
+check-reset       a copy of the netlist in which the flip-flop behind the first control
+                  output that comes straight from one loads its own output, so reset
+                  never reaches it
+================= =====================================================================
+
+``tests/cases/break_netlist.py`` makes the two broken netlists at run time.

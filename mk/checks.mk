@@ -1,0 +1,145 @@
+# Own sign-off checks
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+VERILATOR ?= verilator
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CHECK_DIR ?= build/checks/run
+CHECK_MODES ?= func shift
+CHECK_CORNERS ?= SS TT FF
+
+# Layout, netlist and constraints from the flow
+CHECK_PLACED_DEF ?= build/flow/place/place.def
+CHECK_FINAL_DEF ?= build/flow/final/mauve_rmw.def
+CHECK_NETLIST ?= build/flow/final/mauve_rmw.v
+CHECK_SPEF_SS ?= build/flow/final/mauve_rmw_slow.spef
+CHECK_SPEF_TT ?= build/flow/final/mauve_rmw_typical.spef
+CHECK_SPEF_FF ?= build/flow/final/mauve_rmw_fast.spef
+CHECK_SDC_func ?= constraints/mauve_rmw_func.sdc
+CHECK_SDC_shift ?= constraints/mauve_rmw_shift.sdc
+CHECK_RTL ?= $(filter-out macros/%,$(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))) $(wildcard macros/*.sv)
+
+# Cell models for netlist simulation, from the typical Liberty
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_MODEL_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_MACRO_MODELS = macros/fakeram7_64x256.sv macros/fakeram7_256x32.sv macros/fakeram7_128x64.sv
+CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --x-initial unique --x-assign unique
+
+.PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset \
+  checks-selftest
+
+own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset
+	@echo "own-checks: PASS"
+
+# Clock reports and clock slew, one run a mode and corner
+define check_timing_run
+check-clock-$(1)-$(2):
+	@mkdir -p $$(CHECK_DIR)
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
+	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(CHECK_DIR)/clock_$(1)_$(2).rpt \
+	  $$(OPENROAD) -no_init -exit scripts/signoff/clock_report.tcl
+
+check-clock-slew-$(1)-$(2):
+	@mkdir -p $$(CHECK_DIR)
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
+	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(CHECK_DIR)/clock_slew_$(1)_$(2).rpt \
+	  $$(OPENROAD) -no_init -exit scripts/signoff/clock_slew.tcl
+
+.PHONY: check-clock-$(1)-$(2) check-clock-slew-$(1)-$(2)
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call check_timing_run,$(mode),$(corner)))))
+
+check-clock: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-$(mode)-$(corner)))
+check-clock-slew: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-slew-$(mode)-$(corner)))
+
+# Layout shares and utilization
+check-hold-area:
+	CHECK_DEF=$(CHECK_FINAL_DEF) $(OPENROAD) -no_init -exit scripts/signoff/hold_buffers.tcl
+
+check-vt:
+	CHECK_DEF=$(CHECK_FINAL_DEF) $(OPENROAD) -no_init -exit scripts/signoff/vt_share.tcl
+
+check-util:
+	CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_STAGE=placed $(OPENROAD) -no_init -exit scripts/signoff/utilization.tcl
+	CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=routed $(OPENROAD) -no_init -exit scripts/signoff/utilization.tcl
+
+# Cell models, generated at run time and never committed
+$(CHECK_DIR)/models/cells.v: $(CHECK_MODEL_LIBS)
+	@mkdir -p $(@D)
+	@test -n "$(CHECK_MODEL_LIBS)" || { echo "check-models: FAIL no Liberty in $(CHECK_LIB_DIR)"; exit 1; }
+	@echo "check-models: cell models from $(words $(CHECK_MODEL_LIBS)) Liberty files into $@"
+	@$(YOSYS) -q -p "read_liberty -ignore_miss_func $(CHECK_MODEL_LIBS); write_verilog -noattr $@"
+
+$(CHECK_DIR)/models/extra.v: tests/scan/extra_cell_models.py $(CHECK_MODEL_LIBS)
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/scan/extra_cell_models.py --liberty $(filter %.lib %.gz,$^) --lef $(CHECK_CELL_LEFS) --output $@
+
+CHECK_MODELS = $(CHECK_DIR)/models/cells.v $(CHECK_DIR)/models/extra.v
+
+# Scan shift through every chain of a netlist: $(call run_scan,NETLIST,FOLDER)
+define run_scan
+	@mkdir -p $(2)
+	$(PYTHON) tests/scan/trace_chains.py $(1) --list $(2)/chains.txt --include $(2)/chains.svh
+	@echo "check-scan: building $(1) in $(2)/obj"
+	@$(VERILATOR) $(CHECK_VERILATOR_FLAGS) --top-module scan_tb -I$(2) -Mdir $(2)/obj \
+	  $(CHECK_MODELS) $(CHECK_MACRO_MODELS) $(1) tests/scan/scan_tb.sv > $(2)/verilate.log 2>&1 \
+	  || { tail -20 $(2)/verilate.log; echo "check-scan: FAIL the netlist does not build"; exit 1; }
+	$(2)/obj/Vscan_tb +verilator+rand+reset+2
+endef
+
+check-scan: $(CHECK_MODELS)
+	$(call run_scan,$(CHECK_NETLIST),$(CHECK_DIR)/scan)
+
+# Four-state reset run on the RTL and on the netlist: $(call run_reset,FILES,FOLDER)
+define run_reset
+	@mkdir -p $(2)
+	@test -n "$(SIM)" || { echo "check-reset: FAIL no simulator (SIM is not set)"; exit 1; }
+	@printf '%s\n' $(1) $(abspath tests/reset/reset_tb.sv) > $(2)/files.f
+	cd $(2) && $(SIM) -f files.f --top reset_tb
+endef
+
+check-reset: $(CHECK_MODELS)
+	@for file in $(CHECK_RTL) $(CHECK_NETLIST); do test -r $$file || { echo "check-reset: FAIL cannot read $$file"; exit 1; }; done
+	$(call run_reset,$(abspath $(CHECK_RTL)),$(CHECK_DIR)/reset_rtl)
+	$(call run_reset,$(abspath $(CHECK_MODELS) $(CHECK_MACRO_MODELS) $(CHECK_NETLIST)),$(CHECK_DIR)/reset_netlist)
+
+# Each check once on a bad input, where failing is the expected outcome
+CHECK_BAD = $(CHECK_DIR)/selftest
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIM='$(SIM)'
+EXPECT_FAIL = scripts/signoff/expect_fail.sh
+
+checks-selftest:
+	@mkdir -p $(CHECK_BAD)
+	$(EXPECT_FAIL) check-clock "FAIL mode func corner SS: clk insertion" $(CHECK_BAD)/clock.log \
+	  env CLOCK_MAX_INSERTION_PS=1 CLOCK_MAX_SKEW_PS=1 $(CHECK_MAKE) check-clock-func-SS CHECK_DIR=$(CHECK_BAD)
+	$(EXPECT_FAIL) check-clock "cannot read CHECK_SPEF" $(CHECK_BAD)/clock_spef.log \
+	  $(CHECK_MAKE) check-clock-func-SS CHECK_DIR=$(CHECK_BAD) CHECK_SPEF_SS=$(CHECK_BAD)/missing.spef
+	cp $(CHECK_SDC_func) $(CHECK_BAD)/tight_clock_slew.sdc
+	echo 'set_max_transition 1 -clock_path [all_clocks]' >> $(CHECK_BAD)/tight_clock_slew.sdc
+	$(EXPECT_FAIL) check-clock-slew "clock tree pins over their limit" $(CHECK_BAD)/clock_slew.log \
+	  $(CHECK_MAKE) check-clock-slew-func-SS CHECK_DIR=$(CHECK_BAD) CHECK_SDC_func=$(CHECK_BAD)/tight_clock_slew.sdc
+	$(EXPECT_FAIL) check-hold-area "FAIL hold-fix cells" $(CHECK_BAD)/hold.log \
+	  env HOLD_MAX_AREA_PCT=0.01 $(CHECK_MAKE) check-hold-area
+	sed -e 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /g' $(CHECK_FINAL_DEF) > $(CHECK_BAD)/all_slvt.def
+	$(EXPECT_FAIL) check-vt "FAIL SLVT" $(CHECK_BAD)/vt.log \
+	  $(CHECK_MAKE) check-vt CHECK_FINAL_DEF=$(CHECK_BAD)/all_slvt.def
+	$(EXPECT_FAIL) check-util "FAIL placed layout utilization" $(CHECK_BAD)/util.log \
+	  env UTIL_TARGET_PCT=60 $(CHECK_MAKE) check-util
+	$(EXPECT_FAIL) check-util "cannot read CHECK_DEF" $(CHECK_BAD)/util_def.log \
+	  $(CHECK_MAKE) check-util CHECK_PLACED_DEF=$(CHECK_BAD)/missing.def
+	$(PYTHON) tests/cases/break_netlist.py $(CHECK_NETLIST) $(CHECK_BAD)/scan_enable_low.v --scan-enable-low
+	$(EXPECT_FAIL) check-scan "scan: FAIL" $(CHECK_BAD)/scan.log \
+	  $(CHECK_MAKE) check-scan CHECK_DIR=$(CHECK_BAD) CHECK_NETLIST=$(abspath $(CHECK_BAD)/scan_enable_low.v)
+	$(PYTHON) tests/cases/break_netlist.py $(CHECK_NETLIST) $(CHECK_BAD)/unreset_control.v \
+	  --unreset-output dw_valid rmw_ready tu_valid rmw_reread_valid dw_replay bist_done bist_fail
+	$(EXPECT_FAIL) check-reset "reset: [a-z_]* is X in clk cycle" $(CHECK_BAD)/reset.log \
+	  $(CHECK_MAKE) check-reset CHECK_DIR=$(CHECK_BAD) CHECK_NETLIST=$(abspath $(CHECK_BAD)/unreset_control.v)
+	@echo "checks-selftest: PASS every check failed on its bad input"
