@@ -1,12 +1,18 @@
 # Back-end settings
 
 # Corners
+# The trunk's two largest buffers are SLVT, so that library joins the LVT and RVT ones.
+set clock_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib*]
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clocks
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
@@ -17,7 +23,7 @@ set clock_max_skew 45
 set macro_clock_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_stages 3
 set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+  BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set macro_clock_lead 15
 
 # Repair
@@ -38,7 +44,7 @@ set eco_rounds 2
 set eco_hold_margin 5
 
 # Finish
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules $platform_dir/rcx_patterns.rules
 set spef_corners {slow typical fast}
 

@@ -13,8 +13,14 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 
+# The SLVT trunk buffers' LEF is read after the database, which replaces the libraries read before it
 proc open_database {path} {
+  global clock_lef clock_buffers
   read_db $path
+  if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $clock_lef
+  }
+  unset_dont_use [lsearch -all -inline $clock_buffers *_SL]
   read_constraints
 }
 

@@ -11,6 +11,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Buffer each input that meets logic gates directly, since sign-off wants a buffer at every switching port.
+# The buffers are kept from later repairs, which take out port buffers that gain no time.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB|SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  lappend buffered [$bterm getName]
+}
+puts "port buffers: [llength $buffered] ([lrange $buffered 0 7] ...)"
+
 # Give each SRAM clock pin a short chain of buffers of its own beside the pin. Left alone, the tree builder
 # gives the SRAMs a macro tree that reaches them long before their flip-flops, and thousands of inputs then
 # need hold repair. Behind the chain each SRAM is balanced as a branch of the register tree, and bypassing
@@ -68,8 +86,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Trim each SRAM against the flip-flops that drive it. The buffers between its pin and the register tree
-# stand beside the pin, each driving the next alone, so bypassing some of them or resizing the last moves the
-# pin in steps, while the tree nets keep their loads. The choice that puts the pin nearest the lead at both corners is kept.
+# stand beside the pin, each driving the next alone, so bypassing some of them or resizing the last moves
+# the pin in steps, while the tree nets keep their loads. The choice nearest the lead at both corners is kept.
 proc sram_chain {inst} {
   set chain {}
   set net [[$inst findITerm clk] getNet]
@@ -85,16 +103,18 @@ proc sram_chain {inst} {
   return $chain
 }
 
-# The launching flip-flops' first arrival at each corner is taken once, since trimming an SRAM moves only its pin
+# Score a choice: a corner whose lead leaves the window counts far more than the distance from the lead
 proc sram_lead_miss {inst first} {
   global macro_clock_lead
   estimate_parasitics -placement
+  set outside 0
   set miss 0.0
   foreach corner {slow fast} {
     set lead [expr {[dict get $first $corner] - [clock_arrival [sram_clock_pin $inst] $corner]}]
+    if {$lead < 0 || $lead > 2 * $macro_clock_lead} { incr outside }
     set miss [expr {max($miss, abs($lead - $macro_clock_lead))}]
   }
-  return $miss
+  expr {100.0 * $outside + $miss}
 }
 
 proc try_sram_option {inst first pin net last size} {
@@ -106,6 +126,7 @@ proc try_sram_option {inst first pin net last size} {
 
 proc trim_sram_clock {inst} {
   global macro_clock_sizes
+  # Take the launching flip-flops' first arrival once, since trimming moves only the SRAM's pin
   set launch [sram_launch_pins $inst]
   set first {}
   foreach corner {slow fast} {
@@ -116,21 +137,41 @@ proc trim_sram_clock {inst} {
   set nets [list [$pin getNet]]
   foreach buffer [lrange $chain 0 end-1] { lappend nets [[$buffer findITerm A] getNet] }
 
-  # Choose how many buffers to bypass, then the size of the one that drives the pin
+  # Choose how many buffers to bypass, then try every size of the one that drives the pin, for that bypass
+  # and its neighbours
   set best_miss 1e9
   for {set bypass 0} {$bypass < [llength $chain]} {incr bypass} {
     set last [lindex $chain $bypass]
     set miss [try_sram_option $inst $first $pin [lindex $nets $bypass] $last [[$last getMaster] getName]]
     if {$miss < $best_miss} { set best_bypass $bypass; set best_miss $miss }
   }
+  set best_size [[[lindex $chain $best_bypass] getMaster] getName]
+  set first_bypass [expr {max(0, $best_bypass - 1)}]
+  set last_bypass [expr {min([llength $chain] - 1, $best_bypass + 1)}]
+  for {set bypass $first_bypass} {$bypass <= $last_bypass} {incr bypass} {
+    set buffer [lindex $chain $bypass]
+    set master [$buffer getMaster]
+    foreach size $macro_clock_sizes {
+      set miss [try_sram_option $inst $first $pin [lindex $nets $bypass] $buffer $size]
+      if {$miss < $best_miss} { set best_bypass $bypass; set best_size $size; set best_miss $miss }
+    }
+    $buffer swapMaster $master
+  }
   set net [lindex $nets $best_bypass]
   set last [lindex $chain $best_bypass]
-  set best_size [[$last getMaster] getName]
-  foreach size $macro_clock_sizes {
-    set miss [try_sram_option $inst $first $pin $net $last $size]
-    if {$miss < $best_miss} { set best_size $size; set best_miss $miss }
+  set best_miss [try_sram_option $inst $first $pin $net $last $best_size]
+
+  # Trim further with the size of the buffer ahead of it
+  set ahead [lindex $chain [expr {$best_bypass + 1}]]
+  if {$ahead ne "" && $best_miss > 1.0} {
+    set best_ahead [[$ahead getMaster] getName]
+    foreach size $macro_clock_sizes {
+      $ahead swapMaster [[ord::get_db] findMaster $size]
+      set miss [sram_lead_miss $inst $first]
+      if {$miss < $best_miss} { set best_ahead $size; set best_miss $miss }
+    }
+    $ahead swapMaster [[ord::get_db] findMaster $best_ahead]
   }
-  try_sram_option $inst $first $pin $net $last $best_size
 
   # Remove the bypassed buffers
   foreach buffer [lrange $chain 0 [expr {$best_bypass - 1}]] {
@@ -138,8 +179,8 @@ proc trim_sram_clock {inst} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  puts [format "%s: %d of %d buffers bypassed, %s, %.1f ps off the lead" [$inst getName] $best_bypass [llength $chain] \
-    $best_size $best_miss]
+  puts [format "%s: %d of %d buffers bypassed, %s, %s" [$inst getName] $best_bypass [llength $chain] $best_size \
+    [expr {$best_miss < 100 ? [format "%.1f ps off the lead" $best_miss] : "out of the window"}]]
 }
 
 foreach inst [sram_instances] {

@@ -12,6 +12,18 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Stop here if an SRAM's pins miss the M4 tracks, since detailed routing then finds no way into them
+set block [ord::get_db_block]
+set m4_tracks {}
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] { dict set m4_tracks $y 1 }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_box [[$inst findITerm clk] getBBox]
+  if {![dict exists $m4_tracks [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]} {
+    error "[$inst getName]: pins off the M4 tracks, so the SRAM must move onto the track grid"
+  }
+}
+
 # Route globally, with room kept on the lower layers for pin access
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -15,6 +15,9 @@ foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
 set corner_libs [dict create slow $slow_libs fast $fast_libs typical $typical_libs abstract $slow_libs]
 foreach lib [dict get $corner_libs $view] { read_liberty $lib }
 read_db $final_dir/mauve_rmw.odb
+if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $clock_lef
+}
 
 set ::clock_tree_built 1
 read_sdc $handoff_sdc
