@@ -10,7 +10,7 @@ module mauve_rmw #(
   input hclk,
   input hresetn,
 
-  // west: write channel and read return
+  // West channels
   input wr_valid,
   input [511:0] wr_data,
   input [63:0] wr_be,
@@ -24,7 +24,7 @@ module mauve_rmw #(
   output rmw_reread_valid,
   output [5:0] rmw_reread_seq,
 
-  // east: data-array write and tag-store update
+  // East data-array write and tag-store update
   output dw_valid,
   output [511:0] dw_data,
   output [1:0] dw_beat,
@@ -39,7 +39,7 @@ module mauve_rmw #(
   input da_abort,
   input [5:0] da_abort_seq,
 
-  // south: AHB-Lite
+  // South AHB-Lite
   input hsel,
   input [11:0] haddr,
   input [1:0] htrans,
@@ -51,7 +51,7 @@ module mauve_rmw #(
   output [31:0] hrdata,
   output hresp,
 
-  // south: scan and BIST
+  // South scan and BIST
   input scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input [15:0] scan_in,
@@ -62,10 +62,10 @@ module mauve_rmw #(
   output bist_fail
 );
 
-  // chains are stitched in layout, so scan_in has no load before that
+  // Tie the chain outputs, since the chains are stitched in layout
   assign scan_out = 16'd0;
 
-  // control and configuration
+  // Connect control and configuration
   wire [31:0] cfg_clear_color;
   wire [3:0] cfg_retry_limit;
   wire fill_start;
@@ -118,7 +118,7 @@ module mauve_rmw #(
     .ready(rmw_ready)
   );
 
-  // memory BIST
+  // Connect the memory BIST
   wire bist_en;
   wire [7:0] bist_addr;
   wire bist_we;
@@ -148,7 +148,7 @@ module mauve_rmw #(
     .bist_error(bist_error)
   );
 
-  // functional macro ports
+  // Connect the core
   wire [3:0] tag_ce;
   wire [3:0] tag_we;
   wire [31:0] tag_addr;
@@ -234,7 +234,7 @@ module mauve_rmw #(
     .jb_rdata(jb_rdata)
   );
 
-  // merge buffer: group g in macros 4g to 4g+3
+  // Place merge-buffer group g in macros 4g to 4g+3
   for (genvar i = 0; i < 8; i++) begin : u_mb_ram
     rmw_sram_64x256 u_sram (
       .clk(clk),
@@ -253,7 +253,7 @@ module mauve_rmw #(
     );
   end
 
-  // journal write data
+  // Keep journal write data
   for (genvar i = 0; i < 4; i++) begin : u_jd_ram
     rmw_sram_64x256 u_sram (
       .clk(clk),
@@ -272,7 +272,7 @@ module mauve_rmw #(
     );
   end
 
-  // compression-tag store
+  // Keep the compression-tag store
   for (genvar i = 0; i < 4; i++) begin : u_tag_ram
     rmw_sram_256x32 u_sram (
       .clk(clk),
@@ -291,7 +291,7 @@ module mauve_rmw #(
     );
   end
 
-  // journal byte enables
+  // Keep journal byte enables
   rmw_sram_128x64 u_jb_ram (
     .clk(clk),
     .ce(jb_ce),

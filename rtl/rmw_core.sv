@@ -6,7 +6,7 @@ module rmw_core (
   input scan_en,
   input ready,
 
-  // west
+  // West channels
   input wr_valid,
   input [511:0] wr_data,
   input [63:0] wr_be,
@@ -19,7 +19,7 @@ module rmw_core (
   output rmw_reread_valid,
   output [5:0] rmw_reread_seq,
 
-  // east
+  // East ports
   output dw_valid,
   output [511:0] dw_data,
   output [1:0] dw_beat,
@@ -34,14 +34,14 @@ module rmw_core (
   input da_abort,
   input [5:0] da_abort_seq,
 
-  // configuration and fill
+  // Configuration and fill
   input [31:0] cfg_clear_color,
   input [3:0] cfg_retry_limit,
   input fill_start,
   output fill_busy,
   output fill_done,
 
-  // events and status
+  // Events and status
   output evt_poison,
   output evt_abort,
   output evt_replay,
@@ -51,21 +51,21 @@ module rmw_core (
   output stat_fault_pending,
   output [1:0] stat_replay_state,
 
-  // tag store
+  // Tag store
   output [3:0] tag_ce,
   output [3:0] tag_we,
   output [31:0] tag_addr,
   output [127:0] tag_wdata,
   input [127:0] tag_rdata,
 
-  // merge buffer
+  // Merge buffer
   output [7:0] mb_ce,
   output [7:0] mb_we,
   output [47:0] mb_addr,
   output [2047:0] mb_wdata,
   input [2047:0] mb_rdata,
 
-  // journal
+  // Journal
   output [3:0] jd_ce,
   output [3:0] jd_we,
   output [23:0] jd_addr,
@@ -82,7 +82,7 @@ module rmw_core (
   localparam KIND_RESENT = 2'd1;
   localparam KIND_JOURNAL = 2'd2;
 
-  // used beats of a stored state
+  // Map a state to its used beats
   function automatic [3:0] used_beats(input [3:0] state);
     case (state)
       4'd1: used_beats = 4'b0001;
@@ -94,7 +94,7 @@ module rmw_core (
     endcase
   endfunction
 
-  // unpack mode of a stored state
+  // Map a state to its unpack mode
   function automatic [2:0] unpack_mode(input [3:0] state);
     if (state == 4'd0) begin
       unpack_mode = 3'd0;
@@ -107,7 +107,7 @@ module rmw_core (
     end
   endfunction
 
-  // ingress
+  // Take in the west channels
   wire tag_read;
   wire [12:0] tag_read_tile;
   wire job_create;
@@ -119,10 +119,18 @@ module rmw_core (
   wire [511:0] journal_write_data;
   wire [63:0] journal_write_enables;
   wire [31:0] awaited;
+  wire [127:0] states;
+  wire [3:0] live_state;
+  wire create_found;
+  wire [5:0] create_source;
   wire pass_start;
   wire pass_resent;
   wire [5:0] pass_seq;
-  wire pass_live_state;
+  wire [3:0] pass_state;
+  wire pass_found;
+  wire [5:0] pass_source;
+  wire stream_active;
+  wire [1:0] stream_group;
   wire [511:0] old_beat;
   wire old_poison;
   wire [511:0] write_beat;
@@ -156,10 +164,18 @@ module rmw_core (
     .journal_data(journal_write_data),
     .journal_enables(journal_write_enables),
     .awaited(awaited),
+    .states(states),
+    .live_state(live_state),
+    .live_found(create_found),
+    .live_source(create_source),
     .pass_start(pass_start),
     .pass_resent(pass_resent),
     .pass_seq(pass_seq),
-    .pass_live_state(pass_live_state),
+    .pass_state(pass_state),
+    .pass_found(pass_found),
+    .pass_source(pass_source),
+    .stream_active(stream_active),
+    .stream_group(stream_group),
     .old_beat(old_beat),
     .old_poison(old_poison),
     .write_beat(write_beat),
@@ -169,8 +185,7 @@ module rmw_core (
     .protocol_error(ingress_error)
   );
 
-  // tag store
-  wire [3:0] live_state;
+  // Read and update the tag store
   wire tag_write;
   wire [12:0] tag_write_tile;
   wire [3:0] tag_write_state;
@@ -194,12 +209,12 @@ module rmw_core (
     .ram_rdata(tag_rdata)
   );
 
-  // job table and egress
+  // Job table and egress wires
   wire window_error;
   wire window_open;
   wire [5:0] oldest;
-  wire [5:0] oldest_next;
-  wire retire_hold;
+  wire retiring;
+  wire retiring_due;
   wire [31:0] dependent;
   wire [4:0] candidate_slot;
   wire candidate_ready;
@@ -207,6 +222,8 @@ module rmw_core (
   wire candidate_zero;
   wire late_next;
   wire fault_pending;
+  wire [5:0] oldest_faulted;
+  wire [1:0] replay_state;
   wire resend_pending;
   wire resend_event;
   wire [5:0] next_commit;
@@ -214,7 +231,6 @@ module rmw_core (
   wire abort_taken;
   wire [5:0] abort_taken_seq;
   wire [5:0] unsent_after;
-  wire abort_accept;
   wire abort_error;
   wire rollback;
   wire [5:0] rollback_seq;
@@ -236,12 +252,14 @@ module rmw_core (
   wire pack_late;
   wire pack_cancel;
   wire [511:0] pack_data;
-  wire [511:0] forward_pixels;
+  wire [511:0] hold_even;
+  wire [511:0] hold_odd;
+  wire [511:0] forward_data;
   wire [511:0] journal_data;
   wire [63:0] journal_enables;
   wire journal_conflict;
 
-  // pass stages: stage 1 is formed here, stages 2 to 10 are registers
+  // Hold passes in stages 2 to 10, stage 1 is formed below
   reg stage_valid [2:10];
   reg [1:0] stage_kind [2:10];
   reg [5:0] stage_seq [2:10];
@@ -255,7 +273,7 @@ module rmw_core (
   reg [3:0] stage_issued [2:10];
   reg [3:0] stage_state [2:10];
 
-  // current view of every stage
+  // Give every stage one view
   reg view_valid [1:10];
   reg [1:0] view_kind [1:10];
   reg [5:0] view_seq [1:10];
@@ -269,28 +287,27 @@ module rmw_core (
   reg [3:0] view_issued [1:10];
   reg [3:0] view_state [1:10];
 
-  // journal merges from the replay engine
+  // Take journal merges from the replay engine
   wire launch_valid;
   wire [5:0] launch_seq;
   wire [5:0] launch_source;
   wire launch_zero;
 
-  // job table lookups
-  wire classify_found;
-  wire [5:0] classify_source;
+  // Look up the job table
   wire classify_blocked;
-  wire [3:0] slot_state;
 
-  wire [3:0] first_state = pass_live_state ? live_state : slot_state;
+  wire [3:0] first_state = pass_state;
   wire [3:0] first_used = used_beats(first_state);
+  wire first_found = pass_found;
+  wire [5:0] first_source = pass_source;
 
   always_comb begin
     view_valid[1] = pass_start || launch_valid;
     view_kind[1] = pass_start ? (pass_resent ? KIND_RESENT : KIND_NEW) : KIND_JOURNAL;
     view_seq[1] = pass_start ? pass_seq : launch_seq;
-    view_forward[1] = !pass_start && !launch_zero;
+    view_forward[1] = pass_start ? !pass_resent && first_found : !launch_zero;
     view_zero[1] = !pass_start && launch_zero;
-    view_source[1] = launch_source;
+    view_source[1] = pass_start ? first_source : launch_source;
     view_cancel[1] = 1'b0;
     view_unreadable[1] = 1'b0;
     view_used[1] = pass_start ? first_used : 4'd0;
@@ -311,22 +328,40 @@ module rmw_core (
       view_issued[k] = stage_issued[k];
       view_state[k] = stage_state[k];
     end
-    // old-line source of a new job, decided in c2
-    if (stage_kind[2] == KIND_NEW) begin
-      view_forward[2] = classify_found;
-      view_source[2] = classify_source;
-    end
   end
 
-  // dependent job: its source has not merged
-  wire mark_dependent = view_valid[2] && view_kind[2] == KIND_NEW && !view_cancel[2] && classify_found && classify_blocked;
+  // Mark a job dependent in c2 while its source has not merged
+  wire mark_dependent = view_valid[2] && view_kind[2] == KIND_NEW && !view_cancel[2] && view_forward[2] && classify_blocked;
   wire unreadable_now = view_valid[2] && view_kind[2] != KIND_JOURNAL && !view_forward[2] && view_state[2] >= 4'd6;
 
-  // poison of the used beats, final in c4
+  // Decide the fault in c4 from poison on used beats
   wire fault = view_valid[4] && view_kind[4] != KIND_JOURNAL && !view_cancel[4] && !view_forward[4]
                && (view_poisoned[4] || (old_poison && view_used[4][3]));
 
-  // forwarding reads: oldest pass first, groups in order, due by c4+g
+  // Pass events to the job table a cycle later
+  reg dependent_event;
+  reg [4:0] dependent_slot;
+  reg fault_event;
+  reg [5:0] fault_seq;
+  reg missed_event;
+  reg [4:0] missed_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dependent_event <= 1'b0;
+      fault_event <= 1'b0;
+      missed_event <= 1'b0;
+    end else begin
+      dependent_event <= mark_dependent;
+      fault_event <= fault;
+      missed_event <= slot_missed;
+    end
+    dependent_slot <= view_seq[2][4:0];
+    fault_seq <= view_seq[4];
+    missed_slot <= view_seq[8][4:0];
+  end
+
+  // Schedule forwarding reads, oldest pass first and groups in order, each due by c4+g
   // A read at its deadline goes straight to the merge, an earlier one into holding entry g[0].
   reg forward_request;
   reg [5:0] forward_source;
@@ -353,14 +388,14 @@ module rmw_core (
         end
       end
     end
-    // source group not yet written
+    // Wait for the source group to be written
     source_busy = 1'b0;
     for (int j = 1; j <= 8; j++) begin
       if (view_valid[j] && view_seq[j] == forward_source && j < 6 + 32'(forward_group)) begin
         source_busy = 1'b1;
       end
     end
-    // an entry may be read again if its group merges by the cycle after
+    // Reuse an entry once its group merges by the cycle after the read
     entry_busy = 2'd0;
     for (int j = 2; j <= 8; j++) begin
       for (int h = 0; h < 4; h++) begin
@@ -373,7 +408,7 @@ module rmw_core (
     forward_due = forward_head && 32'(forward_stage) == 4 + 32'(forward_group);
   end
 
-  // journal reads in c3+g for merges from the journal
+  // Read the journal in c3+g for merges from it
   reg journal_read;
   reg [4:0] journal_read_slot;
   reg [1:0] journal_read_beat;
@@ -391,10 +426,10 @@ module rmw_core (
     end
   end
 
-  // a journal merge gives way to any arriving beat and is dropped
+  // Drop a journal merge when any beat arrives
   wire squash = beat_seen || journal_conflict;
 
-  // stage registers
+  // Advance the stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 2; k <= 10; k++) begin
@@ -418,19 +453,19 @@ module rmw_core (
       stage_issued[k] <= view_issued[k - 1];
       stage_state[k] <= view_state[k - 1];
     end
-    // classification in c2
+    // Classify in c2
     if (mark_dependent) begin
       stage_cancel[3] <= 1'b1;
     end
     stage_unreadable[3] <= unreadable_now;
-    // poison of beats 1 and 2
+    // Collect poison of beats 1 and 2
     for (int k = 3; k <= 4; k++) begin
       stage_poisoned[k] <= view_poisoned[k - 1] || (old_poison && view_used[k - 1][k - 2]);
     end
     if (fault) begin
       stage_cancel[5] <= 1'b1;
     end
-    // forwarding reads issued
+    // Record issued forwarding reads
     if (forward_grant) begin
       for (int k = 2; k <= 7; k++) begin
         if (forward_stage == 4'(k)) begin
@@ -440,7 +475,7 @@ module rmw_core (
     end
   end
 
-  // unpack: old line of a new or re-sent return
+  // Unpack the old line of a new or re-sent return
   reg [7:0] unpack_codes_held;
   reg [31:0] unpack_bases_held;
   reg [2:0] unpack_mode_held;
@@ -456,15 +491,12 @@ module rmw_core (
   end
 
   reg unpack_valid;
-  reg [1:0] unpack_group;
 
   always_comb begin
     unpack_valid = 1'b0;
-    unpack_group = 2'd0;
     for (int k = 1; k <= 4; k++) begin
       if (view_valid[k] && view_kind[k] != KIND_JOURNAL) begin
         unpack_valid = 1'b1;
-        unpack_group = 2'(k - 1);
       end
     end
   end
@@ -476,10 +508,10 @@ module rmw_core (
     .clk(clk),
     .enable(1'b1),
     .in_valid(unpack_valid),
-    .in_group(unpack_group),
-    .in_mode(pass_start ? unpack_mode(first_state) : unpack_mode_held),
-    .in_codes(pass_start ? old_beat[7:0] : unpack_codes_held),
-    .in_bases(pass_start ? old_beat[39:8] : unpack_bases_held),
+    .in_group(stream_group),
+    .in_mode(stream_active ? unpack_mode_held : unpack_mode(first_state)),
+    .in_codes(stream_active ? unpack_codes_held : old_beat[7:0]),
+    .in_bases(stream_active ? unpack_bases_held : old_beat[39:8]),
     .in_clear_color(cfg_clear_color),
     .in_beat(old_beat),
     .in_prev_beat(previous_old_beat),
@@ -490,47 +522,54 @@ module rmw_core (
     .out_pixels(unpack_pixels)
   );
 
-  // merge in c5+g, written to the merge buffer in the same cycle
+  // Merge group g in c5+g and write it to the merge buffer in the same cycle.
+  // The controls are registered a cycle ahead from stages 4 to 7, with that cycle's fault and drop.
   reg merge_active;
   reg merge_write;
   reg merge_first;
   reg [5:0] merge_seq;
   reg [1:0] merge_group;
+  reg [2:0] merge_old_next;
+  reg merge_journal_next;
 
-  always_comb begin
-    merge_active = 1'b0;
-    merge_write = 1'b0;
-    merge_first = 1'b0;
-    merge_seq = 6'd0;
-    merge_group = 2'd0;
-    for (int k = 5; k <= 8; k++) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_active <= 1'b0;
+      merge_write <= 1'b0;
+    end else begin
+      merge_active <= 1'b0;
+      merge_write <= 1'b0;
+      for (int k = 4; k <= 7; k++) begin
+        if (view_valid[k] && !(view_kind[k] == KIND_JOURNAL && squash)) begin
+          merge_active <= 1'b1;
+          merge_write <= !view_cancel[k] && !(k == 4 && fault);
+        end
+      end
+    end
+    merge_first <= 1'b0;
+    merge_seq <= 6'd0;
+    merge_group <= 2'd0;
+    for (int k = 4; k <= 7; k++) begin
       if (view_valid[k]) begin
-        merge_active = 1'b1;
-        merge_write = !view_cancel[k];
-        merge_first = k == 5;
-        merge_seq = view_seq[k];
-        merge_group = 2'(k - 5);
+        merge_first <= k == 4;
+        merge_seq <= view_seq[k];
+        merge_group <= 2'(k - 4);
       end
     end
   end
 
-  // data selects for the next merge, registered ahead of their 512-bit fanout
-  reg [1:0] merge_old;
-  reg merge_journal;
-  reg merge_entry;
-  reg merge_from_hold;
-
-  always_ff @(posedge clk) begin
-    merge_old <= 2'd0;
-    merge_journal <= 1'b0;
-    merge_entry <= 1'b0;
-    merge_from_hold <= 1'b0;
+  // Pick the old-line source of the next merge (unpacked, holding entry 0 or 1, read data or zero)
+  always_comb begin
+    merge_old_next = 3'd0;
+    merge_journal_next = 1'b0;
     for (int k = 4; k <= 7; k++) begin
       if (view_valid[k]) begin
-        merge_old <= view_zero[k] ? 2'd2 : (view_forward[k] ? 2'd1 : 2'd0);
-        merge_journal <= view_kind[k] != KIND_NEW;
-        merge_entry <= 1'(k - 4);
-        merge_from_hold <= view_issued[k][k - 4];
+        merge_journal_next = view_kind[k] != KIND_NEW;
+        if (view_zero[k]) begin
+          merge_old_next = 3'd4;
+        end else if (view_forward[k]) begin
+          merge_old_next = view_issued[k][k - 4] ? 3'(1 + (k - 4) % 2) : 3'd3;
+        end
       end
     end
   end
@@ -542,14 +581,19 @@ module rmw_core (
     .scan_en(scan_en),
     .unpack_valid(unpack_out_valid),
     .unpack_pixels(unpack_pixels),
-    .old_select(merge_old),
-    .forward_pixels(forward_pixels),
-    .new_data(merge_journal ? journal_data : write_beat),
-    .new_enables(merge_journal ? journal_enables : write_enables),
+    .old_next(merge_old_next),
+    .journal_next(merge_journal_next),
+    .hold_even(hold_even),
+    .hold_odd(hold_odd),
+    .read_data(forward_data),
+    .write_data(write_beat),
+    .write_enables(write_enables),
+    .journal_data(journal_data),
+    .journal_enables(journal_enables),
     .merged_pixels(merged_pixels)
   );
 
-  // minimum and maximum, copied at the end of c9
+  // Copy the minimum and maximum at the end of c9
   wire [31:0] range_min;
   wire [31:0] range_max;
   reg [31:0] copy_min;
@@ -572,7 +616,7 @@ module rmw_core (
     end
   end
 
-  // widths, bases and state in c10
+  // Choose widths, bases and state in c10
   wire [7:0] choice_codes;
   wire [31:0] choice_bases;
   wire [3:0] choice_state;
@@ -610,7 +654,7 @@ module rmw_core (
     .read_poison(header_poison)
   );
 
-  // journal
+  // Keep the journal
   rmw_journal u_journal (
     .clk(clk),
     .scan_en(scan_en),
@@ -637,8 +681,7 @@ module rmw_core (
     .enable_rdata(jb_rdata)
   );
 
-  // merge buffer
-
+  // Run the merge buffer
   rmw_merge_buffer u_merge_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -658,9 +701,9 @@ module rmw_core (
     .forward_group(forward_group),
     .forward_due(forward_due),
     .forward_grant(forward_grant),
-    .merge_entry(merge_entry),
-    .merge_from_hold(merge_from_hold),
-    .forward_pixels(forward_pixels),
+    .hold_even(hold_even),
+    .hold_odd(hold_odd),
+    .forward_data(forward_data),
     .ram_ce(mb_ce),
     .ram_we(mb_we),
     .ram_addr(mb_addr),
@@ -668,22 +711,22 @@ module rmw_core (
     .ram_rdata(mb_rdata)
   );
 
-  // job table
+  // Track the jobs
   rmw_job_table u_job_table (
     .clk(clk),
     .rst_n(rst_n),
     .retry_limit(cfg_retry_limit),
+    .probe_tile(tag_read_tile),
     .create(job_create),
     .create_seq(job_seq),
     .create_tile(job_tile),
     .create_state(live_state),
     .window_error(window_error),
-    .classify_slot(view_seq[2][4:0]),
-    .classify_found(classify_found),
-    .classify_source(classify_source),
+    .create_found(create_found),
+    .create_source(create_source),
+    .classify_source(view_source[2]),
     .classify_blocked(classify_blocked),
-    .state_slot(pass_seq[4:0]),
-    .slot_state(slot_state),
+    .states(states),
     .awaited(awaited),
     .poison_seq(view_source[10]),
     .poison_bit(source_poison),
@@ -691,10 +734,10 @@ module rmw_core (
     .seq_tile(tile),
     .merged_slot(next_commit[4:0]),
     .slot_merged(next_merged),
-    .mark_dependent(mark_dependent),
-    .mark_slot(view_seq[2][4:0]),
-    .fault(fault),
-    .fault_seq(view_seq[4]),
+    .mark_dependent(dependent_event),
+    .mark_slot(dependent_slot),
+    .fault(fault_event),
+    .fault_seq(fault_seq),
     .resent_start(pass_start && pass_resent),
     .resent_slot(pass_seq[4:0]),
     .journal_commit(view_valid[7] && view_kind[7] == KIND_JOURNAL && !view_cancel[7] && !squash),
@@ -702,13 +745,12 @@ module rmw_core (
     .complete(complete),
     .complete_seq(view_seq[10]),
     .complete_poison(complete_poison),
-    .slot_missed(slot_missed),
-    .slot_missed_slot(view_seq[8][4:0]),
+    .slot_missed(missed_event),
+    .slot_missed_slot(missed_slot),
     .sent_first(sent_first),
     .sent_first_slot(sent_first_slot),
     .sent_last(sent_last),
     .sent_last_seq(sent_last_seq),
-    .retire_hold(retire_hold),
     .abort_taken(abort_taken),
     .abort_taken_seq(abort_taken_seq),
     .next_unsent(unsent_after),
@@ -722,7 +764,8 @@ module rmw_core (
     .resend_event(resend_event),
     .window_open(window_open),
     .oldest(oldest),
-    .oldest_next(oldest_next),
+    .retiring(retiring),
+    .retiring_due(retiring_due),
     .dependent(dependent),
     .candidate_slot(candidate_slot),
     .candidate_ready(candidate_ready),
@@ -730,26 +773,28 @@ module rmw_core (
     .candidate_zero(candidate_zero),
     .late_next(late_next),
     .fault_pending(fault_pending),
-    .oldest_faulted(stat_oldest_seq),
+    .oldest_faulted(oldest_faulted),
     .resend_pending(resend_pending)
   );
 
-  // late sends wait for merge writes that meet their reads
-  reg next_blocked;
+  // Hold a late send whose reads would meet a merge write, worked out a cycle ahead for both groups.
+  // A pass that enters stage 1 in the send's first cycle writes too late to meet its reads.
+  reg [1:0] blocked_group;
 
-  always_comb begin
-    next_blocked = 1'b0;
-    for (int k = 1; k <= 8; k++) begin
+  always_ff @(posedge clk) begin
+    blocked_group <= 2'b00;
+    for (int j = 1; j <= 7; j++) begin
       for (int g = 0; g < 4; g++) begin
-        if (view_valid[k] && !view_cancel[k] && view_seq[k][0] == next_commit[0]
-            && g + 4 - k >= 0 && g + 4 - k <= 3 && ((g + 4 - k) % 2) == (g % 2)) begin
-          next_blocked = 1'b1;
+        if (view_valid[j] && !view_cancel[j] && g + 3 - j >= 0 && g + 3 - j <= 3 && ((g + 3 - j) % 2) == (g % 2)) begin
+          blocked_group[view_seq[j][0]] <= 1'b1;
         end
       end
     end
   end
 
-  // replay engine
+  wire next_blocked = blocked_group[next_commit[0]];
+
+  // Launch journal merges
   reg pipeline_busy;
   reg journal_busy;
 
@@ -787,12 +832,31 @@ module rmw_core (
     .fault_pending(fault_pending),
     .journal_busy(journal_busy),
     .resend_pending(resend_pending),
-    .replay_state(stat_replay_state)
+    .replay_state(replay_state)
   );
 
-  assign stat_fault_pending = fault_pending;
+  // Register the status for the mirror
+  reg fault_pending_held;
+  reg [5:0] oldest_faulted_held;
+  reg [1:0] replay_state_held;
 
-  // egress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_pending_held <= 1'b0;
+      oldest_faulted_held <= 6'd0;
+      replay_state_held <= 2'd0;
+    end else begin
+      fault_pending_held <= fault_pending;
+      oldest_faulted_held <= oldest_faulted;
+      replay_state_held <= replay_state;
+    end
+  end
+
+  assign stat_fault_pending = fault_pending_held;
+  assign stat_oldest_seq = oldest_faulted_held;
+  assign stat_replay_state = replay_state_held;
+
+  // Send on the east ports
   wire pack_valid;
   wire [1:0] pack_in_group;
   wire pack_compressed;
@@ -824,7 +888,8 @@ module rmw_core (
     .window_open(window_open),
     .first_seq(oldest),
     .oldest(oldest),
-    .oldest_next(oldest_next),
+    .retiring(retiring),
+    .retiring_due(retiring_due),
     .slot_candidate(view_valid[8] && !view_cancel[8] && view_kind[8] == KIND_NEW),
     .slot_seq(view_seq[8]),
     .slot_missed(slot_missed),
@@ -858,9 +923,7 @@ module rmw_core (
     .out_data(out_data),
     .da_abort(da_abort),
     .da_abort_seq(da_abort_seq),
-    .abort_accept(abort_accept),
     .abort_error(abort_error),
-    .retire_hold(retire_hold),
     .abort_taken(abort_taken),
     .abort_taken_seq(abort_taken_seq),
     .unsent_after(unsent_after),
@@ -884,12 +947,12 @@ module rmw_core (
     .tu_state(tu_state)
   );
 
-  // tag store update with beat 0
+  // Update the tag store with beat 0
   assign tag_write = tu_valid;
   assign tag_write_tile = dw_tile;
   assign tag_write_state = tu_state;
 
-  // events to the counters, registered away from the ports
+  // Register events to the counters
   reg abort_event;
   reg protocol_event;
 
@@ -898,7 +961,7 @@ module rmw_core (
       abort_event <= 1'b0;
       protocol_event <= 1'b0;
     end else begin
-      abort_event <= abort_accept;
+      abort_event <= abort_taken;
       protocol_event <= ingress_error || window_error || abort_error || (complete && view_unreadable[10]);
     end
   end

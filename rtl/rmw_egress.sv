@@ -4,13 +4,14 @@ module rmw_egress (
   input clk,
   input rst_n,
 
-  // window
+  // Window
   input window_open,
   input [5:0] first_seq,
   input [5:0] oldest,
-  input [5:0] oldest_next,
+  input retiring,
+  input retiring_due,
 
-  // in-slot candidate in c8, header from the width choice in c10 to c13
+  // In-slot candidate in c8, header from the width choice in c10 to c13
   input slot_candidate,
   input [5:0] slot_seq,
   output slot_missed,
@@ -19,12 +20,12 @@ module rmw_egress (
   input [3:0] slot_state,
   input slot_poison,
 
-  // late send of the next job
+  // Late send of the next job
   output reg [5:0] next_commit,
   input next_merged,
   input next_blocked,
 
-  // header table and tile for a late send
+  // Header table and tile for a late send
   output [4:0] header_slot,
   input [7:0] header_codes,
   input [31:0] header_bases,
@@ -33,14 +34,14 @@ module rmw_egress (
   output [5:0] tile_seq,
   input [12:0] tile,
 
-  // merge-buffer reads, group g in P+g
+  // Merge-buffer reads, group g in P+g
   output pack_read,
   output [5:0] pack_seq,
   output [1:0] pack_group,
   output pack_late,
   input pack_cancel,
 
-  // pack unit, group g in P+1+g, beat 0 out in P+7
+  // Pack unit, group g in P+1+g, beat 0 out in P+7
   output reg pack_valid,
   output reg [1:0] pack_in_group,
   output pack_compressed,
@@ -51,28 +52,26 @@ module rmw_egress (
   input out_last,
   input [511:0] out_data,
 
-  // abort
+  // Abort
   input da_abort,
   input [5:0] da_abort_seq,
-  output abort_accept,
   output abort_error,
-  output retire_hold,
-  output reg abort_taken,
-  output reg [5:0] abort_taken_seq,
+  output abort_taken,
+  output [5:0] abort_taken_seq,
   output [5:0] unsent_after,
   output rollback,
   output [5:0] rollback_seq,
 
-  // send events, one cycle after the port cycle
+  // Send events a cycle after the port cycle
   output reg sent_first,
   output reg [4:0] sent_first_slot,
   output reg sent_last,
   output reg [5:0] sent_last_seq,
 
-  // late writes
+  // Late writes
   input late_next,
 
-  // east ports
+  // East ports
   output dw_valid,
   output [511:0] dw_data,
   output [1:0] dw_beat,
@@ -88,38 +87,55 @@ module rmw_egress (
 
   reg started;
   reg [5:0] next_unsent;
+  wire first_now = tu_valid;
 
-  // position of a sequence number in the window
+  // Place a sequence number in the window
   function automatic [5:0] position(input [5:0] seq, input [5:0] base);
     position = seq - base;
   endfunction
 
-  // abort acceptance in the port cycle from registered masks, actions one cycle later
+  wire abort_seen;
+
+  // Check an abort against the sent mask in the port cycle. It is judged against the abort
+  // before it in the next cycle, which is also the cycle of its actions.
   reg [63:0] sent_mask;
-  reg [63:0] taken_mask;
-  wire [5:0] taken_position = position(abort_taken_seq, oldest);
+  reg retired_last;
+  reg [5:0] retired_seq;
+  reg abort_candidate;
+  reg abort_in;
+  reg [5:0] abort_in_seq;
+  reg taken_last;
+  reg [5:0] taken_last_seq;
 
-  always_comb begin
-    for (int e = 0; e < 64; e++) begin
-      taken_mask[e] = abort_taken && position(6'(e), oldest) >= taken_position;
-    end
-  end
-
-  assign abort_accept = da_abort && sent_mask[da_abort_seq] && !taken_mask[da_abort_seq];
-  assign abort_error = da_abort && !abort_accept;
-  assign retire_hold = abort_accept && da_abort_seq == oldest;
+  // The mask is one retirement behind, so the job retiring now and the one retired last cycle are excluded.
+  assign abort_seen = da_abort && sent_mask[da_abort_seq]
+                      && !(retiring_due && da_abort_seq == oldest) && !(retired_last && da_abort_seq == retired_seq);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      abort_taken <= 1'b0;
-      abort_taken_seq <= 6'd0;
+      retired_last <= 1'b0;
+      abort_candidate <= 1'b0;
+      abort_in <= 1'b0;
+      taken_last <= 1'b0;
     end else begin
-      abort_taken <= abort_accept;
-      abort_taken_seq <= da_abort_seq;
+      retired_last <= retiring;
+      abort_candidate <= abort_seen;
+      abort_in <= da_abort;
+      taken_last <= abort_taken;
     end
+    retired_seq <= oldest;
+    abort_in_seq <= da_abort_seq;
+    taken_last_seq <= abort_in_seq;
   end
 
-  // sends from commit until beat 0 leaves
+  wire [5:0] taken_position = position(abort_taken_seq, oldest);
+
+  // Ignore an abort naming a job that the abort before it returned to unsent
+  assign abort_taken = abort_candidate && !(taken_last && position(abort_in_seq, oldest) >= position(taken_last_seq, oldest));
+  assign abort_taken_seq = abort_in_seq;
+  assign abort_error = abort_in && !abort_taken;
+
+  // Describe sends from commit until beat 0 leaves
   reg [3:0] entry_killed;
   reg [5:0] entry_seq [0:3];
   reg [12:0] entry_tile [0:3];
@@ -128,7 +144,7 @@ module rmw_egress (
   reg entry_pending [0:3];
   reg [1:0] entry_next;
 
-  // read phase of the pass being fed
+  // Follow the read phase of the pass being fed
   reg read_valid;
   reg [1:0] read_group;
   reg [5:0] read_seq;
@@ -143,10 +159,25 @@ module rmw_egress (
 
   wire slot_commit = slot_candidate && slot_seq == next_commit && pack_free && !hold_commit;
   assign slot_missed = slot_candidate && !slot_commit;
-  wire late_commit = !slot_candidate && next_merged && !next_blocked && pack_free && !hold_commit;
+  // The next job's merged state is looked up a cycle ahead, so a send waits a cycle after the pointer moves.
+  reg next_ready;
+  reg pointer_moved;
+
+  wire late_commit = !slot_candidate && next_ready && !pointer_moved && !next_blocked && pack_free && !hold_commit;
   wire commit = slot_commit || late_commit;
 
-  // sends killed before their beat 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_ready <= 1'b0;
+      pointer_moved <= 1'b0;
+    end else begin
+      next_ready <= next_merged;
+      pointer_moved <= commit || cancel_now || abort_taken;
+    end
+  end
+
+
+  // Kill sends before their beat 0
   reg [3:0] kill_now;
 
   always_comb begin
@@ -161,7 +192,7 @@ module rmw_egress (
   assign rollback = cancel_now && !abort_taken;
   assign rollback_seq = read_seq;
 
-  // pointers
+  // Move the send pointers
   reg [5:0] commit_next;
   reg [5:0] unsent_next;
 
@@ -198,14 +229,14 @@ module rmw_egress (
       next_commit <= commit_next;
       next_unsent <= unsent_next;
       for (int e = 0; e < 64; e++) begin
-        sent_mask[e] <= (started || window_open) && position(6'(e), oldest_next) < position(unsent_next, oldest_next);
+        sent_mask[e] <= (started || window_open) && position(6'(e), oldest) < position(unsent_next, oldest);
       end
     end
   end
 
   assign unsent_after = first_now ? dw_seq + 6'd1 : next_unsent;
 
-  // read phase
+  // Step the read phase
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -243,7 +274,7 @@ module rmw_egress (
   assign pack_group = read_group;
   assign pack_late = read_late;
 
-  // pack input one cycle behind the reads
+  // Feed the pack one cycle behind the reads
   reg feed_late;
 
   always_ff @(posedge clk) begin
@@ -256,7 +287,7 @@ module rmw_egress (
     feed_late <= read_late;
   end
 
-  // header of a late send, read in P
+  // Read the header of a late send in P
   reg [7:0] codes_held;
   reg [31:0] bases_held;
   reg [3:0] state_held;
@@ -276,7 +307,7 @@ module rmw_egress (
     end
   end
 
-  // an in-slot header is valid in P+1 only, so its state is held for P+2 to P+4
+  // An in-slot header is valid in P+1 only, so its state is held for P+2 to P+4.
   reg [3:0] slot_state_held;
 
   always_ff @(posedge clk) begin
@@ -290,7 +321,7 @@ module rmw_egress (
   assign pack_bases = feed_late ? bases_held : slot_bases;
   assign pack_compressed = feed_state >= 4'd1 && feed_state <= 4'd4;
 
-  // descriptor fields, complete in P+1
+  // Complete the descriptor in P+1
   reg [6:0] pass_delay;
   reg [1:0] pass_entry [0:6];
   wire side_load = pass_delay[6];
@@ -326,7 +357,7 @@ module rmw_egress (
   end
 
 
-  // port fields change with the pack output register, in P+6
+  // Change the port fields with the pack output register, in P+6
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,7 +370,7 @@ module rmw_egress (
       dw_replay <= 1'b0;
     end else begin
       pass_delay <= {pass_delay[5:0], commit};
-      dw_replay <= late_next || abort_accept;
+      dw_replay <= late_next || abort_seen;
       if (side_load) begin
         side_enable <= !entry_killed[side_entry] && !kill_now[side_entry];
         dw_poison <= entry_poison[side_entry];
@@ -354,7 +385,7 @@ module rmw_egress (
     end
   end
 
-  // east ports straight from the pack output register
+  // Drive the east ports from the pack output register
   assign dw_valid = out_valid && side_enable;
   assign dw_data = out_data;
   assign dw_beat = out_beat;
@@ -362,7 +393,7 @@ module rmw_egress (
   assign tu_valid = dw_valid && out_beat == 2'd0;
   assign tu_tile = dw_tile;
 
-  // a send that an abort returned to unsent still completes, but its last beat does not count
+  // A send that an abort returned to unsent still completes, but its last beat does not count.
   reg side_aborted;
   wire side_abort_now = abort_taken && position(dw_seq, oldest) >= taken_position;
 
@@ -376,8 +407,7 @@ module rmw_egress (
     end
   end
 
-  // send events, registered for the job table
-  wire first_now = tu_valid;
+  // Register send events for the job table
   wire last_now = dw_valid && out_last && !side_aborted && !side_abort_now;
 
   always_ff @(posedge clk) begin

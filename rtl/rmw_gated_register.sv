@@ -12,7 +12,7 @@ module rmw_gated_register #(
 
   localparam CHUNKS = (WIDTH + 63) / 64;
 
-  // one clock gate per 64 bits
+  // Gate each 64 bits
   for (genvar k = 0; k < CHUNKS; k++) begin : gen_chunk
     localparam LOW = 64 * k;
     localparam SIZE = (WIDTH - LOW) < 64 ? (WIDTH - LOW) : 64;

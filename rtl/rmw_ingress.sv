@@ -6,7 +6,7 @@ module rmw_ingress (
   input scan_en,
   input ready,
 
-  // west ports
+  // West ports
   input wr_valid,
   input [511:0] wr_data,
   input [63:0] wr_be,
@@ -17,44 +17,54 @@ module rmw_ingress (
   input rr_poison,
   input [5:0] rr_seq,
 
-  // tag read in the port cycle of write beat 0
+  // Tag read in the port cycle of write beat 0
   output tag_read,
   output [12:0] tag_read_tile,
 
-  // job header, write beat 0 in the ingress register
+  // Job header with write beat 0 in the ingress register
   output job_create,
   output [5:0] job_seq,
   output [12:0] job_tile,
 
-  // journal write
+  // Journal write
   output journal_write,
   output [4:0] journal_slot,
   output [1:0] journal_beat,
   output [511:0] journal_data,
   output [63:0] journal_enables,
 
-  // jobs that wait for a re-sent return
+  // Jobs waiting for a re-sent return, and stored states
   input [31:0] awaited,
+  input [127:0] states,
 
-  // pass start, stage c1
+  // Lookups of write beat 0 in its ingress cycle
+  input [3:0] live_state,
+  input live_found,
+  input [5:0] live_source,
+
+  // Pass start in c1
   output pass_start,
   output pass_resent,
   output [5:0] pass_seq,
-  output pass_live_state,
+  output [3:0] pass_state,
+  output pass_found,
+  output [5:0] pass_source,
+  output stream_active,
+  output [1:0] stream_group,
 
-  // aligned beats: old line in c1..c4, write data in c5..c8
+  // Old line in c1 to c4, write data in c5 to c8
   output [511:0] old_beat,
   output old_poison,
   output [511:0] write_beat,
   output [63:0] write_enables,
 
-  // activity
+  // Activity
   output beat_seen,
   output quiet,
   output protocol_error
 );
 
-  // port acceptance
+  // Accept beats while ready
   wire wr_accept = wr_valid && ready;
   wire rr_accept = rr_valid && ready;
 
@@ -66,11 +76,11 @@ module rmw_ingress (
   assign tag_read = wr_accept && !wr_active;
   assign tag_read_tile = wr_tile;
 
-  // expected sequence number of the next first return
+  // Expect the next first return
   reg rr_started;
   reg [5:0] rr_expect;
 
-  // beat counters at the port
+  // Count beats at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_count <= 2'd0;
@@ -98,13 +108,14 @@ module rmw_ingress (
   wire wr_gap = wr_active && !wr_accept;
   wire rr_gap = rr_active && !rr_accept;
 
-  // ingress registers at the west edge
+  // Register the west channels
   reg wr_in_valid;
   reg [1:0] wr_in_beat;
   reg rr_in_valid;
   reg [1:0] rr_in_beat;
   reg rr_in_new;
   reg rr_in_awaited;
+  reg [3:0] rr_in_state;
   reg not_ready_beat;
   wire [511:0] wr_in_data;
   wire [63:0] wr_in_enables;
@@ -126,6 +137,7 @@ module rmw_ingress (
     rr_in_beat <= rr_count;
     rr_in_new <= !rr_started || rr_seq == rr_expect;
     rr_in_awaited <= awaited[rr_seq[4:0]];
+    rr_in_state <= states[4 * rr_seq[4:0] +: 4];
   end
 
   rmw_gated_register #(
@@ -153,7 +165,7 @@ module rmw_ingress (
   wire rr_in_poison = rr_in_header[6];
   wire [5:0] rr_in_seq = rr_in_header[5:0];
 
-  // write job header and journal
+  // Take the job header and journal the write
   reg wr_started;
   reg [5:0] wr_expect;
   reg [4:0] wr_current;
@@ -182,7 +194,7 @@ module rmw_ingress (
   assign journal_data = wr_in_data;
   assign journal_enables = wr_in_enables;
 
-  // read-return classification
+  // Classify read returns
   localparam RETURN_NEW = 2'd0;
   localparam RETURN_RESENT = 2'd1;
   localparam RETURN_DROP = 2'd2;
@@ -211,13 +223,12 @@ module rmw_ingress (
     end
   end
 
-  // pairing of the two channels
+  // Pair the two channels
   reg [1:0] wr_waiting;
   reg [1:0] rr_waiting;
-  reg [5:0] wr_queue [0:1];
+  reg [16:0] wr_queue [0:1];
   reg [5:0] rr_queue [0:1];
   reg [1:0] stream_left;
-  reg stream_resent;
   reg [2:0] wr_age;
   reg [2:0] rr_age;
 
@@ -227,7 +238,9 @@ module rmw_ingress (
   wire align = (wr_waiting != 2'd0 || wr_head_now) && (rr_waiting != 2'd0 || rr_head_now) && !stream_busy;
   wire resent_now = rr_first && rr_kind == RETURN_RESENT;
   wire resent_start = resent_now && !stream_busy && !align;
-  wire [5:0] wr_pair_seq = wr_waiting != 2'd0 ? wr_queue[0] : wr_in_seq;
+  wire [16:0] wr_header_now = {live_source, live_found, live_state, wr_in_seq};
+  wire [16:0] wr_pair = wr_waiting != 2'd0 ? wr_queue[0] : wr_header_now;
+  wire [5:0] wr_pair_seq = wr_pair[5:0];
   wire [5:0] rr_pair_seq = rr_waiting != 2'd0 ? rr_queue[0] : rr_in_seq;
   wire pair_error = align && wr_pair_seq != rr_pair_seq;
 
@@ -236,7 +249,6 @@ module rmw_ingress (
       wr_waiting <= 2'd0;
       rr_waiting <= 2'd0;
       stream_left <= 2'd0;
-      stream_resent <= 1'b0;
       wr_age <= 3'd0;
       rr_age <= 3'd0;
     end else begin
@@ -244,7 +256,6 @@ module rmw_ingress (
       rr_waiting <= rr_waiting + 2'(rr_head_now) - 2'(align);
       if (align || resent_start) begin
         stream_left <= 2'd3;
-        stream_resent <= resent_start;
       end else if (stream_busy) begin
         stream_left <= stream_left - 2'd1;
       end
@@ -261,7 +272,7 @@ module rmw_ingress (
     end
   end
 
-  // waiting job queues
+  // Queue waiting channel starts
   always_ff @(posedge clk) begin
     if (align) begin
       wr_queue[0] <= wr_queue[1];
@@ -269,9 +280,9 @@ module rmw_ingress (
     end
     if (wr_head_now) begin
       if (wr_waiting == 2'd0 || (wr_waiting == 2'd1 && align)) begin
-        wr_queue[0] <= wr_in_seq;
+        wr_queue[0] <= wr_header_now;
       end else begin
-        wr_queue[1] <= wr_in_seq;
+        wr_queue[1] <= wr_header_now;
       end
     end
     if (rr_head_now) begin
@@ -287,17 +298,23 @@ module rmw_ingress (
 
   assign pass_start = align || resent_start;
   assign pass_resent = resent_start;
-  assign pass_seq = align ? wr_pair_seq : rr_in_seq;
-  assign pass_live_state = align && wr_waiting == 2'd0;
+  // Choose the pass header without the pairing decision, which comes late in the cycle
+  wire resent_candidate = rr_first && !rr_in_new;
+  assign pass_seq = resent_candidate ? rr_in_seq : wr_pair_seq;
+  assign pass_state = resent_candidate ? rr_in_state : wr_pair[9:6];
+  assign pass_found = !resent_candidate && wr_pair[10];
+  assign pass_source = wr_pair[16:11];
+  assign stream_group = stream_busy ? 2'd0 - stream_left : 2'd0;
+  assign stream_active = stream_busy;
 
-  // old-line beats: bypass when the buffer is empty
+  // Take old-line beats from the buffer head while it holds any
+  // A re-sent return finds the buffer empty, so its beats come straight from the ingress register.
   wire old_active = pass_start || stream_busy;
-  wire old_from_port = resent_start || (stream_busy && stream_resent);
   wire rr_buffer_empty;
   wire [512:0] rr_buffer_head;
   wire rr_new_beat = rr_in_valid && rr_kind == RETURN_NEW;
-  wire rr_pop = old_active && !old_from_port && !rr_buffer_empty;
-  wire rr_push = rr_new_beat && !(old_active && !old_from_port && rr_buffer_empty);
+  wire rr_pop = old_active && !rr_buffer_empty;
+  wire rr_push = rr_new_beat && !(old_active && rr_buffer_empty);
 
   rmw_skew_buffer #(
     .WIDTH(513),
@@ -314,24 +331,23 @@ module rmw_ingress (
     .empty(rr_buffer_empty)
   );
 
-  wire old_from_buffer = !old_from_port && !rr_buffer_empty;
-  assign old_beat = old_from_buffer ? rr_buffer_head[511:0] : rr_in_data;
-  assign old_poison = old_from_buffer ? rr_buffer_head[512] : rr_in_poison;
+  assign old_beat = rr_buffer_empty ? rr_in_data : rr_buffer_head[511:0];
+  assign old_poison = rr_buffer_empty ? rr_in_poison : rr_buffer_head[512];
 
-  // write beats wait until the merge in c5
-  reg [3:0] new_pass_delay;
+  // Hold write beats until the merge in c5+g, moving each into a head register in c4+g
+  reg [2:0] new_pass_delay;
   reg [1:0] write_left;
-  wire write_pop = new_pass_delay[3] || write_left != 2'd0;
+  wire write_fetch = new_pass_delay[2] || write_left != 2'd0;
   wire wr_buffer_empty;
   wire [575:0] wr_buffer_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      new_pass_delay <= 4'd0;
+      new_pass_delay <= 3'd0;
       write_left <= 2'd0;
     end else begin
-      new_pass_delay <= {new_pass_delay[2:0], align};
-      if (new_pass_delay[3]) begin
+      new_pass_delay <= {new_pass_delay[1:0], align};
+      if (new_pass_delay[2]) begin
         write_left <= 2'd3;
       end else if (write_left != 2'd0) begin
         write_left <= write_left - 2'd1;
@@ -341,7 +357,7 @@ module rmw_ingress (
 
   rmw_skew_buffer #(
     .WIDTH(576),
-    .DEPTH(8),
+    .DEPTH(7),
     .INDEX(3)
   ) u_wr_buffer (
     .clk(clk),
@@ -349,15 +365,22 @@ module rmw_ingress (
     .scan_en(scan_en),
     .push(wr_in_valid),
     .push_data({wr_in_enables, wr_in_data}),
-    .pop(write_pop),
+    .pop(write_fetch),
     .head(wr_buffer_head),
     .empty(wr_buffer_empty)
   );
 
-  assign write_beat = wr_buffer_head[511:0];
-  assign write_enables = wr_buffer_head[575:512];
+  rmw_gated_register #(
+    .WIDTH(576)
+  ) u_write_head (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(write_fetch),
+    .d(wr_buffer_head),
+    .q({write_enables, write_beat})
+  );
 
-  // re-sent return slot rule
+  // Check the re-sent return slot
   reg [2:0] start_age;
   reg [2:0] resent_window;
   wire any_first = wr_first || (rr_first && rr_kind != RETURN_RESENT);
@@ -382,7 +405,7 @@ module rmw_ingress (
     end
   end
 
-  // activity for journal merges
+  // Report activity for journal merges
   assign beat_seen = wr_in_valid || rr_in_valid;
   assign quiet = wr_waiting == 2'd0 && rr_waiting == 2'd0 && !wr_active && !rr_active && rr_buffer_empty && !stream_busy && wr_buffer_empty;
 

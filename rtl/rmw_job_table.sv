@@ -5,20 +5,22 @@ module rmw_job_table (
   input rst_n,
   input [3:0] retry_limit,
 
-  // job header
+  // Tile of write beat 0 in its port cycle
+  input [12:0] probe_tile,
+
+  // Job header
   input create,
   input [5:0] create_seq,
   input [12:0] create_tile,
   input [3:0] create_state,
   output window_error,
 
-  // lookups
-  input [4:0] classify_slot,
-  output classify_found,
-  output [5:0] classify_source,
+  // Lookups
+  output create_found,
+  output [5:0] create_source,
+  input [5:0] classify_source,
   output classify_blocked,
-  input [4:0] state_slot,
-  output [3:0] slot_state,
+  output [127:0] states,
   output [31:0] awaited,
   input [5:0] poison_seq,
   output poison_bit,
@@ -27,7 +29,7 @@ module rmw_job_table (
   input [4:0] merged_slot,
   output slot_merged,
 
-  // pass events
+  // Pass events
   input mark_dependent,
   input [4:0] mark_slot,
   input fault,
@@ -42,12 +44,11 @@ module rmw_job_table (
   input slot_missed,
   input [4:0] slot_missed_slot,
 
-  // send events
+  // Send events
   input sent_first,
   input [4:0] sent_first_slot,
   input sent_last,
   input [5:0] sent_last_seq,
-  input retire_hold,
   input abort_taken,
   input [5:0] abort_taken_seq,
   input [5:0] next_unsent,
@@ -55,7 +56,7 @@ module rmw_job_table (
   input rollback,
   input [5:0] rollback_seq,
 
-  // results
+  // Results
   output reg reread_valid,
   output reg [5:0] reread_seq,
   output reg poison_event,
@@ -63,7 +64,8 @@ module rmw_job_table (
   output resend_event,
   output reg window_open,
   output reg [5:0] oldest,
-  output [5:0] oldest_next,
+  output retiring,
+  output retiring_due,
   output [31:0] dependent,
   input [4:0] candidate_slot,
   output candidate_ready,
@@ -84,7 +86,6 @@ module rmw_job_table (
   reg [2:0] status [0:31];
   reg [3:0] retries [0:31];
   reg [3:0] tag_state [0:31];
-  reg found [0:31];
   reg [5:0] source [0:31];
   reg [31:0] zero;
   reg [31:0] late;
@@ -95,20 +96,27 @@ module rmw_job_table (
   reg [63:0] superseded;
   reg [63:0] poison;
 
-  // relative position in the window
+  // Place a sequence number in the window
   function automatic [5:0] position(input [5:0] seq, input [5:0] base);
     position = seq - base;
   endfunction
 
-  // source lookup over the tile table
+  // Look up the source in the tile table, compared in the port cycle of write beat 0
+  reg [63:0] probe_match;
   reg lookup_found;
   reg [5:0] lookup_source;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      probe_match[e] <= eligible[e] && !superseded[e] && tile[e] == probe_tile;
+    end
+  end
 
   always_comb begin
     lookup_found = 1'b0;
     lookup_source = 6'd0;
     for (int e = 0; e < 64; e++) begin
-      if (eligible[e] && !superseded[e] && tile[e] == create_tile) begin
+      if (probe_match[e]) begin
         lookup_found = 1'b1;
         lookup_source = lookup_source | 6'(e);
       end
@@ -117,13 +125,15 @@ module rmw_job_table (
 
   assign window_error = create && window_open && position(create_seq, oldest) >= 6'd32;
 
-  // reads by slot
-  assign classify_found = found[classify_slot];
-  assign classify_source = source[classify_slot];
-  // a source before the window has retired, and its slot may belong to a newer job
+  // Read by slot
+  assign create_found = lookup_found;
+  assign create_source = lookup_source;
+  // A source before the window has retired, and its slot may belong to a newer job.
   wire classify_retired = position(classify_source, oldest) >= 6'd32;
   assign classify_blocked = !classify_retired && (status[classify_source[4:0]] == FAULT || status[classify_source[4:0]] == DEPENDENT);
-  assign slot_state = tag_state[state_slot];
+  for (genvar e = 0; e < 32; e++) begin : gen_state
+    assign states[4 * e +: 4] = tag_state[e];
+  end
   for (genvar e = 0; e < 32; e++) begin : gen_awaited
     assign awaited[e] = status[e] == FAULT;
   end
@@ -131,9 +141,25 @@ module rmw_job_table (
   assign seq_tile = tile[tile_seq];
   assign slot_merged = status[merged_slot] == MERGED;
 
-  // abort and rollback ranges
+  // Find the abort and rollback ranges
   wire [5:0] taken_position = position(abort_taken_seq, oldest);
-  wire [5:0] unsent_position = position(next_unsent, oldest);
+  // Mark jobs whose send an abort discarded, one cycle after the abort
+  reg resend_mark;
+  reg [5:0] resend_from;
+  reg [5:0] resend_to;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resend_mark <= 1'b0;
+    end else begin
+      resend_mark <= abort_taken;
+    end
+    resend_from <= abort_taken_seq;
+    resend_to <= next_unsent;
+  end
+
+  wire [5:0] mark_from = position(resend_from, oldest);
+  wire [5:0] mark_to = position(resend_to, oldest);
   wire [5:0] commit_position = position(next_commit, oldest);
   wire [5:0] rollback_position = position(rollback_seq, oldest);
 
@@ -145,19 +171,24 @@ module rmw_job_table (
     end
   end
 
-  // retirement at the end of the eighth cycle after the last beat, whose event comes one cycle late
+  // Retire jobs. The last-beat event comes one cycle late, the job is due at the end of t+8
+  // and leaves the window at the end of t+9 unless the abort taken then covers it.
   reg [6:0] retire_valid;
   reg [5:0] retire_seq [0:6];
-  reg [16:0] hold_valid;
-  reg [5:0] hold_seq [0:16];
-  wire retire_now = retire_valid[6] && retire_seq[6] == oldest && !retire_hold
+  reg retire_pending;
+  reg [14:0] hold_valid;
+  reg [5:0] hold_seq [0:14];
+  wire [5:0] retire_head = retire_pending ? oldest + 6'd1 : oldest;
+  wire retire_due = retire_valid[6] && retire_seq[6] == retire_head
                     && !(abort_taken && position(retire_seq[6], oldest) >= taken_position);
-  wire [4:0] retire_slot = retire_seq[6][4:0];
+  wire retire_now = retire_pending && !(abort_taken && abort_taken_seq == oldest);
+  wire [4:0] retire_slot = oldest[4:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_valid <= 7'd0;
-      hold_valid <= 17'd0;
+      retire_pending <= 1'b0;
+      hold_valid <= 15'd0;
     end else begin
       retire_valid <= {retire_valid[5:0], sent_last};
       for (int k = 0; k < 7; k++) begin
@@ -165,20 +196,23 @@ module rmw_job_table (
           retire_valid[k] <= 1'b0;
         end
       end
-      hold_valid <= {hold_valid[15:0], retire_now};
+      retire_pending <= retire_due;
+      hold_valid <= {hold_valid[13:0], retire_now};
     end
     retire_seq[0] <= sent_last_seq;
     for (int k = 1; k < 7; k++) begin
       retire_seq[k] <= retire_seq[k - 1];
     end
-    hold_seq[0] <= retire_seq[6];
-    for (int k = 1; k < 17; k++) begin
+    hold_seq[0] <= oldest;
+    for (int k = 1; k < 15; k++) begin
       hold_seq[k] <= hold_seq[k - 1];
     end
   end
 
-  // window base
-  assign oldest_next = (create && !window_open) ? create_seq : (retire_now ? oldest + 6'd1 : oldest);
+  assign retiring = retire_now;
+  assign retiring_due = retire_pending;
+
+  // Move the window base
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,7 +228,7 @@ module rmw_job_table (
     end
   end
 
-  // fault outcome
+  // Re-read or complete a faulted job
   wire [4:0] fault_slot = fault_seq[4:0];
   wire retry_left = retries[fault_slot] < retry_limit;
 
@@ -211,7 +245,7 @@ module rmw_job_table (
     reread_seq <= fault_seq;
   end
 
-  // per-job status
+  // Update the per-job status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < 32; e++) begin
@@ -262,7 +296,7 @@ module rmw_job_table (
         if (abort_taken && entry_position[e] >= taken_position && entry_position[e] < commit_position) begin
           late[e] <= 1'b1;
         end
-        if (abort_taken && entry_position[e] >= taken_position && entry_position[e] < unsent_position) begin
+        if (resend_mark && entry_position[e] >= mark_from && entry_position[e] < mark_to) begin
           resend[e] <= 1'b1;
         end
         if (rollback && entry_position[e] >= rollback_position && entry_position[e] < commit_position) begin
@@ -274,12 +308,11 @@ module rmw_job_table (
 
   assign resend_event = sent_first && resend[sent_first_slot];
 
-  // per-job fields
+  // Store per-job fields
   always_ff @(posedge clk) begin
     if (create) begin
       retries[create_seq[4:0]] <= 4'd0;
       tag_state[create_seq[4:0]] <= create_state;
-      found[create_seq[4:0]] <= lookup_found;
       source[create_seq[4:0]] <= lookup_source;
     end
     if (fault && retry_left) begin
@@ -287,21 +320,17 @@ module rmw_job_table (
     end
   end
 
-  // tile table
+  // Fill the tile table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= 64'd0;
       superseded <= 64'd0;
     end else begin
-      if (hold_valid[16]) begin
-        eligible[hold_seq[16]] <= 1'b0;
+      if (hold_valid[14]) begin
+        eligible[hold_seq[14]] <= 1'b0;
       end
       if (create) begin
-        for (int e = 0; e < 64; e++) begin
-          if (eligible[e] && tile[e] == create_tile) begin
-            superseded[e] <= 1'b1;
-          end
-        end
+        superseded <= superseded | probe_match;
         eligible[create_seq] <= 1'b1;
         superseded[create_seq] <= 1'b0;
       end
@@ -317,7 +346,7 @@ module rmw_job_table (
     end
   end
 
-  // dependent jobs and the readiness of one candidate
+  // Report dependent jobs and the readiness of one candidate
   for (genvar e = 0; e < 32; e++) begin : gen_dependent
     assign dependent[e] = status[e] == DEPENDENT;
   end
@@ -330,7 +359,7 @@ module rmw_job_table (
   assign candidate_ready = status[candidate_slot] == DEPENDENT
                            && (zero[candidate_slot] || candidate_retired || status[candidate_from[4:0]] == MERGED);
 
-  // late jobs after this cycle
+  // Count late jobs after this cycle
   reg [31:0] late_after;
 
   always_comb begin
@@ -342,7 +371,7 @@ module rmw_job_table (
 
   assign late_next = |late_after || fault || mark_dependent || slot_missed || abort_taken || rollback;
 
-  // oldest faulted job
+  // Find the oldest faulted job
   reg [31:0] faulted;
   reg faulted_any;
   reg [5:0] faulted_first;

@@ -4,14 +4,14 @@ module rmw_journal (
   input clk,
   input scan_en,
 
-  // write with every accepted write beat
+  // Write with every accepted write beat
   input write,
   input [4:0] write_slot,
   input [1:0] write_beat,
   input [511:0] write_data,
   input [63:0] write_enables,
 
-  // read for a merge from the journal, data two cycles later
+  // Read for a merge from the journal, data two cycles later
   input read,
   input [4:0] read_slot,
   input [1:0] read_beat,
@@ -19,7 +19,7 @@ module rmw_journal (
   output [511:0] read_data,
   output [63:0] read_enables,
 
-  // macros
+  // Macros
   output reg [3:0] data_ce,
   output reg [3:0] data_we,
   output reg [23:0] data_addr,
@@ -32,11 +32,11 @@ module rmw_journal (
   input [63:0] enable_rdata
 );
 
-  // a write always wins the single port
+  // Let a write win the single port
   assign read_conflict = read && write;
   wire read_go = read && !write;
 
-  // data: beat b in macro pair b[0], row {slot, b[1]}
+  // Place beat b in macro pair b[0], row {slot, b[1]}
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       data_ce[m] = 1'b0;
@@ -52,13 +52,13 @@ module rmw_journal (
     end
   end
 
-  // byte enables: one row per beat
+  // Keep one row of byte enables per beat
   assign enable_ce = write || read_go;
   assign enable_we = write;
   assign enable_addr = write ? {write_slot, write_beat} : {read_slot, read_beat};
   assign enable_wdata = write_enables;
 
-  // read data registered the cycle after the read
+  // Register read data in the cycle after the read
   reg read_pair;
   reg read_loaded;
 

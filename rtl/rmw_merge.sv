@@ -4,23 +4,26 @@ module rmw_merge (
   input clk,
   input scan_en,
 
-  // decompressed group, held one cycle
+  // Decompressed group, held one cycle
   input unpack_valid,
   input [511:0] unpack_pixels,
 
-  // merge in c5+g
-  input [1:0] old_select,
-  input [511:0] forward_pixels,
-  input [511:0] new_data,
-  input [63:0] new_enables,
-  output reg [511:0] merged_pixels
+  // Sources for the next merge (0 unpacked, 1 and 2 holding entries, 3 read data, 4 zero)
+  input [2:0] old_next,
+  input journal_next,
+
+  // Merge in c5+g
+  input [511:0] hold_even,
+  input [511:0] hold_odd,
+  input [511:0] read_data,
+  input [511:0] write_data,
+  input [63:0] write_enables,
+  input [511:0] journal_data,
+  input [63:0] journal_enables,
+  output [511:0] merged_pixels
 );
 
-  localparam OLD_UNPACK = 2'd0;
-  localparam OLD_FORWARD = 2'd1;
-
   wire [511:0] unpack_held;
-  reg [511:0] old_pixels;
 
   rmw_gated_register #(
     .WIDTH(512)
@@ -32,19 +35,32 @@ module rmw_merge (
     .q(unpack_held)
   );
 
-  // old line source
-  always_comb begin
-    case (old_select)
-      OLD_UNPACK: old_pixels = unpack_held;
-      OLD_FORWARD: old_pixels = forward_pixels;
-      default: old_pixels = 512'd0;
-    endcase
-  end
+  // Each 64-bit slice has its own copy of the select registers, to keep their fanout small.
+  for (genvar k = 0; k < 8; k++) begin : gen_slice
+    reg [3:0] old_pick;
+    reg new_pick;
+    reg [63:0] old_bytes;
+    reg [63:0] new_bytes;
+    reg [7:0] enables;
 
-  // new byte where enabled
-  always_comb begin
-    for (int k = 0; k < 64; k++) begin
-      merged_pixels[8 * k +: 8] = new_enables[k] ? new_data[8 * k +: 8] : old_pixels[8 * k +: 8];
+    always_ff @(posedge clk) begin
+      old_pick <= 4'(5'd1 << old_next);
+      new_pick <= journal_next;
+    end
+
+    // Select the old line
+    always_comb begin
+      old_bytes = ({64{old_pick[0]}} & unpack_held[64 * k +: 64])
+                | ({64{old_pick[1]}} & hold_even[64 * k +: 64])
+                | ({64{old_pick[2]}} & hold_odd[64 * k +: 64])
+                | ({64{old_pick[3]}} & read_data[64 * k +: 64]);
+      new_bytes = new_pick ? journal_data[64 * k +: 64] : write_data[64 * k +: 64];
+      enables = new_pick ? journal_enables[8 * k +: 8] : write_enables[8 * k +: 8];
+    end
+
+    // Take the new byte where enabled
+    for (genvar b = 0; b < 8; b++) begin : gen_byte
+      assign merged_pixels[64 * k + 8 * b +: 8] = enables[b] ? new_bytes[8 * b +: 8] : old_bytes[8 * b +: 8];
     end
   end
 

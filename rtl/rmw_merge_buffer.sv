@@ -5,13 +5,13 @@ module rmw_merge_buffer (
   input rst_n,
   input scan_en,
 
-  // merge write of group g, stage c5+g
+  // Merge write of group g in c5+g
   input write,
   input [5:0] write_seq,
   input [1:0] write_group,
   input [511:0] write_data,
 
-  // pack read, data the next cycle
+  // Pack read, data in the next cycle
   input pack_read,
   input [5:0] pack_seq,
   input [1:0] pack_group,
@@ -19,19 +19,19 @@ module rmw_merge_buffer (
   output pack_cancel,
   output [511:0] pack_data,
 
-  // forwarding read, held in entry group[0] unless issued at its deadline
+  // Forwarding read, held in entry group[0] unless issued at its deadline
   input forward_request,
   input [5:0] forward_source,
   input [1:0] forward_group,
   input forward_due,
   output forward_grant,
 
-  // old line for the merge
-  input merge_entry,
-  input merge_from_hold,
-  output [511:0] forward_pixels,
+  // Holding entries and the data of a read at its deadline
+  output [511:0] hold_even,
+  output [511:0] hold_odd,
+  output [511:0] forward_data,
 
-  // macros
+  // Macros
   output reg [7:0] ram_ce,
   output reg [7:0] ram_we,
   output reg [47:0] ram_addr,
@@ -39,7 +39,7 @@ module rmw_merge_buffer (
   input [2047:0] ram_rdata
 );
 
-  // pair = {seq[0], group[0]}, row = {seq[5:1], group[1]}
+  // Place a group in pair {seq[0], group[0]} and row {seq[5:1], group[1]}
   wire [1:0] write_pair = {write_seq[0], write_group[0]};
   wire [5:0] write_row = {write_seq[5:1], write_group[1]};
   wire [1:0] pack_pair = {pack_seq[0], pack_group[0]};
@@ -47,7 +47,7 @@ module rmw_merge_buffer (
   wire [1:0] forward_pair = {forward_source[0], forward_group[0]};
   wire [5:0] forward_row = {forward_source[5:1], forward_group[1]};
 
-  // merge writes and pack reads win, except that a late pack read gives way at a deadline
+  // Let merge writes and pack reads win, except that a late pack read gives way at a deadline
   wire forward_shares = pack_read && pack_seq == forward_source && pack_group == forward_group;
   wire forward_write_busy = write && write_pair == forward_pair;
   wire forward_pack_busy = pack_read && pack_pair == forward_pair && !forward_shares;
@@ -58,7 +58,7 @@ module rmw_merge_buffer (
   wire forward_read = forward_grant;
   wire pack_go = pack_read && !pack_cancel;
 
-  // macro ports
+  // Drive the macros
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       ram_ce[m] = 1'b0;
@@ -78,7 +78,7 @@ module rmw_merge_buffer (
     end
   end
 
-  // read data selection, the cycle after the read
+  // Select read data in the cycle after the read
   reg [1:0] pack_pair_read;
   reg [1:0] forward_pair_read;
   reg hold_load;
@@ -99,11 +99,11 @@ module rmw_merge_buffer (
     end
   end
 
-  // the pack input register follows the read
+  // Feed the pack input register
   assign pack_data = ram_rdata[512 * pack_pair_read +: 512];
   wire [511:0] forward_rdata = ram_rdata[512 * forward_pair_read +: 512];
 
-  // holding register, one entry per group parity
+  // Hold early reads, one entry per group parity
   wire [511:0] hold [0:1];
 
   for (genvar e = 0; e < 2; e++) begin : gen_hold
@@ -118,6 +118,8 @@ module rmw_merge_buffer (
     );
   end
 
-  assign forward_pixels = merge_from_hold ? hold[merge_entry] : forward_rdata;
+  assign hold_even = hold[0];
+  assign hold_odd = hold[1];
+  assign forward_data = forward_rdata;
 
 endmodule

@@ -4,7 +4,7 @@ module rmw_replay (
   input clk,
   input rst_n,
 
-  // job state
+  // Job state
   input [5:0] oldest,
   input [31:0] dependent,
   output reg [4:0] candidate_slot,
@@ -12,31 +12,32 @@ module rmw_replay (
   input [5:0] candidate_source,
   input candidate_zero,
 
-  // merge slot
+  // Merge slot
   input pipeline_empty,
   input ingress_quiet,
   input beat_seen,
   input fill_busy,
 
-  // pass start, stage c1
+  // Pass start in c1
   output reg launch_valid,
   output reg [5:0] launch_seq,
   output reg [5:0] launch_source,
   output reg launch_zero,
 
-  // replay count
+  // Replay count
   input resend_event,
   input journal_complete,
   output evt_replay,
 
-  // status
+  // Status
   input fault_pending,
   input journal_busy,
   input resend_pending,
   output reg [1:0] replay_state
 );
 
-  // oldest dependent job, checked in the next cycle
+  // Find the oldest dependent job in a registered copy and check it in the next cycle
+  reg [31:0] dependent_held;
   reg found;
   reg [4:0] offset;
   reg candidate_valid;
@@ -45,7 +46,7 @@ module rmw_replay (
     found = 1'b0;
     offset = 5'd0;
     for (int k = 31; k >= 0; k--) begin
-      if (dependent[5'(oldest[4:0] + 5'(k))]) begin
+      if (dependent_held[5'(oldest[4:0] + 5'(k))]) begin
         found = 1'b1;
         offset = 5'(k);
       end
@@ -54,8 +55,10 @@ module rmw_replay (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dependent_held <= 32'd0;
       candidate_valid <= 1'b0;
     end else begin
+      dependent_held <= dependent;
       candidate_valid <= found;
     end
     candidate_slot <= oldest[4:0] + offset;
@@ -74,7 +77,7 @@ module rmw_replay (
     launch_zero <= candidate_zero;
   end
 
-  // one replay event per cycle
+  // Send one replay event per cycle
   reg [1:0] pending;
   wire [1:0] arriving = 2'(resend_event) + 2'(journal_complete);
 
@@ -88,7 +91,7 @@ module rmw_replay (
 
   assign evt_replay = pending != 2'd0;
 
-  // status
+  // Report the replay state
   always_comb begin
     if (fault_pending) begin
       replay_state = 2'd1;

@@ -20,7 +20,7 @@ module rmw_skew_buffer #(
   reg [INDEX:0] count;
   wire [WIDTH-1:0] entry [0:DEPTH-1];
 
-  // pointers
+  // Move the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -28,10 +28,10 @@ module rmw_skew_buffer #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == INDEX'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop && count != 0) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_pointer == INDEX'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       if (push && !(pop && count != 0)) begin
         count <= count + 1'b1;
@@ -44,7 +44,7 @@ module rmw_skew_buffer #(
   assign empty = count == 0;
   assign head = entry[read_pointer];
 
-  // entries, loaded through clock gates
+  // Load entries through clock gates
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     rmw_gated_register #(
       .WIDTH(WIDTH)

@@ -4,22 +4,22 @@ module rmw_tag_ctrl (
   input clk,
   input rst_n,
 
-  // read in the port cycle of write beat 0, state in the next cycle
+  // Read in the port cycle of write beat 0, state in the next cycle
   input read,
   input [12:0] read_tile,
   output [3:0] state,
 
-  // state write with the tag-store update
+  // State write with the tag-store update
   input write,
   input [12:0] write_tile,
   input [3:0] write_state,
 
-  // fill command
+  // Fill command
   input fill_start,
   output reg fill_busy,
   output reg fill_done,
 
-  // macros
+  // Macros
   output reg [3:0] ram_ce,
   output reg [3:0] ram_we,
   output reg [31:0] ram_addr,
@@ -27,21 +27,19 @@ module rmw_tag_ctrl (
   input [127:0] ram_rdata
 );
 
-  // word and nibble of the last read
+  // Keep the word and nibble of the last read
   reg [1:0] read_bank;
   reg [2:0] read_nibble;
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      read_bank <= read_tile[1:0];
-      read_nibble <= read_tile[4:2];
-    end
+    read_bank <= read_tile[1:0];
+    read_nibble <= read_tile[4:2];
   end
 
   wire [31:0] read_word = ram_rdata[32 * read_bank +: 32];
   assign state = read_word[4 * read_nibble +: 4];
 
-  // an update reads its word, patches one nibble and writes it back
+  // Read the word of an update, patch one nibble and write it back
   reg update_waiting;
   reg update_reading;
   reg [12:0] update_tile;
@@ -52,11 +50,11 @@ module rmw_tag_ctrl (
   wire [9:0] update_address = {update_tile[1:0], update_tile[12:5]};
   reg [9:0] pending_address;
 
-  // job reads first, then the pending write, then the update read
+  // Give job reads priority, then the pending write, then the update read
   wire drain = pending_valid && !read && !fill_busy;
   wire update_read = update_waiting && !read && !pending_valid && !fill_busy;
 
-  // patch the word, the previous update has already drained
+  // Patch the word, after the previous update has drained
   wire [31:0] update_base = ram_rdata[32 * update_tile[1:0] +: 32];
   reg [31:0] update_word;
 
@@ -93,7 +91,7 @@ module rmw_tag_ctrl (
     end
   end
 
-  // fill engine
+  // Fill every word with zero
   reg [7:0] fill_row;
 
   always_ff @(posedge clk) begin
@@ -116,28 +114,38 @@ module rmw_tag_ctrl (
     end
   end
 
-  // macro ports
+  // Drive the macros. Everything but the job read comes from registers, so the read is last.
+  reg [3:0] other_ce;
+  reg other_we;
+  reg [7:0] other_addr;
+  reg [31:0] other_wdata;
+
+  always_comb begin
+    other_we = 1'b1;
+    other_addr = pending_address[7:0];
+    other_wdata = pending_word;
+    for (int b = 0; b < 4; b++) begin
+      other_ce[b] = pending_valid && pending_address[9:8] == 2'(b);
+    end
+    if (fill_busy) begin
+      other_ce = 4'b1111;
+      other_addr = fill_row;
+      other_wdata = 32'd0;
+    end else if (!pending_valid) begin
+      other_we = 1'b0;
+      other_addr = update_tile[12:5];
+      for (int b = 0; b < 4; b++) begin
+        other_ce[b] = update_waiting && update_tile[1:0] == 2'(b);
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      ram_ce[b] = 1'b0;
-      ram_we[b] = 1'b0;
-      ram_addr[8 * b +: 8] = read_tile[12:5];
-      ram_wdata[32 * b +: 32] = pending_word;
-      if (fill_busy) begin
-        ram_ce[b] = 1'b1;
-        ram_we[b] = 1'b1;
-        ram_addr[8 * b +: 8] = fill_row;
-        ram_wdata[32 * b +: 32] = 32'd0;
-      end else if (read) begin
-        ram_ce[b] = read_tile[1:0] == 2'(b);
-      end else if (drain) begin
-        ram_ce[b] = pending_address[9:8] == 2'(b);
-        ram_we[b] = 1'b1;
-        ram_addr[8 * b +: 8] = pending_address[7:0];
-      end else if (update_read) begin
-        ram_ce[b] = update_tile[1:0] == 2'(b);
-        ram_addr[8 * b +: 8] = update_tile[12:5];
-      end
+      ram_ce[b] = read ? read_tile[1:0] == 2'(b) : other_ce[b];
+      ram_we[b] = !read && other_we;
+      ram_addr[8 * b +: 8] = read ? read_tile[12:5] : other_addr;
+      ram_wdata[32 * b +: 32] = other_wdata;
     end
   end
 
