@@ -1,0 +1,1924 @@
+// MAUVE-RMW top-level testbench
+
+module mauve_rmw_tb;
+  import rmw_format_pkg::*;
+  import rmw_tb_pkg::*;
+
+  // register offsets
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CLEAR_COLOR = 12'h004;
+  localparam bit [11:0] REG_RETRY_LIMIT = 12'h008;
+  localparam bit [11:0] REG_COMMAND = 12'h00C;
+  localparam bit [11:0] REG_STATUS = 12'h010;
+  localparam bit [11:0] REG_STICKY = 12'h014;
+  localparam bit [11:0] REG_REPLAY = 12'h018;
+  localparam bit [11:0] REG_CNT_POISON = 12'h020;
+  localparam bit [11:0] REG_CNT_ABORT = 12'h024;
+  localparam bit [11:0] REG_CNT_REPLAY = 12'h028;
+  localparam bit [11:0] REG_CNT_PROTOCOL = 12'h02C;
+  localparam bit [31:0] ID_VALUE = 32'h524D5701;
+
+  // STATUS bits
+  localparam int ST_READY = 0;
+  localparam int ST_TAG_VALID = 1;
+  localparam int ST_FILL_BUSY = 2;
+  localparam int ST_CORE_IN_RESET = 3;
+  localparam int ST_BIST_BUSY = 4;
+  localparam int ST_BIST_DONE = 5;
+  localparam int ST_BIST_FAIL = 6;
+
+  // timing allowances
+  localparam int READY_AFTER_RESET = 400;
+  localparam int FILL_CYCLES = 256;
+  localparam int FILL_ALLOWANCE = 400;
+  localparam int CONFIG_HCLK = 20;
+  localparam int MIRROR_HCLK = 40;
+  localparam int BIST_ALLOWANCE = 40000;
+  localparam int IDLE_ALLOWANCE = 20000;
+
+  // clocks and resets
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  real period_ns = 0.909;
+  real hclk_period_ns = 2.5;
+  realtime reset_delay = 0.1;
+
+  // west ports
+  logic         wr_valid;
+  logic [511:0] wr_data;
+  logic [63:0]  wr_be;
+  logic [12:0]  wr_tile;
+  logic [5:0]   wr_seq;
+  logic         rr_valid;
+  logic [511:0] rr_data;
+  logic         rr_poison;
+  logic [5:0]   rr_seq;
+  logic         rmw_ready;
+  logic         rmw_reread_valid;
+  logic [5:0]   rmw_reread_seq;
+
+  // east ports
+  logic         dw_valid;
+  logic [511:0] dw_data;
+  logic [1:0]   dw_beat;
+  logic         dw_last;
+  logic         dw_poison;
+  logic [12:0]  dw_tile;
+  logic [5:0]   dw_seq;
+  logic         dw_replay;
+  logic         tu_valid;
+  logic [12:0]  tu_tile;
+  logic [3:0]   tu_state;
+  logic         da_abort;
+  logic [5:0]   da_abort_seq;
+
+  // south ports
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         bist_start = 0;
+  logic         bist_done;
+  logic         bist_fail;
+
+  mauve_rmw dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .wr_valid         (wr_valid),
+    .wr_data          (wr_data),
+    .wr_be            (wr_be),
+    .wr_tile          (wr_tile),
+    .wr_seq           (wr_seq),
+    .rr_valid         (rr_valid),
+    .rr_data          (rr_data),
+    .rr_poison        (rr_poison),
+    .rr_seq           (rr_seq),
+    .rmw_ready        (rmw_ready),
+    .rmw_reread_valid (rmw_reread_valid),
+    .rmw_reread_seq   (rmw_reread_seq),
+    .dw_valid         (dw_valid),
+    .dw_data          (dw_data),
+    .dw_beat          (dw_beat),
+    .dw_last          (dw_last),
+    .dw_poison        (dw_poison),
+    .dw_tile          (dw_tile),
+    .dw_seq           (dw_seq),
+    .dw_replay        (dw_replay),
+    .tu_valid         (tu_valid),
+    .tu_tile          (tu_tile),
+    .tu_state         (tu_state),
+    .da_abort         (da_abort),
+    .da_abort_seq     (da_abort_seq),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hreadyout        (hreadyout),
+    .hrdata           (hrdata),
+    .hresp            (hresp),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
+  );
+
+  rmw_tag_pipeline u_pipe (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rmw_ready        (rmw_ready),
+    .rmw_reread_valid (rmw_reread_valid),
+    .rmw_reread_seq   (rmw_reread_seq),
+    .wr_valid         (wr_valid),
+    .wr_data          (wr_data),
+    .wr_be            (wr_be),
+    .wr_tile          (wr_tile),
+    .wr_seq           (wr_seq),
+    .rr_valid         (rr_valid),
+    .rr_data          (rr_data),
+    .rr_poison        (rr_poison),
+    .rr_seq           (rr_seq)
+  );
+
+  rmw_data_array u_array (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .dw_valid     (dw_valid),
+    .dw_data      (dw_data),
+    .dw_beat      (dw_beat),
+    .dw_last      (dw_last),
+    .dw_poison    (dw_poison),
+    .dw_tile      (dw_tile),
+    .dw_seq       (dw_seq),
+    .dw_replay    (dw_replay),
+    .tu_valid     (tu_valid),
+    .tu_tile      (tu_tile),
+    .tu_state     (tu_state),
+    .da_abort     (da_abort),
+    .da_abort_seq (da_abort_seq)
+  );
+
+  rmw_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  int max_errors = 20;
+  longint hcycle = 0;
+  bit ready_checking = 0;
+  bit ready_expected = 1;
+  bit bist_checking = 0;
+  bit bist_done_expected = 0;
+
+  // clocks
+  initial begin
+    realtime high;
+    realtime low;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low = period_ns - high;
+    forever begin
+      #(low) clk = 1;
+      #(high) clk = 0;
+    end
+  end
+
+  initial begin
+    realtime offset;
+    void'($value$plusargs("seed=%d", seed));
+    offset = (($urandom(seed) % 2500) + 1) / 1000.0;
+    #(offset);
+    forever begin
+      #(hclk_period_ns / 2) hclk = 1;
+      #(hclk_period_ns / 2) hclk = 0;
+    end
+  end
+
+  always @(posedge clk) env.cycle++;
+  always @(posedge hclk) hcycle++;
+
+  // stop at the first burst of errors
+  always @(negedge clk) begin
+    if (env.errors >= max_errors) finish_run();
+  end
+
+  // rmw_ready against the bench's expectation, once steady
+  always @(negedge clk) begin
+    if (ready_checking) begin
+      if (rmw_ready !== ready_expected)
+        env.error($sformatf("rmw_ready is %0d, expected %0d", rmw_ready, ready_expected));
+    end
+  end
+
+  // trace of ready and resets
+  bit trace_ready = 0;
+  logic ready_seen = 0;
+  always @(negedge clk) begin
+    if (trace_ready && (rmw_ready !== ready_seen)) $display("[%0d] rmw_ready %0d", env.cycle, rmw_ready);
+    ready_seen = rmw_ready;
+  end
+
+  // BIST outputs when no run is expected
+  always @(negedge clk) begin
+    if (bist_checking && rst_n) begin
+      env.check(bist_done === bist_done_expected, $sformatf("bist_done is %0d, expected %0d", bist_done, bist_done_expected));
+      env.check(bist_fail === 1'b0, "bist_fail set");
+    end
+  end
+
+  task automatic finish_run();
+    u_array.checking = 0;
+    u_pipe.checking = 0;
+    u_ahb.checking = 0;
+    $display("[%0d] %s: %0d checks, %0d errors", env.cycle, test_name, env.checks, env.errors);
+    if (env.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, env.errors);
+    $finish;
+  endtask
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", env.cycle, test_name, text);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // stimulus
+
+  // tile whose channel c needs width[c] bits
+  function automatic line_t shaped_tile(int width[4]);
+    line_t pixels;
+    int span;
+    int base;
+    int low;
+    int high;
+    for (int c = 0; c < 4; c++) begin
+      case (width[c])
+        0: begin low = 0; high = 0; end
+        2: begin low = 1; high = 3; end
+        4: begin low = 4; high = 15; end
+        default: begin low = 16; high = 255; end
+      endcase
+      span = $urandom_range(low, high);
+      base = $urandom_range(0, 255 - span);
+      for (int p = 0; p < 64; p++) pixels[32*p + 8*c +: 8] = 8'(base + $urandom_range(0, span));
+      pixels[32*$urandom_range(0, 63) + 8*c +: 8] = 8'(base);
+      pixels[32*$urandom_range(0, 63) + 8*c +: 8] = 8'(base + span);
+    end
+    return pixels;
+  endfunction
+
+  function automatic line_t random_tile();
+    int width[4];
+    int widths[4] = '{0, 2, 4, 8};
+    for (int c = 0; c < 4; c++) width[c] = widths[$urandom_range(0, 3)];
+    if ($urandom_range(0, 5) == 0) width = '{8, 8, 8, 8};
+    return shaped_tile(width);
+  endfunction
+
+  function automatic line_t noise_line();
+    line_t value;
+    for (int k = 0; k < 64; k++) value[32*k +: 32] = $urandom();
+    return value;
+  endfunction
+
+  function automatic enables_t random_enables();
+    enables_t value;
+    int kind;
+    kind = $urandom_range(0, 9);
+    case (kind)
+      0, 1: value = '1;
+      2: value = '0;
+      3: begin
+        value = '0;
+        value[64*$urandom_range(0, 3) +: 64] = '1;
+      end
+      4: begin
+        int channel;
+        channel = $urandom_range(0, 3);
+        value = '0;
+        for (int p = 0; p < 64; p++) value[4*p + channel] = 1;
+      end
+      5: begin
+        value = '0;
+        value[$urandom_range(0, 255)] = 1;
+      end
+      6: begin
+        value = '0;
+        for (int p = $urandom_range(0, 63); p < 64; p += $urandom_range(1, 16)) value[4*p +: 4] = 4'hf;
+      end
+      default: begin
+        for (int k = 0; k < 8; k++) value[32*k +: 32] = $urandom();
+      end
+    endcase
+    return value;
+  endfunction
+
+  // queue a job; the tag pipeline model starts it when the rules allow
+  function automatic rmw_job queue_job(bit [12:0] tile, line_t data, enables_t enables, int skew = 0, int gap = 0);
+    rmw_job job;
+    job = env.make_job(tile, data, enables);
+    job.skew = skew;
+    job.gap = gap;
+    env.waiting.push_back(job);
+    return job;
+  endfunction
+
+  function automatic rmw_job queue_random(bit [12:0] tile, int skew = 0, int gap = 0);
+    enables_t enables;
+    enables = env.known(tile) ? random_enables() : '1;
+    return queue_job(tile, random_tile(), enables, skew, gap);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // waits
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hcycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (rmw_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("rmw_ready not high %0d cycles after %s", limit, what));
+        return;
+      end
+    end
+    ready_checking = 1;
+  endtask
+
+  // rmw_ready may change from now until the next wait_ready
+  function automatic void ready_may_fall();
+    ready_checking = 0;
+  endfunction
+
+  task automatic wait_not_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (rmw_ready !== 1'b0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("rmw_ready not low %0d cycles after %s", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  // wait until every queued job has retired
+  task automatic wait_idle(string what, int limit = IDLE_ALLOWANCE);
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (env.all_retired() && u_pipe.idle() && none(u_array.sending)) break;
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("jobs still in flight %0d cycles into %s (%0d waiting, head %0d of %0d)",
+                            limit, what, env.waiting.size(), env.head, env.order.size()));
+        break;
+      end
+    end
+    cycles(2);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets and configuration
+
+  task automatic drive_core_reset(bit level);
+    @(posedge clk);
+    #(reset_delay);
+    rst_n = level;
+  endtask
+
+  task automatic core_reset(int length = 16);
+    ready_may_fall();
+    u_pipe.running = 0;
+    @(posedge clk);
+    #(reset_delay);
+    rst_n = 0;
+    if (env.cycle - env.last_protocol < 60 || env.cycle - env.last_limit < 60) env.sticky_unsure = 1;
+    env.lose_jobs(env.cycle);
+    env.next_seq = $urandom();
+    u_pipe.flush();
+    u_array.reset_state();
+    env.clear_counters();
+    note($sformatf("core reset for %0d cycles", length));
+    repeat (length) @(posedge clk);
+    #(reset_delay);
+    rst_n = 1;
+  endtask
+
+  task automatic fabric_reset(int length = 6);
+    ready_may_fall();
+    @(posedge hclk);
+    #(reset_delay);
+    hresetn = 0;
+    note($sformatf("fabric reset for %0d hclk cycles", length));
+    repeat (length) @(posedge hclk);
+    #(reset_delay);
+    hresetn = 1;
+    env.sticky_limit = 0;
+    env.sticky_protocol = 0;
+  endtask
+
+  // configuration reaches the core within CONFIG_HCLK cycles
+  task automatic configure(bit [31:0] color, int limit);
+    u_ahb.write(REG_CLEAR_COLOR, color);
+    u_ahb.write(REG_RETRY_LIMIT, limit);
+    hcycles(CONFIG_HCLK + 4);
+    env.clear_color = color;
+    env.retry_limit = limit;
+  endtask
+
+  task automatic tag_fill();
+    int waited;
+    ready_may_fall();
+    u_ahb.write(REG_COMMAND, 32'h1);
+    env.fill_tags();
+    waited = 0;
+    while (rmw_ready === 1'b1 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (rmw_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > FILL_CYCLES + FILL_ALLOWANCE) begin
+        env.error("tag fill does not finish");
+        break;
+      end
+    end
+    env.check(waited >= FILL_CYCLES - 16, $sformatf("tag fill took only %0d cycles", waited));
+    note($sformatf("tag fill done after %0d cycles", waited));
+  endtask
+
+  // power-up: both resets, configuration, fill
+  task automatic start_up(bit [31:0] color = 0, int limit = 3);
+    rst_n = 0;
+    hresetn = 0;
+    hcycles(8);
+    cycles(4);
+    fork
+      begin
+        @(posedge clk);
+        #(reset_delay);
+        rst_n = 1;
+      end
+      begin
+        @(posedge hclk);
+        #(reset_delay);
+        hresetn = 1;
+      end
+    join
+    u_array.checking = 1;
+    u_pipe.checking = 1;
+    u_ahb.checking = 1;
+    bist_checking = 1;
+    u_ahb.idle(2);
+    configure(color, limit);
+    tag_fill();
+    wait_ready(READY_AFTER_RESET, "start-up");
+    u_pipe.running = 1;
+    note("started");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // counters and status
+
+  task automatic read_counter(bit [11:0] address, output bit [31:0] value);
+    u_ahb.read(address, value);
+  endtask
+
+  task automatic check_counters(string what, bit check_replay = 1);
+    bit [31:0] value;
+    hcycles(MIRROR_HCLK + 8);
+    read_counter(REG_CNT_POISON, value);
+    env.check(value == env.cnt_poison, $sformatf("%s: CNT_POISON %0d, expected %0d", what, value, env.cnt_poison));
+    read_counter(REG_CNT_ABORT, value);
+    env.check(value == env.cnt_abort, $sformatf("%s: CNT_ABORT %0d, expected %0d", what, value, env.cnt_abort));
+    read_counter(REG_CNT_REPLAY, value);
+    if (check_replay)
+      env.check(value >= env.replay_min && value <= env.replay_max,
+                $sformatf("%s: CNT_REPLAY %0d, expected %0d to %0d", what, value, env.replay_min, env.replay_max));
+    read_counter(REG_CNT_PROTOCOL, value);
+    env.check(value >= env.cnt_protocol && value <= env.cnt_protocol + env.protocol_extra,
+              $sformatf("%s: CNT_PROTOCOL %0d, expected %0d to %0d", what, value, env.cnt_protocol,
+                        env.cnt_protocol + env.protocol_extra));
+    read_counter(REG_STICKY, value);
+    if (env.sticky_unsure) begin
+      // events just before a core reset may miss STICKY
+      env.check(value[31:2] == 0 && (!value[1] || env.sticky_protocol) && (!value[0] || env.sticky_limit),
+                $sformatf("%s: STICKY %08h, expected at most %0d%0d", what, value, env.sticky_protocol, env.sticky_limit));
+      env.sticky_protocol = value[1];
+      env.sticky_limit = value[0];
+      env.sticky_unsure = 0;
+    end else begin
+      env.check(value == {30'd0, env.sticky_protocol, env.sticky_limit},
+                $sformatf("%s: STICKY %08h, expected %0d%0d", what, value, env.sticky_protocol, env.sticky_limit));
+    end
+    read_counter(REG_REPLAY, value);
+    env.check((value & ~32'h0000_003F) == 0, $sformatf("%s: REPLAY %08h while idle", what, value));
+    note($sformatf("%s: counters poison %0d abort %0d replay %0d..%0d protocol %0d", what, env.cnt_poison,
+                   env.cnt_abort, env.replay_min, env.replay_max, env.cnt_protocol));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: sustained traffic, one job every 4 cycles
+
+  task automatic test_workload();
+    int jobs;
+    bit [12:0] recent[$];
+    bit [12:0] tile;
+    longint first;
+    longint count;
+    jobs = 2000;
+    void'($value$plusargs("jobs=%d", jobs));
+    start_up($urandom(), 3);
+    u_pipe.noise = 0;
+    for (int k = 0; k < jobs; k++) begin
+      int pick;
+      pick = $urandom_range(0, 99);
+      if (recent.size() > 0 && pick < 40) tile = recent[$urandom_range(0, recent.size() - 1)];
+      else if (recent.size() > 0 && pick < 50) tile = recent[recent.size() - 1];
+      else if (pick < 60) tile = {$urandom_range(0, 15), 5'($urandom_range(0, 31))};
+      else tile = $urandom();
+      recent.push_back(tile);
+      if (recent.size() > 24) void'(recent.pop_front());
+      void'(queue_random(tile, 2));
+      if (k % 500 == 499) note($sformatf("%0d jobs queued", k + 1));
+      while (env.waiting.size() > 8) @(negedge clk);
+    end
+    wait_idle("workload");
+    env.check(env.on_slot == jobs, $sformatf("%0d of %0d jobs left in their issue slot", env.on_slot, jobs));
+    $display("FIGURE cycles_per_tile %0.3f", real'(env.last_beat0 - env.first_beat0) / real'(env.beat0_count - 1));
+    $display("FIGURE latency_cycles %0d", env.latency_max);
+    check_counters("workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // codec: vectors from the reference model, one job each
+
+  localparam int RECORDS = 512;
+  localparam int WORDS = 14;
+  logic [511:0] vectors [0:RECORDS*WORDS-1];
+
+  function automatic line_t vector_line(int record, int word);
+    line_t line;
+    for (int b = 0; b < 4; b++) line[512*b +: 512] = vectors[record*WORDS + word + b];
+    return line;
+  endfunction
+
+  task automatic test_codec();
+    int done;
+    int model_mismatch;
+    int order[$];
+    $readmemh("tests/cases/codec_vectors.hex", vectors);
+    start_up(0, 3);
+    done = 0;
+    model_mismatch = 0;
+
+    // compare the bench's format model with the vectors first
+    for (int r = 0; r < RECORDS; r++) begin
+      bit [511:0] head;
+      line_t old;
+      line_t line;
+      bit [3:0] state;
+      head = vectors[r*WORDS];
+      old = decode(vector_line(r, 1), head[3:0], head[47:16]);
+      encode(merge(old, vector_line(r, 5), vectors[r*WORDS + 9][255:0]), line, state);
+      if (state != head[7:4] || written_line(line, state) != vector_line(r, 10) || write_beats(state) != head[11:8]) begin
+        model_mismatch++;
+        if (model_mismatch < 4) env.error($sformatf("codec record %0d: bench model disagrees with the vector", r));
+      end
+      if (head[63:48] != r) env.error($sformatf("codec record %0d carries index %0d", r, head[63:48]));
+    end
+    note($sformatf("%0d records checked against the bench model", RECORDS));
+
+    // records of old states 1 to 5: prime each tile to the old state, then run the record
+    for (int batch = 0; batch < RECORDS; batch += 8) begin
+      rmw_job primes[$];
+      int records[$];
+      for (int r = batch; r < batch + 8 && r < RECORDS; r++) begin
+        bit [511:0] head;
+        head = vectors[r*WORDS];
+        if (head[3:0] == 0) continue;
+        records.push_back(r);
+        primes.push_back(queue_job(13'(r), decode(vector_line(r, 1), head[3:0], 0), '1, $urandom_range(0, 8) - 4));
+      end
+      wait_idle("codec priming");
+      cycles(FWD_HOLD + 2);
+      foreach (records[i]) begin
+        int r;
+        bit [511:0] head;
+        rmw_job job;
+        r = records[i];
+        head = vectors[r*WORDS];
+        env.check(primes[i].state == head[3:0], $sformatf("codec record %0d: primed state %0d, expected %0d",
+                  r, primes[i].state, head[3:0]));
+        job = queue_job(13'(r), vector_line(r, 5), vectors[r*WORDS + 9][255:0], $urandom_range(0, 8) - 4);
+        job.given = 1;
+        job.given_line = vector_line(r, 10);
+        job.given_state = head[7:4];
+        job.given_return = vector_line(r, 1);
+        done++;
+      end
+      wait_idle("codec records");
+      if (batch % 128 == 120) note($sformatf("%0d records run", done));
+    end
+
+    // records of old state 0, grouped by CLEAR_COLOR
+    for (int r = 0; r < RECORDS; r++) if (vectors[r*WORDS][3:0] == 0) order.push_back(r);
+    while (order.size() > 0) begin
+      bit [31:0] color;
+      int rest[$];
+      color = vectors[order[0]*WORDS][47:16];
+      configure(color, 3);
+      foreach (order[i]) begin
+        int r;
+        bit [511:0] head;
+        rmw_job job;
+        r = order[i];
+        head = vectors[r*WORDS];
+        if (head[47:16] != color) begin
+          rest.push_back(r);
+          continue;
+        end
+        job = queue_job(13'(4096 + r), vector_line(r, 5), vectors[r*WORDS + 9][255:0], $urandom_range(0, 8) - 4);
+        job.given = 1;
+        job.given_line = vector_line(r, 10);
+        job.given_state = head[7:4];
+        job.given_return = vector_line(r, 1);
+        done++;
+      end
+      wait_idle("codec clear records");
+      order = rest;
+    end
+    note($sformatf("%0d codec records run", done));
+    check_counters("codec");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // shared steps of the directed runs
+
+  // tiles written in full and left to settle, so that their states are known and their lines stored
+  task automatic seed_tiles(ref bit [12:0] pool[$], input int count, input int first);
+    for (int k = 0; k < count; k++) begin
+      bit [12:0] tile;
+      tile = 13'(first + 37 * k);
+      pool.push_back(tile);
+      void'(queue_job(tile, random_tile(), '1, 0));
+    end
+    wait_idle("seeding tiles");
+    cycles(FWD_HOLD + 8);
+  endtask
+
+  // a tile of the pool with a stored line and nothing in flight
+  function automatic int quiet_tile(ref bit [12:0] pool[$], input int lowest_state = 1);
+    int start;
+    start = $urandom_range(0, pool.size() - 1);
+    for (int k = 0; k < pool.size(); k++) begin
+      bit [12:0] tile;
+      tile = pool[(start + k) % pool.size()];
+      if (env.quiet_tile(tile, FWD_HOLD + 16) && env.known(tile) &&
+          env.memory.state_at(tile, env.cycle) >= lowest_state) return tile;
+    end
+    return -1;
+  endfunction
+
+  // poison on at least one beat that the stored state uses
+  function automatic bit [3:0] used_poison(bit [12:0] tile);
+    bit [3:0] used;
+    bit [3:0] mask;
+    used = used_mask(env.memory.state_at(tile, env.cycle));
+    mask = used & 4'($urandom());
+    if (mask == 0) mask = used & ~(used - 1);
+    if ($urandom_range(0, 3) == 0) mask = mask | ~used;
+    return mask;
+  endfunction
+
+  function automatic rmw_job queue_poisoned(bit [12:0] tile, int poisoned, bit clean_after = 1, int skew = 0, int gap = 0);
+    rmw_job job;
+    job = queue_random(tile, skew, gap);
+    for (int a = 0; a < poisoned; a++) job.poison.push_back(used_poison(tile));
+    if (clean_after) job.poison.push_back(4'($urandom()) & ~used_mask(env.memory.state_at(tile, env.cycle)));
+    return job;
+  endfunction
+
+  task automatic wait_sent(rmw_job job, int limit = IDLE_ALLOWANCE);
+    int waited;
+    waited = 0;
+    while (!job.sent_done) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("seq %0d not sent", job.seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sends(rmw_job job, int sends, int limit = IDLE_ALLOWANCE);
+    int waited;
+    waited = 0;
+    while (job.sends < sends) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("seq %0d not sent %0d times", job.seq, sends));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_rereads(rmw_job job, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (job.rereads == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("no re-read request for seq %0d", job.seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_started(rmw_job job, int limit = IDLE_ALLOWANCE);
+    int waited;
+    waited = 0;
+    while (!job.started()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("seq %0d not started", job.seq));
+        return;
+      end
+    end
+  endtask
+
+  // drive da_abort in cycle u
+  task automatic abort_at(bit [5:0] seq, longint u);
+    if (env.cycle >= u) env.error($sformatf("bench: abort for cycle %0d asked in cycle %0d", u, env.cycle));
+    while (env.cycle < u - 1) @(negedge clk);
+    u_array.abort_request = 1;
+    u_array.abort_request_seq = seq;
+    @(negedge clk);
+  endtask
+
+  // REPLAY register as the mirror shows it
+  task automatic check_replay(bit pending, bit [5:0] seq, bit [1:0] state, string what);
+    bit [31:0] value;
+    u_ahb.read(REG_REPLAY, value);
+    env.check(value[8] == pending && value[17:16] == state && (!pending || value[5:0] == seq),
+              $sformatf("%s: REPLAY %08h, expected pending %0d seq %0d state %0d", what, value, pending, seq, state));
+  endtask
+
+  task automatic relax(string what);
+    note($sformatf("%s: outcome undefined until the next core reset", what));
+    env.relax();
+    u_array.relaxed = 1;
+    u_pipe.relaxed = 1;
+  endtask
+
+  // core reset that ends a relaxed stretch and waits for the block
+  task automatic recover(int length = 16);
+    core_reset(length);
+    env.relaxed = 0;
+    u_array.relaxed = 0;
+    u_pipe.relaxed = 0;
+    wait_ready(READY_AFTER_RESET, "core reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // same_tile: tag words and forwarding at every spacing
+
+  task automatic test_same_tile();
+    bit [12:0] tiles[$];
+    rmw_job first;
+    rmw_job third;
+    start_up($urandom(), 3);
+
+    // three tiles of one tag word, back to back
+    note("three tiles of one tag word back to back");
+    for (int round = 0; round < 6; round++)
+      for (int k = 0; k < 3; k++) void'(queue_random(13'(4 * k), 2));
+    wait_idle("tag word");
+    cycles(40);
+    for (int k = 0; k < 3; k++) void'(queue_random(13'(4 * k), 2, 40));
+
+    // all eight tiles of a word, and both orders of skew
+    for (int round = 0; round < 4; round++)
+      for (int n = 0; n < 8; n++) void'(queue_random({8'd3, 3'(n), 2'd1}, (round % 2) ? 4 : -4));
+    wait_idle("full tag word");
+    cycles(40);
+
+    // every gap of 4 to 16 between jobs in one bank
+    note("jobs in one bank at gaps 4 to 16");
+    for (int gap = 4; gap <= 16; gap++) begin
+      bit [12:0] word_a;
+      bit [12:0] word_b;
+      bit [12:0] row_b;
+      word_a = {8'(gap), 3'd0, 2'd2};
+      word_b = {8'(gap), 3'd5, 2'd2};
+      row_b = {8'(gap + 100), 3'd1, 2'd2};
+      void'(queue_random(word_a, 1, 40));
+      void'(queue_random(word_b, 1, gap));
+      void'(queue_random(row_b, 1, gap));
+      void'(queue_random(word_a, 1, gap));
+      tiles.push_back(word_a);
+      tiles.push_back(word_b);
+      tiles.push_back(row_b);
+    end
+    wait_idle("bank gaps");
+    cycles(40);
+    foreach (tiles[i]) void'(queue_random(tiles[i], -2));
+    wait_idle("bank gap read back");
+
+    // one tile at gaps 4 to 27, chains of three
+    note("one tile at gaps 4 to 27");
+    for (int gap = 4; gap <= 27; gap++) begin
+      bit [12:0] tile;
+      int skew;
+      tile = 13'(2000 + gap);
+      skew = $urandom_range(0, 8) - 4;
+      void'(queue_random(tile, skew, 40));
+      void'(queue_random(tile, skew, gap));
+      void'(queue_random(tile, skew, $urandom_range(4, 9)));
+    end
+    wait_idle("tile gaps");
+
+    // third job of a ping-pong group forwarding from the first
+    note("third job of a ping-pong group");
+    for (int round = 0; round < 8; round++) begin
+      bit [12:0] tile;
+      tile = 13'(3000 + round);
+      first = queue_random(tile, 0, 40);
+      void'(queue_random(13'(3100 + round), 0, 4 + round % 3));
+      third = queue_random(tile, 0, 4 + round / 3);
+      env.check(first.seq[0] == third.seq[0], "bench: first and third jobs in different groups");
+    end
+    wait_idle("ping-pong");
+
+    // forwarding window edges
+    note("forwarding window edges");
+    for (int hold = FWD_HOLD - 2; hold <= FWD_HOLD + 3; hold++) begin
+      rmw_job source;
+      rmw_job later;
+      source = queue_random(13'(3500 + hold), 0, 40);
+      wait_sent(source);
+      later = queue_random(13'(3500 + hold), $urandom_range(0, 4));
+      later.not_before = source.last_beat + hold;
+      wait_idle("forwarding edge");
+      env.check(later.forwarded == (hold <= FWD_HOLD), $sformatf("bench: forwarding at hold %0d", hold));
+    end
+
+    // dense random traffic on a few tiles
+    note("dense traffic on four tiles");
+    for (int k = 0; k < 400; k++) begin
+      void'(queue_random(13'(4000 + 4 * $urandom_range(0, 3)), $urandom_range(0, 8) - 4, $urandom_range(0, 3) == 0 ? $urandom_range(4, 30) : 0));
+      while (env.waiting.size() > 6) @(negedge clk);
+    end
+    wait_idle("dense traffic");
+    check_counters("same_tile");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // poison: faults under traffic, the retry limit, and the re-send slot rule
+
+  task automatic test_poison();
+    bit [12:0] pool[$];
+    bit [31:0] color;
+    rmw_job fault;
+    rmw_job other;
+    rmw_job limit_job;
+    rmw_job source;
+    rmw_job later;
+    int tile;
+    int limit;
+    int limits[5] = '{3, 0, 1, 2, 3};
+    color = $urandom();
+    start_up(color, 3);
+    seed_tiles(pool, 80, 100);
+
+    // one fault under full-rate traffic with parked and dependent jobs
+    note("fault under full-rate traffic");
+    u_pipe.hold_resends = 1;
+    tile = quiet_tile(pool);
+    fault = queue_poisoned(tile, 1);
+    for (int k = 0; k < 44; k++) begin
+      rmw_job job;
+      if (k % 9 == 3) job = queue_random(13'(tile), 2);
+      else job = queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, 2);
+      if (k % 5 == 0) job.poison.push_back(4'hf);
+    end
+    wait_rereads(fault);
+    cycles(200);
+    check_replay(1, fault.seq, 2'd1, "fault pending");
+    u_pipe.hold_resends = 0;
+    wait_idle("fault under traffic");
+    check_replay(0, 0, 2'd0, "fault done");
+
+    // re-reads up to the limit and past it, for several limits
+    foreach (limits[i]) begin
+      limit = limits[i];
+      configure(color, limit);
+      note($sformatf("retry limit %0d", limit));
+      if (limit > 0) begin
+        tile = quiet_tile(pool);
+        void'(queue_poisoned(tile, limit));
+      end
+      tile = quiet_tile(pool);
+      limit_job = queue_poisoned(tile, limit + 1, 0);
+      void'(queue_random(13'(tile), 0, 4));
+      void'(queue_random(pool[0] ^ 13'h1800, 0, 4));
+      void'(queue_random(13'(tile), 0, 9));
+      wait_idle("retry limit");
+      env.check(limit_job.limit && limit_job.state == 5, "bench: limit job outcome");
+
+      // a poisoned source forwards its poison bit up to FWD_HOLD, not after
+      source = queue_random(13'(tile), 0, 40);
+      wait_sent(source);
+      later = queue_random(13'(tile), 0);
+      later.not_before = source.last_beat + FWD_HOLD;
+      wait_sent(later);
+      env.check(later.forwarded && later.poison_out, "bench: poison inherited at the window edge");
+      source = queue_random(13'(tile), 0);
+      source.not_before = later.last_beat + FWD_HOLD + 1;
+      wait_idle("poisoned source");
+      env.check(!source.forwarded && !source.poison_out, "bench: poison not inherited past the window");
+      cycles(FWD_HOLD + 8);
+    end
+    configure(color, 3);
+
+    // two faulted jobs, the second poisoned twice
+    note("two faulted jobs");
+    tile = quiet_tile(pool);
+    fault = queue_poisoned(tile, 1);
+    tile = quiet_tile(pool);
+    other = queue_poisoned(tile, 2, 1, 0, 8);
+    for (int k = 0; k < 12; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1400, -3));
+    wait_idle("two faults");
+
+    // poison on beats that the state does not use
+    note("poison on unused beats");
+    for (int k = 0; k < 6; k++) begin
+      rmw_job job;
+      tile = quiet_tile(pool);
+      if (tile < 0) break;
+      job = queue_random(13'(tile), 0, 6);
+      job.poison.push_back(~used_mask(env.memory.state_at(tile, env.cycle)));
+    end
+    for (int k = 0; k < 3; k++) begin
+      rmw_job job;
+      job = queue_random(13'(6000 + k), 0, 6);
+      job.poison.push_back(4'hf);
+    end
+    wait_idle("unused beats");
+
+    // a return that nobody asked for is ignored and counted once
+    note("unrequested re-sent return");
+    cycles(20);
+    u_pipe.raw_return(env.cycle + 3, env.order[env.order.size() - 1].seq, noise_line());
+    env.protocol_error();
+    cycles(20);
+    for (int k = 0; k < 8; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], 1));
+    wait_idle("after unrequested return");
+    check_counters("poison");
+
+    // clear STICKY bit by bit
+    u_ahb.write(REG_STICKY, 32'h1);
+    env.sticky_limit = 0;
+    u_ahb.read_check(REG_STICKY, {30'd0, env.sticky_protocol, 1'b0}, '1, "STICKY after clearing POISON_LIMIT");
+    u_ahb.write(REG_STICKY, 32'h0);
+    u_ahb.read_check(REG_STICKY, {30'd0, env.sticky_protocol, 1'b0}, '1, "STICKY after writing 0");
+    u_ahb.write(REG_STICKY, 32'h2);
+    env.sticky_protocol = 0;
+    u_ahb.read_check(REG_STICKY, 32'h0, '1, "STICKY after clearing PROTOCOL_ERROR");
+
+    // a re-send inside a busy journal-read window is a protocol error
+    note("re-send breaking the slot rule");
+    tile = quiet_tile(pool);
+    fault = queue_poisoned(tile, 1);
+    u_pipe.resend_break = 1;
+    u_pipe.resend_delay_max = 0;
+    wait_rereads(fault);
+    for (int k = 0; k < 6; k++) void'(queue_random(13'(7000 + k), 0));
+    relax("slot rule broken");
+    cycles(400);
+    u_pipe.resend_break = 0;
+    env.check(rmw_ready === 1'b1, "rmw_ready low after a broken re-send slot");
+    hcycles(MIRROR_HCLK + 8);
+    begin
+      bit [31:0] value;
+      u_ahb.read(REG_CNT_PROTOCOL, value);
+      env.check(value >= 1, "CNT_PROTOCOL not counted for a broken re-send slot");
+      u_ahb.read(REG_STICKY, value);
+      env.check(value[1], "PROTOCOL_ERROR not set for a broken re-send slot");
+    end
+    env.sticky_protocol = 1;
+    recover();
+    u_pipe.running = 1;
+    for (int k = 0; k < 20; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h0800, 0));
+    wait_idle("after recovery");
+    check_counters("poison recovery");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // abort: the oldest job, during replays, and aborts that must be ignored
+
+  function automatic rmw_job queue_wide(bit [12:0] tile, int skew = 0, int gap = 0);
+    return queue_job(tile, shaped_tile('{8, 8, 8, 8}), '1, skew, gap);
+  endfunction
+
+  task automatic random_aborts(int count, int spacing);
+    for (int k = 0; k < count; k++) begin
+      int pick;
+      longint u;
+      bit [5:0] seq;
+      cycles($urandom_range(spacing / 2, spacing));
+      env.retire();
+      pick = $urandom_range(0, 9);
+      if (pick < 7 && env.head > env.retired) seq = env.order[$urandom_range(env.retired, env.head - 1)].seq;
+      else if (pick < 9 && env.order.size() > 0) seq = env.order[env.order.size() - 1].seq;
+      else seq = env.next_seq + 6'd17;
+      u = env.cycle + 2;
+      abort_at(seq, u);
+    end
+  endtask
+
+  task automatic test_abort();
+    bit [12:0] pool[$];
+    rmw_job first;
+    rmw_job second;
+    rmw_job third;
+    rmw_job fault;
+    int tile;
+    longint u;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 60, 500);
+
+    // the oldest job
+    note("abort of the oldest job");
+    first = queue_random(pool[0], 0, 40);
+    second = queue_random(pool[1], 0, 12);
+    third = queue_random(pool[0], 0, 12);
+    wait_sent(first);
+    abort_at(first.seq, first.last_beat + 3);
+    wait_idle("abort of the oldest job");
+    env.check(first.sends == 2 && second.sends >= 1 && third.sends >= 1, "bench: oldest job not re-sent");
+
+    // retirement edge: accepted 8 cycles after the last beat, ignored after 9
+    note("abort at the retirement edge");
+    for (int k = 0; k < 3; k++) begin
+      first = queue_random(pool[2 + k], $urandom_range(0, 8) - 4, 40);
+      wait_sent(first);
+      abort_at(first.seq, first.last_beat + RETIRE_CYCLES);
+      wait_sends(first, 2);
+      abort_at(first.seq, first.last_beat + RETIRE_CYCLES + 1);
+      wait_idle("retirement edge");
+    end
+
+    // a send in progress completes, is discarded and is sent again
+    note("abort during a send");
+    for (int k = 1; k <= 3; k++) begin
+      first = queue_wide(pool[6 + k], 0, 40);
+      second = queue_wide(pool[10 + k], 0, 4);
+      wait_started(first);
+      abort_at(first.seq, first.slot() + k);
+      wait_idle("abort during a send");
+    end
+
+    // aborts during a replay restart it
+    note("abort during a replay");
+    for (int k = 0; k < 3; k++) begin
+      first = queue_wide(pool[14 + k], 0, 40);
+      second = queue_random(pool[18 + k], 0, 4);
+      third = queue_wide(pool[22 + k], 0, 4);
+      void'(queue_random(pool[26 + k], 0, 5));
+      wait_sent(first);
+      abort_at(first.seq, first.last_beat + 6);
+      wait_sends(first, 2);
+      abort_at((k == 1) ? second.seq : first.seq, env.cycle + 1 + k);
+      wait_idle("abort during a replay");
+    end
+
+    // aborts that are ignored
+    note("aborts naming unsent, unknown and returned jobs");
+    first = queue_random(pool[30], 0, 40);
+    wait_started(first);
+    abort_at(first.seq, first.c0() + 6);
+    abort_at(env.next_seq + 6'd20, env.cycle + 3);
+    wait_sent(first);
+    abort_at(first.seq, first.last_beat + 2);
+    abort_at(first.seq, first.last_beat + 3);
+    wait_idle("ignored aborts");
+
+    // an abort while a fault is pending stops the re-sends at the faulted job
+    note("abort while a fault is pending");
+    u_pipe.hold_resends = 1;
+    first = queue_random(pool[34], 0, 40);
+    tile = quiet_tile(pool);
+    fault = queue_poisoned(tile, 1, 1, 0, 6);
+    second = queue_random(pool[35] ^ 13'h1000, 0, 4);
+    wait_sent(first);
+    abort_at(first.seq, first.last_beat + 2);
+    wait_sends(first, 2);
+    cycles(150);
+    check_replay(1, fault.seq, 2'd1, "abort with a fault pending");
+    u_pipe.hold_resends = 0;
+    wait_idle("abort with a fault pending");
+    check_counters("directed aborts");
+
+    // aborts at random moments under full-rate traffic
+    note("aborts under full-rate traffic");
+    fork
+      begin
+        for (int k = 0; k < 500; k++) begin
+          void'(queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'(k % 3 == 0 ? 0 : 13'h1000), 1));
+          while (env.waiting.size() > 6) @(negedge clk);
+        end
+      end
+      random_aborts(40, 40);
+    join
+    wait_idle("aborts under traffic");
+    check_counters("aborts under traffic");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets: each alone in mid-traffic, both together, during clock crossings
+
+  task automatic traffic(bit [12:0] pool[$], int count, int skew = 1);
+    for (int k = 0; k < count; k++) begin
+      bit [12:0] tile;
+      tile = pool[$urandom_range(0, pool.size() - 1)];
+      if ($urandom_range(0, 3) == 0) tile = tile ^ 13'h1000;
+      void'(queue_random(tile, skew));
+    end
+  endtask
+
+  // read a core-side register just after a reset, allowing ERROR while CORE_IN_RESET settles
+  task automatic read_after_reset(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    bit error;
+    int waits;
+    for (int k = 0; k < 20; k++) begin
+      u_ahb.transfer(0, address, 0, value, error, waits);
+      if (!error) break;
+    end
+    env.check(!error && value == expected, $sformatf("%s: %03h reads %08h (error %0d), expected %08h",
+                                                     what, address, value, error, expected));
+  endtask
+
+  // first job in the first cycle that rmw_ready is high
+  task automatic first_job_after_reset(bit [12:0] tile, string what);
+    rmw_job job;
+    int waited;
+    job = queue_random(tile, $urandom_range(0, 8) - 4);
+    waited = 0;
+    while (rmw_ready !== 1'b1 && waited < READY_AFTER_RESET) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (rmw_ready !== 1'b1) env.error($sformatf("rmw_ready not high after %s", what));
+    @(negedge clk);
+    env.check(job.started(), $sformatf("bench: first job after %s did not start at once", what));
+  endtask
+
+  task automatic test_resets();
+    bit [12:0] pool[$];
+    bit [12:0] kept[$];
+    bit [31:0] color;
+    u_pipe.reset_noise = 1;
+    u_ahb.noise_in_reset = 1;
+    color = $urandom();
+    start_up(color, 3);
+    seed_tiles(kept, 24, 900);
+    seed_tiles(pool, 24, 1500);
+
+    // core reset alone in mid-traffic, at the minimum length
+    for (int round = 0; round < 3; round++) begin
+      note("core reset in mid-traffic");
+      traffic(pool, 60);
+      cycles($urandom_range(60, 200));
+      u_array.abort_request = 1;
+      u_array.abort_request_seq = env.next_seq + 6'd30;
+      cycles(4);
+      core_reset(16);
+      u_pipe.running = 1;
+      first_job_after_reset(kept[round], "core reset");
+      u_ahb.wait_limit = 48;
+      read_after_reset(REG_CNT_PROTOCOL, 0, "counters after core reset");
+      read_after_reset(REG_CNT_POISON, 0, "counters after core reset");
+      u_ahb.wait_limit = 0;
+      u_ahb.read_check(REG_CLEAR_COLOR, color, '1, "CLEAR_COLOR kept over a core reset");
+      // partial writes to tiles stored before the reset
+      foreach (kept[i]) begin
+        enables_t enables;
+        enables = random_enables();
+        enables[$urandom_range(0, 255)] = 0;
+        void'(queue_job(kept[i], random_tile(), enables, 0));
+      end
+      for (int k = 0; k < 4; k++) void'(queue_random(13'(5000 + 10 * round + k), 0));
+      wait_idle("after core reset");
+      check_counters("core reset");
+    end
+
+    // fabric reset alone in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      note("fabric reset in mid-traffic");
+      traffic(pool, 30);
+      cycles($urandom_range(40, 100));
+      u_pipe.running = 0;
+      env.drop_waiting();
+      cycles(10);
+      fork
+        fabric_reset(6);
+        begin
+          wait_not_ready(60, "fabric reset");
+        end
+      join
+      // an access in the first cycle after the reset
+      u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID in the first cycle after fabric reset");
+      u_ahb.read_check(REG_CLEAR_COLOR, 0, '1, "CLEAR_COLOR after fabric reset");
+      u_ahb.read_check(REG_RETRY_LIMIT, 3, '1, "RETRY_LIMIT after fabric reset");
+      u_ahb.read_check(REG_STATUS, 0, 32'h2, "TAG_VALID after fabric reset");
+      u_ahb.wait_limit = 48;
+      read_after_reset(REG_CNT_PROTOCOL, env.cnt_protocol, "counters kept over a fabric reset");
+      u_ahb.wait_limit = 0;
+      wait_idle("jobs after fabric reset");
+      color = $urandom();
+      configure(color, 3);
+      tag_fill();
+      u_pipe.running = 1;
+      traffic(pool, 20);
+      wait_idle("after fabric reset");
+      check_counters("fabric reset");
+    end
+
+    // both resets together at their minimum lengths, in either order
+    for (int round = 0; round < 4; round++) begin
+      int lead;
+      note("both resets together");
+      traffic(pool, 20);
+      cycles($urandom_range(20, 80));
+      lead = $urandom_range(0, 12);
+      fork
+        begin
+          if (round % 2) cycles(lead);
+          core_reset(16);
+        end
+        begin
+          if (!(round % 2)) cycles(lead);
+          fabric_reset(6);
+        end
+      join
+      env.clear_color = 0;
+      env.retry_limit = 3;
+      hcycles(CONFIG_HCLK + 4);
+      color = $urandom();
+      configure(color, 3);
+      u_pipe.running = 1;
+      fork
+        tag_fill();
+        first_job_after_reset(pool[round], "both resets");
+      join
+      traffic(pool, 10);
+      wait_idle("after both resets");
+      check_counters("both resets");
+    end
+
+    // a core reset in each cycle of a configuration transfer
+    note("core reset in each cycle of a configuration transfer");
+    for (int offset = 0; offset < 44; offset++) begin
+      rmw_job job;
+      color = $urandom();
+      u_ahb.write(REG_CLEAR_COLOR, color);
+      cycles(offset);
+      core_reset(16);
+      u_pipe.running = 1;
+      env.clear_color = color;
+      job = queue_random(13'(6000 + offset), $urandom_range(0, 8) - 4);
+      wait_idle("configuration after core reset");
+    end
+    check_counters("configuration crossings");
+
+    // a fabric reset in each cycle of a configuration transfer
+    note("fabric reset in each cycle of a configuration transfer");
+    for (int offset = 0; offset < 16; offset++) begin
+      color = $urandom();
+      u_ahb.write(REG_CLEAR_COLOR, color);
+      hcycles(offset);
+      fabric_reset(6);
+      env.clear_color = 0;
+      hcycles(CONFIG_HCLK + 4);
+      fork
+        tag_fill();
+        first_job_after_reset(13'(6100 + offset), "fabric reset");
+      join
+      wait_idle("configuration after fabric reset");
+    end
+
+    // core resets across the counter snapshot, with a count to carry
+    note("core reset across the counter snapshot");
+    for (int offset = 0; offset < 24; offset++) begin
+      abort_at(env.next_seq + 6'd25, env.cycle + 2);
+      cycles(offset);
+      core_reset(16);
+      u_pipe.running = 1;
+      wait_ready(READY_AFTER_RESET, "core reset");
+      u_ahb.wait_limit = 48;
+      read_after_reset(REG_CNT_PROTOCOL, 0, "CNT_PROTOCOL after core reset");
+      u_ahb.wait_limit = 0;
+    end
+
+    // a fill cut by a core reset
+    note("fill cut by a core reset");
+    ready_may_fall();
+    u_ahb.write(REG_COMMAND, 32'h1);
+    cycles(100);
+    core_reset(16);
+    wait_ready(FILL_CYCLES + FILL_ALLOWANCE + READY_AFTER_RESET, "fill cut by a core reset");
+    env.fill_tags();
+    u_pipe.running = 1;
+    traffic(pool, 20);
+    wait_idle("after cut fill");
+    check_counters("resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ahb: registers, reset values, RW1C, unmapped addresses, errors in core reset, fill and BIST
+
+  localparam bit [11:0] UNMAPPED[10] = '{12'h01C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h100,
+                                        12'h400, 12'h7F8, 12'h800, 12'hFFC};
+
+  // a second fill may follow the first, so wait for FILL_BUSY to clear before any job
+  task automatic wait_fill_done(int limit, string what);
+    bit [31:0] value;
+    longint start;
+    start = env.cycle;
+    forever begin
+      u_ahb.read(REG_STATUS, value);
+      if (!value[ST_FILL_BUSY] && value[ST_TAG_VALID]) break;
+      if (env.cycle - start > limit) begin
+        env.error($sformatf("FILL_BUSY still set after %s", what));
+        break;
+      end
+    end
+    wait_ready(READY_AFTER_RESET, what);
+  endtask
+
+  task automatic expect_status(bit [31:0] expected, bit [31:0] mask, string what);
+    u_ahb.read_check(REG_STATUS, expected, mask, $sformatf("STATUS %s", what));
+  endtask
+
+  task automatic bist_run(string what);
+    int waited;
+    note($sformatf("BIST %s", what));
+    ready_may_fall();
+    bist_checking = 0;
+    bist_start = 1;
+    cycles(4);
+    bist_start = 0;
+    cycles(4);
+    env.check(bist_done === 1'b0, "bist_done not cleared by a start");
+    wait_not_ready(40, "BIST start");
+    hcycles(6);
+    expect_status(32'h10, 32'h32, "while BIST runs");
+    // an edge during the run is ignored
+    bist_start = 1;
+    cycles(4);
+    bist_start = 0;
+    waited = 8;
+    while (bist_done !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > BIST_ALLOWANCE) begin
+        env.error("BIST does not finish");
+        break;
+      end
+    end
+    note($sformatf("BIST done after %0d cycles", waited));
+    env.check(waited > 2000 && waited < 4000, $sformatf("BIST took %0d cycles", waited));
+    env.check(bist_fail === 1'b0, "BIST reports a fault on fault-free memories");
+    bist_done_expected = 1;
+    bist_checking = 1;
+    hcycles(6);
+    expect_status(32'h20, 32'h72, "after BIST");
+    env.check(rmw_ready === 1'b0, "rmw_ready high after BIST without a fill");
+  endtask
+
+  task automatic test_ahb();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    bit write[$];
+    bit [11:0] address[$];
+    bit [31:0] wdata[$];
+    bit [31:0] rdata_list[$];
+    bit [12:0] pool[$];
+    rmw_job job;
+    bit [31:0] patterns[5] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A55A5A, 32'h12345678, 32'h80000001};
+
+    // reset values, before any configuration
+    u_ahb.noise_in_reset = 1;
+    rst_n = 0;
+    hresetn = 0;
+    hcycles(8);
+    fork
+      drive_core_reset(1);
+      begin
+        @(posedge hclk);
+        #(reset_delay);
+        hresetn = 1;
+      end
+    join
+    u_array.checking = 1;
+    u_pipe.checking = 1;
+    u_ahb.checking = 1;
+    bist_checking = 1;
+    note("reset values");
+    u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID");
+    u_ahb.read_check(REG_CLEAR_COLOR, 0, '1, "CLEAR_COLOR reset");
+    u_ahb.read_check(REG_RETRY_LIMIT, 3, '1, "RETRY_LIMIT reset");
+    u_ahb.read_check(REG_STICKY, 0, '1, "STICKY reset");
+    u_ahb.wait_limit = 48;
+    u_ahb.read_check(REG_COMMAND, 0, '1, "COMMAND reads 0");
+    u_ahb.read_check(REG_REPLAY, 0, '1, "REPLAY reset");
+    u_ahb.read_check(REG_CNT_POISON, 0, '1, "CNT_POISON reset");
+    u_ahb.read_check(REG_CNT_ABORT, 0, '1, "CNT_ABORT reset");
+    u_ahb.read_check(REG_CNT_REPLAY, 0, '1, "CNT_REPLAY reset");
+    u_ahb.read_check(REG_CNT_PROTOCOL, 0, '1, "CNT_PROTOCOL reset");
+    u_ahb.wait_limit = 0;
+    hcycles(8);
+    expect_status(0, '1, "after reset");
+    foreach (UNMAPPED[i]) u_ahb.read_check(UNMAPPED[i], 0, '1, "unmapped address");
+
+    // read-write registers
+    note("read-write registers");
+    foreach (patterns[i]) begin
+      bit [31:0] pattern;
+      pattern = patterns[i];
+      u_ahb.write(REG_CLEAR_COLOR, pattern);
+      u_ahb.read_check(REG_CLEAR_COLOR, pattern, '1, "CLEAR_COLOR");
+      u_ahb.write(REG_RETRY_LIMIT, ~pattern);
+      u_ahb.read_check(REG_RETRY_LIMIT, {28'd0, ~pattern[3:0]}, '1, "RETRY_LIMIT");
+    end
+
+    // writes that must not land
+    note("read-only and unmapped writes");
+    u_ahb.write(REG_CLEAR_COLOR, 32'hC0FFEE11);
+    u_ahb.write(REG_RETRY_LIMIT, 32'h6);
+    u_ahb.write(REG_ID, 32'h0);
+    u_ahb.write(REG_STATUS, 32'hFFFFFFFF);
+    u_ahb.write(REG_STICKY, 32'hFFFFFFFF);
+    foreach (UNMAPPED[i]) u_ahb.write(UNMAPPED[i], 32'hFFFFFFFF);
+    u_ahb.write(REG_REPLAY, 32'hFFFFFFFF);
+    u_ahb.write(REG_CNT_POISON, 32'hFFFFFFFF);
+    u_ahb.write(REG_CNT_ABORT, 32'hFFFFFFFF);
+    u_ahb.write(REG_CNT_REPLAY, 32'hFFFFFFFF);
+    u_ahb.write(REG_CNT_PROTOCOL, 32'hFFFFFFFF);
+    hcycles(MIRROR_HCLK + 8);
+    u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID after write");
+    u_ahb.read_check(REG_CLEAR_COLOR, 32'hC0FFEE11, '1, "CLEAR_COLOR after other writes");
+    u_ahb.read_check(REG_RETRY_LIMIT, 32'h6, '1, "RETRY_LIMIT after other writes");
+    u_ahb.read_check(REG_STICKY, 0, '1, "STICKY after writes");
+    expect_status(0, '1, "after writes");
+    foreach (UNMAPPED[i]) u_ahb.read_check(UNMAPPED[i], 0, '1, "unmapped address after write");
+    u_ahb.read_check(REG_REPLAY, 0, '1, "REPLAY after write");
+    u_ahb.read_check(REG_CNT_POISON, 0, '1, "CNT_POISON after write");
+    u_ahb.read_check(REG_CNT_ABORT, 0, '1, "CNT_ABORT after write");
+    u_ahb.read_check(REG_CNT_REPLAY, 0, '1, "CNT_REPLAY after write");
+    u_ahb.read_check(REG_CNT_PROTOCOL, 0, '1, "CNT_PROTOCOL after write");
+
+    // byte lanes, sizes, IDLE, BUSY and other slaves' transfers
+    note("sizes, IDLE, BUSY and unselected transfers");
+    u_ahb.transfer(1, REG_CLEAR_COLOR | 12'h1, 32'h5566_7788, rdata, error, waits, 3'd0);
+    u_ahb.transfer(0, REG_CLEAR_COLOR | 12'h2, 0, rdata, error, waits, 3'd1);
+    env.check(rdata == 32'h5566_7788 && !error, $sformatf("byte-size access gives %08h", rdata));
+    u_ahb.transfer(1, REG_CLEAR_COLOR, 32'h1, rdata, error, waits, 3'd2, 2'd0);
+    u_ahb.transfer(1, REG_CLEAR_COLOR, 32'h2, rdata, error, waits, 3'd2, 2'd1);
+    u_ahb.transfer(1, REG_CLEAR_COLOR, 32'h3, rdata, error, waits, 3'd2, 2'd2, 1'b0);
+    u_ahb.transfer(1, REG_COMMAND, 32'h1, rdata, error, waits, 3'd2, 2'd0);
+    u_ahb.transfer(1, REG_COMMAND, 32'h1, rdata, error, waits, 3'd2, 2'd2, 1'b0);
+    u_ahb.read_check(REG_CLEAR_COLOR, 32'h5566_7788, '1, "CLEAR_COLOR after IDLE, BUSY and unselected writes");
+    hcycles(20);
+    expect_status(0, 32'h6, "after IDLE and unselected TAG_FILL");
+
+    // back-to-back transfers
+    note("back-to-back transfers");
+    write = '{1, 1, 0, 0, 0, 1, 0, 0};
+    address = '{REG_CLEAR_COLOR, REG_RETRY_LIMIT, REG_CLEAR_COLOR, REG_RETRY_LIMIT, REG_ID, REG_CLEAR_COLOR, REG_CLEAR_COLOR, 12'h050};
+    wdata = '{32'hDEAD_BEEF, 32'h2, 0, 0, 0, 32'h0BAD_F00D, 0, 0};
+    u_ahb.burst(write, address, wdata, rdata_list);
+    env.check(rdata_list[2] == 32'hDEAD_BEEF && rdata_list[3] == 32'h2 && rdata_list[4] == ID_VALUE &&
+              rdata_list[6] == 32'h0BAD_F00D && rdata_list[7] == 0,
+              $sformatf("back-to-back reads %08h %08h %08h %08h %08h", rdata_list[2], rdata_list[3], rdata_list[4],
+                        rdata_list[6], rdata_list[7]));
+
+    // TAG_FILL: busy, then valid and ready
+    note("tag fill");
+    configure($urandom(), 3);
+    ready_may_fall();
+    u_ahb.write(REG_COMMAND, 32'h1);
+    env.fill_tags();
+    expect_status(32'h4, 32'h7, "during the first fill");
+    wait_ready(FILL_CYCLES + FILL_ALLOWANCE, "first fill");
+    hcycles(6);
+    expect_status(32'h3, 32'hFF, "after the fill");
+    u_pipe.running = 1;
+    seed_tiles(pool, 24, 2200);
+
+    // a fill makes every tile clear again
+    note("fill clears stored tiles");
+    ready_may_fall();
+    u_ahb.write(REG_COMMAND, 32'h1);
+    u_ahb.write(REG_COMMAND, 32'h1);
+    env.fill_tags();
+    wait_not_ready(60, "TAG_FILL");
+    expect_status(32'h6, 32'h7, "during a fill");
+    wait_fill_done(2 * FILL_CYCLES + FILL_ALLOWANCE, "two fills");
+    foreach (pool[i]) void'(queue_random(pool[i], 0));
+    wait_idle("after fill");
+    u_ahb.read_check(REG_COMMAND, 0, '1, "COMMAND reads 0");
+
+    // core-side registers during a core reset
+    note("core-side registers during a core reset");
+    u_pipe.running = 0;
+    ready_may_fall();
+    @(posedge clk);
+    #(reset_delay);
+    rst_n = 0;
+    env.lose_jobs(env.cycle);
+    u_pipe.flush();
+    u_array.reset_state();
+    env.clear_counters();
+    hcycles(5);
+    expect_status(32'h8, 32'h9, "in core reset");
+    u_ahb.expect_error(0, REG_COMMAND);
+    u_ahb.expect_error(1, REG_COMMAND, 32'h1);
+    u_ahb.expect_error(0, REG_REPLAY);
+    u_ahb.expect_error(0, REG_CNT_POISON);
+    u_ahb.expect_error(0, REG_CNT_ABORT);
+    u_ahb.expect_error(0, REG_CNT_REPLAY);
+    u_ahb.expect_error(1, REG_CNT_PROTOCOL, 32'h5);
+    u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID in core reset");
+    u_ahb.write(REG_CLEAR_COLOR, 32'h3355_7799);
+    u_ahb.read_check(REG_CLEAR_COLOR, 32'h3355_7799, '1, "CLEAR_COLOR in core reset");
+    drive_core_reset(1);
+    env.clear_color = 32'h3355_7799;
+    env.next_seq = $urandom();
+    wait_ready(READY_AFTER_RESET, "core reset without fill");
+    hcycles(6);
+    expect_status(32'h3, 32'h0F, "after core reset, no fill from the dropped command");
+    u_pipe.running = 1;
+    void'(queue_random(13'(2500), 0));
+    void'(queue_random(pool[0], 0));
+    wait_idle("after core reset");
+
+    // sticky bits and counters from events
+    note("sticky bits and counters");
+    configure(32'h3355_7799, 0);
+    job = queue_poisoned(pool[1], 1, 0, 0, 0);
+    abort_at(env.next_seq + 6'd9, env.cycle + 4);
+    wait_idle("events");
+    job = queue_random(pool[2], 0);
+    wait_sent(job);
+    abort_at(job.seq, job.last_beat + 2);
+    wait_idle("abort event");
+    check_counters("events");
+    u_ahb.write(REG_STICKY, 32'h0);
+    u_ahb.read_check(REG_STICKY, 32'h3, '1, "STICKY after writing 0");
+    u_ahb.write(REG_STICKY, 32'h1);
+    u_ahb.read_check(REG_STICKY, 32'h2, '1, "STICKY after clearing bit 0");
+    u_ahb.write(REG_STICKY, 32'hFFFF_FFFE);
+    u_ahb.read_check(REG_STICKY, 32'h0, '1, "STICKY after clearing bit 1");
+    env.sticky_limit = 0;
+    env.sticky_protocol = 0;
+    configure(32'h3355_7799, 3);
+
+    // BIST, and jobs after the fill that must follow it
+    bist_run("after traffic");
+    bist_run("second run");
+    bist_checking = 0;
+    cycles(4);
+    tag_fill();
+    bist_done_expected = 1;
+    bist_checking = 1;
+    foreach (pool[i]) void'(queue_random(pool[i], 1));
+    wait_idle("after BIST");
+
+    // a core reset clears bist_done, and a level held across it starts nothing
+    note("BIST and core reset");
+    bist_checking = 0;
+    bist_start = 1;
+    core_reset(16);
+    cycles(2);
+    env.check(bist_done === 1'b0, "bist_done kept over a core reset");
+    bist_done_expected = 0;
+    bist_checking = 1;
+    wait_ready(READY_AFTER_RESET, "core reset with bist_start high");
+    cycles(100);
+    bist_start = 0;
+    hcycles(6);
+    expect_status(32'h03, 32'h73, "after core reset with bist_start held");
+    u_pipe.running = 1;
+    void'(queue_random(pool[3], 1));
+    wait_idle("end");
+    check_counters("ahb");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // protocol: dropped beats and other broken rules
+
+  // a job pattern written directly, with its dropped or broken beats
+  task automatic raw_job(longint start, int skew, bit [12:0] tile, bit [5:0] seq, bit [5:0] return_seq);
+    u_pipe.raw_write(start, tile, seq, random_tile(), '1);
+    u_pipe.raw_return(start + skew, return_seq, noise_line());
+  endtask
+
+  task automatic broken(string what);
+    bit [31:0] value;
+    cycles(300);
+    env.check(rmw_ready === 1'b1, $sformatf("rmw_ready low after %s", what));
+    hcycles(MIRROR_HCLK + 8);
+    u_ahb.read(REG_CNT_PROTOCOL, value);
+    env.check(value >= 1, $sformatf("CNT_PROTOCOL not counted for %s", what));
+    u_ahb.read(REG_STICKY, value);
+    env.check(value[1], $sformatf("PROTOCOL_ERROR not set for %s", what));
+    note($sformatf("%s: CNT_PROTOCOL %0d", what, value));
+    env.sticky_protocol = 1;
+    recover();
+    u_pipe.running = 1;
+    void'(queue_random(13'(7500 + $urandom_range(0, 99)), 0));
+    wait_idle($sformatf("after %s", what));
+  endtask
+
+  task automatic test_protocol();
+    bit [12:0] pool[$];
+    rmw_job fault;
+    int tile;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 3300);
+
+    // beats while a fill runs are dropped, one count per cycle
+    note("beats during a fill");
+    ready_may_fall();
+    u_ahb.write(REG_COMMAND, 32'h1);
+    env.fill_tags();
+    wait_not_ready(60, "TAG_FILL");
+    for (int skew = -4; skew <= 4; skew += 2) begin
+      raw_job(env.cycle + 8, skew, 13'(100), env.next_seq, env.next_seq);
+      env.protocol_error(4 + (skew < 0 ? -skew : skew));
+      cycles(16);
+    end
+    wait_ready(FILL_CYCLES + FILL_ALLOWANCE, "fill");
+    u_pipe.running = 1;
+    for (int k = 0; k < 8; k++) void'(queue_random(13'(200 + k), 0));
+    wait_idle("after dropped beats");
+    check_counters("dropped beats");
+
+    // beats after a fabric reset, before the next fill
+    note("beats after a fabric reset");
+    u_pipe.running = 0;
+    fabric_reset(6);
+    wait_not_ready(60, "fabric reset");
+    cycles(20);
+    raw_job(env.cycle + 2, 0, 13'(300), env.next_seq, env.next_seq);
+    env.protocol_error(4);
+    u_pipe.raw_write(env.cycle + 30, 13'(301), env.next_seq, noise_line(), '1, 1);
+    env.protocol_error(1);
+    cycles(60);
+    env.clear_color = 0;
+    configure($urandom(), 3);
+    tag_fill();
+    u_pipe.running = 1;
+    for (int k = 0; k < 8; k++) void'(queue_random(13'(300 + k), 0));
+    wait_idle("after fabric reset");
+    check_counters("beats without ready");
+
+    // beats in core reset are not counted
+    note("beats in core reset");
+    u_pipe.reset_noise = 1;
+    core_reset(40);
+    u_pipe.reset_noise = 0;
+    u_pipe.running = 1;
+    wait_ready(READY_AFTER_RESET, "core reset");
+    for (int k = 0; k < 8; k++) void'(queue_random(pool[k], 0));
+    wait_idle("after core reset");
+    check_counters("beats in core reset");
+
+    // unrequested re-sent returns, one count each
+    note("unrequested re-sent returns");
+    for (int k = 0; k < 3; k++) begin
+      u_pipe.raw_return(env.cycle + 4, env.order[env.order.size() - 1 - k].seq, noise_line());
+      env.protocol_error();
+      cycles(20);
+    end
+    for (int k = 0; k < 8; k++) void'(queue_random(pool[k], 0));
+    wait_idle("after unrequested returns");
+    check_counters("unrequested returns");
+
+    // other broken rules: counted, no hang, recovered by a core reset
+    note("skew of 6");
+    raw_job(env.cycle + 4, 6, 13'(400), env.next_seq, env.next_seq);
+    relax("skew of 6");
+    broken("skew of 6");
+
+    note("starts 2 cycles apart");
+    raw_job(env.cycle + 4, 0, 13'(401), env.next_seq, env.next_seq);
+    raw_job(env.cycle + 6, 0, 13'(402), env.next_seq + 6'd1, env.next_seq + 6'd1);
+    relax("starts 2 cycles apart");
+    broken("starts 2 cycles apart");
+
+    note("sequence skipped");
+    void'(queue_random(13'(403), 0));
+    wait_idle("before skip");
+    raw_job(env.cycle + 4, 0, 13'(404), env.next_seq + 6'd2, env.next_seq + 6'd2);
+    relax("sequence skipped");
+    broken("sequence skipped");
+
+    note("return sequence differs");
+    raw_job(env.cycle + 4, 1, 13'(405), env.next_seq, env.next_seq + 6'd5);
+    relax("return sequence differs");
+    broken("return sequence differs");
+
+    note("gap inside a job");
+    u_pipe.raw_write(env.cycle + 4, 13'(406), env.next_seq, noise_line(), '1, 2);
+    u_pipe.raw_write(env.cycle + 7, 13'(406), env.next_seq, noise_line(), '1, 2);
+    u_pipe.raw_return(env.cycle + 4, env.next_seq, noise_line());
+    relax("gap inside a job");
+    broken("gap inside a job");
+
+    note("window of 33 jobs");
+    u_pipe.hold_resends = 1;
+    tile = quiet_tile(pool);
+    fault = queue_poisoned(tile, 1);
+    for (int k = 0; k < 36; k++) void'(queue_random(13'(500 + k), 0));
+    while (env.waiting.size() > 5) @(negedge clk);
+    cycles(40);
+    u_pipe.ignore_window = 1;
+    relax("window of 33 jobs");
+    cycles(60);
+    u_pipe.ignore_window = 0;
+    u_pipe.hold_resends = 0;
+    broken("window of 33 jobs");
+    check_counters("protocol");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // random: every feature at once, from a seed
+
+  task automatic test_random();
+    bit [12:0] pool[$];
+    bit [31:0] color;
+    int limit;
+    int phases;
+    color = $urandom();
+    limit = $urandom_range(0, 4);
+    start_up(color, limit);
+    seed_tiles(pool, 48, 4000 + 8 * seed);
+    phases = 12;
+    void'($value$plusargs("phases=%d", phases));
+    for (int phase = 0; phase < phases; phase++) begin
+      int kind;
+      int jobs;
+      kind = $urandom_range(0, 9);
+      jobs = $urandom_range(40, 160);
+      note($sformatf("phase %0d kind %0d with %0d jobs", phase, kind, jobs));
+      fork
+        begin
+          for (int k = 0; k < jobs; k++) begin
+            int pick;
+            int tile;
+            int skew;
+            int gap;
+            pick = $urandom_range(0, 99);
+            skew = (kind < 3) ? 2 : $urandom_range(0, 8) - 4;
+            gap = (kind < 3 || $urandom_range(0, 2) > 0) ? 0 : $urandom_range(4, 30);
+            tile = pool[$urandom_range(0, pool.size() - 1)];
+            if (pick < 8 && kind != 9) begin
+              tile = quiet_tile(pool);
+              if (tile >= 0) void'(queue_poisoned(13'(tile), $urandom_range(1, limit + 1), $urandom_range(0, 1), skew, gap));
+            end else if (pick < 20) begin
+              void'(queue_random(13'(tile ^ 13'h1000), skew, gap));
+            end else begin
+              void'(queue_random(13'(tile), skew, gap));
+            end
+            while (env.waiting.size() > 6) @(negedge clk);
+          end
+        end
+        begin
+          if (kind == 4 || kind == 5) random_aborts($urandom_range(3, 12), 60);
+          if (kind == 6) begin
+            cycles($urandom_range(50, 300));
+            core_reset($urandom_range(16, 24));
+            u_pipe.running = 1;
+          end
+        end
+      join
+      wait_idle($sformatf("phase %0d", phase));
+      if (kind == 7 && !env.order[env.order.size() - 1].lost) begin
+        u_pipe.raw_return(env.cycle + 4, env.order[env.order.size() - 1].seq, noise_line());
+        env.protocol_error();
+        cycles(20);
+      end
+      if (kind == 8) begin
+        color = $urandom();
+        limit = $urandom_range(0, 4);
+        configure(color, limit);
+      end
+      if (kind == 9) begin
+        fabric_reset($urandom_range(6, 9));
+        wait_not_ready(60, "fabric reset");
+        color = $urandom();
+        limit = $urandom_range(0, 4);
+        env.clear_color = 0;
+        env.retry_limit = 3;
+        hcycles(CONFIG_HCLK + 4);
+        configure(color, limit);
+        tag_fill();
+        pool.delete();
+        seed_tiles(pool, 48, 4000 + 8 * seed + phase);
+      end
+      check_counters($sformatf("phase %0d", phase));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // run selection
+
+  initial begin
+    longint timeout_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    timeout_ns = 200000;
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
+    $display("[0] %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if ($test$plusargs("trace")) begin
+      u_array.trace = 1;
+      u_pipe.trace = 1;
+      trace_ready = 1;
+    end
+    fork
+      begin
+        #(timeout_ns * 1.0);
+        env.error($sformatf("watchdog: no verdict after %0d ns", timeout_ns));
+        finish_run();
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "codec": test_codec();
+      "same_tile": test_same_tile();
+      "poison": test_poison();
+      "abort": test_abort();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "protocol": test_protocol();
+      "random": test_random();
+      default: env.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,210 @@
+// AHB-Lite bench master
+
+module rmw_ahb_master (
+  input  logic        hclk,
+  input  logic        hresetn,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  output logic        hready,
+  input  logic        hreadyout,
+  input  logic [31:0] hrdata,
+  input  logic        hresp
+);
+  import rmw_tb_pkg::*;
+
+  localparam bit [1:0] IDLE = 2'd0;
+  localparam bit [1:0] BUSY = 2'd1;
+  localparam bit [1:0] NONSEQ = 2'd2;
+
+  realtime drive_delay = 0.1;
+  bit checking = 0;
+  bit noise_in_reset = 0;
+  int wait_limit = 0;
+  int transfers = 0;
+  int errors_seen = 0;
+  int waits_seen = 0;
+
+  // bus state seen by the monitor
+  bit phase_active = 0;
+  bit reset_seen = 0;
+  bit previous_ready = 1;
+  bit previous_resp = 0;
+
+  assign hready = hreadyout;
+
+  initial begin
+    hsel = 0;
+    haddr = '0;
+    htrans = IDLE;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = '0;
+  end
+
+  // random address phases while the fabric is in reset, and an idle bus once it ends
+  bit noise_on_bus = 0;
+  always @(posedge hclk) begin
+    #(drive_delay);
+    if (noise_on_bus && hresetn) begin
+      hsel = 0;
+      htrans = IDLE;
+      noise_on_bus = 0;
+    end
+    if (noise_in_reset && !hresetn) begin
+      noise_on_bus = 1;
+      hsel = $urandom();
+      haddr = $urandom();
+      htrans = $urandom();
+      hwrite = $urandom();
+      hwdata = $urandom();
+    end
+  end
+
+  task automatic next_cycle();
+    @(posedge hclk);
+    #(drive_delay);
+  endtask
+
+  // one transfer: address phase in the current cycle, then its data phase
+  task automatic transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                          output bit [31:0] rdata, output bit error, output int waits,
+                          input bit [2:0] size = 3'd2, input bit [1:0] kind = NONSEQ, input bit select = 1);
+    noise_on_bus = 0;
+    hsel = select;
+    haddr = address;
+    htrans = kind;
+    hwrite = write;
+    hsize = size;
+    next_cycle();
+    phase_active = select && kind[1];
+    hsel = 0;
+    htrans = IDLE;
+    haddr = $urandom();
+    hwrite = $urandom();
+    hwdata = write ? wdata : $urandom();
+    error = 0;
+    waits = 0;
+    rdata = 0;
+
+    // wait for the end of the data phase
+    forever begin
+      @(negedge hclk);
+      if (hreadyout) begin
+        rdata = hrdata;
+        if (hresp) error = 1;
+        break;
+      end
+      if (hresp) error = 1;
+      else waits++;
+      if (waits > 64) begin
+        env.error($sformatf("ahb: transfer to %03h stalls", address));
+        break;
+      end
+      next_cycle();
+    end
+    transfers++;
+    if (error) errors_seen++;
+    waits_seen += waits;
+    next_cycle();
+    phase_active = 0;
+    hwdata = $urandom();
+  endtask
+
+  task automatic write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    transfer(1, address, value, rdata, error, waits);
+    if (error) env.error($sformatf("ahb: write %03h got ERROR", address));
+    if (waits > wait_limit) env.error($sformatf("ahb: write %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic read(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    int waits;
+    transfer(0, address, 0, value, error, waits);
+    if (error) env.error($sformatf("ahb: read %03h got ERROR", address));
+    if (waits > wait_limit) env.error($sformatf("ahb: read %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic read_check(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask = '1,
+                            input string name = "");
+    bit [31:0] value;
+    read(address, value);
+    env.check((value & mask) == (expected & mask),
+              $sformatf("ahb: %s at %03h reads %08h, expected %08h (mask %08h)", name, address, value, expected, mask));
+  endtask
+
+  // expect a two-cycle ERROR
+  task automatic expect_error(input bit write, input bit [11:0] address, input bit [31:0] value = 0);
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    transfer(write, address, value, rdata, error, waits);
+    env.check(error, $sformatf("ahb: %s %03h in core reset got OKAY", write ? "write" : "read", address));
+  endtask
+
+  // back to back transfers, each address phase in the data phase of the one before
+  task automatic burst(input bit write[$], input bit [11:0] address[$], input bit [31:0] wdata[$],
+                       output bit [31:0] rdata[$]);
+    int count;
+    count = address.size();
+    rdata.delete();
+    for (int k = 0; k <= count; k++) begin
+      if (k < count) begin
+        hsel = 1;
+        haddr = address[k];
+        htrans = NONSEQ;
+        hwrite = write[k];
+        hsize = 3'($urandom_range(0, 2));
+      end else begin
+        hsel = 0;
+        htrans = IDLE;
+      end
+      if (k > 0) hwdata = write[k-1] ? wdata[k-1] : $urandom();
+      phase_active = (k > 0);
+      @(negedge hclk);
+      if (k > 0) begin
+        rdata.push_back(hrdata);
+        if (!hreadyout || hresp) env.error($sformatf("ahb: burst transfer to %03h not OKAY at once", address[k-1]));
+      end
+      next_cycle();
+    end
+    phase_active = 0;
+    transfers += count;
+  endtask
+
+  task automatic idle(int cycles);
+    hsel = 0;
+    htrans = IDLE;
+    repeat (cycles) next_cycle();
+  endtask
+
+  // bus monitor: ERROR in two cycles, idle bus ready and OKAY
+  always @(negedge hclk) begin
+    if (checking && hresetn && !reset_seen) begin
+      if (hreadyout && hresp && !(!previous_ready && previous_resp))
+        env.error("ahb: ERROR second cycle without a first");
+      if (!previous_ready && previous_resp && !(hreadyout && hresp))
+        env.error("ahb: ERROR response not two cycles");
+      if (!phase_active && (!hreadyout || hresp))
+        env.error($sformatf("ahb: hreadyout %0d hresp %0d with no transfer", hreadyout, hresp));
+    end
+    if (checking && reset_seen && !hresetn)
+      env.check(hreadyout === 1'b1 && hresp === 1'b0, "ahb: outputs not idle in fabric reset");
+    previous_ready = hreadyout;
+    previous_resp = hresp;
+  end
+
+  // outputs idle from the second cycle after the reset edge
+  bit reset_edge = 0;
+  always @(posedge hclk) begin
+    reset_seen <= reset_edge && !hresetn;
+    reset_edge <= !hresetn;
+  end
+
+endmodule
