@@ -250,7 +250,6 @@ module rmw_core (
   wire [5:0] pack_seq;
   wire [1:0] pack_group;
   wire pack_late;
-  wire pack_cancel;
   wire [511:0] pack_data;
   wire [511:0] hold_even;
   wire [511:0] hold_odd;
@@ -361,39 +360,68 @@ module rmw_core (
     missed_slot <= view_seq[8][4:0];
   end
 
+  // Merge controls of this cycle, registered below
+  reg merge_active;
+  reg merge_write;
+  reg merge_first;
+  reg [5:0] merge_seq;
+  reg [1:0] merge_group;
+
   // Schedule forwarding reads, oldest pass first and groups in order, each due by c4+g
   // A read at its deadline goes straight to the merge, an earlier one into holding entry g[0].
-  reg forward_request;
+  // Each candidate (stage k, group g) is checked against the sources in flight on its own, so the pick
+  // is a flat select ahead of the merge-buffer ports.
   reg [5:0] forward_source;
   reg [1:0] forward_group;
-  reg [3:0] forward_stage;
   reg forward_due;
-  reg forward_head;
-  reg source_busy;
+  reg [3:0] forward_candidate [2:7];
+  reg [7:2] forward_first_busy;
+  reg [3:0] forward_blocked [2:7];
+  reg [3:0] forward_pick [2:7];
+  reg [3:0] forward_pack_busy [2:7];
+  reg [3:0] forward_free [2:7];
+  reg forward_older;
+  reg forward_lower;
   reg [1:0] entry_busy;
-  wire forward_grant;
+  reg forward_grant;
+  reg pack_cancel;
 
   always_comb begin
-    forward_head = 1'b0;
-    forward_source = 6'd0;
-    forward_group = 2'd0;
-    forward_stage = 4'd2;
+    // Compare the pass entering c1 both ways, because the pass start comes late in the cycle
     for (int k = 2; k <= 7; k++) begin
-      for (int g = 3; g >= 0; g--) begin
-        if (view_valid[k] && view_forward[k] && !view_cancel[k] && !view_issued[k][g] && k <= 4 + g) begin
-          forward_head = 1'b1;
-          forward_source = view_source[k];
-          forward_group = 2'(g);
-          forward_stage = 4'(k);
+      forward_first_busy[k] = pass_start ? pass_seq == view_source[k] : launch_valid && launch_seq == view_source[k];
+    end
+    // Find candidates and wait for the source group to be written
+    for (int k = 2; k <= 7; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        forward_candidate[k][g] = view_valid[k] && view_forward[k] && !view_cancel[k] && !view_issued[k][g] && k <= 4 + g;
+        forward_blocked[k][g] = forward_first_busy[k];
+        for (int j = 2; j <= 8; j++) begin
+          if (view_valid[j] && view_seq[j] == view_source[k] && j < 6 + g) begin
+            forward_blocked[k][g] = 1'b1;
+          end
         end
       end
     end
-    // Wait for the source group to be written
-    source_busy = 1'b0;
-    for (int j = 1; j <= 8; j++) begin
-      if (view_valid[j] && view_seq[j] == forward_source && j < 6 + 32'(forward_group)) begin
-        source_busy = 1'b1;
+    // Check the ports of each candidate's pair {source[0], g[0]}; merge writes and pack reads win,
+    // except that a late pack read gives way to a read at its deadline
+    for (int k = 2; k <= 7; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        forward_pack_busy[k][g] = pack_read && pack_seq[0] == view_source[k][0] && pack_group[0] == 1'(g)
+                                  && !(pack_seq == view_source[k] && pack_group == 2'(g));
+        forward_free[k][g] = !(merge_write && merge_seq[0] == view_source[k][0] && merge_group[0] == 1'(g))
+                             && (!forward_pack_busy[k][g] || (pack_late && k == 4 + g));
       end
+    end
+    // Pick the oldest stage with a candidate, then its lowest group
+    forward_older = 1'b0;
+    for (int k = 7; k >= 2; k--) begin
+      forward_lower = 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        forward_pick[k][g] = forward_candidate[k][g] && !forward_older && !forward_lower;
+        forward_lower = forward_lower || forward_candidate[k][g];
+      end
+      forward_older = forward_older || forward_lower;
     end
     // Reuse an entry once its group merges by the cycle after the read
     entry_busy = 2'd0;
@@ -404,8 +432,27 @@ module rmw_core (
         end
       end
     end
-    forward_request = forward_head && !source_busy && !entry_busy[forward_group[0]];
-    forward_due = forward_head && 32'(forward_stage) == 4 + 32'(forward_group);
+    // Drive the picked read
+    forward_source = 6'd0;
+    forward_group = 2'd0;
+    forward_due = 1'b0;
+    forward_grant = 1'b0;
+    pack_cancel = 1'b0;
+    for (int k = 2; k <= 7; k++) begin
+      if (forward_pick[k] != 4'd0) begin
+        forward_source = forward_source | view_source[k];
+      end
+      for (int g = 0; g < 4; g++) begin
+        if (forward_pick[k][g]) begin
+          forward_group = forward_group | 2'(g);
+          forward_due = forward_due || k == 4 + g;
+        end
+        if (forward_pick[k][g] && !forward_blocked[k][g] && !entry_busy[g % 2] && forward_free[k][g]) begin
+          forward_grant = 1'b1;
+          pack_cancel = forward_pack_busy[k][g];
+        end
+      end
+    end
   end
 
   // Read the journal in c3+g for merges from it
@@ -466,10 +513,10 @@ module rmw_core (
       stage_cancel[5] <= 1'b1;
     end
     // Record issued forwarding reads
-    if (forward_grant) begin
-      for (int k = 2; k <= 7; k++) begin
-        if (forward_stage == 4'(k)) begin
-          stage_issued[k + 1][forward_group] <= 1'b1;
+    for (int k = 2; k <= 7; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (forward_grant && forward_pick[k][g]) begin
+          stage_issued[k + 1][g] <= 1'b1;
         end
       end
     end
@@ -524,11 +571,6 @@ module rmw_core (
 
   // Merge group g in c5+g and write it to the merge buffer in the same cycle.
   // The controls are registered a cycle ahead from stages 4 to 7, with that cycle's fault and drop.
-  reg merge_active;
-  reg merge_write;
-  reg merge_first;
-  reg [5:0] merge_seq;
-  reg [1:0] merge_group;
   reg [2:0] merge_old_next;
   reg merge_journal_next;
 
@@ -693,14 +735,12 @@ module rmw_core (
     .pack_read(pack_read),
     .pack_seq(pack_seq),
     .pack_group(pack_group),
-    .pack_late(pack_late),
     .pack_cancel(pack_cancel),
     .pack_data(pack_data),
-    .forward_request(forward_request),
+    .forward_read(forward_grant),
     .forward_source(forward_source),
     .forward_group(forward_group),
     .forward_due(forward_due),
-    .forward_grant(forward_grant),
     .hold_even(hold_even),
     .hold_odd(hold_odd),
     .forward_data(forward_data),

@@ -79,7 +79,7 @@ module rmw_egress (
   output reg dw_poison,
   output reg [12:0] dw_tile,
   output reg [5:0] dw_seq,
-  output reg dw_replay,
+  output dw_replay,
   output tu_valid,
   output [12:0] tu_tile,
   output reg [3:0] tu_state
@@ -108,8 +108,16 @@ module rmw_egress (
   reg [5:0] taken_last_seq;
 
   // The mask is one retirement behind, so the job retiring now and the one retired last cycle are excluded.
-  assign abort_seen = da_abort && sent_mask[da_abort_seq]
-                      && !(retiring_due && da_abort_seq == oldest) && !(retired_last && da_abort_seq == retired_seq);
+  // The exclusions are applied to the mask ahead of the port, which then only selects one bit.
+  reg [63:0] abort_open;
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      abort_open[e] = sent_mask[e] && !(retiring_due && 6'(e) == oldest) && !(retired_last && 6'(e) == retired_seq);
+    end
+  end
+
+  assign abort_seen = da_abort && abort_open[da_abort_seq];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,7 +276,8 @@ module rmw_egress (
     end
   end
 
-  wire read_aborted = abort_taken && position(read_seq, oldest) >= taken_position;
+  // Both jobs are in the window of 32, so the sign of their difference orders them without the window base.
+  wire read_aborted = abort_taken && position(read_seq, abort_taken_seq) < 6'd32;
   assign pack_read = read_valid && !read_stopped && !read_aborted;
   assign pack_seq = read_seq;
   assign pack_group = read_group;
@@ -357,6 +366,12 @@ module rmw_egress (
   end
 
 
+  // Raise dw_replay in the cycle after a late job or an accepted abort.
+  // It is an OR of two registers, so the abort seen at the port does not pass the late-job logic first.
+  reg replay_late;
+
+  assign dw_replay = replay_late || abort_candidate;
+
   // Change the port fields with the pack output register, in P+6
 
   always_ff @(posedge clk) begin
@@ -367,10 +382,10 @@ module rmw_egress (
       dw_tile <= 13'd0;
       dw_seq <= 6'd0;
       tu_state <= 4'd0;
-      dw_replay <= 1'b0;
+      replay_late <= 1'b0;
     end else begin
       pass_delay <= {pass_delay[5:0], commit};
-      dw_replay <= late_next || abort_seen;
+      replay_late <= late_next;
       if (side_load) begin
         side_enable <= !entry_killed[side_entry] && !kill_now[side_entry];
         dw_poison <= entry_poison[side_entry];

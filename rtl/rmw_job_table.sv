@@ -101,14 +101,22 @@ module rmw_job_table (
     position = seq - base;
   endfunction
 
-  // Look up the source in the tile table, compared in the port cycle of write beat 0
+  // Register the tile of write beat 0 at the port
+  reg [12:0] probe_tile_held;
+
+  always_ff @(posedge clk) begin
+    probe_tile_held <= probe_tile;
+  end
+
+  // Look up the source in the tile table in the ingress cycle of write beat 0.
+  // The hold line clears an entry one cycle after the port rule would, so the lookup sees the table of the port cycle.
   reg [63:0] probe_match;
   reg lookup_found;
   reg [5:0] lookup_source;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < 64; e++) begin
-      probe_match[e] <= eligible[e] && !superseded[e] && tile[e] == probe_tile;
+      probe_match[e] = eligible[e] && !superseded[e] && tile[e] == probe_tile_held;
     end
   end
 
@@ -176,8 +184,8 @@ module rmw_job_table (
   reg [6:0] retire_valid;
   reg [5:0] retire_seq [0:6];
   reg retire_pending;
-  reg [14:0] hold_valid;
-  reg [5:0] hold_seq [0:14];
+  reg [15:0] hold_valid;
+  reg [5:0] hold_seq [0:15];
   wire [5:0] retire_head = retire_pending ? oldest + 6'd1 : oldest;
   wire retire_due = retire_valid[6] && retire_seq[6] == retire_head
                     && !(abort_taken && position(retire_seq[6], oldest) >= taken_position);
@@ -188,7 +196,7 @@ module rmw_job_table (
     if (!rst_n) begin
       retire_valid <= 7'd0;
       retire_pending <= 1'b0;
-      hold_valid <= 15'd0;
+      hold_valid <= 16'd0;
     end else begin
       retire_valid <= {retire_valid[5:0], sent_last};
       for (int k = 0; k < 7; k++) begin
@@ -197,14 +205,14 @@ module rmw_job_table (
         end
       end
       retire_pending <= retire_due;
-      hold_valid <= {hold_valid[13:0], retire_now};
+      hold_valid <= {hold_valid[14:0], retire_now};
     end
     retire_seq[0] <= sent_last_seq;
     for (int k = 1; k < 7; k++) begin
       retire_seq[k] <= retire_seq[k - 1];
     end
     hold_seq[0] <= oldest;
-    for (int k = 1; k < 15; k++) begin
+    for (int k = 1; k < 16; k++) begin
       hold_seq[k] <= hold_seq[k - 1];
     end
   end
@@ -326,8 +334,8 @@ module rmw_job_table (
       eligible <= 64'd0;
       superseded <= 64'd0;
     end else begin
-      if (hold_valid[14]) begin
-        eligible[hold_seq[14]] <= 1'b0;
+      if (hold_valid[15]) begin
+        eligible[hold_seq[15]] <= 1'b0;
       end
       if (create) begin
         superseded <= superseded | probe_match;

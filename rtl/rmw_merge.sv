@@ -35,27 +35,30 @@ module rmw_merge (
     .q(unpack_held)
   );
 
-  // Each 64-bit slice has its own copy of the select registers, to keep their fanout small.
+  // Each 64-bit slice has its own copy of the old-line select, and each byte its own new-data select,
+  // to keep their fanout small.
   for (genvar k = 0; k < 8; k++) begin : gen_slice
     reg [3:0] old_pick;
-    reg new_pick;
+    reg [7:0] new_pick;
     reg [63:0] old_bytes;
     reg [63:0] new_bytes;
     reg [7:0] enables;
 
     always_ff @(posedge clk) begin
       old_pick <= 4'(5'd1 << old_next);
-      new_pick <= journal_next;
+      new_pick <= {8{journal_next}};
     end
 
-    // Select the old line
+    // Select the old line and the new bytes
     always_comb begin
       old_bytes = ({64{old_pick[0]}} & unpack_held[64 * k +: 64])
                 | ({64{old_pick[1]}} & hold_even[64 * k +: 64])
                 | ({64{old_pick[2]}} & hold_odd[64 * k +: 64])
                 | ({64{old_pick[3]}} & read_data[64 * k +: 64]);
-      new_bytes = new_pick ? journal_data[64 * k +: 64] : write_data[64 * k +: 64];
-      enables = new_pick ? journal_enables[8 * k +: 8] : write_enables[8 * k +: 8];
+      for (int b = 0; b < 8; b++) begin
+        new_bytes[8 * b +: 8] = new_pick[b] ? journal_data[64 * k + 8 * b +: 8] : write_data[64 * k + 8 * b +: 8];
+        enables[b] = new_pick[b] ? journal_enables[8 * k + b] : write_enables[8 * k + b];
+      end
     end
 
     // Take the new byte where enabled

@@ -11,20 +11,18 @@ module rmw_merge_buffer (
   input [1:0] write_group,
   input [511:0] write_data,
 
-  // Pack read, data in the next cycle
+  // Pack read, data in the next cycle, unless a forwarding read takes its pair
   input pack_read,
   input [5:0] pack_seq,
   input [1:0] pack_group,
-  input pack_late,
-  output pack_cancel,
+  input pack_cancel,
   output [511:0] pack_data,
 
-  // Forwarding read, held in entry group[0] unless issued at its deadline
-  input forward_request,
+  // Granted forwarding read, held in entry group[0] unless issued at its deadline
+  input forward_read,
   input [5:0] forward_source,
   input [1:0] forward_group,
   input forward_due,
-  output forward_grant,
 
   // Holding entries and the data of a read at its deadline
   output [511:0] hold_even,
@@ -47,33 +45,25 @@ module rmw_merge_buffer (
   wire [1:0] forward_pair = {forward_source[0], forward_group[0]};
   wire [5:0] forward_row = {forward_source[5:1], forward_group[1]};
 
-  // Let merge writes and pack reads win, except that a late pack read gives way at a deadline
-  wire forward_shares = pack_read && pack_seq == forward_source && pack_group == forward_group;
-  wire forward_write_busy = write && write_pair == forward_pair;
-  wire forward_pack_busy = pack_read && pack_pair == forward_pair && !forward_shares;
-
-  assign forward_grant = forward_request && !forward_write_busy && (!forward_pack_busy || (pack_late && forward_due));
-  assign pack_cancel = forward_grant && forward_pack_busy;
-
-  wire forward_read = forward_grant;
   wire pack_go = pack_read && !pack_cancel;
 
   // Drive the macros
+  // The address of an idle macro is free, so the forwarding row is the default and the grant stays off the address select.
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       ram_ce[m] = 1'b0;
       ram_we[m] = 1'b0;
-      ram_addr[6 * m +: 6] = write_row;
+      ram_addr[6 * m +: 6] = forward_row;
       ram_wdata[256 * m +: 256] = write_data[256 * (m % 2) +: 256];
       if (write && write_pair == 2'(m / 2)) begin
         ram_ce[m] = 1'b1;
         ram_we[m] = 1'b1;
+        ram_addr[6 * m +: 6] = write_row;
       end else if (pack_go && pack_pair == 2'(m / 2)) begin
         ram_ce[m] = 1'b1;
         ram_addr[6 * m +: 6] = pack_row;
       end else if (forward_read && forward_pair == 2'(m / 2)) begin
         ram_ce[m] = 1'b1;
-        ram_addr[6 * m +: 6] = forward_row;
       end
     end
   end
@@ -88,7 +78,7 @@ module rmw_merge_buffer (
     if (!rst_n) begin
       hold_load <= 1'b0;
     end else begin
-      hold_load <= forward_grant && !forward_due;
+      hold_load <= forward_read && !forward_due;
     end
     if (pack_read) begin
       pack_pair_read <= pack_pair;
