@@ -71,15 +71,14 @@ module rmw_unpack (
     end
   end
 
-  // Place this group, which starts at word 2 for group 0
+  // Place this group as compressed, starting at word 2 for group 0
+  // The mode arrives late from the tag read, so it is kept out of this select. An uncompressed
+  // beat bypasses the shifter at the register input instead.
   logic [3:0]  back_select;
   logic [15:0] shift_select;
 
   always_comb begin
-    if (!mode_compressed) begin
-      back_select = 4'b0001;
-      shift_select = 16'h0001;
-    end else if (in_group == 2'd0) begin
+    if (in_group == 2'd0) begin
       back_select = 4'b0001;
       shift_select = 16'h0004;
     end else begin
@@ -169,7 +168,7 @@ module rmw_unpack (
   end
 
   // Align the group to word 0
-  // Words 14 and 15 only matter for uncompressed beats, which are never shifted.
+  // Words 14 and 15 never hold compressed deltas and are not shifted.
   logic [27:0][31:0] window;
   logic [15:0][31:0] aligned;
 
@@ -189,6 +188,8 @@ module rmw_unpack (
   end
 
   // Register the aligned group
+  // Only mode bit 1 picks the data, which tells uncompressed from compressed. Clear and zero
+  // lines take no deltas, so their data does not matter.
   logic               select_valid;
   logic [1:0]         select_group;
   logic [511:0]       select_data;
@@ -203,7 +204,7 @@ module rmw_unpack (
     if (enable) begin
       select_valid <= in_valid;
       select_group <= in_group;
-      select_data <= aligned;
+      select_data <= in_mode[1] ? in_beat : aligned;
       select_offset <= channel_offset;
       select_raw <= mode_uncompressed;
       select_2bit <= take_2bit;
