@@ -57,6 +57,7 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.62
 set place_seed 1
+set place_setup_margin 0
 
 # Scan
 set scan_chains 16

@@ -5,6 +5,11 @@ open_stage scan_stitch
 
 detailed_placement
 optimize_mirroring
+
+# Size and buffer the last long paths on placement wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement -verbose
 
 # Report placed timing at the slow corner, before the clock tree
