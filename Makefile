@@ -162,7 +162,7 @@ check-floorplan: $(FLOW)/place/place.odb
 
 # What CI runs
 test:
-	signoff run signoff/mauve_rmw.toml --only lock,design,bench
+	signoff run signoff/mauve_rmw.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff -j 8
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early

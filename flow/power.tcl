@@ -24,14 +24,15 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spaci
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# Five rows of cuts keep each via stack's M6 pad under the 0.64 um width limit of M6.W.2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Straps down to the SRAMs' M4 pins
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 
 pdngen
 

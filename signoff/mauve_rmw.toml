@@ -40,6 +40,34 @@ scheme = "synchroniser"
 from = ["bist_start"]
 reason = "outside pin, synchronized by the BIST controller"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.busy_q", "u_bist.done_q", "u_bist.fail_q", "u_control.config_valid", "u_control.ready_q", "u_control.u_config_handshake.acknowledge", "u_control.u_config_handshake.request", "u_control.u_fill_control.acknowledge", "u_control.u_fill_control.request", "u_control.u_fill_control.tag_valid_q", "u_control.u_mirror_handshake.acknowledge", "u_control.u_mirror_handshake.request"]
+reason = "status levels and the request and acknowledge of the three handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.core_active"]
+reason = "core-out-of-reset level, synchronized into hclk, where it marks core-side registers unavailable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_mirror_handshake.hold"]
+to = ["u_control.u_mirror_handshake.target_q"]
+reason = "counter and status snapshot held stable from request to acknowledge; the target loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_handshake.hold"]
+to = ["u_control.u_config_handshake.target_q"]
+reason = "configuration held stable from request to acknowledge; the target loads on the synchronized request"
+
+# Registers are 32-bit words at word addresses, so the byte address bits and the transfer size are not used
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every register is a 32-bit word at a word address; htrans[0] only tells SEQ from NONSEQ, which the slave treats alike"
+
 # Budgets of the ports that the specification leaves open
 
 # The core reset is synchronous and comes from a register on clk, so it gets the west input budget

@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. Setup is at SS (0.63 V, 100 C) with 5% OCV,
+10% on the SRAMs and the specification's uncertainty; hold is at FF. Placement rows have ideal clocks
+and placement-estimated wires; routed rows have extracted wires and the built clock tree. Area is
+standard-cell area with scan flip-flops, without the 20,439 um2 of SRAMs. A dash means that the stage
+did not produce the figure. The records beside this table give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 10 11 9 12 8 12 11
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1, first RTL
+     - placement
+     - -402
+     - -194
+     - \-
+     - \-
+     - \-
+     - 16,140
+     - place_first.rst
+   * - route-1, first RTL
+     - GDS, views
+     - -101
+     - -48.5
+     - +11.6
+     - none (fullest gcell 109%)
+     - 0 (router), 344 M6.W.2 (sign-off)
+     - about 16,900
+     - route_first.rst
+   * - place-2, RTL of 22:47
+     - placement
+     - -286
+     - -148
+     - \-
+     - \-
+     - \-
+     - 15,190
+     - place_first.rst
+   * - place-3, RTL of 22:55
+     - placement
+     - -378
+     - -167
+     - \-
+     - \-
+     - \-
+     - about 15,000
+     - place_first.rst
+   * - place-4, RTL of 00:25
+     - placement
+     - -59.7
+     - -2.88
+     - \-
+     - \-
+     - \-
+     - 14,825
+     - place_first.rst
+   * - route-2, RTL of 00:20
+     - GDS, views
+     - +48.5 (sign-off +50.4)
+     - 0
+     - +10.7 (sign-off +9.3)
+     - none
+     - 0 (router), 295 M6.W.2 (sign-off)
+     - about 16,400
+     - route_met.rst
+   * - place-5, frozen RTL (bb2ea1a)
+     - placement
+     - +36.2
+     - 0
+     - \-
+     - \-
+     - \-
+     - 14,731
+     - this table
+   * - route-3, frozen RTL (bb2ea1a)
+     - GDS, views
+     - +25.1
+     - 0
+     - +8.8
+     - none
+     - 0 (router)
+     - 16,431
+     - route_met.rst
+
+Place-5 added a setup repair on placement wires to the placement stage; before it the same netlist
+placed at -53.1 ps (TNS -0.79 ns). The whole sign-off run on route-3 read a finish stage that a second
+run rewrote during the run, so its layout checks are void; its function checks hold, since they read
+only the RTL, the synthesized netlist and the bench (lock, design, size, equivalence, bench, coverage,
+RTL comparison and gate-level simulation passed; crossings lacked entries that are now listed).
