@@ -80,3 +80,28 @@ proc report_cell_mix {label} {
   puts [format "%s: %d cells, %.1f um2; hold buffers %d, %.1f um2 (%.2f%%); SLVT %.2f%% of cells" $label $cells $area \
     $hold_cells $hold_area [expr {100.0 * $hold_area / $area}] [expr {100.0 * $slvt / $cells}]]
 }
+
+# Put a buffer between each switching port and the logic gates that it meets, as sign-off asks. Repairs can
+# take a port buffer out or join a gate to the port again, so each stage calls this after its last repair.
+proc buffer_bare_ports {} {
+  global port_buffer
+  set kept {^(BUF|INV|HB|SDF|DFF|ICG)}
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set buffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$bterm getIoType] eq "INPUT" && ![regexp $kept $master]} { set bare 1 }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp $kept $master]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer \
+      -net_name port_net]
+    set_dont_touch $buffer
+    lappend buffered [$bterm getName]
+  }
+  puts "port buffers: [llength $buffered] added ([lrange $buffered 0 7])"
+}

@@ -11,23 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Buffer each input that meets logic gates directly, since sign-off wants a buffer at every switching port.
-# The buffers are kept from later repairs, which take out port buffers that gain no time.
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set buffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB|SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-  }
-  if {!$bare} continue
-  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
-  set_dont_touch $buffer
-  lappend buffered [$bterm getName]
-}
-puts "port buffers: [llength $buffered] ([lrange $buffered 0 7] ...)"
+# Buffer the ports that meet logic gates directly
+buffer_bare_ports
 
 # Give each SRAM clock pin a short chain of buffers of its own beside the pin. Left alone, the tree builder
 # gives the SRAMs a macro tree that reaches them long before their flip-flops, and thousands of inputs then
@@ -216,6 +201,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

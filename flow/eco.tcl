@@ -32,6 +32,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  buffer_bare_ports
   detailed_placement
   global_route -end_incremental
   detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1

@@ -37,6 +37,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

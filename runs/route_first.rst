@@ -58,22 +58,23 @@ reached.
 Setup
 -----
 
-Sign-off timing on the all-LVT layout gave setup at SS of -127 ps with 1,359 of 48,468 endpoints
-failing, against -122 ps from the flow's own extraction::
+Sign-off timing of the final layout gave setup at SS of -97 ps with 968 of 48,468 endpoints failing,
+against -101 ps from the flow's own extraction (the all-LVT layout: -127 ps against -122 ps)::
 
-    fail setup/func/SS: -0.12735 ns (at least 0), da_abort_seq[1] to
-    u_core.u_job_table.status[29][2]$_SDFFE_PP0P_/D; 1359 of 48468 endpoints miss
+    fail setup/func/SS: -0.097343 ns (at least 0), da_abort_seq[1] to
+    u_core.u_job_table.late[12]$_SDFFE_PP0P_/D; 968 of 48468 endpoints miss, by 38.46 ns in all
 
 The worst paths are logic depth in the RTL: the abort compare behind a 455 ps input, the ingress to
 unpack select, the job table search, and SRAM reads that feed logic or another SRAM in the same
-cycle. No repair closes them. Hold passed in both modes at SS, TT and FF.
+cycle. No repair closes them. Hold passed in both modes at SS, TT and FF, by 10.6 ps at FF.
 
 Ports
 -----
 
-Sign-off found 48 AHB-Lite inputs that reach logic gates with no buffer (electrical/port_buffers).
-The clock tree stage now buffers each input that meets a logic gate and keeps that buffer from later
-repair. Inputs that meet a flip-flop directly pass as they are.
+On the all-LVT layout, sign-off found 48 AHB-Lite inputs that reach logic gates with no buffer
+(electrical/port_buffers). The clock tree stage now buffers each input that meets a logic gate and
+keeps that buffer from later repair, and the electrical check passes. Inputs that meet a flip-flop
+directly pass as they are.
 
 Layout checks
 -------------
