@@ -2,7 +2,8 @@ MAUVE-RMW design plan
 =====================
 
 MAUVE-RMW is one flat block, ``mauve_rmw``, in ASAP7 with a 1.1 GHz core clock
-and a 400 MHz fabric clock, about 50,000 standard cells and 17 SRAM macros. It
+and a 400 MHz fabric clock, about 83,000 standard cells after synthesis and 17
+SRAM macros. It
 takes one partial-write job every 4 cycles from the slice's tag pipeline on the
 west edge and sends the recompressed tile to the data array on the east edge
 16 cycles later. This plan gives the structure, pipeline, memories, clocking,
@@ -338,6 +339,9 @@ area. The plan's estimate of A = 7,500 µm² gives 58,206 µm² and a core of
 278.6 x 208.9 µm, about 279 x 209 µm. The first synthesis gives A = 16,140 µm²
 (see Sizes and margins), hence 76,206 µm² and a core of about 319 x 239 µm. The
 outline is fixed at RTL freeze from the count at that time, by this formula.
+At RTL freeze the synthesis gives A = 14,731 µm² of cells with scan flip-flops
+and 210 µm² of taps, and the die is fixed at 318.546 x 238.950 µm, 48.0% as
+floorplanned. Placement sizing and repair add about one point.
 The die adds a margin for the pins in the same 4:3 ratio.
 
 The macros obstruct M1 to M4 only, so M5 to M7 pass over them. Their pins are
