@@ -40,6 +40,8 @@ define EQUIV_RUN
 	  echo "clock: ['clk', 'hclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 2"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: 1200"; \
