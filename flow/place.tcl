@@ -7,8 +7,10 @@ detailed_placement
 optimize_mirroring
 
 # Size and buffer the last long paths on placement wires
+# Cones are neither rebuilt nor cloned, so the placed netlist stays close to the synthesized one for the
+# equivalence proof.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 
