@@ -14,8 +14,8 @@ Results
 Item                                  route-2                 route-3
 ====================================  ======================  ======================
 Placement                             of 00:20                of 01:39
-Setup WNS at SS, flow / sign-off      +48.5 ps / +50.4 ps     +25.1 ps
-Hold WNS at FF, flow / sign-off       +10.7 ps / +9.3 ps      +8.8 ps
+Setup WNS at SS, flow / sign-off      +48.5 ps / +50.4 ps     +25.1 ps / +31.0 ps
+Hold WNS at FF, flow / sign-off       +10.7 ps / +9.3 ps      +8.8 ps / +10.4 ps
 Insertion at SS, mid                  292.5 ps                268.7 ps
 Insertion at FF, mid                  192.8 ps                180.7 ps
 Skew, flops and SRAM clock pins       61.2 ps SS, 36.2 FF     62.1 ps SS, 44.3 FF
@@ -40,7 +40,8 @@ Route-2 failed electrical on three ports::
 The clock tree stage had buffered every input that met a logic gate, but the repairs after it joined a
 gate to hresetn again and drove hrdata[0] and hrdata[4] from NOR gates. Each stage now buffers the
 bare ports, inputs and outputs, after its last repair and before the wires are routed. In route-3 the
-clock tree stage added 50 buffers, and no stage after it found a bare port.
+clock tree stage added 50 buffers, no stage after it found a bare port, and sign-off passed electrical
+(13 of 13 items) and slack (36 of 36) again.
 
 DRC
 ---

@@ -85,9 +85,9 @@ did not produce the figure. The records beside this table give the causes and fi
      - this table
    * - route-3, frozen RTL (bb2ea1a)
      - GDS, views
-     - +25.1
+     - +25.1 (sign-off +31.0)
      - 0
-     - +8.8
+     - +8.8 (sign-off +10.4)
      - none
      - 0 (router)
      - 16,431

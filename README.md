@@ -20,8 +20,8 @@ measured by the flow's reports, and from the sign-off bench. Timing is at SS 0.6
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | setup WNS +25.1 ps at SS | route-3, flow extraction |
-| Hold, both corners | met | +8.8 ps at FF | route-3, flow extraction |
+| Core clock | 1.1 GHz (0.909 ns) | setup slack +31.0 ps at SS | route-3, sign-off slack (passed 36 of 36) |
+| Hold, both corners | met | +10.4 ps at FF, both modes | route-3, sign-off slack |
 | Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload` |
 | Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload` |
 | Core clock insertion delay | at most 350 ps | 269 ps at SS, 181 ps at FF (mean) | route-3, flow report |
@@ -33,13 +33,16 @@ measured by the flow's reports, and from the sign-off bench. Timing is at SS 0.6
 | Cells | plan 50,000, ceiling 100,000 logic cells | 82,537 after synthesis | sign-off `size` passed |
 | Routing | M1 to M7 signals | 0 router violations | route-3 |
 | Static IR drop | 3% per rail | not yet measured | open |
-| DRC, LVS | no class beyond a stock block's | open, see `signoff/pending` | sign-off |
+| LVS | no class beyond a stock block's | passed | route-3, sign-off lvs (partial run) |
+| DRC | no class beyond a stock block's | 297 M6.W.2 markers from the power grid; fix in, not yet re-run | sign-off drc, whole run |
 
-The last whole sign-off run read a layout that a second flow run rewrote while it read it. It passed
-lock, design, size, placement, equivalence, bench, coverage, RTL comparison and gate-level simulation;
-its crossing list and unread AHB-Lite address bits have since been entered in
-`signoff/mauve_rmw.toml`, and its LVS result is void. `runs/route_met.rst` records the last clean
-sign-off of slack, placement, grid, routing and LVS on an earlier layout of the same RTL family.
+The whole sign-off run read a layout that a second flow run rewrote while it read it, so its layout
+checks are void; it passed lock, design, size, placement, equivalence, bench, coverage, RTL comparison,
+gate-level simulation, grid, parasitics, slack and corners. Its crossing list and the unread AHB-Lite
+address bits have since been entered in `signoff/mauve_rmw.toml`. A partial run on route-3 alone
+passed routing, LVS, slack and electrical. The mutant check fails because the bench's workload run
+fails on the RTL as Yosys reads it, and the equivalence proof of the placed netlist in CI ends
+undecided; both stand in `signoff/pending`. `runs/signoff_first.rst` has the report lines.
 
 RTL freeze is declared at commit `bb2ea1a`: the RTL, the outline (318.546 x 238.950 um, 48.0% by the
 plan's definition) and the pin placement are fixed. Later RTL changes need a reason from a report, a
