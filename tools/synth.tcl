@@ -27,10 +27,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top mauve_rmw {*}$sources
+# Fix every value that the language leaves open when the design is read, so that the word-level
+# reference below and the netlist agree on them
+read_rtl -top mauve_rmw -undefined fixed {*}$sources
 read_sdc -read_dir /opt/signoff constraints/mauve_rmw_func.sdc
 
-synthesize -stages $out_dir/stages
+# Keep the inner stages and the flat word-level reference for the equivalence check
+synthesize -stages $out_dir/stages -words $out_dir/words.v
 
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
