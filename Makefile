@@ -3,8 +3,8 @@
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
-export FLOW_DIR := build/flow
 FLOW := build/flow
+export FLOW_DIR = $(FLOW)
 CI := build/ci
 empty :=
 space := $(empty) $(empty)
@@ -160,14 +160,11 @@ check-floorplan: $(FLOW)/place/place.odb
 	  cat $(CI)/bad_floorplan.txt; echo "check-floorplan: the bad case passed"; exit 1; fi
 	@grep "FAIL pins" $(CI)/bad_floorplan.txt && echo "check-floorplan: bad case rejected as expected"
 
-# A failed own check may pass CI only while signoff/pending lists it under its own key
-listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed in signoff/pending"; } || exit 1
-
 # What CI runs
 test:
 	signoff run signoff/mauve_rmw.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff -j 8
 	$(MAKE) ci-flow
-	$(MAKE) equiv || $(call listed_miss,equiv)
+	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

@@ -15,8 +15,12 @@ def main():
             sys.exit(f"drop_ports: no port {port} in {source}")
         names.remove(port)
 
-        # Keep the port's nets as wires
-        text, declared = re.subn(r"\boutput(\s+\[[^\]]+\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", text)
+        # Keep the port's nets as wires, or drop the output line where a wire line already names it
+        output = r"\boutput(\s+\[[^\]]+\])?\s+" + re.escape(port) + r"\s*;"
+        if re.search(r"\bwire(\s+\[[^\]]+\])?\s+" + re.escape(port) + r"\s*;", text):
+            text, declared = re.subn(r"[ \t]*" + output + r"\n?", "", text)
+        else:
+            text, declared = re.subn(output, r"wire\1 " + port + ";", text)
         if declared != 1:
             sys.exit(f"drop_ports: {port} is no output of {source}")
         print(f"drop_ports: {port} left as a wire")
