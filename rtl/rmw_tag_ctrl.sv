@@ -58,9 +58,12 @@ module rmw_tag_ctrl (
   wire [31:0] update_base = ram_rdata[32 * update_tile[1:0] +: 32];
   reg [31:0] update_word;
 
+  // Select each nibble by a constant index. A part-select written at a run-time place becomes a shift
+  // with a negative offset in a flattened Verilog netlist, which Verilator 5.046 reads wrongly.
   always_comb begin
-    update_word = update_base;
-    update_word[4 * update_tile[4:2] +: 4] = update_state;
+    for (int n = 0; n < 8; n++) begin
+      update_word[4 * n +: 4] = update_tile[4:2] == 3'(n) ? update_state : update_base[4 * n +: 4];
+    end
   end
 
   always_ff @(posedge clk) begin
