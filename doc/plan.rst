@@ -395,16 +395,29 @@ bus of the pair meets them in that channel.
 Power grid
 ----------
 
-The standard-cell rows have M1 and M2 rails. M8 carries horizontal and M9
-vertical straps over the whole core, and via stacks connect M8 to the rails and
-to the macros' power pins on M4. The chip grid feeds the mesh at points on M9.
-The specification's limit on static IR drop is 3% per rail, which is 21 mV at
-0.7 V, taking 3 mW per 64x256 macro and 1.5 mW per other macro (43.5 mW for the
-17 macros). With an estimated 60 mW for the synthesized standard cells, the
-block draws about 150 mA. The 21 mV are shared as about 8 mV in the M9 and M8
-mesh, 8 mV in the via stacks and M4 straps to the macros, and 5 mV along the
-M1 and M2 rails between stacks. The cell power and the shares are estimates until the
-workload's activity gives the power.
+The standard-cell rows have M1 and M2 rails, which M5 straps 0.12 µm wide
+join every 5.4 µm. M8 carries horizontal straps 1.6 µm wide every 10 µm for
+each rail, and M9 vertical straps of the same width every 20 µm. Over each
+macro, M5 straps 0.408 µm wide every 3 µm cross the macro's M4 power pins and
+climb to M8. Via stacks from M5 to M8 have at most five rows of cuts, so that
+their M6 pads stay under the 0.64 µm width limit of rule M6.W.2.
+
+The chip grid feeds the mesh through bumps on a 40 µm array for each rail. Each
+bump's pad, 16 µm wide, meets its rail's M9 strap over that length, and the
+sign-off configuration gives each pad as points every 1.6 µm along the strap
+(scripts/bump_sources.py writes them from the power grid's DEF). The
+specification's limit on static IR drop is 3% per rail, which is 21 mV at
+0.7 V, taking 3 mW per 64x256 macro and 1.5 mW per other macro. Sign-off adds
+these figures to the macros' own Liberty power (about 3.1 mW each in the
+workload), so its drop is taken with about twice the macro power that the
+specification names.
+
+The macros set the grid. A fakeram7_128x64 draws about 6.6 mA within
+17 x 22 µm, and on M5 straps 0.12 µm wide with M8 every 20 µm that current
+dropped 50 to 59 mV between the M8 strap and the far end of the macro's pins.
+Wider M5 straps over the macros and M8 at half the pitch brought the worst
+drop to 1.8% (VDD) and 1.4% (VSS) on the routed layout, both at the tag-store
+macros; see the run record of the power grid in runs/.
 
 Clock tree
 ----------

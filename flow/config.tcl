@@ -47,8 +47,9 @@ set rail_strap_width 0.12
 set rail_strap_spacing 0.072
 set rail_strap_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 20.0
-set macro_strap_width 0.12
+set mesh_pitch_m8 10.0
+set mesh_pitch_m9 20.0
+set macro_strap_width 0.408
 set macro_strap_pitch 3.0
 
 # Routing: M1 holds the cells' pins and rails, and M8 and M9 the power mesh

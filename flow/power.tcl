@@ -15,13 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, rail straps on M5, mesh on M8 and M9. Vias through V6 and V8 get a wider cut pitch
 # to keep the cut spacing.
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing $rail_strap_spacing -pitch $rail_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset [expr {$mesh_pitch / 4}]
+foreach {layer pitch} [list M8 $mesh_pitch_m8 M9 $mesh_pitch_m9] {
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -pitch $pitch -spacing [expr {$pitch / 2 - $mesh_width}] \
+    -offset [expr {$pitch / 4}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Five rows of cuts keep each via stack's M6 pad under the 0.64 um width limit of M6.W.2

@@ -92,6 +92,38 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router)
      - 16,431
      - route_met.rst
+   * - route-4, frozen RTL, rebuilt
+     - GDS, views
+     - +31.9
+     - 0
+     - +9.1
+     - none
+     - 0 (router)
+     - 16,397
+     - power_grid.rst
+   * - route-5, power grid with M8 every 10 um
+     - GDS
+     - +41.4
+     - 0
+     - +2.4
+     - none
+     - 0 (router)
+     - 16,301
+     - power_grid.rst
+   * - route-6, tag nibble patch (7f8bdce)
+     - GDS, views
+     - +37.1
+     - 0
+     - +7.5
+     - none
+     - 0 (router)
+     - 16,444
+     - this table
+
+Route-6 is the design of the tag nibble patch, synthesized with the values that the language leaves
+open fixed at read time (83,017 cells, 22,033 registers, placed at +16.2 ps), on the power grid of
+route-5. Its figures above are the flow's own; the sign-off figures are in the record of the whole
+run.
 
 Place-5 added a setup repair on placement wires to the placement stage; before it the same netlist
 placed at -53.1 ps (TNS -0.79 ns). The whole sign-off run on route-3 read a finish stage that a second
