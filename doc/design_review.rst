@@ -185,3 +185,13 @@ script that covers it.
      - ``make model``. ``test=poison`` with re-sends exactly 4 cycles from
        other jobs. ``test=protocol``: a closer one is counted and the block
        recovers.
+   * - R19
+     - Route-4 with the grid of the plan (M8 every 20 µm, M5 straps of
+       0.12 µm over the macros, one feed point a bump): a fakeram7_128x64
+       draws about 6.6 mA through M5 straps of 3.9 Ω/µm, and the static drop
+       reaches 8.4% on VDD and 5.8% on VSS at the tag-store macros, against
+       3%.
+     - high
+     - M8 every 10 µm for each rail, M5 straps of 0.408 µm over the macros,
+       and each bump fed over its 16 µm pad on the M9 strap.
+     - Sign-off ``ir`` (1.78% and 1.36% on route-5).
