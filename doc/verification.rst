@@ -146,6 +146,10 @@ watchdog after 200 us of simulated time.
      - Phases of mixed traffic from a seed, with faults, retry limits,
        aborts, core and fabric resets, configuration changes and unrequested
        returns, checked against the same reference.
+   * - ``+test=bist_fault``
+     - Two BIST runs with read bit 5 of the byte-enable journal macro stuck at
+       1, each of which must end with ``bist_fail`` and BIST_FAIL set, and
+       the result kept over a fill and cleared by a core reset.
 
 Running a run
 -------------
@@ -160,7 +164,10 @@ models, then run it from the repository root::
 The clock period is taken from ``+period_ns`` (0.909 ns by default), and the
 fabric clock runs at 2.5 ns with a phase drawn from the seed. Add ``+trace``
 to print every job start, re-read, re-send, abort and ``dw_`` beat, and
-``+jobs=N`` to change the length of the workload run. The sign-off command
+``+jobs=N`` to change the length of the workload run. The macro models
+take a read fault from ``+stuck_macro=TEXT``, which makes every macro whose
+instance path contains TEXT return bit ``+stuck_bit`` (5 by default) of each
+word read stuck at ``+stuck_value`` (1 by default). The sign-off command
 runs all of them with ``signoff run signoff/mauve_rmw.toml --only
 design,bench``.
 

@@ -199,6 +199,7 @@ module mauve_rmw_tb;
   bit ready_expected = 1;
   bit bist_checking = 0;
   bit bist_done_expected = 0;
+  bit bist_fail_expected = 0;
 
   // clocks
   initial begin
@@ -252,7 +253,7 @@ module mauve_rmw_tb;
   always @(negedge clk) begin
     if (bist_checking && rst_n) begin
       env.check(bist_done === bist_done_expected, $sformatf("bist_done is %0d, expected %0d", bist_done, bist_done_expected));
-      env.check(bist_fail === 1'b0, "bist_fail set");
+      env.check(bist_fail === bist_fail_expected, $sformatf("bist_fail is %0d, expected %0d", bist_fail, bist_fail_expected));
     end
   end
 
@@ -1409,7 +1410,7 @@ module mauve_rmw_tb;
     u_ahb.read_check(REG_STATUS, expected, mask, $sformatf("STATUS %s", what));
   endtask
 
-  task automatic bist_run(string what);
+  task automatic bist_run(string what, bit fault = 0);
     int waited;
     note($sformatf("BIST %s", what));
     ready_may_fall();
@@ -1419,6 +1420,7 @@ module mauve_rmw_tb;
     bist_start = 0;
     cycles(4);
     env.check(bist_done === 1'b0, "bist_done not cleared by a start");
+    env.check(bist_fail === 1'b0, "bist_fail not cleared by a start");
     wait_not_ready(40, "BIST start");
     hcycles(6);
     expect_status(32'h10, 32'h32, "while BIST runs");
@@ -1435,13 +1437,15 @@ module mauve_rmw_tb;
         break;
       end
     end
-    note($sformatf("BIST done after %0d cycles", waited));
+    note($sformatf("BIST done after %0d cycles, bist_fail %0d", waited, bist_fail));
     env.check(waited > 2000 && waited < 4000, $sformatf("BIST took %0d cycles", waited));
-    env.check(bist_fail === 1'b0, "BIST reports a fault on fault-free memories");
+    if (fault) env.check(bist_fail === 1'b1, "BIST misses the faulty memory");
+    else env.check(bist_fail === 1'b0, "BIST reports a fault on fault-free memories");
     bist_done_expected = 1;
+    bist_fail_expected = fault;
     bist_checking = 1;
     hcycles(6);
-    expect_status(32'h20, 32'h72, "after BIST");
+    expect_status(fault ? 32'h60 : 32'h20, 32'h72, "after BIST");
     env.check(rmw_ready === 1'b0, "rmw_ready high after BIST without a fill");
   endtask
 
@@ -1654,6 +1658,7 @@ module mauve_rmw_tb;
     cycles(2);
     env.check(bist_done === 1'b0, "bist_done kept over a core reset");
     bist_done_expected = 0;
+    bist_fail_expected = 0;
     bist_checking = 1;
     wait_ready(READY_AFTER_RESET, "core reset with bist_start high");
     cycles(100);
@@ -1884,6 +1889,42 @@ module mauve_rmw_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // bist_fault: BIST over a macro model with a stuck read bit
+
+  // The macro models take the fault from +stuck_macro, +stuck_bit and
+  // +stuck_value. Without them every memory is clean and this run fails.
+  task automatic test_bist_fault();
+    string macro;
+    macro = "no macro";
+    void'($value$plusargs("stuck_macro=%s", macro));
+    start_up(0, 3);
+    note($sformatf("stuck read bit in %s", macro));
+
+    // a failing run, and a second start after done that runs again
+    bist_run("with a stuck bit", 1);
+    bist_run("second run", 1);
+
+    // the result stays over a fill and clears with a core reset
+    tag_fill();
+    wait_ready(READY_AFTER_RESET, "fill after BIST");
+    hcycles(6);
+    expect_status(32'h63, 32'h7F, "after fill");
+    note("core reset clears the result");
+    bist_checking = 0;
+    core_reset(16);
+    cycles(2);
+    env.check(bist_done === 1'b0, "bist_done kept over a core reset");
+    env.check(bist_fail === 1'b0, "bist_fail kept over a core reset");
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    bist_checking = 1;
+    wait_ready(READY_AFTER_RESET, "core reset after BIST");
+    hcycles(6);
+    expect_status(32'h03, 32'h7F, "after core reset");
+    check_counters("bist_fault");
+  endtask
+
+  //--------------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -1916,6 +1957,7 @@ module mauve_rmw_tb;
       "ahb": test_ahb();
       "protocol": test_protocol();
       "random": test_random();
+      "bist_fault": test_bist_fault();
       default: env.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
