@@ -168,10 +168,12 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the own checks
+# The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the own checks.
+# SIGNOFF_ARGS passes options such as --record or -j to the command.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds views
-	signoff run signoff/mauve_rmw.toml
+	signoff run signoff/mauve_rmw.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 versions:
