@@ -106,7 +106,9 @@ watchdog after 200 us of simulated time.
      - Three and eight tiles of one tag word back to back, jobs in one tag
        bank at every gap from 4 to 16 cycles, one tile at every gap from 4 to
        27 cycles, a third job of a ping-pong group forwarding from the first,
-       the edge of the forwarding window, and dense traffic on four tiles.
+       the edge of the forwarding window, dense traffic on four tiles, chains
+       of four jobs on one to three tiles at every mix of gaps from 4 to 7,
+       and random gaps of 4 to 9 cycles on three tiles.
    * - ``+test=poison``
      - A fault under full-rate traffic with parked and dependent jobs (REPLAY
        read while the job waits), retry limits 0 to 3 up to and past the
@@ -117,8 +119,9 @@ watchdog after 200 us of simulated time.
    * - ``+test=abort``
      - Abort of the oldest job, at the retirement edge (8 cycles accepted, 9
        ignored), during a send, during a replay, naming unsent, unknown and
-       already returned jobs, while a fault is pending, and at random moments
-       under full-rate traffic.
+       already returned jobs, an abort of an older job in the cycle after an
+       accepted abort (both accepted), while a fault is pending, and at random
+       moments under full-rate traffic.
    * - ``+test=resets``
      - From a random start state: core reset alone and fabric reset alone in
        mid-traffic and both together, at their minimum lengths; a job in the
@@ -150,6 +153,71 @@ watchdog after 200 us of simulated time.
      - Two BIST runs with read bit 5 of the byte-enable journal macro stuck at
        1, each of which must end with ``bist_fail`` and BIST_FAIL set, and
        the result kept over a fill and cleared by a core reset.
+
+Mutants
+-------
+
+The sign-off mutant check changes one operator or condition of the RTL at a
+time, inverted or stuck, and at least one run must fail on each mutant. Six
+mutants outlived the runs at one point. The abort run now catches one of them.
+The other five cannot change any port while the job rules hold, for the
+reasons below, so no bench case can catch them. That is an argument from
+the pipeline's rules, supported by monitors in the 12 runs, not a formal
+proof. Line numbers are those of the mutant report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Result
+   * - ``rmw_egress.sv`` line 142, the order test of an abort against the
+       abort taken in the cycle before it, stuck at 1
+     - Caught by the abort run (abort of an older job right after an
+       abort). The second abort is ignored, so the older job is not sent
+       again and the data array sees the wrong sequence number.
+   * - ``rmw_job_table.sv`` line 326, ``retry_left`` stuck at 1 in the retry
+       count
+     - Not observable. The count is read only by the next fault of the same
+       job. After a fault at the limit the job is merged with a zero old
+       tile, no re-read is requested, a re-sent return for it is dropped as
+       unrequested, and the count is cleared when the slot takes its next
+       job.
+   * - ``rmw_core.sv`` line 392, ``pass_seq == view_source[k]`` stuck at 0,
+       and line 401, ``forward_first_busy[3]`` stuck at 0 in
+       ``forward_blocked``
+     - Not observable. Both matter only when the pass entering c1 is the
+       source of a forwarding job in c2 to c7 that is not cancelled. The
+       source of a new job starts at least 4 cycles before it. A re-sent pass
+       belongs to a faulted job, and a job that forwards from it sees the
+       fault in its own c2 and is marked dependent. A journal merge starts
+       only into an empty pipeline. A monitor on this condition found no
+       such cycle in the 12 runs.
+   * - ``rmw_core.sv`` line 397, ``view_valid[k] && view_forward[k] &&
+       !view_cancel[k]`` stuck at 1
+     - Not observable for stages 2 and 3, and caught by every forwarding run
+       for stages 4 to 7. A view in stage 2 is not cancelled yet, and the
+       extra candidate there only reads when no other job needs the port or
+       the holding entry. In stage 3 it only takes the read port from the
+       job in its c2.
+   * - ``rmw_core.sv`` line 401, ``view_valid[j] && view_seq[j] ==
+       view_source[k]`` stuck at 1
+     - Not observable where it only blocks the earliest read of a group,
+       group g in c2+g (stage k and source stage j of 2 and 2 to 5, 3 and 6,
+       4 and 7, or 5 and 8), or a read that the group order never allows (2
+       and 6 to 8, 3 and 7 or 8, 4 and 8). Caught by the forwarding runs for
+       every other pair of stages.
+
+The forwarding mutants of lines 397 and 401 only take away the earliest slot
+of a read (group g in c2+g), or add reads in stage 2 where no job needs the
+port or the holding entry. No group is needed that early. The deadline c4+g
+is free unless a pack read of the other group of the pair falls on it (the
+source at a gap of 7 cycles, or a job of the source's ping-pong group 5 cycles
+ahead), and in those cases the cycle before the deadline is free. The chains
+of four jobs at every mix of gaps from 4 to 7 and the random gaps of 4 to 9 in
+the same_tile run were added to look for a counter-example. With each of these
+mutants built in, all 12 runs still pass and no forwarding read reaches its
+deadline without a grant.
 
 Running a run
 -------------

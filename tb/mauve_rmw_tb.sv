@@ -918,6 +918,29 @@ module mauve_rmw_tb;
       while (env.waiting.size() > 6) @(negedge clk);
     end
     wait_idle("dense traffic");
+
+    // four jobs on one to three tiles at every mix of gaps 4 to 7
+    note("chains of four jobs at mixed gaps");
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      int tile_of[6][4] = '{'{0, 0, 0, 0}, '{0, 1, 0, 0}, '{0, 0, 1, 0}, '{0, 1, 1, 0}, '{0, 1, 2, 0}, '{0, 1, 0, 1}};
+      for (int gaps = 0; gaps < 64; gaps++) begin
+        for (int k = 0; k < 4; k++) begin
+          bit [12:0] tile;
+          tile = 13'(4600 + 8 * (4 * pattern + tile_of[pattern][k]));
+          void'(queue_random(tile, 0, (k == 0) ? 40 : 4 + (gaps >> (2 * (k - 1))) % 4));
+        end
+        while (env.waiting.size() > 8) @(negedge clk);
+      end
+    end
+    wait_idle("mixed gaps");
+
+    // random gaps of 4 to 9 on three tiles
+    note("random gaps on three tiles");
+    for (int k = 0; k < 600; k++) begin
+      void'(queue_random(13'(4800 + 8 * $urandom_range(0, 2)), $urandom_range(0, 4) - 2, $urandom_range(4, 9)));
+      while (env.waiting.size() > 6) @(negedge clk);
+    end
+    wait_idle("random gaps");
     check_counters("same_tile");
   endtask
 
@@ -1151,6 +1174,18 @@ module mauve_rmw_tb;
     abort_at(first.seq, first.last_beat + 2);
     abort_at(first.seq, first.last_beat + 3);
     wait_idle("ignored aborts");
+
+    // an abort of an older job in the cycle after an accepted abort is taken as well
+    note("abort of an older job right after an abort");
+    for (int k = 0; k < 2; k++) begin
+      first = queue_wide(pool[38 + k], 0, 40);
+      second = queue_wide(pool[42 + k], 0, 4);
+      wait_sent(second);
+      abort_at(second.seq, second.last_beat + 2 + k);
+      abort_at(first.seq, env.cycle + 1);
+      wait_idle("older job after an abort");
+      env.check(first.sends == 2 && second.sends == 2, "bench: older job not re-sent after a second abort");
+    end
 
     // an abort while a fault is pending stops the re-sends at the faulted job
     note("abort while a fault is pending");
