@@ -417,7 +417,7 @@ The macros set the grid. A fakeram7_128x64 draws about 6.6 mA within
 dropped 50 to 59 mV between the M8 strap and the far end of the macro's pins.
 Wider M5 straps over the macros and M8 at half the pitch brought the worst
 drop to 1.8% (VDD) and 1.4% (VSS) on the routed layout, both at the tag-store
-macros; see the run record of the power grid in runs/.
+macros (run record "Power grid and IR drop").
 
 Clock tree
 ----------

@@ -111,19 +111,18 @@ did not produce the figure. The records beside this table give the causes and fi
      - 16,301
      - power_grid.rst
    * - route-6, tag nibble patch (7f8bdce)
-     - GDS, views
-     - +37.1
+     - GDS, views, whole sign-off (PASS)
+     - +37.1 (sign-off +43.2)
      - 0
-     - +7.5
+     - +7.5 (sign-off +9.3)
      - none
-     - 0 (router)
-     - 16,444
-     - this table
+     - 0 (router), 0 (sign-off)
+     - 16,445
+     - signoff_route6.rst
 
 Route-6 is the design of the tag nibble patch, synthesized with the values that the language leaves
 open fixed at read time (83,017 cells, 22,033 registers, placed at +16.2 ps), on the power grid of
-route-5. Its figures above are the flow's own; the sign-off figures are in the record of the whole
-run.
+route-5. The whole sign-off run on it passed; its record has the report lines.
 
 Place-5 added a setup repair on placement wires to the placement stage; before it the same netlist
 placed at -53.1 ps (TNS -0.79 ns). The whole sign-off run on route-3 read a finish stage that a second

@@ -9,44 +9,44 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 
 <img src="runs/mauve_rmw_route.png" alt="Routed layout" width="320">
 
-**Status: not signed off.** RTL is frozen (see below). No whole sign-off run has yet passed on one
-layout; the open items are listed in `signoff/pending` and under Results.
+**Status: signed off.** The whole sign-off run on route-6 gave `SIGNOFF PASS` (28 checks passed,
+the rest not applicable) and the project's own checks passed; `runs/signoff_route6.rst` has the report
+lines and `runs/signoff.csv` the recorded figures. `signoff/pending` is empty. RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from run route-3 (the frozen RTL, commit `bb2ea1a`, `make place` then the back-end stages),
-measured by the flow's reports, and from the sign-off bench. Timing is at SS 0.63 V
-100 C with 5% OCV for setup and at FF for hold. See `runs/runs.rst` for every run.
+Figures come from run route-6 (layout of commit `7c5e3c9`, bench of `222a80f`, built and judged by
+`make signoff`), measured by the whole sign-off run and by the project's own checks (`make own-checks`).
+Timing is at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold. See `runs/runs.rst` for every run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | setup slack +31.0 ps at SS | route-3, sign-off slack (passed 36 of 36) |
-| Hold, both corners | met | +10.4 ps at FF, both modes | route-3, sign-off slack |
+| Core clock | 1.1 GHz (0.909 ns) | setup slack +43.2 ps at SS | route-6, sign-off slack (36 of 36) |
+| Hold, both corners | met | +9.3 ps at FF, both modes | route-6, sign-off slack |
+| Power in the workload | | 153.7 mW at TT (estimate) | route-6, sign-off power |
 | Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload` |
 | Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload` |
-| Core clock insertion delay | at most 350 ps | 269 ps at SS, 181 ps at FF (mean) | route-3, flow report |
-| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 62 ps at SS, 44 ps at FF | route-3, flow report |
-| Hold buffers | at most 10% of cell area | 3.1% | route-3, flow report |
-| SLVT cells | at most 25% | 1.0% | route-3, flow report |
-| Utilization, as floorplanned | 48% | 48.0% | own check on the scan netlist |
+| Core clock insertion delay | at most 350 ps | 313 ps at SS, 210 ps at FF (latest sink) | route-6, own clock report |
+| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 62 ps at SS, 55 ps at FF | route-6, own clock report |
+| Hold buffers | at most 10% of cell area | 3.5% | route-6, own check |
+| SLVT cells | at most 25% | 3.0% | route-6, own check |
+| Utilization, as floorplanned | 48% | 48.05% | own check |
 | Outline | 4:3 rectangle | 318.546 x 238.950 um | frozen in `flow/config.tcl` |
-| Cells | plan 50,000, ceiling 100,000 logic cells | 82,537 after synthesis | sign-off `size` passed |
-| Routing | M1 to M7 signals | 0 router violations | route-3 |
-| Static IR drop | 3% per rail | not yet measured | open |
-| LVS | no class beyond a stock block's | passed | route-3, sign-off lvs (partial run) |
-| DRC | no class beyond a stock block's | 297 M6.W.2 markers from the power grid; fix in, not yet re-run | sign-off drc, whole run |
+| Cells | plan 50,000, ceiling 100,000 logic cells | 83,017 after synthesis (22,033 registers) | sign-off `size` |
+| Static IR drop | 3% per rail | 1.78% VDD, 1.36% VSS (estimate) | route-6, sign-off ir |
+| Routing | M1 to M7 signals | 0 router violations | route-6, sign-off routing |
+| LVS, DRC | no class beyond a stock block's | passed | route-6, sign-off lvs and drc |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (27 of 30 with the bench of `c40ea43`) | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | sign-off coverage |
 
-The whole sign-off run read a layout that a second flow run rewrote while it read it, so its layout
-checks are void; it passed lock, design, size, placement, equivalence, bench, coverage, RTL comparison,
-gate-level simulation, grid, parasitics, slack and corners. Its crossing list and the unread AHB-Lite
-address bits have since been entered in `signoff/mauve_rmw.toml`. A partial run on route-3 alone
-passed routing, LVS, slack and electrical. The mutant check fails because the bench's workload run
-fails on the RTL as Yosys reads it, and the equivalence proof of the placed netlist in CI ends
-undecided; both stand in `signoff/pending`. `runs/signoff_first.rst` has the report lines.
+Macro power in the IR-drop and power figures comes from the fakeram Liberty views plus the
+specification's per-macro figures, so those figures are estimates.
 
 RTL freeze is declared at commit `bb2ea1a`: the RTL, the outline (318.546 x 238.950 um, 48.0% by the
 plan's definition) and the pin placement are fixed. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. One change has been made since: `7f8bdce` writes the tag word's nibble by
+constant indexes, because the mutant check's flattened netlist turned the run-time part-select into a
+select that its simulator evaluates wrongly; synthesis gives the same cell count and layout.
 
 ## Using it
 
@@ -55,10 +55,10 @@ table, the protocol models, the verification plan and the project's own sign-off
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist; early sign-off of the constraints; floorplan and scan targets |
+| `make test` | what CI runs (about 14 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, placement |
 | `make gds views` | clock tree, routing, ECO rounds, finish, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/flow/views/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/mauve_rmw.toml`, then the own checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/mauve_rmw.toml` (options in `SIGNOFF_ARGS`), then the own checks |
 | `make own-checks` | clock insertion and skew, clock slew, hold-buffer area, SLVT share, utilization, scan shift and the four-state reset run |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the rumur package) |
 
