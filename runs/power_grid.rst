@@ -65,3 +65,47 @@ the new grid ended with no violations, and setup and hold stayed met (route-5: +
 passed all three: the deck ran 258 rules with no marker beyond a stock block's, and the via stacks
 from the wider macro straps kept clear of M6.W.2. The drop figures rest on the fakeram Liberty power and
 are estimates. Current density is not judged, since the kit gives no limit.
+
+Bump map that can be built
+--------------------------
+
+The map above gave each rail its own 40 µm array, with each VDD bump 10 µm from its VSS neighbour on
+the same row. With 16 µm pads the pads of the two rails overlapped, so no package could be built to it,
+and the figures of route-5 rest on that map.
+
+The new map puts the bump sites on a 40 µm grid with the rails in a checkerboard (plan, section "Power
+grid"). Each pad is 16 µm square and centred midway between a VDD and a VSS M9 strap, so it lies over
+one strap of each rail and feeds its own. Pads of different rails are 24 µm apart. Each rail now has
+24 bumps in place of 48, and 264 feed points in place of 528. The grid is unchanged.
+
+A partial run (``--only power,ir``, out folder ``ir_checker``) on the routed layout of route-6 with the
+new feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bump map
+     - Feed
+     - VDD drop
+     - VSS drop
+   * - route-6
+     - each rail on its own 40 µm array (overlapping pads)
+     - 528 points a rail (48 pads)
+     - 1.78% (12.4 mV)
+     - 1.36% (9.5 mV)
+   * - route-6, new map
+     - checkerboard on a 40 µm grid, 24 µm between pads
+     - 264 points a rail (24 pads)
+     - 2.52% (17.7 mV)
+     - 2.37% (16.6 mV)
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1307 s
+   drop/VDD: 2.5244 % (at most 3), 17.7 mV at u_tag_ram[0].u_sram.u_macro (35.014, 70.848)
+   drop/VSS: 2.3717 % (at most 3), 16.6 mV at u_tag_ram[2].u_sram.u_macro (59.888, 70.464)
+
+Both rails stay under 3% with half the bumps, and the worst point is still at the tag-store macros of
+the south-west, so the grid was not changed. The margin left is 0.48% on VDD. The figures are
+estimates, since they rest on the fakeram Liberty power.

@@ -41,28 +41,53 @@ def main():
 
     straps, width, height = read_straps(args.def_path, args.layer)
     print(f"bump_sources: die {width} x {height} um")
-
-    # Centre the bump rows on the die
-    rows = int((height - 2 * args.edge) // args.pitch) + 1
-    first_row = (height - (rows - 1) * args.pitch) / 2
-    row_y = [first_row + row * args.pitch for row in range(rows)]
-
-    # Place each rail's bumps on every strap one bump pitch apart, from the first strap inside the edge
-    offsets = [step * args.step for step in range(-int(args.pad / 2 / args.step), int(args.pad / 2 / args.step) + 1)]
-    lines = []
     for net in ("VDD", "VSS"):
         if not straps.get(net):
             sys.exit(f"bump_sources: no {args.layer} stripes on {net}")
-        inside = [x for x in straps[net] if args.edge <= x <= width - args.edge]
-        columns = [inside[0]]
-        for x in inside[1:]:
-            if abs(x - columns[-1] - args.pitch) < 0.01:
-                columns.append(x)
-        points = [f'["{args.layer}", {x:.3f}, {y + dy:.3f}]' for y in row_y for x in columns for dy in offsets]
-        print(f"bump_sources: {net}: {len(columns)} columns x {rows} rows of bumps, {len(points)} points")
+
+    # Centre the bump rows on the die
+    rows = int((height - 2 * args.edge - args.pad) // args.pitch) + 1
+    first_row = (height - (rows - 1) * args.pitch) / 2
+    row_y = [first_row + row * args.pitch for row in range(rows)]
+
+    # Put each column midway between a VDD and a VSS strap, so that every pad lies over one strap of each rail
+    midpoints = sorted((a + b) / 2 for a in straps["VDD"] for b in straps["VSS"] if abs(a - b) < args.pad)
+    half = args.pad / 2
+    usable = [x for x in midpoints if x - half >= args.edge / 2 and x + half <= width - args.edge / 2]
+    if not usable:
+        sys.exit("bump_sources: no strap pair lies under a pad")
+    count = int((usable[-1] - usable[0]) // args.pitch) + 1
+    start = usable[0] + ((usable[-1] - usable[0]) - (count - 1) * args.pitch) / 2
+    column_x = []
+    for column in range(count):
+        target = start + column * args.pitch
+        nearest = min(usable, key=lambda x: abs(x - target))
+        column_x.append(nearest)
+    for left, right in zip(column_x, column_x[1:]):
+        if right - left < args.pitch - 0.01:
+            sys.exit(f"bump_sources: columns at {left} and {right} are closer than the pitch")
+    print(f"bump_sources: {count} columns x {rows} rows of sites, pitch {args.pitch} um, "
+          f"pad {args.pad} um, {args.pitch - args.pad:.1f} um between pads")
+
+    # Give the sites to the rails as a checkerboard; each bump feeds its rail's strap along the pad
+    offsets = [step * args.step for step in range(-int(half / args.step), int(half / args.step) + 1)]
+    points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
+    for row, y in enumerate(row_y):
+        for column, x in enumerate(column_x):
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            under = [strap for strap in straps[net] if abs(strap - x) <= half]
+            if len(under) != 1:
+                sys.exit(f"bump_sources: {net} bump at ({x:.3f}, {y:.3f}) lies over {len(under)} {net} straps")
+            bumps[net] += 1
+            points[net].extend(f'["{args.layer}", {under[0]:.3f}, {y + dy:.3f}]' for dy in offsets)
+
+    lines = []
+    for net in ("VDD", "VSS"):
+        print(f"bump_sources: {net}: {bumps[net]} bumps, {len(points[net])} points")
         lines.append(f"sources.{net} = [")
-        for start in range(0, len(points), 6):
-            lines.append("  " + ", ".join(points[start:start + 6]) + ",")
+        for first in range(0, len(points[net]), 6):
+            lines.append("  " + ", ".join(points[net][first:first + 6]) + ",")
         lines.append("]")
 
     # Replace the block between the markers

@@ -148,188 +148,100 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 
-# Feed points of the chip grid: bumps on a 40 um array for each rail, each on a pad 16 um wide
-# that meets its rail's M9 strap over that length, given as points along the strap
+# Feed points of the chip grid: bump sites on a 40 um grid with the rails in a checkerboard, each pad
+# 16 um square and centred between a VDD and a VSS strap, feeding its own rail's M9 strap along its length
 [power]
 # Begin bump feed points, written by scripts/bump_sources.py
 sources.VDD = [
   ["M9", 17.160, 11.475], ["M9", 17.160, 13.075], ["M9", 17.160, 14.675], ["M9", 17.160, 16.275], ["M9", 17.160, 17.875], ["M9", 17.160, 19.475],
-  ["M9", 17.160, 21.075], ["M9", 17.160, 22.675], ["M9", 17.160, 24.275], ["M9", 17.160, 25.875], ["M9", 17.160, 27.475], ["M9", 57.160, 11.475],
-  ["M9", 57.160, 13.075], ["M9", 57.160, 14.675], ["M9", 57.160, 16.275], ["M9", 57.160, 17.875], ["M9", 57.160, 19.475], ["M9", 57.160, 21.075],
-  ["M9", 57.160, 22.675], ["M9", 57.160, 24.275], ["M9", 57.160, 25.875], ["M9", 57.160, 27.475], ["M9", 97.160, 11.475], ["M9", 97.160, 13.075],
-  ["M9", 97.160, 14.675], ["M9", 97.160, 16.275], ["M9", 97.160, 17.875], ["M9", 97.160, 19.475], ["M9", 97.160, 21.075], ["M9", 97.160, 22.675],
-  ["M9", 97.160, 24.275], ["M9", 97.160, 25.875], ["M9", 97.160, 27.475], ["M9", 137.160, 11.475], ["M9", 137.160, 13.075], ["M9", 137.160, 14.675],
-  ["M9", 137.160, 16.275], ["M9", 137.160, 17.875], ["M9", 137.160, 19.475], ["M9", 137.160, 21.075], ["M9", 137.160, 22.675], ["M9", 137.160, 24.275],
-  ["M9", 137.160, 25.875], ["M9", 137.160, 27.475], ["M9", 177.160, 11.475], ["M9", 177.160, 13.075], ["M9", 177.160, 14.675], ["M9", 177.160, 16.275],
-  ["M9", 177.160, 17.875], ["M9", 177.160, 19.475], ["M9", 177.160, 21.075], ["M9", 177.160, 22.675], ["M9", 177.160, 24.275], ["M9", 177.160, 25.875],
-  ["M9", 177.160, 27.475], ["M9", 217.160, 11.475], ["M9", 217.160, 13.075], ["M9", 217.160, 14.675], ["M9", 217.160, 16.275], ["M9", 217.160, 17.875],
-  ["M9", 217.160, 19.475], ["M9", 217.160, 21.075], ["M9", 217.160, 22.675], ["M9", 217.160, 24.275], ["M9", 217.160, 25.875], ["M9", 217.160, 27.475],
-  ["M9", 257.160, 11.475], ["M9", 257.160, 13.075], ["M9", 257.160, 14.675], ["M9", 257.160, 16.275], ["M9", 257.160, 17.875], ["M9", 257.160, 19.475],
-  ["M9", 257.160, 21.075], ["M9", 257.160, 22.675], ["M9", 257.160, 24.275], ["M9", 257.160, 25.875], ["M9", 257.160, 27.475], ["M9", 297.160, 11.475],
-  ["M9", 297.160, 13.075], ["M9", 297.160, 14.675], ["M9", 297.160, 16.275], ["M9", 297.160, 17.875], ["M9", 297.160, 19.475], ["M9", 297.160, 21.075],
-  ["M9", 297.160, 22.675], ["M9", 297.160, 24.275], ["M9", 297.160, 25.875], ["M9", 297.160, 27.475], ["M9", 17.160, 51.475], ["M9", 17.160, 53.075],
-  ["M9", 17.160, 54.675], ["M9", 17.160, 56.275], ["M9", 17.160, 57.875], ["M9", 17.160, 59.475], ["M9", 17.160, 61.075], ["M9", 17.160, 62.675],
-  ["M9", 17.160, 64.275], ["M9", 17.160, 65.875], ["M9", 17.160, 67.475], ["M9", 57.160, 51.475], ["M9", 57.160, 53.075], ["M9", 57.160, 54.675],
-  ["M9", 57.160, 56.275], ["M9", 57.160, 57.875], ["M9", 57.160, 59.475], ["M9", 57.160, 61.075], ["M9", 57.160, 62.675], ["M9", 57.160, 64.275],
-  ["M9", 57.160, 65.875], ["M9", 57.160, 67.475], ["M9", 97.160, 51.475], ["M9", 97.160, 53.075], ["M9", 97.160, 54.675], ["M9", 97.160, 56.275],
-  ["M9", 97.160, 57.875], ["M9", 97.160, 59.475], ["M9", 97.160, 61.075], ["M9", 97.160, 62.675], ["M9", 97.160, 64.275], ["M9", 97.160, 65.875],
-  ["M9", 97.160, 67.475], ["M9", 137.160, 51.475], ["M9", 137.160, 53.075], ["M9", 137.160, 54.675], ["M9", 137.160, 56.275], ["M9", 137.160, 57.875],
+  ["M9", 17.160, 21.075], ["M9", 17.160, 22.675], ["M9", 17.160, 24.275], ["M9", 17.160, 25.875], ["M9", 17.160, 27.475], ["M9", 97.160, 11.475],
+  ["M9", 97.160, 13.075], ["M9", 97.160, 14.675], ["M9", 97.160, 16.275], ["M9", 97.160, 17.875], ["M9", 97.160, 19.475], ["M9", 97.160, 21.075],
+  ["M9", 97.160, 22.675], ["M9", 97.160, 24.275], ["M9", 97.160, 25.875], ["M9", 97.160, 27.475], ["M9", 177.160, 11.475], ["M9", 177.160, 13.075],
+  ["M9", 177.160, 14.675], ["M9", 177.160, 16.275], ["M9", 177.160, 17.875], ["M9", 177.160, 19.475], ["M9", 177.160, 21.075], ["M9", 177.160, 22.675],
+  ["M9", 177.160, 24.275], ["M9", 177.160, 25.875], ["M9", 177.160, 27.475], ["M9", 257.160, 11.475], ["M9", 257.160, 13.075], ["M9", 257.160, 14.675],
+  ["M9", 257.160, 16.275], ["M9", 257.160, 17.875], ["M9", 257.160, 19.475], ["M9", 257.160, 21.075], ["M9", 257.160, 22.675], ["M9", 257.160, 24.275],
+  ["M9", 257.160, 25.875], ["M9", 257.160, 27.475], ["M9", 57.160, 51.475], ["M9", 57.160, 53.075], ["M9", 57.160, 54.675], ["M9", 57.160, 56.275],
+  ["M9", 57.160, 57.875], ["M9", 57.160, 59.475], ["M9", 57.160, 61.075], ["M9", 57.160, 62.675], ["M9", 57.160, 64.275], ["M9", 57.160, 65.875],
+  ["M9", 57.160, 67.475], ["M9", 137.160, 51.475], ["M9", 137.160, 53.075], ["M9", 137.160, 54.675], ["M9", 137.160, 56.275], ["M9", 137.160, 57.875],
   ["M9", 137.160, 59.475], ["M9", 137.160, 61.075], ["M9", 137.160, 62.675], ["M9", 137.160, 64.275], ["M9", 137.160, 65.875], ["M9", 137.160, 67.475],
-  ["M9", 177.160, 51.475], ["M9", 177.160, 53.075], ["M9", 177.160, 54.675], ["M9", 177.160, 56.275], ["M9", 177.160, 57.875], ["M9", 177.160, 59.475],
-  ["M9", 177.160, 61.075], ["M9", 177.160, 62.675], ["M9", 177.160, 64.275], ["M9", 177.160, 65.875], ["M9", 177.160, 67.475], ["M9", 217.160, 51.475],
-  ["M9", 217.160, 53.075], ["M9", 217.160, 54.675], ["M9", 217.160, 56.275], ["M9", 217.160, 57.875], ["M9", 217.160, 59.475], ["M9", 217.160, 61.075],
-  ["M9", 217.160, 62.675], ["M9", 217.160, 64.275], ["M9", 217.160, 65.875], ["M9", 217.160, 67.475], ["M9", 257.160, 51.475], ["M9", 257.160, 53.075],
-  ["M9", 257.160, 54.675], ["M9", 257.160, 56.275], ["M9", 257.160, 57.875], ["M9", 257.160, 59.475], ["M9", 257.160, 61.075], ["M9", 257.160, 62.675],
-  ["M9", 257.160, 64.275], ["M9", 257.160, 65.875], ["M9", 257.160, 67.475], ["M9", 297.160, 51.475], ["M9", 297.160, 53.075], ["M9", 297.160, 54.675],
-  ["M9", 297.160, 56.275], ["M9", 297.160, 57.875], ["M9", 297.160, 59.475], ["M9", 297.160, 61.075], ["M9", 297.160, 62.675], ["M9", 297.160, 64.275],
-  ["M9", 297.160, 65.875], ["M9", 297.160, 67.475], ["M9", 17.160, 91.475], ["M9", 17.160, 93.075], ["M9", 17.160, 94.675], ["M9", 17.160, 96.275],
-  ["M9", 17.160, 97.875], ["M9", 17.160, 99.475], ["M9", 17.160, 101.075], ["M9", 17.160, 102.675], ["M9", 17.160, 104.275], ["M9", 17.160, 105.875],
-  ["M9", 17.160, 107.475], ["M9", 57.160, 91.475], ["M9", 57.160, 93.075], ["M9", 57.160, 94.675], ["M9", 57.160, 96.275], ["M9", 57.160, 97.875],
-  ["M9", 57.160, 99.475], ["M9", 57.160, 101.075], ["M9", 57.160, 102.675], ["M9", 57.160, 104.275], ["M9", 57.160, 105.875], ["M9", 57.160, 107.475],
-  ["M9", 97.160, 91.475], ["M9", 97.160, 93.075], ["M9", 97.160, 94.675], ["M9", 97.160, 96.275], ["M9", 97.160, 97.875], ["M9", 97.160, 99.475],
-  ["M9", 97.160, 101.075], ["M9", 97.160, 102.675], ["M9", 97.160, 104.275], ["M9", 97.160, 105.875], ["M9", 97.160, 107.475], ["M9", 137.160, 91.475],
-  ["M9", 137.160, 93.075], ["M9", 137.160, 94.675], ["M9", 137.160, 96.275], ["M9", 137.160, 97.875], ["M9", 137.160, 99.475], ["M9", 137.160, 101.075],
-  ["M9", 137.160, 102.675], ["M9", 137.160, 104.275], ["M9", 137.160, 105.875], ["M9", 137.160, 107.475], ["M9", 177.160, 91.475], ["M9", 177.160, 93.075],
-  ["M9", 177.160, 94.675], ["M9", 177.160, 96.275], ["M9", 177.160, 97.875], ["M9", 177.160, 99.475], ["M9", 177.160, 101.075], ["M9", 177.160, 102.675],
-  ["M9", 177.160, 104.275], ["M9", 177.160, 105.875], ["M9", 177.160, 107.475], ["M9", 217.160, 91.475], ["M9", 217.160, 93.075], ["M9", 217.160, 94.675],
-  ["M9", 217.160, 96.275], ["M9", 217.160, 97.875], ["M9", 217.160, 99.475], ["M9", 217.160, 101.075], ["M9", 217.160, 102.675], ["M9", 217.160, 104.275],
-  ["M9", 217.160, 105.875], ["M9", 217.160, 107.475], ["M9", 257.160, 91.475], ["M9", 257.160, 93.075], ["M9", 257.160, 94.675], ["M9", 257.160, 96.275],
-  ["M9", 257.160, 97.875], ["M9", 257.160, 99.475], ["M9", 257.160, 101.075], ["M9", 257.160, 102.675], ["M9", 257.160, 104.275], ["M9", 257.160, 105.875],
-  ["M9", 257.160, 107.475], ["M9", 297.160, 91.475], ["M9", 297.160, 93.075], ["M9", 297.160, 94.675], ["M9", 297.160, 96.275], ["M9", 297.160, 97.875],
-  ["M9", 297.160, 99.475], ["M9", 297.160, 101.075], ["M9", 297.160, 102.675], ["M9", 297.160, 104.275], ["M9", 297.160, 105.875], ["M9", 297.160, 107.475],
-  ["M9", 17.160, 131.475], ["M9", 17.160, 133.075], ["M9", 17.160, 134.675], ["M9", 17.160, 136.275], ["M9", 17.160, 137.875], ["M9", 17.160, 139.475],
-  ["M9", 17.160, 141.075], ["M9", 17.160, 142.675], ["M9", 17.160, 144.275], ["M9", 17.160, 145.875], ["M9", 17.160, 147.475], ["M9", 57.160, 131.475],
-  ["M9", 57.160, 133.075], ["M9", 57.160, 134.675], ["M9", 57.160, 136.275], ["M9", 57.160, 137.875], ["M9", 57.160, 139.475], ["M9", 57.160, 141.075],
-  ["M9", 57.160, 142.675], ["M9", 57.160, 144.275], ["M9", 57.160, 145.875], ["M9", 57.160, 147.475], ["M9", 97.160, 131.475], ["M9", 97.160, 133.075],
-  ["M9", 97.160, 134.675], ["M9", 97.160, 136.275], ["M9", 97.160, 137.875], ["M9", 97.160, 139.475], ["M9", 97.160, 141.075], ["M9", 97.160, 142.675],
-  ["M9", 97.160, 144.275], ["M9", 97.160, 145.875], ["M9", 97.160, 147.475], ["M9", 137.160, 131.475], ["M9", 137.160, 133.075], ["M9", 137.160, 134.675],
-  ["M9", 137.160, 136.275], ["M9", 137.160, 137.875], ["M9", 137.160, 139.475], ["M9", 137.160, 141.075], ["M9", 137.160, 142.675], ["M9", 137.160, 144.275],
-  ["M9", 137.160, 145.875], ["M9", 137.160, 147.475], ["M9", 177.160, 131.475], ["M9", 177.160, 133.075], ["M9", 177.160, 134.675], ["M9", 177.160, 136.275],
-  ["M9", 177.160, 137.875], ["M9", 177.160, 139.475], ["M9", 177.160, 141.075], ["M9", 177.160, 142.675], ["M9", 177.160, 144.275], ["M9", 177.160, 145.875],
-  ["M9", 177.160, 147.475], ["M9", 217.160, 131.475], ["M9", 217.160, 133.075], ["M9", 217.160, 134.675], ["M9", 217.160, 136.275], ["M9", 217.160, 137.875],
-  ["M9", 217.160, 139.475], ["M9", 217.160, 141.075], ["M9", 217.160, 142.675], ["M9", 217.160, 144.275], ["M9", 217.160, 145.875], ["M9", 217.160, 147.475],
-  ["M9", 257.160, 131.475], ["M9", 257.160, 133.075], ["M9", 257.160, 134.675], ["M9", 257.160, 136.275], ["M9", 257.160, 137.875], ["M9", 257.160, 139.475],
-  ["M9", 257.160, 141.075], ["M9", 257.160, 142.675], ["M9", 257.160, 144.275], ["M9", 257.160, 145.875], ["M9", 257.160, 147.475], ["M9", 297.160, 131.475],
-  ["M9", 297.160, 133.075], ["M9", 297.160, 134.675], ["M9", 297.160, 136.275], ["M9", 297.160, 137.875], ["M9", 297.160, 139.475], ["M9", 297.160, 141.075],
-  ["M9", 297.160, 142.675], ["M9", 297.160, 144.275], ["M9", 297.160, 145.875], ["M9", 297.160, 147.475], ["M9", 17.160, 171.475], ["M9", 17.160, 173.075],
-  ["M9", 17.160, 174.675], ["M9", 17.160, 176.275], ["M9", 17.160, 177.875], ["M9", 17.160, 179.475], ["M9", 17.160, 181.075], ["M9", 17.160, 182.675],
-  ["M9", 17.160, 184.275], ["M9", 17.160, 185.875], ["M9", 17.160, 187.475], ["M9", 57.160, 171.475], ["M9", 57.160, 173.075], ["M9", 57.160, 174.675],
-  ["M9", 57.160, 176.275], ["M9", 57.160, 177.875], ["M9", 57.160, 179.475], ["M9", 57.160, 181.075], ["M9", 57.160, 182.675], ["M9", 57.160, 184.275],
-  ["M9", 57.160, 185.875], ["M9", 57.160, 187.475], ["M9", 97.160, 171.475], ["M9", 97.160, 173.075], ["M9", 97.160, 174.675], ["M9", 97.160, 176.275],
-  ["M9", 97.160, 177.875], ["M9", 97.160, 179.475], ["M9", 97.160, 181.075], ["M9", 97.160, 182.675], ["M9", 97.160, 184.275], ["M9", 97.160, 185.875],
-  ["M9", 97.160, 187.475], ["M9", 137.160, 171.475], ["M9", 137.160, 173.075], ["M9", 137.160, 174.675], ["M9", 137.160, 176.275], ["M9", 137.160, 177.875],
-  ["M9", 137.160, 179.475], ["M9", 137.160, 181.075], ["M9", 137.160, 182.675], ["M9", 137.160, 184.275], ["M9", 137.160, 185.875], ["M9", 137.160, 187.475],
+  ["M9", 217.160, 51.475], ["M9", 217.160, 53.075], ["M9", 217.160, 54.675], ["M9", 217.160, 56.275], ["M9", 217.160, 57.875], ["M9", 217.160, 59.475],
+  ["M9", 217.160, 61.075], ["M9", 217.160, 62.675], ["M9", 217.160, 64.275], ["M9", 217.160, 65.875], ["M9", 217.160, 67.475], ["M9", 297.160, 51.475],
+  ["M9", 297.160, 53.075], ["M9", 297.160, 54.675], ["M9", 297.160, 56.275], ["M9", 297.160, 57.875], ["M9", 297.160, 59.475], ["M9", 297.160, 61.075],
+  ["M9", 297.160, 62.675], ["M9", 297.160, 64.275], ["M9", 297.160, 65.875], ["M9", 297.160, 67.475], ["M9", 17.160, 91.475], ["M9", 17.160, 93.075],
+  ["M9", 17.160, 94.675], ["M9", 17.160, 96.275], ["M9", 17.160, 97.875], ["M9", 17.160, 99.475], ["M9", 17.160, 101.075], ["M9", 17.160, 102.675],
+  ["M9", 17.160, 104.275], ["M9", 17.160, 105.875], ["M9", 17.160, 107.475], ["M9", 97.160, 91.475], ["M9", 97.160, 93.075], ["M9", 97.160, 94.675],
+  ["M9", 97.160, 96.275], ["M9", 97.160, 97.875], ["M9", 97.160, 99.475], ["M9", 97.160, 101.075], ["M9", 97.160, 102.675], ["M9", 97.160, 104.275],
+  ["M9", 97.160, 105.875], ["M9", 97.160, 107.475], ["M9", 177.160, 91.475], ["M9", 177.160, 93.075], ["M9", 177.160, 94.675], ["M9", 177.160, 96.275],
+  ["M9", 177.160, 97.875], ["M9", 177.160, 99.475], ["M9", 177.160, 101.075], ["M9", 177.160, 102.675], ["M9", 177.160, 104.275], ["M9", 177.160, 105.875],
+  ["M9", 177.160, 107.475], ["M9", 257.160, 91.475], ["M9", 257.160, 93.075], ["M9", 257.160, 94.675], ["M9", 257.160, 96.275], ["M9", 257.160, 97.875],
+  ["M9", 257.160, 99.475], ["M9", 257.160, 101.075], ["M9", 257.160, 102.675], ["M9", 257.160, 104.275], ["M9", 257.160, 105.875], ["M9", 257.160, 107.475],
+  ["M9", 57.160, 131.475], ["M9", 57.160, 133.075], ["M9", 57.160, 134.675], ["M9", 57.160, 136.275], ["M9", 57.160, 137.875], ["M9", 57.160, 139.475],
+  ["M9", 57.160, 141.075], ["M9", 57.160, 142.675], ["M9", 57.160, 144.275], ["M9", 57.160, 145.875], ["M9", 57.160, 147.475], ["M9", 137.160, 131.475],
+  ["M9", 137.160, 133.075], ["M9", 137.160, 134.675], ["M9", 137.160, 136.275], ["M9", 137.160, 137.875], ["M9", 137.160, 139.475], ["M9", 137.160, 141.075],
+  ["M9", 137.160, 142.675], ["M9", 137.160, 144.275], ["M9", 137.160, 145.875], ["M9", 137.160, 147.475], ["M9", 217.160, 131.475], ["M9", 217.160, 133.075],
+  ["M9", 217.160, 134.675], ["M9", 217.160, 136.275], ["M9", 217.160, 137.875], ["M9", 217.160, 139.475], ["M9", 217.160, 141.075], ["M9", 217.160, 142.675],
+  ["M9", 217.160, 144.275], ["M9", 217.160, 145.875], ["M9", 217.160, 147.475], ["M9", 297.160, 131.475], ["M9", 297.160, 133.075], ["M9", 297.160, 134.675],
+  ["M9", 297.160, 136.275], ["M9", 297.160, 137.875], ["M9", 297.160, 139.475], ["M9", 297.160, 141.075], ["M9", 297.160, 142.675], ["M9", 297.160, 144.275],
+  ["M9", 297.160, 145.875], ["M9", 297.160, 147.475], ["M9", 17.160, 171.475], ["M9", 17.160, 173.075], ["M9", 17.160, 174.675], ["M9", 17.160, 176.275],
+  ["M9", 17.160, 177.875], ["M9", 17.160, 179.475], ["M9", 17.160, 181.075], ["M9", 17.160, 182.675], ["M9", 17.160, 184.275], ["M9", 17.160, 185.875],
+  ["M9", 17.160, 187.475], ["M9", 97.160, 171.475], ["M9", 97.160, 173.075], ["M9", 97.160, 174.675], ["M9", 97.160, 176.275], ["M9", 97.160, 177.875],
+  ["M9", 97.160, 179.475], ["M9", 97.160, 181.075], ["M9", 97.160, 182.675], ["M9", 97.160, 184.275], ["M9", 97.160, 185.875], ["M9", 97.160, 187.475],
   ["M9", 177.160, 171.475], ["M9", 177.160, 173.075], ["M9", 177.160, 174.675], ["M9", 177.160, 176.275], ["M9", 177.160, 177.875], ["M9", 177.160, 179.475],
-  ["M9", 177.160, 181.075], ["M9", 177.160, 182.675], ["M9", 177.160, 184.275], ["M9", 177.160, 185.875], ["M9", 177.160, 187.475], ["M9", 217.160, 171.475],
-  ["M9", 217.160, 173.075], ["M9", 217.160, 174.675], ["M9", 217.160, 176.275], ["M9", 217.160, 177.875], ["M9", 217.160, 179.475], ["M9", 217.160, 181.075],
-  ["M9", 217.160, 182.675], ["M9", 217.160, 184.275], ["M9", 217.160, 185.875], ["M9", 217.160, 187.475], ["M9", 257.160, 171.475], ["M9", 257.160, 173.075],
-  ["M9", 257.160, 174.675], ["M9", 257.160, 176.275], ["M9", 257.160, 177.875], ["M9", 257.160, 179.475], ["M9", 257.160, 181.075], ["M9", 257.160, 182.675],
-  ["M9", 257.160, 184.275], ["M9", 257.160, 185.875], ["M9", 257.160, 187.475], ["M9", 297.160, 171.475], ["M9", 297.160, 173.075], ["M9", 297.160, 174.675],
-  ["M9", 297.160, 176.275], ["M9", 297.160, 177.875], ["M9", 297.160, 179.475], ["M9", 297.160, 181.075], ["M9", 297.160, 182.675], ["M9", 297.160, 184.275],
-  ["M9", 297.160, 185.875], ["M9", 297.160, 187.475], ["M9", 17.160, 211.475], ["M9", 17.160, 213.075], ["M9", 17.160, 214.675], ["M9", 17.160, 216.275],
-  ["M9", 17.160, 217.875], ["M9", 17.160, 219.475], ["M9", 17.160, 221.075], ["M9", 17.160, 222.675], ["M9", 17.160, 224.275], ["M9", 17.160, 225.875],
-  ["M9", 17.160, 227.475], ["M9", 57.160, 211.475], ["M9", 57.160, 213.075], ["M9", 57.160, 214.675], ["M9", 57.160, 216.275], ["M9", 57.160, 217.875],
-  ["M9", 57.160, 219.475], ["M9", 57.160, 221.075], ["M9", 57.160, 222.675], ["M9", 57.160, 224.275], ["M9", 57.160, 225.875], ["M9", 57.160, 227.475],
-  ["M9", 97.160, 211.475], ["M9", 97.160, 213.075], ["M9", 97.160, 214.675], ["M9", 97.160, 216.275], ["M9", 97.160, 217.875], ["M9", 97.160, 219.475],
-  ["M9", 97.160, 221.075], ["M9", 97.160, 222.675], ["M9", 97.160, 224.275], ["M9", 97.160, 225.875], ["M9", 97.160, 227.475], ["M9", 137.160, 211.475],
-  ["M9", 137.160, 213.075], ["M9", 137.160, 214.675], ["M9", 137.160, 216.275], ["M9", 137.160, 217.875], ["M9", 137.160, 219.475], ["M9", 137.160, 221.075],
-  ["M9", 137.160, 222.675], ["M9", 137.160, 224.275], ["M9", 137.160, 225.875], ["M9", 137.160, 227.475], ["M9", 177.160, 211.475], ["M9", 177.160, 213.075],
-  ["M9", 177.160, 214.675], ["M9", 177.160, 216.275], ["M9", 177.160, 217.875], ["M9", 177.160, 219.475], ["M9", 177.160, 221.075], ["M9", 177.160, 222.675],
-  ["M9", 177.160, 224.275], ["M9", 177.160, 225.875], ["M9", 177.160, 227.475], ["M9", 217.160, 211.475], ["M9", 217.160, 213.075], ["M9", 217.160, 214.675],
-  ["M9", 217.160, 216.275], ["M9", 217.160, 217.875], ["M9", 217.160, 219.475], ["M9", 217.160, 221.075], ["M9", 217.160, 222.675], ["M9", 217.160, 224.275],
-  ["M9", 217.160, 225.875], ["M9", 217.160, 227.475], ["M9", 257.160, 211.475], ["M9", 257.160, 213.075], ["M9", 257.160, 214.675], ["M9", 257.160, 216.275],
-  ["M9", 257.160, 217.875], ["M9", 257.160, 219.475], ["M9", 257.160, 221.075], ["M9", 257.160, 222.675], ["M9", 257.160, 224.275], ["M9", 257.160, 225.875],
-  ["M9", 257.160, 227.475], ["M9", 297.160, 211.475], ["M9", 297.160, 213.075], ["M9", 297.160, 214.675], ["M9", 297.160, 216.275], ["M9", 297.160, 217.875],
+  ["M9", 177.160, 181.075], ["M9", 177.160, 182.675], ["M9", 177.160, 184.275], ["M9", 177.160, 185.875], ["M9", 177.160, 187.475], ["M9", 257.160, 171.475],
+  ["M9", 257.160, 173.075], ["M9", 257.160, 174.675], ["M9", 257.160, 176.275], ["M9", 257.160, 177.875], ["M9", 257.160, 179.475], ["M9", 257.160, 181.075],
+  ["M9", 257.160, 182.675], ["M9", 257.160, 184.275], ["M9", 257.160, 185.875], ["M9", 257.160, 187.475], ["M9", 57.160, 211.475], ["M9", 57.160, 213.075],
+  ["M9", 57.160, 214.675], ["M9", 57.160, 216.275], ["M9", 57.160, 217.875], ["M9", 57.160, 219.475], ["M9", 57.160, 221.075], ["M9", 57.160, 222.675],
+  ["M9", 57.160, 224.275], ["M9", 57.160, 225.875], ["M9", 57.160, 227.475], ["M9", 137.160, 211.475], ["M9", 137.160, 213.075], ["M9", 137.160, 214.675],
+  ["M9", 137.160, 216.275], ["M9", 137.160, 217.875], ["M9", 137.160, 219.475], ["M9", 137.160, 221.075], ["M9", 137.160, 222.675], ["M9", 137.160, 224.275],
+  ["M9", 137.160, 225.875], ["M9", 137.160, 227.475], ["M9", 217.160, 211.475], ["M9", 217.160, 213.075], ["M9", 217.160, 214.675], ["M9", 217.160, 216.275],
+  ["M9", 217.160, 217.875], ["M9", 217.160, 219.475], ["M9", 217.160, 221.075], ["M9", 217.160, 222.675], ["M9", 217.160, 224.275], ["M9", 217.160, 225.875],
+  ["M9", 217.160, 227.475], ["M9", 297.160, 211.475], ["M9", 297.160, 213.075], ["M9", 297.160, 214.675], ["M9", 297.160, 216.275], ["M9", 297.160, 217.875],
   ["M9", 297.160, 219.475], ["M9", 297.160, 221.075], ["M9", 297.160, 222.675], ["M9", 297.160, 224.275], ["M9", 297.160, 225.875], ["M9", 297.160, 227.475],
 ]
 sources.VSS = [
-  ["M9", 27.160, 11.475], ["M9", 27.160, 13.075], ["M9", 27.160, 14.675], ["M9", 27.160, 16.275], ["M9", 27.160, 17.875], ["M9", 27.160, 19.475],
-  ["M9", 27.160, 21.075], ["M9", 27.160, 22.675], ["M9", 27.160, 24.275], ["M9", 27.160, 25.875], ["M9", 27.160, 27.475], ["M9", 67.160, 11.475],
-  ["M9", 67.160, 13.075], ["M9", 67.160, 14.675], ["M9", 67.160, 16.275], ["M9", 67.160, 17.875], ["M9", 67.160, 19.475], ["M9", 67.160, 21.075],
-  ["M9", 67.160, 22.675], ["M9", 67.160, 24.275], ["M9", 67.160, 25.875], ["M9", 67.160, 27.475], ["M9", 107.160, 11.475], ["M9", 107.160, 13.075],
-  ["M9", 107.160, 14.675], ["M9", 107.160, 16.275], ["M9", 107.160, 17.875], ["M9", 107.160, 19.475], ["M9", 107.160, 21.075], ["M9", 107.160, 22.675],
-  ["M9", 107.160, 24.275], ["M9", 107.160, 25.875], ["M9", 107.160, 27.475], ["M9", 147.160, 11.475], ["M9", 147.160, 13.075], ["M9", 147.160, 14.675],
-  ["M9", 147.160, 16.275], ["M9", 147.160, 17.875], ["M9", 147.160, 19.475], ["M9", 147.160, 21.075], ["M9", 147.160, 22.675], ["M9", 147.160, 24.275],
-  ["M9", 147.160, 25.875], ["M9", 147.160, 27.475], ["M9", 187.160, 11.475], ["M9", 187.160, 13.075], ["M9", 187.160, 14.675], ["M9", 187.160, 16.275],
-  ["M9", 187.160, 17.875], ["M9", 187.160, 19.475], ["M9", 187.160, 21.075], ["M9", 187.160, 22.675], ["M9", 187.160, 24.275], ["M9", 187.160, 25.875],
-  ["M9", 187.160, 27.475], ["M9", 227.160, 11.475], ["M9", 227.160, 13.075], ["M9", 227.160, 14.675], ["M9", 227.160, 16.275], ["M9", 227.160, 17.875],
-  ["M9", 227.160, 19.475], ["M9", 227.160, 21.075], ["M9", 227.160, 22.675], ["M9", 227.160, 24.275], ["M9", 227.160, 25.875], ["M9", 227.160, 27.475],
-  ["M9", 267.160, 11.475], ["M9", 267.160, 13.075], ["M9", 267.160, 14.675], ["M9", 267.160, 16.275], ["M9", 267.160, 17.875], ["M9", 267.160, 19.475],
-  ["M9", 267.160, 21.075], ["M9", 267.160, 22.675], ["M9", 267.160, 24.275], ["M9", 267.160, 25.875], ["M9", 267.160, 27.475], ["M9", 307.160, 11.475],
-  ["M9", 307.160, 13.075], ["M9", 307.160, 14.675], ["M9", 307.160, 16.275], ["M9", 307.160, 17.875], ["M9", 307.160, 19.475], ["M9", 307.160, 21.075],
-  ["M9", 307.160, 22.675], ["M9", 307.160, 24.275], ["M9", 307.160, 25.875], ["M9", 307.160, 27.475], ["M9", 27.160, 51.475], ["M9", 27.160, 53.075],
-  ["M9", 27.160, 54.675], ["M9", 27.160, 56.275], ["M9", 27.160, 57.875], ["M9", 27.160, 59.475], ["M9", 27.160, 61.075], ["M9", 27.160, 62.675],
-  ["M9", 27.160, 64.275], ["M9", 27.160, 65.875], ["M9", 27.160, 67.475], ["M9", 67.160, 51.475], ["M9", 67.160, 53.075], ["M9", 67.160, 54.675],
-  ["M9", 67.160, 56.275], ["M9", 67.160, 57.875], ["M9", 67.160, 59.475], ["M9", 67.160, 61.075], ["M9", 67.160, 62.675], ["M9", 67.160, 64.275],
-  ["M9", 67.160, 65.875], ["M9", 67.160, 67.475], ["M9", 107.160, 51.475], ["M9", 107.160, 53.075], ["M9", 107.160, 54.675], ["M9", 107.160, 56.275],
-  ["M9", 107.160, 57.875], ["M9", 107.160, 59.475], ["M9", 107.160, 61.075], ["M9", 107.160, 62.675], ["M9", 107.160, 64.275], ["M9", 107.160, 65.875],
-  ["M9", 107.160, 67.475], ["M9", 147.160, 51.475], ["M9", 147.160, 53.075], ["M9", 147.160, 54.675], ["M9", 147.160, 56.275], ["M9", 147.160, 57.875],
-  ["M9", 147.160, 59.475], ["M9", 147.160, 61.075], ["M9", 147.160, 62.675], ["M9", 147.160, 64.275], ["M9", 147.160, 65.875], ["M9", 147.160, 67.475],
+  ["M9", 67.160, 11.475], ["M9", 67.160, 13.075], ["M9", 67.160, 14.675], ["M9", 67.160, 16.275], ["M9", 67.160, 17.875], ["M9", 67.160, 19.475],
+  ["M9", 67.160, 21.075], ["M9", 67.160, 22.675], ["M9", 67.160, 24.275], ["M9", 67.160, 25.875], ["M9", 67.160, 27.475], ["M9", 147.160, 11.475],
+  ["M9", 147.160, 13.075], ["M9", 147.160, 14.675], ["M9", 147.160, 16.275], ["M9", 147.160, 17.875], ["M9", 147.160, 19.475], ["M9", 147.160, 21.075],
+  ["M9", 147.160, 22.675], ["M9", 147.160, 24.275], ["M9", 147.160, 25.875], ["M9", 147.160, 27.475], ["M9", 227.160, 11.475], ["M9", 227.160, 13.075],
+  ["M9", 227.160, 14.675], ["M9", 227.160, 16.275], ["M9", 227.160, 17.875], ["M9", 227.160, 19.475], ["M9", 227.160, 21.075], ["M9", 227.160, 22.675],
+  ["M9", 227.160, 24.275], ["M9", 227.160, 25.875], ["M9", 227.160, 27.475], ["M9", 307.160, 11.475], ["M9", 307.160, 13.075], ["M9", 307.160, 14.675],
+  ["M9", 307.160, 16.275], ["M9", 307.160, 17.875], ["M9", 307.160, 19.475], ["M9", 307.160, 21.075], ["M9", 307.160, 22.675], ["M9", 307.160, 24.275],
+  ["M9", 307.160, 25.875], ["M9", 307.160, 27.475], ["M9", 27.160, 51.475], ["M9", 27.160, 53.075], ["M9", 27.160, 54.675], ["M9", 27.160, 56.275],
+  ["M9", 27.160, 57.875], ["M9", 27.160, 59.475], ["M9", 27.160, 61.075], ["M9", 27.160, 62.675], ["M9", 27.160, 64.275], ["M9", 27.160, 65.875],
+  ["M9", 27.160, 67.475], ["M9", 107.160, 51.475], ["M9", 107.160, 53.075], ["M9", 107.160, 54.675], ["M9", 107.160, 56.275], ["M9", 107.160, 57.875],
+  ["M9", 107.160, 59.475], ["M9", 107.160, 61.075], ["M9", 107.160, 62.675], ["M9", 107.160, 64.275], ["M9", 107.160, 65.875], ["M9", 107.160, 67.475],
   ["M9", 187.160, 51.475], ["M9", 187.160, 53.075], ["M9", 187.160, 54.675], ["M9", 187.160, 56.275], ["M9", 187.160, 57.875], ["M9", 187.160, 59.475],
-  ["M9", 187.160, 61.075], ["M9", 187.160, 62.675], ["M9", 187.160, 64.275], ["M9", 187.160, 65.875], ["M9", 187.160, 67.475], ["M9", 227.160, 51.475],
-  ["M9", 227.160, 53.075], ["M9", 227.160, 54.675], ["M9", 227.160, 56.275], ["M9", 227.160, 57.875], ["M9", 227.160, 59.475], ["M9", 227.160, 61.075],
-  ["M9", 227.160, 62.675], ["M9", 227.160, 64.275], ["M9", 227.160, 65.875], ["M9", 227.160, 67.475], ["M9", 267.160, 51.475], ["M9", 267.160, 53.075],
-  ["M9", 267.160, 54.675], ["M9", 267.160, 56.275], ["M9", 267.160, 57.875], ["M9", 267.160, 59.475], ["M9", 267.160, 61.075], ["M9", 267.160, 62.675],
-  ["M9", 267.160, 64.275], ["M9", 267.160, 65.875], ["M9", 267.160, 67.475], ["M9", 307.160, 51.475], ["M9", 307.160, 53.075], ["M9", 307.160, 54.675],
-  ["M9", 307.160, 56.275], ["M9", 307.160, 57.875], ["M9", 307.160, 59.475], ["M9", 307.160, 61.075], ["M9", 307.160, 62.675], ["M9", 307.160, 64.275],
-  ["M9", 307.160, 65.875], ["M9", 307.160, 67.475], ["M9", 27.160, 91.475], ["M9", 27.160, 93.075], ["M9", 27.160, 94.675], ["M9", 27.160, 96.275],
-  ["M9", 27.160, 97.875], ["M9", 27.160, 99.475], ["M9", 27.160, 101.075], ["M9", 27.160, 102.675], ["M9", 27.160, 104.275], ["M9", 27.160, 105.875],
-  ["M9", 27.160, 107.475], ["M9", 67.160, 91.475], ["M9", 67.160, 93.075], ["M9", 67.160, 94.675], ["M9", 67.160, 96.275], ["M9", 67.160, 97.875],
-  ["M9", 67.160, 99.475], ["M9", 67.160, 101.075], ["M9", 67.160, 102.675], ["M9", 67.160, 104.275], ["M9", 67.160, 105.875], ["M9", 67.160, 107.475],
-  ["M9", 107.160, 91.475], ["M9", 107.160, 93.075], ["M9", 107.160, 94.675], ["M9", 107.160, 96.275], ["M9", 107.160, 97.875], ["M9", 107.160, 99.475],
-  ["M9", 107.160, 101.075], ["M9", 107.160, 102.675], ["M9", 107.160, 104.275], ["M9", 107.160, 105.875], ["M9", 107.160, 107.475], ["M9", 147.160, 91.475],
-  ["M9", 147.160, 93.075], ["M9", 147.160, 94.675], ["M9", 147.160, 96.275], ["M9", 147.160, 97.875], ["M9", 147.160, 99.475], ["M9", 147.160, 101.075],
-  ["M9", 147.160, 102.675], ["M9", 147.160, 104.275], ["M9", 147.160, 105.875], ["M9", 147.160, 107.475], ["M9", 187.160, 91.475], ["M9", 187.160, 93.075],
-  ["M9", 187.160, 94.675], ["M9", 187.160, 96.275], ["M9", 187.160, 97.875], ["M9", 187.160, 99.475], ["M9", 187.160, 101.075], ["M9", 187.160, 102.675],
-  ["M9", 187.160, 104.275], ["M9", 187.160, 105.875], ["M9", 187.160, 107.475], ["M9", 227.160, 91.475], ["M9", 227.160, 93.075], ["M9", 227.160, 94.675],
-  ["M9", 227.160, 96.275], ["M9", 227.160, 97.875], ["M9", 227.160, 99.475], ["M9", 227.160, 101.075], ["M9", 227.160, 102.675], ["M9", 227.160, 104.275],
-  ["M9", 227.160, 105.875], ["M9", 227.160, 107.475], ["M9", 267.160, 91.475], ["M9", 267.160, 93.075], ["M9", 267.160, 94.675], ["M9", 267.160, 96.275],
-  ["M9", 267.160, 97.875], ["M9", 267.160, 99.475], ["M9", 267.160, 101.075], ["M9", 267.160, 102.675], ["M9", 267.160, 104.275], ["M9", 267.160, 105.875],
-  ["M9", 267.160, 107.475], ["M9", 307.160, 91.475], ["M9", 307.160, 93.075], ["M9", 307.160, 94.675], ["M9", 307.160, 96.275], ["M9", 307.160, 97.875],
+  ["M9", 187.160, 61.075], ["M9", 187.160, 62.675], ["M9", 187.160, 64.275], ["M9", 187.160, 65.875], ["M9", 187.160, 67.475], ["M9", 267.160, 51.475],
+  ["M9", 267.160, 53.075], ["M9", 267.160, 54.675], ["M9", 267.160, 56.275], ["M9", 267.160, 57.875], ["M9", 267.160, 59.475], ["M9", 267.160, 61.075],
+  ["M9", 267.160, 62.675], ["M9", 267.160, 64.275], ["M9", 267.160, 65.875], ["M9", 267.160, 67.475], ["M9", 67.160, 91.475], ["M9", 67.160, 93.075],
+  ["M9", 67.160, 94.675], ["M9", 67.160, 96.275], ["M9", 67.160, 97.875], ["M9", 67.160, 99.475], ["M9", 67.160, 101.075], ["M9", 67.160, 102.675],
+  ["M9", 67.160, 104.275], ["M9", 67.160, 105.875], ["M9", 67.160, 107.475], ["M9", 147.160, 91.475], ["M9", 147.160, 93.075], ["M9", 147.160, 94.675],
+  ["M9", 147.160, 96.275], ["M9", 147.160, 97.875], ["M9", 147.160, 99.475], ["M9", 147.160, 101.075], ["M9", 147.160, 102.675], ["M9", 147.160, 104.275],
+  ["M9", 147.160, 105.875], ["M9", 147.160, 107.475], ["M9", 227.160, 91.475], ["M9", 227.160, 93.075], ["M9", 227.160, 94.675], ["M9", 227.160, 96.275],
+  ["M9", 227.160, 97.875], ["M9", 227.160, 99.475], ["M9", 227.160, 101.075], ["M9", 227.160, 102.675], ["M9", 227.160, 104.275], ["M9", 227.160, 105.875],
+  ["M9", 227.160, 107.475], ["M9", 307.160, 91.475], ["M9", 307.160, 93.075], ["M9", 307.160, 94.675], ["M9", 307.160, 96.275], ["M9", 307.160, 97.875],
   ["M9", 307.160, 99.475], ["M9", 307.160, 101.075], ["M9", 307.160, 102.675], ["M9", 307.160, 104.275], ["M9", 307.160, 105.875], ["M9", 307.160, 107.475],
   ["M9", 27.160, 131.475], ["M9", 27.160, 133.075], ["M9", 27.160, 134.675], ["M9", 27.160, 136.275], ["M9", 27.160, 137.875], ["M9", 27.160, 139.475],
-  ["M9", 27.160, 141.075], ["M9", 27.160, 142.675], ["M9", 27.160, 144.275], ["M9", 27.160, 145.875], ["M9", 27.160, 147.475], ["M9", 67.160, 131.475],
-  ["M9", 67.160, 133.075], ["M9", 67.160, 134.675], ["M9", 67.160, 136.275], ["M9", 67.160, 137.875], ["M9", 67.160, 139.475], ["M9", 67.160, 141.075],
-  ["M9", 67.160, 142.675], ["M9", 67.160, 144.275], ["M9", 67.160, 145.875], ["M9", 67.160, 147.475], ["M9", 107.160, 131.475], ["M9", 107.160, 133.075],
-  ["M9", 107.160, 134.675], ["M9", 107.160, 136.275], ["M9", 107.160, 137.875], ["M9", 107.160, 139.475], ["M9", 107.160, 141.075], ["M9", 107.160, 142.675],
-  ["M9", 107.160, 144.275], ["M9", 107.160, 145.875], ["M9", 107.160, 147.475], ["M9", 147.160, 131.475], ["M9", 147.160, 133.075], ["M9", 147.160, 134.675],
-  ["M9", 147.160, 136.275], ["M9", 147.160, 137.875], ["M9", 147.160, 139.475], ["M9", 147.160, 141.075], ["M9", 147.160, 142.675], ["M9", 147.160, 144.275],
-  ["M9", 147.160, 145.875], ["M9", 147.160, 147.475], ["M9", 187.160, 131.475], ["M9", 187.160, 133.075], ["M9", 187.160, 134.675], ["M9", 187.160, 136.275],
-  ["M9", 187.160, 137.875], ["M9", 187.160, 139.475], ["M9", 187.160, 141.075], ["M9", 187.160, 142.675], ["M9", 187.160, 144.275], ["M9", 187.160, 145.875],
-  ["M9", 187.160, 147.475], ["M9", 227.160, 131.475], ["M9", 227.160, 133.075], ["M9", 227.160, 134.675], ["M9", 227.160, 136.275], ["M9", 227.160, 137.875],
-  ["M9", 227.160, 139.475], ["M9", 227.160, 141.075], ["M9", 227.160, 142.675], ["M9", 227.160, 144.275], ["M9", 227.160, 145.875], ["M9", 227.160, 147.475],
-  ["M9", 267.160, 131.475], ["M9", 267.160, 133.075], ["M9", 267.160, 134.675], ["M9", 267.160, 136.275], ["M9", 267.160, 137.875], ["M9", 267.160, 139.475],
-  ["M9", 267.160, 141.075], ["M9", 267.160, 142.675], ["M9", 267.160, 144.275], ["M9", 267.160, 145.875], ["M9", 267.160, 147.475], ["M9", 307.160, 131.475],
-  ["M9", 307.160, 133.075], ["M9", 307.160, 134.675], ["M9", 307.160, 136.275], ["M9", 307.160, 137.875], ["M9", 307.160, 139.475], ["M9", 307.160, 141.075],
-  ["M9", 307.160, 142.675], ["M9", 307.160, 144.275], ["M9", 307.160, 145.875], ["M9", 307.160, 147.475], ["M9", 27.160, 171.475], ["M9", 27.160, 173.075],
-  ["M9", 27.160, 174.675], ["M9", 27.160, 176.275], ["M9", 27.160, 177.875], ["M9", 27.160, 179.475], ["M9", 27.160, 181.075], ["M9", 27.160, 182.675],
-  ["M9", 27.160, 184.275], ["M9", 27.160, 185.875], ["M9", 27.160, 187.475], ["M9", 67.160, 171.475], ["M9", 67.160, 173.075], ["M9", 67.160, 174.675],
-  ["M9", 67.160, 176.275], ["M9", 67.160, 177.875], ["M9", 67.160, 179.475], ["M9", 67.160, 181.075], ["M9", 67.160, 182.675], ["M9", 67.160, 184.275],
-  ["M9", 67.160, 185.875], ["M9", 67.160, 187.475], ["M9", 107.160, 171.475], ["M9", 107.160, 173.075], ["M9", 107.160, 174.675], ["M9", 107.160, 176.275],
-  ["M9", 107.160, 177.875], ["M9", 107.160, 179.475], ["M9", 107.160, 181.075], ["M9", 107.160, 182.675], ["M9", 107.160, 184.275], ["M9", 107.160, 185.875],
-  ["M9", 107.160, 187.475], ["M9", 147.160, 171.475], ["M9", 147.160, 173.075], ["M9", 147.160, 174.675], ["M9", 147.160, 176.275], ["M9", 147.160, 177.875],
+  ["M9", 27.160, 141.075], ["M9", 27.160, 142.675], ["M9", 27.160, 144.275], ["M9", 27.160, 145.875], ["M9", 27.160, 147.475], ["M9", 107.160, 131.475],
+  ["M9", 107.160, 133.075], ["M9", 107.160, 134.675], ["M9", 107.160, 136.275], ["M9", 107.160, 137.875], ["M9", 107.160, 139.475], ["M9", 107.160, 141.075],
+  ["M9", 107.160, 142.675], ["M9", 107.160, 144.275], ["M9", 107.160, 145.875], ["M9", 107.160, 147.475], ["M9", 187.160, 131.475], ["M9", 187.160, 133.075],
+  ["M9", 187.160, 134.675], ["M9", 187.160, 136.275], ["M9", 187.160, 137.875], ["M9", 187.160, 139.475], ["M9", 187.160, 141.075], ["M9", 187.160, 142.675],
+  ["M9", 187.160, 144.275], ["M9", 187.160, 145.875], ["M9", 187.160, 147.475], ["M9", 267.160, 131.475], ["M9", 267.160, 133.075], ["M9", 267.160, 134.675],
+  ["M9", 267.160, 136.275], ["M9", 267.160, 137.875], ["M9", 267.160, 139.475], ["M9", 267.160, 141.075], ["M9", 267.160, 142.675], ["M9", 267.160, 144.275],
+  ["M9", 267.160, 145.875], ["M9", 267.160, 147.475], ["M9", 67.160, 171.475], ["M9", 67.160, 173.075], ["M9", 67.160, 174.675], ["M9", 67.160, 176.275],
+  ["M9", 67.160, 177.875], ["M9", 67.160, 179.475], ["M9", 67.160, 181.075], ["M9", 67.160, 182.675], ["M9", 67.160, 184.275], ["M9", 67.160, 185.875],
+  ["M9", 67.160, 187.475], ["M9", 147.160, 171.475], ["M9", 147.160, 173.075], ["M9", 147.160, 174.675], ["M9", 147.160, 176.275], ["M9", 147.160, 177.875],
   ["M9", 147.160, 179.475], ["M9", 147.160, 181.075], ["M9", 147.160, 182.675], ["M9", 147.160, 184.275], ["M9", 147.160, 185.875], ["M9", 147.160, 187.475],
-  ["M9", 187.160, 171.475], ["M9", 187.160, 173.075], ["M9", 187.160, 174.675], ["M9", 187.160, 176.275], ["M9", 187.160, 177.875], ["M9", 187.160, 179.475],
-  ["M9", 187.160, 181.075], ["M9", 187.160, 182.675], ["M9", 187.160, 184.275], ["M9", 187.160, 185.875], ["M9", 187.160, 187.475], ["M9", 227.160, 171.475],
-  ["M9", 227.160, 173.075], ["M9", 227.160, 174.675], ["M9", 227.160, 176.275], ["M9", 227.160, 177.875], ["M9", 227.160, 179.475], ["M9", 227.160, 181.075],
-  ["M9", 227.160, 182.675], ["M9", 227.160, 184.275], ["M9", 227.160, 185.875], ["M9", 227.160, 187.475], ["M9", 267.160, 171.475], ["M9", 267.160, 173.075],
-  ["M9", 267.160, 174.675], ["M9", 267.160, 176.275], ["M9", 267.160, 177.875], ["M9", 267.160, 179.475], ["M9", 267.160, 181.075], ["M9", 267.160, 182.675],
-  ["M9", 267.160, 184.275], ["M9", 267.160, 185.875], ["M9", 267.160, 187.475], ["M9", 307.160, 171.475], ["M9", 307.160, 173.075], ["M9", 307.160, 174.675],
-  ["M9", 307.160, 176.275], ["M9", 307.160, 177.875], ["M9", 307.160, 179.475], ["M9", 307.160, 181.075], ["M9", 307.160, 182.675], ["M9", 307.160, 184.275],
-  ["M9", 307.160, 185.875], ["M9", 307.160, 187.475], ["M9", 27.160, 211.475], ["M9", 27.160, 213.075], ["M9", 27.160, 214.675], ["M9", 27.160, 216.275],
-  ["M9", 27.160, 217.875], ["M9", 27.160, 219.475], ["M9", 27.160, 221.075], ["M9", 27.160, 222.675], ["M9", 27.160, 224.275], ["M9", 27.160, 225.875],
-  ["M9", 27.160, 227.475], ["M9", 67.160, 211.475], ["M9", 67.160, 213.075], ["M9", 67.160, 214.675], ["M9", 67.160, 216.275], ["M9", 67.160, 217.875],
-  ["M9", 67.160, 219.475], ["M9", 67.160, 221.075], ["M9", 67.160, 222.675], ["M9", 67.160, 224.275], ["M9", 67.160, 225.875], ["M9", 67.160, 227.475],
-  ["M9", 107.160, 211.475], ["M9", 107.160, 213.075], ["M9", 107.160, 214.675], ["M9", 107.160, 216.275], ["M9", 107.160, 217.875], ["M9", 107.160, 219.475],
-  ["M9", 107.160, 221.075], ["M9", 107.160, 222.675], ["M9", 107.160, 224.275], ["M9", 107.160, 225.875], ["M9", 107.160, 227.475], ["M9", 147.160, 211.475],
-  ["M9", 147.160, 213.075], ["M9", 147.160, 214.675], ["M9", 147.160, 216.275], ["M9", 147.160, 217.875], ["M9", 147.160, 219.475], ["M9", 147.160, 221.075],
-  ["M9", 147.160, 222.675], ["M9", 147.160, 224.275], ["M9", 147.160, 225.875], ["M9", 147.160, 227.475], ["M9", 187.160, 211.475], ["M9", 187.160, 213.075],
-  ["M9", 187.160, 214.675], ["M9", 187.160, 216.275], ["M9", 187.160, 217.875], ["M9", 187.160, 219.475], ["M9", 187.160, 221.075], ["M9", 187.160, 222.675],
-  ["M9", 187.160, 224.275], ["M9", 187.160, 225.875], ["M9", 187.160, 227.475], ["M9", 227.160, 211.475], ["M9", 227.160, 213.075], ["M9", 227.160, 214.675],
-  ["M9", 227.160, 216.275], ["M9", 227.160, 217.875], ["M9", 227.160, 219.475], ["M9", 227.160, 221.075], ["M9", 227.160, 222.675], ["M9", 227.160, 224.275],
-  ["M9", 227.160, 225.875], ["M9", 227.160, 227.475], ["M9", 267.160, 211.475], ["M9", 267.160, 213.075], ["M9", 267.160, 214.675], ["M9", 267.160, 216.275],
-  ["M9", 267.160, 217.875], ["M9", 267.160, 219.475], ["M9", 267.160, 221.075], ["M9", 267.160, 222.675], ["M9", 267.160, 224.275], ["M9", 267.160, 225.875],
-  ["M9", 267.160, 227.475], ["M9", 307.160, 211.475], ["M9", 307.160, 213.075], ["M9", 307.160, 214.675], ["M9", 307.160, 216.275], ["M9", 307.160, 217.875],
-  ["M9", 307.160, 219.475], ["M9", 307.160, 221.075], ["M9", 307.160, 222.675], ["M9", 307.160, 224.275], ["M9", 307.160, 225.875], ["M9", 307.160, 227.475],
+  ["M9", 227.160, 171.475], ["M9", 227.160, 173.075], ["M9", 227.160, 174.675], ["M9", 227.160, 176.275], ["M9", 227.160, 177.875], ["M9", 227.160, 179.475],
+  ["M9", 227.160, 181.075], ["M9", 227.160, 182.675], ["M9", 227.160, 184.275], ["M9", 227.160, 185.875], ["M9", 227.160, 187.475], ["M9", 307.160, 171.475],
+  ["M9", 307.160, 173.075], ["M9", 307.160, 174.675], ["M9", 307.160, 176.275], ["M9", 307.160, 177.875], ["M9", 307.160, 179.475], ["M9", 307.160, 181.075],
+  ["M9", 307.160, 182.675], ["M9", 307.160, 184.275], ["M9", 307.160, 185.875], ["M9", 307.160, 187.475], ["M9", 27.160, 211.475], ["M9", 27.160, 213.075],
+  ["M9", 27.160, 214.675], ["M9", 27.160, 216.275], ["M9", 27.160, 217.875], ["M9", 27.160, 219.475], ["M9", 27.160, 221.075], ["M9", 27.160, 222.675],
+  ["M9", 27.160, 224.275], ["M9", 27.160, 225.875], ["M9", 27.160, 227.475], ["M9", 107.160, 211.475], ["M9", 107.160, 213.075], ["M9", 107.160, 214.675],
+  ["M9", 107.160, 216.275], ["M9", 107.160, 217.875], ["M9", 107.160, 219.475], ["M9", 107.160, 221.075], ["M9", 107.160, 222.675], ["M9", 107.160, 224.275],
+  ["M9", 107.160, 225.875], ["M9", 107.160, 227.475], ["M9", 187.160, 211.475], ["M9", 187.160, 213.075], ["M9", 187.160, 214.675], ["M9", 187.160, 216.275],
+  ["M9", 187.160, 217.875], ["M9", 187.160, 219.475], ["M9", 187.160, 221.075], ["M9", 187.160, 222.675], ["M9", 187.160, 224.275], ["M9", 187.160, 225.875],
+  ["M9", 187.160, 227.475], ["M9", 267.160, 211.475], ["M9", 267.160, 213.075], ["M9", 267.160, 214.675], ["M9", 267.160, 216.275], ["M9", 267.160, 217.875],
+  ["M9", 267.160, 219.475], ["M9", 267.160, 221.075], ["M9", 267.160, 222.675], ["M9", 267.160, 224.275], ["M9", 267.160, 225.875], ["M9", 267.160, 227.475],
 ]
 # End bump feed points
