@@ -195,3 +195,25 @@ script that covers it.
      - M8 every 10 µm for each rail, M5 straps of 0.408 µm over the macros,
        and each bump fed over its 16 µm pad on the M9 strap.
      - Sign-off ``ir`` (1.78% and 1.36% on route-5).
+   * - R20
+     - The bump map of R19 puts each VDD bump and its VSS neighbour on one
+       row 10 µm apart, each on a 16 µm pad, so the pads of the two rails
+       overlap and no package can be built to it. The drop of R19 rests on
+       that map.
+     - high
+     - Bump sites on a 40 µm grid with the rails in a checkerboard, 16 µm
+       pads 24 µm apart, each centred between a VDD and a VSS M9 strap and
+       feeding its own rail's strap. Each rail has half the bumps it had.
+     - Sign-off ``ir`` on route-6 with the new map: 2.52% on VDD and 2.37%
+       on VSS (run record "Power grid and IR drop").
+   * - R21
+     - The tree is built to 55 ps of transition, but the constraints set no
+       clock-path limit, so neither the clock-slew script nor the chip's
+       timing holds the built tree to it. On route-6 one SRAM clock pin had
+       84 ps and its driver 111 ps, from a weak buffer chosen for its delay.
+     - medium
+     - An 80 ps clock-path limit in both modes, derived in the plan's clock
+       tree section. The SRAM clock trim refuses drivers over 70 ps before
+       routing, and the clock-slew script fails where the SDC sets no limit.
+     - The project's clock-slew script at each corner and mode in
+       ``make signoff``.

@@ -402,15 +402,24 @@ macro, M5 straps 0.408 µm wide every 3 µm cross the macro's M4 power pins and
 climb to M8. Via stacks from M5 to M8 have at most five rows of cuts, so that
 their M6 pads stay under the 0.64 µm width limit of rule M6.W.2.
 
-The chip grid feeds the mesh through bumps on a 40 µm array for each rail. Each
-bump's pad, 16 µm wide, meets its rail's M9 strap over that length, and the
-sign-off configuration gives each pad as points every 1.6 µm along the strap
-(scripts/bump_sources.py writes them from the power grid's DEF). The
-specification's limit on static IR drop is 3% per rail, which is 21 mV at
-0.7 V, taking 3 mW per 64x256 macro and 1.5 mW per other macro. Sign-off adds
-these figures to the macros' own Liberty power (about 3.1 mW each in the
-workload), so its drop is taken with about twice the macro power that the
-specification names.
+The chip grid feeds the mesh through a bump array that a package can be built
+to. Bump sites lie on a 40 µm grid in both directions, 8 columns by 6 rows
+centred on the die, and the two rails alternate as a checkerboard, so each
+rail has 24 bumps and its nearest bumps of the same rail are 56.6 µm apart on
+the diagonal. Each pad is 16 µm square, which leaves 24 µm between pads of
+different rails. A column sits midway between a VDD and a VSS M9 strap, 10 µm
+apart, so every pad lies over one strap of each rail and meets its own rail's
+strap over its 16 µm length. The sign-off configuration gives each pad as 11
+points 1.6 µm apart along that strap (scripts/bump_sources.py writes them from
+the power grid's DEF, and stops if a pad does not lie over exactly one strap
+of its rail). The specification's limit on static IR drop is 3% per rail,
+which is 21 mV at 0.7 V, taking 3 mW per 64x256 macro and 1.5 mW per other
+macro. Sign-off adds these figures to the macros' own Liberty power (about
+3.1 mW each in the workload), so its drop is taken with about twice the macro
+power that the specification names. The block takes the whole 3% as its
+share. A chip that spends part of the limit in its own grid and package must
+give the block a smaller share, and the integration notes state the drop that
+the block reaches.
 
 The macros set the grid. A fakeram7_128x64 draws about 6.6 mA within
 17 x 22 µm, and on M5 straps 0.12 µm wide with M8 every 20 µm that current
@@ -440,6 +449,32 @@ macro, 42 on each 256x32 and 73 on the 128x64) would otherwise need two hold
 buffers each. The project's clock script reports the arrival at every macro
 clock pin against its neighbouring flip-flops. The HB delay cells are allowed
 for hold.
+
+The clock paths of both clocks carry a transition limit of 80 ps
+(``set_max_transition -clock_path`` in the constraints of both modes), and the
+tree is built to 55 ps. The limit is set by three things.
+
+* The period. 80 ps is 8.8% of the 909 ps core period, inside the usual tenth
+  of a period, so the edge rate leaves the duty cycle and the minimum pulse
+  width of the clock pins untouched.
+* Characterisation. The cells' tables (clock gates and flip-flops included)
+  run from 5 to 320 ps of input transition, and the SRAMs' clock pins are
+  characterised at 9 and 227 ps. 80 ps is an index point of the cell tables,
+  so no figure is extrapolated.
+* The insertion budget. A tree stage of BUFx8 LVT at SS with 23 fF of load
+  takes 51 ps at 55 ps of input transition, 56 ps at 80 ps and 59 ps at
+  100 ps. With six stages from the port to a flip-flop, 80 ps everywhere would
+  add about 31 ps to an insertion delay of 313 ps (run route-6), which stays
+  under 350 ps, and 100 ps would not.
+
+The project's clock-slew script reads the transition at every pin of both
+trees (buffers, clock gates, the SRAM clock chains and the clock pins) at each
+corner and mode on the final layout, and ``make signoff`` fails where one is
+over. When the clock-tree stage trims an SRAM's clock chain it tries every
+size of driver at every bypass and refuses one whose transition, estimated
+before routing, is over 70 ps at the pin or at the driver's output. The 10 ps
+below the limit cover the routed wire. A weak buffer chosen for its delay had
+left one SRAM clock pin at 84 ps and its driver at 111 ps (route-6).
 
 The ``hclk`` tree serves about 260 flip-flops in the south-east and has no
 insertion target of its own.

@@ -90,10 +90,16 @@ proc sram_chain {inst} {
 
 # Score a choice: a corner whose lead leaves the window counts far more than the distance from the lead
 proc sram_lead_miss {inst first} {
-  global macro_clock_lead
+  global macro_clock_lead macro_clock_max_slew
   estimate_parasitics -placement
   set outside 0
   set miss 0.0
+
+  # Refuse a driver whose edge at the pin, estimated before routing, leaves no margin under the clock-path limit
+  set pin [sram_clock_pin $inst]
+  foreach slew_pin [concat $pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] {
+    if {[get_property $slew_pin slew_max] > $macro_clock_max_slew} { incr outside 10 }
+  }
   foreach corner {slow fast} {
     set lead [expr {[dict get $first $corner] - [clock_arrival [sram_clock_pin $inst] $corner]}]
     if {$lead < 0 || $lead > 2 * $macro_clock_lead} { incr outside }
@@ -122,18 +128,9 @@ proc trim_sram_clock {inst} {
   set nets [list [$pin getNet]]
   foreach buffer [lrange $chain 0 end-1] { lappend nets [[$buffer findITerm A] getNet] }
 
-  # Choose how many buffers to bypass, then try every size of the one that drives the pin, for that bypass
-  # and its neighbours
+  # Try every number of buffers to bypass with every size of the one then driving the pin
   set best_miss 1e9
   for {set bypass 0} {$bypass < [llength $chain]} {incr bypass} {
-    set last [lindex $chain $bypass]
-    set miss [try_sram_option $inst $first $pin [lindex $nets $bypass] $last [[$last getMaster] getName]]
-    if {$miss < $best_miss} { set best_bypass $bypass; set best_miss $miss }
-  }
-  set best_size [[[lindex $chain $best_bypass] getMaster] getName]
-  set first_bypass [expr {max(0, $best_bypass - 1)}]
-  set last_bypass [expr {min([llength $chain] - 1, $best_bypass + 1)}]
-  for {set bypass $first_bypass} {$bypass <= $last_bypass} {incr bypass} {
     set buffer [lindex $chain $bypass]
     set master [$buffer getMaster]
     foreach size $macro_clock_sizes {
@@ -165,7 +162,7 @@ proc trim_sram_clock {inst} {
     odb::dbNet_destroy $output
   }
   puts [format "%s: %d of %d buffers bypassed, %s, %s" [$inst getName] $best_bypass [llength $chain] $best_size \
-    [expr {$best_miss < 100 ? [format "%.1f ps off the lead" $best_miss] : "out of the window"}]]
+    [expr {$best_miss >= 1000 ? "over the slew target" : $best_miss < 100 ? [format "%.1f ps off the lead" $best_miss] : "out of the window"}]]
 }
 
 foreach inst [sram_instances] {

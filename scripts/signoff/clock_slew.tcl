@@ -41,12 +41,12 @@ set scale [ps_per_unit]
 file mkdir [file dirname $report_path]
 
 if {[dict size $clock_limits] == 0} {
-  set verdict "PASS mode $mode corner $corner: the SDC sets no clock-path transition limit, so nothing is measured"
+  set verdict "FAIL mode $mode corner $corner: the SDC sets no clock-path transition limit"
   set channel [open $report_path w]
   puts $channel $verdict
   close $channel
   puts "$script: $verdict"
-  exit 0
+  exit 1
 }
 
 # Pins of one clock's tree, from its sources to the register clock pins
