@@ -157,67 +157,118 @@ watchdog after 200 us of simulated time.
 Mutants
 -------
 
-The sign-off mutant check changes one operator or condition of the RTL at a
-time, inverted or stuck, and at least one run must fail on each mutant. Six
-mutants outlived the runs at one point. The abort run now catches one of them.
-The other five cannot change any port while the job rules hold, for the
-reasons below, so no bench case can catch them. That is an argument from
-the pipeline's rules, supported by monitors in the 12 runs, not a formal
-proof. Line numbers are those of the mutant report.
+The sign-off mutant check changes one operator, condition, constant or
+register of the RTL at a time, inverted or stuck, and at least one run must
+fail on each mutant. The run ``signoff run signoff/mauve_rmw.toml --only
+bench,coverage,mutants --out build/hmut/signoff`` gives the score below, with
+the 12 runs of ``design.json`` unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Draw
+     - Caught
+     - Bar
+     - Not counted
+   * - All modules
+     - 27 of 30 (90%)
+     - 85%
+     - 1 set aside (RAM pins only)
+   * - Control logic
+     - 17 of 20 (85%)
+     - 70%
+     - 2 proved equivalent
+
+The same run gives 99.47% of lines (1,491 of 1,499) and 99.26% of branches
+(675 of 680) for the coverage check.
+
+The testbench sees the design only at its ports. The sign-off design check
+rejects a bench that names a signal inside ``dut`` or binds a checker into a
+module of the design, and the mutant runs simulate a flattened netlist in
+which those names do not exist. The RTL, the bench and the netlist runs are
+all built with the same defines, so a check cannot be switched on for the RTL
+alone. Rules of the design plan that leave no trace at the ports, such as the
+forwarding-read schedule and the retry count, are therefore checked only
+through their effect on the outputs. The testbench does check the port side of
+both (one re-read request for each poisoned return up to RETRY_LIMIT and none
+after it, and the data of every forwarding job against the reference).
+
+Six mutants survive. Each is one instance of an expression inside a loop, and
+the stage k, source stage j and group g below are those of the instance
+drawn. None of them can change a port while the job rules hold, for the
+reasons given, so no bench case can catch them. That is an argument from the
+pipeline's rules, supported by the monitor run described after the table, not
+a formal proof. Line numbers are those of the mutant report.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 68
 
    * - Mutant
-     - Result
-   * - ``rmw_egress.sv`` line 142, the order test of an abort against the
-       abort taken in the cycle before it, stuck at 1
-     - Caught by the abort run (abort of an older job right after an
-       abort). The second abort is ignored, so the older job is not sent
-       again and the data array sees the wrong sequence number.
+     - Reason it survives
    * - ``rmw_job_table.sv`` line 326, ``retry_left`` stuck at 1 in the retry
-       count
-     - Not observable. The count is read only by the next fault of the same
-       job. After a fault at the limit the job is merged with a zero old
-       tile, no re-read is requested, a re-sent return for it is dropped as
+       count (control)
+     - The count also rises at the fault that reaches the limit. It is read
+       only by a later fault of the same job, and there is none. At the
+       limit the job is merged from the journal with a zero old tile, no
+       re-read is requested, a re-sent return for it is ignored as
        unrequested, and the count is cleared when the slot takes its next
        job.
    * - ``rmw_core.sv`` line 392, ``pass_seq == view_source[k]`` stuck at 0,
-       and line 401, ``forward_first_busy[3]`` stuck at 0 in
-       ``forward_blocked``
-     - Not observable. Both matter only when the pass entering c1 is the
-       source of a forwarding job in c2 to c7 that is not cancelled. The
-       source of a new job starts at least 4 cycles before it. A re-sent pass
-       belongs to a faulted job, and a job that forwards from it sees the
-       fault in its own c2 and is marked dependent. A journal merge starts
-       only into an empty pipeline. A monitor on this condition found no
-       such cycle in the 12 runs.
+       stage 4 (control)
+     - A pass entering c1 then no longer blocks the read of the job in c4
+       that forwards from it. A new pass is never the source of a job ahead
+       of it, and a re-sent return 3 cycles after the beat 0 of another job
+       breaks the slot rule of re-sent returns.
+   * - ``rmw_core.sv`` line 401, ``forward_first_busy[3]`` stuck at 0 in
+       ``forward_blocked``, group 1 (all)
+     - The same case for the job in c3, where a re-sent return would be 2
+       cycles away. A journal merge starts only into an empty pipeline. The
+       read blocked is also the earliest one of group 1 (c3).
    * - ``rmw_core.sv`` line 397, ``view_valid[k] && view_forward[k] &&
-       !view_cancel[k]`` stuck at 1
-     - Not observable for stages 2 and 3, and caught by every forwarding run
-       for stages 4 to 7. A view in stage 2 is not cancelled yet, and the
-       extra candidate there only reads when no other job needs the port or
-       the holding entry. In stage 3 it only takes the read port from the
-       job in its c2.
+       !view_cancel[k]`` stuck at 1, stage 3 and group 1 (all)
+     - Adds a read of group 1 for whatever holds stage 3. It is picked only
+       when stages 4 to 7 have no candidate, is never at its deadline and
+       never displaces a pack read. It can take the read port, or holding
+       entry 1 for one cycle, from the job in c2, which then loses only the
+       earliest slot of a group.
    * - ``rmw_core.sv`` line 401, ``view_valid[j] && view_seq[j] ==
-       view_source[k]`` stuck at 1
-     - Not observable where it only blocks the earliest read of a group,
-       group g in c2+g (stage k and source stage j of 2 and 2 to 5, 3 and 6,
-       4 and 7, or 5 and 8), or a read that the group order never allows (2
-       and 6 to 8, 3 and 7 or 8, 4 and 8). Caught by the forwarding runs for
-       every other pair of stages.
+       view_source[k]`` stuck at 1, stage 5, source stage 8 and group 3
+       (control)
+     - Blocks the read of group 3 in c5, its earliest slot. The read still
+       issues in c6 or c7, as explained below.
+   * - ``rmw_replay.sv`` line 49, bit 2 of ``oldest[4:0] + 5'(k)`` inverted
+       for k = 24 (all)
+     - The search for the oldest dependent job reads offset 20 or 28 in place
+       of offset 24. A wrong find names a slot that is not ready, and a missed
+       dependent job is found as soon as the oldest job retires and the
+       offsets move. The journal merge of that job is only delayed, and its
+       send is late in any case, with ``dw_replay`` high.
 
-The forwarding mutants of lines 397 and 401 only take away the earliest slot
-of a read (group g in c2+g), or add reads in stage 2 where no job needs the
-port or the holding entry. No group is needed that early. The deadline c4+g
-is free unless a pack read of the other group of the pair falls on it (the
-source at a gap of 7 cycles, or a job of the source's ping-pong group 5 cycles
-ahead), and in those cases the cycle before the deadline is free. The chains
-of four jobs at every mix of gaps from 4 to 7 and the random gaps of 4 to 9 in
-the same_tile run were added to look for a counter-example. With each of these
-mutants built in, all 12 runs still pass and no forwarding read reaches its
-deadline without a grant.
+The forwarding mutants only take away the earliest slot of a read (group g in
+c2+g), or add reads for stage 3 where no older job needs the port. No group is
+needed that early. The deadline c4+g is free unless a pack read of the other
+group of the pair falls on it (the source at a gap of 7 cycles, or a job of the
+source's ping-pong group 5 cycles ahead), and in those cases the cycle before
+the deadline is free. The chains of four jobs at every mix of gaps from 4 to 7
+and the random gaps of 4 to 9 in the same_tile run were added to look for a
+counter-example.
+
+The arguments were checked on a copy of the RTL with each of the five
+mutants of the job table and the forwarding logic built in, one at a time,
+and a monitor inside the copy. The monitor compares the retry count of every
+job with its re-read requests, and checks that every forwarding read is
+granted by c4+g. On the unchanged RTL the 12 runs pass and the monitor stays
+silent. With the retry-count mutant the 12 runs still pass, but the monitor
+fails in the poison, resets and random runs at the first fault at the limit,
+so the mutant changes the count and nothing at the ports. With each of the
+four forwarding mutants all 12 runs pass and no read misses its deadline.
+
+The order test of an abort against the abort taken in the cycle before it
+(``rmw_egress.sv`` line 142, stuck at 1) survived an earlier draw and is now
+caught by the abort run, with an abort of an older job right after an accepted
+abort.
 
 Running a run
 -------------
