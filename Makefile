@@ -194,4 +194,5 @@ CHECK_SPEF_FF := $(FLOW)/final/mauve_rmw_fast.spef
 # Models, back end and own sign-off checks
 -include mk/model.mk
 -include mk/backend.mk
+-include mk/views.mk
 -include mk/checks.mk

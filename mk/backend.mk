@@ -1,11 +1,11 @@
-# Back-end stages: clock tree, routing, timing repair on the routes, fill, GDS and hand-off views
+# Back-end stages: clock tree, routing, timing repair on the routes, fill and GDS
 
 PYTHON_EXE ?= python3
 BACKEND_THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 backend_env = FLOW_DIR=$(FLOW) BACKEND_DIR=$(FLOW) THREADS=$(BACKEND_THREADS)
 
-.PHONY: cts route eco finish gds views route-picture
+.PHONY: cts route eco finish gds route-picture
 
 # Final files for the project's own sign-off checks
 CHECK_FINAL_DEF := $(FLOW)/final/mauve_rmw.def
@@ -74,21 +74,6 @@ $(FLOW)/final/mauve_rmw.gds: $(FLOW)/final/mauve_rmw.odb flow/gds.py
 	  --allow-empty 'fakeram7_*' --top mauve_rmw --out $@ > $(FLOW)/final/gds.log 2>&1 \
 	  || { tail -20 $(FLOW)/final/gds.log; exit 1; }
 	@tail -1 $(FLOW)/final/gds.log
-
-# Hand-off views, each Liberty corner in a session of its own
-VIEW_FILES := $(FLOW)/views/mauve_rmw.lef $(foreach corner,slow typical fast,$(FLOW)/views/mauve_rmw_$(corner).lib)
-views: $(VIEW_FILES) $(FLOW)/final/mauve_rmw.gds
-	@mkdir -p $(FLOW)/views
-	cp $(FLOW)/final/mauve_rmw.gds $(FLOW)/views/mauve_rmw.gds
-	@ls $(FLOW)/views
-
-$(FLOW)/views/mauve_rmw.lef: $(FLOW)/final/mauve_rmw.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(backend_env) VIEW=abstract $(PNR_SESSION) flow/views.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
-
-$(FLOW)/views/mauve_rmw_%.lib: $(FLOW)/final/mauve_rmw.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(backend_env) VIEW=$* $(PNR_SESSION) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # Picture of the routed design
 route-picture: runs/mauve_rmw_route.png

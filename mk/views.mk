@@ -1,0 +1,92 @@
+# Hand-off views of the routed block
+
+VIEW_DIR := $(FLOW)/views
+VIEW_WORK := $(VIEW_DIR)/work
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS := $(FLOW)/final/mauve_rmw.odb flow/views.tcl flow/config.tcl flow/backend_config.tcl
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/mauve_rmw_$(mode).sdc)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(mode)_$(corner).lib))
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(corner).spef)
+VIEW_FILES := $(VIEW_DIR)/mauve_rmw.lef $(VIEW_DIR)/mauve_rmw.v $(VIEW_DIR)/mauve_rmw.gds $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_SPEF)
+
+.PHONY: views check-models
+
+# One session a view, with its log and time
+define view_session
+	@mkdir -p $(VIEW_WORK)
+	@echo "views: $(1) started"
+	@start=$$(date +%s); \
+	$(backend_env) VIEW=$(1) $(PNR_SESSION) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/$(1).log; echo "views: $(1) failed"; exit 1; }; \
+	echo "views: $(1) done in $$(( $$(date +%s) - start )) s" | tee $(VIEW_WORK)/$(1).time
+endef
+
+# Every view written and not empty, then the folder
+views: $(VIEW_FILES)
+	@missing=0; for file in $(VIEW_FILES); do \
+	  test -s $$file || { echo "views: FAIL $$file is missing or empty"; missing=1; }; \
+	done; test $$missing -eq 0
+	@ls -l $(VIEW_DIR)
+	@echo "views: $(words $(VIEW_FILES)) files written"
+
+# Abstract: the writer's pins and blocks, then the supply pins and grid shapes on M8 to M9
+$(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt &: $(VIEW_INPUTS)
+	$(call view_session,abstract)
+
+$(VIEW_DIR)/mauve_rmw.lef: $(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt scripts/views/abstract_lef.py
+	$(PYTHON_EXE) scripts/views/abstract_lef.py --occupied $(VIEW_WORK)/occupied.lef --grid $(VIEW_WORK)/grid_shapes.txt \
+	  --def $(FLOW)/final/mauve_rmw.def --out $@
+
+# Constraints of each mode as written by the session, and its timing model at each corner
+$(VIEW_SDC): $(VIEW_DIR)/mauve_rmw_%.sdc: $(VIEW_INPUTS) $(MODE_SDC) $(SHARED_SDC)
+	$(call view_session,$*)
+
+$(VIEW_LIBS): $(VIEW_DIR)/mauve_rmw_%.lib: $(VIEW_INPUTS) $(MODE_SDC) $(SHARED_SDC)
+	$(call view_session,$*)
+
+# Netlist, parasitics and GDS as the last stages wrote them
+$(VIEW_DIR)/mauve_rmw.v: $(FLOW)/final/mauve_rmw.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/final/mauve_rmw.v $@
+
+$(VIEW_SPEF): $(VIEW_DIR)/mauve_rmw_%.spef: $(FLOW)/final/mauve_rmw.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/final/mauve_rmw_$*.spef $@
+
+$(VIEW_DIR)/mauve_rmw.gds: $(FLOW)/final/mauve_rmw.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing models against the flat block at the slow and fast corners. An optimistic model hides a miss at
+# the chip, so that side is held to 5 ps, which covers the tables' interpolation (under 1 ps on route-6) and
+# is far below the 25 to 30 ps that a port driver or a missing derate puts into an arc. A pessimistic model
+# only costs the chip margin. The model writer's delay calculator gives some cells' early delays up to
+# 21 ps shorter than the sign-off timer does, which makes a hold arc pessimistic by as much, so that side
+# is held to 25 ps.
+OPENROAD ?= openroad
+MODEL_CHECK_CORNERS := slow fast
+MODEL_CHECK_THREADS ?= 4
+MODEL_TOLERANCE_PS ?= 5
+MODEL_PESSIMISTIC_PS ?= 25
+MODEL_CHECK_PORTS := wr_data rr_data da_abort hsel hwdata scan_in dw_data tu_state rmw_ready hrdata scan_out
+MODEL_FLAT := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(VIEW_WORK)/flat_$(mode)_$(corner).txt))
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+CORNER_slow := SS
+CORNER_fast := FF
+
+$(MODEL_FLAT): $(VIEW_WORK)/flat_%.txt: $(FLOW)/final/mauve_rmw.odb scripts/views/flat_ports.tcl scripts/signoff/read_layout.tcl $(MODE_SDC) $(SHARED_SDC)
+	@mkdir -p $(@D)
+	@echo "check-models: flat timing of $(call flat_mode,$*) at $(call flat_corner,$*)"
+	@CHECK_MODE=$(call flat_mode,$*) CHECK_CORNER=$(CORNER_$(call flat_corner,$*)) CHECK_DEF=$(CHECK_FINAL_DEF) \
+	  CHECK_SDC=constraints/mauve_rmw_$(call flat_mode,$*).sdc CHECK_SPEF=$(FLOW)/final/mauve_rmw_$(call flat_corner,$*).spef \
+	  FLAT_PORTS="$(MODEL_CHECK_PORTS)" FLAT_PORTS_OUT=$@.new \
+	  $(OPENROAD) -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit scripts/views/flat_ports.tcl > $(VIEW_WORK)/flat_$*.log 2>&1 \
+	  || { grep -v "STA-1010\|STA-1212" $(VIEW_WORK)/flat_$*.log | tail -20; exit 1; }
+	@mv $@.new $@
+
+check-models: $(MODEL_FLAT) $(VIEW_SDC) $(VIEW_LIBS) scripts/views/model_check.py scripts/views/liberty.py
+	$(PYTHON_EXE) scripts/views/model_check.py --views $(VIEW_DIR) --flat $(VIEW_WORK) --modes $(VIEW_MODES) \
+	  --corners $(MODEL_CHECK_CORNERS) --tolerance $(MODEL_TOLERANCE_PS) \
+	  --pessimistic-tolerance $(MODEL_PESSIMISTIC_PS) --report $(VIEW_DIR)/model_check.rpt
