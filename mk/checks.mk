@@ -33,9 +33,9 @@ CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
   --x-initial unique --x-assign unique
 
 .PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset \
-  checks-selftest
+  check-macro-clock macro-report checks-selftest
 
-own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset
+own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset macro-report
 	@echo "own-checks: PASS"
 
 # Clock reports and clock slew, one run a mode and corner
@@ -59,6 +59,45 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 
 check-clock: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-$(mode)-$(corner)))
 check-clock-slew: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-slew-$(mode)-$(corner)))
+
+# Macro clock arrival, lead and hold, one run a mode and corner
+MACRO_CORNERS ?= SS FF
+MACRO_CLOCK_DIR ?= $(CHECK_DIR)
+MACRO_REPORT_DIR ?= $(if $(FLOW),$(FLOW),build/flow)/views
+MACRO_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(MACRO_CORNERS),\
+  $(MACRO_REPORT_DIR)/mauve_rmw_macro_clock_$(mode)_$(corner).rpt))
+
+define macro_clock_run
+check-macro-clock-$(1)-$(2):
+	@mkdir -p $$(MACRO_CLOCK_DIR)
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
+	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(MACRO_CLOCK_DIR)/mauve_rmw_macro_clock_$(1)_$(2).rpt \
+	  $$(OPENROAD) -no_init -threads 4 -exit scripts/signoff/macro_clock.tcl
+
+.PHONY: check-macro-clock-$(1)-$(2)
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(MACRO_CORNERS),\
+  $(eval $(call macro_clock_run,$(mode),$(corner)))))
+
+check-macro-clock: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(MACRO_CORNERS),check-macro-clock-$(mode)-$(corner)))
+
+# Write the four reports into the hand-off folder and join them, also when one of them fails
+macro-report:
+	@mkdir -p $(MACRO_REPORT_DIR)
+	@rm -f $(MACRO_REPORTS) $(MACRO_REPORTS:.rpt=.csv) $(MACRO_REPORT_DIR)/mauve_rmw_macro_clock.rpt
+	@status=0; $(CHECK_MAKE) -k check-macro-clock MACRO_CLOCK_DIR=$(MACRO_REPORT_DIR) || status=1; \
+	for report in $(MACRO_REPORTS); do \
+	  test -r $$report || { echo "macro-report: FAIL cannot read $$report"; exit 1; }; \
+	done; \
+	{ echo "Macro clock arrival and hold, mauve_rmw"; \
+	  echo "Joined by make macro-report from the reports of scripts/signoff/macro_clock.tcl"; echo; \
+	  grep -h -e '^SUMMARY' -e '^WARN' -e '^PASS' -e '^FAIL' $(MACRO_REPORTS); \
+	  for report in $(MACRO_REPORTS); do echo; echo; cat $$report; done; \
+	} > $(MACRO_REPORT_DIR)/mauve_rmw_macro_clock.rpt; \
+	grep -h -e '^SUMMARY' -e '^WARN' -e '^PASS' -e '^FAIL' $(MACRO_REPORTS); \
+	echo "macro-report: $(MACRO_REPORT_DIR)/mauve_rmw_macro_clock.rpt"; \
+	if [ $$status -ne 0 ]; then echo "macro-report: FAIL a macro clock check failed"; fi; \
+	exit $$status
 
 # Layout shares and utilization
 check-hold-area:
@@ -126,6 +165,8 @@ checks-selftest:
 	echo 'set_max_transition 1 -clock_path [all_clocks]' >> $(CHECK_BAD)/tight_clock_slew.sdc
 	$(EXPECT_FAIL) check-clock-slew "clock tree pins over their limit" $(CHECK_BAD)/clock_slew.log \
 	  $(CHECK_MAKE) check-clock-slew-func-SS CHECK_DIR=$(CHECK_BAD) CHECK_SDC_func=$(CHECK_BAD)/tight_clock_slew.sdc
+	$(EXPECT_FAIL) check-macro-clock "FAIL mode func corner FF: hold into" $(CHECK_BAD)/macro_clock.log \
+	  env MACRO_HOLD_MIN_PS=1000 $(CHECK_MAKE) check-macro-clock-func-FF CHECK_DIR=$(CHECK_BAD)
 	$(EXPECT_FAIL) check-hold-area "FAIL hold-fix cells" $(CHECK_BAD)/hold.log \
 	  env HOLD_MAX_AREA_PCT=0.01 $(CHECK_MAKE) check-hold-area
 	sed -e 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /g' $(CHECK_FINAL_DEF) > $(CHECK_BAD)/all_slvt.def
@@ -142,4 +183,9 @@ checks-selftest:
 	  --unreset-output dw_valid rmw_ready tu_valid rmw_reread_valid dw_replay bist_done bist_fail
 	$(EXPECT_FAIL) check-reset "reset: [a-z_]* is X in clk cycle" $(CHECK_BAD)/reset.log \
 	  $(CHECK_MAKE) check-reset CHECK_DIR=$(CHECK_BAD) CHECK_NETLIST=$(abspath $(CHECK_BAD)/unreset_control.v)
+	@mkdir -p $(CHECK_BAD)/views
+	cp $(VIEW_DIR)/mauve_rmw_func.sdc $(CHECK_BAD)/views/
+	$(PYTHON) scripts/views/scale_arc.py $(VIEW_DIR)/mauve_rmw_func_slow.lib $(CHECK_BAD)/views/mauve_rmw_func_slow.lib --pin rmw_ready
+	$(EXPECT_FAIL) check-models "model_check: FAIL rmw_ready" $(CHECK_BAD)/models.log \
+	  $(PYTHON) scripts/views/model_check.py --views $(CHECK_BAD)/views --flat $(VIEW_WORK) --modes func --corners slow
 	@echo "checks-selftest: PASS every check failed on its bad input"
