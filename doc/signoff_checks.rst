@@ -55,6 +55,8 @@ check-util        scripts/signoff/              utilization as ``report_design_a
 check-scan        tests/scan/                   shift through every chain of the netlist     no mismatch
 check-reset       tests/reset/                  control outputs after both resets, RTL and   never X
                                                 netlist
+check-macro-clock scripts/signoff/              SRAM clock arrival against its flip-flops,   hold at FF >= 0
+                  macro_clock.tcl               lead, hold into and out of each SRAM
 ================= ============================= ============================================ ==================
 
 Clock insertion delay and skew
@@ -91,7 +93,18 @@ the SDC is read. It walks each limited clock from its source through buffers, in
 gates to the register and macro clock pins, and compares the slew at every pin on the way with
 the limit. It holds back the same case analysis as the clock report, so the trees behind the
 clock gates are measured in the shift mode too. If the SDC of a mode sets no clock-path limit, the
-script says so and passes for that reason alone.
+script fails, since it then has nothing to measure against. Both modes set 80 ps.
+
+SRAM clock and hold
+~~~~~~~~~~~~~~~~~~~
+
+``macro_clock.tcl`` times each SRAM at SS and FF in both modes. It gives the clock arrival at the SRAM's
+pin, the arrivals of the flip-flops that drive its inputs and of those that capture its outputs against
+the pin, the lead (earliest driving flip-flop minus the pin) against the plan's window of 0 to 30 ps,
+the worst hold slack into and out of the SRAM, and the hold-repair cells on those paths. It fails on
+fewer or more than 17 SRAMs, on a pin that it cannot time and on a negative hold slack at FF. A lead
+outside the window is named with WARN and does not fail it, since the window is the plan's and not a
+specification target. ``make macro-report`` joins the four reports beside the hand-off views.
 
 Hold-fix cells
 ~~~~~~~~~~~~~~
@@ -175,6 +188,8 @@ Check             Bad input
 ================= =====================================================================
 check-clock       limits of 1 ps, and a missing SPEF
 check-clock-slew  a copy of the SDC with a 1 ps clock-path limit
+check-macro-clock a 1,000 ps hold limit (``MACRO_HOLD_MIN_PS``)
+check-models      a copy of a timing model with one arc scaled
 check-hold-area   a 0.01% limit
 check-vt          a copy of the final DEF with every cell in SLVT
 check-util        a 60% target, and a missing DEF

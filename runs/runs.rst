@@ -119,6 +119,19 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router), 0 (sign-off)
      - 16,445
      - signoff_route6.rst
+   * - route-7, clean checkout of 97daac2
+     - GDS, views, whole sign-off (PASS)
+     - +35.3 (sign-off +40.5)
+     - 0
+     - +10.1 (sign-off +10.0)
+     - none
+     - 0 (router), 0 (sign-off)
+     - 16,375
+     - signoff_route7.rst
+
+Route-7 is the release layout: the same RTL as route-6, with the 80 ps clock-path transition limit and
+the SRAM clock chains built to it, judged with the checkerboard bump map (power_grid.rst) by one whole
+sign-off run from a clean checkout.
 
 Route-6 is the design of the tag nibble patch, synthesized with the values that the language leaves
 open fixed at read time (83,017 cells, 22,033 registers, placed at +16.2 ps), on the power grid of

@@ -1,0 +1,498 @@
+MAUVE-RMW integration notes
+===========================
+
+MAUVE-RMW is one flat hard block, ``mauve_rmw``, placed once in each L2
+slice. It takes partial writes from the slice's tag pipeline on its west edge,
+sends merged and recompressed tiles to the data array on its east edge, and
+has its AHB-Lite slave, clocks, resets, scan and BIST on the south edge. This
+guide tells you how to place it, clock it, feed it and time it at the chip
+level, and how to read its hand-off views. The block's behaviour at its ports
+is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
+design plan.
+
+Figures in this guide come from route-7, the layout of the whole sign-off run
+from a clean checkout of ``97daac2`` (run record "Whole sign-off from a clean
+checkout, route-7"), unless a section names another run.
+
+Placement in the slice
+----------------------
+
+The outline is a rectangle of 318.546 x 238.950 µm (76,117 µm²), fixed at RTL
+freeze, with the origin at the south-west corner. Place it unrotated (R0). No
+other orientation was built or checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - What the block has there
+     - What it expects beyond the edge
+   * - West
+     - The write channel (``wr_``), the read-return channel (``rr_``) and the
+       status outputs ``rmw_ready`` and ``rmw_reread_*``, all on ``clk``
+     - The slice's tag pipeline, which drives the channels from registers and
+       samples the status outputs
+   * - East
+     - The data-array write (``dw_``), the tag-store update (``tu_``) and the
+       abort input (``da_``), all on ``clk``
+     - The data array, which captures the write in registers and drives the
+       abort from a register
+   * - South
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the AHB-Lite slave, scan
+       and BIST
+     - The clock and reset controllers, the slice's AHB-Lite interconnect
+       (400 MHz fabric) and the test controller
+   * - North
+     - No pins. SRAMs run along the north edge.
+     - Anything. Keep chip routing off the block (see Layers).
+
+Pins
+----
+
+Every signal pin lies on the die edge. Positions are the pin centres, in µm
+along the edge from the south-west corner (y on the west and east edges, x
+on the south edge), taken from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 28 18
+
+   * - Edge
+     - Ports, in order along the edge
+     - Pins
+     - Position (µm)
+     - Layer
+   * - West
+     - ``rmw_ready``, ``rmw_reread_valid``, ``rmw_reread_seq``
+     - 8
+     - 11.24 to 11.92
+     - M4
+   * - West
+     - ``rr_data``, ``rr_poison``, ``rr_seq``, ``rr_valid``
+     - 520
+     - 69.61 to 119.44
+     - M4
+   * - West
+     - ``wr_data``, ``wr_be``, ``wr_seq``, ``wr_tile``, ``wr_valid``
+     - 596
+     - 132.11 to 189.23
+     - M4
+   * - East
+     - ``da_abort_seq``, ``da_abort``
+     - 7
+     - 11.34 to 11.92
+     - M4
+   * - East
+     - ``tu_state``, ``tu_tile``, ``tu_valid``
+     - 18
+     - 22.19 to 23.82
+     - M4
+   * - East
+     - ``dw_data``, ``dw_seq``, ``dw_tile``, ``dw_replay``, ``dw_poison``,
+       ``dw_last``, ``dw_beat``, ``dw_valid``
+     - 537
+     - 110.51 to 161.96
+     - M4
+   * - South
+     - ``rst_n``
+     - 1
+     - 156.05
+     - M7
+   * - South
+     - ``clk``
+     - 1
+     - 159.28
+     - M5
+   * - South
+     - ``hclk``, ``hresetn``, AHB-Lite (``hsel`` to ``hresp``)
+     - 88
+     - 175.21 to 183.56
+     - M5
+   * - South
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - 270.83 to 273.90
+     - M5
+   * - South
+     - ``bist_start``, ``bist_done``, ``bist_fail``
+     - 3
+     - 296.27 to 296.46
+     - M5
+
+The abstract LEF gives every pin's exact shape. Within a bus the bits are in
+order, lowest bit nearest the south-west corner of its group.
+
+Clocks
+------
+
+``clk`` (1.1 GHz, 0.909 ns) enters at x = 159.28 µm on the south edge, on M5,
+and drives a tree of LVT and SLVT buffers with clock gates at the leaves.
+``hclk`` (400 MHz) enters at x = 175.21 µm and drives about 250 flip-flops in
+the south-east. The two clocks are asynchronous, and every crossing between
+them goes through the block's own synchronizers, so the chip needs no timing
+relation between them. In scan shift both run at 100 MHz.
+
+The chip's clock tree must balance the block's insertion delay, measured from
+the ``clk`` pin to the flip-flop and SRAM clock pins with the routed wires.
+The table gives route-7's figures, from the project's clock report. The
+earliest ``clk`` sink is an SRAM clock pin, which leads its flip-flops by
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` earliest sink (ps)
+     - ``clk`` latest sink (ps)
+     - ``clk`` skew (ps)
+     - ``hclk`` insertion (ps)
+   * - SS, 0.63 V, 100 C
+     - 262.2
+     - 330.1
+     - 67.9
+     - 106.2
+   * - TT
+     - 203.4
+     - 254.5
+     - 51.0
+     - 77.9
+   * - FF
+     - 172.7
+     - 217.6
+     - 44.9
+     - 63.6
+
+The Liberty models carry this latency in their arcs, so a chip that times the
+block from its models needs no extra latency figure. The clock paths carry a
+transition limit of 80 ps in both modes, and the constraints assume a
+BUFx4_ASAP7_75t_R driving each clock pin. Drive ``clk`` with at least that
+strength, so that the edge at the pin stays within the limit.
+
+Port budgets
+------------
+
+The specification gives each interface a share of the cycle outside the block.
+The block's constraints express them as external delays against the mean
+clock arrival at its own flip-flops, so a budget holds when the chip's clock
+reaches the neighbouring register at the same time as the block's registers.
+The hand-off SDC of each mode holds the same budgets with the arrival written
+out as a number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 22 22
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside the block, ``func``
+     - Outside the block, ``shift``
+   * - ``wr_*``, ``rr_*``, ``rst_n``
+     - input
+     - ``clk``
+     - 410 ps
+     - 410 ps
+   * - ``da_*``
+     - input
+     - ``clk``
+     - 455 ps
+     - 455 ps
+   * - ``dw_*``, ``tu_*``, ``rmw_*``, ``bist_done``, ``bist_fail``
+     - output
+     - ``clk``
+     - 360 ps
+     - 360 ps
+   * - AHB-Lite inputs, ``hresetn``
+     - input
+     - ``hclk``
+     - 1.25 ns
+     - 1.25 ns
+   * - AHB-Lite outputs
+     - output
+     - ``hclk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - both
+     - ``clk``
+     - 0.1 ns (data held off)
+     - 2.5 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - both
+     - ``hclk``
+     - 0.1 ns (data held off)
+     - 2.5 ns
+   * - ``bist_start``
+     - input
+     - none
+     - wire to the synchronizer within one ``clk`` period
+     - same
+
+Minimum delays are 0 on every port, so the chip's paths need no hold padding
+beyond their own. Each port is assumed to be driven by a BUFx4_ASAP7_75t_R and
+to carry 4 fF of load.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Assert and
+release each on its clock's rising edge, from a register of the reset
+controller. A transfer in the first cycle after a reset ends is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles and at least 10 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 4 ``hclk`` cycles and at least 16 ``clk`` cycles
+
+After a core reset alone ``rmw_ready`` rises about 6 ``clk`` cycles after
+``rst_n`` rises, once the core has reloaded its configuration. The tag store
+keeps its contents across any reset, and after a cold start or a BIST run
+software must fill it with clear states (register TAG_FILL) before the tag
+pipeline sends a job. The interface specification says what each reset clears
+and keeps.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V nominal, and ground VSS. Its own grid
+ends in vertical M9 straps 1.6 µm wide, VDD and VSS alternating every 10 µm
+(20 µm between straps of one rail). The chip feeds them through bumps,
+and the block was analysed with this bump map:
+
+* sites on a 40 µm grid, 8 columns by 6 rows centred on the die, the rails in
+  a checkerboard (24 bumps each);
+* pads 16 µm square, 24 µm apart between rails;
+* each pad centred between a VDD and a VSS strap, feeding its own rail's
+  strap along the pad's 16 µm.
+
+The abstract LEF gives the M9 straps as the supply pins, and the sign-off
+configuration lists the feed points.
+
+With that map the block's own static drop is 2.52% on VDD and 2.38% on
+VSS, against the specification's 3% per rail, in the workload at TT
+(153.9 mW). The block takes the whole 3% as its share. The chip's
+package and grid drop adds to the block's, so if the chip spends part of the
+3% above M9, the block's figure must fit in what is left, and a map with fewer
+bumps than the one above needs a new analysis.
+
+Layers
+------
+
+Signals use M1 to M7, and M8 and M9 carry the block's power grid. The abstract
+LEF obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, pins
+included, because the block routes signals up to M7 everywhere. M8, V8 and M9
+are obstructed where the block draws its grid (47 M8 straps, 729 via arrays,
+31 M9 straps), so the gaps between the straps are open in the LEF. The block
+was analysed with nothing of the chip's on M8 and M9 over it apart from the
+bumps, so keep chip signals off the block. Note that the obstructions on M4
+and M5 cover the edge pins: if your router will not reach a pin inside an
+obstruction, cut the obstruction back at the pins.
+
+Scan and BIST
+-------------
+
+Every flip-flop is a scan flip-flop. Scan shift is the ``shift`` mode, with
+``scan_en`` at 1 and both clocks at 100 MHz. In ``func`` mode hold
+``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+     - Note
+   * - 0 to 14
+     - ``clk``
+     - 1,452 each
+     - ``scan_out`` equals ``scan_in`` shifted, not inverted
+   * - 15
+     - ``hclk``
+     - 253
+     - ``scan_out[15]`` is inverted against ``scan_in[15]``
+
+The chains are stitched by placement order, so their order follows the layout
+and not the RTL. The project's scan check shifts a pattern through every chain
+of the routed netlist. In ``shift``, ``scan_en`` and the scan data are timed
+against ``clk`` (``hclk`` for chain 15) with 2.5 ns outside the block. In
+``func`` the constraints hold ``scan_en`` at 0, so the change between the
+modes is not timed: switch ``scan_en`` while the clocks are stopped or run at
+the shift frequency.
+
+BIST runs a March C- test over all 17 SRAMs. Raise ``bist_start`` (it is
+synchronized inside) and wait for ``bist_done``, about 2,600 ``clk`` cycles
+later. ``bist_fail`` is valid with ``bist_done``. BIST destroys the
+SRAMs' contents, so fill the tag store again afterwards, and ``rmw_ready``
+stays low while BIST runs.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/flow/views`` once
+``make gds`` has run. Each timing model is written in a session of its own
+with one corner loaded, because a session with several corners gives the fast
+model the slow clock-to-output, and without the port drivers, which the
+writer would otherwise count into every arc. The rule fails if a view is
+missing or empty.
+
+The SRAMs have a typical Liberty view only, so the same SRAM tables are read
+at every corner, with the doubled derate of the constraints (0.90 early,
+1.10 late) standing in for their corners. The last column names what rests on
+those tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - File
+     - Mode
+     - Corner
+     - Rests on the typical-only SRAM views
+   * - ``mauve_rmw.lef``
+     - all
+     - all
+     - Nothing.
+   * - ``mauve_rmw_func.sdc``, ``mauve_rmw_shift.sdc``
+     - func, shift
+     - all
+     - The SRAM derates. The reference pins of the port delays were chosen
+       at the slow corner.
+   * - ``mauve_rmw_func_slow.lib``, ``mauve_rmw_shift_slow.lib``
+     - func, shift
+     - slow
+     - Setup and hold at ``wr_tile`` (10 of 13 bits) and ``wr_valid``, whose
+       paths end at the tag-store SRAMs, and the minimum period where an SRAM
+       path sets it. The models hold no power.
+   * - ``mauve_rmw_func_typical.lib``, ``mauve_rmw_shift_typical.lib``
+     - func, shift
+     - typical
+     - As at the slow corner.
+   * - ``mauve_rmw_func_fast.lib``, ``mauve_rmw_shift_fast.lib``
+     - func, shift
+     - fast
+     - As at the slow corner.
+   * - ``mauve_rmw.v``
+     - all
+     - all
+     - The SRAMs' power, if you take it from their Liberty with this netlist.
+   * - ``mauve_rmw_slow.spef``, ``mauve_rmw_typical.spef``,
+       ``mauve_rmw_fast.spef``
+     - all
+     - slow, typical, fast
+     - Nothing. The kit has one set of extraction rules, so the three files
+       hold the same extraction.
+   * - ``mauve_rmw.gds``
+     - all
+     - all
+     - Nothing. The SRAMs are empty boxes, since the kit has no layout for
+       them.
+
+Read the LEF as a block. Its 1,812 signal pins are where the final DEF has
+them, and ``VDD`` (15 straps) and ``VSS`` (16 straps) are pins on the M9
+straps, 1.6 µm wide and 236.6 µm long, where your grid lands.
+
+Load one timing model per corner, with the mode's constraints at the top. Each
+model is one cell, ``mauve_rmw``, in a library named after its mode and corner
+(for example ``mauve_rmw_func_slow``). Its tables are indexed by the slew at
+the port and, at outputs, by the total load, which includes the block's wire
+to the pin. The writer leaves the on-chip-variation derates out of the delay
+arcs (clock to output), so your ``set_timing_derate`` applies to them as to
+any cell, while the setup and hold arcs already carry the block's derates.
+Give the ports your own drivers and loads. The writer also leaves out path
+exceptions with ``-to`` or ``-through`` (the ``clk`` and ``hclk``
+crossings), so arcs across the two clocks are tighter than the constraints.
+The two modes give the same port arcs. For flat timing, read ``mauve_rmw.v``,
+the SPEF of the corner and the mode's SDC.
+
+Models against flat timing
+--------------------------
+
+``make check-models`` compares the models of each mode at the slow and fast
+corners with flat timing of the routed block (the netlist with the corner's
+SPEF and the mode's constraints, without port drivers). Each row holds the
+worst bit of the port on that clock, in ps, with the difference taken as model
+less flat. It fails on a missing file or arc, on an optimistic difference over
+5 ps (which would hide a miss at the chip) and on a pessimistic one over
+25 ps. A Liberty file with one arc scaled makes it fail, and that case is part
+of ``make checks-selftest``. The table gives mode ``func`` on route-7. Mode
+``shift`` gave the same figures to within 0.1 ps.
+
+==============  ======  =======================  =========  =========  =======  =========  =========  =======
+Port            Clock   Kind                     SS model   SS flat    SS diff  FF model   FF flat    FF diff
+==============  ======  =======================  =========  =========  =======  =========  =========  =======
+``wr_data``     clk     setup                         6.77       6.88    -0.11     -50.51     -50.54     0.03
+``wr_data``     clk     hold                        234.05     234.05     0.00     158.12     158.15    -0.03
+``rr_data``     clk     setup                        13.44      13.44     0.00     -50.60     -50.63     0.03
+``rr_data``     clk     hold                        213.93     213.97    -0.04     149.99     150.00    -0.01
+``da_abort``    clk     setup                       -95.75     -95.94     0.19     -79.96     -80.00     0.04
+``da_abort``    clk     hold                        210.32     210.47    -0.15     150.32     150.32     0.00
+``hsel``        hclk    setup                       273.29     273.16     0.13     129.25     129.15     0.10
+``hsel``        hclk    hold                        -84.86    -105.06    20.20     -32.96     -36.25     3.29
+``hwdata``      hclk    setup                       152.53     148.29     4.24      67.19      65.13     2.06
+``hwdata``      hclk    hold                          8.79       0.93     7.86      16.26      13.02     3.24
+``scan_in``     clk     setup                        54.03      53.88     0.15      -8.12      -8.28     0.16
+``scan_in``     clk     hold                        224.27     224.46    -0.19     158.35     158.38    -0.03
+``scan_in``     hclk    setup                        27.95      27.98    -0.03       2.30       2.26     0.04
+``scan_in``     hclk    hold                         34.30      34.28     0.02      29.20      29.24    -0.04
+``dw_data``     clk     clock to output, late       564.63     564.61     0.02     320.34     320.27     0.07
+``dw_data``     clk     clock to output, early      366.70     366.67     0.03     223.19     223.28    -0.09
+``tu_state``    clk     clock to output, late       607.34     606.89     0.45     350.71     350.45     0.26
+``tu_state``    clk     clock to output, early      475.08     475.39    -0.31     285.68     285.83    -0.15
+``rmw_ready``   clk     clock to output, late       632.33     632.79    -0.46     376.46     376.36     0.10
+``rmw_ready``   clk     clock to output, early      533.38     533.67    -0.29     323.18     323.42    -0.24
+``hrdata``      hclk    clock to output, late       671.60     670.71     0.89     346.17     342.87     3.30
+``hrdata``      hclk    clock to output, early      233.75     234.00    -0.25     125.02     125.12    -0.10
+``scan_out``    clk     clock to output, late       800.77     800.09     0.68     466.08     465.43     0.65
+``scan_out``    clk     clock to output, early      488.62     488.84    -0.22     289.36     289.54    -0.18
+``scan_out``    hclk    clock to output, late       380.98     380.67     0.31     200.23     199.98     0.25
+``scan_out``    hclk    clock to output, early      328.34     328.42    -0.08     172.92     173.03    -0.11
+==============  ======  =======================  =========  =========  =======  =========  =========  =======
+
+The largest difference is 20.20 ps, at the hold of ``hsel`` on ``hclk`` at
+SS, and the model is the pessimistic side, so the chip sees more hold to fix there than flat timing
+would ask. It comes from the two delay calculators: on route-6 the model
+writer's own flat timing of ``hsel`` matched the model, and the early delay of
+one OA332x1 cell on the path was 14.6 ps there against 35.5 ps in OpenROAD.
+The ``hwdata`` hold rows (7.9 ps at SS) were not traced. The ``clk`` rows agree
+within 1 ps.
+
+Clock and hold report of the SRAMs
+----------------------------------
+
+``make macro-report`` writes ``mauve_rmw_macro_clock.rpt`` beside the views.
+For each SRAM, at SS and FF in both modes, it gives the clock arrival at the
+SRAM's clock pin, the arrivals of the flip-flops that drive its inputs and of
+those that capture its outputs (each against the pin), the lead of the pin
+over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
+hold slack at FF into and out of the SRAM, and the hold cells on those paths.
+On route-7 every SRAM's lead lies in the window at FF (13.3 to 20.9 ps), and
+at SS all but ``u_mb_ram[6]``, which leads by 30.2 ps. The worst hold slack at
+FF is +15.5 ps into an SRAM and +157.4 ps out of one, with 13 hold cells
+(0.76 µm²) on input paths and 14 (0.82 µm²) on output paths. The run record
+"SRAM clock arrival and hold, route-7" has the tables.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram macros, whose Liberty views hold one typical
+corner and no layout. So the following figures are estimates:
+
+* every timing arc into, out of or through an SRAM, at every corner (the
+  constraints give the SRAMs twice the cells' derate to cover this);
+* the block's power, and the IR drop, which rest on the fakeram power plus the
+  specification's 3 mW per 64x256 and 1.5 mW per other macro;
+* the GDS, in which the SRAMs are empty boxes to be replaced by the real
+  macros' layouts.
+
+The kit has one parasitic extraction corner, so the SPEF files of the three
+corners hold the same parasitics, and only the cells' Liberty differs between
+the corners.
