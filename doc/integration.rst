@@ -458,12 +458,24 @@ Port            Clock   Kind                     SS model   SS flat    SS diff  
 ==============  ======  =======================  =========  =========  =======  =========  =========  =======
 
 The largest difference is 20.20 ps, at the hold of ``hsel`` on ``hclk`` at
-SS, and the model is the pessimistic side, so the chip sees more hold to fix there than flat timing
-would ask. It comes from the two delay calculators: on route-6 the model
-writer's own flat timing of ``hsel`` matched the model, and the early delay of
-one OA332x1 cell on the path was 14.6 ps there against 35.5 ps in OpenROAD.
-The ``hwdata`` hold rows (7.9 ps at SS) were not traced. The ``clk`` rows agree
-within 1 ps.
+SS. Both this row and the ``hwdata`` hold rows come from the model writer's
+delay calculator, which times two inputs of one gate that sit on the same net
+as switching together, while the sign-off timer takes one input at a time.
+In ``hwdata`` bits 16 to 31 the gate in front of each capturing register (an
+AO32x1) has two inputs on the port's net, and its early fall is 15.3 ps faster
+at SS (7.9 ps at FF) in the model than in flat timing. Those bits therefore
+ask 16.2 to 17.0 ps more hold in the model at SS (8.1 to 9.0 ps at FF), while
+bits 0 to 15 agree within 1 ps. The row shows 7.86 ps only because each side's
+worst bit is taken on its own, ``hwdata[16]`` in the model and ``hwdata[9]``
+in flat timing. With that joint-input timing turned off in a scratch session,
+the rewritten models matched flat timing within 0.7 ps on every row,
+``hsel`` included. The ``hsel`` path itself was not traced cell by cell.
+
+The models are therefore pessimistic on these hold arcs and never
+optimistic, so a hold check that you make with the models is safe against
+flat sign-off timing, at the cost of up to 17 ps of margin on ``hwdata`` and
+20 ps on ``hsel`` at SS. The ``clk`` rows agree within 1 ps. The trace is in
+the run record "Timing models, ``hwdata`` hold".
 
 Clock and hold report of the SRAMs
 ----------------------------------
