@@ -288,14 +288,13 @@ Layers
 ------
 
 Signals use M1 to M7, and M8 and M9 carry the block's power grid. The abstract
-LEF obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, pins
-included, because the block routes signals up to M7 everywhere. M8, V8 and M9
-are obstructed where the block draws its grid (47 M8 straps, 729 via arrays,
-31 M9 straps), so the gaps between the straps are open in the LEF. The block
-was analysed with nothing of the chip's on M8 and M9 over it apart from the
-bumps, so keep chip signals off the block. Note that the obstructions on M4
-and M5 cover the edge pins: if your router will not reach a pin inside an
-obstruction, cut the obstruction back at the pins.
+LEF obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, except a
+window at each signal pin on the pin's own layer, because the block routes
+signals up to M7 everywhere. The Views section gives the windows. M8, V8 and
+M9 are obstructed where the block draws its grid (47 M8 straps, 729 via
+arrays, 31 M9 straps), so the gaps between the straps are open in the LEF.
+The block was analysed with nothing of the chip's on M8 and M9 over it apart
+from the bumps, so keep chip signals off the block.
 
 Scan and BIST
 -------------
@@ -399,6 +398,38 @@ those tables.
 Read the LEF as a block. Its 1,812 signal pins are where the final DEF has
 them, and ``VDD`` (15 straps) and ``VSS`` (16 straps) are pins on the M9
 straps, 1.6 µm wide and 236.6 µm long, where your grid lands.
+
+Reach every signal pin on its own layer from outside the die: along M4 from
+the west or east, along M5 or M7 from the south, and never by a via onto the
+pin. The block's wires of other nets cross the pins on the layers above and
+below, so those layers and the cuts stay obstructed. On the pin layer each
+pin has a window in the obstruction, sized from the technology LEF's rules:
+
+=====  =====  ==================  ============  ======================  ===========  ============
+Layer  Pins   Pin width x depth   Beside pin    Beside a group's end    Behind pin   Window depth
+=====  =====  ==================  ============  ======================  ===========  ============
+M4     1,686  0.024 x 0.084 µm    0.024 µm      0.072 µm                0.072 µm     0.156 µm
+M5     125    0.024 x 0.084 µm    0.024 µm      0.072 µm                0.072 µm     0.156 µm
+M7     1      0.032 x 0.069 µm    0.032 µm      0.072 µm                0.072 µm     0.141 µm
+=====  =====  ==================  ============  ======================  ===========  ============
+
+Beside each pin the window leaves the layer's minimum spacing. Inside a group
+the pins are 0.096 µm apart, so the obstruction between two windows is a strip
+0.024 µm wide, narrower than the 0.025 µm at which the wide-shape spacing
+starts. The technology LEF sets ``USEMINSPACING OBS OFF``, so a router keeps
+the wide-shape spacing of 0.072 µm from the rest of the obstruction, and the
+window gives exactly that behind the pin's inner end and beside the outer pin
+of each group. That depth also covers the end-of-line rules. Beside ``hresp``
+a block wire on the next M5 track limits that side to 0.133 µm deep, still
+past the pin. No window holds a wire of another net on the pin layer.
+
+``make views`` checks the written LEF against the final DEF and fails if a
+window is obstructed, if a window holds another net's wire, or if a pin is
+missing or lies on another edge than in the DEF. ``make check-abstract-access``
+routes a test top with a register beside each pin and checks the routed wires
+against the obstructions. Both pass on release 1.0.1 and fail on the 1.0
+abstract, whose obstructions covered the pins (run record "Pin access of the
+abstract").
 
 Load one timing model per corner, with the mode's constraints at the top. Each
 model is one cell, ``mauve_rmw``, in a library named after its mode and corner

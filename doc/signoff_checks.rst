@@ -57,6 +57,11 @@ check-reset       tests/reset/                  control outputs after both reset
                                                 netlist
 check-macro-clock scripts/signoff/              SRAM clock arrival against its flip-flops,   hold at FF >= 0
                   macro_clock.tcl               lead, hold into and out of each SRAM
+views             scripts/views/                abstract LEF against the final DEF: pins,    every window clear
+                  check_abstract.py             edges and a clear window at each pin
+check-abstract-   scripts/views/                a test top routed to every pin of the        every pin reached,
+access            abstract_top.py,              abstract, its wires against the              no wire in an
+                  flow/abstract_top.tcl         obstructions                                 obstruction
 ================= ============================= ============================================ ==================
 
 Clock insertion delay and skew
@@ -105,6 +110,20 @@ the worst hold slack into and out of the SRAM, and the hold-repair cells on thos
 fewer or more than 17 SRAMs, on a pin that it cannot time and on a negative hold slack at FF. A lead
 outside the window is named with WARN and does not fail it, since the window is the plan's and not a
 specification target. ``make macro-report`` joins the four reports beside the hand-off views.
+
+Abstract pin access
+~~~~~~~~~~~~~~~~~~~
+
+``check_abstract.py`` runs in ``make views`` before the abstract replaces the last one. It reads the
+LEF, the final DEF and the technology LEF, and fails if a signal pin is missing, differs from the DEF
+in layer or shape, or lies on another edge, if an obstruction reaches into a pin's window (the pin, the
+layer's spacing beside it and the wide-shape spacing behind it), or if a window holds a wire of another
+net of the block. ``make check-abstract-access`` writes a test top with a flip-flop beside each pin,
+routes it on M2 to M7, and fails unless every pin has an access point, every net routes without a
+violation and no routed wire or via overlaps the abstract's obstructions or comes closer to one than
+the layer's spacing. The router lets a wire onto a pin that lies under an obstruction, so the last
+test is what shows a covered pin. ``make checks-selftest`` gives the first check an abstract whose
+M1 to M7 are obstructed over the whole die.
 
 Hold-fix cells
 ~~~~~~~~~~~~~~

@@ -35,7 +35,8 @@ CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
 .PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset \
   check-macro-clock macro-report checks-selftest
 
-own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset macro-report
+own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset macro-report \
+  check-abstract-access
 	@echo "own-checks: PASS"
 
 # Clock reports and clock slew, one run a mode and corner
@@ -188,4 +189,8 @@ checks-selftest:
 	$(PYTHON) scripts/views/scale_arc.py $(VIEW_DIR)/mauve_rmw_func_slow.lib $(CHECK_BAD)/views/mauve_rmw_func_slow.lib --pin rmw_ready
 	$(EXPECT_FAIL) check-models "model_check: FAIL rmw_ready" $(CHECK_BAD)/models.log \
 	  $(PYTHON) scripts/views/model_check.py --views $(CHECK_BAD)/views --flat $(VIEW_WORK) --modes func --corners slow
+	$(PYTHON) tests/cases/whole_die_obstruction.py $(VIEW_DIR)/mauve_rmw.lef $(CHECK_BAD)/whole_die_obstruction.lef
+	$(EXPECT_FAIL) check-abstract "check_abstract: FAIL .*pin windows obstructed" $(CHECK_BAD)/abstract.log \
+	  $(PYTHON) scripts/views/check_abstract.py --lef $(CHECK_BAD)/whole_die_obstruction.lef --def $(CHECK_FINAL_DEF) \
+	  --tech-lef $(VIEW_TECH_LEF)
 	@echo "checks-selftest: PASS every check failed on its bad input"

@@ -9,8 +9,9 @@ VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/mauve_rmw_$(mode).sdc)
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(mode)_$(corner).lib))
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(corner).spef)
 VIEW_FILES := $(VIEW_DIR)/mauve_rmw.lef $(VIEW_DIR)/mauve_rmw.v $(VIEW_DIR)/mauve_rmw.gds $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_SPEF)
+VIEW_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/$(notdir $(shell sed -n 's/^set tech_lef //p' flow/config.tcl))
 
-.PHONY: views check-models
+.PHONY: views check-models check-abstract-access
 
 # One session a view, with its log and time
 define view_session
@@ -34,9 +35,14 @@ views: $(VIEW_FILES)
 $(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt &: $(VIEW_INPUTS)
 	$(call view_session,abstract)
 
-$(VIEW_DIR)/mauve_rmw.lef: $(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt scripts/views/abstract_lef.py
+# The abstract is checked against the final DEF before it replaces the last one
+$(VIEW_DIR)/mauve_rmw.lef: $(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt scripts/views/abstract_lef.py \
+  scripts/views/check_abstract.py
 	$(PYTHON_EXE) scripts/views/abstract_lef.py --occupied $(VIEW_WORK)/occupied.lef --grid $(VIEW_WORK)/grid_shapes.txt \
-	  --def $(FLOW)/final/mauve_rmw.def --out $@
+	  --def $(FLOW)/final/mauve_rmw.def --tech-lef $(VIEW_TECH_LEF) --out $(VIEW_WORK)/mauve_rmw.lef
+	$(PYTHON_EXE) scripts/views/check_abstract.py --lef $(VIEW_WORK)/mauve_rmw.lef --def $(FLOW)/final/mauve_rmw.def \
+	  --tech-lef $(VIEW_TECH_LEF)
+	mv $(VIEW_WORK)/mauve_rmw.lef $@
 
 # Constraints of each mode as written by the session, and its timing model at each corner
 $(VIEW_SDC): $(VIEW_DIR)/mauve_rmw_%.sdc: $(VIEW_INPUTS) $(MODE_SDC) $(SHARED_SDC)
@@ -90,3 +96,25 @@ check-models: $(MODEL_FLAT) $(VIEW_SDC) $(VIEW_LIBS) scripts/views/model_check.p
 	$(PYTHON_EXE) scripts/views/model_check.py --views $(VIEW_DIR) --flat $(VIEW_WORK) --modes $(VIEW_MODES) \
 	  --corners $(MODEL_CHECK_CORNERS) --tolerance $(MODEL_TOLERANCE_PS) \
 	  --pessimistic-tolerance $(MODEL_PESSIMISTIC_PS) --report $(VIEW_DIR)/model_check.rpt
+
+# A test top reaches every pin of an abstract: a register beside each pin, routed on M2 to M7 by the router,
+# whose counts must show every pin with an access point, every net routed and no violation. The router
+# lets a wire onto a pin that lies under an obstruction, so the routes are also checked against the
+# abstract's obstructions, as a chip router that honours them would see them.
+ACCESS_LEF ?= $(VIEW_DIR)/mauve_rmw.lef
+ACCESS_DIR ?= $(VIEW_DIR)/access
+
+check-abstract-access: $(ACCESS_LEF) scripts/views/abstract_top.py scripts/views/check_abstract.py flow/abstract_top.tcl
+	@mkdir -p $(ACCESS_DIR)
+	$(PYTHON_EXE) scripts/views/abstract_top.py verilog --lef $(ACCESS_LEF) --out $(ACCESS_DIR)/abstract_top.v
+	@echo "check-abstract-access: routing the test top of $(ACCESS_LEF)"
+	@rm -f $(ACCESS_DIR)/abstract_top.def
+	@status=0; start=$$(date +%s); \
+	ACCESS_LEF=$(ACCESS_LEF) ACCESS_VERILOG=$(ACCESS_DIR)/abstract_top.v ACCESS_DIR=$(ACCESS_DIR) \
+	  $(PNR_SESSION) flow/abstract_top.tcl > $(ACCESS_DIR)/route.log 2>&1 || status=1; \
+	grep "^access:" $(ACCESS_DIR)/route.log || tail -20 $(ACCESS_DIR)/route.log; \
+	echo "check-abstract-access: routed in $$(( $$(date +%s) - start )) s (log $(ACCESS_DIR)/route.log)"; \
+	$(PYTHON_EXE) scripts/views/abstract_top.py check --lef $(ACCESS_LEF) --def $(ACCESS_DIR)/abstract_top.def \
+	  --tech-lef $(VIEW_TECH_LEF) || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-abstract-access: FAIL $(ACCESS_LEF)"; exit 1; fi; \
+	echo "check-abstract-access: PASS $(ACCESS_LEF)"
