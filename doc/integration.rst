@@ -133,11 +133,14 @@ the south-east. The two clocks are asynchronous, and every crossing between
 them goes through the block's own synchronizers, so the chip needs no timing
 relation between them. In scan shift both run at 100 MHz.
 
-The chip's clock tree must balance the block's insertion delay, measured from
-the ``clk`` pin to the flip-flop and SRAM clock pins with the routed wires.
-The table gives route-7's figures, from the project's clock report. The
-earliest ``clk`` sink is an SRAM clock pin, which leads its flip-flops by
-design.
+The chip's clock tree must balance the block's insertion delay, measured to
+the flip-flop and SRAM clock pins with the routed wires. The table gives
+route-7's figures from the project's clock report, on the late (max) rising
+arrival with the constraints' 5% OCV, which is the arrival that the plan
+judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put
+on the ``clk`` port (16.2 ps at SS, 11.0 ps at TT and 8.6 ps at FF), while the
+timing models leave that driver out. The earliest ``clk`` sink is an SRAM
+clock pin, which leads its flip-flops by design.
 
 .. list-table::
    :header-rows: 1
@@ -449,44 +452,48 @@ Models against flat timing
 
 ``make check-models`` compares the models of each mode at the slow and fast
 corners with flat timing of the routed block (the netlist with the corner's
-SPEF and the mode's constraints, without port drivers). Each row holds the
-worst bit of the port on that clock, in ps, with the difference taken as model
-less flat. It fails on a missing file or arc, on an optimistic difference over
-5 ps (which would hide a miss at the chip) and on a pessimistic one over
-25 ps. A Liberty file with one arc scaled makes it fail, and that case is part
-of ``make checks-selftest``. The table gives mode ``func`` on route-7. Mode
-``shift`` gave the same figures to within 0.1 ps.
+SPEF and the mode's constraints, without port drivers), bit by bit. Each row
+gives the worst bit of the port on that clock on each side, in ps, and the bit
+whose own difference (model less flat) is largest. Setup and hold are given as
+the time that the port needs before or after the clock edge. For these and
+for the late clock to output, a model figure above flat timing is the
+pessimistic side. For the early clock to output, a figure below it is. The check fails on a
+missing file, arc or bit, on a bit whose optimistic difference is over 5 ps
+(which would hide a miss at the chip) and on one whose pessimistic difference
+is over 25 ps. A Liberty file with one arc scaled makes it fail, and that case
+is part of ``make checks-selftest``. The table gives mode ``func`` on route-7.
+Mode ``shift`` gave the same figures.
 
-==============  ======  =======================  =========  =========  =======  =========  =========  =======
-Port            Clock   Kind                     SS model   SS flat    SS diff  FF model   FF flat    FF diff
-==============  ======  =======================  =========  =========  =======  =========  =========  =======
-``wr_data``     clk     setup                         6.77       6.88    -0.11     -50.51     -50.54     0.03
-``wr_data``     clk     hold                        234.05     234.05     0.00     158.12     158.15    -0.03
-``rr_data``     clk     setup                        13.44      13.44     0.00     -50.60     -50.63     0.03
-``rr_data``     clk     hold                        213.93     213.97    -0.04     149.99     150.00    -0.01
-``da_abort``    clk     setup                       -95.75     -95.94     0.19     -79.96     -80.00     0.04
-``da_abort``    clk     hold                        210.32     210.47    -0.15     150.32     150.32     0.00
-``hsel``        hclk    setup                       273.29     273.16     0.13     129.25     129.15     0.10
-``hsel``        hclk    hold                        -84.86    -105.06    20.20     -32.96     -36.25     3.29
-``hwdata``      hclk    setup                       152.53     148.29     4.24      67.19      65.13     2.06
-``hwdata``      hclk    hold                          8.79       0.93     7.86      16.26      13.02     3.24
-``scan_in``     clk     setup                        54.03      53.88     0.15      -8.12      -8.28     0.16
-``scan_in``     clk     hold                        224.27     224.46    -0.19     158.35     158.38    -0.03
-``scan_in``     hclk    setup                        27.95      27.98    -0.03       2.30       2.26     0.04
-``scan_in``     hclk    hold                         34.30      34.28     0.02      29.20      29.24    -0.04
-``dw_data``     clk     clock to output, late       564.63     564.61     0.02     320.34     320.27     0.07
-``dw_data``     clk     clock to output, early      366.70     366.67     0.03     223.19     223.28    -0.09
-``tu_state``    clk     clock to output, late       607.34     606.89     0.45     350.71     350.45     0.26
-``tu_state``    clk     clock to output, early      475.08     475.39    -0.31     285.68     285.83    -0.15
-``rmw_ready``   clk     clock to output, late       632.33     632.79    -0.46     376.46     376.36     0.10
-``rmw_ready``   clk     clock to output, early      533.38     533.67    -0.29     323.18     323.42    -0.24
-``hrdata``      hclk    clock to output, late       671.60     670.71     0.89     346.17     342.87     3.30
-``hrdata``      hclk    clock to output, early      233.75     234.00    -0.25     125.02     125.12    -0.10
-``scan_out``    clk     clock to output, late       800.77     800.09     0.68     466.08     465.43     0.65
-``scan_out``    clk     clock to output, early      488.62     488.84    -0.22     289.36     289.54    -0.18
-``scan_out``    hclk    clock to output, late       380.98     380.67     0.31     200.23     199.98     0.25
-``scan_out``    hclk    clock to output, early      328.34     328.42    -0.08     172.92     173.03    -0.11
-==============  ======  =======================  =========  =========  =======  =========  =========  =======
+=============  =====  ======================  ========  =======  ===========  ========  =======  ===========
+Port           Clock  Kind                    SS model  SS flat  SS bit diff  FF model  FF flat  FF bit diff
+=============  =====  ======================  ========  =======  ===========  ========  =======  ===========
+``wr_data``    clk    setup                       6.77     6.88  -0.26 [436]    -50.51   -50.54   0.15 [412]
+``wr_data``    clk    hold                      234.05   234.05  -0.18 [365]    158.12   158.15  -0.15 [436]
+``rr_data``    clk    setup                      13.44    13.44  -0.10 [157]    -50.60   -50.63   0.05 [189]
+``rr_data``    clk    hold                      213.93   213.97   0.08 [178]    149.99   150.00  -0.08 [160]
+``da_abort``   clk    setup                     -95.75   -95.94         0.19    -79.96   -80.00         0.04
+``da_abort``   clk    hold                      210.32   210.47        -0.15    150.32   150.32         0.00
+``hsel``       hclk   setup                     273.29   273.16         0.13    129.25   129.15         0.10
+``hsel``       hclk   hold                      -84.86  -105.06        20.20    -32.96   -36.25         3.29
+``hwdata``     hclk   setup                     152.53   148.29     6.08 [2]     67.19    65.13     4.74 [2]
+``hwdata``     hclk   hold                        8.79     0.93   16.96 [22]     16.26    13.02    8.98 [25]
+``scan_in``    clk    setup                      54.03    53.88     0.18 [4]     -8.12    -8.28     0.16 [3]
+``scan_in``    clk    hold                      224.27   224.46    -0.20 [4]    158.35   158.38    -0.20 [3]
+``scan_in``    hclk   setup                      27.95    27.98   -0.03 [15]      2.30     2.26    0.04 [15]
+``scan_in``    hclk   hold                       34.30    34.28    0.02 [15]     29.20    29.24   -0.04 [15]
+``dw_data``    clk    clock to output, late     564.63   564.61   0.74 [143]    320.34   320.27   0.48 [286]
+``dw_data``    clk    clock to output, early    366.70   366.67   -0.54 [15]    223.19   223.28  -0.37 [473]
+``tu_state``   clk    clock to output, late     607.34   606.89     0.45 [1]    350.71   350.45     0.30 [0]
+``tu_state``   clk    clock to output, early    475.08   475.39    -0.47 [2]    285.68   285.83    -0.21 [1]
+``rmw_ready``  clk    clock to output, late     632.33   632.79        -0.46    376.46   376.36         0.10
+``rmw_ready``  clk    clock to output, early    533.38   533.67        -0.29    323.18   323.42        -0.24
+``hrdata``     hclk   clock to output, late     671.60   670.71    7.06 [17]    346.17   342.87    3.30 [17]
+``hrdata``     hclk   clock to output, early    233.75   234.00  -15.14 [22]    125.02   125.12   -8.11 [25]
+``scan_out``   clk    clock to output, late     800.77   800.09    0.86 [11]    466.08   465.43     0.78 [4]
+``scan_out``   clk    clock to output, early    488.62   488.84    -0.55 [9]    289.36   289.54   -0.30 [10]
+``scan_out``   hclk   clock to output, late     380.98   380.67    0.31 [15]    200.23   199.98    0.25 [15]
+``scan_out``   hclk   clock to output, early    328.34   328.42   -0.08 [15]    172.92   173.03   -0.11 [15]
+=============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 
 The largest difference is 20.20 ps, at the hold of ``hsel`` on ``hclk`` at
 SS. Both this row and the ``hwdata`` hold rows come from the model writer's
@@ -496,17 +503,20 @@ In ``hwdata`` bits 16 to 31 the gate in front of each capturing register (an
 AO32x1) has two inputs on the port's net, and its early fall is 15.3 ps faster
 at SS (7.9 ps at FF) in the model than in flat timing. Those bits therefore
 ask 16.2 to 17.0 ps more hold in the model at SS (8.1 to 9.0 ps at FF), while
-bits 0 to 15 agree within 1 ps. The row shows 7.86 ps only because each side's
-worst bit is taken on its own, ``hwdata[16]`` in the model and ``hwdata[9]``
-in flat timing. With that joint-input timing turned off in a scratch session,
+bits 0 to 15 agree within 1 ps. The worst bits of the two sides differ by
+only 7.86 ps because they are different bits, ``hwdata[16]`` in the model and
+``hwdata[9]`` in flat timing. With that joint-input timing turned off in a scratch session,
 the rewritten models matched flat timing within 0.7 ps on every row,
 ``hsel`` included. The ``hsel`` path itself was not traced cell by cell.
 
 The models are therefore pessimistic on these hold arcs and never
 optimistic, so a hold check that you make with the models is safe against
 flat sign-off timing, at the cost of up to 17 ps of margin on ``hwdata`` and
-20 ps on ``hsel`` at SS. The ``clk`` rows agree within 1 ps. The trace is in
-the run record "Timing models, ``hwdata`` hold".
+20 ps on ``hsel`` at SS. The ``hrdata`` outputs (15.1 ps early and 7.1 ps
+late at SS) and the ``hwdata`` setup (6.1 ps) are also pessimistic; the
+models flag the ``hrdata`` pins as behind gates with joint inputs, and these
+rows were not traced further. The ``clk`` rows agree within 1 ps. The trace
+is in the run record "Timing models, ``hwdata`` hold".
 
 Clock and hold report of the SRAMs
 ----------------------------------
@@ -517,11 +527,16 @@ SRAM's clock pin, the arrivals of the flip-flops that drive its inputs and of
 those that capture its outputs (each against the pin), the lead of the pin
 over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
 hold slack at FF into and out of the SRAM, and the hold cells on those paths.
-On route-7 every SRAM's lead lies in the window at FF (13.3 to 20.9 ps), and
-at SS all but ``u_mb_ram[6]``, which leads by 30.2 ps. The worst hold slack at
-FF is +15.5 ps into an SRAM and +157.4 ps out of one, with 13 hold cells
-(0.76 µm²) on input paths and 14 (0.82 µm²) on output paths. The run record
-"SRAM clock arrival and hold, route-7" has the tables.
+Arrivals are late (max) rising edges, as in the clock report, and the window
+is judged at SS. On route-7 every SRAM's lead lies in the window at FF (15.2
+to 23.6 ps). At SS five lie outside: ``u_jd_ram[1]`` (30.1 ps),
+``u_mb_ram[1]`` (32.0 ps), ``u_mb_ram[3]`` (32.9 ps), ``u_mb_ram[5]``
+(32.6 ps) and ``u_mb_ram[6]`` (35.2 ps). A lead over the window costs hold
+margin out of the SRAM and setup margin into it, and every path still meets
+both. The worst hold slack at FF is +15.5 ps into an SRAM and +157.4 ps out of
+one, with 13 hold cells (0.76 µm²) on input paths and 14 (0.82 µm²) on output
+paths. The run records "SRAM clock arrival and hold, route-7" and "Clock
+arrival, one definition, route-7" have the tables and the cause of each lead.
 
 Estimates
 ---------

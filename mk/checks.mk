@@ -156,7 +156,8 @@ CHECK_BAD = $(CHECK_DIR)/selftest
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIM='$(SIM)'
 EXPECT_FAIL = scripts/signoff/expect_fail.sh
 
-checks-selftest:
+# The model case reads flat timing of the func mode at SS
+checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	@mkdir -p $(CHECK_BAD)
 	$(EXPECT_FAIL) check-clock "FAIL mode func corner SS: clk insertion" $(CHECK_BAD)/clock.log \
 	  env CLOCK_MAX_INSERTION_PS=1 CLOCK_MAX_SKEW_PS=1 $(CHECK_MAKE) check-clock-func-SS CHECK_DIR=$(CHECK_BAD)

@@ -65,10 +65,11 @@ made with them is safe, and two inputs on one net do switch together.
 
 Not checked: mode ``shift`` and TT (the check gives the same ``shift``
 figures), the ``hsel`` path cell by cell, the joint switching against a
-circuit simulation, and port slews other than zero. The model check takes
-each side's worst bit separately, so a larger difference on one bit (16.96 ps
-at ``hwdata[22]``) is hidden behind the row; every per-bit difference is
-within the 25 ps pessimistic bound. Flat timing of the block takes every gate
+circuit simulation, and port slews other than zero. The model check of release 1.0
+took each side's worst bit separately, so a larger difference on one bit
+(16.96 ps at ``hwdata[22]``) was hidden behind the row. It now compares every
+bit and names the bit with the largest difference, and every per-bit
+difference is within the 25 ps pessimistic bound. Flat timing of the block takes every gate
 one input at a time, and 19,608 cells have two or more inputs on one net,
 so internal hold through them may read a few ps better than joint switching
 would give. That was not measured.

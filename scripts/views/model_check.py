@@ -69,8 +69,9 @@ def sdc_settings(path):
 
 
 def model_times(path, derate, loads):
-    """Worst arc of each port and clock at zero port slew. The writer leaves the derates out of its delay
-    arcs and the reading tool applies them, while its check arcs carry them already."""
+    """Worst arc of each bit and clock at zero port slew, and every bit of the checked ports. The writer
+    leaves the derates out of its delay arcs and the reading tool applies them, while its check arcs carry
+    them already."""
     library = liberty.parse(read_file(path, "timing model"))
     templates = liberty.templates(library)
     cells = library.children("cell")
@@ -80,10 +81,12 @@ def model_times(path, derate, loads):
     for bus in cells[0].children("bus"):
         pins.extend(bus.children("pin"))
     times = {}
+    bits = set()
     for pin in pins:
         bit = pin.name()
         if bus_of(bit) not in PORTS:
             continue
+        bits.add(bit)
         for timing in pin.children("timing"):
             clock = timing.attributes.get("related_pin", "")
             kind = timing.attributes.get("timing_type", "")
@@ -104,23 +107,42 @@ def model_times(path, derate, loads):
                     name, value = "clock_to_output_max", max(delays) * derate["late"]
             else:
                 continue
-            key = (bus_of(bit), clock, name)
+            key = (bit, clock, name)
             times[key] = WORST[name](times.get(key, value), value)
-    return times
+    return times, bits
 
 
 def flat_times(path):
+    """Worst flat figure of each bit and clock, and every bit that was timed. A bit without a timed path on
+    a side is listed with "none", and the last line gives the number of bits."""
     times = {}
+    bits = set()
+    count = None
     for number, line in enumerate(read_file(path, "flat timing").splitlines(), 1):
+        if line.startswith("# bits "):
+            count = int(line.split()[2])
+            continue
         if not line.strip() or line.startswith("#"):
             continue
         words = line.split()
-        if len(words) != 4:
+        if len(words) != 4 or words[2] not in WORST:
             raise CheckError(f"{path} line {number} is not 'bit clock kind ps': {line!r}")
         bit, clock, kind, value = words
-        key = (bus_of(bit), clock, kind)
+        bits.add(bit)
+        if value == "none":
+            continue
+        key = (bit, clock, kind)
         times[key] = WORST[kind](times.get(key, float(value)), float(value))
-    return times
+    if count is None:
+        raise CheckError(f"{path} has no bit count, so it may be cut short")
+    if count != len(bits):
+        raise CheckError(f"{path} lists {len(bits)} bits but counts {count}")
+    return times, bits
+
+
+def examples(bits):
+    names = sorted(bits)
+    return ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
 
 
 def main():
@@ -141,9 +163,11 @@ def main():
         print(text, flush=True)
         lines.append(text)
 
-    header = f"{'port':<10} {'clock':<5} {'mode':<5} {'corner':<6} {'kind':<20} {'model ps':>9} {'flat ps':>9} {'diff ps':>8}"
+    header = (f"{'port':<10} {'clock':<5} {'mode':<5} {'corner':<6} {'kind':<20} {'bits':>5} {'model ps':>9} "
+              f"{'flat ps':>9} {'largest bit':<14} {'diff ps':>8}")
     say(header)
     say("-" * len(header))
+    rows = {(port, clock, kind) for port, clock, direction in ROWS for kind in KINDS[direction]}
     largest = None
     for mode in args.modes:
         try:
@@ -153,36 +177,75 @@ def main():
             continue
         for corner in args.corners:
             try:
-                model = model_times(os.path.join(args.views, f"mauve_rmw_{mode}_{corner}.lib"), derate, loads)
-                flat = flat_times(os.path.join(args.flat, f"flat_{mode}_{corner}.txt"))
+                library = os.path.join(args.views, f"mauve_rmw_{mode}_{corner}.lib")
+                model, model_bits = model_times(library, derate, loads)
+                flat, flat_bits = flat_times(os.path.join(args.flat, f"flat_{mode}_{corner}.txt"))
             except (CheckError, ValueError, KeyError) as error:
                 failures.append(f"{mode} {corner}: {error}")
                 continue
+
+            # Require the same bits on both sides and no figure outside the rows
+            if model_bits - flat_bits:
+                failures.append(f"{mode} {corner}: bits of the model not timed flat: "
+                                f"{examples(model_bits - flat_bits)}")
+            if flat_bits - model_bits:
+                failures.append(f"{mode} {corner}: bits timed flat but not in the model: "
+                                f"{examples(flat_bits - model_bits)}")
+            for source, times in (("model", model), ("flat timing", flat)):
+                for port, clock, kind in sorted({(bus_of(bit), clock, kind) for bit, clock, kind in times} - rows):
+                    failures.append(f"{port} {kind} on {clock} ({mode}, {corner}): {source} has figures that "
+                                    f"no row checks")
+
             for port, clock, direction in ROWS:
                 for kind in KINDS[direction]:
-                    key = (port, clock, kind)
-                    if key not in model:
-                        failures.append(f"{mode} {corner}: no {kind} arc at {port} on {clock} in the model")
-                    if key not in flat:
-                        failures.append(f"{mode} {corner}: no flat {kind} time at {port} on {clock}")
-                    if key not in model or key not in flat:
+                    model_row = {bit: value for (bit, key_clock, key_kind), value in model.items()
+                                 if bus_of(bit) == port and key_clock == clock and key_kind == kind}
+                    flat_row = {bit: value for (bit, key_clock, key_kind), value in flat.items()
+                                if bus_of(bit) == port and key_clock == clock and key_kind == kind}
+                    where = f"{port} {kind} on {clock} ({mode}, {corner})"
+                    if not model_row:
+                        failures.append(f"{where}: no arc in the model")
+                    if not flat_row:
+                        failures.append(f"{where}: no flat figure")
+                    if model_row.keys() - flat_row.keys():
+                        failures.append(f"{where}: bits with a model arc but no flat figure: "
+                                        f"{examples(model_row.keys() - flat_row.keys())}")
+                    if flat_row.keys() - model_row.keys():
+                        failures.append(f"{where}: bits with a flat figure but no model arc: "
+                                        f"{examples(flat_row.keys() - model_row.keys())}")
+                    common = model_row.keys() & flat_row.keys()
+                    if not common:
                         continue
-                    difference = model[key] - flat[key]
+
+                    # Hold every bit to the tolerance of its side
+                    over = {"optimistic": [], "pessimistic": []}
+                    for bit in common:
+                        difference = model_row[bit] - flat_row[bit]
+                        pessimistic = difference < 0 if kind == "clock_to_output_min" else difference > 0
+                        side = "pessimistic" if pessimistic else "optimistic"
+                        bound = args.pessimistic_tolerance if pessimistic else args.tolerance
+                        if abs(difference) > bound:
+                            over[side].append((abs(difference), bit, difference))
+                    for side, bits in over.items():
+                        if bits:
+                            _, bit, difference = max(bits)
+                            failures.append(f"{where}: {len(bits)} of {len(common)} bits over the {side} tolerance, "
+                                            f"the most {bit} by {difference:.2f} ps")
+
+                    bit = max(common, key=lambda name: (abs(model_row[name] - flat_row[name]), name))
+                    difference = model_row[bit] - flat_row[bit]
                     if largest is None or abs(difference) > abs(largest[0]):
-                        largest = (difference, port, clock, mode, corner, kind)
-                    pessimistic = difference < 0 if kind == "clock_to_output_min" else difference > 0
-                    side = "pessimistic" if pessimistic else "optimistic"
-                    bound = args.pessimistic_tolerance if pessimistic else args.tolerance
-                    flag = "" if abs(difference) <= bound else f"  over, model {side}"
-                    say(f"{port:<10} {clock:<5} {mode:<5} {corner:<6} {kind:<20} {model[key]:9.2f} {flat[key]:9.2f} "
-                        f"{difference:8.2f}{flag}")
-                    if flag:
-                        failures.append(f"{port} {kind} ({mode}, {corner}) differs by {difference:.2f} ps, model {side}")
+                        largest = (difference, bit, clock, mode, corner, kind)
+                    model_worst = WORST[kind](model_row.values())
+                    flat_worst = WORST[kind](flat_row.values())
+                    flag = "".join(f"  {len(bits)} over, model {side}" for side, bits in over.items() if bits)
+                    say(f"{port:<10} {clock:<5} {mode:<5} {corner:<6} {kind:<20} {len(common):5d} {model_worst:9.2f} "
+                        f"{flat_worst:9.2f} {bit:<14} {difference:8.2f}{flag}")
 
     if largest:
-        difference, port, clock, mode, corner, kind = largest
-        say(f"largest difference: {difference:.2f} ps at {port} ({clock}, {kind}, {mode}, {corner}); "
-            f"tolerance {args.tolerance:g} ps optimistic, {args.pessimistic_tolerance:g} ps pessimistic")
+        difference, bit, clock, mode, corner, kind = largest
+        say(f"largest difference: {difference:.2f} ps at {bit} ({clock}, {kind}, {mode}, {corner}); "
+            f"tolerance {args.tolerance:g} ps optimistic, {args.pessimistic_tolerance:g} ps pessimistic, on every bit")
     for failure in failures:
         say(f"model_check: FAIL {failure}")
     if not failures:
