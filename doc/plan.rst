@@ -450,6 +450,24 @@ buffers each. The project's clock script reports the arrival at every macro
 clock pin against its neighbouring flip-flops. The HB delay cells are allowed
 for hold.
 
+The insertion delay, the skew and the macro clock lead are judged on one
+arrival: the late (max) rising arrival of ``clk`` at SS, with the extracted
+parasitics of that corner, the constraints' 5% OCV and propagated clocks. This
+is the pessimistic reading of an insertion limit stated at SS with 5% OCV. The
+insertion delay is the latest such arrival over the core flip-flops and the 17
+macro clock pins, counted from the driver that the constraints put on the
+``clk`` port (16.2 ps of it at SS on route-7), and the skew is the latest less
+the earliest over the same sinks. A macro's lead is the earliest arrival among
+the ``clk`` flip-flops whose data reach its inputs, less the arrival at its
+clock pin, and must lie between 0 and 30 ps at SS. TT and FF are reported the
+same way, and their insertion and skew are held to the same limits. The
+midpoint of the early and late arrival is not used, because the early arrival
+takes the low end of each pin's capacitance range and lies below the nominal
+arrival (9.7 ps at the latest sink on route-7). The clock report, the macro
+clock report and the flow's own arrival report all use this arrival. The
+clock-tree stage still trims the macro clock chains on the midpoint of its
+estimates, which is changed with the next layout.
+
 The clock paths of both clocks carry a transition limit of 80 ps
 (``set_max_transition -clock_path`` in the constraints of both modes), and the
 tree is built to 55 ps. The limit is set by three things.

@@ -70,8 +70,10 @@ Clock insertion delay and skew
 ``clock_report.tcl`` loads the final DEF with the Liberty of one corner, reads the SDC of one mode
 and the SPEF, and propagates every clock. It fails if a net with a load has no parasitics. The sinks
 of ``clk`` are the clock pins of its edge-triggered flip-flops and the clock pins of all macros,
-which it finds in the layout. The insertion delay is the latest rising arrival over those sinks, and
-the skew is the latest arrival less the earliest, both with the SDC's derates. The run fails if it
+which it finds in the layout. The insertion delay is the latest late (max) rising arrival over those
+sinks, and the skew is the latest arrival less the earliest, both with the SDC's derates. This is the
+arrival that the plan judges, and the SRAM report and the flow's own arrival report read the same one.
+Every corner is held to both limits. The run fails if it
 does not find 17 macros or if ``clk`` misses one of them. The fabric clock ``hclk`` gets the same
 figures over its flip-flops, for the record only.
 
@@ -82,7 +84,7 @@ mode) and names it in the report. The clock tree is the same in both modes, so t
 arrival.
 
 For each macro the script then traces the fan-in of its data, address and control pins back to
-the flip-flops on ``clk`` that drive them and reports the arrival of each flip-flop less the arrival
+the clock pins of the flip-flops on ``clk`` that drive them and reports the arrival of each flip-flop less the arrival
 at the macro clock pin, as the smallest, mean and largest difference. The floorplan wants the
 macro clock 0 to 30 ps ahead of those flip-flops, so every macro input keeps its hold margin. The
 earliest driving flip-flop decides hold, so the table marks a macro inside the window when its
@@ -103,13 +105,13 @@ script fails, since it then has nothing to measure against. Both modes set 80 ps
 SRAM clock and hold
 ~~~~~~~~~~~~~~~~~~~
 
-``macro_clock.tcl`` times each SRAM at SS and FF in both modes. It gives the clock arrival at the SRAM's
-pin, the arrivals of the flip-flops that drive its inputs and of those that capture its outputs against
+``macro_clock.tcl`` times each SRAM at SS and FF in both modes, on the late (max) rising arrival. It
+gives the clock arrival at the SRAM's pin, the arrivals of the flip-flops that drive its inputs and of those that capture its outputs against
 the pin, the lead (earliest driving flip-flop minus the pin) against the plan's window of 0 to 30 ps,
 the worst hold slack into and out of the SRAM, and the hold-repair cells on those paths. It fails on
 fewer or more than 17 SRAMs, on a pin that it cannot time and on a negative hold slack at FF. A lead
-outside the window is named with WARN and does not fail it, since the window is the plan's and not a
-specification target. ``make macro-report`` joins the four reports beside the hand-off views.
+outside the window at SS is named with WARN and does not fail it, since the window is the plan's and
+not a specification target. At FF the lead is reported for information. ``make macro-report`` joins the four reports beside the hand-off views.
 
 Abstract pin access
 ~~~~~~~~~~~~~~~~~~~

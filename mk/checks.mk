@@ -45,7 +45,7 @@ check-clock-$(1)-$(2):
 	@mkdir -p $$(CHECK_DIR)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
 	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(CHECK_DIR)/clock_$(1)_$(2).rpt \
-	  $$(OPENROAD) -no_init -exit scripts/signoff/clock_report.tcl
+	  $$(OPENROAD) -no_init -threads 4 -exit scripts/signoff/clock_report.tcl
 
 check-clock-slew-$(1)-$(2):
 	@mkdir -p $$(CHECK_DIR)

@@ -8,6 +8,7 @@ set limit_skew_ps [expr {[info exists ::env(CLOCK_MAX_SKEW_PS)] ? $::env(CLOCK_M
 set macro_count [expr {[info exists ::env(CHECK_MACRO_COUNT)] ? $::env(CHECK_MACRO_COUNT) : 17}]
 set window_early_ps 0.0
 set window_late_ps 30.0
+set window_corner SS
 
 hold_back_gate_case_analysis
 lassign [read_timing_view $script] mode corner
@@ -17,7 +18,7 @@ foreach item $::held_back {
 set report_path [check_setting $script CHECK_REPORT]
 set scale [ps_per_unit]
 
-# Clock arrival of a rising edge at a pin, in ps
+# Late (max) arrival of a rising edge at a pin, in ps
 proc clock_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -100,7 +101,7 @@ proc sink_summary {pins} {
 }
 
 set lines {}
-lappend lines "Clock report, mode $mode, corner $corner"
+lappend lines "Clock report, mode $mode, corner $corner: late (max) rising arrival, the constraints' derates, this corner's parasitics alone"
 lappend lines "Layout $::env(CHECK_DEF)"
 lappend lines "Parasitics $::env(CHECK_SPEF)"
 foreach item $::held_back {
@@ -138,6 +139,8 @@ lappend lines [format "clk earliest sink %.1f ps at %s" $low $low_pin]
 lappend lines [format "clk skew %.1f ps (limit %.1f)" $clk_skew $limit_skew_ps]
 lappend lines [format "clk flip-flops %.1f to %.1f ps, macro clock pins %.1f to %.1f ps" \
   $flop_low $flop_high $macro_low $macro_high]
+
+# Hold every corner to the limits, which the specification states at SS
 if {$clk_insertion > $limit_insertion_ps} {
   lappend failures [format "clk insertion %.1f ps over %.1f" $clk_insertion $limit_insertion_ps]
 }
@@ -160,10 +163,11 @@ if {[get_clocks -quiet hclk] ne ""} {
 
 # Each macro clock pin against the flip-flops that drive its inputs
 lappend lines ""
-lappend lines [format "Macro clock arrival against driving flip-flops (flip-flop minus macro, the earliest wanted %.0f to %.0f ps)" \
-  $window_early_ps $window_late_ps]
+lappend lines [format "Macro clock arrival against driving flip-flops (flip-flop minus macro, the earliest wanted %.0f to %.0f ps at %s)" \
+  $window_early_ps $window_late_ps $window_corner]
 lappend lines [format "%-40s %8s %6s %8s %8s %8s  %s" macro arrival flops min mean max window]
 set outside 0
+set outside_names {}
 foreach clock_pin $macro_pins {
   set macro_arrival [clock_arrival $clock_pin]
   set cell [sta::Pin_instance $clock_pin]
@@ -175,7 +179,7 @@ foreach clock_pin $macro_pins {
   }
   set drivers {}
   foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[get_property $start is_port]} {
+    if {[get_property $start is_port] || ![get_property $start is_register_clock]} {
       continue
     }
     set driver [sta::Pin_instance $start]
@@ -215,11 +219,13 @@ foreach clock_pin $macro_pins {
   if {$low < $window_early_ps || $low > $window_late_ps} {
     set verdict outside
     incr outside
+    lappend outside_names $name
   }
   lappend lines [format "%-40s %8.1f %6d %8.1f %8.1f %8.1f  %s" \
     $name $macro_arrival [dict size $drivers] $low $mean $high $verdict]
 }
 lappend lines [format "%d of %d macros outside the wanted window (reported, not judged)" $outside [llength $macro_pins]]
+lappend lines [format "Macros outside the window: %s" [expr {[llength $outside_names] ? [join $outside_names {, }] : "none"}]]
 
 # Verdict
 lappend lines ""

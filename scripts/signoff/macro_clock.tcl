@@ -27,17 +27,16 @@ if {[info exists ::env(CHECK_CSV)] && [string trim $::env(CHECK_CSV)] ne ""} {
 }
 set scale [ps_per_unit]
 set judge_hold [expr {$corner eq "FF"}]
+set lead_corner SS
+set judge_lead [expr {$corner eq $lead_corner}]
 
-# Clock arrival in ps, midway between the early and late rising edge as the flow takes it
+# Late (max) arrival of the rising clock edge in ps
 proc clock_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  foreach value [list $early $late] {
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-      check_fail $::script "cannot time [get_full_name $pin], it has no clock arrival"
-    }
+  if {![string is double -strict $late] || abs($late) > 1e6} {
+    check_fail $::script "cannot time [get_full_name $pin], it has no clock arrival"
   }
-  return [expr {($early + $late) / 2.0 * $::scale}]
+  return [expr {$late * $::scale}]
 }
 
 proc is_macro {cell} {
@@ -300,7 +299,7 @@ set out_area [tcl::mathop::+ 0.0 {*}[dict values $hold_out_total]]
 
 # Report table
 set lines {}
-lappend lines "Macro clock arrival and hold, mode $mode, corner $corner"
+lappend lines "Macro clock arrival and hold, mode $mode, corner $corner: late (max) rising arrival, the constraints' derates, this corner's parasitics alone"
 lappend lines "Written by scripts/signoff/macro_clock.tcl"
 lappend lines "Layout $::env(CHECK_DEF)"
 lappend lines "Constraints $::env(CHECK_SDC)"
@@ -309,12 +308,12 @@ foreach item $::held_back {
   lappend lines "Case analysis $item left out, as it reaches clock gate enables"
 }
 lappend lines ""
-lappend lines "Arrivals are rising clk edges in ps, midway between early and late. Launching (into the macro) and"
-lappend lines "capturing (out of it) flip-flops are given as flip-flop minus macro pin. The lead is the earliest"
-lappend lines [format "launching flip-flop minus the pin, wanted %.0f to %.0f ps. Hold slack is the worst min-delay slack into" \
-  $lead_min_ps $lead_max_ps]
-lappend lines "the macro's data pins and from its clock pin to any endpoint. Hold-fix cells are instances named"
-lappend lines "$hold_name_pattern or of master $hold_master_pattern in the fan-in of the data pins or the fan-out of the outputs."
+lappend lines "Arrivals are late rising clk edges in ps. Launching (into the macro) and capturing (out of it)"
+lappend lines "flip-flops are given as flip-flop minus macro pin. The lead is the earliest launching flip-flop minus"
+lappend lines [format "the pin, wanted %.0f to %.0f ps at %s (at other corners for information). Hold slack is the worst min-delay" \
+  $lead_min_ps $lead_max_ps $lead_corner]
+lappend lines "slack into the macro's data pins and from its clock pin to any endpoint. Hold-fix cells are instances"
+lappend lines "named $hold_name_pattern or of master $hold_master_pattern in the fan-in of the data pins or the fan-out of the outputs."
 if {!$judge_hold} {
   lappend lines "Hold slack at $corner is reported, not judged."
 }
@@ -327,7 +326,7 @@ dict for {name row} $rows {
   dict with row {
     lappend lines [format "%-32s %7.1f | %5d %6.1f %6.1f %6.1f | %5d %6.1f %6.1f %6.1f | %6.1f %-6s | %7.1f %7.1f | %4d %6.2f %4d %6.2f" \
       $name $arrival $launch $launch_low $launch_mean $launch_high $capture $capture_low $capture_mean $capture_high \
-      $lead [expr {$inside ? "inside" : "WARN"}] $hold_in $hold_out \
+      $lead [expr {$inside ? "inside" : $judge_lead ? "WARN" : "info"}] $hold_in $hold_out \
       $hold_in_count $hold_in_area $hold_out_count $hold_out_area]
   }
 }
@@ -346,15 +345,17 @@ lappend lines [format "Worst hold into a macro %.1f ps at %s" $worst_in $worst_i
 lappend lines [format "Worst hold out of a macro %.1f ps at %s" $worst_out $worst_out_pin]
 lappend lines [format "Hold-fix cells on macro paths %d in (%.2f um2), %d out (%.2f um2), of %d in the layout (%.1f um2)" \
   $in_count $in_area $out_count $out_area $design_hold_count $design_hold_area]
-foreach name $outside {
-  lappend lines [format "WARN mode %s corner %s: %s lead %.1f ps outside %.0f to %.0f ps" \
-    $mode $corner $name [dict get $rows $name lead] $lead_min_ps $lead_max_ps]
+if {$judge_lead} {
+  foreach name $outside {
+    lappend lines [format "WARN mode %s corner %s: %s lead %.1f ps outside %.0f to %.0f ps" \
+      $mode $corner $name [dict get $rows $name lead] $lead_min_ps $lead_max_ps]
+  }
 }
 
 # Summary and verdict
-set summary [format "SUMMARY mode %s corner %s: lead %.1f (%s) to %.1f ps (%s), worst %.1f ps at %s, outside %.0f to %.0f ps: %s, worst hold %.1f ps in, %.1f ps out%s, hold-fix cells %d in (%.2f um2), %d out (%.2f um2)" \
+set summary [format "SUMMARY mode %s corner %s: late arrival, lead %.1f (%s) to %.1f ps (%s), worst %.1f ps at %s, outside %.0f to %.0f ps%s: %s, worst hold %.1f ps in, %.1f ps out%s, hold-fix cells %d in (%.2f um2), %d out (%.2f um2)" \
   $mode $corner $lowest_lead $lowest_lead_macro $highest_lead $highest_lead_macro $worst_lead $worst_lead_macro \
-  $lead_min_ps $lead_max_ps \
+  $lead_min_ps $lead_max_ps [expr {$judge_lead ? "" : " (for information)"}] \
   [expr {[llength $outside] ? [join $outside {, }] : "none"}] $worst_in $worst_out \
   [expr {$judge_hold ? "" : " (not judged)"}] $in_count $in_area $out_count $out_area]
 lappend lines $summary
