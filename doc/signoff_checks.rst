@@ -124,8 +124,8 @@ net of the block. ``make check-abstract-access`` writes a test top with a flip-f
 routes it on M2 to M7, and fails unless every pin has an access point, every net routes without a
 violation and no routed wire or via overlaps the abstract's obstructions or comes closer to one than
 the layer's spacing. The router lets a wire onto a pin that lies under an obstruction, so the last
-test is what shows a covered pin. ``make checks-selftest`` gives the first check an abstract whose
-M1 to M7 are obstructed over the whole die.
+test is what shows a covered pin. ``make checks-selftest`` gives both checks an abstract whose M1 to
+M7 are obstructed over the whole die.
 
 Hold-fix cells
 ~~~~~~~~~~~~~~

@@ -194,4 +194,6 @@ checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	$(EXPECT_FAIL) check-abstract "check_abstract: FAIL .*pin windows obstructed" $(CHECK_BAD)/abstract.log \
 	  $(PYTHON) scripts/views/check_abstract.py --lef $(CHECK_BAD)/whole_die_obstruction.lef --def $(CHECK_FINAL_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF)
+	$(EXPECT_FAIL) check-abstract-access "abstract_top: FAIL" $(CHECK_BAD)/abstract_access.log \
+	  $(CHECK_MAKE) check-abstract-access ACCESS_LEF=$(CHECK_BAD)/whole_die_obstruction.lef ACCESS_DIR=$(CHECK_BAD)/access
 	@echo "checks-selftest: PASS every check failed on its bad input"

@@ -129,6 +129,17 @@ did not produce the figure. The records beside this table give the causes and fi
      - 16,375
      - signoff_route7.rst
 
+Release 1.0.1 has no new layout. Its scripts changed the flow's own clock arrival report, which the
+clock-tree and finish stages write, so those stages and routing ran again from route-7's placement: the
+final DEF, the netlist and the three SPEF files came out byte for byte the same as route-7's, and the
+GDS differs only in the dates of its library and cell records. The clock-tree stage then reported
+21,797 sinks on the late arrival, and the finish stage 330.1 ps of insertion at SS. On that rebuild
+``make views``, ``make check-models`` (per bit, PASS), ``make own-checks`` (PASS, 47 min, the abstract's
+pin access included) and ``make checks-selftest`` (PASS) ran with the 1.0.1 scripts. The records of
+1.0.1 measure route-7 again: abstract_access.rst (pin access of the abstract), clock_arrival.rst (one
+arrival for the clock targets), model_hwdata.rst (the model's ``hwdata`` hold) and checks_selftest.rst
+(each own check on its bad input).
+
 Route-7 is the release layout: the same RTL as route-6, with the 80 ps clock-path transition limit and
 the SRAM clock chains built to it, judged with the checkerboard bump map (power_grid.rst) by one whole
 sign-off run from a clean checkout.
