@@ -70,6 +70,7 @@ took each side's worst bit separately, so a larger difference on one bit
 (16.96 ps at ``hwdata[22]``) was hidden behind the row. It now compares every
 bit and names the bit with the largest difference, and every per-bit
 difference is within the 25 ps pessimistic bound. Flat timing of the block takes every gate
-one input at a time, and 19,608 cells have two or more inputs on one net,
-so internal hold through them may read a few ps better than joint switching
-would give. That was not measured.
+one input at a time, and 19,608 cells have two or more inputs on one net.
+The run record "Hold with joint input switching, route-7" measures the
+block's own hold with joint switching: the worst slack stays at +10.0 ps at
+FF.

@@ -110,8 +110,10 @@ Items of 1.0 closed in 1.0.1:
   checked directly; `doc/verification.rst` gives each survivor's reason.
 - The timing models are pessimistic against flat timing by up to 20.2 ps on AHB-Lite hold arcs and
   15.1 ps on the `hrdata` early outputs. The `hsel` and `hrdata` paths were not traced cell by cell.
-- Flat timing takes every gate one input at a time, and 19,608 cells have two or more inputs on one
-  net; internal hold through them under joint switching was not measured.
+- Flat timing takes every gate one input at a time. If two inputs on one net switch together, about
+  7,200 endpoints lose up to 18 ps of hold at FF; the worst hold slack stays +10.0 ps and the lowest
+  of those endpoints keeps +23.6 ps (`runs/joint_switching.rst`). This was not checked against a
+  circuit simulation.
 - No router at hand refuses a pin under an obstruction, so the test top's wires are checked against
   the obstructions by the project's own script.
 - The insertion delay counts from the driver that the constraints assume at the `clk` port (16.2 ps
