@@ -16,6 +16,11 @@ FF and 0.70 ps at SS, and the worst hold slack was +10.0 ps at FF. The output po
 20 ps, because the port budgets take their reference clock pin from another register in that timer;
 they are left out of the comparison below.
 
+With the flow's own SPEF, which the views hand off, only about half of the register endpoints
+agreed with sign-off within 1 ps, and some differed by up to 10.8 ps at FF, although the worst slacks
+agreed within 0.1 ps. Sign-off extracts its own parasitics with via resistances. That difference was
+not traced.
+
 Results, in ps, on the sign-off parasitics (the flow's own SPEF gave the same worst slacks within
 0.1 ps):
 
