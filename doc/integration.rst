@@ -391,11 +391,11 @@ those tables.
      - all
      - slow, typical, fast
      - Nothing. The kit has one set of extraction rules, so the three files
-       hold the same extraction. It is the flow's extraction, and the
-       sign-off command extracts its own with via resistances. The worst
-       slacks agree within 0.1 ps, but single register paths differ by up
-       to 10.8 ps at FF (run record "Hold with joint input switching,
-       route-7").
+       hold the same extraction. It is the flow's extraction, which
+       gives 6.5% more capacitance than the sign-off command's own. The
+       worst hold slacks agree within 0.1 ps, but single register paths
+       move by up to 10.8 ps at FF, on the optimistic side for hold (run
+       record "Parasitics of the views against sign-off's extraction").
    * - ``mauve_rmw.gds``
      - all
      - all

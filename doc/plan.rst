@@ -451,8 +451,8 @@ clock pin against its neighbouring flip-flops. The HB delay cells are allowed
 for hold.
 
 The insertion delay, the skew and the macro clock lead are judged on one
-arrival: the late (max) rising arrival of ``clk`` at SS, with the extracted
-parasitics of that corner, the constraints' 5% OCV and propagated clocks. This
+arrival: the late (max) rising arrival of ``clk`` at SS, with the flow's
+extraction of the final layout, the constraints' 5% OCV and propagated clocks. This
 is the pessimistic reading of an insertion limit stated at SS with 5% OCV. The
 insertion delay is the latest such arrival over the core flip-flops and the 17
 macro clock pins, counted from the driver that the constraints put on the

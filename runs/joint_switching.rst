@@ -18,8 +18,8 @@ they are left out of the comparison below.
 
 With the flow's own SPEF, which the views hand off, only about half of the register endpoints
 agreed with sign-off within 1 ps, and some differed by up to 10.8 ps at FF, although the worst slacks
-agreed within 0.1 ps. Sign-off extracts its own parasitics with via resistances. That difference was
-not traced.
+agreed within 0.1 ps. The run record "Parasitics of the views against sign-off's extraction"
+traces that difference to the capacitance model.
 
 Results, in ps, on the sign-off parasitics (the flow's own SPEF gave the same worst slacks within
 0.1 ps):

@@ -138,7 +138,8 @@ GDS differs only in the dates of its library and cell records. The clock-tree st
 pin access included) and ``make checks-selftest`` (PASS) ran with the 1.0.1 scripts. The records of
 1.0.1 measure route-7 again: abstract_access.rst (pin access of the abstract), clock_arrival.rst (one
 arrival for the clock targets), model_hwdata.rst (the model's ``hwdata`` hold), joint_switching.rst (the block's hold with
-joint input switching) and checks_selftest.rst (each own check on its bad input).
+joint input switching), spef_extraction.rst (the views' parasitics against sign-off's) and
+checks_selftest.rst (each own check on its bad input).
 
 Route-7 is the release layout: the same RTL as route-6, with the 80 ps clock-path transition limit and
 the SRAM clock chains built to it, judged with the checkerboard bump map (power_grid.rst) by one whole

@@ -116,10 +116,11 @@ Items of 1.0 closed in 1.0.1:
   circuit simulation.
 - No router at hand refuses a pin under an obstruction, so the test top's wires are checked against
   the obstructions by the project's own script.
-- The SPEF views are the flow's extraction. The sign-off command extracts its own, with via
-  resistances. On route-7 the worst hold slacks of the two agree within 0.1 ps at FF, but only about
-  half of the register endpoints agree within 1 ps, and the rest differ by up to 10.8 ps. The cause was
-  not traced (`runs/joint_switching.rst`).
+- The SPEF views, and the own checks, use the flow's extraction, while the sign-off command extracts
+  its own. On route-7 the worst hold slacks of the two agree within 0.1 ps at FF, but only about half
+  of the register endpoints agree within 1 ps, and single paths move by up to 10.8 ps. The cause is
+  the capacitance model (the flow's gives 6.5% more in total); the next release writes the views'
+  parasitics as sign-off extracts them (`runs/spef_extraction.rst`).
 - The insertion delay counts from the driver that the constraints assume at the `clk` port (16.2 ps
   at SS), which the timing models leave out.
 - ASAP7 here has no LVS deck and no antenna rules; the SRAMs are black boxes without layout.
