@@ -136,9 +136,10 @@ GDS differs only in the dates of its library and cell records. The clock-tree st
 21,797 sinks on the late arrival, and the finish stage 330.1 ps of insertion at SS. On that rebuild
 ``make views``, ``make check-models`` (per bit, PASS), ``make own-checks`` (PASS, 47 min, the abstract's
 pin access included) and ``make checks-selftest`` (PASS) ran with the 1.0.1 scripts. The sign-off
-command's slack and electrical checks passed on it (``--only slack,clocks,electrical``), and its
-setup and hold reports of both modes at SS, TT and FF are byte for byte those of route-7's whole
-run. The records of
+command was started on it with ``--only slack,clocks,electrical``. Its slack and electrical checks
+passed, and its setup and hold reports of both modes at SS, TT and FF are byte for byte those of
+route-7's whole run. Its clocks check had not ended after 83 minutes (it took 136 minutes in the
+whole run) and was stopped, so it was not run to an end on the rebuild. The records of
 1.0.1 measure route-7 again: abstract_access.rst (pin access of the abstract), clock_arrival.rst (one
 arrival for the clock targets), model_hwdata.rst (the model's ``hwdata`` hold), joint_switching.rst (the block's hold with
 joint input switching), spef_extraction.rst (the views' parasitics against sign-off's) and

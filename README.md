@@ -19,7 +19,8 @@ checkout of commit `97daac2` gave `SIGNOFF PASS` (28 checks passed, the rest not
 checks PASS (`runs/signoff_route7.rst`). A rebuild of the clock-tree, routing, ECO and finish stages
 with the 1.0.1 scripts gave the same final DEF, netlist and SPEF, and `make own-checks` passed on it
 with the 1.0.1 scripts. The sign-off command's slack and electrical checks on it passed, with setup
-and hold reports identical to route-7's whole run (`runs/runs.rst`). `signoff/pending` is empty. Release
+and hold reports identical to route-7's whole run; its clocks check was stopped unfinished there
+(`runs/runs.rst`). `signoff/pending` is empty. Release
 1.0.1 changes the hand-off abstract, the model check and the clock reports, and traces the figures
 that 1.0 left open.
 
