@@ -10,7 +10,9 @@ tile's new compression state on the ``tu_`` port. It keeps the compression
 state of all 8,192 tiles in its own tag store.
 
 This document specifies what you can see at the ports and registers. The
-internal structure is described in the MAUVE-RMW design plan.
+internal structure is described in the MAUVE-RMW design plan. It describes
+revision 2 of the block (ID 0x524D5702, release 1.1). Revision 1 (releases 1.0
+and 1.0.1) differs only in the registers, as listed under Revisions at the end.
 
 Ports
 -----
@@ -643,14 +645,15 @@ minimum length.
      - 16 ``clk`` cycles and at least 10 ns (4 ``hclk`` cycles)
      - Every unretired job, the counters, REPLAY, the core's configuration copy
        (reloaded from the registers), BIST status and a running BIST. A running
-       tag fill starts again after the reset.
+       tag fill starts again after the reset, and an outstanding counter clear
+       is applied again.
      - Tag store contents, TAG_VALID, every fabric register, STICKY
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles and at least 16 ``clk`` cycles (6 ``hclk`` cycles at
        400 MHz)
      - Every fabric register to its reset value, STICKY, TAG_VALID (so
-       ``rmw_ready`` falls), an outstanding TAG_FILL, the mirror of core-side
-       registers
+       ``rmw_ready`` falls), an outstanding TAG_FILL or CNT_CLEAR, the mirror
+       of core-side registers
      - Every job in flight, which completes normally, the counters, the tag
        store contents
    * - Both
@@ -703,8 +706,8 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - ID
      - fabric
      - RO
-     - 0x524D5701
-     - Constant
+     - 0x524D5702
+     - Constant, revision 2
    * - 0x004
      - CLEAR_COLOR
      - fabric
@@ -722,13 +725,14 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - core
      - WO, reads 0
      - 0x00000000
-     - Bit 0 TAG_FILL: fill all 8,192 states with 0
+     - Bit 0 TAG_FILL: fill all 8,192 states with 0. Bit 1 CNT_CLEAR:
+       clear the four counters.
    * - 0x010
      - STATUS
      - fabric
      - RO
      - see below
-     - Ready, tag, fill, core reset and BIST state
+     - Ready, tag, fill, core reset, BIST and counter clear state
    * - 0x014
      - STICKY
      - fabric
@@ -766,8 +770,8 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - 0x00000000
      - Cycles with a protocol error
 
-The counters are 32 bits wide, saturate at 0xFFFFFFFF and are cleared only by a
-core reset. CNT_REPLAY counts each job merged from the journal (a faulted job,
+The counters are 32 bits wide and saturate at 0xFFFFFFFF. They are cleared by a
+core reset and by the CNT_CLEAR command, and by nothing else. CNT_REPLAY counts each job merged from the journal (a faulted job,
 also at the retry limit, and each of its dependent jobs) and each re-send after
 an abort.
 
@@ -800,6 +804,10 @@ an abort.
    * - 6
      - BIST_FAIL
      - ``bist_fail``
+   * - 7
+     - CLEAR_BUSY
+     - A CNT_CLEAR command is outstanding, or its clear has not yet reached
+       the counters' mirror
 
 .. list-table::
    :header-rows: 1
@@ -834,6 +842,52 @@ runs, and a fill that BIST overlaps, or that a core reset cuts, starts again
 from the beginning. A command written while another is outstanding adds one
 more fill. TAG_VALID is set when a fill completes and is not cleared by the
 command itself, but ``rmw_ready`` is low while the fill runs.
+
+Counter clear
+~~~~~~~~~~~~~
+
+Writing COMMAND with bit 1 set clears CNT_POISON, CNT_ABORT, CNT_REPLAY and
+CNT_PROTOCOL in the core, without a core reset. The command crosses to the core
+by handshake, as TAG_FILL does. CLEAR_BUSY is set from the write on, so a STATUS
+read that follows the write reads it as 1. It falls once the core has cleared
+the counters and a mirror refresh taken after the clear has reached the fabric.
+To read counters that count from the clear, poll STATUS until CLEAR_BUSY is 0.
+With ``clk`` and ``hclk`` at their specified frequencies and no reset in
+between, CLEAR_BUSY falls within 40 ``hclk`` cycles after the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - The clear meets
+     - Outcome
+   * - An event in the core cycle in which the clear takes effect
+     - The event counts after the clear, so the counter reads 1. No event is
+       lost.
+   * - A second CNT_CLEAR while one is outstanding
+     - One more clear runs after the current one, and CLEAR_BUSY stays set
+       until it has completed. Further writes before that clear has started
+       are merged into it.
+   * - CNT_CLEAR and TAG_FILL in one write
+     - Both commands act, each by its own handshake, in no fixed order.
+   * - CNT_CLEAR while CORE_IN_RESET is set
+     - ERROR response, the write is dropped (both bits), CLEAR_BUSY stays 0.
+   * - A core reset in any cycle of the handshake
+     - The reset clears the counters. The clear stays outstanding and is
+       applied again after the reset, so CLEAR_BUSY falls only after
+       ``rst_n`` has risen and the mirror has been refreshed.
+   * - A fabric reset in any cycle of the handshake
+     - The command is dropped and CLEAR_BUSY reads 0 after the reset. The
+       counters may or may not have been cleared.
+   * - Both resets in any cycle of the handshake
+     - As the fabric reset, and the counters are cleared by the core reset.
+   * - BIST in any cycle of the handshake
+     - No effect. The clear completes while BIST runs.
+   * - A counter read while CLEAR_BUSY is set
+     - Returns the mirror, which may hold values from before or after the
+       clear.
+   * - STICKY and REPLAY
+     - Not changed by the clear.
 
 STICKY bits are set by events in the core and cleared by writing 1. If an event
 and the clearing write fall in the same cycle, the bit stays set. The events
@@ -925,3 +979,31 @@ case follows.
        does not hang.
    * - TAG_FILL while a fill or BIST runs
      - One more fill runs after the current fill or after BIST
+   * - CNT_CLEAR next to events, another command, a reset or BIST
+     - As listed under Counter clear
+
+Revisions
+---------
+
+Revision 2 adds a software clear of the event counters. Ports, timing, reset
+values and every other register are as in revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Register
+     - Revision 1 (releases 1.0, 1.0.1)
+     - Revision 2 (release 1.1)
+   * - ID
+     - 0x524D5701
+     - 0x524D5702
+   * - COMMAND bit 1
+     - Ignored
+     - CNT_CLEAR
+   * - STATUS bit 7
+     - Reads 0
+     - CLEAR_BUSY
+   * - CNT_POISON, CNT_ABORT, CNT_REPLAY, CNT_PROTOCOL
+     - Cleared only by a core reset
+     - Also cleared by CNT_CLEAR

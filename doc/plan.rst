@@ -271,6 +271,10 @@ is bounded to one ``clk`` period without clock latency, with no hold check.
    * - TAG_FILL
      - hclk to clk
      - Level request and acknowledge
+   * - CNT_CLEAR (revision 2)
+     - hclk to clk
+     - Level request and acknowledge, the acknowledge held back until the
+       mirror has carried the cleared counters to the fabric
    * - TAG_VALID
      - hclk to clk
      - Two-flop synchronizer
@@ -609,3 +613,97 @@ budget for the flip-flop paths found after routing.
 
 The other targets are held as the specification gives them. SLVT is at most
 25% of the cells, and the tree's LVT buffers count towards that share.
+
+Counter clear ECO (release 1.1)
+-------------------------------
+
+Revision 2 adds the CNT_CLEAR command and STATUS bit CLEAR_BUSY, and changes
+the ID (MAUVE-RMW interface, Counter clear and Revisions). The RTL of release
+1.0.1 is frozen, so the change is made as a functional ECO on the routed
+database of route-7. The RTL, bench and reference model changes are patches in
+``eco/``, which ``make`` applies to a copy under ``build/eco1/src``. The frozen
+RTL, bench, constraints and layout scripts stay as they are, so ``make`` still
+rebuilds route-7.
+
+RTL change
+~~~~~~~~~~
+
+A new module, ``rmw_clear_control`` (``u_control.u_clear_control``), carries
+the command. Its fabric side keeps a pending flag and a level request, set and
+cleared as the tag fill's are, and CLEAR_BUSY is their OR. Its core side
+synchronizes the request and clears the counters in the first cycle that sees
+it. It then waits for two snapshots of the mirror handshake. The first holds the
+cleared counters, and the mirror takes the second only after the fabric has
+loaded the first, so the acknowledge that follows proves that the mirror holds
+counts from the clear. An event registered in the clearing cycle loads the
+counter with 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Part
+     - ``hclk`` flip-flops
+     - ``clk`` flip-flops
+     - Logic
+   * - Clear control, fabric side
+     - 4
+     - 0
+     - Pending and request, a two-flop acknowledge synchronizer
+   * - Clear control, core side
+     - 0
+     - 5
+     - A two-flop request synchronizer, waiting, first snapshot, acknowledge
+   * - Event counters
+     - 0
+     - 0 (128 changed)
+     - A clear term ahead of the saturating increment of each bit
+   * - Register block
+     - 0
+     - 0
+     - ID constant, STATUS bit 7, COMMAND bit 1 decode
+
+The estimate is 9 new flip-flops and 150 to 300 gates, most of them in the
+counters' next-state logic. The exact patch comes from the ECO's own patch
+report, made before layout (run record "Counter clear ECO").
+
+The new crossings are the request (``hclk`` to ``clk``) and the acknowledge
+(``clk`` to ``hclk``), each into an ``rmw_sync``. The constraints already bound
+every path between the two clocks to one ``clk`` period without clock latency
+and take them out of hold, so no constraint changes. The clear pulse and the
+counters are in the core domain.
+
+ECO flow
+~~~~~~~~
+
+The patched RTL is synthesized with the frozen synthesis script. The ECO then
+compares the new netlist with the frozen one endpoint by endpoint and takes the
+fan-in cones of the changed endpoints (flip-flop inputs, output ports, macro
+inputs), down to flip-flop outputs and ports. On the routed database of
+route-7, with the fill removed, it disconnects each changed endpoint, copies in
+the new cone, removes every gate that is left without a load and adds the new
+flip-flops with their synthesis names. Registers keep their names.
+
+Route-7 has no spare cells, so this is an all-layer ECO. Every unchanged cell is
+locked while the new cells are placed, at the centroid of the pins that they
+connect to, and legalized into the free sites nearby. The counters lie at x 168
+to 210 µm, y 50 to 64 µm, and the register block at x 164 to 182 µm, y 52 to
+61 µm, both in the south-east quarter beside the fabric logic, so the fabric
+side of the clear sits next to the register block and the core side between
+the counters and the mirror's source register.
+
+Each new flip-flop is a scan flip-flop on the nearest leaf net of its own
+clock, so the tree's cells and places do not change. The four ``hclk``
+flip-flops join chain 15, and the five ``clk`` flip-flops join the ``clk``
+chain that runs nearest, each between two placed neighbours. No chain ends on a
+synchronizer's first stage. Only the changed nets are routed again, on M1 to
+M7, and M8, M9 and the cut between them are left as they are. Setup, hold and
+slew are then repaired on the touched paths, and the design is filled and
+written to GDS.
+
+The ECO has its own sign-off level, ``mauve_rmw_eco1``, with the same limits,
+its own crossing entries for the new handshake, and a frozen table that holds
+ports, pins, pin order, outline, placement, the clock tree and the M8 and M9
+layers to route-7. Each exception (removed or resized cells, added flip-flops)
+is listed with its reason. Its targets for cells added, removed and moved and
+nets rerouted are derived from the patch report before the layout run.
