@@ -217,3 +217,90 @@ script that covers it.
        routing, and the clock-slew script fails where the SDC sets no limit.
      - The project's clock-slew script at each corner and mode in
        ``make signoff``.
+   * - R22
+     - Revision 2 (counter clear ECO): the nearest clock-tree leaf is often a
+       gated one. Around the counters 40% of the sites have their nearest
+       ``clk`` sink behind the mirror's hold gate, which opens only on a
+       snapshot, and around the register block 39% have their nearest
+       ``hclk`` sink behind the mirror's target gate. A pending flip-flop
+       placed at x 175, y 55 µm would join ``clknet_leaf_0__025454_`` and
+       clock once per mirror refresh, so a CNT_CLEAR write that misses that
+       edge is lost.
+     - high
+     - Each added flip-flop joins the nearest leaf whose path from the clock
+       port holds no clock gate (for example ``clknet_leaf_3_hclk`` and
+       ``clknet_leaf_450_clk``). The plan states the rule.
+     - The ECO's clock and scan report, which names each added flip-flop's
+       leaf. Sign-off ``equiv`` against the resynthesized patched RTL and the
+       patched bench on the ECO netlist (``gatesim``).
+   * - R23
+     - Revision 2: a fabric reset while the core side waits for its two
+       snapshots does not stop the wait. CNT_CLEAR at 0 ns, the core clears
+       at 7.2 ns, ``hresetn`` is low from 17.5 ns for 6 ``hclk`` cycles,
+       software writes CNT_CLEAR again at 35 ns, and the old wait
+       acknowledges the new request at 47.2 ns. CLEAR_BUSY falls with no
+       clear after the second write.
+     - high
+     - The core side leaves its wait, and drops its acknowledge, in any cycle
+       in which the synchronized request is low, and acknowledges only while
+       it is high.
+     - Testbench: a fabric reset of minimum length in each ``hclk`` cycle of
+       the handshake, then CNT_CLEAR in the first cycle after it, with the
+       counters checked against the events after the second write.
+   * - R24
+     - Revision 2: a bound of 40 ``hclk`` cycles does not hold for a second
+       CNT_CLEAR. A single clear ends 12 to 22 ``hclk`` cycles after its
+       write, but a second write 1 to 5 ``hclk`` cycles after the first ends
+       up to 46 cycles after the first.
+     - medium
+     - The interface gives 30 ``hclk`` cycles for a write made while
+       CLEAR_BUSY reads 0 and 60 after the first write of a sequence.
+     - Testbench: back-to-back CNT_CLEAR writes with CLEAR_BUSY timed
+       against both bounds.
+   * - R25
+     - Revision 2: a core reset can end the command during the reset. The
+       core acknowledges at 42.6 ns, ``rst_n`` is sampled low at 45.3 ns, the
+       ``hclk`` edge at 45.0 ns catches the acknowledge, and CLEAR_BUSY falls
+       while ``rst_n`` is still low, against a row that said it falls only
+       after the reset.
+     - low
+     - The interface says that CLEAR_BUSY may fall during a core reset once
+       the core has acknowledged, and otherwise falls after the reset and a
+       mirror refresh.
+     - Testbench: a core reset of minimum length in each cycle of the
+       handshake.
+   * - R26
+     - Revision 2: the row for CNT_CLEAR while CORE_IN_RESET is set said that
+       CLEAR_BUSY stays 0. With a clear outstanding over the core reset, the
+       rejected write leaves it at 1.
+     - low
+     - The interface says that the dropped write leaves CLEAR_BUSY
+       unchanged.
+     - Testbench: CNT_CLEAR during a core reset, with and without an
+       outstanding clear.
+   * - R27
+     - Revision 2: the outcome for an event in the core cycle in which the
+       clear takes effect cannot be tested at the ports. That cycle lies 7.5
+       to 8.5 ``clk`` cycles after the write's data phase, one more under
+       metastability and later when a clear is outstanding, and events reach
+       the counters a few cycles after the ports.
+     - medium
+     - The interface states the outcome at the ports: an event within 24
+       ``clk`` cycles of the end of the data phase may fall on either side,
+       an earlier one is cleared and a later one counted, and none is lost
+       or counted twice.
+     - Testbench: events around the write in mid-traffic, with each counter
+       checked against both ends of the window.
+   * - R28
+     - Revision 2: the plan's estimate of 150 to 300 gates is the logical
+       change, but the ECO copies in the whole new cone of each changed
+       endpoint. On route-7 the cones of the 128 counter inputs and of three
+       ``hrdata`` bits hold 646 cells, 460 of which feed nothing else, so
+       every counter path is placed and routed again, including the carry
+       path to ``count[0][31]`` with 57.2 ps of setup slack at SS.
+     - low
+     - The plan estimates about 650 added and 460 removed cells, and shows
+       the room beside the counters (969 µm² of filler within 10 µm).
+     - The ECO's patch report before layout, and sign-off ``slack`` on the
+       ECO level.
+

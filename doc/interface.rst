@@ -853,7 +853,22 @@ read that follows the write reads it as 1. It falls once the core has cleared
 the counters and a mirror refresh taken after the clear has reached the fabric.
 To read counters that count from the clear, poll STATUS until CLEAR_BUSY is 0.
 With ``clk`` and ``hclk`` at their specified frequencies and no reset in
-between, CLEAR_BUSY falls within 40 ``hclk`` cycles after the write.
+between, CLEAR_BUSY falls within 30 ``hclk`` cycles after a write made while it
+reads 0, and within 60 ``hclk`` cycles after the first write of a sequence of
+writes made while it reads 1.
+
+The clear takes effect in one core cycle, which is not visible at the ports.
+An event that reaches its counter in that cycle or later counts after the
+clear, and an earlier one is cleared, so every event is either cleared or
+counted once. Events reach the counters a few cycles after they are seen at
+the ports, and the clear reaches the core through a synchronizer, so which
+side an event falls on is fixed only outside a window. An event seen at the
+ports within 24 ``clk`` cycles before or after the end of the write's data
+phase, or while an earlier clear is outstanding, may fall on either side. An
+earlier event is cleared, and a later one counts after the clear. The event is
+the poisoned ``rr_`` beat for CNT_POISON, the ``da_abort`` cycle for CNT_ABORT,
+the cycle of the error for CNT_PROTOCOL, and the first ``dw_`` beat of the job
+merged from the journal or re-sent for CNT_REPLAY.
 
 .. list-table::
    :header-rows: 1
@@ -862,8 +877,7 @@ between, CLEAR_BUSY falls within 40 ``hclk`` cycles after the write.
    * - The clear meets
      - Outcome
    * - An event in the core cycle in which the clear takes effect
-     - The event counts after the clear, so the counter reads 1. No event is
-       lost.
+     - The event counts after the clear. No event is lost or counted twice.
    * - A second CNT_CLEAR while one is outstanding
      - One more clear runs after the current one, and CLEAR_BUSY stays set
        until it has completed. Further writes before that clear has started
@@ -871,14 +885,17 @@ between, CLEAR_BUSY falls within 40 ``hclk`` cycles after the write.
    * - CNT_CLEAR and TAG_FILL in one write
      - Both commands act, each by its own handshake, in no fixed order.
    * - CNT_CLEAR while CORE_IN_RESET is set
-     - ERROR response, the write is dropped (both bits), CLEAR_BUSY stays 0.
+     - ERROR response, the write is dropped (both bits), and CLEAR_BUSY is
+       unchanged.
    * - A core reset in any cycle of the handshake
-     - The reset clears the counters. The clear stays outstanding and is
-       applied again after the reset, so CLEAR_BUSY falls only after
-       ``rst_n`` has risen and the mirror has been refreshed.
+     - The reset clears the counters. If the core had not yet acknowledged
+       the clear, the clear stays outstanding and is applied again after the
+       reset, and CLEAR_BUSY falls after ``rst_n`` has risen and the mirror
+       has been refreshed. If it had, CLEAR_BUSY may fall during the reset.
    * - A fabric reset in any cycle of the handshake
      - The command is dropped and CLEAR_BUSY reads 0 after the reset. The
-       counters may or may not have been cleared.
+       counters may or may not have been cleared. A CNT_CLEAR written after
+       the reset acts in full, as if no clear had been outstanding.
    * - Both resets in any cycle of the handshake
      - As the fabric reset, and the counters are cleared by the core reset.
    * - BIST in any cycle of the handshake

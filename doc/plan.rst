@@ -635,8 +635,10 @@ synchronizes the request and clears the counters in the first cycle that sees
 it. It then waits for two snapshots of the mirror handshake. The first holds the
 cleared counters, and the mirror takes the second only after the fabric has
 loaded the first, so the acknowledge that follows proves that the mirror holds
-counts from the clear. An event registered in the clearing cycle loads the
-counter with 1.
+counts from the clear. In any cycle in which the synchronized request is low,
+the core side leaves its wait and drops its acknowledge, so a wait cut by a
+fabric reset cannot acknowledge a later command. An event registered in the
+clearing cycle loads the counter with 1.
 
 .. list-table::
    :header-rows: 1
@@ -663,9 +665,13 @@ counter with 1.
      - 0
      - ID constant, STATUS bit 7, COMMAND bit 1 decode
 
-The estimate is 9 new flip-flops and 150 to 300 gates, most of them in the
-counters' next-state logic. The exact patch comes from the ECO's own patch
-report, made before layout (run record "Counter clear ECO").
+The logic change is about 150 to 300 gates, most of them in the counters'
+next-state logic. The ECO copies in the whole new fan-in cone of each changed
+endpoint, so it adds about 650 cells with 9 flip-flops and removes about 460
+that feed nothing else. The exact patch comes from the ECO's own patch report,
+made before layout (run record "Counter clear ECO"). Within 10 µm of the
+counters 969 µm² of sites hold only filler, and 377 µm² within 10 µm of the
+register block, so the cells fit beside the logic they join.
 
 The new crossings are the request (``hclk`` to ``clk``) and the acknowledge
 (``clk`` to ``hclk``), each into an ``rmw_sync``. The constraints already bound
@@ -693,7 +699,9 @@ side of the clear sits next to the register block and the core side between
 the counters and the mirror's source register.
 
 Each new flip-flop is a scan flip-flop on the nearest leaf net of its own
-clock, so the tree's cells and places do not change. The four ``hclk``
+clock whose path from the clock port has no clock gate, so the tree's cells and
+places do not change. A gated leaf nearby, such as the mirror's hold or target
+gate, would clock the flip-flop only when that gate opens. The four ``hclk``
 flip-flops join chain 15, and the five ``clk`` flip-flops join the ``clk``
 chain that runs nearest, each between two placed neighbours. No chain ends on a
 synchronizer's first stage. Only the changed nets are routed again, on M1 to
