@@ -72,7 +72,7 @@ set mode_sdc constraints/mauve_rmw_$mode.sdc
 if {$corner eq ""} {
   read_sdc $mode_sdc
   set_propagated_clock [all_clocks]
-  read_spef $final_dir/mauve_rmw_slow.spef
+  read_spef $view_dir/mauve_rmw_slow.spef
   write_sdc $view_dir/mauve_rmw_$mode.sdc
   puts "views: $mode constraints written"
   exit
@@ -86,7 +86,9 @@ read_sdc $mode_sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $final_dir/mauve_rmw_$corner.spef
+
+# Time the model on the handed-off parasitics, as sign-off extracts them
+read_spef $view_dir/mauve_rmw_$corner.spef
 
 write_timing_model -library_name mauve_rmw_${mode}_$corner -cell_name mauve_rmw $view_dir/mauve_rmw_${mode}_$corner.lib
 puts "views: $mode model at the $corner corner written"

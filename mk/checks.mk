@@ -7,20 +7,31 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-CHECK_DIR ?= build/checks/run
+LEVEL ?= mauve_rmw
+LAYOUT_DIR ?= build/flow
+VIEW_DIR ?= $(LAYOUT_DIR)/views
+CHECK_DIR ?= build/checks/$(LEVEL)
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= SS TT FF
 
-# Layout, netlist and constraints from the flow
-CHECK_PLACED_DEF ?= build/flow/place/place.def
-CHECK_FINAL_DEF ?= build/flow/final/mauve_rmw.def
-CHECK_NETLIST ?= build/flow/final/mauve_rmw.v
-CHECK_SPEF_SS ?= build/flow/final/mauve_rmw_slow.spef
-CHECK_SPEF_TT ?= build/flow/final/mauve_rmw_typical.spef
-CHECK_SPEF_FF ?= build/flow/final/mauve_rmw_fast.spef
+# Layout and netlist of the level, and the parasitics of its views. These take the place of the flow's final
+# files, which the main makefile names. Every level is judged placed on route-7's floorplan.
+CHECK_PLACED_DEF ?= build/flow/scan/scan.def
+CHECK_LAYOUT := $(LAYOUT_DIR)/final/mauve_rmw.odb
+CHECK_FINAL_DEF := $(LAYOUT_DIR)/final/mauve_rmw.def
+CHECK_NETLIST := $(LAYOUT_DIR)/final/mauve_rmw.v
+CHECK_VIEW_SPEF := $(foreach corner,slow typical fast,$(VIEW_DIR)/mauve_rmw_$(corner).spef)
+CHECK_SPEF_SS := $(VIEW_DIR)/mauve_rmw_slow.spef
+CHECK_SPEF_TT := $(VIEW_DIR)/mauve_rmw_typical.spef
+CHECK_SPEF_FF := $(VIEW_DIR)/mauve_rmw_fast.spef
 CHECK_SDC_func ?= constraints/mauve_rmw_func.sdc
 CHECK_SDC_shift ?= constraints/mauve_rmw_shift.sdc
-CHECK_RTL ?= $(filter-out macros/%,$(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))) $(wildcard macros/*.sv)
+
+# RTL of the level from its design description, with the SRAM models of its sources
+LEVEL_DESIGN ?= design.json
+LEVEL_SOURCE ?= .
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+CHECK_RTL ?= $(filter-out %macros/%,$(call design_files,$(LEVEL_DESIGN))) $(wildcard $(LEVEL_SOURCE)/macros/*.sv)
 
 # Cell models for netlist simulation, from the typical Liberty
 CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -33,21 +44,24 @@ CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
   --x-initial unique --x-assign unique
 
 .PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset \
-  check-macro-clock macro-report checks-selftest
+  check-macro-clock macro-report checks-selftest own-checks-eco1
 
 own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset macro-report \
   check-abstract-access
-	@echo "own-checks: PASS"
+	@echo "own-checks: PASS $(LEVEL)"
+
+own-checks-eco1:
+	+$(LEVEL_MAKE) own-checks $(ECO1_LEVEL)
 
 # Clock reports and clock slew, one run a mode and corner
 define check_timing_run
-check-clock-$(1)-$(2):
+check-clock-$(1)-$(2): $(CHECK_VIEW_SPEF)
 	@mkdir -p $$(CHECK_DIR)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
 	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(CHECK_DIR)/clock_$(1)_$(2).rpt \
 	  $$(OPENROAD) -no_init -threads 4 -exit scripts/signoff/clock_report.tcl
 
-check-clock-slew-$(1)-$(2):
+check-clock-slew-$(1)-$(2): $(CHECK_VIEW_SPEF)
 	@mkdir -p $$(CHECK_DIR)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
 	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(CHECK_DIR)/clock_slew_$(1)_$(2).rpt \
@@ -64,12 +78,12 @@ check-clock-slew: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS
 # Macro clock arrival, lead and hold, one run a mode and corner
 MACRO_CORNERS ?= SS FF
 MACRO_CLOCK_DIR ?= $(CHECK_DIR)
-MACRO_REPORT_DIR ?= $(if $(FLOW),$(FLOW),build/flow)/views
+MACRO_REPORT_DIR ?= $(VIEW_DIR)
 MACRO_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(MACRO_CORNERS),\
   $(MACRO_REPORT_DIR)/mauve_rmw_macro_clock_$(mode)_$(corner).rpt))
 
 define macro_clock_run
-check-macro-clock-$(1)-$(2):
+check-macro-clock-$(1)-$(2): $(CHECK_VIEW_SPEF)
 	@mkdir -p $$(MACRO_CLOCK_DIR)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$$(CHECK_FINAL_DEF) CHECK_SDC=$$(CHECK_SDC_$(1)) \
 	  CHECK_SPEF=$$(CHECK_SPEF_$(2)) CHECK_REPORT=$$(MACRO_CLOCK_DIR)/mauve_rmw_macro_clock_$(1)_$(2).rpt \
@@ -101,13 +115,13 @@ macro-report:
 	exit $$status
 
 # Layout shares and utilization
-check-hold-area:
+check-hold-area: $(CHECK_LAYOUT)
 	CHECK_DEF=$(CHECK_FINAL_DEF) $(OPENROAD) -no_init -exit scripts/signoff/hold_buffers.tcl
 
-check-vt:
+check-vt: $(CHECK_LAYOUT)
 	CHECK_DEF=$(CHECK_FINAL_DEF) $(OPENROAD) -no_init -exit scripts/signoff/vt_share.tcl
 
-check-util:
+check-util: $(CHECK_LAYOUT)
 	CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_STAGE=placed $(OPENROAD) -no_init -exit scripts/signoff/utilization.tcl
 	CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=routed $(OPENROAD) -no_init -exit scripts/signoff/utilization.tcl
 
@@ -135,7 +149,7 @@ define run_scan
 	$(2)/obj/Vscan_tb +verilator+rand+reset+2
 endef
 
-check-scan: $(CHECK_MODELS)
+check-scan: $(CHECK_MODELS) $(CHECK_LAYOUT)
 	$(call run_scan,$(CHECK_NETLIST),$(CHECK_DIR)/scan)
 
 # Four-state reset run on the RTL and on the netlist: $(call run_reset,FILES,FOLDER)
@@ -146,7 +160,8 @@ define run_reset
 	cd $(2) && $(SIM) -f files.f --top reset_tb
 endef
 
-check-reset: $(CHECK_MODELS)
+check-reset: $(CHECK_MODELS) $(CHECK_LAYOUT) $(LEVEL_DESIGN)
+	@test -n "$(filter-out %macros/%,$(CHECK_RTL))" || { echo "check-reset: FAIL no RTL files in $(LEVEL_DESIGN)"; exit 1; }
 	@for file in $(CHECK_RTL) $(CHECK_NETLIST); do test -r $$file || { echo "check-reset: FAIL cannot read $$file"; exit 1; }; done
 	$(call run_reset,$(abspath $(CHECK_RTL)),$(CHECK_DIR)/reset_rtl)
 	$(call run_reset,$(abspath $(CHECK_MODELS) $(CHECK_MACRO_MODELS) $(CHECK_NETLIST)),$(CHECK_DIR)/reset_netlist)
@@ -161,6 +176,9 @@ checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	@mkdir -p $(CHECK_BAD)
 	$(EXPECT_FAIL) check-clock "FAIL mode func corner SS: clk insertion" $(CHECK_BAD)/clock.log \
 	  env CLOCK_MAX_INSERTION_PS=1 CLOCK_MAX_SKEW_PS=1 $(CHECK_MAKE) check-clock-func-SS CHECK_DIR=$(CHECK_BAD)
+	$(EXPECT_FAIL) write-spef "write_spef: FAIL cannot read LAYOUT_DEF" $(CHECK_BAD)/spef.log \
+	  env LAYOUT_DEF=$(CHECK_BAD)/missing.def SPEF_DIR=$(CHECK_BAD)/spef \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/views/write_spef.tcl
 	$(EXPECT_FAIL) check-clock "cannot read CHECK_SPEF" $(CHECK_BAD)/clock_spef.log \
 	  $(CHECK_MAKE) check-clock-func-SS CHECK_DIR=$(CHECK_BAD) CHECK_SPEF_SS=$(CHECK_BAD)/missing.spef
 	cp $(CHECK_SDC_func) $(CHECK_BAD)/tight_clock_slew.sdc

@@ -1,24 +1,45 @@
 # Hand-off views of the routed block
 
-VIEW_DIR := $(FLOW)/views
+# Layout level: the frozen route-7 build by default, or an ECO of it in its own folder. FLOW stays the frozen
+# build, whose rules would otherwise build inside the ECO folder.
+LEVEL ?= mauve_rmw
+LAYOUT_DIR ?= $(FLOW)
+LAYOUT_FINAL = $(LAYOUT_DIR)/final
+LEVEL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# ECO level
+ECO1_LAYOUT ?= build/eco1
+ECO1_LEVEL = LEVEL=mauve_rmw_eco1 LAYOUT_DIR=$(ECO1_LAYOUT) LEVEL_DESIGN=$(ECO1_LAYOUT)/design.json \
+  LEVEL_SOURCE=$(ECO1_LAYOUT)/src
+
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-VIEW_INPUTS := $(FLOW)/final/mauve_rmw.odb flow/views.tcl flow/config.tcl flow/backend_config.tcl
+VIEW_THREADS ?= 4
+VIEW_INPUTS := $(LAYOUT_FINAL)/mauve_rmw.odb flow/views.tcl flow/config.tcl flow/backend_config.tcl
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/mauve_rmw_$(mode).sdc)
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(mode)_$(corner).lib))
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(corner).spef)
 VIEW_FILES := $(VIEW_DIR)/mauve_rmw.lef $(VIEW_DIR)/mauve_rmw.v $(VIEW_DIR)/mauve_rmw.gds $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_SPEF)
 VIEW_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/$(notdir $(shell sed -n 's/^set tech_lef //p' flow/config.tcl))
 
-.PHONY: views check-models check-abstract-access
+.PHONY: views check-models check-abstract-access views-eco1 check-models-eco1 check-abstract-access-eco1
+
+# Run the same targets on the ECO level
+views-eco1 check-models-eco1 check-abstract-access-eco1:
+	+$(LEVEL_MAKE) $(@:-eco1=) $(ECO1_LEVEL)
+
+# Cap the router's sessions at the views' thread count, since other runs share the machine
+VIEW_SESSION = $(shell echo '$(PNR_SESSION)' | sed -E 's/-threads [0-9]+/-threads $(VIEW_THREADS)/')
+view_env = FLOW_DIR=$(LAYOUT_DIR) BACKEND_DIR=$(LAYOUT_DIR) THREADS=$(VIEW_THREADS)
 
 # One session a view, with its log and time
 define view_session
 	@mkdir -p $(VIEW_WORK)
 	@echo "views: $(1) started"
 	@start=$$(date +%s); \
-	$(backend_env) VIEW=$(1) $(PNR_SESSION) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1 \
+	$(view_env) VIEW=$(1) $(VIEW_SESSION) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/$(1).log; echo "views: $(1) failed"; exit 1; }; \
 	echo "views: $(1) done in $$(( $$(date +%s) - start )) s" | tee $(VIEW_WORK)/$(1).time
 endef
@@ -39,28 +60,36 @@ $(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt &: $(VIEW_INPUTS)
 $(VIEW_DIR)/mauve_rmw.lef: $(VIEW_WORK)/occupied.lef $(VIEW_WORK)/grid_shapes.txt scripts/views/abstract_lef.py \
   scripts/views/check_abstract.py
 	$(PYTHON_EXE) scripts/views/abstract_lef.py --occupied $(VIEW_WORK)/occupied.lef --grid $(VIEW_WORK)/grid_shapes.txt \
-	  --def $(FLOW)/final/mauve_rmw.def --tech-lef $(VIEW_TECH_LEF) --out $(VIEW_WORK)/mauve_rmw.lef
-	$(PYTHON_EXE) scripts/views/check_abstract.py --lef $(VIEW_WORK)/mauve_rmw.lef --def $(FLOW)/final/mauve_rmw.def \
+	  --def $(LAYOUT_FINAL)/mauve_rmw.def --tech-lef $(VIEW_TECH_LEF) --out $(VIEW_WORK)/mauve_rmw.lef
+	$(PYTHON_EXE) scripts/views/check_abstract.py --lef $(VIEW_WORK)/mauve_rmw.lef --def $(LAYOUT_FINAL)/mauve_rmw.def \
 	  --tech-lef $(VIEW_TECH_LEF)
 	mv $(VIEW_WORK)/mauve_rmw.lef $@
 
-# Constraints of each mode as written by the session, and its timing model at each corner
-$(VIEW_SDC): $(VIEW_DIR)/mauve_rmw_%.sdc: $(VIEW_INPUTS) $(MODE_SDC) $(SHARED_SDC)
+# Constraints of each mode as written by the session, and its timing model at each corner on the views' parasitics
+$(VIEW_SDC): $(VIEW_DIR)/mauve_rmw_%.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/mauve_rmw_slow.spef $(MODE_SDC) $(SHARED_SDC)
 	$(call view_session,$*)
 
-$(VIEW_LIBS): $(VIEW_DIR)/mauve_rmw_%.lib: $(VIEW_INPUTS) $(MODE_SDC) $(SHARED_SDC)
+$(VIEW_LIBS): $(VIEW_DIR)/mauve_rmw_%.lib: $(VIEW_INPUTS) $(VIEW_SPEF) $(MODE_SDC) $(SHARED_SDC)
 	$(call view_session,$*)
 
-# Netlist, parasitics and GDS as the last stages wrote them
-$(VIEW_DIR)/mauve_rmw.v: $(FLOW)/final/mauve_rmw.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final/mauve_rmw.v $@
+# Parasitics as sign-off extracts them, from the final DEF with OpenROAD. The flow's own SPEF in the final
+# folder is the router's extraction and is not handed off.
+$(VIEW_SPEF) &: $(LAYOUT_FINAL)/mauve_rmw.odb scripts/views/write_spef.tcl flow/config.tcl flow/backend_config.tcl
+	@mkdir -p $(VIEW_WORK)/spef
+	@echo "views: parasitics started"
+	@start=$$(date +%s); \
+	LAYOUT_DEF=$(LAYOUT_FINAL)/mauve_rmw.def SPEF_DIR=$(VIEW_WORK)/spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/views/write_spef.tcl > $(VIEW_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/spef.log; echo "views: parasitics failed"; exit 1; }; \
+	echo "views: parasitics done in $$(( $$(date +%s) - start )) s" | tee $(VIEW_WORK)/spef.time
+	@for corner in $(VIEW_CORNERS); do mv $(VIEW_WORK)/spef/mauve_rmw_$$corner.spef $(VIEW_DIR)/; done
 
-$(VIEW_SPEF): $(VIEW_DIR)/mauve_rmw_%.spef: $(FLOW)/final/mauve_rmw.odb
+# Netlist and GDS as the last stages wrote them
+$(VIEW_DIR)/mauve_rmw.v: $(LAYOUT_FINAL)/mauve_rmw.odb
 	@mkdir -p $(@D)
-	cp $(FLOW)/final/mauve_rmw_$*.spef $@
+	cp $(LAYOUT_FINAL)/mauve_rmw.v $@
 
-$(VIEW_DIR)/mauve_rmw.gds: $(FLOW)/final/mauve_rmw.gds
+$(VIEW_DIR)/mauve_rmw.gds: $(LAYOUT_FINAL)/mauve_rmw.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -82,11 +111,12 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 CORNER_slow := SS
 CORNER_fast := FF
 
-$(MODEL_FLAT): $(VIEW_WORK)/flat_%.txt: $(FLOW)/final/mauve_rmw.odb scripts/views/flat_ports.tcl scripts/signoff/read_layout.tcl $(MODE_SDC) $(SHARED_SDC)
+$(MODEL_FLAT): $(VIEW_WORK)/flat_%.txt: $(LAYOUT_FINAL)/mauve_rmw.odb $(VIEW_SPEF) scripts/views/flat_ports.tcl \
+  scripts/signoff/read_layout.tcl $(MODE_SDC) $(SHARED_SDC)
 	@mkdir -p $(@D)
 	@echo "check-models: flat timing of $(call flat_mode,$*) at $(call flat_corner,$*)"
-	@CHECK_MODE=$(call flat_mode,$*) CHECK_CORNER=$(CORNER_$(call flat_corner,$*)) CHECK_DEF=$(CHECK_FINAL_DEF) \
-	  CHECK_SDC=constraints/mauve_rmw_$(call flat_mode,$*).sdc CHECK_SPEF=$(FLOW)/final/mauve_rmw_$(call flat_corner,$*).spef \
+	@CHECK_MODE=$(call flat_mode,$*) CHECK_CORNER=$(CORNER_$(call flat_corner,$*)) CHECK_DEF=$(LAYOUT_FINAL)/mauve_rmw.def \
+	  CHECK_SDC=constraints/mauve_rmw_$(call flat_mode,$*).sdc CHECK_SPEF=$(VIEW_DIR)/mauve_rmw_$(call flat_corner,$*).spef \
 	  FLAT_PORTS="$(MODEL_CHECK_PORTS)" FLAT_PORTS_OUT=$@.new \
 	  $(OPENROAD) -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit scripts/views/flat_ports.tcl > $(VIEW_WORK)/flat_$*.log 2>&1 \
 	  || { grep -v "STA-1010\|STA-1212" $(VIEW_WORK)/flat_$*.log | tail -20; exit 1; }
@@ -111,7 +141,7 @@ check-abstract-access: $(ACCESS_LEF) scripts/views/abstract_top.py scripts/views
 	@rm -f $(ACCESS_DIR)/abstract_top.def
 	@status=0; start=$$(date +%s); \
 	ACCESS_LEF=$(ACCESS_LEF) ACCESS_VERILOG=$(ACCESS_DIR)/abstract_top.v ACCESS_DIR=$(ACCESS_DIR) \
-	  $(PNR_SESSION) flow/abstract_top.tcl > $(ACCESS_DIR)/route.log 2>&1 || status=1; \
+	  $(VIEW_SESSION) flow/abstract_top.tcl > $(ACCESS_DIR)/route.log 2>&1 || status=1; \
 	grep "^access:" $(ACCESS_DIR)/route.log || tail -20 $(ACCESS_DIR)/route.log; \
 	echo "check-abstract-access: routed in $$(( $$(date +%s) - start )) s (log $(ACCESS_DIR)/route.log)"; \
 	$(PYTHON_EXE) scripts/views/abstract_top.py check --lef $(ACCESS_LEF) --def $(ACCESS_DIR)/abstract_top.def \
