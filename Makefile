@@ -167,6 +167,7 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) test-eco1
 
 # The ECO level in CI: the patched RTL and bench, and its constraints on the resynthesized netlist, which CI
 # does not place

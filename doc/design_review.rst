@@ -253,8 +253,9 @@ script that covers it.
        write, but a second write 1 to 5 ``hclk`` cycles after the first ends
        up to 46 cycles after the first.
      - medium
-     - The interface gives 30 ``hclk`` cycles for a write made while
-       CLEAR_BUSY reads 0 and 60 after the first write of a sequence.
+     - The interface gives 40 ``hclk`` cycles for a write made while
+       CLEAR_BUSY reads 0, and 80 after the last write made while it reads
+       1, which adds one more clear.
      - Testbench: back-to-back CNT_CLEAR writes with CLEAR_BUSY timed
        against both bounds.
    * - R25

@@ -853,9 +853,9 @@ read that follows the write reads it as 1. It falls once the core has cleared
 the counters and a mirror refresh taken after the clear has reached the fabric.
 To read counters that count from the clear, poll STATUS until CLEAR_BUSY is 0.
 With ``clk`` and ``hclk`` at their specified frequencies and no reset in
-between, CLEAR_BUSY falls within 30 ``hclk`` cycles after a write made while it
-reads 0, and within 60 ``hclk`` cycles after the first write of a sequence of
-writes made while it reads 1.
+between, CLEAR_BUSY falls within 40 ``hclk`` cycles after a write made while it
+reads 0. A write made while it reads 1 adds one more clear, and CLEAR_BUSY then
+falls within 80 ``hclk`` cycles after the last such write.
 
 The clear takes effect in one core cycle, which is not visible at the ports.
 An event that reaches its counter in that cycle or later counts after the

@@ -154,6 +154,70 @@ watchdog after 200 us of simulated time.
        1, each of which must end with ``bist_fail`` and BIST_FAIL set, and
        the result kept over a fill and cleared by a core reset.
 
+Revision 2
+----------
+
+Revision 2 (release 1.1, the counter clear) is verified by the same testbench
+with the patch ``eco/bench.patch``, which ``make eco1`` applies to a copy under
+``build/eco1/src`` together with the RTL patch. The sign-off design check
+allows 12 runs, so a run may name several cases (``+test=ahb,clear_id``). Each
+case after the first starts from a new power-up with both resets, and each case
+can also run alone. The patch joins ``codec`` and ``same_tile`` into one run,
+so that the reset cases of revision 2 get a run of their own from a random start
+state. It also ends the configuration write on an idle bus cycle, because a
+write that ended on an ``hclk`` edge let the next command be sampled early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it checks
+   * - ``clear_id``
+     - ID reads 0x524D5702 and CLEAR_BUSY is 0 after start-up. COMMAND without
+       bit 1, and bit 1 written to ten other addresses, start no clear.
+       CNT_CLEAR alone and with every other bit sets CLEAR_BUSY in the next
+       read, starts no fill, and CLEAR_BUSY falls within 40 ``hclk`` cycles.
+   * - ``clear_traffic``
+     - Four clears under full-rate jobs inside a run of ignored aborts in every
+       cycle, with a poisoned return and an accepted abort aimed into the
+       clear. Events before the window are cleared, events after it count
+       exactly, and a clear with a fault pending keeps REPLAY and STICKY.
+   * - ``clear_repeat``
+     - A second CNT_CLEAR in every ``hclk`` cycle of a first clear, and four
+       writes back to back, with and without reads between. CLEAR_BUSY stays
+       set from the first write and falls within 80 ``hclk`` cycles of it.
+   * - ``clear_fill``
+     - COMMAND 3 starts a fill and a clear at once, a clear during a fill, and a
+       fill in the cycle after a clear.
+   * - ``clear_in_reset``
+     - CNT_CLEAR and COMMAND 3 while CORE_IN_RESET is set get ERROR and start
+       nothing, with writes in each of the first six ``hclk`` cycles after
+       ``rst_n`` falls and rises.
+   * - ``clear_resets``
+     - From a random start state, a core reset, a fabric reset and both, each
+       at its minimum length, starting in every ``hclk`` cycle from the write
+       until CLEAR_BUSY falls and at three ``clk`` offsets, each checked
+       against the outcome table. A new clear after a fabric reset acts in
+       full.
+   * - ``clear_first_access``
+     - After each reset that cuts a clear, CNT_CLEAR in the first ``hclk``
+       cycle after the reset ends and a job in the first cycle with
+       ``rmw_ready`` high, then exact counts.
+   * - ``clear_bist``
+     - BIST started before a clear and at four points during it. CLEAR_BUSY
+       falls within 40 ``hclk`` cycles while BIST runs, and BIST passes.
+
+The patched bench passes on the revision-2 RTL and fails on the frozen
+revision-1 RTL, at the ID read and in every clear case (run record "Counter
+clear ECO"). 22 of 29 hand-made mutants of the clear logic were caught by the
+new cases in the simulator. Of the 7 survivors, one is equivalent, three drop a
+core-side reset of a flag that clears itself in the next cycle, one changes the
+acknowledge synchronizer's reset value, which a fabric reset of minimum length
+hides, one needs a one-cycle acknowledge that the cases do not produce, and one
+clears a counter to 0 instead of loading the event of the clearing cycle, which
+looks at the ports like a clear one cycle later.
+
 Mutants
 -------
 
