@@ -10,9 +10,12 @@ level, and how to read its hand-off views. The block's behaviour at its ports
 is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
 design plan.
 
-Figures in this guide come from route-7, the layout of the whole sign-off run
-from a clean checkout of ``97daac2`` (run record "Whole sign-off from a clean
-checkout, route-7"), unless a section names another run.
+This guide is for release 1.1, revision 2 of the block (ID 0x524D5702), whose
+layout is eco1, the counter-clear ECO of route-7. The ECO changes no port, pin,
+outline, placement of route-7's cells, clock-tree cell or power-grid layer, so
+every placement, pin and grid figure of route-7 holds for it. Timing and clock
+figures come from eco1 with the parasitics as sign-off extracts them (run
+record "Counter clear ECO, eco1"), unless a section names another run.
 
 Placement in the slice
 ----------------------
@@ -135,7 +138,7 @@ relation between them. In scan shift both run at 100 MHz.
 
 The chip's clock tree must balance the block's insertion delay, measured to
 the flip-flop and SRAM clock pins with the routed wires. The table gives
-route-7's figures from the project's clock report, on the late (max) rising
+eco1's figures from the project's clock report, on the late (max) rising
 arrival with the constraints' 5% OCV, which is the arrival that the plan
 judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put
 on the ``clk`` port (16.2 ps at SS, 11.0 ps at TT and 8.6 ps at FF), while the
@@ -151,20 +154,24 @@ clock pin, which leads its flip-flops by design.
      - ``clk`` skew (ps)
      - ``hclk`` insertion (ps)
    * - SS, 0.63 V, 100 C
-     - 262.2
-     - 330.1
-     - 67.9
-     - 106.2
+     - 266.8
+     - 331.2
+     - 64.5
+     - 122.0
    * - TT
-     - 203.4
-     - 254.5
-     - 51.0
-     - 77.9
+     - 207.9
+     - 259.4
+     - 51.5
+     - 89.5
    * - FF
-     - 172.7
-     - 217.6
-     - 44.9
-     - 63.6
+     - 176.6
+     - 223.6
+     - 47.0
+     - 72.4
+
+The ECO's four ``hclk`` flip-flops hang on an existing leaf, some way from its
+driver, so ``hclk``'s latest sink is about 15 ps later than route-7's (106.9
+ps at SS with the same parasitics) and its skew 20.2 ps at SS instead of 5.2.
 
 The Liberty models carry this latency in their arcs, so a chip that times the
 block from its models needs no extra latency figure. The clock paths carry a
@@ -339,8 +346,9 @@ stays low while BIST runs.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views`` once
-``make gds`` has run. Each timing model is written in a session of its own
+``make views-eco1`` writes the hand-off views of release 1.1 into
+``build/eco1/views`` once ``make eco1`` has run (``make views`` writes route-7's
+into ``build/flow/views``). Each timing model is written in a session of its own
 with one corner loaded, because a session with several corners gives the fast
 model the slow clock-to-output, and without the port drivers, which the
 writer would otherwise count into every arc. The rule fails if a view is
@@ -391,11 +399,10 @@ those tables.
      - all
      - slow, typical, fast
      - Nothing. The kit has one set of extraction rules, so the three files
-       hold the same extraction. It is the flow's extraction, which
-       gives 6.5% more capacitance than the sign-off command's own. The
-       worst hold slacks agree within 0.1 ps, but single register paths
-       move by up to 10.8 ps at FF, on the optimistic side for hold (run
-       record "Parasitics of the views against sign-off's extraction").
+       hold the same extraction. It is OpenROAD's extraction of the final
+       DEF, set up as the sign-off command sets up its own, and equals
+       sign-off's files apart from the date line. The Liberty models and
+       the model check are made with it.
    * - ``mauve_rmw.gds``
      - all
      - all
@@ -465,43 +472,44 @@ pessimistic side. For the early clock to output, a figure below it is. The check
 missing file, arc or bit, on a bit whose optimistic difference is over 5 ps
 (which would hide a miss at the chip) and on one whose pessimistic difference
 is over 25 ps. A Liberty file with one arc scaled makes it fail, and that case
-is part of ``make checks-selftest``. The table gives mode ``func`` on route-7.
+is part of ``make checks-selftest``. The table gives mode ``func`` on eco1.
 Mode ``shift`` gave the same figures.
 
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 Port           Clock  Kind                    SS model  SS flat  SS bit diff  FF model  FF flat  FF bit diff
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
-``wr_data``    clk    setup                       6.77     6.88  -0.26 [436]    -50.51   -50.54   0.15 [412]
-``wr_data``    clk    hold                      234.05   234.05  -0.18 [365]    158.12   158.15  -0.15 [436]
-``rr_data``    clk    setup                      13.44    13.44  -0.10 [157]    -50.60   -50.63   0.05 [189]
-``rr_data``    clk    hold                      213.93   213.97   0.08 [178]    149.99   150.00  -0.08 [160]
-``da_abort``   clk    setup                     -95.75   -95.94         0.19    -79.96   -80.00         0.04
-``da_abort``   clk    hold                      210.32   210.47        -0.15    150.32   150.32         0.00
-``hsel``       hclk   setup                     273.29   273.16         0.13    129.25   129.15         0.10
-``hsel``       hclk   hold                      -84.86  -105.06        20.20    -32.96   -36.25         3.29
-``hwdata``     hclk   setup                     152.53   148.29     6.08 [2]     67.19    65.13     4.74 [2]
-``hwdata``     hclk   hold                        8.79     0.93   16.96 [22]     16.26    13.02    8.98 [25]
-``scan_in``    clk    setup                      54.03    53.88     0.18 [4]     -8.12    -8.28     0.16 [3]
-``scan_in``    clk    hold                      224.27   224.46    -0.20 [4]    158.35   158.38    -0.20 [3]
-``scan_in``    hclk   setup                      27.95    27.98   -0.03 [15]      2.30     2.26    0.04 [15]
-``scan_in``    hclk   hold                       34.30    34.28    0.02 [15]     29.20    29.24   -0.04 [15]
-``dw_data``    clk    clock to output, late     564.63   564.61   0.74 [143]    320.34   320.27   0.48 [286]
-``dw_data``    clk    clock to output, early    366.70   366.67   -0.54 [15]    223.19   223.28  -0.37 [473]
-``tu_state``   clk    clock to output, late     607.34   606.89     0.45 [1]    350.71   350.45     0.30 [0]
-``tu_state``   clk    clock to output, early    475.08   475.39    -0.47 [2]    285.68   285.83    -0.21 [1]
-``rmw_ready``  clk    clock to output, late     632.33   632.79        -0.46    376.46   376.36         0.10
-``rmw_ready``  clk    clock to output, early    533.38   533.67        -0.29    323.18   323.42        -0.24
-``hrdata``     hclk   clock to output, late     671.60   670.71    7.06 [17]    346.17   342.87    3.30 [17]
-``hrdata``     hclk   clock to output, early    233.75   234.00  -15.14 [22]    125.02   125.12   -8.11 [25]
-``scan_out``   clk    clock to output, late     800.77   800.09    0.86 [11]    466.08   465.43     0.78 [4]
-``scan_out``   clk    clock to output, early    488.62   488.84    -0.55 [9]    289.36   289.54   -0.30 [10]
-``scan_out``   hclk   clock to output, late     380.98   380.67    0.31 [15]    200.23   199.98    0.25 [15]
-``scan_out``   hclk   clock to output, early    328.34   328.42   -0.08 [15]    172.92   173.03   -0.11 [15]
+``wr_data``    clk    setup                       0.55     0.65  -0.23 [436]    -55.91   -55.93   0.12 [434]
+``wr_data``    clk    hold                      234.96   234.92  -0.21 [335]    160.40   160.42  -0.15 [372]
+``rr_data``    clk    setup                       6.38     6.38  -0.09 [157]    -56.14   -56.18   0.05 [189]
+``rr_data``    clk    hold                      216.68   216.74   0.08 [150]    152.76   152.77   -0.11 [14]
+``da_abort``   clk    setup                     -99.98  -100.14         0.16    -83.55   -83.64         0.09
+``da_abort``   clk    hold                      221.87   222.02        -0.15    160.04   160.10        -0.06
+``hsel``       hclk   setup                     269.47   269.40         0.07    127.23   127.19         0.04
+``hsel``       hclk   hold                      -67.21   -89.82        22.61    -24.91   -31.25         6.34
+``hwdata``     hclk   setup                     151.71   147.45     5.63 [2]     66.83    64.76     4.59 [2]
+``hwdata``     hclk   hold                       13.63    13.01   17.07 [20]     21.40    21.31    9.11 [22]
+``scan_in``    clk    setup                      45.10    45.04     0.20 [4]    -13.34   -13.55     0.21 [3]
+``scan_in``    clk    hold                      228.52   228.69    -0.21 [4]    159.91   159.94    -0.20 [3]
+``scan_in``    hclk   setup                      26.35    26.40        -0.05      3.14     3.10         0.04
+``scan_in``    hclk   hold                       35.10    35.14        -0.04     28.62    28.63        -0.01
+``dw_data``    clk    clock to output, late     565.50   565.48   0.74 [457]    323.30   323.22   0.52 [167]
+``dw_data``    clk    clock to output, early    368.51   368.48  -0.53 [448]    226.66   226.73  -0.31 [486]
+``tu_state``   clk    clock to output, late     600.04   599.94    -0.18 [2]    350.53   350.35     0.25 [2]
+``tu_state``   clk    clock to output, early    470.44   470.65    -0.49 [2]    285.93   286.18    -0.25 [0]
+``rmw_ready``  clk    clock to output, late     626.32   626.57        -0.25    376.34   376.38        -0.04
+``rmw_ready``  clk    clock to output, early    528.44   528.65        -0.21    323.29   323.59        -0.30
+``hrdata``     hclk   clock to output, late     694.59   693.19    7.44 [17]    355.36   351.91    3.45 [17]
+``hrdata``     hclk   clock to output, early    237.31   237.49  -14.99 [18]    127.04   127.19    -8.17 [0]
+``scan_out``   clk    clock to output, late     784.90   784.27     1.10 [1]    461.36   460.61     0.78 [9]
+``scan_out``   clk    clock to output, early    494.80   495.21   -0.59 [12]    295.58   295.74    -0.34 [7]
+``scan_out``   hclk   clock to output, late     375.96   375.58         0.38    198.25   198.08         0.17
+``scan_out``   hclk   clock to output, early    324.26   324.31        -0.05    171.30   171.38        -0.08
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 
-The largest difference is 20.20 ps, at the hold of ``hsel`` on ``hclk`` at
-SS. Both this row and the ``hwdata`` hold rows come from the model writer's
-delay calculator, which times two inputs of one gate that sit on the same net
+The largest difference is 22.61 ps, at the hold of ``hsel`` on ``hclk`` at
+SS, and the ``hwdata`` hold differs by up to 17.07 ps (bit 20). The trace that
+follows was made on route-7 with the flow's parasitics. Both rows come from the
+model writer's delay calculator, which times two inputs of one gate that sit on the same net
 as switching together, while the sign-off timer takes one input at a time.
 In ``hwdata`` bits 16 to 31 the gate in front of each capturing register (an
 AO32x1) has two inputs on the port's net, and its early fall is 15.3 ps faster
@@ -532,12 +540,13 @@ those that capture its outputs (each against the pin), the lead of the pin
 over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
 hold slack at FF into and out of the SRAM, and the hold cells on those paths.
 Arrivals are late (max) rising edges, as in the clock report, and the window
-is judged at SS. On route-7 every SRAM's lead lies in the window at FF (15.2
-to 23.6 ps). At SS five lie outside: ``u_jd_ram[1]`` (30.1 ps),
-``u_mb_ram[1]`` (32.0 ps), ``u_mb_ram[3]`` (32.9 ps), ``u_mb_ram[5]``
-(32.6 ps) and ``u_mb_ram[6]`` (35.2 ps). A lead over the window costs hold
+is judged at SS. On eco1 every SRAM's lead lies in the window at FF (12.9
+to 23.2 ps). At SS four lie outside: ``u_jd_ram[1]`` (30.9 ps),
+``u_mb_ram[1]`` (34.1 ps), ``u_mb_ram[5]`` (32.8 ps) and ``u_mb_ram[6]``
+(35.2 ps). The ECO does not touch the clock tree, so these are route-7's
+leads, read with sign-off's parasitics. A lead over the window costs hold
 margin out of the SRAM and setup margin into it, and every path still meets
-both. The worst hold slack at FF is +15.5 ps into an SRAM and +157.4 ps out of
+both. The worst hold slack at FF is +15.4 ps into an SRAM and +157.7 ps out of
 one, with 13 hold cells (0.76 µm²) on input paths and 14 (0.82 µm²) on output
 paths. The run records "SRAM clock arrival and hold, route-7" and "Clock
 arrival, one definition, route-7" have the tables and the cause of each lead.
