@@ -164,3 +164,27 @@ eco1-equiv: $(ECO1_DIR)/final/mauve_rmw.odb $(ECO1_DIR)/synth/mauve_rmw.v
 eco1-frozen-except: $(ECO1_DIR)/final/mauve_rmw.def
 	python3 scripts/eco/frozen_except.py --start $(FLOW)/final/mauve_rmw.def --final $< \
 	  --patch $(ECO1_DIR)/patch/patch.json --toml signoff/mauve_rmw_eco1.toml
+
+# The patched bench on the frozen RTL, where it must fail: at the ID read and in every clear case
+ECO1_FROZEN_BENCH := $(ECO1_DIR)/frozen_bench
+ECO1_FROZEN_RTL ?= rtl
+ECO1_FROZEN_DESIGN ?= design.json
+.PHONY: eco1-bench-frozen
+eco1-bench-frozen: $(ECO1_DIR)/design.json
+	@rm -rf $(ECO1_FROZEN_BENCH) && mkdir -p $(ECO1_FROZEN_BENCH)
+	@cp -r $(ECO1_SRC) $(ECO1_FROZEN_BENCH)/src && rm -rf $(ECO1_FROZEN_BENCH)/src/rtl && cp -r $(ECO1_FROZEN_RTL) $(ECO1_FROZEN_BENCH)/src/rtl
+	python3 scripts/eco/design_files.py $(ECO1_SRC)/design.json --rtl-from $(ECO1_FROZEN_DESIGN) \
+	  --relocate $(ECO1_FROZEN_BENCH)/src > $(ECO1_FROZEN_BENCH)/design.json
+	@sed -e 's#^eco = .*#eco = "$(ECO1_FROZEN_BENCH)"#' -e 's#^include = .*#include = "signoff/mauve_rmw.limits.toml"#' \
+	  signoff/mauve_rmw_eco1.toml > $(ECO1_FROZEN_BENCH)/frozen_bench.toml
+	@echo "eco1-bench-frozen: the revision-2 bench on the revision-1 RTL, which must fail"
+	@signoff run $(ECO1_FROZEN_BENCH)/frozen_bench.toml --only design,bench --out $(ECO1_FROZEN_BENCH)/out -j 6 \
+	  > $(ECO1_FROZEN_BENCH)/run.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|fail run" $(ECO1_FROZEN_BENCH)/run.log | cut -c1-160; \
+	if [ $$status -eq 0 ]; then echo "eco1-bench-frozen: FAIL the bench passed on the frozen RTL"; exit 1; fi; \
+	for case in clear_id clear_traffic clear_repeat clear_fill clear_in_reset clear_resets clear_first_access clear_bist; do \
+	  grep -q "fail run/test=.*$$case" $(ECO1_FROZEN_BENCH)/run.log \
+	    || { echo "eco1-bench-frozen: FAIL no failing run holds $$case"; exit 1; }; \
+	done; \
+	grep -q "fail run/test=ahb.*ID at 000 reads 524d5701" $(ECO1_FROZEN_BENCH)/run.log \
+	  || { echo "eco1-bench-frozen: FAIL the ID read did not fail"; exit 1; }; \
+	echo "eco1-bench-frozen: PASS the bench fails on the frozen RTL at the ID read and in every clear case"

@@ -187,8 +187,10 @@ The patched bench on both designs
 
 The patched bench was run by the sign-off bench check, in Verilator, on the patched RTL
 (``signoff run signoff/mauve_rmw_eco1.toml --only lock,design,bench``) and on the frozen RTL with the same
-bench (a scratch copy of ``build/eco1/src`` with ``rtl/`` and the file list of release 1.0.1, ``--only
-design,bench``).
+bench (``make eco1-bench-frozen``, which copies ``build/eco1/src`` with the frozen ``rtl/`` and file list and
+passes only if the bench fails at the ID read and in a run of every clear case). Given the patched RTL in
+place of the frozen one (``ECO1_FROZEN_RTL`` and ``ECO1_FROZEN_DESIGN``), that target fails with
+"eco1-bench-frozen: FAIL the bench passed on the frozen RTL", as it must.
 
 .. code-block:: text
 
