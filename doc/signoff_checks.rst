@@ -7,7 +7,7 @@ and skew of the core clock over flip-flops and macro clock pins, the clock arriv
 against the flip-flops that drive it, the slew limit on clock paths, the area of hold-fix cells, the
 SLVT share, utilization, scan shift and the state of the control outputs after reset. The scripts
 described here measure them on the final layout and netlist. ``make signoff`` runs all of them
-through ``make own-checks``.
+on both levels, through ``make own-checks`` on route-7 and ``make own-checks-eco1`` on the ECO.
 
 Each check prints its progress and ends with a line that contains ``PASS`` or ``FAIL`` and the
 figures that decided it, and it exits non-zero on a failure. A check that cannot run fails as well:
@@ -17,19 +17,22 @@ a cell without a timing view all end in ``FAIL``.
 Inputs
 ------
 
-The checks read what the flow writes. You can point them at other files with these make
-variables.
+The checks read what the flow writes. ``LEVEL`` (``mauve_rmw`` or ``mauve_rmw_eco1``) and
+``LAYOUT_DIR`` (``build/flow`` or ``build/eco1``) choose the layout, and the ``-eco1`` targets set
+both. The parasitics are those of the hand-off views, which ``scripts/views/write_spef.tcl``
+extracts from the final DEF as the sign-off command does. You can point the checks at other files
+with these make variables.
 
 ================== ============================================ ======================================
 Variable           Default                                      Used by
 ================== ============================================ ======================================
-CHECK_PLACED_DEF   ``build/flow/place/place.def``               utilization at placement
-CHECK_FINAL_DEF    ``build/flow/final/mauve_rmw.def``           clock, clock slew, hold area, SLVT
-CHECK_NETLIST      ``build/flow/final/mauve_rmw.v``             scan shift, reset
-CHECK_SPEF_SS      ``build/flow/final/mauve_rmw_slow.spef``     clock, clock slew (also _TT and _FF)
+CHECK_PLACED_DEF   ``build/flow/scan/scan.def``                 utilization as floorplanned, both levels
+CHECK_FINAL_DEF    ``LAYOUT_DIR/final/mauve_rmw.def``           clock, clock slew, hold area, SLVT
+CHECK_NETLIST      ``LAYOUT_DIR/final/mauve_rmw.v``             scan shift, reset
+CHECK_SPEF_SS      ``LAYOUT_DIR/views/mauve_rmw_slow.spef``     clock, clock slew (also _TT and _FF)
 CHECK_SDC_func     ``constraints/mauve_rmw_func.sdc``           clock, clock slew (also CHECK_SDC_shift)
 CHECK_RTL          the design's RTL files and ``macros/*.sv``   reset
-CHECK_DIR          ``build/checks/run``                         reports, models and logs
+CHECK_DIR          ``build/checks/LEVEL``                       reports, models and logs
 SIM                set in ``tools/tools.mk``                    reset
 ================== ============================================ ======================================
 
@@ -208,6 +211,7 @@ derived from the real one and passes only when each of them fails for the expect
 Check             Bad input
 ================= =====================================================================
 check-clock       limits of 1 ps, and a missing SPEF
+write-spef        a DEF that does not exist
 check-clock-slew  a copy of the SDC with a 1 ps clock-path limit
 check-macro-clock a 1,000 ps hold limit (``MACRO_HOLD_MIN_PS``)
 check-models      a copy of a timing model with one arc scaled
