@@ -6,7 +6,9 @@ the MAUVE-RMW interface (Counter clear, Revisions). The RTL of release 1.0.1 is 
 functional ECO on route-7's routed database, made by ``make eco1`` from the patches in ``eco/``. Figures
 below come from the ECO built from commit ``4ea668d`` with the patches of ``27d07d8``, unless a row names
 another run. ``make eco1`` from an empty ``build/eco1`` gave the same final DEF, netlist and SPEF byte for
-byte.
+byte, and so did the clean-checkout ``make signoff`` of ``4153cab``, whose sign-off of this level gave
+``SIGNOFF PASS mauve_rmw_eco1: 29 passed`` with every goal met (run record "Whole sign-off of both levels
+from a clean checkout, release 1.1").
 
 The patch
 ---------

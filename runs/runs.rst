@@ -128,6 +128,29 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router), 0 (sign-off)
      - 16,375
      - signoff_route7.rst
+   * - route-7, clean checkout of 6770837
+     - GDS, views, whole sign-off (PASS)
+     - +35.3 (sign-off +40.5)
+     - 0
+     - +10.1 (sign-off +10.0)
+     - none
+     - 0 (router), 0 (sign-off)
+     - 16,375
+     - signoff_eco1.rst
+   * - eco1, counter-clear ECO of route-7
+     - GDS, views, whole sign-off (PASS)
+     - +3.7 (sign-off +23.3)
+     - 0
+     - +7.1 (sign-off +6.0)
+     - none
+     - 0 (router), 0 (sign-off)
+     - 16,397
+     - eco1.rst, signoff_eco1.rst
+
+Release 1.1 adds the ECO level eco1 (eco1.rst). A whole sign-off of route-7 from a clean checkout of
+``6770837`` (release 1.0.1's scripts) passed again, with the final DEF and netlist of 1.0.1 byte for
+byte, and ``make signoff`` from a clean checkout of the 1.1 sources built and judged both levels
+(signoff_eco1.rst).
 
 Release 1.0.1 has no new layout. Its scripts changed the flow's own clock arrival report, which the
 clock-tree and finish stages write, so those stages and routing ran again from route-7's placement: the

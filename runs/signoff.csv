@@ -14,3 +14,18 @@ mauve_rmw,setup_slack_ns,0.040507
 mauve_rmw,synth_cells,83000
 mauve_rmw,timed_endpoints,96496
 mauve_rmw,wire_length_um,1.64392e+06
+mauve_rmw_eco1,bench_cycles_per_tile,4
+mauve_rmw_eco1,bench_latency_cycles,16
+mauve_rmw_eco1,cell_area_um2,16396.9
+mauve_rmw_eco1,core_area_um2,73726.8
+mauve_rmw_eco1,die_area_um2,76116.6
+mauve_rmw_eco1,excepted_endpoints,764
+mauve_rmw_eco1,exceptions,8
+mauve_rmw_eco1,hold_slack_ns,0.005971
+mauve_rmw_eco1,max_delays_ns,10.909
+mauve_rmw_eco1,period_ns,0.909
+mauve_rmw_eco1,power_mw,153.962
+mauve_rmw_eco1,setup_slack_ns,0.023306
+mauve_rmw_eco1,synth_cells,83978
+mauve_rmw_eco1,timed_endpoints,96532
+mauve_rmw_eco1,wire_length_um,1.64955e+06

@@ -11,53 +11,76 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 
 Routed layout of route-7: the SRAMs (green) in a north and a south row, the datapath band of standard
 cells (grey) running west to east between them, the pin markers on the west, east and south edges with
-the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to M7).
+the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to M7). Release 1.1 changes about 700 cells of it
+in the south-east, which `runs/eco1_layout.png` shows with the ECO's rerouted nets.
 
-**Release 1.0.1, signed off.** The layout, the bench and the sign-off configuration are those of
-release 1.0, so its verdict stands: one `make signoff SIGNOFF_ARGS="--record -j 8"` from a clean
-checkout of commit `97daac2` gave `SIGNOFF PASS` (28 checks passed, the rest not applicable) and own
-checks PASS (`runs/signoff_route7.rst`). A rebuild of the clock-tree, routing, ECO and finish stages
-with the 1.0.1 scripts gave the same final DEF, netlist and SPEF, and `make own-checks` passed on it
-with the 1.0.1 scripts. The sign-off command's slack and electrical checks on it passed, with setup
-and hold reports identical to route-7's whole run; its clocks check was stopped unfinished there
-(`runs/runs.rst`). `signoff/pending` is empty. Release
-1.0.1 changes the hand-off abstract, the model check and the clock reports, and traces the figures
-that 1.0 left open.
+**Release 1.1.** The released design is revision 2 (ID 0x524D5702), the counter-clear ECO of route-7:
+COMMAND bit 1 CNT_CLEAR clears the four event counters without a core reset, and STATUS bit 7
+CLEAR_BUSY says when the counters read from the clear (`doc/interface.rst`, Counter clear). The RTL of
+1.0.1 stays frozen, and the change is a scripted ECO on route-7's routed database (`make eco1`), with
+its RTL, bench and model changes as patches in `eco/`. One `make signoff SIGNOFF_ARGS="--record"` from a clean checkout of commit `4153cab` rebuilt both levels and gave `SIGNOFF PASS` for `mauve_rmw` (route-7, 28 checks passed) and for `mauve_rmw_eco1` (the ECO, 29 passed, frozen included), and own checks PASS on both layouts, in 3 h 3 min (`runs/signoff_eco1.rst`). The rebuilt route-7 has the final DEF and netlist of 1.0.1 byte for byte. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from route-7, the layout of `97daac2`, measured by that whole sign-off run and by the
-project's own checks (`make own-checks`) in it. The clock, SRAM lead, model and abstract rows were
-measured again by `make own-checks` and `make check-models` with the scripts of commit `6b535da`, on
-route-7 rebuilt from its placement with those scripts (the same DEF, netlist and SPEF). Timing is at SS 0.63 V 100 C with 5% OCV for setup and
-at FF for hold. See `runs/runs.rst` for every run.
+Figures come from the ECO level `mauve_rmw_eco1`, the layout that `make eco1` builds from route-7, as
+measured by that whole sign-off run (`mauve_rmw_eco1`, commit `4153cab`) and by the project's own checks in it. Timing is at SS 0.63 V 100 C with 5% OCV for
+setup and at FF for hold. The own checks read the parasitics as sign-off extracts them. See
+`runs/runs.rst` for every run and `runs/eco1.rst` for the ECO.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | setup slack +40.5 ps at SS | route-7, sign-off slack (36 of 36) |
-| Hold, both corners | met | +10.0 ps at FF, both modes | route-7, sign-off slack |
+| Core clock | 1.1 GHz (0.909 ns) | setup slack +23.3 ps at SS (counter carry path of the ECO) | eco1, sign-off slack |
+| Hold, both corners | met | +6.0 ps at FF, both modes (`hresetn` into the new acknowledge synchronizer) | eco1, sign-off slack |
 | Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload` |
 | Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload` |
-| Core clock insertion delay | at most 350 ps | 330.1 ps at SS, 217.6 ps at FF (latest sink, late arrival, with 16.2 ps at SS of the port driver that the constraints assume) | route-7, own clock report |
-| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 67.9 ps at SS, 44.9 ps at FF (late arrival) | route-7, own clock report |
-| Clock-path transition | 80 ps (derived in the plan) | 65.5 ps at SS, both modes | route-7, own clock-slew check |
-| SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 18.6 to 35.2 ps at SS, five over (`u_jd_ram[1]` 30.1, `u_mb_ram[1]` 32.0, `[3]` 32.9, `[5]` 32.6, `[6]` 35.2); 15.2 to 23.6 ps at FF | route-7, `make macro-report` |
-| Hold buffers | at most 10% of cell area | 3.08% | route-7, own check |
-| SLVT cells | at most 25% | 2.43% | route-7, own check |
-| Utilization, as floorplanned | 48% | 48.05% | route-7, own check |
-| Outline | 4:3 rectangle, frozen | 318.546 x 238.950 um (76,117 um2) | sign-off goals |
-| Static IR drop | 3% per rail | 2.52% VDD, 2.38% VSS (estimate), checkerboard bump map | route-7, sign-off ir |
-| Power in the workload | | 153.9 mW at TT (estimate) | route-7, sign-off power |
-| Cells | plan 50,000, ceiling 100,000 logic cells | 83,017 after synthesis (22,033 registers) | sign-off size |
-| Routing | M1 to M7 signals | 0 router violations | route-7, sign-off routing |
-| LVS, DRC | no class beyond a stock block's | passed | route-7, sign-off lvs and drc |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | route-7, sign-off mutants |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | route-7, sign-off coverage |
-| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 20.2 ps, pessimistic (`hsel` hold at SS); every bit within both bounds | route-7, `make check-models` |
-| Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins reached by a test top, no wire in an obstruction | route-7, `make views`, `make check-abstract-access` |
+| Core clock insertion delay | at most 350 ps | 331.2 ps at SS, 223.6 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | eco1, own clock report |
+| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 64.5 ps at SS, 47.0 ps at FF | eco1, own clock report |
+| Clock-path transition | 80 ps (derived in the plan) | 68.5 ps at SS, both modes | eco1, own clock-slew check |
+| SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 18.6 to 35.2 ps at SS, four over (`u_jd_ram[1]` 30.9, `u_mb_ram[1]` 34.1, `[5]` 32.8, `[6]` 35.2); 12.9 to 23.2 ps at FF; hold into every SRAM +15.4 ps or more at FF | eco1, `make macro-report` |
+| Hold buffers | at most 10% of cell area | 3.07% | eco1, own check |
+| SLVT cells | at most 25% | 2.43% | eco1, own check |
+| Utilization, as floorplanned | 48% | 48.05% (route-7's floorplan, which the ECO keeps) | own check |
+| Outline | 4:3 rectangle, frozen | 318.546 x 238.950 um (76,117 um2) | sign-off goals and frozen |
+| ECO: cells added, removed, moved | at most 800, 520, 15 (derived from the patch) | 705, 457, 1 | eco1, sign-off frozen |
+| ECO: nets rerouted | at most 1,800 (derived from the patch) | 1,623 | eco1, sign-off frozen |
+| Static IR drop | 3% per rail | 2.52% VDD, 2.38% VSS (estimate), checkerboard bump map | eco1, sign-off ir |
+| Power in the workload | | 154.0 mW at TT (estimate) | eco1, sign-off power |
+| Cells | plan 50,000, ceiling 100,000 logic cells | 83,978 after synthesis of the patched RTL | sign-off size |
+| Routing | M1 to M7 signals | 0 router violations, M8 and M9 unchanged | eco1, sign-off routing and frozen |
+| LVS, DRC | no class beyond a stock block's | passed | eco1, sign-off lvs and drc |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | eco1, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | eco1, sign-off coverage |
+| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 22.6 ps, pessimistic (`hsel` hold at SS) | eco1, `make check-models-eco1` |
+| Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | eco1, `make views-eco1`, `make check-abstract-access-eco1` |
 
 Power, IR drop and every SRAM path rest on the fakeram Liberty views, which hold one typical corner,
 so those figures are estimates.
+
+## Release notes, 1.1
+
+- Revision 2 of the interface: CNT_CLEAR, CLEAR_BUSY and ID 0x524D5702, with the outcome wherever the
+  clear meets an event, another command, a reset or BIST. A review of the change and its ECO plan found
+  seven faults, each fixed in the specification, the plan or the patch before layout (R22 to R28 in
+  `doc/design_review.rst`).
+- The ECO: `make eco1` applies `eco/*.patch` to a copy of the sources, synthesizes it with the frozen
+  script, finds the 131 changed endpoints against the frozen netlist, copies their cones (695 gates, 9
+  flip-flops) into route-7's routed database, removes 457 dead gates, places the new cells with every
+  other cell locked, joins the new flip-flops to ungated clock leaves and to scan chains of their own
+  clock, routes the changed nets and repairs the touched paths. Chains 9, 10 and 15 grow to 1,456, 1,453
+  and 257 flip-flops (`runs/eco1.rst`).
+- Its own sign-off level, `signoff/mauve_rmw_eco1.toml`, with the same locked limits, a frozen table
+  against route-7 and the ECO's targets as goals. `make signoff` builds and signs off both levels, and
+  CI runs the ECO level's design, bench and early checks.
+- The patched bench adds eight cases; it fails on the frozen RTL at the ID read and in every clear case,
+  and passes on the patched RTL (`doc/verification.rst`, Revision 2).
+- The hand-off views' SPEF is sign-off's own extraction (OpenROAD from the final DEF), and the Liberty
+  models, the model check and every own timing check read it. On route-7 this moves the clock figures
+  by up to 4 ps (`runs/eco1.rst`).
+- `make` still rebuilds route-7: a clean build gave the final DEF and netlist of 1.0.1 byte for byte.
+
+Items of 1.0.1 closed in 1.1:
+
+- The views and the own checks use sign-off's parasitics.
 
 ## Release notes, 1.0.1
 
@@ -101,30 +124,31 @@ Items of 1.0 closed in 1.0.1:
 
 ## Open items
 
-- Five SRAM clock pins lead their flip-flops by more than the plan's 30 ps at SS: `u_jd_ram[1]`
-  30.1 ps, `u_mb_ram[1]` 32.0, `u_mb_ram[3]` 32.9, `u_mb_ram[5]` 32.6 and `u_mb_ram[6]` 35.2 ps. The
-  window is the plan's, not a specification target, and hold into them is +46.5 ps or more at FF. The
-  clock-tree stage trims these chains on the midpoint of its placement estimates; the next layout
-  trims on the late arrival at SS toward 15 ps and allows for the routed branches coming out up to
-  11 ps faster (`runs/clock_arrival.rst`).
-- Six mutants survive. The bench may not reach inside the design (the sign-off design check rejects
-  it), so the retry count and the forwarding-read slots, which leave no trace at the ports, cannot be
-  checked directly; `doc/verification.rst` gives each survivor's reason.
-- The timing models are pessimistic against flat timing by up to 20.2 ps on AHB-Lite hold arcs and
-  15.1 ps on the `hrdata` early outputs. The `hsel` and `hrdata` paths were not traced cell by cell.
+- Five SRAM clock pins of route-7 led their flip-flops by more than the plan's 30 ps at SS with the
+  flow's parasitics; with sign-off's parasitics four do on eco1: `u_jd_ram[1]` 30.9 ps, `u_mb_ram[1]` 34.1, `u_mb_ram[5]` 32.8 and `u_mb_ram[6]` 35.2 ps. The window is the plan's, not a
+  specification target, and hold into every SRAM is met at FF. The fix is a new clock tree trimmed on
+  the late arrival at SS (`runs/clock_arrival.rst`), which an ECO that freezes the tree cannot give, so
+  these leads wait for the next layout.
+- Six mutants of the frozen RTL survive (`doc/verification.rst`), and seven hand-made mutants of the
+  clear logic survive the new cases, one of them a counter cleared to 0 instead of loading the event
+  of the clearing cycle, which looks at the ports like a clear one cycle later.
+- The ECO copies each changed endpoint's whole cone, so it removes and adds about 450 cells that a finer
+  patch, reusing equal nets inside the cones, would keep. The patch finder compares endpoints by random
+  simulation; the equivalence proof of the whole netlist stands behind it.
+- The ECO leaves thin margins: setup +23.3 ps on the counter carry path and hold +6.0 ps from
+  `hresetn` into the new acknowledge synchronizer, both met at sign-off.
+- On the simulator, the frozen bench's runs `resets`, `protocol` and `abort +seed=2` fail through a
+  race in the bench's configuration task, which can let the next command be sampled early. The sign-off
+  bench runs in Verilator and passes; the revision-2 bench patch fixes the race.
+- The timing models are pessimistic against flat timing by up to 22.6 ps on the `hsel` hold arc and
+  15.0 ps on the `hrdata` early outputs. The `hsel` and `hrdata` paths were not traced cell by cell.
 - Flat timing takes every gate one input at a time. If two inputs on one net switch together, about
-  7,200 endpoints lose up to 18 ps of hold at FF; the worst hold slack stays +10.0 ps and the lowest
-  of those endpoints keeps +23.6 ps (`runs/joint_switching.rst`). This was not checked against a
-  circuit simulation.
+  7,200 endpoints of route-7 lose up to 18 ps of hold at FF (`runs/joint_switching.rst`). This was not
+  measured on the ECO and not checked against a circuit simulation.
 - No router at hand refuses a pin under an obstruction, so the test top's wires are checked against
   the obstructions by the project's own script.
-- The SPEF views, and the own checks, use the flow's extraction, while the sign-off command extracts
-  its own. On route-7 the worst hold slacks of the two agree within 0.1 ps at FF, but only about half
-  of the register endpoints agree within 1 ps, and single paths move by up to 10.8 ps. The cause is
-  the capacitance model (the flow's gives 6.5% more in total); the next release writes the views'
-  parasitics as sign-off extracts them (`runs/spef_extraction.rst`).
-- The insertion delay counts from the driver that the constraints assume at the `clk` port (16.2 ps
-  at SS), which the timing models leave out.
+- The insertion delay counts from the driver that the constraints assume at the `clk` port, which the
+  timing models leave out.
 - ASAP7 here has no LVS deck and no antenna rules; the SRAMs are black boxes without layout.
 
 RTL freeze is declared at commit `bb2ea1a`: the RTL, the outline (318.546 x 238.950 um, 48.0% by the
@@ -141,14 +165,17 @@ the project's own sign-off checks.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (about 14 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
+| `make test` | what CI runs (about 20 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets; and for the ECO level the patched sources' synthesis, lock, design and bench, and its early check |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, placement |
 | `make gds views` | clock tree, routing, ECO rounds, finish, GDS and the hand-off views of both modes (LEF, Liberty per mode and corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make macro-report check-models` | the SRAM clock arrival and hold report beside the views, and the timing models against flat timing |
 | `make check-abstract-access` | a test top routed to every pin of the abstract, its wires checked against the obstructions |
 | `make checks-selftest` | each own check run once on a bad input, where it must fail |
 | `make route-picture` | the layout picture above |
-| `make signoff` | every stage to GDS, then `signoff run signoff/mauve_rmw.toml` (options in `SIGNOFF_ARGS`), then the own checks |
+| `make eco1` | the counter-clear ECO of route-7 in `build/eco1`: patched sources, synthesis, patch, edit, route, repair, fill, GDS and its records; `make eco1-equiv` proves it against its synthesis |
+| `make eco1-bench-frozen` | the revision-2 bench on the frozen RTL, which must fail at the ID read and in every clear case |
+| `make views-eco1 check-models-eco1 own-checks-eco1` | the hand-off views, model check and own checks of the ECO level |
+| `make signoff` | both levels to GDS with their views, then `signoff run` on `signoff/mauve_rmw.toml` and `signoff/mauve_rmw_eco1.toml` side by side (options in `SIGNOFF_ARGS`), with the model checks and own checks of both layouts beside them |
 | `make own-checks` | clock insertion and skew, clock slew, hold-buffer area, SLVT share, utilization, scan shift, the four-state reset run, the SRAM clock report and the abstract's pin access |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the rumur package) |
 
@@ -157,6 +184,6 @@ simulation and equivalence run on the tools named in `tools/README.rst`, which a
 and which step each runs. OpenROAD draws the pictures and KLayout merges the GDS. `.ci/run` installs
 what CI needs from Debian's packages.
 
-Layout: `constraints/` (one SDC per mode, shared clock and port files), `flow/` (stage scripts and
+Layout: `eco/` (the ECO's RTL, bench and model patches), `constraints/` (one SDC per mode, shared clock and port files), `flow/` (stage scripts and
 settings), `rtl/`, `macros/` (behavioural SRAM and clock-gate models for simulation), `tb/`, `model/`
 (reference model and Murphi models), `tests/`, `scripts/`, `signoff/`, `runs/`.
