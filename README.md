@@ -12,7 +12,7 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 Routed layout of route-7: the SRAMs (green) in a north and a south row, the datapath band of standard
 cells (grey) running west to east between them, the pin markers on the west, east and south edges with
 the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to M7). Release 1.1 changes about 700 cells of it
-in the south-east, which `runs/eco1_layout.png` shows with the ECO's rerouted nets.
+in the south, east of the middle, which `runs/eco1_layout.png` shows with the ECO's rerouted nets.
 
 **Release 1.1.** The released design is revision 2 (ID 0x524D5702), the counter-clear ECO of route-7:
 COMMAND bit 1 CNT_CLEAR clears the four event counters without a core reset, and STATUS bit 7
