@@ -165,7 +165,7 @@ the project's own sign-off checks.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (about 20 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets; and for the ECO level the patched sources' synthesis, lock, design and bench, and its early check |
+| `make test` | what CI runs (about 25 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets; and for the ECO level the patched sources' synthesis, lock, design and bench, and its early check |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, placement |
 | `make gds views` | clock tree, routing, ECO rounds, finish, GDS and the hand-off views of both modes (LEF, Liberty per mode and corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make macro-report check-models` | the SRAM clock arrival and hold report beside the views, and the timing models against flat timing |
