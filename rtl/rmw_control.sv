@@ -50,6 +50,8 @@ module rmw_control (
   logic         config_taken;
   logic         config_valid_seen;
   logic         fill_command;
+  logic         clear_command;
+  logic         clear_outstanding;
   logic         tag_valid;
   logic         fill_outstanding;
   logic [138:0] mirror;
@@ -71,6 +73,7 @@ module rmw_control (
   logic         fill_active;
   logic [138:0] snapshot;
   logic         snapshot_taken;
+  logic         clear_counters;
   logic         ready_q;
 
   // AHB-Lite port and registers
@@ -105,6 +108,8 @@ module rmw_control (
     .config_taken     (config_taken),
     .config_missing   (~config_valid_seen),
     .fill_command     (fill_command),
+    .clear_command    (clear_command),
+    .clear_outstanding (clear_outstanding),
     .ready_seen       (ready_seen),
     .tag_valid        (tag_valid),
     .fill_outstanding (fill_outstanding),
@@ -212,7 +217,20 @@ module rmw_control (
     .stat_fault_pending (stat_fault_pending),
     .stat_replay_state  (stat_replay_state),
     .taken              (snapshot_taken),
+    .clear              (clear_counters),
     .snapshot           (snapshot)
+  );
+
+  // Counter clear to the core
+  rmw_clear_control u_clear_control (
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .clear_command     (clear_command),
+    .clear_outstanding (clear_outstanding),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .snapshot_taken    (snapshot_taken),
+    .clear_counters    (clear_counters)
   );
 
   rmw_handshake #(

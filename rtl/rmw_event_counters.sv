@@ -12,6 +12,7 @@ module rmw_event_counters (
   input  logic         stat_fault_pending,
   input  logic [1:0]   stat_replay_state,
   input  logic         taken,
+  input  logic         clear,
   output logic [138:0] snapshot
 );
 
@@ -41,11 +42,13 @@ module rmw_event_counters (
     end
   end
 
-  // Count with saturation
+  // Count with saturation. An event in the clearing cycle counts after the clear.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
       if (!rst_n) begin
         count[index] <= 32'd0;
+      end else if (clear) begin
+        count[index] <= {31'd0, event_q[index]};
       end else if (event_q[index] && (count[index] != 32'hFFFF_FFFF)) begin
         count[index] <= count[index] + 32'd1;
       end

@@ -14,6 +14,8 @@ module rmw_registers (
   input  logic         config_taken,
   input  logic         config_missing,
   output logic         fill_command,
+  output logic         clear_command,
+  input  logic         clear_outstanding,
   input  logic         ready_seen,
   input  logic         tag_valid,
   input  logic         fill_outstanding,
@@ -26,7 +28,7 @@ module rmw_registers (
   output logic         mirror_valid
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h524D_5701;
+  localparam logic [31:0] ID_VALUE = 32'h524D_5702;
   localparam logic [3:0] RETRY_LIMIT_RESET = 4'd3;
 
   logic [31:0] clear_color_q;
@@ -46,6 +48,7 @@ module rmw_registers (
   assign write_retry_limit = write_strobe && (access_index == 10'd2);
   assign write_sticky = write_strobe && (access_index == 10'd5);
   assign fill_command = write_strobe && (access_index == 10'd3) && hwdata[0];
+  assign clear_command = write_strobe && (access_index == 10'd3) && hwdata[1];
 
   // Configuration
   always_ff @(posedge hclk) begin
@@ -100,7 +103,7 @@ module rmw_registers (
   end
 
   // Read
-  assign status = {25'd0, bist_fail_seen, bist_done_seen, bist_busy_seen, core_in_reset,
+  assign status = {24'd0, clear_outstanding, bist_fail_seen, bist_done_seen, bist_busy_seen, core_in_reset,
                    fill_outstanding, tag_valid, ready_seen};
   assign replay = {14'd0, mirror[136:135], 7'd0, mirror[134], 2'd0, mirror[133:128]};
 
