@@ -16,6 +16,10 @@ RR_MAX_AGE = 16
 WINDOW = 32
 TAG_TILES = 8192
 
+ID_VALUE = 0x524D5702
+COMMAND_TAG_FILL = 0x1
+COMMAND_CNT_CLEAR = 0x2
+
 STATE_CLEAR = 0
 STATE_UNCOMPRESSED = 5
 WIDTHS = (0, 2, 4, 8)
@@ -306,6 +310,27 @@ class RmwModel:
 
     def fill(self):
         self.tags.fill()
+
+    def command(self, value, core_in_reset=False):
+        """COMMAND write. Returns False for the ERROR response during a core reset, which drops both bits."""
+        if core_in_reset:
+            return False
+        if value & COMMAND_TAG_FILL:
+            self.fill()
+        if value & COMMAND_CNT_CLEAR:
+            self.clear_counters()
+        return True
+
+    def clear_counters(self):
+        """CNT_CLEAR. STICKY keeps its bits. An event in the clearing cycle is applied after this call, so it counts."""
+        self.counters.poison = 0
+        self.counters.abort = 0
+        self.counters.replay = 0
+        self.counters.protocol = 0
+
+    def core_reset(self):
+        """The counters restart from zero. The tag store and STICKY keep their contents."""
+        self.clear_counters()
 
     def stored_line(self, tile):
         return self.array.get(tile, 0)

@@ -269,6 +269,76 @@ def test_abort_resends_identical_lines():
     assert model.counters.protocol == 1
 
 
+# Counter clear
+
+def counted_model():
+    """A model with every counter above zero and both STICKY bits set."""
+    model = m.RmwModel(retry_limit=0)
+    model.job(5, 0, *full_write(constant_tile(0x01020304)))
+    model.job(5, 1, *NO_WRITE, returns=(True,))
+    model.job(6, 2, *full_write(constant_tile(0x05060708)))
+    model.abort(2, [2])
+    model.abort(9, [2])
+    return model
+
+
+def test_counter_clear_keeps_sticky():
+    model = counted_model()
+    counters = model.counters
+    assert (counters.poison, counters.abort, counters.replay, counters.protocol) == (1, 1, 2, 1)
+    assert model.command(m.COMMAND_CNT_CLEAR)
+    assert (counters.poison, counters.abort, counters.replay, counters.protocol) == (0, 0, 0, 0)
+    assert counters.poison_limit and counters.protocol_error
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+
+
+def test_event_in_clearing_cycle_counts_after_it():
+    model = counted_model()
+    model.clear_counters()
+    model.abort(9, [2])
+    assert model.counters.protocol == 1
+    assert model.counters.abort == 0
+
+
+def test_saturated_counter_clears():
+    model = m.RmwModel()
+    model.counters.protocol = 0xFFFFFFFF
+    model._protocol()
+    assert model.counters.protocol == 0xFFFFFFFF
+    model.clear_counters()
+    model._protocol()
+    assert model.counters.protocol == 1
+
+
+def test_clear_and_fill_in_one_write():
+    model = counted_model()
+    assert model.command(m.COMMAND_TAG_FILL | m.COMMAND_CNT_CLEAR)
+    assert model.counters.replay == 0
+    assert model.tags.read(5) == m.STATE_CLEAR
+    assert model.tags.read(6) == m.STATE_CLEAR
+
+
+def test_command_in_core_reset_is_dropped():
+    model = counted_model()
+    assert not model.command(m.COMMAND_TAG_FILL | m.COMMAND_CNT_CLEAR, core_in_reset=True)
+    assert model.counters.poison == 1
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+    model.core_reset()
+    assert model.counters.poison == 0
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+
+
+def test_other_command_bits_clear_nothing():
+    model = counted_model()
+    assert model.command(0xFFFFFFFC)
+    assert model.counters.replay == 2
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+
+
+def test_revision_2_id():
+    assert m.ID_VALUE == 0x524D5702
+
+
 def test_forwarding_window():
     assert m.forwards(100, None, True)
     assert m.forwards(100, 76, False)

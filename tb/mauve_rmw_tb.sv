@@ -16,7 +16,7 @@ module mauve_rmw_tb;
   localparam bit [11:0] REG_CNT_ABORT = 12'h024;
   localparam bit [11:0] REG_CNT_REPLAY = 12'h028;
   localparam bit [11:0] REG_CNT_PROTOCOL = 12'h02C;
-  localparam bit [31:0] ID_VALUE = 32'h524D5701;
+  localparam bit [31:0] ID_VALUE = 32'h524D5702;
 
   // STATUS bits
   localparam int ST_READY = 0;
@@ -26,6 +26,7 @@ module mauve_rmw_tb;
   localparam int ST_BIST_BUSY = 4;
   localparam int ST_BIST_DONE = 5;
   localparam int ST_BIST_FAIL = 6;
+  localparam int ST_CLEAR_BUSY = 7;
 
   // timing allowances
   localparam int READY_AFTER_RESET = 400;
@@ -267,8 +268,10 @@ module mauve_rmw_tb;
     $finish;
   endtask
 
+  string case_name = "workload";
+
   function automatic void note(string text);
-    $display("[%0d] %s: %s", env.cycle, test_name, text);
+    $display("[%0d] %s: %s", env.cycle, case_name, text);
   endfunction
 
   //--------------------------------------------------------------------------
@@ -463,7 +466,7 @@ module mauve_rmw_tb;
   task automatic configure(bit [31:0] color, int limit);
     u_ahb.write(REG_CLEAR_COLOR, color);
     u_ahb.write(REG_RETRY_LIMIT, limit);
-    hcycles(CONFIG_HCLK + 4);
+    u_ahb.idle(CONFIG_HCLK + 4);
     env.clear_color = color;
     env.retry_limit = limit;
   endtask
@@ -532,9 +535,13 @@ module mauve_rmw_tb;
     bit [31:0] value;
     hcycles(MIRROR_HCLK + 8);
     read_counter(REG_CNT_POISON, value);
-    env.check(value == env.cnt_poison, $sformatf("%s: CNT_POISON %0d, expected %0d", what, value, env.cnt_poison));
+    env.check(value >= env.cnt_poison && value <= env.cnt_poison + env.poison_extra,
+              $sformatf("%s: CNT_POISON %0d, expected %0d to %0d", what, value, env.cnt_poison,
+                        env.cnt_poison + env.poison_extra));
     read_counter(REG_CNT_ABORT, value);
-    env.check(value == env.cnt_abort, $sformatf("%s: CNT_ABORT %0d, expected %0d", what, value, env.cnt_abort));
+    env.check(value >= env.cnt_abort && value <= env.cnt_abort + env.abort_extra,
+              $sformatf("%s: CNT_ABORT %0d, expected %0d to %0d", what, value, env.cnt_abort,
+                        env.cnt_abort + env.abort_extra));
     read_counter(REG_CNT_REPLAY, value);
     if (check_replay)
       env.check(value >= env.replay_min && value <= env.replay_max,
@@ -1960,7 +1967,1122 @@ module mauve_rmw_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // counter clear: CNT_CLEAR and CLEAR_BUSY next to events, commands, resets and BIST
+
+  localparam bit [31:0] CNT_CLEAR = 32'h2;
+  localparam int CLEAR_HCLK = 40;
+  localparam int CLEAR_REPEAT_HCLK = 80;
+  localparam int CLEAR_AFTER_RESET_HCLK = 88;
+  localparam int CROSSING_HCLK = 4;
+  localparam int EVENT_MARGIN = 8;
+
+  // ignored aborts, one in every cycle while abort_noise is set, and one accepted abort aimed at a cycle
+  bit abort_noise = 0;
+  longint aim_abort_cycle = -1;
+
+  function automatic rmw_job newest_sent(longint u);
+    for (int i = env.order.size() - 1; i >= env.retired && i >= 0; i--) begin
+      rmw_job job;
+      job = env.order[i];
+      if (job.lost || job.dropped || !job.sent_done) continue;
+      if (job.last_beat + RETIRE_CYCLES >= u + 1) return job;
+      break;
+    end
+    return null;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && !u_array.abort_request && (abort_noise || aim_abort_cycle == env.cycle + 1)) begin
+      rmw_job target;
+      target = null;
+      if (aim_abort_cycle == env.cycle + 1) begin
+        target = newest_sent(env.cycle + 1);
+        aim_abort_cycle = -1;
+      end
+      u_array.abort_request = 1;
+      u_array.abort_request_seq = none(target) ? env.next_seq + 6'd16 : target.seq;
+    end
+  end
+
+  task automatic noise_aborts(int count);
+    u_array.quiet_ignored = 1;
+    abort_noise = 1;
+    cycles(count);
+    abort_noise = 0;
+    cycles(4);
+  endtask
+
+  // cycles of a list before, during and after the span in which a clear may act
+  function automatic void split_events(longint events[$], longint first, longint last,
+                                       output int early, output int middle, output int late);
+    early = 0;
+    middle = 0;
+    late = 0;
+    foreach (events[i]) begin
+      if (events[i] < first) early++;
+      else if (events[i] <= last) middle++;
+      else late++;
+    end
+  endfunction
+
+  function automatic int count_span(longint events[$], longint first, longint last);
+    int count;
+    count = 0;
+    foreach (events[i]) if (events[i] >= first && events[i] <= last) count++;
+    return count;
+  endfunction
+
+  // transfer lists for the pipelined bus
+  bit plan_write[$];
+  bit [11:0] plan_address[$];
+  bit [31:0] plan_data[$];
+  bit [11:0] plan_after[$];
+  bit [31:0] got_data[$];
+  bit [11:0] got_address[$];
+  longint got_cycle[$];
+
+  function automatic void plan_clear();
+    plan_write.delete();
+    plan_address.delete();
+    plan_data.delete();
+    plan_after.delete();
+  endfunction
+
+  function automatic void plan(bit write, bit [11:0] address, bit [31:0] data = 0);
+    plan_write.push_back(write);
+    plan_address.push_back(address);
+    plan_data.push_back(data);
+  endfunction
+
+  function automatic void plan_counters();
+    plan_after.push_back(REG_CNT_POISON);
+    plan_after.push_back(REG_CNT_ABORT);
+    plan_after.push_back(REG_CNT_REPLAY);
+    plan_after.push_back(REG_CNT_PROTOCOL);
+  endfunction
+
+  // run the plan, then poll STATUS until CLEAR_BUSY reads 0 (stop = 1) or not at all
+  task automatic run_plan(bit stop, int limit);
+    u_ahb.pipeline(plan_write, plan_address, plan_data, stop ? ST_CLEAR_BUSY : -1, limit, plan_after,
+                   got_data, got_address, got_cycle);
+  endtask
+
+  function automatic int last_write_index();
+    for (int i = got_address.size() - 1; i >= 0; i--) if (got_address[i] == REG_COMMAND) return i;
+    return -1;
+  endfunction
+
+  // CLEAR_BUSY set in the first STATUS read after each write from index first on, and until it falls, other
+  // bits as expected; gives the index of the first STATUS read with CLEAR_BUSY low after the last write, or -1
+  function automatic int busy_fall(int first, bit [31:0] expected, bit [31:0] mask, string what);
+    int fall;
+    int written;
+    bit armed;
+    fall = -1;
+    written = first;
+    armed = 1;
+    for (int i = first + 1; i < got_data.size(); i++) begin
+      if (got_address[i] == REG_COMMAND) begin
+        written = i;
+        armed = 1;
+        continue;
+      end
+      if (got_address[i] != REG_STATUS) continue;
+      env.check((got_data[i] & mask & ~32'h80) == (expected & mask & ~32'h80),
+                $sformatf("%s: STATUS %08h %0d hclk after the write, expected %08h (mask %08h)", what,
+                          got_data[i], i - written, expected, mask & ~32'h80));
+      if (armed) begin
+        env.check(got_data[i][ST_CLEAR_BUSY], $sformatf("%s: CLEAR_BUSY not set in the read after the write", what));
+        armed = 0;
+        fall = -1;
+      end else if (fall >= 0) begin
+        env.check(!got_data[i][ST_CLEAR_BUSY], $sformatf("%s: CLEAR_BUSY set again %0d hclk after the write", what, i - written));
+      end else if (!got_data[i][ST_CLEAR_BUSY]) begin
+        fall = i;
+      end
+    end
+    return fall;
+  endfunction
+
+  // counters read right after the fall, with no event since the write
+  function automatic void zero_at_fall(int fall, string what);
+    for (int i = fall + 1; i < got_data.size() && fall > 0; i++) begin
+      if (got_address[i] < REG_CNT_POISON) continue;
+      env.check(got_data[i] == 0, $sformatf("%s: counter %03h reads %0d when CLEAR_BUSY falls", what, got_address[i], got_data[i]));
+    end
+  endfunction
+
+  // CNT_PROTOCOL read right after the fall and its cycle
+  longint fall_protocol;
+  longint fall_protocol_cycle;
+
+  // what the clear left: no more than the events since the span began, no less than the value at the fall and
+  // every event after that read
+  function automatic void protocol_bounds(longint events[$], longint first, longint last);
+    int early;
+    int middle;
+    int late;
+    longint least;
+    split_events(events, first, last, early, middle, late);
+    least = late;
+    if (fall_protocol >= 0) begin
+      longint since;
+      since = fall_protocol + count_span(events, fall_protocol_cycle + 1, env.cycle + 1000000);
+      if (since > least) least = since;
+    end
+    env.cnt_protocol = least;
+    env.protocol_extra = late + middle - least;
+    if (env.protocol_extra < 0) env.protocol_extra = 0;
+    note($sformatf("ignored aborts: %0d before the clear, %0d while it runs, %0d after; CNT_PROTOCOL %0d when it falls",
+                   early, middle, late, fall_protocol));
+  endfunction
+
+  // values read right after the fall: the mirror holds no count from before the clear
+  task automatic check_at_fall(int fall, longint first, longint protocol_events[$], int poison_max, int abort_max,
+                               int replay_max, string what);
+    fall_protocol = -1;
+    for (int i = fall + 1; i < got_data.size() && fall > 0; i++) begin
+      int most;
+      if (got_address[i] == REG_CNT_PROTOCOL) begin
+        fall_protocol = got_data[i];
+        fall_protocol_cycle = got_cycle[i];
+      end
+      case (got_address[i])
+        REG_CNT_POISON: most = poison_max;
+        REG_CNT_ABORT: most = abort_max;
+        REG_CNT_REPLAY: most = replay_max;
+        REG_CNT_PROTOCOL: most = count_span(protocol_events, first, got_cycle[i]);
+        default: continue;
+      endcase
+      env.check(got_data[i] <= most, $sformatf("%s: counter %03h reads %0d when CLEAR_BUSY falls, at most %0d",
+                                               what, got_address[i], got_data[i], most));
+    end
+  endtask
+
+  function automatic real clk_to_hclk(longint clocks);
+    return real'(clocks) * period_ns / hclk_period_ns;
+  endfunction
+
+  // one CNT_CLEAR with STATUS polled in every hclk cycle
+  task automatic clear_once(string what, bit [31:0] expected, bit [31:0] mask, output int fall,
+                            input bit [31:0] command = CNT_CLEAR);
+    plan_clear();
+    plan(1, REG_COMMAND, command);
+    plan_counters();
+    run_plan(1, CLEAR_HCLK + 24);
+    fall = busy_fall(0, expected, mask, what);
+    env.check(fall > 0 && fall <= CLEAR_HCLK, $sformatf("%s: CLEAR_BUSY falls %0d hclk after the write, bound %0d",
+                                                       what, fall, CLEAR_HCLK));
+    note($sformatf("%s: CLEAR_BUSY falls %0d hclk after the write", what, fall));
+    env.clear_counters();
+  endtask
+
+  task automatic bus_cycles(int count);
+    repeat (count) u_ahb.next_cycle();
+  endtask
+
+  // expected counters read without waiting
+  task automatic expect_counters(string what, bit [31:0] poison, bit [31:0] abort, bit [31:0] replay,
+                                 bit [31:0] protocol);
+    u_ahb.read_check(REG_CNT_POISON, poison, '1, $sformatf("CNT_POISON %s", what));
+    u_ahb.read_check(REG_CNT_ABORT, abort, '1, $sformatf("CNT_ABORT %s", what));
+    u_ahb.read_check(REG_CNT_REPLAY, replay, '1, $sformatf("CNT_REPLAY %s", what));
+    u_ahb.read_check(REG_CNT_PROTOCOL, protocol, '1, $sformatf("CNT_PROTOCOL %s", what));
+  endtask
+
+  // events of every kind at known counts
+  task automatic clear_events(bit [12:0] pool[$], bit with_limit);
+    int tile;
+    rmw_job job;
+    for (int k = 0; k < 2; k++) begin
+      tile = quiet_tile(pool);
+      if (tile >= 0) void'(queue_poisoned(13'(tile), 1, 1, 0, 6));
+    end
+    if (with_limit) begin
+      tile = quiet_tile(pool);
+      if (tile >= 0) void'(queue_poisoned(13'(tile), env.retry_limit + 1, 0, 0, 6));
+    end
+    traffic(pool, 6, 0);
+    for (int k = 0; k < 2; k++) begin
+      job = queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, 0, 8);
+      wait_sent(job);
+      abort_at(job.seq, job.last_beat + 2 + k);
+    end
+    for (int k = 0; k < 3; k++) abort_at(env.next_seq + 6'd16, env.cycle + 2);
+    wait_idle("events");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_id: ID of revision 2, CLEAR_BUSY from reset, COMMAND decoding
+
+  task automatic test_clear_id();
+    int fall;
+    bit [11:0] others[10] = '{REG_ID, REG_STATUS, REG_STICKY, REG_REPLAY, REG_CNT_POISON, REG_CNT_PROTOCOL, 12'h01C,
+                              12'h40C, 12'h80C, 12'hC0C};
+    start_up($urandom(), 3);
+    note("ID and STATUS");
+    u_ahb.read_check(REG_ID, 32'h524D5702, '1, "ID of revision 2");
+    u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID");
+    expect_status(32'h03, '1, "after start-up");
+    u_ahb.read_check(REG_COMMAND, 0, '1, "COMMAND reads 0");
+
+    // COMMAND without bit 1 starts no clear, and bit 1 alone starts no fill
+    note("COMMAND decoding");
+    for (int i = 0; i < 3; i++) begin
+      bit [31:0] values[3] = '{32'h0, 32'h4, 32'hFFFF_FFFC};
+      plan_clear();
+      plan(1, REG_COMMAND, values[i]);
+      for (int k = 0; k < 8; k++) plan(0, REG_STATUS);
+      run_plan(0, 0);
+      for (int k = 1; k < got_data.size(); k++)
+        env.check(got_data[k] == 32'h03, $sformatf("STATUS %08h after COMMAND %08h, expected 00000003", got_data[k], values[i]));
+    end
+
+    // bit 1 written to any other address starts no clear
+    note("bit 1 written to other addresses");
+    plan_clear();
+    plan(1, REG_CLEAR_COLOR, env.clear_color | 32'h2);
+    plan(0, REG_STATUS);
+    plan(1, REG_RETRY_LIMIT, 32'h2);
+    plan(0, REG_STATUS);
+    foreach (others[i]) begin
+      plan(1, others[i], 32'hFFFF_FFFE);
+      plan(0, REG_STATUS);
+    end
+    for (int k = 0; k < 8; k++) plan(0, REG_STATUS);
+    run_plan(0, 0);
+    foreach (got_data[i])
+      if (got_address[i] == REG_STATUS && !(i < plan_write.size() && plan_write[i]))
+        env.check(got_data[i] == 32'h03, $sformatf("STATUS %08h after a write of %03h, expected 00000003", got_data[i],
+                                                   got_address[i - 1]));
+    u_ahb.write(REG_CLEAR_COLOR, env.clear_color);
+    u_ahb.write(REG_RETRY_LIMIT, 3);
+
+    clear_once("clear alone", 32'h03, '1, fall);
+    clear_once("clear with the other bits set", 32'h03, '1, fall, 32'hFFFF_FFFE);
+    expect_counters("after clears with no events", 0, 0, 0, 0);
+    u_ahb.read_check(REG_COMMAND, 0, '1, "COMMAND reads 0 after a clear");
+    check_counters("clear_id");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_traffic: a clear among jobs and events of every kind
+
+  // one clear during a run of ignored aborts, with a poisoned return and an accepted abort aimed into it
+  longint clear_write_cycle;
+  longint clear_fall_cycle;
+  longint aimed_abort_at;
+
+  task automatic clear_among_events(bit [12:0] pool[$], int estimate, int round, output rmw_job poisoned);
+    int fall;
+    int tile;
+    longint target;
+    u_array.quiet_ignored = 1;
+    abort_noise = 1;
+    cycles(130);
+
+    // aim both events into the span that the clear is expected to take
+    target = env.cycle + 4 + estimate * (round + 1) / 5;
+    aim_abort_cycle = env.cycle + 4 + estimate * (4 - round) / 5;
+    tile = quiet_tile(pool);
+    poisoned = null;
+    if (tile >= 0) begin
+      poisoned = queue_poisoned(13'(tile), 1, 1, 0, 0);
+      poisoned.not_before = target - 1;
+    end
+
+    u_ahb.next_cycle();
+    plan_clear();
+    plan(1, REG_COMMAND, CNT_CLEAR);
+    plan_counters();
+    run_plan(1, CLEAR_HCLK + 24);
+    fall = busy_fall(0, 32'h03, '1, "clear in mid-traffic");
+    env.check(fall > 0 && fall <= CLEAR_HCLK, $sformatf("clear in mid-traffic: CLEAR_BUSY falls %0d hclk after the write, bound %0d",
+                                                       fall, CLEAR_HCLK));
+    clear_write_cycle = got_cycle[0];
+    clear_fall_cycle = (fall > 0) ? got_cycle[fall] : env.cycle;
+    check_at_fall(fall, clear_write_cycle - EVENT_MARGIN, u_array.ignored_at, 1, 1, 6, "clear in mid-traffic");
+    note($sformatf("clear in mid-traffic: written in cycle %0d, CLEAR_BUSY falls %0d hclk after",
+                   clear_write_cycle, fall));
+    cycles(30);
+    abort_noise = 0;
+    cycles(4);
+  endtask
+
+  task automatic test_clear_traffic();
+    bit [12:0] pool[$];
+    rmw_job poisoned;
+    rmw_job fault;
+    int fall;
+    int estimate;
+    int tile;
+    longint s_poison;
+    longint s_abort;
+    longint s_replay_max;
+    longint s_protocol;
+    longint faults[$];
+    bit [31:0] value;
+    start_up($urandom(), 1);
+    seed_tiles(pool, 40, 5200);
+
+    note("clear with no events");
+    clear_once("first clear", 32'h03, '1, fall);
+    estimate = int'(real'(fall) * hclk_period_ns / period_ns);
+
+    note("events before the clear");
+    clear_events(pool, 1);
+    check_counters("before the clear");
+    env.check(env.cnt_poison >= 2 && env.cnt_abort >= 2 && env.replay_min >= 2 && env.cnt_protocol >= 2 &&
+              env.sticky_limit && env.sticky_protocol, "bench: too few events before the clear");
+    configure(env.clear_color, 3);
+
+    for (int round = 0; round < 4; round++) begin
+      int early;
+      int middle;
+      int late;
+      note($sformatf("clear in mid-traffic, round %0d", round));
+      u_array.ignored_at.delete();
+      u_array.accepted_at.delete();
+      s_poison = env.cnt_poison;
+      s_abort = env.cnt_abort;
+      s_replay_max = env.replay_max;
+      s_protocol = env.cnt_protocol;
+      fork
+        begin
+          for (int k = 0; k < 90; k++) begin
+            void'(queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, $urandom_range(0, 8) - 4));
+            while (env.waiting.size() > 6) @(negedge clk);
+          end
+        end
+        clear_among_events(pool, estimate, round, poisoned);
+      join
+      wait_idle("clear in mid-traffic");
+
+      // counts that the clear leaves: none from before the span, either way during it
+      env.check(env.cnt_protocol - s_protocol == u_array.ignored_at.size(), "bench: protocol errors besides the ignored aborts");
+      protocol_bounds(u_array.ignored_at, clear_write_cycle - EVENT_MARGIN, clear_fall_cycle);
+      faults.delete();
+      if (!none(poisoned) && poisoned.fault_cycle >= 0) faults.push_back(poisoned.fault_cycle);
+      env.check(env.cnt_poison - s_poison == faults.size(), "bench: poisoned returns besides the aimed one");
+      split_events(faults, clear_write_cycle - EVENT_MARGIN, clear_fall_cycle, early, middle, late);
+      env.cnt_poison = late;
+      env.poison_extra = middle;
+      split_events(u_array.accepted_at, clear_write_cycle - EVENT_MARGIN, clear_fall_cycle, early, middle, late);
+      env.check(env.cnt_abort - s_abort == u_array.accepted_at.size(), "bench: accepted aborts besides the aimed one");
+      env.cnt_abort = late;
+      env.abort_extra = middle;
+      note($sformatf("poisoned return in cycle %0d, accepted aborts %0d before, %0d while and %0d after the clear",
+                     faults.size() ? faults[0] : -1, early, middle, late));
+      env.replay_min = 0;
+      env.replay_max = env.replay_max - s_replay_max;
+
+      // events after the clear count exactly
+      clear_events(pool, 0);
+      check_counters($sformatf("after clear round %0d", round));
+      env.poison_extra = 0;
+      env.abort_extra = 0;
+    end
+
+    // REPLAY and STICKY are kept
+    note("clear with a fault pending");
+    u_pipe.hold_resends = 1;
+    tile = quiet_tile(pool);
+    fault = queue_poisoned(13'(tile), 1);
+    for (int k = 0; k < 6; k++) void'(queue_random(13'(7200 + k), 0));
+    wait_rereads(fault);
+    cycles(150);
+    check_replay(1, fault.seq, 2'd1, "fault pending before the clear");
+    u_ahb.read_check(REG_STICKY, 32'h3, '1, "STICKY before the clear");
+    clear_once("clear with a fault pending", 32'h03, '1, fall);
+    check_replay(1, fault.seq, 2'd1, "fault pending after the clear");
+    u_ahb.read_check(REG_STICKY, 32'h3, '1, "STICKY after the clear");
+    u_ahb.read(REG_CNT_POISON, value);
+    env.check(value == 0, $sformatf("CNT_POISON %0d after a clear with a fault pending", value));
+    env.cnt_poison = 0;
+    env.cnt_abort = 0;
+    env.cnt_protocol = 0;
+    env.protocol_extra = 0;
+    env.replay_min = 1;
+    env.replay_max = 1;
+    u_pipe.hold_resends = 0;
+    wait_idle("fault after the clear");
+    check_counters("clear_traffic");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_repeat: a second clear while one is outstanding, and writes in a row
+
+  // ignored aborts around a plan with several clears; the last write bounds the counts
+  task automatic repeated_clears(string what);
+    int fall;
+    int first;
+    int last;
+    int early;
+    int middle;
+    int late;
+    longint span_first;
+    u_array.ignored_at.delete();
+    env.clear_counters();
+    u_array.quiet_ignored = 1;
+    abort_noise = 1;
+    cycles(40);
+    u_ahb.next_cycle();
+    plan_counters();
+    run_plan(1, CLEAR_REPEAT_HCLK + 24);
+    first = 0;
+    last = last_write_index();
+    fall = busy_fall(first, 32'h03, '1, what);
+    env.check(fall > last && fall <= CLEAR_REPEAT_HCLK,
+              $sformatf("%s: CLEAR_BUSY falls %0d hclk after the first write and %0d after the last, bound %0d",
+                        what, fall, fall - last, CLEAR_REPEAT_HCLK));
+    span_first = got_cycle[last] - EVENT_MARGIN;
+    fall_protocol = -1;
+    if (fall > 0) begin
+      check_at_fall(fall, span_first, u_array.ignored_at, 0, 0, 0, what);
+      clear_fall_cycle = got_cycle[fall];
+    end else begin
+      clear_fall_cycle = env.cycle;
+    end
+    cycles(24);
+    abort_noise = 0;
+    cycles(4);
+    protocol_bounds(u_array.ignored_at, span_first, clear_fall_cycle);
+    bus_cycles(MIRROR_HCLK + 8);
+    begin
+      bit [31:0] value;
+      u_ahb.read(REG_CNT_PROTOCOL, value);
+      env.check(value >= env.cnt_protocol && value <= env.cnt_protocol + env.protocol_extra,
+                $sformatf("%s: CNT_PROTOCOL %0d, expected %0d to %0d", what, value, env.cnt_protocol,
+                          env.cnt_protocol + env.protocol_extra));
+    end
+    note($sformatf("%s: CLEAR_BUSY falls %0d hclk after the first write, %0d after the last", what, fall, fall - last));
+  endtask
+
+  task automatic test_clear_repeat();
+    int fall;
+    int reference;
+    start_up($urandom(), 3);
+    clear_once("reference clear", 32'h03, '1, reference);
+
+    note("second write in every cycle of a clear");
+    for (int second = 1; second <= reference; second++) begin
+      plan_clear();
+      plan(1, REG_COMMAND, CNT_CLEAR);
+      for (int k = 1; k < second; k++) plan(0, REG_STATUS);
+      plan(1, REG_COMMAND, CNT_CLEAR);
+      repeated_clears($sformatf("second write %0d hclk after the first", second));
+    end
+
+    note("writes in a row");
+    plan_clear();
+    for (int k = 0; k < 4; k++) plan(1, REG_COMMAND, CNT_CLEAR);
+    repeated_clears("four writes back to back");
+    plan_clear();
+    for (int k = 0; k < 4; k++) begin
+      plan(1, REG_COMMAND, CNT_CLEAR);
+      plan(0, REG_STATUS);
+    end
+    repeated_clears("four writes with reads between");
+    plan_clear();
+    plan(1, REG_COMMAND, CNT_CLEAR);
+    for (int k = 0; k < reference / 2; k++) plan(0, REG_STATUS);
+    for (int k = 0; k < 3; k++) plan(1, REG_COMMAND, CNT_CLEAR);
+    for (int k = 0; k < 4; k++) plan(0, REG_STATUS);
+    plan(1, REG_COMMAND, CNT_CLEAR);
+    repeated_clears("writes during the first clear");
+
+    // a clear afterwards acts alone
+    env.clear_counters();
+    clear_once("single clear after the repeats", 32'h03, '1, fall);
+    check_counters("clear_repeat");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_fill: CNT_CLEAR with TAG_FILL, in one write and during a fill
+
+  task automatic test_clear_fill();
+    bit [12:0] pool[$];
+    int fall;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 5600);
+    clear_events(pool, 0);
+    check_counters("before the clear with a fill");
+
+    // both bits in one write
+    note("CNT_CLEAR and TAG_FILL in one write");
+    ready_may_fall();
+    u_pipe.running = 0;
+    plan_clear();
+    plan(1, REG_COMMAND, 32'h3);
+    plan_counters();
+    run_plan(1, CLEAR_HCLK + 24);
+    env.fill_tags();
+    fall = busy_fall(0, 32'h04, 32'hFFFF_FF7C, "clear with a fill");
+    env.check(got_data.size() > 1 && got_data[1][ST_FILL_BUSY], "FILL_BUSY not set in the read after COMMAND 3");
+    env.check(fall > 0 && fall <= CLEAR_HCLK, $sformatf("clear with a fill: CLEAR_BUSY falls %0d hclk after the write", fall));
+    zero_at_fall(fall, "clear with a fill");
+    env.clear_counters();
+
+    // beats dropped during the fill count after the clear
+    wait_not_ready(60, "TAG_FILL");
+    env.check(rmw_ready === 1'b0, "rmw_ready high while the fill runs");
+    raw_job(env.cycle + 4, 2, 13'(5700), env.next_seq, env.next_seq);
+    env.protocol_error(6);
+    wait_ready(FILL_CYCLES + FILL_ALLOWANCE, "fill with a clear");
+    bus_cycles(6);
+    expect_status(32'h03, '1, "after the fill with a clear");
+    u_pipe.running = 1;
+    seed_tiles(pool, 8, 5800);
+    clear_events(pool, 0);
+    check_counters("after the clear with a fill");
+
+    // a clear written while a fill runs, events on both sides of it
+    note("CNT_CLEAR during a fill");
+    u_pipe.running = 0;
+    ready_may_fall();
+    u_ahb.write(REG_COMMAND, 32'h1);
+    env.fill_tags();
+    wait_not_ready(60, "TAG_FILL");
+    raw_job(env.cycle + 2, 0, 13'(5701), env.next_seq, env.next_seq);
+    cycles(12);
+    u_ahb.next_cycle();
+    clear_once("clear during a fill", 32'h04, 32'hFFFF_FF7C, fall);
+    zero_at_fall(fall, "clear during a fill");
+    env.clear_counters();
+    if (rmw_ready === 1'b0) begin
+      raw_job(env.cycle + 2, 0, 13'(5702), env.next_seq, env.next_seq);
+      env.protocol_error(4);
+    end
+    wait_ready(FILL_CYCLES + FILL_ALLOWANCE, "fill with a after clear");
+    bus_cycles(6);
+    expect_status(32'h03, '1, "after the fill with a after clear");
+
+    // a clear and a fill in two writes back to back
+    note("CNT_CLEAR then TAG_FILL");
+    ready_may_fall();
+    plan_clear();
+    plan(1, REG_COMMAND, CNT_CLEAR);
+    plan(1, REG_COMMAND, 32'h1);
+    run_plan(1, CLEAR_HCLK + 24);
+    env.fill_tags();
+    fall = busy_fall(1, 32'h04, 32'hFFFF_FF7C, "clear then fill");
+    env.check(fall > 0 && fall <= CLEAR_HCLK, $sformatf("clear then fill: CLEAR_BUSY falls %0d hclk after the clear", fall));
+    env.clear_counters();
+    wait_ready(FILL_CYCLES + FILL_ALLOWANCE, "fill after a clear");
+    bus_cycles(6);
+    expect_status(32'h03, '1, "after the fill after a clear");
+    u_pipe.running = 1;
+    seed_tiles(pool, 8, 5900);
+    clear_events(pool, 0);
+    check_counters("clear_fill");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_in_reset: ERROR while CORE_IN_RESET is set, nothing cleared after
+
+  task automatic hold_core_reset();
+    u_pipe.running = 0;
+    ready_may_fall();
+    @(posedge clk);
+    #(reset_delay);
+    rst_n = 0;
+    env.lose_jobs(env.cycle);
+    u_pipe.flush();
+    u_array.reset_state();
+    env.clear_counters();
+  endtask
+
+  task automatic end_core_reset();
+    drive_core_reset(1);
+    env.next_seq = $urandom();
+    wait_ready(READY_AFTER_RESET, "core reset");
+    u_pipe.running = 1;
+  endtask
+
+  task automatic test_clear_in_reset();
+    bit [12:0] pool[$];
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int fall;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 16, 6300);
+    clear_events(pool, 0);
+    check_counters("before the core reset");
+
+    note("CNT_CLEAR during a core reset");
+    hold_core_reset();
+    bus_cycles(8);
+    expect_status(32'h08, 32'hFFFF_FF8C, "in core reset");
+    u_ahb.expect_error(1, REG_COMMAND, CNT_CLEAR);
+    expect_status(32'h08, 32'hFFFF_FF8C, "after CNT_CLEAR in core reset");
+    u_ahb.expect_error(1, REG_COMMAND, 32'h3);
+    plan_clear();
+    for (int k = 0; k < 40; k++) plan(0, REG_STATUS);
+    run_plan(0, 0);
+    foreach (got_data[i])
+      env.check((got_data[i] & 32'hFFFF_FF8C) == 32'h08, $sformatf("STATUS %08h after dropped commands in core reset", got_data[i]));
+    cycles(8);
+    end_core_reset();
+
+    // events at once after the reset, which a clear kept from the reset would remove
+    noise_aborts(12);
+    env.check(env.cnt_protocol == 12, "bench: ignored aborts after the reset");
+    plan_clear();
+    for (int k = 0; k < 60; k++) plan(0, REG_STATUS);
+    run_plan(0, 0);
+    foreach (got_data[i])
+      env.check(got_data[i] == 32'h03, $sformatf("STATUS %08h after a core reset with dropped commands, expected 00000003", got_data[i]));
+    void'(queue_random(pool[0], 0));
+    wait_idle("after the core reset");
+    check_counters("after CNT_CLEAR in core reset");
+
+    // a write while CORE_IN_RESET rises or falls may get either response, and the outcome must match it
+    note("CNT_CLEAR as CORE_IN_RESET changes");
+    for (int offset = 0; offset < 6; offset++) begin
+      noise_aborts(3);
+      u_ahb.next_cycle();
+      fork
+        hold_core_reset();
+        begin
+          bus_cycles(offset);
+          u_ahb.transfer(1, REG_COMMAND, CNT_CLEAR, rdata, error, waits);
+          u_ahb.read(REG_STATUS, value);
+          env.check(value[ST_CLEAR_BUSY] == !error, $sformatf("offset %0d into a core reset: CNT_CLEAR %s, CLEAR_BUSY %0d",
+                                                              offset, error ? "ERROR" : "OKAY", value[ST_CLEAR_BUSY]));
+        end
+      join
+      cycles(16);
+      drive_core_reset(1);
+      env.next_seq = $urandom();
+      u_ahb.next_cycle();
+      for (int k = 0; k < offset; k++) u_ahb.next_cycle();
+      u_ahb.transfer(1, REG_COMMAND, CNT_CLEAR, rdata, error, waits);
+      note($sformatf("CNT_CLEAR %0d hclk after the core reset ends: %s", offset, error ? "ERROR" : "OKAY"));
+      if (!error) u_ahb.read_check(REG_STATUS, 32'h80, 32'h80, "CLEAR_BUSY after CNT_CLEAR as the core reset ends");
+      wait_clear_done(CLEAR_AFTER_RESET_HCLK, "clear around a core reset");
+      wait_ready(READY_AFTER_RESET, "core reset");
+      u_pipe.running = 1;
+      u_ahb.wait_limit = 48;
+      expect_counters("after a clear around a core reset", 0, 0, 0, 0);
+      u_ahb.wait_limit = 0;
+    end
+    clear_once("clear after the core resets", 32'h03, '1, fall);
+    void'(queue_random(pool[1], 0));
+    wait_idle("end");
+    check_counters("clear_in_reset");
+  endtask
+
+  // poll STATUS until CLEAR_BUSY reads 0
+  task automatic wait_clear_done(int limit, string what);
+    bit [31:0] value;
+    int waited;
+    waited = 0;
+    forever begin
+      u_ahb.read(REG_STATUS, value);
+      if (!value[ST_CLEAR_BUSY]) break;
+      waited += 2;
+      if (waited > limit) begin
+        env.error($sformatf("%s: CLEAR_BUSY still set after %0d hclk", what, waited));
+        break;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_resets: each reset and both in every cycle of the handshake, at their minimum lengths
+
+  longint reset_start_cycle;
+  longint reset_end_cycle;
+
+  task automatic cut_core_reset(int extra);
+    repeat (extra) @(posedge clk);
+    reset_start_cycle = env.cycle + 1;
+    core_reset(16);
+    reset_end_cycle = env.cycle;
+  endtask
+
+  task automatic cut_fabric_reset();
+    #(reset_delay);
+    hresetn = 0;
+    repeat (6) @(posedge hclk);
+    #(reset_delay);
+    hresetn = 1;
+    env.sticky_limit = 0;
+    env.sticky_protocol = 0;
+  endtask
+
+  // kind 0 core reset, 1 fabric reset, 2 both, starting offset hclk cycles after the write
+  task automatic clear_cut(int kind, int offset, int extra);
+    string what;
+    int fall;
+    bit [31:0] value;
+    longint kept;
+    longint crossing;
+    longint counted;
+    crossing = longint'(CROSSING_HCLK * hclk_period_ns / period_ns) + 1;
+    what = $sformatf("%s reset %0d hclk (+%0d clk) after CNT_CLEAR", kind == 0 ? "core" : (kind == 1 ? "fabric" : "both"),
+                     offset, extra);
+    noise_aborts(4);
+    kept = env.cnt_protocol;
+    ready_may_fall();
+    u_pipe.running = 0;
+    u_ahb.next_cycle();
+    plan_clear();
+    plan(1, REG_COMMAND, CNT_CLEAR);
+    if (kind == 0) begin
+      fork
+        run_plan(1, offset + CLEAR_AFTER_RESET_HCLK + 16);
+        begin
+          repeat (offset + 1) @(posedge hclk);
+          cut_core_reset(extra);
+        end
+      join
+
+      // CLEAR_BUSY stays set until the reset has ended, unless it fell before the reset could cross
+      fall = busy_fall(0, 32'h00, 32'hFFFF_FF00, what);
+      if (fall < 0) begin
+        env.error($sformatf("%s: CLEAR_BUSY does not fall", what));
+      end else begin
+        longint at;
+        at = got_cycle[fall];
+        env.check(at <= reset_start_cycle + crossing || at > reset_end_cycle,
+                  $sformatf("%s: CLEAR_BUSY falls in cycle %0d, during the reset (%0d to %0d)", what, at,
+                            reset_start_cycle, reset_end_cycle));
+        if (at > reset_end_cycle)
+          env.check(clk_to_hclk(at - reset_end_cycle) <= CLEAR_AFTER_RESET_HCLK,
+                    $sformatf("%s: CLEAR_BUSY falls %0.1f hclk after the reset", what, clk_to_hclk(at - reset_end_cycle)));
+        if (at <= reset_start_cycle + crossing) u_ahb.wait_limit = 48;
+      end
+      wait_ready(READY_AFTER_RESET, what);
+      read_after_reset(REG_CNT_POISON, 0, what);
+      read_after_reset(REG_CNT_ABORT, 0, what);
+      read_after_reset(REG_CNT_REPLAY, 0, what);
+      read_after_reset(REG_CNT_PROTOCOL, 0, what);
+      u_ahb.wait_limit = 0;
+    end else begin
+      for (int k = 0; k < offset; k++) plan(0, REG_STATUS);
+      fork
+        run_plan(0, 0);
+        begin
+          repeat (offset + 1) @(posedge hclk);
+          if (kind == 1) begin
+            fork
+              cut_fabric_reset();
+              begin
+                cycles(4);
+                noise_aborts(6);
+              end
+            join
+          end else begin
+            fork
+              cut_fabric_reset();
+              cut_core_reset(extra);
+            join
+          end
+        end
+      join
+      if (!hresetn) @(posedge hresetn);
+      env.clear_color = 0;
+      env.retry_limit = 3;
+      counted = env.cnt_protocol - kept;
+      #(0.05);
+      if (offset % 2) begin
+
+        // CLEAR_BUSY reads 0 in the first cycle after the fabric reset, and a clear written next acts alone
+        u_ahb.read(REG_STATUS, value);
+        env.check((value & 32'hFFFF_FF82) == 0, $sformatf("%s: STATUS %08h in the first cycle after the fabric reset",
+                                                       what, value));
+        for (int k = 0; k < 8 && value[ST_CORE_IN_RESET]; k++) u_ahb.read(REG_STATUS, value);
+        plan_clear();
+        plan(1, REG_COMMAND, CNT_CLEAR);
+        plan_counters();
+        run_plan(1, CLEAR_HCLK + 24);
+        fall = busy_fall(0, 32'h00, 32'hFFFF_FF0A, $sformatf("%s, clear after it", what));
+        env.check(fall > 0 && fall <= CLEAR_HCLK, $sformatf("%s: new CLEAR_BUSY falls %0d hclk after the write", what, fall));
+        zero_at_fall(fall, what);
+        env.clear_counters();
+        tag_fill();
+        wait_ready(READY_AFTER_RESET, what);
+        return;
+      end
+
+      // CLEAR_BUSY reads 0 from the first cycle after the fabric reset
+      plan_clear();
+      for (int k = 0; k < CLEAR_HCLK + 8; k++) plan(0, REG_STATUS);
+      run_plan(0, 0);
+      foreach (got_data[i])
+        env.check((got_data[i] & 32'hFFFF_FF82) == 0, $sformatf("%s: STATUS %08h %0d hclk after the fabric reset",
+                                                             what, got_data[i], i));
+      u_ahb.wait_limit = 48;
+      u_ahb.read(REG_CNT_PROTOCOL, value);
+      if (kind == 1) begin
+        env.check(value == kept + counted || value == counted, $sformatf("%s: CNT_PROTOCOL %0d, expected %0d or %0d",
+                                                                        what, value, kept + counted, counted));
+        env.cnt_protocol = value;
+      end else begin
+        env.check(value == 0, $sformatf("%s: CNT_PROTOCOL %0d, expected 0", what, value));
+      end
+      u_ahb.wait_limit = 0;
+      expect_counters(what, 0, 0, 0, env.cnt_protocol);
+      tag_fill();
+      wait_ready(READY_AFTER_RESET, what);
+    end
+  endtask
+
+  task automatic test_clear_resets();
+    int reference;
+    int fall;
+    bit [12:0] pool[$];
+    u_pipe.reset_noise = 1;
+    u_ahb.noise_in_reset = 1;
+    start_up($urandom(), 3);
+    clear_once("reference clear", 32'h03, '1, reference);
+    if (reference <= 0) reference = CLEAR_HCLK;
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s in every hclk cycle of the clear", kind == 0 ? "core reset" : (kind == 1 ? "fabric reset" : "both resets")));
+      for (int offset = 0; offset <= reference; offset++) clear_cut(kind, offset, 0);
+      if (kind != 1) begin
+        for (int extra = 1; extra <= 2; extra++) begin
+          clear_cut(kind, 0, extra);
+          clear_cut(kind, reference / 2, extra);
+          clear_cut(kind, reference - 1, extra);
+        end
+      end
+    end
+    clear_once("clear after the resets", 32'h03, '1, fall);
+    u_pipe.running = 1;
+    seed_tiles(pool, 8, 6400);
+    noise_aborts(5);
+    check_counters("clear_resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_first_access: a transfer and a job in the first cycle after a reset that cut a clear
+
+  task automatic test_clear_first_access();
+    bit [12:0] pool[$];
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int reference;
+    int fall;
+    u_pipe.reset_noise = 1;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 16, 6500);
+    clear_once("reference clear", 32'h03, '1, reference);
+    if (reference <= 0) reference = CLEAR_HCLK;
+    for (int kind = 0; kind < 3; kind++) begin
+      string what;
+      what = kind == 0 ? "core reset" : (kind == 1 ? "fabric reset" : "both resets");
+      note($sformatf("first access after a %s during a clear", what));
+      noise_aborts(4);
+      ready_may_fall();
+      u_pipe.running = 0;
+      env.drop_waiting();
+      u_ahb.write(REG_COMMAND, CNT_CLEAR);
+      hcycles(reference / 2);
+      if (kind == 0) begin
+        core_reset(16);
+
+        // the first hclk cycle after rst_n rises: CORE_IN_RESET may still be set, so either response
+        fork
+          begin
+            u_ahb.transfer(1, REG_COMMAND, CNT_CLEAR, rdata, error, waits);
+            u_ahb.read_check(REG_STATUS, 32'h80, 32'h80, "CLEAR_BUSY after the core reset");
+            note($sformatf("CNT_CLEAR in the first cycle after the core reset: %s", error ? "ERROR" : "OKAY"));
+          end
+          begin
+            u_pipe.running = 1;
+            first_job_after_reset(pool[0], what);
+          end
+        join
+        wait_clear_done(CLEAR_AFTER_RESET_HCLK, what);
+      end else begin
+        if (kind == 1) begin
+          @(posedge hclk);
+          cut_fabric_reset();
+        end else begin
+          fork
+            begin
+              @(posedge hclk);
+              cut_fabric_reset();
+            end
+            core_reset(16);
+          join
+          if (!hresetn) @(posedge hresetn);
+        end
+
+        // the first hclk cycle after hresetn rises: a new clear, which CORE_IN_RESET may still refuse after both
+        #(0.05);
+        u_ahb.transfer(1, REG_COMMAND, CNT_CLEAR, rdata, error, waits);
+        env.check(!error || kind == 2, $sformatf("%s: CNT_CLEAR in the first cycle gets ERROR", what));
+        u_ahb.read(REG_STATUS, rdata);
+        env.check(rdata[ST_CLEAR_BUSY] == !error, $sformatf("%s: CNT_CLEAR in the first cycle %s, CLEAR_BUSY %0d", what,
+                                                           error ? "ERROR" : "OKAY", rdata[ST_CLEAR_BUSY]));
+        wait_clear_done(kind == 1 ? CLEAR_HCLK : CLEAR_AFTER_RESET_HCLK, what);
+        env.clear_counters();
+        env.clear_color = 0;
+        env.retry_limit = 3;
+        bus_cycles(CONFIG_HCLK + 4);
+        u_pipe.running = 1;
+        fork
+          tag_fill();
+          first_job_after_reset(pool[kind], what);
+        join
+      end
+      env.clear_counters();
+      wait_idle(what);
+      clear_events(pool, 0);
+      check_counters($sformatf("after a %s during a clear", what));
+    end
+    clear_once("clear after the resets", 32'h03, '1, fall);
+    check_counters("clear_first_access");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_bist: BIST started before and in every stage of a clear
+
+  task automatic test_clear_bist();
+    bit [12:0] pool[$];
+    int reference;
+    int fall;
+    int offsets[5];
+    start_up($urandom(), 3);
+    seed_tiles(pool, 8, 6600);
+    clear_once("reference clear", 32'h03, '1, reference);
+    if (reference <= 0) reference = CLEAR_HCLK;
+    offsets = '{-1, 0, reference / 3, 2 * reference / 3, reference - 1};
+    foreach (offsets[i]) begin
+      int offset;
+      int waited;
+      offset = offsets[i];
+      note($sformatf("BIST start %0d hclk after CNT_CLEAR", offset));
+      wait_idle("before BIST");
+      u_pipe.running = 0;
+      noise_aborts(6);
+      ready_may_fall();
+      bist_checking = 0;
+      if (offset < 0) begin
+        bist_start = 1;
+        cycles(4);
+        bist_start = 0;
+        wait_not_ready(40, "BIST start");
+        hcycles(6);
+      end
+      u_ahb.next_cycle();
+      plan_clear();
+      plan(1, REG_COMMAND, CNT_CLEAR);
+      plan_counters();
+      fork
+        run_plan(1, CLEAR_HCLK + 24);
+        if (offset >= 0) begin
+          repeat (offset + 1) @(posedge hclk);
+          bist_start = 1;
+          cycles(4);
+          bist_start = 0;
+        end
+      join
+      fall = busy_fall(0, 32'h00, 32'hFFFF_FF00, "clear during BIST");
+      env.check(fall > 0 && fall <= CLEAR_HCLK, $sformatf("clear with BIST %0d hclk after it: CLEAR_BUSY falls %0d hclk after the write",
+                                                         offset, fall));
+      zero_at_fall(fall, "clear with BIST");
+      env.clear_counters();
+      bus_cycles(6);
+      expect_status(32'h10, 32'hFFFF_FF90, "BIST running after the clear");
+      waited = 0;
+      while (bist_done !== 1'b1 && waited < BIST_ALLOWANCE) begin
+        @(negedge clk);
+        waited++;
+      end
+      env.check(bist_done === 1'b1 && bist_fail === 1'b0, "BIST with a clear does not pass");
+      bist_done_expected = 1;
+      bist_fail_expected = 0;
+      bist_checking = 1;
+      bus_cycles(6);
+      expect_status(32'h20, 32'hFFFF_FFF2, "after BIST with a clear");
+      tag_fill();
+      u_pipe.running = 1;
+      clear_events(pool, 0);
+      check_counters($sformatf("BIST %0d hclk after a clear", offset));
+    end
+    clear_once("clear after BIST", 32'h23, '1, fall);
+    check_counters("clear_bist");
+  endtask
+
+  //--------------------------------------------------------------------------
   // run selection
+
+  // power-up of the next case of a list: bench models back to their defaults, both resets
+  task automatic restart();
+    u_pipe.running = 0;
+    ready_may_fall();
+    bist_checking = 0;
+    abort_noise = 0;
+    aim_abort_cycle = -1;
+    bist_start = 0;
+    u_pipe.noise = 1;
+    u_pipe.hold_resends = 0;
+    u_pipe.reset_noise = 0;
+    u_pipe.resend_break = 0;
+    u_pipe.resend_delay_max = 6;
+    u_pipe.ignore_window = 0;
+    u_pipe.relaxed = 0;
+    u_array.relaxed = 0;
+    u_array.quiet_ignored = 0;
+    u_ahb.noise_in_reset = 0;
+    u_ahb.wait_limit = 0;
+    fork
+      begin
+        @(posedge clk);
+        #(reset_delay);
+        rst_n = 0;
+      end
+      begin
+        @(posedge hclk);
+        #(reset_delay);
+        hresetn = 0;
+      end
+    join
+    env.lose_jobs(env.cycle);
+    u_pipe.flush();
+    u_array.reset_state();
+    env.clear_counters();
+    env.fill_tags();
+    env.sticky_limit = 0;
+    env.sticky_protocol = 0;
+    env.sticky_unsure = 0;
+    env.relaxed = 0;
+    env.clear_color = 0;
+    env.retry_limit = 3;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+  endtask
+
+  task automatic run_case(string name);
+    case (name)
+      "workload": test_workload();
+      "codec": test_codec();
+      "same_tile": test_same_tile();
+      "poison": test_poison();
+      "abort": test_abort();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "protocol": test_protocol();
+      "random": test_random();
+      "bist_fault": test_bist_fault();
+      "clear_id": test_clear_id();
+      "clear_traffic": test_clear_traffic();
+      "clear_repeat": test_clear_repeat();
+      "clear_fill": test_clear_fill();
+      "clear_in_reset": test_clear_in_reset();
+      "clear_resets": test_clear_resets();
+      "clear_first_access": test_clear_first_access();
+      "clear_bist": test_clear_bist();
+      default: env.error($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     longint timeout_ns;
@@ -1982,19 +3104,27 @@ module mauve_rmw_tb;
         finish_run();
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "codec": test_codec();
-      "same_tile": test_same_tile();
-      "poison": test_poison();
-      "abort": test_abort();
-      "resets": test_resets();
-      "ahb": test_ahb();
-      "protocol": test_protocol();
-      "random": test_random();
-      "bist_fault": test_bist_fault();
-      default: env.error($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a comma-separated list runs its cases one after the other, each from a power-up
+    begin
+      string names[$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        int errors_before;
+        errors_before = env.errors;
+        case_name = names[i];
+        if (i > 0) restart();
+        run_case(names[i]);
+        if (names.size() > 1) $display("[%0d] case %s: %0d errors", env.cycle, names[i], env.errors - errors_before);
+      end
+    end
     finish_run();
   end
 

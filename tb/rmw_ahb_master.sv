@@ -178,6 +178,98 @@ module rmw_ahb_master (
     transfers += count;
   endtask
 
+  // back-to-back transfers, then STATUS reads until bit stop_bit reads 0, then the after reads
+  task automatic pipeline(input bit write[$], input bit [11:0] address[$], input bit [31:0] wdata[$],
+                          input int stop_bit, input int limit, input bit [11:0] after[$],
+                          output bit [31:0] rdata[$], output bit [11:0] raddress[$], output longint rcycle[$]);
+    bit [11:0] queue_address[$];
+    bit queue_write[$];
+    bit [31:0] queue_wdata[$];
+    bit phase_write;
+    bit [31:0] phase_wdata;
+    bit [11:0] phase_address;
+    bit polling;
+    bit draining;
+    int polls;
+    queue_address = address;
+    queue_write = write;
+    queue_wdata = wdata;
+    rdata.delete();
+    raddress.delete();
+    rcycle.delete();
+    polling = 0;
+    draining = 0;
+    polls = 0;
+
+    // start in the first half of an hclk cycle, after its edge, so that each address phase is sampled once
+    if (hclk !== 1'b1) next_cycle();
+    else #(0.01);
+    phase_active = 0;
+    noise_on_bus = 0;
+    forever begin
+      bit next_valid;
+      bit [11:0] next_address;
+      bit next_write;
+      bit [31:0] next_wdata;
+
+      // choose the next address phase
+      next_valid = 0;
+      if (queue_address.size() > 0) begin
+        next_valid = 1;
+        next_address = queue_address.pop_front();
+        next_write = queue_write.pop_front();
+        next_wdata = queue_wdata.pop_front();
+      end else if (!draining && stop_bit >= 0 && polls < limit) begin
+        polling = 1;
+        next_valid = 1;
+        next_address = 12'h010;
+        next_write = 0;
+        next_wdata = 0;
+        polls++;
+      end
+      if (next_valid) begin
+        hsel = 1;
+        haddr = next_address;
+        htrans = NONSEQ;
+        hwrite = next_write;
+        hsize = 3'd2;
+      end else begin
+        hsel = 0;
+        htrans = IDLE;
+      end
+      if (phase_active) hwdata = phase_write ? phase_wdata : $urandom();
+
+      // data phase of the transfer before
+      @(negedge hclk);
+      if (phase_active) begin
+        if (!hreadyout || hresp) env.error($sformatf("ahb: pipelined transfer to %03h not OKAY at once", phase_address));
+        rdata.push_back(phase_write ? 32'd0 : hrdata);
+        raddress.push_back(phase_address);
+        rcycle.push_back(env.cycle);
+        if (polling && !phase_write && phase_address == 12'h010 && !hrdata[stop_bit] && !draining) begin
+          draining = 1;
+          foreach (after[i]) begin
+            queue_address.push_back(after[i]);
+            queue_write.push_back(0);
+            queue_wdata.push_back(0);
+          end
+        end
+      end
+      if (!next_valid && (queue_address.size() == 0)) begin
+        next_cycle();
+        phase_active = 0;
+        break;
+      end
+      phase_active = next_valid;
+      phase_write = next_write;
+      phase_wdata = next_wdata;
+      phase_address = next_address;
+      next_cycle();
+    end
+    transfers += rdata.size();
+    hwdata = $urandom();
+  endtask
+
   task automatic idle(int cycles);
     hsel = 0;
     htrans = IDLE;

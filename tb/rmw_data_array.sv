@@ -25,6 +25,7 @@ module rmw_data_array (
   bit relaxed = 0;
   bit trace = 0;
   int replay_fall = 2;
+  bit quiet_ignored = 0;
 
   // send in progress
   rmw_job sending = null;
@@ -50,6 +51,10 @@ module rmw_data_array (
   longint writes = 0;
   longint discarded_writes = 0;
   longint late_writes = 0;
+
+  // cycles of aborts, for counts around a counter clear
+  longint ignored_at[$];
+  longint accepted_at[$];
 
   initial begin
     da_abort = 0;
@@ -249,9 +254,11 @@ module rmw_data_array (
       target = abort_target(abort_now_seq, t);
       if (none(target)) begin
         env.protocol_error();
-        $display("[%0d] abort seq %0d ignored", t, abort_now_seq);
+        ignored_at.push_back(t);
+        if (!quiet_ignored) $display("[%0d] abort seq %0d ignored", t, abort_now_seq);
       end else begin
         apply_abort(target, t);
+        accepted_at.push_back(t);
         $display("[%0d] abort seq %0d accepted", t, abort_now_seq);
       end
     end

@@ -210,6 +210,8 @@ package rmw_tb_pkg;
     longint replay_max;
     longint cnt_protocol;
     longint protocol_extra;
+    longint poison_extra;
+    longint abort_extra;
     bit sticky_limit;
     bit sticky_protocol;
     bit sticky_unsure;
@@ -258,6 +260,8 @@ package rmw_tb_pkg;
       replay_max = 0;
       cnt_protocol = 0;
       protocol_extra = 0;
+      poison_extra = 0;
+      abort_extra = 0;
     endfunction
 
     function void error(string text);
