@@ -57,19 +57,19 @@ TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL);
 
 # Equivalence of the ECO's final netlist with the resynthesized patched netlist, register by register, scan
 # held off and its outputs left out of both
-EQUIV_ECO1_DIR = $(ECO1_DIR)/equiv
-EQUIV_ECO1_LIBS = $(EQUIV_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib*)
-define EQUIV_ECO1_RUN
+EQUIV_ECO_DIR = $(ECO_DIR)/equiv
+EQUIV_ECO_LIBS = $(EQUIV_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib*)
+define EQUIV_ECO_RUN
 	@echo "equiv: resynthesized patched netlist against the ECO's final netlist, scan outputs left out of both"
-	@rm -rf $(EQUIV_ECO1_DIR) && mkdir -p $(EQUIV_ECO1_DIR)/in
-	@python3 scripts/drop_ports.py $(ECO1_DIR)/synth/mauve_rmw.v $(EQUIV_ECO1_DIR)/in/ref.v scan_out
-	@python3 scripts/drop_ports.py $(ECO1_DIR)/final/mauve_rmw.v $(EQUIV_ECO1_DIR)/in/net.v scan_out
+	@rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	@python3 scripts/drop_ports.py $(ECO_DIR)/synth/mauve_rmw.v $(EQUIV_ECO_DIR)/in/ref.v scan_out
+	@python3 scripts/drop_ports.py $(ECO_DIR)/final/mauve_rmw.v $(EQUIV_ECO_DIR)/in/net.v scan_out
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v']"; \
 	  echo "  - ['in/net.v']"; \
 	  echo "verilog_design1_top: 'mauve_rmw'"; \
 	  echo "verilog_design2_top: 'mauve_rmw'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_ECO1_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_ECO_LIBS),'$(lib)'))]"; \
 	  echo "registers: paired"; \
 	  echo "polarity: either"; \
 	  echo "controls: plain"; \
@@ -79,8 +79,8 @@ define EQUIV_ECO1_RUN
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $(EQUIV_ECO1_DIR)/job.yaml
-	@echo "equiv: proving $(ECO1_DIR)/final/mauve_rmw.v against $(ECO1_DIR)/synth/mauve_rmw.v"
-	@cd $$(realpath $(EQUIV_ECO1_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_ECO_DIR)/job.yaml
+	@echo "equiv: proving $(ECO_DIR)/final/mauve_rmw.v against $(ECO_DIR)/synth/mauve_rmw.v"
+	@cd $$(realpath $(EQUIV_ECO_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep "Verdict" run.log || tail -20 run.log; exit $$status
 endef
