@@ -23,7 +23,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach sram,fakeram7_64x256 fakeram7_256x32 fakeram7_128x64,$(LIB_DIR)/$(sram).lib)
 
-.PHONY: all synth floorplan place picture checks ci-flow equiv early check-floorplan test test-eco1 signoff versions clean FORCE
+.PHONY: all synth floorplan place picture checks ci-flow equiv early check-floorplan test signoff versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -167,26 +167,16 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) test-eco1
 
-# The ECO level in CI: the patched RTL and bench, and its constraints on the resynthesized netlist, which CI
-# does not place
-test-eco1:
-	$(MAKE) eco1-synth
-	signoff run signoff/mauve_rmw_eco1.toml --only lock,design,bench --out $(CI)/signoff_eco1 -j 8
-	signoff run signoff/mauve_rmw_eco1.toml --early $(ECO1_DIR)/synth/mauve_rmw.v --out $(CI)/early_eco1 -j 8
-
-# The whole sign-off of both levels: the frozen design and its ECO are built to GDS with their hand-off views,
-# the sign-off command runs on both configurations side by side, and the own checks run on both layouts beside
-# it. Every part runs to its end, and the target fails if any part failed.
+# The whole sign-off: the design is built to GDS with its hand-off views, and the sign-off command and the own
+# checks then run side by side. Every part runs to its end, and the target fails if any part failed.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
-SIGNOFF_LEVELS := mauve_rmw mauve_rmw_eco1
+SIGNOFF_JOBS ?= 14
+SIGNOFF_LEVELS := mauve_rmw
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	$(MAKE) gds views
-	$(MAKE) eco1 views-eco1
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level started, log $(SIGNOFF_LOGS)/$$level.log"; \
@@ -194,7 +184,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/$$level.status; } & \
 	done; \
 	echo "signoff: own checks started, log $(SIGNOFF_LOGS)/own_checks.log"; \
-	{ $(MAKE) -k check-models check-models-eco1 own-checks own-checks-eco1 > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	{ $(MAKE) -k check-models own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
 	wait
 	@status=0; \
@@ -210,7 +200,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(FLOW) $(CI) $(ECO1_DIR)
+	rm -rf $(FLOW) $(CI) $(ECO_DIR)
 
 # Placed layout on which the own sign-off checks judge utilization, at every level. It is judged as
 # floorplanned, with the scan flip-flops in and before placement sizes cells. The final layout, netlist and
@@ -219,6 +209,7 @@ CHECK_PLACED_DEF := $(FLOW)/scan/scan.def
 
 # Models, back end and own sign-off checks
 -include mk/model.mk
+-include mk/bench.mk
 -include mk/backend.mk
 -include mk/views.mk
 -include mk/checks.mk

@@ -1,16 +1,11 @@
 # Hand-off views of the routed block
 
-# Layout level: the frozen route-7 build by default, or an ECO of it in its own folder. FLOW stays the frozen
-# build, whose rules would otherwise build inside the ECO folder.
+# Layout level: the flow's build by default, or an ECO of it in its own folder. FLOW stays the flow's build,
+# whose rules would otherwise build inside the ECO folder.
 LEVEL ?= mauve_rmw
 LAYOUT_DIR ?= $(FLOW)
 LAYOUT_FINAL = $(LAYOUT_DIR)/final
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-
-# ECO level
-ECO1_LAYOUT ?= build/eco1
-ECO1_LEVEL = LEVEL=mauve_rmw_eco1 LAYOUT_DIR=$(ECO1_LAYOUT) LEVEL_DESIGN=$(ECO1_LAYOUT)/design.json \
-  LEVEL_SOURCE=$(ECO1_LAYOUT)/src
 
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_WORK := $(VIEW_DIR)/work
@@ -24,11 +19,7 @@ VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mauve_rmw_$(corner).sp
 VIEW_FILES := $(VIEW_DIR)/mauve_rmw.lef $(VIEW_DIR)/mauve_rmw.v $(VIEW_DIR)/mauve_rmw.gds $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_SPEF)
 VIEW_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/$(notdir $(shell sed -n 's/^set tech_lef //p' flow/config.tcl))
 
-.PHONY: views check-models check-abstract-access views-eco1 check-models-eco1 check-abstract-access-eco1
-
-# Run the same targets on the ECO level
-views-eco1 check-models-eco1 check-abstract-access-eco1:
-	+$(LEVEL_MAKE) $(@:-eco1=) $(ECO1_LEVEL)
+.PHONY: views check-models check-abstract-access
 
 # Cap the router's sessions at the views' thread count, since other runs share the machine
 VIEW_SESSION = $(shell echo '$(PNR_SESSION)' | sed -E 's/-threads [0-9]+/-threads $(VIEW_THREADS)/')

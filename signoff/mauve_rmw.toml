@@ -50,6 +50,11 @@ from = ["u_bist.busy_q", "u_bist.done_q", "u_bist.fail_q", "u_control.config_val
 reason = "status levels and the request and acknowledge of the three handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_clear_control.request", "u_control.u_clear_control.acknowledge"]
+reason = "request and acknowledge of the counter clear, each into a two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_control.core_active"]
 reason = "core-out-of-reset level, synchronized into hclk, where it marks core-side registers unavailable"

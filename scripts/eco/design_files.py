@@ -30,13 +30,8 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--relocate", metavar="ROOT")
     parser.add_argument("--synth", action="store_true")
-    parser.add_argument("--rtl-from", metavar="DESIGN", help="take the RTL file list from another design file")
     args = parser.parse_args()
     design = json.load(open(args.design))
-
-    # Keep the bench but take another design's RTL
-    if args.rtl_from:
-        design["files"] = json.load(open(args.rtl_from))["files"]
 
     # List the synthesized RTL files, the SRAM models left out
     if args.synth:

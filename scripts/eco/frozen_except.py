@@ -43,7 +43,7 @@ def toml_list(names, indent="  "):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="DEF of the frozen layout")
+    parser.add_argument("--start", required=True, help="DEF of the start layout")
     parser.add_argument("--final", required=True, help="DEF of the ECO layout")
     parser.add_argument("--patch", required=True, help="patch.json of the ECO's patch finder")
     parser.add_argument("--toml", required=True, help="sign-off configuration to write the block into")
@@ -70,15 +70,14 @@ def main():
 
     # Write the block, one group per reason
     block = [BEGIN, "except = ["]
-    block.append(f"  # {len(removed)} gates and repair buffers of the old counter and read-data cones, left without")
-    block.append("  # loads by the patch")
+    block.append(f"  # {len(removed)} gates and repair buffers of the replaced cones, left without loads by the patch")
     block.append(toml_list(removed))
     if resized_moved:
         block.append(f"  # {len(resized_moved)} {'cell' if len(resized_moved) == 1 else 'cells'} resized by the repair of the"
                      " touched paths and shifted by the")
         block.append("  # legalizer to fit the new width")
         block.append(toml_list(resized_moved))
-    block.append(f"  # {len(added_flops)} flip-flops of the counter clear control, added as new sinks of the clock tree")
+    block.append(f"  # {len(added_flops)} flip-flops added by the patch as new sinks of the clock tree")
     block.append(toml_list(added_flops))
     block.append("]")
     block.append(END)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Patch as Tcl lists for the layout edit"""
 
+import argparse
 import json
 import re
 import sys
@@ -12,20 +13,27 @@ def word(text):
     return "{" + text + "}"
 
 
-def layout_net(net):
-    return "eco1_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+def layout_net(prefix, net):
+    return f"{prefix}_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
 
 
 def main():
-    source, target = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--prefix", required=True, help="name of the ECO, put before every new cell and net")
+    args = parser.parse_args()
+    if not re.fullmatch(r"[A-Za-z][A-Za-z0-9_]*", args.prefix):
+        sys.exit(f"patch_tcl: {args.prefix} is not a plain name for cells and nets")
+    source, target, prefix = args.source, args.target, args.prefix
     patch = json.load(open(source))
-    lines = ["# Patch lists, written from patch.json", ""]
+    lines = ["# Patch lists, written from patch.json", "", f"set patch_prefix {word(prefix)}", ""]
 
     # Nets: new ones by their layout name, the others by where the layout has them
     lines.append("set patch_nets {")
     for net, entry in sorted(patch["nets"].items()):
         if entry["kind"] == "new":
-            where = ["new", layout_net(net)]
+            where = ["new", layout_net(prefix, net)]
         elif entry["kind"] == "port":
             where = ["port", entry["port"]]
         else:
@@ -37,7 +45,7 @@ def main():
     lines.append("set patch_gates {")
     for gate in patch["gates"]:
         pins = " ".join(f"{pin} {word(net)}" for pin, net in sorted(gate["pins"].items()))
-        lines.append(f"  {{{word('eco1' + gate['name'])} {gate['master']} {{{pins}}}}}")
+        lines.append(f"  {{{word(prefix + gate['name'])} {gate['master']} {{{pins}}}}}")
     lines.append("}")
     lines.append("set patch_registers {")
     for register in patch["added_registers"]:

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--eco", required=True)
+    parser.add_argument("--name", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -94,16 +95,16 @@ def main():
             sys.exit(f"records: unreadable timing in {path}")
         timing[match.group(1)] = {"setup_ps": float(match.group(2)), "hold_ps": float(match.group(3))}
     for mode in ("func", "shift"):
-        for side in ("start", "eco1"):
+        for side in ("start", "eco"):
             if f"{side}_{mode}" not in timing:
                 sys.exit(f"records: no timing of {side} in mode {mode}")
     chains = {}
-    for side, path in (("start", f"{args.out}/chains_start.txt"), ("eco1", f"{eco}/final/chains.txt")):
+    for side, path in (("start", f"{args.out}/chains_start.txt"), ("eco", f"{eco}/final/chains.txt")):
         for line in open(path):
             match = re.match(r"chain\s+(\d+)\s+(\d+) flip-flops\s+last (\S+)\s+(.*)", line)
             if match:
                 chains.setdefault(int(match.group(1)), {})[side] = int(match.group(2))
-                if side == "eco1":
+                if side == "eco":
                     chains[int(match.group(1))]["status"] = match.group(4)
     violations = {
         "route": int(first_number(f"{eco}/route/route.log", r"detailed route: (\d+) violations")),
@@ -112,7 +113,7 @@ def main():
     }
     times = {}
     for path in sorted(glob.glob(f"{eco}/*/time.txt")) + sorted(glob.glob(f"{eco}/final/gds_time.txt")):
-        match = re.search(r"eco1 (\S+): done in (\d+) s", open(path).read())
+        match = re.search(r"^\S+ (\S+): done in (\d+) s", open(path).read())
         if match:
             times[match.group(1)] = int(match.group(2))
     patch = json.load(open(f"{eco}/patch/patch.json"))
@@ -120,14 +121,14 @@ def main():
     records = {
         "cells_added": len(added), "cells_removed": len(removed), "cells_resized": len(resized),
         "cells_moved": len(moved), "nets_rerouted": len(rerouted),
-        "power_grid_unchanged": start_grid == final_grid, "signal_wires_on_m8_m9": upper_signal, "fill_cells": {"start": fill[0], "eco1": fill[1]},
+        "power_grid_unchanged": start_grid == final_grid, "signal_wires_on_m8_m9": upper_signal, "fill_cells": {"start": fill[0], "eco": fill[1]},
         "patch": patch["size"], "chains": chains, "timing": timing, "drc_violations": violations, "run_time_s": times,
         "added": added, "removed": removed, "resized": resized, "moved": moved, "rerouted": rerouted,
     }
     json.dump(records, open(f"{args.out}/records.json", "w"), indent=1)
 
     # Write the readable records and the lists for the picture
-    lines = ["ECO 1 records against the route-7 final database", "",
+    lines = [f"{args.name} records against {args.start}", "",
              f"Cells added      {len(added)}", f"Cells removed    {len(removed)}",
              f"Cells resized    {len(resized)}", f"Cells moved      {len(moved)}",
              f"Nets rerouted    {len(rerouted)}", f"Fill cells       {fill[0]} before, {fill[1]} after",
@@ -135,13 +136,13 @@ def main():
              f"Signal wires on M8 and M9: {upper_signal}", "",
              "Worst slack (ps)       setup slow   hold fast"]
     for mode in ("func", "shift"):
-        for side in ("start", "eco1"):
+        for side in ("start", "eco"):
             entry = timing[f"{side}_{mode}"]
             lines.append(f"  {mode:5s} {side:6s}       {entry['setup_ps']:9.1f}   {entry['hold_ps']:9.1f}")
-    lines += ["", "Scan chains            start    eco1"]
+    lines += ["", "Scan chains            start     eco"]
     for chain in sorted(chains):
         entry = chains[chain]
-        lines.append(f"  chain {chain:2d}         {entry.get('start', 0):6d}  {entry.get('eco1', 0):6d}  {entry.get('status', '')}")
+        lines.append(f"  chain {chain:2d}         {entry.get('start', 0):6d}  {entry.get('eco', 0):6d}  {entry.get('status', '')}")
     lines += ["", f"Router violations after the ECO route: {violations['route']}, after repair: "
               f"{violations['repair'] if violations['repair'] is not None else 'no repair round'}", "", "Run time (s)"]
     lines += [f"  {step:8s} {seconds}" for step, seconds in times.items()]

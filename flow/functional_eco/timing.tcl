@@ -1,7 +1,7 @@
 # Worst slack of a final database in one mode, on the flow's parasitics
 
 source flow/backend_open.tcl
-source flow/eco1/common.tcl
+source flow/functional_eco/common.tcl
 set label $::env(TIMING_LABEL)
 read_db $::env(TIMING_DB)
 if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] eq "NULL"} { read_lef $clock_lef }

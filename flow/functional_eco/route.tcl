@@ -1,7 +1,7 @@
 # ECO route: the touched nets only
 
 source flow/backend_open.tcl
-source flow/eco1/common.tcl
+source flow/functional_eco/common.tcl
 open_database $eco_dir/edit/edit.odb
 set report_dir $eco_dir/route
 file mkdir $report_dir

@@ -1,8 +1,8 @@
 # ECO edit: new cones, dead gates, placement, clocks and scan
 
 source flow/backend_open.tcl
-source flow/eco1/common.tcl
-open_database $::env(ECO1_START)
+source flow/functional_eco/common.tcl
+open_database $::env(ECO_START)
 source $eco_dir/patch/patch.tcl
 set report_dir $eco_dir/edit
 file mkdir $report_dir
@@ -42,7 +42,7 @@ foreach entry $patch_nets {
       set iterm [$inst findITerm $second]
       set layout_net [$iterm getNet]
       if {$layout_net eq "NULL"} {
-        set layout_net [odb::dbNet_create $block eco1_[regsub -all {[^A-Za-z0-9_]} $net _]]
+        set layout_net [odb::dbNet_create $block ${patch_prefix}_[regsub -all {[^A-Za-z0-9_]} $net _]]
         $iterm connect $layout_net
       }
     }
@@ -99,7 +99,7 @@ foreach entry $patch_endpoints {
         $driver disconnect
         dict set old_nets [$port_net getName] $port_net
       }
-      set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] eco1_port_buffer_$port_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] ${patch_prefix}_port_buffer_$port_buffers]
       incr port_buffers
       [$buffer findITerm Y] connect $port_net
       set iterm [$buffer findITerm A]

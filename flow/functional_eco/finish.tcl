@@ -1,7 +1,7 @@
 # ECO finish: fill, final database, netlists and parasitics
 
 source flow/backend_open.tcl
-source flow/eco1/common.tcl
+source flow/functional_eco/common.tcl
 source flow/clock_arrivals.tcl
 open_database $eco_dir/repair/repair.odb
 set final_dir $eco_dir/final

@@ -1,7 +1,7 @@
 # ECO repair: setup, hold and slew on the touched paths
 
 source flow/backend_open.tcl
-source flow/eco1/common.tcl
+source flow/functional_eco/common.tcl
 source tools/eco_hooks.tcl
 open_database $eco_dir/route/route.odb
 set report_dir $eco_dir/repair

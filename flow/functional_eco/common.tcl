@@ -1,6 +1,6 @@
 # ECO session helpers
 
-set eco_dir $::env(ECO1_DIR)
+set eco_dir $::env(ECO_DIR)
 set block_dbu {}
 
 proc eco_block {} { ord::get_db_block }

@@ -4,7 +4,7 @@ source flow/config.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-set eco_dir $::env(ECO1_DIR)
+set eco_dir $::env(ECO_DIR)
 read_def $eco_dir/final/mauve_rmw.def
 
 proc read_names {path} {
