@@ -28,7 +28,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 
 all: ci-flow
 
-STAGES := synth floorplan macros pins power scan global_place scan_stitch place
+STAGES := synth floorplan macros pins power scan global_place scan_stitch spares place
 
 # Content stamps: each is rewritten only when the files and config sections behind a step change, so a touch
 # alone reruns nothing
@@ -42,6 +42,7 @@ HASH_power := flow/power.tcl flow/check_supply.tcl
 HASH_scan := flow/scan_swap.tcl
 HASH_global_place := flow/global_place.tcl
 HASH_scan_stitch := flow/scan_stitch.tcl
+HASH_spares := flow/spares.tcl
 HASH_place := flow/place.tcl
 SECTIONS_floorplan := Platform Floorplan Scan
 SECTIONS_macros := Platform Macros
@@ -50,6 +51,7 @@ SECTIONS_power := Platform Macros Power
 SECTIONS_scan := Platform Scan
 SECTIONS_global_place := Platform Routing Placement
 SECTIONS_scan_stitch := Platform Routing Scan
+SECTIONS_spares := Platform Macros Spares
 SECTIONS_place := Platform Routing Placement
 
 $(FLOW)/hash/synth.sha: FORCE
@@ -114,7 +116,12 @@ $(FLOW)/global_place/global_place.odb: $(FLOW)/scan/scan.odb $(FLOW)/hash/global
 $(FLOW)/scan_stitch/scan_stitch.odb: $(FLOW)/global_place/global_place.odb $(FLOW)/hash/scan_stitch.sha
 	$(call run_stage,scan_stitch,,scan_stitch)
 
-$(FLOW)/place/place.odb: $(FLOW)/scan_stitch/scan_stitch.odb $(FLOW)/hash/place.sha
+# Spare cells in clusters over the logic, tied off, for later changes in metal
+$(FLOW)/spares/spares.odb: $(FLOW)/scan_stitch/scan_stitch.odb $(FLOW)/hash/spares.sha
+	$(call run_stage,spares,,spares)
+	@grep -h "^spare cells\|^clusters" $(FLOW)/spares/spares.log
+
+$(FLOW)/place/place.odb: $(FLOW)/spares/spares.odb $(FLOW)/hash/place.sha
 	$(call run_stage,place,,place)
 	@grep -h "^worst slack\|^tns\|^Design area" $(FLOW)/place/place.log
 

@@ -61,6 +61,35 @@ set place_density 0.62
 set place_seed 1
 set place_setup_margin 0
 
+# Spares
+# Clusters stand on a grid whose pitch equals the reach less its margin, so that no point of a tile is
+# further than the reach (Manhattan) from its cluster. The reach is the wire that a spare may add to a
+# 1.1 GHz path, derived in the plan's section on spare cells.
+set spare_reach 24.0
+set spare_pitch 22.0
+set spare_reach_margin 2.0
+set spare_macro_clearance 3.0
+# A tile with fewer logic cells gets no cluster of its own, only those that its flip-flops need for reach
+set spare_tile_min_logic 50
+set spare_cluster_width 4.32
+# The tree, the repairs and the hold cells add about 9% to the cells counted at placement, so 1.1% of those
+# is about 1% of the final layout
+set spare_budget_percent 1.1
+set spare_gates {
+  inv INVx2_ASAP7_75t_R 3
+  buf BUFx2_ASAP7_75t_R 1
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2 NOR2x1_ASAP7_75t_R 1
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  mux2 AO22x1_ASAP7_75t_R 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_core_flops 1
+set spare_fabric_flops 1
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # Scan
 set scan_chains 16
 

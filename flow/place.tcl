@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/open.tcl
-open_stage scan_stitch
+open_stage spares
 
 detailed_placement
 optimize_mirroring
