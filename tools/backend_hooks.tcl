@@ -9,3 +9,9 @@ proc tree_limits {max_skew max_slew} {
 proc route_trunk {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# laypnr's hold repair also pads ends that already meet the margin. On the extracted routes it mends only the
+# ends under the margin.
+proc routed_hold_args {} {
+  list -hold_missed_only
+}
