@@ -25,6 +25,9 @@ set macro_clock_stages 3
 set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set macro_clock_lead 15
+# Routed leads further than this from the middle of the window, within 5 ps of an edge or outside, are
+# trimmed again
+set macro_clock_routed_tolerance 10
 # SRAM clock drivers, judged before routing 10 ps under the clock-path limit
 set macro_clock_max_slew 70
 
@@ -36,6 +39,9 @@ set hold_margin 12
 set hold_buffer_percent 10
 
 # Routing
+# Extraction of the routed wires reads setup about 20 ps worse than the global routes, so the repair on the
+# global routes aims that much higher than the one after the tree
+set route_setup_margin 30
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 set route_congestion_iterations 100
 set route_end_iteration 64
@@ -43,7 +49,8 @@ set route_seed 1
 
 # Eco
 set eco_rounds 2
-set eco_hold_margin 5
+# Hold on the extracted routes is kept 11 ps clear, since sign-off reads it within a picosecond or two
+set eco_hold_margin 11
 
 # Finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

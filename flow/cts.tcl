@@ -72,7 +72,9 @@ estimate_parasitics -placement
 
 # Trim each SRAM against the flip-flops that drive it. The buffers between its pin and the register tree
 # stand beside the pin, each driving the next alone, so bypassing some of them or resizing the last moves
-# the pin in steps, while the tree nets keep their loads. The choice nearest the lead at both corners is kept.
+# the pin in steps, while the tree nets change only by the difference in one buffer's input load. The lead is read as it is judged, on the late
+# arrival at the slow corner, and the choice nearest the middle of the window is kept, so that routing has
+# room on both sides. The fast corner's lead must only stay inside the window.
 proc sram_chain {inst} {
   set chain {}
   set net [[$inst findITerm clk] getNet]
@@ -88,7 +90,8 @@ proc sram_chain {inst} {
   return $chain
 }
 
-# Score a choice: a corner whose lead leaves the window counts far more than the distance from the lead
+# Score a choice: a corner whose lead leaves the window counts far more than the slow lead's distance from the
+# middle
 proc sram_lead_miss {inst first} {
   global macro_clock_lead macro_clock_max_slew
   estimate_parasitics -placement
@@ -101,9 +104,9 @@ proc sram_lead_miss {inst first} {
     if {[get_property $slew_pin slew_max] > $macro_clock_max_slew} { incr outside 10 }
   }
   foreach corner {slow fast} {
-    set lead [expr {[dict get $first $corner] - [clock_arrival [sram_clock_pin $inst] $corner]}]
+    set lead [expr {[dict get $first $corner] - [late_clock_arrival [sram_clock_pin $inst] clk $corner]}]
     if {$lead < 0 || $lead > 2 * $macro_clock_lead} { incr outside }
-    set miss [expr {max($miss, abs($lead - $macro_clock_lead))}]
+    if {$corner eq "slow"} { set miss [expr {abs($lead - $macro_clock_lead)}] }
   }
   expr {100.0 * $outside + $miss}
 }
@@ -117,11 +120,12 @@ proc try_sram_option {inst first pin net last size} {
 
 proc trim_sram_clock {inst} {
   global macro_clock_sizes
-  # Take the launching flip-flops' first arrival once, since trimming moves only the SRAM's pin
-  set launch [sram_launch_pins $inst]
+  # Take the driving flip-flops' first late arrival once, since trimming moves the SRAM's pin and the
+  # sinks that share its tree net by a picosecond at most
+  set launch [sram_driver_clock_pins $inst clk]
   set first {}
   foreach corner {slow fast} {
-    dict set first $corner [tcl::mathfunc::min {*}[lmap pin $launch { clock_arrival $pin $corner }]]
+    dict set first $corner [tcl::mathfunc::min {*}[lmap pin $launch { late_clock_arrival $pin clk $corner }]]
   }
   set pin [$inst findITerm clk]
   set chain [sram_chain $inst]

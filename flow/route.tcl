@@ -35,7 +35,7 @@ report_stage "global route"
 # Repair on the routes' wires and route the changes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 buffer_bare_ports
 detailed_placement

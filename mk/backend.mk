@@ -19,11 +19,11 @@ backend_sections = awk '/^\# /{keep = 0} /^\# ($(subst $(space),|,$(1)))/{keep =
 BACKEND_COMMON := flow/backend_open.tcl tools/backend_hooks.tcl $(LAYOUT_SDC)
 HASH_cts := flow/cts.tcl flow/clock_arrivals.tcl
 HASH_route := flow/route.tcl
-HASH_eco := flow/eco.tcl
+HASH_eco := flow/eco.tcl flow/clock_arrivals.tcl
 HASH_finish := flow/finish.tcl flow/clock_arrivals.tcl
 BACKEND_SECTIONS_cts := Ports Clocks Repair
 BACKEND_SECTIONS_route := Repair Routing
-BACKEND_SECTIONS_eco := Repair Routing Eco Finish
+BACKEND_SECTIONS_eco := Clocks Repair Routing Eco Finish
 BACKEND_SECTIONS_finish := Finish
 
 define backend_stamp
