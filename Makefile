@@ -28,7 +28,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 
 all: ci-flow
 
-STAGES := synth floorplan macros pins power scan global_place scan_stitch spares place
+STAGES := synth floorplan macros pins power scan global_place spares scan_stitch place
 
 # Content stamps: each is rewritten only when the files and config sections behind a step change, so a touch
 # alone reruns nothing
@@ -104,7 +104,7 @@ $(FLOW)/pins/pins.odb: $(FLOW)/macros/macros.odb $(FLOW)/hash/pins.sha
 $(FLOW)/power/power.odb: $(FLOW)/pins/pins.odb $(FLOW)/hash/power.sha
 	$(call run_stage,power,,power)
 
-# Placement: scan swap, global placement, chains, detailed placement
+# Placement: scan swap, global placement, spares, chains, detailed placement
 place: $(FLOW)/place/place.odb
 
 $(FLOW)/scan/scan.odb: $(FLOW)/power/power.odb $(FLOW)/hash/scan.sha
@@ -113,15 +113,15 @@ $(FLOW)/scan/scan.odb: $(FLOW)/power/power.odb $(FLOW)/hash/scan.sha
 $(FLOW)/global_place/global_place.odb: $(FLOW)/scan/scan.odb $(FLOW)/hash/global_place.sha
 	$(call run_stage,global_place,,global_place)
 
-$(FLOW)/scan_stitch/scan_stitch.odb: $(FLOW)/global_place/global_place.odb $(FLOW)/hash/scan_stitch.sha
-	$(call run_stage,scan_stitch,,scan_stitch)
-
 # Spare cells in clusters over the logic, tied off, for later changes in metal
-$(FLOW)/spares/spares.odb: $(FLOW)/scan_stitch/scan_stitch.odb $(FLOW)/hash/spares.sha
+$(FLOW)/spares/spares.odb: $(FLOW)/global_place/global_place.odb $(FLOW)/hash/spares.sha
 	$(call run_stage,spares,,spares)
 	@grep -h "^spare cells\|^clusters" $(FLOW)/spares/spares.log
 
-$(FLOW)/place/place.odb: $(FLOW)/spares/spares.odb $(FLOW)/hash/place.sha
+$(FLOW)/scan_stitch/scan_stitch.odb: $(FLOW)/spares/spares.odb $(FLOW)/hash/scan_stitch.sha
+	$(call run_stage,scan_stitch,,scan_stitch)
+
+$(FLOW)/place/place.odb: $(FLOW)/scan_stitch/scan_stitch.odb $(FLOW)/hash/place.sha
 	$(call run_stage,place,,place)
 	@grep -h "^worst slack\|^tns\|^Design area" $(FLOW)/place/place.log
 

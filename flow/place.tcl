@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/open.tcl
-open_stage spares
+open_stage scan_stitch
 
 detailed_placement
 optimize_mirroring

@@ -1,7 +1,7 @@
 # Scan chains
 
 source flow/open.tcl
-open_stage global_place
+open_stage spares
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -84,6 +84,12 @@ dict for {chain members} $chains {
   foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+
+    # Give a spare flip-flop, whose output is open, a net for the chain
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan]
+      [$inst findITerm QN] connect $previous
+    }
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$out_net getITerms] {

@@ -1,7 +1,7 @@
 # Spare cells
 
 source flow/open.tcl
-open_stage scan_stitch
+open_stage global_place
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -111,12 +111,25 @@ foreach inst [concat $core_flops $fabric_flops] {
 foreach line $beyond { puts "beyond the reach: $line" }
 puts "clusters after the reach check: [llength $clusters]"
 
-# Fill the budget: a set of gates for every cluster, then a second set in the busiest tiles
+# Give a cluster a fabric flip-flop where hclk logic is within reach
+set fabric [lmap cluster $clusters {
+  set near 0
+  foreach inst $fabric_flops {
+    if {[manhattan $inst $cluster] <= $reach} { set near 1; break }
+  }
+  set near
+}]
+
+# Fill the budget, which counts every cell that the stage adds, ties included: a set of gates for every
+# cluster, then a second set in the busiest tiles
 set set_size 0
 foreach {type master count} $spare_gates { incr set_size $count }
 set budget [expr {int($spare_budget_percent / 100.0 * $logic_count)}]
 set sets [lrepeat [llength $clusters] 1]
-set total [expr {[llength $clusters] * ($set_size + $spare_core_flops)}]
+set total 0
+foreach near $fabric {
+  incr total [expr {1 + $set_size + $spare_core_flops + $near * $spare_fabric_flops}]
+}
 set busiest [lsort -integer -decreasing -indices [lmap cluster $clusters { lindex $cluster 2 }]]
 foreach index $busiest {
   if {$total + $set_size > $budget} break
@@ -132,6 +145,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [[ord::get_db] findMaster $spare_tie]
 set clock_nets [dict create clk [[$block findBTerm clk] getNet] hclk [[$block findBTerm hclk] getNet]]
+set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 set listing [open $report_dir/spares.tsv w]
 puts $listing "name\tcluster\ttype\tmaster\tclock"
 set summary [open $report_dir/clusters.tsv w]
@@ -150,11 +164,8 @@ foreach index $order {
     }
   }
   for {set k 0} {$k < $spare_core_flops} {incr k} { lappend cells [list ff_clk $spare_flop clk] }
-  set fabric 0
-  foreach inst $fabric_flops {
-    if {[manhattan $inst [list $x $y]] <= $reach} { set fabric 1; break }
-  }
-  if {$fabric} {
+  set near [lindex $fabric $index]
+  if {$near} {
     for {set k 0} {$k < $spare_fabric_flops} {incr k} { lappend cells [list ff_hclk $spare_flop hclk] }
   }
 
@@ -169,11 +180,16 @@ foreach index $order {
     set k [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
     dict set counts $type [expr {$k + 1}]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${cluster}_${type}_$k]
+    # Tie every input low. A flip-flop takes its clock's port net for the tree builder and the scan
+    # enable, and its scan input comes with the chains.
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {$clock ne "" && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$clock ne "" && $pin eq "CLK"} {
         $iterm connect [dict get $clock_nets $clock]
-      } else {
+      } elseif {$clock ne "" && $pin eq "SE"} {
+        $iterm connect $scan_enable_net
+      } elseif {$clock eq "" || $pin ne "SI"} {
         $iterm connect $tie_net
       }
     }
@@ -182,7 +198,7 @@ foreach index $order {
     incr spare_count
   }
   puts $summary [format "%s\t%.2f\t%.2f\t%d\t%d\t%d" $cluster [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    $load [lindex $sets $index] $fabric]
+    $load [lindex $sets $index] $near]
 
   # Rows of at most the cluster width, alternating above and below the point
   set width_limit [expr {round($spare_cluster_width * $dbu)}]
@@ -204,7 +220,8 @@ foreach index $order {
 }
 close $listing
 close $summary
-puts "spare cells: $spare_count in $number clusters, budget $budget ($spare_budget_percent% of $logic_count logic cells)"
+puts "spare cells: $spare_count and $number ties in $number clusters, budget $budget ($spare_budget_percent% of\
+  $logic_count logic cells)"
 
 # Legalize, then hold the gates and ties where they are. The flip-flops stay movable, for the clock tree.
 detailed_placement
