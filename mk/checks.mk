@@ -43,15 +43,12 @@ CHECK_MACRO_MODELS = macros/fakeram7_64x256.sv macros/fakeram7_256x32.sv macros/
 CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --x-initial unique --x-assign unique
 
-.PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset \
-  check-macro-clock macro-report checks-selftest own-checks-eco1
+.PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-spares check-scan \
+  check-reset check-macro-clock macro-report checks-selftest
 
-own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-scan check-reset macro-report \
-  check-abstract-access
+own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-spares check-scan check-reset \
+  macro-report check-abstract-access
 	@echo "own-checks: PASS $(LEVEL)"
-
-own-checks-eco1:
-	+$(LEVEL_MAKE) own-checks $(ECO1_LEVEL)
 
 # Clock reports and clock slew, one run a mode and corner
 define check_timing_run
@@ -125,6 +122,20 @@ check-util: $(CHECK_LAYOUT)
 	CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_STAGE=placed $(OPENROAD) -no_init -exit scripts/signoff/utilization.tcl
 	CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=routed $(OPENROAD) -no_init -exit scripts/signoff/utilization.tcl
 
+# Spare cells of the final layout against the listing of the spares stage
+SPARE_LISTING ?= $(LAYOUT_DIR)/spares/spares.tsv
+SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/config.tcl)
+
+# The listing is written also when the check fails, to look into the failure
+check-spares: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(PYTHON) scripts/signoff/spare_check.py --def $(CHECK_FINAL_DEF) --expected $(SPARE_LISTING) \
+	  --reach "$(SPARE_REACH)" || status=1; \
+	$(PYTHON) scripts/spares/list_spares.py $(CHECK_FINAL_DEF) --config flow/config.tcl --out $(CHECK_DIR)/spares.tsv \
+	  || status=1; \
+	exit $$status
+
 # Cell models, generated at run time and never committed
 $(CHECK_DIR)/models/cells.v: $(CHECK_MODEL_LIBS)
 	@mkdir -p $(@D)
@@ -187,6 +198,8 @@ checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	  $(CHECK_MAKE) check-clock-slew-func-SS CHECK_DIR=$(CHECK_BAD) CHECK_SDC_func=$(CHECK_BAD)/tight_clock_slew.sdc
 	$(EXPECT_FAIL) check-macro-clock "FAIL mode func corner FF: hold into" $(CHECK_BAD)/macro_clock.log \
 	  env MACRO_HOLD_MIN_PS=1000 $(CHECK_MAKE) check-macro-clock-func-FF CHECK_DIR=$(CHECK_BAD)
+	$(EXPECT_FAIL) check-macro-clock "FAIL mode func corner SS: .*macro clock leads outside" $(CHECK_BAD)/macro_lead.log \
+	  env MACRO_LEAD_MAX_PS=1 $(CHECK_MAKE) check-macro-clock-func-SS CHECK_DIR=$(CHECK_BAD)
 	$(EXPECT_FAIL) check-hold-area "FAIL hold-fix cells" $(CHECK_BAD)/hold.log \
 	  env HOLD_MAX_AREA_PCT=0.01 $(CHECK_MAKE) check-hold-area
 	sed -e 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /g' $(CHECK_FINAL_DEF) > $(CHECK_BAD)/all_slvt.def
@@ -196,6 +209,21 @@ checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	  env UTIL_TARGET_PCT=60 $(CHECK_MAKE) check-util
 	$(EXPECT_FAIL) check-util "cannot read CHECK_DEF" $(CHECK_BAD)/util_def.log \
 	  $(CHECK_MAKE) check-util CHECK_PLACED_DEF=$(CHECK_BAD)/missing.def
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_removed.def --case remove
+	$(EXPECT_FAIL) check-spares "spare_check: FAIL inventory: 1 expected spares missing" $(CHECK_BAD)/spare_removed.log \
+	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_removed.def
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_driving.def --case drive
+	$(EXPECT_FAIL) check-spares "spare_check: FAIL outputs: spare_.* drives" $(CHECK_BAD)/spare_driving.log \
+	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_driving.def
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_untied.def --case untie
+	$(EXPECT_FAIL) check-spares "spare_check: FAIL ties: spare_.* which no spare tie cell drives" \
+	  $(CHECK_BAD)/spare_untied.log \
+	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_untied.def
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_clock_port.def --case clock-port
+	$(EXPECT_FAIL) check-spares "spare_check: FAIL clocks: spare_.* port net itself" $(CHECK_BAD)/spare_clock_port.log \
+	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_clock_port.def
+	@rm -f $(CHECK_BAD)/spare_removed.def $(CHECK_BAD)/spare_driving.def $(CHECK_BAD)/spare_untied.def \
+	  $(CHECK_BAD)/spare_clock_port.def
 	$(PYTHON) tests/cases/break_netlist.py $(CHECK_NETLIST) $(CHECK_BAD)/scan_enable_low.v --scan-enable-low
 	$(EXPECT_FAIL) check-scan "scan: FAIL" $(CHECK_BAD)/scan.log \
 	  $(CHECK_MAKE) check-scan CHECK_DIR=$(CHECK_BAD) CHECK_NETLIST=$(abspath $(CHECK_BAD)/scan_enable_low.v)

@@ -39,7 +39,7 @@ if {$hold_count == 0} {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "%s: %d standard cells (fill, decap and taps excluded), %.1f um2" $script $cell_count $cell_area]
+puts [format "%s: %d standard cells (fill, decap, taps and spares excluded), %.1f um2" $script $cell_count $cell_area]
 puts [format "%s: %d hold-fix cells, %.1f um2" $script $hold_count $hold_area]
 dict for {name count} $hold_masters {
   puts [format "%s:   %-28s %6d" $script $name $count]

@@ -326,7 +326,7 @@ dict for {name row} $rows {
   dict with row {
     lappend lines [format "%-32s %7.1f | %5d %6.1f %6.1f %6.1f | %5d %6.1f %6.1f %6.1f | %6.1f %-6s | %7.1f %7.1f | %4d %6.2f %4d %6.2f" \
       $name $arrival $launch $launch_low $launch_mean $launch_high $capture $capture_low $capture_mean $capture_high \
-      $lead [expr {$inside ? "inside" : $judge_lead ? "WARN" : "info"}] $hold_in $hold_out \
+      $lead [expr {$inside ? "inside" : $judge_lead ? "outside" : "info"}] $hold_in $hold_out \
       $hold_in_count $hold_in_area $hold_out_count $hold_out_area]
   }
 }
@@ -347,7 +347,7 @@ lappend lines [format "Hold-fix cells on macro paths %d in (%.2f um2), %d out (%
   $in_count $in_area $out_count $out_area $design_hold_count $design_hold_area]
 if {$judge_lead} {
   foreach name $outside {
-    lappend lines [format "WARN mode %s corner %s: %s lead %.1f ps outside %.0f to %.0f ps" \
+    lappend lines [format "FAIL mode %s corner %s: %s lead %.1f ps outside %.0f to %.0f ps" \
       $mode $corner $name [dict get $rows $name lead] $lead_min_ps $lead_max_ps]
   }
 }
@@ -362,6 +362,10 @@ lappend lines $summary
 set failures {}
 if {$judge_hold && $worst_in < $hold_min_ps} {
   lappend failures [format "hold into %s %.1f ps below %.1f" $worst_in_pin $worst_in $hold_min_ps]
+}
+if {$judge_lead && [llength $outside]} {
+  lappend failures [format "%d macro clock leads outside %.0f to %.0f ps (%s)" [llength $outside] $lead_min_ps \
+    $lead_max_ps [join $outside {, }]]
 }
 if {$judge_hold && $worst_out < $hold_min_ps} {
   lappend failures [format "hold from a macro to %s %.1f ps below %.1f" $worst_out_pin $worst_out $hold_min_ps]

@@ -166,8 +166,11 @@ proc ps_per_unit {} {
   return [expr {[sta::time_ui_sta 1.0] * 1e12}]
 }
 
-# Kind of an instance: macro, fill (fill and decap), tap or cell
+# Kind of an instance: macro, fill (fill and decap), tap, spare or cell
 proc instance_kind {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return spare
+  }
   set master [$inst getMaster]
   if {[$master isBlock]} {
     return macro

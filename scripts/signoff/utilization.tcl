@@ -29,14 +29,14 @@ puts [format "%s: die %.2f x %.2f um, core %.2f x %.2f um (%.0f um2, aspect %.3f
   [expr {$core_width / $core_height}]]
 
 # Area by kind, for the record
-set area [dict create cell 0.0 tap 0.0 macro 0.0 fill 0.0]
-set count [dict create cell 0 tap 0 macro 0 fill 0]
+set area [dict create cell 0.0 tap 0.0 macro 0.0 fill 0.0 spare 0.0]
+set count [dict create cell 0 tap 0 macro 0 fill 0 spare 0]
 foreach inst [$block getInsts] {
   set kind [instance_kind $inst]
   dict set area $kind [expr {[dict get $area $kind] + [master_area [$inst getMaster]]}]
   dict incr count $kind
 }
-foreach kind {cell tap macro fill} {
+foreach kind {cell tap macro fill spare} {
   puts [format "%s: %-6s %7d instances %10.1f um2" $script $kind [dict get $count $kind] [dict get $area $kind]]
 }
 if {[dict get $count cell] == 0} {
@@ -49,6 +49,15 @@ set design_area [expr {[rsz::design_area] * 1e12}]
 set utilization [expr {100.0 * [rsz::utilization]}]
 set summary [format "utilization %.2f%% (%.0f um2 of cells, taps and macros), target %.1f%% +- %.1f at placement" \
   $utilization $design_area $target_pct $tolerance_pct]
+
+# State the spares' share apart, on the area that OpenROAD's figure divides by
+set spare_area [dict get $area spare]
+if {$utilization > 0} {
+  set used_area [expr {100.0 * $design_area / $utilization}]
+  puts [format "%s: spares %d instances %.1f um2 (%.3f%% of the core), utilization %.2f%% with them and %.2f%% without" \
+    $script [dict get $count spare] $spare_area [expr {100.0 * $spare_area / $used_area}] $utilization \
+    [expr {100.0 * ($design_area - $spare_area) / $used_area}]]
+}
 if {$stage eq "routed"} {
   puts "$script: PASS $stage layout $summary (reported only)"
   exit 0
