@@ -42,6 +42,11 @@ set hold_buffer_percent 10
 # Extraction of the routed wires reads setup about 20 ps worse than the global routes, so the repair on the
 # global routes aims that much higher than the one after the tree
 set route_setup_margin 30
+# Access window of each port pin, kept free of other nets' vias on the layers beside the pin's: the pin
+# and a stretch of a wide spacing and a via behind it, and a track on each side
+set pin_window_depth 0.3
+set pin_window_side 0.048
+set pin_window_layers {M3 M4 M5 M6 M7}
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 set route_congestion_iterations 100
 set route_end_iteration 64

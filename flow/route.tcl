@@ -24,6 +24,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep other nets' vias out of the access window of each port pin: the layers beside the pin's are
+# obstructed over the pin and a short stretch behind it. The abstract opens that window in its
+# obstructions, so a wire of another net there would meet the top's wire to the pin.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set depth [expr {round($pin_window_depth * [$block getDbUnitsPerMicron])}]
+set side [expr {round($pin_window_side * [$block getDbUnitsPerMicron])}]
+set windows 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$x0 <= [$die xMin]} {
+        set window [list [$die xMin] [expr {$y0 - $side}] [expr {$x1 + $depth}] [expr {$y1 + $side}]]
+      } elseif {$x1 >= [$die xMax]} {
+        set window [list [expr {$x0 - $depth}] [expr {$y0 - $side}] [$die xMax] [expr {$y1 + $side}]]
+      } elseif {$y0 <= [$die yMin]} {
+        set window [list [expr {$x0 - $side}] [$die yMin] [expr {$x1 + $side}] [expr {$y1 + $depth}]]
+      } else {
+        set window [list [expr {$x0 - $side}] [expr {$y0 - $depth}] [expr {$x1 + $side}] [$die yMax]]
+      }
+      foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+        set neighbour [$tech findRoutingLayer $level]
+        if {$neighbour eq "NULL" || [$neighbour getName] ni $pin_window_layers} continue
+        odb::dbObstruction_create $block $neighbour {*}$window
+        incr windows
+      }
+    }
+  }
+}
+puts "pin windows: $windows obstructions beside [llength [$block getBTerms]] ports"
+
 # Route globally, with room kept on the lower layers for pin access
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
