@@ -5,7 +5,7 @@ BACKEND_THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 backend_env = FLOW_DIR=$(FLOW) BACKEND_DIR=$(FLOW) THREADS=$(BACKEND_THREADS)
 
-.PHONY: cts route eco finish gds route-picture
+.PHONY: cts route eco finish gds route-picture spares-picture
 
 # Final files for the project's own sign-off checks
 CHECK_FINAL_DEF := $(FLOW)/final/mauve_rmw.def
@@ -82,3 +82,9 @@ runs/mauve_rmw_route.png: $(FLOW)/final/mauve_rmw.odb flow/route_picture.tcl
 	BACKEND_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/route_picture.tcl > $(FLOW)/final/picture.log 2>&1 \
 	  || { tail -20 $(FLOW)/final/picture.log; exit 1; }
 	@echo "picture: $@"
+
+# Picture of the spare clusters on the routed design
+spares-picture: runs/route8_spares.png
+
+runs/route8_spares.png: $(FLOW)/final/mauve_rmw.odb scripts/spares/picture.py
+	$(PYTHON_EXE) scripts/spares/picture.py $(FLOW)/final/mauve_rmw.def $@

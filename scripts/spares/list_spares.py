@@ -56,9 +56,15 @@ def read_lefs(paths):
             raise LayoutError(f"cannot read LEF {path}: {error.strerror}")
         with handle:
             kind = name = pin = None
+            definitions = False
             for line in handle:
                 words = line.split()
                 if not words:
+                    continue
+
+                # Property definitions name MACRO as an object type, not a macro
+                if words[0] == "PROPERTYDEFINITIONS" or definitions:
+                    definitions = words[:2] != ["END", "PROPERTYDEFINITIONS"]
                     continue
                 if kind is None:
                     if words[0] in ("MACRO", "SITE") and len(words) > 1:
