@@ -137,14 +137,19 @@ watchdog after 200 us of simulated time.
        transfers, back-to-back transfers, TAG_FILL and FILL_BUSY, ERROR on
        core-side registers during a core reset with the write dropped,
        STICKY write-1-to-clear, and BIST with ``bist_start``, ``bist_done``
-       and ``bist_fail``.
+       and ``bist_fail``. BIST started halfway through a fill, after which the
+       fill must run again in full. A counter read in the first cycle after a
+       fabric reset, while a core reset starts, which waits for the mirror
+       and must end with ERROR when CORE_IN_RESET rises.
    * - ``+test=protocol``
      - Beats while ``rmw_ready`` is low (during a fill and after a fabric
        reset), each cycle counted once; beats during a core reset, not
        counted; unrequested re-sent returns; and breaks of the job rules
        (skew of 6, starts 2 cycles apart, skipped sequence number, wrong
-       return sequence number, a gap inside a job, a 33rd job), each of
-       which must be counted without a hang and be cleared by a core reset.
+       return sequence number, a gap inside a job, a 33rd job, two writes
+       waiting for their returns, returns 9 cycles ahead of their writes),
+       each of which must be counted without a hang and be cleared by a core
+       reset.
    * - ``+test=random +seed=N``
      - Phases of mixed traffic from a seed, with faults, retry limits,
        aborts, core and fabric resets, configuration changes and unrequested
@@ -157,15 +162,25 @@ watchdog after 200 us of simulated time.
 Revision 2
 ----------
 
-Revision 2 (release 1.1, the counter clear) is verified by the same testbench
-with the patch ``eco/bench.patch``, which ``make eco1`` applies to a copy under
-``build/eco1/src`` together with the RTL patch. The sign-off design check
-allows 12 runs, so a run may name several cases (``+test=ahb,clear_id``). Each
-case after the first starts from a new power-up with both resets, and each case
-can also run alone. The patch joins ``codec`` and ``same_tile`` into one run,
-so that the reset cases of revision 2 get a run of their own from a random start
-state. It also ends the configuration write on an idle bus cycle, because a
-write that ended on an ``hclk`` edge let the next command be sampled early.
+Revision 2 (release 1.1, the counter clear) is part of the RTL, and the
+testbench and the reference model in the tree check it. Its eight cases run
+inside the 12 runs of ``design.json``, because the sign-off design check allows
+no more, so a run may name several cases (``+test=ahb,clear_id``). Each case
+after the first starts from a new power-up with both resets, and each case can
+also run alone. ``codec`` and ``same_tile`` share one run, so that the reset
+cases of revision 2 get a run of their own from a random start state.
+
+The configuration write of the testbench ends on an idle bus cycle. A write
+that ended on an ``hclk`` edge let the next command be sampled early, which
+made the resets, protocol and ``+test=abort +seed=2`` runs fail on the
+simulator. Two more faults of the testbench showed only at other seeds and are
+fixed. The ahb run (``+seed=6``) read READY before the fall of ``rmw_ready``
+could cross into ``hclk``, and now waits 3 ``hclk`` cycles first. The
+clear_traffic case (``+seed=5``) could queue the job at the retry limit on the
+tile of a poisoned job queued in the same cycle, so that it forwarded and its
+poison did not count. Each poisoned job of the clear cases now gets a tile of
+its own. With both fixes every case passes alone on the simulator with
+``+seed=2`` to ``+seed=6``.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +223,9 @@ write that ended on an ``hclk`` edge let the next command be sampled early.
      - BIST started before a clear and at four points during it. CLEAR_BUSY
        falls within 40 ``hclk`` cycles while BIST runs, and BIST passes.
 
-The patched bench passes on the revision-2 RTL and fails on the frozen
-revision-1 RTL, at the ID read and in every clear case (run record "Counter
-clear ECO"). 22 of 29 hand-made mutants of the clear logic were caught by the
-new cases in the simulator. Of the 7 survivors, one is equivalent, three drop a
-core-side reset of a flag that clears itself in the next cycle, one changes the
-acknowledge synchronizer's reset value, which a fabric reset of minimum length
-hides, one needs a one-cycle acknowledge that the cases do not produce, and one
-clears a counter to 0 instead of loading the event of the clearing cycle, which
-looks at the ports like a clear one cycle later.
+The revision-2 bench fails on the frozen revision-1 RTL, at the ID read and in
+every clear case (run record "Counter clear ECO"). The hand-made mutants of the
+clear logic are described under Mutants.
 
 Mutants
 -------
@@ -224,8 +233,9 @@ Mutants
 The sign-off mutant check changes one operator, condition, constant or
 register of the RTL at a time, inverted or stuck, and at least one run must
 fail on each mutant. The run ``signoff run signoff/mauve_rmw.toml --only
-bench,coverage,mutants --out build/hmut/signoff`` gives the score below, with
-the 12 runs of ``design.json`` unchanged.
+design,bench,coverage,mutants -j 4`` on the revision-2 RTL gives the score
+below, with the 12 runs of ``design.json``. The place, change and verdict of
+every mutant are listed in ``mutants/mutants.csv`` of the output folder.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +246,7 @@ the 12 runs of ``design.json`` unchanged.
      - Bar
      - Not counted
    * - All modules
-     - 27 of 30 (90%)
+     - 28 of 30 (93%)
      - 85%
      - 1 set aside (RAM pins only)
    * - Control logic
@@ -244,8 +254,13 @@ the 12 runs of ``design.json`` unchanged.
      - 70%
      - 2 proved equivalent
 
-The same run gives 99.47% of lines (1,491 of 1,499) and 99.26% of branches
-(675 of 680) for the coverage check.
+The same run gives 100% of lines (1,536 of 1,536) and 100% of branches (701 of
+701) for the coverage check, against 99.47% and 99.26% at release 1.1. Three
+additions to the ahb and protocol runs reach the eight lines and five branches
+that were left. They are BIST started during a fill (``rmw_fill_control.sv``),
+a read waiting for the mirror when CORE_IN_RESET rises (``rmw_ahb_slave.sv``),
+and the two breaks of the skew rule that fill the second entry of a pairing
+queue and hold a channel's age at its limit (``rmw_ingress.sv``).
 
 The testbench sees the design only at its ports. The sign-off design check
 rejects a bench that names a signal inside ``dut`` or binds a checker into a
@@ -258,12 +273,13 @@ through their effect on the outputs. The testbench does check the port side of
 both (one re-read request for each poisoned return up to RETRY_LIMIT and none
 after it, and the data of every forwarding job against the reference).
 
-Six mutants survive. Each is one instance of an expression inside a loop, and
+Five mutants survive. Each is one instance of an expression inside a loop, and
 the stage k, source stage j and group g below are those of the instance
 drawn. None of them can change a port while the job rules hold, for the
 reasons given, so no bench case can catch them. That is an argument from the
 pipeline's rules, supported by the monitor run described after the table, not
-a formal proof. Line numbers are those of the mutant report.
+a formal proof. Line numbers and the numbers in brackets are those of the
+mutant report.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +288,7 @@ a formal proof. Line numbers are those of the mutant report.
    * - Mutant
      - Reason it survives
    * - ``rmw_job_table.sv`` line 326, ``retry_left`` stuck at 1 in the retry
-       count (control)
+       count (95, control)
      - The count also rises at the fault that reaches the limit. It is read
        only by a later fault of the same job, and there is none. At the
        limit the job is merged from the journal with a zero old tile, no
@@ -280,18 +296,13 @@ a formal proof. Line numbers are those of the mutant report.
        unrequested, and the count is cleared when the slot takes its next
        job.
    * - ``rmw_core.sv`` line 392, ``pass_seq == view_source[k]`` stuck at 0,
-       stage 4 (control)
+       stage 4 (105, control)
      - A pass entering c1 then no longer blocks the read of the job in c4
        that forwards from it. A new pass is never the source of a job ahead
        of it, and a re-sent return 3 cycles after the beat 0 of another job
        breaks the slot rule of re-sent returns.
-   * - ``rmw_core.sv`` line 401, ``forward_first_busy[3]`` stuck at 0 in
-       ``forward_blocked``, group 1 (all)
-     - The same case for the job in c3, where a re-sent return would be 2
-       cycles away. A journal merge starts only into an empty pipeline. The
-       read blocked is also the earliest one of group 1 (c3).
    * - ``rmw_core.sv`` line 397, ``view_valid[k] && view_forward[k] &&
-       !view_cancel[k]`` stuck at 1, stage 3 and group 1 (all)
+       !view_cancel[k]`` stuck at 1, stage 3 and group 1 (30, all)
      - Adds a read of group 1 for whatever holds stage 3. It is picked only
        when stages 4 to 7 have no candidate, is never at its deadline and
        never displaces a pack read. It can take the read port, or holding
@@ -299,11 +310,11 @@ a formal proof. Line numbers are those of the mutant report.
        earliest slot of a group.
    * - ``rmw_core.sv`` line 401, ``view_valid[j] && view_seq[j] ==
        view_source[k]`` stuck at 1, stage 5, source stage 8 and group 3
-       (control)
+       (100, control)
      - Blocks the read of group 3 in c5, its earliest slot. The read still
        issues in c6 or c7, as explained below.
    * - ``rmw_replay.sv`` line 49, bit 2 of ``oldest[4:0] + 5'(k)`` inverted
-       for k = 24 (all)
+       for k = 24 (12, all)
      - The search for the oldest dependent job reads offset 20 or 28 in place
        of offset 24. A wrong find names a slot that is not ready, and a missed
        dependent job is found as soon as the oldest job retires and the
@@ -319,9 +330,11 @@ the deadline is free. The chains of four jobs at every mix of gaps from 4 to 7
 and the random gaps of 4 to 9 in the same_tile run were added to look for a
 counter-example.
 
-The arguments were checked on a copy of the RTL with each of the five
-mutants of the job table and the forwarding logic built in, one at a time,
-and a monitor inside the copy. The monitor compares the retry count of every
+For release 1.1 the arguments were checked on a copy of the revision-1 RTL
+with each of the five mutants of the job table and the forwarding logic in
+that draw built in, one at a time, and a monitor inside the copy. They were
+the four above and ``forward_first_busy[3]`` stuck at 0 at line 401, which the
+revision-2 draw does not hold. The monitor compares the retry count of every
 job with its re-read requests, and checks that every forwarding read is
 granted by c4+g. On the unchanged RTL the 12 runs pass and the monitor stays
 silent. With the retry-count mutant the 12 runs still pass, but the monitor
@@ -334,11 +347,81 @@ The order test of an abort against the abort taken in the cycle before it
 caught by the abort run, with an abort of an older job right after an accepted
 abort.
 
+Hand-made mutants of the counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws hold few mutants of the clear logic, so 29 mutants of
+``rmw_clear_control.sv``, of the clear path in ``rmw_event_counters.sv`` and of
+CNT_CLEAR and CLEAR_BUSY in ``rmw_registers.sv`` were made by hand. Each was
+built into a copy of the RTL and run through the 12 runs on the simulator, as
+``make bench-sim`` runs them.
+22 are caught, most of them by several runs. The 7 survivors below change
+nothing that the interface specification lets a port show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Reason it survives
+   * - ``first_taken`` set by every snapshot, not only while ``waiting``
+       (``rmw_clear_control.sv``)
+     - Equivalent. ``first_taken`` is read only while ``waiting`` is set, and
+       the ``apply`` that sets ``waiting`` clears ``first_taken`` in the same
+       cycle.
+   * - ``first_taken`` without its core reset
+     - Equivalent, for the same reason. During a core reset ``apply`` is low
+       and ``first_taken`` keeps its value, which the next ``apply`` clears
+       before it is read.
+   * - ``waiting`` without its core reset
+     - The request synchronizer is reset by ``rst_n``, so ``request_seen`` is
+       low from the first cycle of a core reset and ``waiting`` clears in the
+       second. A core reset lasts at least 16 ``clk`` cycles.
+   * - ``acknowledge`` without its core reset
+     - ``acknowledge`` clears in the second cycle of a core reset, so it can
+       stay high one ``clk`` cycle longer and the fabric may take it during
+       the reset. The outcome table allows CLEAR_BUSY to fall during a core
+       reset once the core has acknowledged, and the ports cannot tell the
+       acknowledge cycle from the one before it.
+   * - ``acknowledge`` set at the end of the wait without ``request_seen``
+     - Adds a one-cycle acknowledge when ``request_seen`` falls while the core
+       waits for its snapshots. Only a fabric reset drops the request at that
+       point, and the pulse ends within 5 ``clk`` cycles of ``hresetn`` being
+       sampled low, while the fabric's acknowledge synchronizer is still held
+       in reset. A monitor in a copy of the RTL found 5 such pulses, all in
+       the clear_resets case and all inside a fabric reset.
+   * - Reset value of the fabric's acknowledge synchronizer 0 instead of 1
+     - A new request could leave before the core's acknowledge of a dropped
+       one has fallen. That acknowledge falls within 4 ``clk`` cycles of
+       ``hresetn`` being sampled low, and a fabric reset lasts at least 16
+       ``clk`` cycles, so it is low whenever the synchronizer leaves reset.
+   * - Counter loaded with 0 on a clear instead of the event of the clearing
+       cycle (``rmw_event_counters.sv``)
+     - The event of the clearing cycle is lost. At the ports this is the same
+       as a clear that takes effect one ``clk`` cycle later, and the
+       specification leaves the clearing cycle open by 24 ``clk`` cycles on
+       either side of the write.
+
 Running a run
 -------------
 
-Build the testbench with the RTL named in ``design.json`` and the macro
-models, then run it from the repository root::
+To run all 12 runs on the simulator, use::
+
+   make bench-sim
+
+The target reads the runs from ``design.json``, runs four at a time from the
+repository root, and prints one PASS or FAIL line for each run and a count at
+the end. A run passes when the simulator exits 0 and the log ends with
+``BENCH PASS``. The target fails if any run fails, times out after 900 s, or
+does not run. The logs and the command of each run are placed in
+``build/bench_sim/runs``, so you can repeat one run with ``sh
+build/bench_sim/runs/NN.cmd``. The simulator runs in four states, so the two
+runs that ask for a random start state with ``+verilator+rand+reset+2`` start
+from X there instead.
+
+The sign-off command builds the testbench with Verilator. To build it yourself
+with the RTL named in ``design.json`` and the macro models, run from the
+repository root::
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module mauve_rmw_tb \
        --Mdir build/tb/obj -o bench macros/*.sv <RTL files> <bench files>

@@ -1502,6 +1502,7 @@ module mauve_rmw_tb;
     bit [31:0] rdata_list[$];
     bit [12:0] pool[$];
     rmw_job job;
+    int waited;
     bit [31:0] patterns[5] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A55A5A, 32'h12345678, 32'h80000001};
 
     // reset values, before any configuration
@@ -1620,6 +1621,9 @@ module mauve_rmw_tb;
     u_ahb.write(REG_COMMAND, 32'h1);
     env.fill_tags();
     wait_not_ready(60, "TAG_FILL");
+
+    // let the fall of rmw_ready cross into hclk before READY is read
+    bus_cycles(3);
     expect_status(32'h6, 32'h7, "during a fill");
     wait_fill_done(2 * FILL_CYCLES + FILL_ALLOWANCE, "two fills");
     foreach (pool[i]) void'(queue_random(pool[i], 0));
@@ -1692,6 +1696,43 @@ module mauve_rmw_tb;
     foreach (pool[i]) void'(queue_random(pool[i], 1));
     wait_idle("after BIST");
 
+    // start BIST halfway through a fill, which must then run again in full
+    note("BIST during a fill");
+    ready_may_fall();
+    bus_cycles(1);
+    u_ahb.write(REG_COMMAND, 32'h1);
+    env.fill_tags();
+    wait_not_ready(60, "TAG_FILL before BIST");
+    cycles(FILL_CYCLES / 2);
+    bist_checking = 0;
+    bist_start = 1;
+    cycles(4);
+    bist_start = 0;
+    hcycles(6);
+    expect_status(32'h14, 32'h17, "while BIST runs over a fill");
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < BIST_ALLOWANCE) begin
+      @(negedge clk);
+      waited++;
+    end
+    env.check(bist_done === 1'b1 && bist_fail === 1'b0, "BIST during a fill does not pass");
+    bist_done_expected = 1;
+    bist_fail_expected = 0;
+    bist_checking = 1;
+    waited = 0;
+    while (rmw_ready !== 1'b1 && waited < FILL_CYCLES + FILL_ALLOWANCE) begin
+      @(negedge clk);
+      waited++;
+    end
+    note($sformatf("rmw_ready %0d cycles after BIST", waited));
+    env.check(waited >= FILL_CYCLES - 16, $sformatf("fill cut by BIST not run again: rmw_ready %0d cycles after BIST",
+                                                    waited));
+    wait_ready(READY_AFTER_RESET, "fill after BIST");
+    hcycles(6);
+    expect_status(32'h23, 32'h77, "after the fill that BIST cut");
+    foreach (pool[i]) void'(queue_random(pool[i], 1));
+    wait_idle("after the fill that BIST cut");
+
     // a core reset clears bist_done, and a level held across it starts nothing
     note("BIST and core reset");
     bist_checking = 0;
@@ -1707,6 +1748,34 @@ module mauve_rmw_tb;
     bist_start = 0;
     hcycles(6);
     expect_status(32'h03, 32'h73, "after core reset with bist_start held");
+
+    // read a counter in the first cycle after a fabric reset, with a core reset starting as hresetn rises. The
+    // read is accepted before CORE_IN_RESET is set and waits for the mirror, which the core in reset cannot
+    // refresh, so it must end with ERROR.
+    note("read waiting for the mirror when a core reset starts");
+    ready_may_fall();
+    @(posedge hclk);
+    #(reset_delay);
+    hresetn = 0;
+    repeat (6) @(posedge hclk);
+    #(reset_delay);
+    hresetn = 1;
+    env.sticky_limit = 0;
+    env.sticky_protocol = 0;
+    env.clear_color = 0;
+    env.retry_limit = 3;
+    fork
+      core_reset(16);
+      begin
+        u_ahb.transfer(0, REG_CNT_ABORT, 0, rdata, error, waits);
+        note($sformatf("read in the first cycle after the fabric reset: %s after %0d wait states",
+                       error ? "ERROR" : "OKAY", waits));
+        env.check(error, "read waiting for the mirror gets OKAY although CORE_IN_RESET rose");
+      end
+    join
+    bus_cycles(6);
+    tag_fill();
+    wait_ready(READY_AFTER_RESET, "both resets");
     u_pipe.running = 1;
     void'(queue_random(pool[3], 1));
     wait_idle("end");
@@ -1809,6 +1878,18 @@ module mauve_rmw_tb;
     raw_job(env.cycle + 4, 6, 13'(400), env.next_seq, env.next_seq);
     relax("skew of 6");
     broken("skew of 6");
+
+    note("two writes waiting for their returns");
+    raw_job(env.cycle + 4, 6, 13'(407), env.next_seq, env.next_seq);
+    raw_job(env.cycle + 8, 6, 13'(408), env.next_seq + 6'd1, env.next_seq + 6'd1);
+    relax("two writes waiting for their returns");
+    broken("two writes waiting for their returns");
+
+    note("returns 9 cycles ahead of their writes");
+    raw_job(env.cycle + 13, -9, 13'(409), env.next_seq, env.next_seq);
+    raw_job(env.cycle + 17, -9, 13'(410), env.next_seq + 6'd1, env.next_seq + 6'd1);
+    relax("returns 9 cycles ahead of their writes");
+    broken("returns 9 cycles ahead of their writes");
 
     note("starts 2 cycles apart");
     raw_job(env.cycle + 4, 0, 13'(401), env.next_seq, env.next_seq);
@@ -2193,14 +2274,18 @@ module mauve_rmw_tb;
   // events of every kind at known counts
   task automatic clear_events(bit [12:0] pool[$], bit with_limit);
     int tile;
+    bit [12:0] quiet[$];
     rmw_job job;
-    for (int k = 0; k < 2; k++) begin
-      tile = quiet_tile(pool);
-      if (tile >= 0) void'(queue_poisoned(13'(tile), 1, 1, 0, 6));
-    end
-    if (with_limit) begin
-      tile = quiet_tile(pool);
-      if (tile >= 0) void'(queue_poisoned(13'(tile), env.retry_limit + 1, 0, 0, 6));
+
+    // give each poisoned job a tile of its own. A tile queued in this cycle still counts as quiet, and a second
+    // job there would forward from the first and ignore its poisoned return.
+    quiet = pool;
+    for (int k = 0; k < 2 + with_limit; k++) begin
+      tile = quiet_tile(quiet);
+      if (tile < 0) continue;
+      if (k < 2) void'(queue_poisoned(13'(tile), 1, 1, 0, 6));
+      else void'(queue_poisoned(13'(tile), env.retry_limit + 1, 0, 0, 6));
+      quiet = quiet.find(entry) with (entry != 13'(tile));
     end
     traffic(pool, 6, 0);
     for (int k = 0; k < 2; k++) begin
