@@ -3,10 +3,11 @@ MAUVE-RMW design review
 
 The plan was reviewed against the specification before design work began, by
 working concrete cases through it. Later changes to the architecture were
-reviewed in the same way. Each fault below is shown by its failing case, and
-all are accepted. The fix is part of the MAUVE-RMW design plan or the
-MAUVE-RMW interface, and the last column names the testbench run, model or
-script that covers it.
+reviewed in the same way, the spare cells and the SRAM clock trim of route-8
+among them (R29 to R37). Each fault below is shown by its failing case. The
+fix is part of the MAUVE-RMW design plan, the MAUVE-RMW interface or the flow,
+or the row gives the reason why none is needed, and the last column names the
+testbench run, model or script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,91 @@ script that covers it.
      - The ECO's patch report before layout, and sign-off ``slack`` on the
        ECO level.
 
+   * - R29
+     - Route-8 SRAM trim: the trim on the extracted routes chose the weakest
+       driver that centred a lead and had no transition check. On the first
+       trial layout five clock-tree pins were over the 80 ps limit at SS
+       (112.5 ps at the output of a BUFx3 that replaced a BUFx8), and three of
+       the six trimmed SRAMs had leads of 22 to 25 ps, already inside the
+       window.
+     - high
+     - The routed trim refuses a size whose transition at the SRAM pin or at
+       the driver's output is over 70 ps, as the tree stage does, trims only
+       leads within 5 ps of an edge of the window or outside it, and logs the
+       transition at every trimmed pin after routing.
+     - Own clock-slew check at every corner and mode on the final layout, and
+       the trim lines of the ECO stage's log.
+   * - R30
+     - Route-8 spares: spare flip-flops off the scan chains leave 88
+       flip-flops unscanned, against full scan, and the CI chain check fails
+       on the placed design.
+     - high
+     - The spares stage runs before the chains are stitched, so every spare
+       flip-flop is stitched into a chain of its own clock, with D tied low
+       and SE on the scan enable.
+     - CI floorplan and scan check; own scan-shift check through every chain;
+       own spare check (scan item).
+   * - R31
+     - Route-8 spares: the plan called the counter clear (about 160 gates and
+       9 flip-flops in its smallest form) the largest change for spares, but
+       only four clusters lie within 24 µm of the 128 counter bits, with 40
+       gates and 4 core-clock flip-flops.
+     - high
+     - The plan states the capacity in reach of one point (20 to 40 gates, two
+       to four flip-flops) and gives a change of the counter clear's size to
+       the all-layer ECO flow.
+     - The listing that ``make check-spares`` writes, counted in reach of a
+       group of cells.
+   * - R32
+     - Route-8 spares: the reach was derived with a 25 ps gate, but AO22x1
+       takes 37 ps unloaded and 47 ps with 1.44 fF at SS, so a spare with its
+       wires and the 5% derate needs about 107 ps of slack, and 404 endpoints
+       have less.
+     - medium
+     - The plan derives the slack that a spare needs, 85 to 107 ps by type,
+       and counts the endpoints under it. The reach stays 24 µm, and a change
+       on those paths takes a fast gate or a closer cluster.
+     - An STA count of endpoints under 90 and 107 ps of setup slack on the
+       final layout (run record "Route-8").
+   * - R33
+     - Route-8 spares: the reach is judged from flip-flops only, and 2,719 of
+       the 3,409 SRAM data inputs lie more than 24 µm from every cluster.
+     - medium
+     - None. The pins lie on the SRAMs' edges, which the clusters keep clear
+       of, and a spare on a path into an SRAM goes beside the flip-flop that
+       drives the pin, which is within reach, so it adds the same two wires.
+       The plan says so.
+     - Own spare check (reach item, from every flip-flop).
+   * - R34
+     - Route-8 SRAM trim: the resized drivers share their input nets with
+       other tree buffers, so a trim moves up to 3,418 flip-flop clock pins by
+       up to 1.15 ps, and the trims cut hold into the trimmed SRAMs at FF by up
+       to 7 ps (56.3 to 49.3 ps into ``u_jd_ram[0]``).
+     - low
+     - None needed: the lead at FF stays inside the window by construction of
+       the trim, and hold into the SRAMs keeps more than 40 ps. The tree
+       stage's comments say that the trim moves the sinks on its net by a
+       picosecond at most.
+     - Own SRAM clock report at FF (hold into every SRAM).
+   * - R35
+     - Route-8 spares: the spare check passed a spare flip-flop whose clock
+       pin sits on the ``clk`` port net itself, with no tree stage.
+     - low
+     - The check asks for at least one tree stage ahead of a spare
+       flip-flop's clock pin.
+     - Check self-test: a spare clock moved onto the port net must fail.
+   * - R36
+     - Route-8 spares: the stage's budget left out the ties and the ``hclk``
+       flip-flops, so 1,129 cells came against a budget of 1,042, and the
+       plan's smallest drive did not match the INVx2 inverters.
+     - low
+     - The budget counts every cell that the stage adds, and the plan gives
+       the reason for INVx2.
+     - The spares stage's log line against its budget.
+   * - R37
+     - Route-8 spares: four logic gates and 237 buffers and inverters lie
+       beyond 24 µm of every cluster.
+     - low
+     - None needed. Buffers are not changed by a logic change, and a change
+       at those four gates can be made at their fan-in or fan-out.
+     - Own spare check (reach item).

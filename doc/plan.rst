@@ -468,9 +468,20 @@ same way, and their insertion and skew are held to the same limits. The
 midpoint of the early and late arrival is not used, because the early arrival
 takes the low end of each pin's capacitance range and lies below the nominal
 arrival (9.7 ps at the latest sink on route-7). The clock report, the macro
-clock report and the flow's own arrival report all use this arrival. The
-clock-tree stage still trims the macro clock chains on the midpoint of its
-estimates, which is changed with the next layout.
+clock report and the flow's own arrival report all use this arrival, and the
+macro clock report fails on a lead outside the window.
+
+Each SRAM clock pin hangs on a chain of three buffers beside the pin. The
+clock-tree stage trims the chain, by bypassing buffers and resizing the one
+that then drives the pin, on the same late arrival at SS, and keeps the choice
+whose lead is nearest the middle of the window (15 ps), so that routing has
+room on both sides. The lead at FF must only stay inside the window. Routing
+then speeds the branches up unevenly: on route-7, whose trim had read the
+midpoint arrival, four leads moved from 25 to 29 ps at the tree stage to 32 to
+35 ps at sign-off. The stage that repairs the extracted routes therefore reads
+every lead again, resizes the buffer that drives a pin alone wherever routing
+moved its lead more than 7 ps from the middle, and routes those nets again.
+On route-8 that trim resized eight buffers (run record "Route-8").
 
 The clock paths of both clocks carry a transition limit of 80 ps
 (``set_max_transition -clock_path`` in the constraints of both modes), and the
@@ -500,6 +511,131 @@ left one SRAM clock pin at 84 ps and its driver at 111 ps (route-6).
 
 The ``hclk`` tree serves about 260 flip-flops in the south-east and has no
 insertion target of its own.
+
+Spare cells
+-----------
+
+Route-8 carries spare cells, so that a small change after sign-off can be made
+in metal only. The flow's spares stage adds them to the globally placed design,
+before the scan chains are stitched and before detailed placement.
+
+The budget is about 1% of the standard cells. Its mix follows the gates of the
+one functional change made so far, release 1.1's counter clear, grouped by
+function (patch report, run record "Counter clear ECO").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Function in the 1.1 patch
+     - Gates
+     - Share
+     - Spare cells that build it
+   * - Inverters
+     - 221
+     - 31%
+     - INVx2
+   * - Buffers
+     - 6
+     - 1%
+     - BUFx2
+   * - AND and OR, 2 to 5 inputs
+     - 169
+     - 24%
+     - NAND2, NOR2 and inverters
+   * - NAND2 and NOR2
+     - 17
+     - 2%
+     - NAND2, NOR2
+   * - AND-OR and OR-AND (AO21 to OA332)
+     - 279
+     - 40%
+     - AOI21, OAI21, AO22 and inverters
+   * - AOI and OAI
+     - 3
+     - 0.4%
+     - AOI21, OAI21
+   * - Flip-flops
+     - 9
+     - 1.3% of 704
+     - SDFHx1
+
+A metal-only change has only the spare cells to build from, so an AND or OR
+becomes a NAND or NOR with an inverter, and a compound gate an AOI or OAI with
+an inverter. One set of spare gates is three INVx2, one each of BUFx2,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x1, and one AO22x1, which serves as
+the multiplexer because the kit has no multiplexer cell. That gives inverters
+30%, NAND and NOR 20%, AOI, OAI and multiplexers 30%, and a buffer in each set
+to drive a wire longer than the reach below. The 1.1 patch held no XOR, but the
+block's counters and sequence compares are built from them, and one XOR takes
+three or four NAND2. Each cluster also holds one scan flip-flop on ``clk``,
+since state cannot be built from gates, and the clusters within reach of an
+``hclk`` flip-flop hold one on ``hclk`` as well. The cells are RVT, the Vt of
+the bulk of the logic, at drive 1, except the inverters, which are INVx2
+because a spare inverter often has to drive a wire to the next cluster.
+
+A metal-only change is meant for a fix of a few terms in one place. The
+clusters within the reach of one point (two to four) hold 20 to 40 gates, 14 to
+28 of them with two inputs or more, and two to four flip-flops of the core
+clock. A change the size of the counter clear does not fit: its smallest form,
+a clear term ahead of each of the 128 counter bits and about 30 gates of
+control, needs about 160 gates and 9 flip-flops in one place, where four
+clusters hold 40 gates. Such a change is made with the all-layer flow of
+Functional ECOs. ``make check-spares`` writes the listing from which the
+spares in reach of a group are counted.
+
+The reach is the wire that a spare may add to a 1.1 GHz path. A spare takes a
+signal from an existing net and drives one pin, so it adds two wires, each at
+most the distance from the path's flip-flop to its cluster. With the weakest
+spare drive (AO22x1, 6.7 ps/fF at SS) and the placement wire values (32 Ω and
+0.173 fF per µm), a wire of length L adds 6.7 x 0.173 L + 0.0323 x 0.173 L²/2
+ps plus the far load, so two wires of 24 µm add 60 ps, a fifteenth of the
+909 ps cycle. The gate itself adds 20 ps (NAND2x1, NOR2x1 with a short load)
+to 37 ps (AO22x1), and 47 ps with 1.44 fF. With the 5% derate a spare on
+such a path therefore needs 85 to 107 ps of setup slack at SS. On route-8, 190
+endpoints have less than 90 ps and 404 less than 107 ps, most of them in the
+range unit and the egress (run record "Route-8"), and a change on those paths
+takes a fast gate or a closer cluster. The reach is 24 µm, Manhattan, from a
+flip-flop's centre to the centre of its nearest cluster. It is judged from the
+flip-flops because a spare on any path sits near the path's own registers: on
+a path into an SRAM, whose pins lie on the SRAM's edge, the spare goes beside
+the flip-flop that drives the pin, and the wire to the pin is the path's own.
+
+The clusters stand on a grid of 22 µm: the reach less 2 µm for the offset of a
+cell's centre and the spread of a cluster on legalization. A tile of the grid
+gets a cluster at its centre if it holds at least 50 cells after global
+placement and its centre lies at least 3 µm outside an SRAM's halo, which keeps
+clusters out of the channels between SRAMs. A flip-flop still out of reach
+then gets a cluster of its own at the nearest point outside the halos. Each
+cluster gets one set, and the rest of the budget, which counts every cell that
+the stage adds with the ties, goes to a second set in the busiest tiles, so
+the spares are densest where the logic is. The cells of a cluster lie in rows
+of at most 4.32 µm around its point, and detailed placement legalizes them.
+
+Every input of a spare gate is tied to the cluster's own TIELOx1, and its
+output is left open. The gates and ties are fixed and marked dont_touch, as
+are the tie nets, so no repair moves, resizes or buffers them. A spare
+flip-flop has D tied low, its clock pin on its clock's port net and SE on the
+scan enable, and it is left free for the tree builder, which hangs it on an
+ungated leaf like any other sink. That costs one clock pin per cluster, about
+0.4% of the core clock's 21,800 sinks and of its pin load, and spares an ECO a
+clock wire from a leaf that the tree did not balance, which at 1.1 GHz would
+move the flip-flop's clock by tens of picoseconds against a skew limit of
+80 ps. The spares stage runs before the chains are stitched, so every spare
+flip-flop sits on a chain of its own clock like any other, and the block keeps
+full scan. A change that uses one rewires only its D and output, and the chain
+stays as it is.
+
+Spare instances are named ``spare_<cluster>_<type>_<n>`` (type ``inv``,
+``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``mux2``,
+``ff_clk``, ``ff_hclk``), and each cluster's tie is ``spare_<cluster>_tie``
+on the net ``spare_<cluster>_low``. The spares stage lists what it added, and
+``make check-spares`` lists every spare of the final layout with its cluster,
+type and place, and fails if a spare is missing, has an input off its tie net,
+a clock off a leaf of its own clock's tree or a flip-flop off its chain, drives
+anything but the next scan input of its chain, would be counted as a hold cell
+or as logic, or if a flip-flop is out of reach. The hold-cell,
+SLVT and utilization scripts count spares apart from the logic.
 
 Sizes and margins
 -----------------
@@ -614,16 +750,14 @@ budget for the flip-flop paths found after routing.
 The other targets are held as the specification gives them. SLVT is at most
 25% of the cells, and the tree's LVT buffers count towards that share.
 
-Counter clear ECO (release 1.1)
--------------------------------
+Counter clear (revision 2)
+--------------------------
 
 Revision 2 adds the CNT_CLEAR command and STATUS bit CLEAR_BUSY, and changes
-the ID (MAUVE-RMW interface, Counter clear and Revisions). The RTL of release
-1.0.1 is frozen, so the change is made as a functional ECO on the routed
-database of route-7. The RTL, bench and reference model changes are patches in
-``eco/``, which ``make`` applies to a copy under ``build/eco1/src``. The frozen
-RTL, bench, constraints and layout scripts stay as they are, so ``make`` still
-rebuilds route-7.
+the ID (MAUVE-RMW interface, Counter clear and Revisions). Release 1.1 carried
+it as a functional ECO on the routed database of route-7, with the RTL, bench
+and model changes as patches. From route-8 on it is ordinary RTL, and the
+layout is built from synthesis with the outline, pins and pin order of route-7.
 
 RTL change
 ~~~~~~~~~~
@@ -665,53 +799,34 @@ clearing cycle loads the counter with 1.
      - 0
      - ID constant, STATUS bit 7, COMMAND bit 1 decode
 
-The logic change is about 150 to 300 gates, most of them in the counters'
-next-state logic. The ECO copies in the whole new fan-in cone of each changed
-endpoint, so it adds about 650 cells with 9 flip-flops and removes about 460
-that feed nothing else. The exact patch comes from the ECO's own patch report,
-made before layout (run record "Counter clear ECO"). Within 10 µm of the
-counters 969 µm² of sites hold only filler, and 377 µm² within 10 µm of the
-register block, so the cells fit beside the logic they join.
-
 The new crossings are the request (``hclk`` to ``clk``) and the acknowledge
 (``clk`` to ``hclk``), each into an ``rmw_sync``. The constraints already bound
 every path between the two clocks to one ``clk`` period without clock latency
 and take them out of hold, so no constraint changes. The clear pulse and the
 counters are in the core domain.
 
-ECO flow
-~~~~~~~~
+Functional ECOs
+~~~~~~~~~~~~~~~
 
-The patched RTL is synthesized with the frozen synthesis script. The ECO then
-compares the new netlist with the frozen one endpoint by endpoint and takes the
-fan-in cones of the changed endpoints (flip-flop inputs, output ports, macro
-inputs), down to flip-flop outputs and ports. On the routed database of
-route-7, with the fill removed, it disconnects each changed endpoint, copies in
-the new cone, removes every gate that is left without a load and adds the new
-flip-flops with their synthesis names. Registers keep their names.
+A later change to a signed-off layout follows the flow that release 1.1 used,
+with the start database, the ECO's name and its patches as settings
+(``ECO_START``, ``ECO_NAME``, ``ECO_PATCHES`` in ``mk/eco.mk``). The patched
+RTL is synthesized with the frozen synthesis script, and the new netlist is
+compared with the start's endpoint by endpoint. The fan-in cones of the
+changed endpoints (flip-flop inputs, output ports, macro inputs) are copied
+into the routed database, down to flip-flop outputs and ports, every gate left
+without a load is removed, and new flip-flops keep their synthesis names. New
+cells are placed at the centroid of the pins that they connect to while every
+unchanged cell is locked, and each new flip-flop joins the nearest ungated leaf
+of its clock and the nearest chain of its clock. Only the changed nets are
+routed again, on M1 to M7, and setup, hold and slew are repaired on the touched
+paths. The ECO gets a sign-off configuration of its own with the same limits,
+a frozen table against its start and targets derived from its patch report.
 
-Route-7 has no spare cells, so this is an all-layer ECO. Every unchanged cell is
-locked while the new cells are placed, at the centroid of the pins that they
-connect to, and legalized into the free sites nearby. The counters lie at x 168
-to 210 µm, y 50 to 64 µm, and the register block at x 164 to 182 µm, y 52 to
-61 µm, both in the south-east quarter beside the fabric logic, so the fabric
-side of the clear sits next to the register block and the core side between
-the counters and the mirror's source register.
-
-Each new flip-flop is a scan flip-flop on the nearest leaf net of its own
-clock whose path from the clock port has no clock gate, so the tree's cells and
-places do not change. A gated leaf nearby, such as the mirror's hold or target
-gate, would clock the flip-flop only when that gate opens. The four ``hclk``
-flip-flops join chain 15, and the five ``clk`` flip-flops join the ``clk``
-chain that runs nearest, each between two placed neighbours. No chain ends on a
-synchronizer's first stage. Only the changed nets are routed again, on M1 to
-M7, and M8, M9 and the cut between them are left as they are. Setup, hold and
-slew are then repaired on the touched paths, and the design is filled and
-written to GDS.
-
-The ECO has its own sign-off level, ``mauve_rmw_eco1``, with the same limits,
-its own crossing entries for the new handshake, and a frozen table that holds
-ports, pins, pin order, outline, placement, the clock tree and the M8 and M9
-layers to route-7. Each exception (removed or resized cells, added flip-flops)
-is listed with its reason. Its targets for cells added, removed and moved and
-nets rerouted are derived from the patch report before the layout run.
+Route-7 had no spare cells, so release 1.1's ECO changed every layer (run
+record "Counter clear ECO"). Route-8 holds spare cells (see Spare cells), so a
+small change can be made in metal only by connecting them. The ECO stages copy
+cones into new cells and do not yet map a patch onto spare cells. That step is
+to be written with the first metal-only change, and its input is the listing of
+every spare with its cluster, type and place, which ``make check-spares``
+writes.
