@@ -592,10 +592,11 @@ spare drive (AO22x1, 6.7 ps/fF at SS) and the placement wire values (32 Ω and
 ps plus the far load, so two wires of 24 µm add 60 ps, a fifteenth of the
 909 ps cycle. The gate itself adds 20 ps (NAND2x1, NOR2x1 with a short load)
 to 37 ps (AO22x1), and 47 ps with 1.44 fF. With the 5% derate a spare on
-such a path therefore needs 85 to 107 ps of setup slack at SS. On route-8, 190
-endpoints have less than 90 ps and 404 less than 107 ps, most of them in the
-range unit and the egress (run record "Route-8"), and a change on those paths
-takes a fast gate or a closer cluster. The reach is 24 µm, Manhattan, from a
+such a path therefore needs 85 to 107 ps of setup slack at SS. On route-8, 221
+of the 50,984 register and SRAM data inputs have less than 90 ps and 522 less
+than 107 ps, most of them in the range unit, the egress and the unpack stage
+(``make spare-slack``, run record "Route-8"), and a change on those paths takes
+a fast gate or a closer cluster. The reach is 24 µm, Manhattan, from a
 flip-flop's centre to the centre of its nearest cluster. It is judged from the
 flip-flops because a spare on any path sits near the path's own registers: on
 a path into an SRAM, whose pins lie on the SRAM's edge, the spare goes beside

@@ -43,7 +43,7 @@ CHECK_MACRO_MODELS = macros/fakeram7_64x256.sv macros/fakeram7_256x32.sv macros/
 CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --x-initial unique --x-assign unique
 
-.PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-spares check-scan \
+.PHONY: own-checks check-clock check-clock-slew check-hold-area check-vt check-util check-spares spare-slack check-scan \
   check-reset check-macro-clock macro-report checks-selftest
 
 own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-spares check-scan check-reset \
@@ -135,6 +135,12 @@ check-spares: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/spares/list_spares.py $(CHECK_FINAL_DEF) --config flow/config.tcl --out $(CHECK_DIR)/spares.tsv \
 	  || status=1; \
 	exit $$status
+
+# Setup slack that a spare would spend, counted over the endpoints at SS (reported only)
+spare-slack: $(CHECK_VIEW_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_MODE=func CHECK_CORNER=SS CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_SDC_func) CHECK_SPEF=$(CHECK_SPEF_SS) \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/spares/setup_slack.tcl | tee $(CHECK_DIR)/spare_slack.txt
 
 # Cell models, generated at run time and never committed
 $(CHECK_DIR)/models/cells.v: $(CHECK_MODEL_LIBS)

@@ -155,8 +155,14 @@ if {[get_clocks -quiet hclk] ne ""} {
   if {$missing > 0 || $low eq ""} {
     check_fail $script "hclk flip-flops without clock arrival ($missing)"
   }
-  lappend lines [format "hclk flip-flops %d, insertion delay %.1f ps, skew %.1f ps" \
-    [llength $hclk_flops] $high [expr {$high - $low}]]
+  lappend lines [format "hclk flip-flops %d, insertion delay %.1f ps, skew %.1f ps, earliest at %s, latest at %s" \
+    [llength $hclk_flops] $high [expr {$high - $low}] $low_pin $high_pin]
+
+  # The same without the spare flip-flops, which stand in clusters away from the fabric logic
+  set logic_flops [lmap pin $hclk_flops { expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin} }]
+  lassign [sink_summary $logic_flops] low high low_pin high_pin missing
+  lappend lines [format "hclk logic flip-flops %d (spares left out), insertion delay %.1f ps, skew %.1f ps" \
+    [llength $logic_flops] $high [expr {$high - $low}]]
 } else {
   check_fail $script "no clock hclk in mode $mode"
 }
