@@ -19,14 +19,17 @@ SIM = $(SIMULATE)
 # The reference is synthesis's flat word-level reading of the RTL, whose registers carry the names of
 # the netlist's flip-flops, so the proof pairs them one to one. Scan flip-flops hold the complement
 # (SDFH has only QN), hence polarity: either. The checker refuses paths through links and inputs in its
-# own folder, so it runs in the real folder with the inputs one folder below.
+# own folder, so it runs in the real folder with the inputs one folder below. The spare flip-flops have no
+# partner in the RTL, so the netlist's copy runs each chain past them: with scan held off nothing reads
+# them.
 EQUIV_DIR = $(FLOW)/equiv
 EQUIV_LIBS = $(SLOW_LIBS)
 define EQUIV_RUN
-	@echo "equiv: word-level reference of the RTL and the placed netlist, scan outputs left out of both"
+	@echo "equiv: word-level reference of the RTL and the placed netlist, scan outputs left out of both and spare flip-flops out of the chains"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@python3 scripts/drop_ports.py $(FLOW)/synth/words.v $(EQUIV_DIR)/in/ref.v scan_out
 	@python3 scripts/drop_ports.py $(FLOW)/place/mauve_rmw.v $(EQUIV_DIR)/in/net.v scan_out
+	@python3 scripts/bypass_spares.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v
 	@cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v']"; \
