@@ -37,7 +37,7 @@ config_sections = awk '/^\# /{keep = 0} /^\# ($(subst $(space),|,$(1)))/{keep = 
 HASH_synth := tools/synth.tcl $(SYNTH_FILES) constraints/mauve_rmw_func.sdc $(SHARED_SDC)
 HASH_floorplan := flow/floorplan.tcl
 HASH_macros := flow/macros.tcl
-HASH_pins := flow/pins.tcl flow/pins.py
+HASH_pins := flow/pins.tcl flow/pins_frozen.tsv
 HASH_power := flow/power.tcl flow/check_supply.tcl
 HASH_scan := flow/scan_swap.tcl
 HASH_global_place := flow/global_place.tcl
@@ -97,8 +97,6 @@ $(FLOW)/macros/macros.odb: $(FLOW)/floorplan/floorplan.odb $(FLOW)/hash/macros.s
 	$(call run_stage,macros,,macros)
 
 $(FLOW)/pins/pins.odb: $(FLOW)/macros/macros.odb $(FLOW)/hash/pins.sha
-	@mkdir -p $(FLOW)/pins
-	python3 flow/pins.py $(FLOW)/floorplan/floorplan.def $(FLOW)/pins/pin_edges.tcl
 	$(call run_stage,pins,,pins)
 
 $(FLOW)/power/power.odb: $(FLOW)/pins/pins.odb $(FLOW)/hash/power.sha

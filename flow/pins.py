@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Pin placement by edge."""
+"""Pin edges by port group.
+
+The pin placement of RTL freeze was made from these groups and spans, and is kept since in
+flow/pins_frozen.tsv. The floorplan check still reads the groups to judge each pin's edge.
+"""
 
 import re
 import sys
