@@ -367,10 +367,10 @@ testbench run, model or script that covers it.
        up to 1.15 ps, and the trims cut hold into the trimmed SRAMs at FF by up
        to 7 ps (56.3 to 49.3 ps into ``u_jd_ram[0]``).
      - low
-     - None needed: the lead at FF stays inside the window by construction of
-       the trim, and hold into the SRAMs keeps more than 40 ps. The tree
-       stage's comments say that the trim moves the sinks on its net by a
-       picosecond at most.
+     - None needed. Both trims keep the lead at FF inside the window where a
+       size allows it, and hold into every SRAM stays met at FF on route-8.
+       The tree stage's comments say that the trim moves the sinks on its
+       net by a picosecond at most.
      - Own SRAM clock report at FF (hold into every SRAM).
    * - R35
      - Route-8 spares: the spare check passed a spare flip-flop whose clock

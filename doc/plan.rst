@@ -479,9 +479,14 @@ room on both sides. The lead at FF must only stay inside the window. Routing
 then speeds the branches up unevenly: on route-7, whose trim had read the
 midpoint arrival, four leads moved from 25 to 29 ps at the tree stage to 32 to
 35 ps at sign-off. The stage that repairs the extracted routes therefore reads
-every lead again, resizes the buffer that drives a pin alone wherever routing
-moved its lead more than 7 ps from the middle, and routes those nets again.
-On route-8 that trim resized eight buffers (run record "Route-8").
+every lead again and, wherever routing moved a lead within 5 ps of an edge of
+the window or out of it, resizes the buffer that drives the pin alone and
+routes its nets again. It refuses a size whose transition at the pin or at the
+buffer's output is over 70 ps, as the tree stage does. On the trial layouts it
+brought ``u_jd_ram[1]`` back from 30.2 ps and ``u_mb_ram[4]`` from 28.7 ps. On
+route-8 routing left one lead near an edge, ``u_mb_ram[0]`` at 4.8 ps, whose
+driver was already the strongest size, so nothing changed (run record
+"Route-8").
 
 The clock paths of both clocks carry a transition limit of 80 ps
 (``set_max_transition -clock_path`` in the constraints of both modes), and the
@@ -592,11 +597,11 @@ spare drive (AO22x1, 6.7 ps/fF at SS) and the placement wire values (32 Ω and
 ps plus the far load, so two wires of 24 µm add 60 ps, a fifteenth of the
 909 ps cycle. The gate itself adds 20 ps (NAND2x1, NOR2x1 with a short load)
 to 37 ps (AO22x1), and 47 ps with 1.44 fF. With the 5% derate a spare on
-such a path therefore needs 85 to 107 ps of setup slack at SS. On route-8, 221
-of the 50,984 register and SRAM data inputs have less than 90 ps and 522 less
-than 107 ps, most of them in the range unit, the egress and the unpack stage
-(``make spare-slack``, run record "Route-8"), and a change on those paths takes
-a fast gate or a closer cluster. The reach is 24 µm, Manhattan, from a
+such a path therefore needs 85 to 107 ps of setup slack at SS. On route-8, 383
+of the 50,986 register and SRAM data inputs have less than 90 ps and 545
+less than 107 ps, most of them in the range unit, the egress and the header
+table (``make spare-slack``, run record "Route-8"), and a change on those paths
+takes a fast gate or a closer cluster. The reach is 24 µm, Manhattan, from a
 flip-flop's centre to the centre of its nearest cluster. It is judged from the
 flip-flops because a spare on any path sits near the path's own registers: on
 a path into an SRAM, whose pins lie on the SRAM's edge, the spare goes beside
