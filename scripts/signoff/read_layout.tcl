@@ -190,7 +190,9 @@ proc master_area {master} {
 }
 
 # OpenSTA passes no rising edge through a clock gate whose enable is held at 1, so the registers
-# behind it would have no clock arrival. Case analysis that reaches a clock gate enable is left out.
+# behind it would have no clock arrival. Case analysis that reaches a clock gate enable is left out of
+# the gates and set on the scan flip-flops' enables that it reaches, so that their scan arcs are still
+# timed as the mode selects them.
 proc hold_back_gate_case_analysis {} {
   set ::held_back {}
   rename ::set_case_analysis ::sdc_set_case_analysis
@@ -199,14 +201,25 @@ proc hold_back_gate_case_analysis {} {
       uplevel 1 [list ::sdc_set_case_analysis $value $objects]
       return
     }
-    foreach pin [get_fanout -from $objects -flat] {
+    set fanout [get_fanout -from $objects -flat]
+    foreach pin $fanout {
       if {[string match ICG* [get_property [sta::Pin_instance $pin] ref_name]]
           && [lsearch -exact {ENA SE} [get_property $pin lib_pin_name]] >= 0} {
         set names {}
         foreach object $objects {
           lappend names [get_full_name $object]
         }
-        lappend ::held_back "$value on [join $names]"
+        set enables {}
+        foreach flop_pin $fanout {
+          if {[string match SDFH* [get_property [sta::Pin_instance $flop_pin] ref_name]]
+              && [get_property $flop_pin lib_pin_name] eq "SE"} {
+            lappend enables $flop_pin
+          }
+        }
+        if {[llength $enables]} {
+          uplevel 1 [list ::sdc_set_case_analysis $value $enables]
+        }
+        lappend ::held_back "$value on [join $names] (set on [llength $enables] scan flip-flop enables instead)"
         return
       }
     }

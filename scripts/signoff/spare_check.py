@@ -102,8 +102,8 @@ class Check:
 
 
 def family(master):
-    """Cell name without its drive strength"""
-    return re.sub(r"x[0-9p]+(_ASAP7)", r"\1", master)
+    """Cell name without its drive strength and threshold voltage"""
+    return re.sub(r"x[0-9p]+_ASAP7_75t_S?[RL]$", "", master)
 
 
 def check_inventory(layout, expected):
@@ -116,7 +116,7 @@ def check_inventory(layout, expected):
     for name, spare in expected.items():
         if name not in layout.components or layout.components[name][0] == spare["master"]:
             continue
-        # A flip-flop sits on a chain, whose shift timing may size it like any other
+        # A flip-flop sits on a chain, whose shift timing may size it or change its Vt like any other
         if family(layout.components[name][0]) == family(spare["master"]) and spare["master"].startswith("SDFH"):
             resized += 1
             continue
@@ -137,7 +137,7 @@ def check_inventory(layout, expected):
     if untied:
         problems.append(f"{len(untied)} clusters without exactly one tie cell: {sample(untied)}")
     return problems, f"{len(expected)} expected spares present with their masters ({resized} flip-flops " \
-                     f"resized on their chains), one tie in each of " \
+                     f"resized or swapped in Vt on their chains), one tie in each of " \
                      f"{len(clusters)} clusters"
 
 
