@@ -5,9 +5,10 @@ The sign-off command times ``mauve_rmw`` in every mode and corner and checks its
 testbench. A few targets of the specification fall outside what it measures: the insertion delay
 and skew of the core clock over flip-flops and macro clock pins, the clock arrival at each macro
 against the flip-flops that drive it, the slew limit on clock paths, the area of hold-fix cells, the
-SLVT share, utilization, scan shift and the state of the control outputs after reset. The scripts
-described here measure them on the final layout and netlist. ``make signoff`` runs all of them
-on both levels, through ``make own-checks`` on route-7 and ``make own-checks-eco1`` on the ECO.
+SLVT share, utilization, scan shift and the state of the control outputs after reset. The spare cells
+of the design plan are checked here as well. The scripts described here measure them on the final
+layout and netlist, and ``make signoff`` runs all of them through ``make own-checks`` beside the
+sign-off command.
 
 Each check prints its progress and ends with a line that contains ``PASS`` or ``FAIL`` and the
 figures that decided it, and it exits non-zero on a failure. A check that cannot run fails as well:
@@ -17,17 +18,18 @@ a cell without a timing view all end in ``FAIL``.
 Inputs
 ------
 
-The checks read what the flow writes. ``LEVEL`` (``mauve_rmw`` or ``mauve_rmw_eco1``) and
-``LAYOUT_DIR`` (``build/flow`` or ``build/eco1``) choose the layout, and the ``-eco1`` targets set
-both. The parasitics are those of the hand-off views, which ``scripts/views/write_spef.tcl``
-extracts from the final DEF as the sign-off command does. You can point the checks at other files
-with these make variables.
+The checks read what the flow writes. ``LEVEL`` (``mauve_rmw``) and ``LAYOUT_DIR`` (``build/flow``)
+choose the layout. A later ECO level sets both to its own name and folder, and the checks then judge
+its layout with the same scripts. The parasitics are those of the hand-off views, which
+``scripts/views/write_spef.tcl`` extracts from the final DEF as the sign-off command does. You can
+point the checks at other files with these make variables.
 
 ================== ============================================ ======================================
 Variable           Default                                      Used by
 ================== ============================================ ======================================
-CHECK_PLACED_DEF   ``build/flow/scan/scan.def``                 utilization as floorplanned, both levels
-CHECK_FINAL_DEF    ``LAYOUT_DIR/final/mauve_rmw.def``           clock, clock slew, hold area, SLVT
+CHECK_PLACED_DEF   ``build/flow/scan/scan.def``                 utilization as floorplanned
+CHECK_FINAL_DEF    ``LAYOUT_DIR/final/mauve_rmw.def``           clock, clock slew, hold area, SLVT, spares
+SPARE_LISTING      ``LAYOUT_DIR/spares/spares.tsv``             spares
 CHECK_NETLIST      ``LAYOUT_DIR/final/mauve_rmw.v``             scan shift, reset
 CHECK_SPEF_SS      ``LAYOUT_DIR/views/mauve_rmw_slow.spef``     clock, clock slew (also _TT and _FF)
 CHECK_SDC_func     ``constraints/mauve_rmw_func.sdc``           clock, clock slew (also CHECK_SDC_shift)
@@ -58,8 +60,13 @@ check-util        scripts/signoff/              utilization as ``report_design_a
 check-scan        tests/scan/                   shift through every chain of the netlist     no mismatch
 check-reset       tests/reset/                  control outputs after both resets, RTL and   never X
                                                 netlist
-check-macro-clock scripts/signoff/              SRAM clock arrival against its flip-flops,   hold at FF >= 0
-                  macro_clock.tcl               lead, hold into and out of each SRAM
+check-macro-clock scripts/signoff/              SRAM clock arrival against its flip-flops,   hold at FF >= 0,
+                  macro_clock.tcl               lead, hold into and out of each SRAM         lead at SS 0 to
+                                                                                             30 ps
+check-spares      scripts/signoff/              every spare cell of the final layout: ties,  no fault, reach
+                  spare_check.py                clocks, chains, outputs, counting, reach     24 µm
+spare-slack       scripts/spares/               setup slack that a spare would spend, at SS  reported only
+                  setup_slack.tcl
 views             scripts/views/                abstract LEF against the final DEF: pins,    every window clear
                   check_abstract.py             edges and a clear window at each pin
 check-abstract-   scripts/views/                a test top routed to every pin of the        every pin reached,
@@ -91,8 +98,8 @@ the clock pins of the flip-flops on ``clk`` that drive them and reports the arri
 at the macro clock pin, as the smallest, mean and largest difference. The floorplan wants the
 macro clock 0 to 30 ps ahead of those flip-flops, so every macro input keeps its hold margin. The
 earliest driving flip-flop decides hold, so the table marks a macro inside the window when its
-smallest difference lies between 0 and 30 ps. The window does not fail the check, since hold itself
-is judged by the sign-off command. ``make check-clock`` runs both modes at SS, TT and FF and writes
+smallest difference lies between 0 and 30 ps. The window does not fail this check, because the SRAM
+clock report below judges it. ``make check-clock`` runs both modes at SS, TT and FF and writes
 ``clock_MODE_CORNER.rpt`` into ``CHECK_DIR``.
 
 Clock slew
@@ -109,12 +116,13 @@ SRAM clock and hold
 ~~~~~~~~~~~~~~~~~~~
 
 ``macro_clock.tcl`` times each SRAM at SS and FF in both modes, on the late (max) rising arrival. It
-gives the clock arrival at the SRAM's pin, the arrivals of the flip-flops that drive its inputs and of those that capture its outputs against
-the pin, the lead (earliest driving flip-flop minus the pin) against the plan's window of 0 to 30 ps,
-the worst hold slack into and out of the SRAM, and the hold-repair cells on those paths. It fails on
-fewer or more than 17 SRAMs, on a pin that it cannot time and on a negative hold slack at FF. A lead
-outside the window at SS is named with WARN and does not fail it, since the window is the plan's and
-not a specification target. At FF the lead is reported for information. ``make macro-report`` joins the four reports beside the hand-off views.
+gives the clock arrival at the SRAM's pin, the arrivals of the flip-flops that drive its inputs and
+of those that capture its outputs against the pin, the lead (earliest driving flip-flop minus the
+pin) against the plan's window of 0 to 30 ps, the worst hold slack into and out of the SRAM, and the
+hold-repair cells on those paths. It fails on fewer or more than 17 SRAMs, on a pin that it cannot
+time, on a negative hold slack at FF and on a lead outside 0 to 30 ps at SS, which it names on a
+FAIL line of its own. At FF the lead is reported for information, since hold at FF is judged
+directly. ``make macro-report`` joins the four reports beside the hand-off views.
 
 Abstract pin access
 ~~~~~~~~~~~~~~~~~~~
@@ -135,15 +143,15 @@ Hold-fix cells
 
 Timing repair names each cell that it inserts for hold with the prefix ``hold``.
 ``hold_buffers.tcl`` adds up the area of the instances that match ``HOLD_CELL_PATTERN`` (``hold*``)
-and divides it by the area of all standard cells, without fill, decap and tap cells. A layout in
-which no instance matches fails, because the share would then say nothing.
+and divides it by the area of all standard cells, without fill, decap, tap and spare cells. A layout
+in which no instance matches fails, because the share would then say nothing.
 
 SLVT share
 ~~~~~~~~~~
 
 ``vt_share.tcl`` counts the standard cells of each Vt by the suffix of the cell name (``_R``,
-``_L``, ``_SL``) and fails when SLVT cells are more than 25% of them. Fill, decap and tap cells are
-left out. The area share is printed as well.
+``_L``, ``_SL``) and fails when SLVT cells are more than 25% of them. Fill, decap, tap and spare
+cells are left out. The area share is printed as well.
 
 Utilization
 ~~~~~~~~~~~
@@ -151,7 +159,44 @@ Utilization
 ``utilization.tcl`` prints the die and core size and OpenROAD's utilization, which counts standard
 cells, tap cells and macros over the core area. The placed layout must be within 1 point of the
 48% that the outline was sized for. The routed layout's figure is printed and not judged, because
-the clock tree and repair add cells after placement.
+the clock tree and repair add cells after placement. The spares' area is printed apart, with the
+utilization with and without them.
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare instance is named ``spare_*``, and the spares stage of the flow lists what it added
+(``SPARE_LISTING``). ``spare_check.py`` reads that listing and the final DEF and judges seven items,
+each of which fails on its own:
+
+=========== ==========================================================================================
+Item        Fails on
+=========== ==========================================================================================
+inventory   a listed spare that is missing or of another cell, a ``spare_*`` cell that is not listed,
+            or a cluster without exactly one tie cell. A spare flip-flop that timing repair resized
+            within its family is accepted.
+ties        a spare input, other than clock and scan pins, off a spare tie net, or a tie net that
+            carries anything but spare inputs
+clocks      a spare flip-flop whose clock does not reach its own clock port through tree buffers and
+            clock gates, or that sits on the port net itself instead of a leaf
+scan        a spare flip-flop whose ``SI`` does not come from a scan input or another flip-flop, or
+            whose ``SE`` is not on ``scan_en``
+outputs     a spare output that drives anything but the next scan input of its chain
+counting    a spare that is a hold cell or matches a hold-fix name pattern, or one that the layout
+            scripts would count as logic
+reach       a flip-flop farther than ``spare_reach`` in ``flow/config.tcl`` (24 µm, Manhattan) from
+            the centre of its nearest cluster
+=========== ==========================================================================================
+
+An item that cannot run fails as well. ``make check-spares`` also writes the listing of the final
+layout's spares, with cluster, type and place, to ``CHECK_DIR/spares.tsv``, also when the check
+fails. The rules and the reach are derived in the MAUVE-RMW design plan, section Spare cells.
+
+``make spare-slack`` counts the register and SRAM data inputs of mode ``func`` at SS by their setup
+slack (under 0, 60, 90, 107 and 150 ps) and names the units that hold those under 107 ps, the slack
+that a spare on the path may need. It writes ``spare_slack.txt`` into ``CHECK_DIR``, is reported
+only and is not part of ``make own-checks``. Output ports are left out, since their budgets count
+from the mean clock arrival, which only the sign-off command applies.
 
 Scan shift
 ~~~~~~~~~~
@@ -213,15 +258,19 @@ Check             Bad input
 check-clock       limits of 1 ps, and a missing SPEF
 write-spef        a DEF that does not exist
 check-clock-slew  a copy of the SDC with a 1 ps clock-path limit
-check-macro-clock a 1,000 ps hold limit (``MACRO_HOLD_MIN_PS``)
+check-macro-clock a 1,000 ps hold limit (``MACRO_HOLD_MIN_PS``), and a lead window of 0 to 1 ps
+                  (``MACRO_LEAD_MAX_PS``)
 check-models      a copy of a timing model with one arc scaled
 check-hold-area   a 0.01% limit
 check-vt          a copy of the final DEF with every cell in SLVT
 check-util        a 60% target, and a missing DEF
+check-spares      four copies of the final DEF: one spare removed, a spare output driving logic, a
+                  spare input off its tie, and a spare flip-flop clocked from the port net
 check-scan        a copy of the netlist with the scan enable of one flip-flop tied low
 check-reset       a copy of the netlist in which the flip-flop behind the first control
                   output that comes straight from one loads its own output, so reset
                   never reaches it
 ================= =====================================================================
 
-``tests/cases/break_netlist.py`` makes the two broken netlists at run time.
+``tests/cases/break_netlist.py`` makes the two broken netlists and ``tests/cases/break_spares.py``
+the four broken layouts at run time.

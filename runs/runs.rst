@@ -146,6 +146,57 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router), 0 (sign-off)
      - 16,397
      - eco1.rst, signoff_eco1.rst
+   * - route-8 base, revision 2 with route-7's scripts
+     - GDS
+     - +27.7
+     - 0
+     - +9.7
+     - \-
+     - 0 (router)
+     - 16,349
+     - route8.rst
+   * - r8a, spares and the new trim, five variants
+     - GDS
+     - +30.8 to +62.7
+     - 0
+     - +9.0 to +14.0
+     - \-
+     - 0 (router)
+     - 16,545 to 16,817
+     - route8.rst
+   * - r8b, spares on the chains
+     - GDS, views stopped (abstract window)
+     - +71.7
+     - 0
+     - +11.2
+     - \-
+     - 0 (router)
+     - 16,736
+     - route8.rst
+   * - r8c, pin-access windows
+     - GDS, views, own checks (PASS)
+     - +57.0
+     - 0
+     - +11.4
+     - 2,296 tracks, then routed
+     - 0 (router)
+     - 16,780
+     - route8.rst
+   * - route-8 (r8d), clean checkout of 3f6c465
+     - GDS, views, whole sign-off (SIGNOFF_ROW_VERDICT)
+     - +37.4 (sign-off SIGNOFF_ROW_SETUP)
+     - 0
+     - +11.3 (sign-off SIGNOFF_ROW_HOLD)
+     - 1,450 tracks, then routed
+     - 0 (router), SIGNOFF_ROW_DRC (sign-off)
+     - 16,601
+     - route8.rst
+
+Release 1.2 is route-8, a new base layout of revision 2 with spare cells and the SRAM clock trim on
+the judged arrival, built from synthesis on route-7's outline and frozen pins (route8.rst). The flow's
+global routing of the route-8 runs ended with some overflow, as route-7's did (642 tracks), and the
+router's detailed routing closed it with no violation. Area is the flow's standard-cell area with the
+spares and ties.
 
 Release 1.1 adds the ECO level eco1 (eco1.rst). A whole sign-off of route-7 from a clean checkout of
 ``6770837`` (release 1.0.1's scripts) passed again, with the final DEF and netlist of 1.0.1 byte for
