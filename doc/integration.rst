@@ -10,12 +10,13 @@ level, and how to read its hand-off views. The block's behaviour at its ports
 is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
 design plan.
 
-This guide is for release 1.1, revision 2 of the block (ID 0x524D5702), whose
-layout is eco1, the counter-clear ECO of route-7. The ECO changes no port, pin,
-outline, placement of route-7's cells, clock-tree cell or power-grid layer, so
-every placement, pin and grid figure of route-7 holds for it. Timing and clock
-figures come from eco1 with the parasitics as sign-off extracts them (run
-record "Counter clear ECO, eco1"), unless a section names another run.
+This guide is for release 1.2, revision 2 of the block (ID 0x524D5702), whose
+layout is route-8. Route-8 is built from synthesis of revision 2 on route-7's
+outline, pins, macro placement and power grid, and it holds spare cells for
+later metal-only changes (see Spare cells). Every pin has the position, layer
+and shape that it had in release 1.1. Timing and clock figures come from
+route-8 with the parasitics as sign-off extracts them (run record "Route-8"),
+unless a section names another run.
 
 Placement in the slice
 ----------------------
@@ -67,7 +68,7 @@ on the south edge), taken from the final DEF.
      - Position (µm)
      - Layer
    * - West
-     - ``rmw_ready``, ``rmw_reread_valid``, ``rmw_reread_seq``
+     - ``rmw_reread_seq``, ``rmw_reread_valid``, ``rmw_ready``
      - 8
      - 11.24 to 11.92
      - M4
@@ -131,19 +132,20 @@ Clocks
 
 ``clk`` (1.1 GHz, 0.909 ns) enters at x = 159.28 µm on the south edge, on M5,
 and drives a tree of LVT and SLVT buffers with clock gates at the leaves.
-``hclk`` (400 MHz) enters at x = 175.21 µm and drives about 250 flip-flops in
-the south-east. The two clocks are asynchronous, and every crossing between
-them goes through the block's own synchronizers, so the chip needs no timing
-relation between them. In scan shift both run at 100 MHz.
+``hclk`` (400 MHz) enters at x = 175.21 µm and drives 266 flip-flops in the
+south-east, 9 of them spares. The two clocks are asynchronous, and every
+crossing between them goes through the block's own synchronizers, so the chip
+needs no timing relation between them. In scan shift both run at 100 MHz.
 
 The chip's clock tree must balance the block's insertion delay, measured to
 the flip-flop and SRAM clock pins with the routed wires. The table gives
-eco1's figures from the project's clock report, on the late (max) rising
+route-8's figures from the project's clock report, on the late (max) rising
 arrival with the constraints' 5% OCV, which is the arrival that the plan
-judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put
-on the ``clk`` port (16.2 ps at SS, 11.0 ps at TT and 8.6 ps at FF), while the
-timing models leave that driver out. The earliest ``clk`` sink is an SRAM
-clock pin, which leads its flip-flops by design.
+judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put on
+the ``clk`` port, while the timing models leave that driver out. The driver
+and the wire to the root buffer take 16.2 ps at SS, 11.0 ps at TT and 8.7 ps
+at FF. The earliest ``clk`` sink is an SRAM clock pin, which leads its
+flip-flops by design.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +155,29 @@ clock pin, which leads its flip-flops by design.
      - ``clk`` latest sink (ps)
      - ``clk`` skew (ps)
      - ``hclk`` insertion (ps)
+     - ``hclk`` skew (ps)
    * - SS, 0.63 V, 100 C
-     - 266.8
-     - 331.2
-     - 64.5
-     - 122.0
+     - 257.1
+     - 325.1
+     - 68.0
+     - 129.5
+     - 12.6
    * - TT
-     - 207.9
-     - 259.4
-     - 51.5
-     - 89.5
+     - 198.6
+     - 249.5
+     - 50.9
+     - 96.0
+     - 10.7
    * - FF
-     - 176.6
-     - 223.6
-     - 47.0
-     - 72.4
+     - 167.3
+     - 211.0
+     - 43.8
+     - 78.7
+     - 10.5
 
-The ECO's four ``hclk`` flip-flops hang on an existing leaf, some way from its
-driver, so ``hclk``'s latest sink is about 15 ps later than route-7's (106.9
-ps at SS with the same parasitics) and its skew 20.2 ps at SS instead of 5.2.
+The ``hclk`` figures include its 9 spare flip-flops, and one of them is the
+earliest ``hclk`` sink at every corner. Without the spares the ``hclk`` skew is
+12.2 ps at SS.
 
 The Liberty models carry this latency in their arcs, so a chip that times the
 block from its models needs no extra latency figure. The clock paths carry a
@@ -287,12 +293,15 @@ and the block was analysed with this bump map:
 The abstract LEF gives the M9 straps as the supply pins, and the sign-off
 configuration lists the feed points.
 
-With that map the block's own static drop is 2.52% on VDD and 2.38% on
-VSS, against the specification's 3% per rail, in the workload at TT
-(153.9 mW). The block takes the whole 3% as its share. The chip's
-package and grid drop adds to the block's, so if the chip spends part of the
-3% above M9, the block's figure must fit in what is left, and a map with fewer
-bumps than the one above needs a new analysis.
+With that map the block's own static drop on route-8 is SIGNOFF_TODO% on VDD
+and SIGNOFF_TODO% on VSS, against the specification's 3% per rail, in the
+workload at TT (SIGNOFF_TODO mW), from the sign-off run of route-8 (run record
+"Route-8"). Route-7, on the same grid and bump map, gave 2.52% and 2.38% at
+153.9 mW (run record "Whole sign-off from a clean checkout, route-7"). The
+block takes the whole 3% as its share. The chip's package and grid drop adds
+to the block's, so if the chip spends part of the 3% above M9, the block's
+figure must fit in what is left, and a map with fewer bumps than the one above
+needs a new analysis.
 
 Layers
 ------
@@ -319,15 +328,19 @@ Every flip-flop is a scan flip-flop. Scan shift is the ``shift`` mode, with
    * - Chains
      - Clock
      - Length (flip-flops)
-     - Note
-   * - 0 to 14
+   * - 0 to 13
      - ``clk``
-     - 1,452 each
-     - ``scan_out`` equals ``scan_in`` shifted, not inverted
+     - 1,458 each
+   * - 14
+     - ``clk``
+     - 1,454
    * - 15
      - ``hclk``
-     - 253
-     - ``scan_out[15]`` is inverted against ``scan_in[15]``
+     - 266
+
+Every chain passes its data through without inversion, so ``scan_out``
+equals ``scan_in`` shifted. The 90 spare flip-flops sit on the chains of their
+own clock like any other flip-flop.
 
 The chains are stitched by placement order, so their order follows the layout
 and not the RTL. The project's scan check shifts a pattern through every chain
@@ -343,16 +356,27 @@ later. ``bist_fail`` is valid with ``bist_done``. BIST destroys the
 SRAMs' contents, so fill the tag store again afterwards, and ``rmw_ready``
 stays low while BIST runs.
 
+Spare cells
+-----------
+
+The block holds 950 spare cells and 81 tie cells in 81 clusters, spread over
+the logic, so that a later fix can be made by changing metal only. Every
+spare gate has its inputs tied off and its output open. The 90 spare
+flip-flops (81 on ``clk`` and 9 on ``hclk``) are clocked from leaves of their
+own clock's tree and sit on the scan chains. The instances are named
+``spare_*``. The spares change no port and, with their ties, add 119.1 µm² of
+cells, and the chip sees them only as load on the block's own clock trees and
+scan chains, which the figures in this guide include.
+
 Views
 -----
 
-``make views-eco1`` writes the hand-off views of release 1.1 into
-``build/eco1/views`` once ``make eco1`` has run (``make views`` writes route-7's
-into ``build/flow/views``). Each timing model is written in a session of its own
-with one corner loaded, because a session with several corners gives the fast
-model the slow clock-to-output, and without the port drivers, which the
-writer would otherwise count into every arc. The rule fails if a view is
-missing or empty.
+``make views`` writes the hand-off views of release 1.2 into
+``build/flow/views`` once the flow has written the final layout. Each timing
+model is written in a session of its own with one corner loaded, because a
+session with several corners gives the fast model the slow clock-to-output,
+and without the port drivers, which the writer would otherwise count into
+every arc. The rule fails if a view is missing or empty.
 
 The SRAMs have a typical Liberty view only, so the same SRAM tables are read
 at every corner, with the doubled derate of the constraints (0.90 early,
@@ -411,13 +435,13 @@ those tables.
 
 Read the LEF as a block. Its 1,812 signal pins are where the final DEF has
 them, and ``VDD`` (15 straps) and ``VSS`` (16 straps) are pins on the M9
-straps, 1.6 µm wide and 236.6 µm long, where your grid lands.
+straps, 1.6 µm wide and 234.6 µm long, where your grid lands.
 
 Reach every signal pin on its own layer from outside the die: along M4 from
 the west or east, along M5 or M7 from the south, and never by a via onto the
 pin. The block's wires of other nets cross the pins on the layers above and
-below, so those layers and the cuts stay obstructed. On the pin layer each
-pin has a window in the obstruction, sized from the technology LEF's rules:
+below, so those layers and the cuts stay obstructed. On the pin layer each pin
+has a window in the obstruction, sized from the technology LEF's rules:
 
 =====  =====  ==================  ============  ======================  ===========  ============
 Layer  Pins   Pin width x depth   Beside pin    Beside a group's end    Behind pin   Window depth
@@ -433,17 +457,16 @@ the pins are 0.096 µm apart, so the obstruction between two windows is a strip
 starts. The technology LEF sets ``USEMINSPACING OBS OFF``, so a router keeps
 the wide-shape spacing of 0.072 µm from the rest of the obstruction, and the
 window gives exactly that behind the pin's inner end and beside the outer pin
-of each group. That depth also covers the end-of-line rules. Beside ``hresp``
-a block wire on the next M5 track limits that side to 0.133 µm deep, still
-past the pin. No window holds a wire of another net on the pin layer.
+of each group. That depth also covers the end-of-line rules. No window holds a
+wire of another net on the pin layer.
 
 ``make views`` checks the written LEF against the final DEF and fails if a
 window is obstructed, if a window holds another net's wire, or if a pin is
 missing or lies on another edge than in the DEF. ``make check-abstract-access``
 routes a test top with a register beside each pin and checks the routed wires
-against the obstructions. Both pass on release 1.0.1 and fail on the 1.0
-abstract, whose obstructions covered the pins (run record "Pin access of the
-abstract").
+against the obstructions. Both pass on route-8, where every pin of the test top
+is reached and routed without a violation, and both fail on the 1.0 abstract,
+whose obstructions covered the pins (run record "Pin access of the abstract").
 
 Load one timing model per corner, with the mode's constraints at the top. Each
 model is one cell, ``mauve_rmw``, in a library named after its mode and corner
@@ -472,63 +495,73 @@ pessimistic side. For the early clock to output, a figure below it is. The check
 missing file, arc or bit, on a bit whose optimistic difference is over 5 ps
 (which would hide a miss at the chip) and on one whose pessimistic difference
 is over 25 ps. A Liberty file with one arc scaled makes it fail, and that case
-is part of ``make checks-selftest``. The table gives mode ``func`` on eco1.
-Mode ``shift`` gave the same figures.
+is part of ``make checks-selftest``. The table gives mode ``func`` on route-8.
+Mode ``shift`` gave the same differences, and its figures differ only in the
+worst ``scan_in`` setup on ``clk`` at FF (-11.35 ps in the model, -11.36 ps in
+flat timing). In the sign-off run of release 1.2 the check failed because its
+flat reference ignored the scan enable in mode ``shift``. The figures are from
+the check with that fault fixed, run again on the same layout and views (run
+record "Route-8").
 
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 Port           Clock  Kind                    SS model  SS flat  SS bit diff  FF model  FF flat  FF bit diff
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
-``wr_data``    clk    setup                       0.55     0.65  -0.23 [436]    -55.91   -55.93   0.12 [434]
-``wr_data``    clk    hold                      234.96   234.92  -0.21 [335]    160.40   160.42  -0.15 [372]
-``rr_data``    clk    setup                       6.38     6.38  -0.09 [157]    -56.14   -56.18   0.05 [189]
-``rr_data``    clk    hold                      216.68   216.74   0.08 [150]    152.76   152.77   -0.11 [14]
-``da_abort``   clk    setup                     -99.98  -100.14         0.16    -83.55   -83.64         0.09
-``da_abort``   clk    hold                      221.87   222.02        -0.15    160.04   160.10        -0.06
-``hsel``       hclk   setup                     269.47   269.40         0.07    127.23   127.19         0.04
-``hsel``       hclk   hold                      -67.21   -89.82        22.61    -24.91   -31.25         6.34
-``hwdata``     hclk   setup                     151.71   147.45     5.63 [2]     66.83    64.76     4.59 [2]
-``hwdata``     hclk   hold                       13.63    13.01   17.07 [20]     21.40    21.31    9.11 [22]
-``scan_in``    clk    setup                      45.10    45.04     0.20 [4]    -13.34   -13.55     0.21 [3]
-``scan_in``    clk    hold                      228.52   228.69    -0.21 [4]    159.91   159.94    -0.20 [3]
-``scan_in``    hclk   setup                      26.35    26.40        -0.05      3.14     3.10         0.04
-``scan_in``    hclk   hold                       35.10    35.14        -0.04     28.62    28.63        -0.01
-``dw_data``    clk    clock to output, late     565.50   565.48   0.74 [457]    323.30   323.22   0.52 [167]
-``dw_data``    clk    clock to output, early    368.51   368.48  -0.53 [448]    226.66   226.73  -0.31 [486]
-``tu_state``   clk    clock to output, late     600.04   599.94    -0.18 [2]    350.53   350.35     0.25 [2]
-``tu_state``   clk    clock to output, early    470.44   470.65    -0.49 [2]    285.93   286.18    -0.25 [0]
-``rmw_ready``  clk    clock to output, late     626.32   626.57        -0.25    376.34   376.38        -0.04
-``rmw_ready``  clk    clock to output, early    528.44   528.65        -0.21    323.29   323.59        -0.30
-``hrdata``     hclk   clock to output, late     694.59   693.19    7.44 [17]    355.36   351.91    3.45 [17]
-``hrdata``     hclk   clock to output, early    237.31   237.49  -14.99 [18]    127.04   127.19    -8.17 [0]
-``scan_out``   clk    clock to output, late     784.90   784.27     1.10 [1]    461.36   460.61     0.78 [9]
-``scan_out``   clk    clock to output, early    494.80   495.21   -0.59 [12]    295.58   295.74    -0.34 [7]
-``scan_out``   hclk   clock to output, late     375.96   375.58         0.38    198.25   198.08         0.17
-``scan_out``   hclk   clock to output, early    324.26   324.31        -0.05    171.30   171.38        -0.08
+``wr_data``    clk    setup                      13.95    13.96  -0.25 [347]    -40.98   -40.91  -0.12 [347]
+``wr_data``    clk    hold                      224.39   224.30   0.14 [294]    148.77   148.69   0.15 [367]
+``rr_data``    clk    setup                      -8.29    -8.25  -0.07 [499]    -56.32   -56.33    0.04 [94]
+``rr_data``    clk    hold                      165.32   165.33  -0.05 [445]    134.07   134.07    0.03 [61]
+``da_abort``   clk    setup                     -66.85   -66.81        -0.04    -65.26   -66.19         0.93
+``da_abort``   clk    hold                      182.89   182.80         0.09    130.44   130.41         0.03
+``hsel``       hclk   setup                     257.08   252.59         4.49    115.18   112.88         2.30
+``hsel``       hclk   hold                      -60.07   -60.65         0.58    -17.27   -17.48         0.21
+``hwdata``     hclk   setup                     137.10   136.87     4.80 [2]     61.81    61.69    3.43 [30]
+``hwdata``     hclk   hold                       24.27    13.19   16.65 [20]     26.86    21.84    8.97 [20]
+``scan_in``    clk    setup                      53.76    53.71     0.17 [5]    -10.66   -10.66     0.12 [3]
+``scan_in``    clk    hold                      187.42   187.38    -0.17 [0]    138.66   138.60    -0.10 [3]
+``scan_in``    hclk   setup                      82.21    82.28        -0.07     20.43    20.37         0.06
+``scan_in``    hclk   hold                       13.46    13.46         0.00     18.59    18.63        -0.04
+``dw_data``    clk    clock to output, late     526.48   526.28   0.71 [321]    295.28   295.03   0.52 [445]
+``dw_data``    clk    clock to output, early    345.45   345.42  -0.73 [470]    212.99   213.04   -0.43 [25]
+``tu_state``   clk    clock to output, late     566.01   565.89     0.57 [2]    323.11   322.71     0.50 [3]
+``tu_state``   clk    clock to output, early    451.51   451.70    -0.26 [1]    273.21   273.23    -0.17 [1]
+``rmw_ready``  clk    clock to output, late     563.68   563.68         0.00    337.42   337.39         0.03
+``rmw_ready``  clk    clock to output, early    485.94   486.11        -0.17    288.34   288.66        -0.32
+``hrdata``     hclk   clock to output, late     667.13   666.09    1.54 [30]    341.12   340.56    0.72 [15]
+``hrdata``     hclk   clock to output, early    247.14   247.14  -14.68 [28]    136.19   136.28   -7.96 [28]
+``scan_out``   clk    clock to output, late     806.27   805.85     1.14 [8]    464.04   463.50     0.81 [8]
+``scan_out``   clk    clock to output, early    477.52   477.77    -0.50 [6]    283.40   283.39    -0.44 [0]
+``scan_out``   hclk   clock to output, late     474.44   473.95         0.49    247.52   247.27         0.25
+``scan_out``   hclk   clock to output, early    422.23   422.45        -0.22    216.44   216.52        -0.08
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 
-The largest difference is 22.61 ps, at the hold of ``hsel`` on ``hclk`` at
-SS, and the ``hwdata`` hold differs by up to 17.07 ps (bit 20). The trace that
-follows was made on route-7 with the flow's parasitics. Both rows come from the
-model writer's delay calculator, which times two inputs of one gate that sit on the same net
-as switching together, while the sign-off timer takes one input at a time.
-In ``hwdata`` bits 16 to 31 the gate in front of each capturing register (an
-AO32x1) has two inputs on the port's net, and its early fall is 15.3 ps faster
-at SS (7.9 ps at FF) in the model than in flat timing. Those bits therefore
-ask 16.2 to 17.0 ps more hold in the model at SS (8.1 to 9.0 ps at FF), while
-bits 0 to 15 agree within 1 ps. The worst bits of the two sides differ by
-only 7.86 ps because they are different bits, ``hwdata[16]`` in the model and
-``hwdata[9]`` in flat timing. With that joint-input timing turned off in a scratch session,
-the rewritten models matched flat timing within 0.7 ps on every row,
-``hsel`` included. The ``hsel`` path itself was not traced cell by cell.
+The largest difference is 16.65 ps, at the hold of ``hwdata`` on ``hclk`` at
+SS (bit 20). In ``hwdata`` bits 8 and 17 to 31 the model asks 15.9 to 16.7 ps
+more hold than flat timing at SS (8.1 to 9.0 ps at FF), while the other bits
+agree within 0.7 ps. The worst bits of the two sides differ by 11.08 ps because
+they are different bits, ``hwdata[24]`` in the model and ``hwdata[10]`` in flat
+timing.
+
+The cause was traced on route-7 with the flow's parasitics, where the same
+pattern showed in ``hwdata`` bits 16 to 31 and in the ``hsel`` hold. Both rows
+come from the model writer's delay calculator, which times two inputs of one
+gate that sit on the same net as switching together, while the sign-off timer
+takes one input at a time. On route-7 the gate in front of each of those
+capturing registers (an AO32x1) had two inputs on the port's net, and its
+early fall was 15.3 ps faster at SS (7.9 ps at FF) in the model than in flat
+timing. With that joint-input timing turned off in a scratch session, the
+rewritten models matched flat timing within 0.7 ps on every row, ``hsel``
+included. On route-8 the ``hsel`` hold agrees within 0.6 ps, and ``hsel``
+differs instead in its setup, by 4.49 ps at SS (2.30 ps at FF). Route-8's
+``hwdata`` bits and its ``hsel`` setup were not traced cell by cell.
 
 The models are therefore pessimistic on these hold arcs and never
 optimistic, so a hold check that you make with the models is safe against
-flat sign-off timing, at the cost of up to 17 ps of margin on ``hwdata`` and
-20 ps on ``hsel`` at SS. The ``hrdata`` outputs (15.1 ps early and 7.1 ps
-late at SS) and the ``hwdata`` setup (6.1 ps) are also pessimistic; the
-models flag the ``hrdata`` pins as behind gates with joint inputs, and these
-rows were not traced further. The ``clk`` rows agree within 1 ps. The trace
-is in the run record "Timing models, ``hwdata`` hold".
+flat sign-off timing, at the cost of up to 17 ps of margin on ``hwdata`` at
+SS. The early ``hrdata`` outputs (14.7 ps at SS), the ``hwdata`` setup
+(4.8 ps) and the ``hsel`` setup (4.5 ps) are also pessimistic. The models
+flag the ``hrdata`` pins as behind gates with joint inputs, and these rows
+were not traced further. The ``clk`` rows agree within 1.2 ps. The trace is
+in the run record "Timing models, ``hwdata`` hold".
 
 Clock and hold report of the SRAMs
 ----------------------------------
@@ -540,16 +573,14 @@ those that capture its outputs (each against the pin), the lead of the pin
 over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
 hold slack at FF into and out of the SRAM, and the hold cells on those paths.
 Arrivals are late (max) rising edges, as in the clock report, and the window
-is judged at SS. On eco1 every SRAM's lead lies in the window at FF (12.9
-to 23.2 ps). At SS four lie outside: ``u_jd_ram[1]`` (30.9 ps),
-``u_mb_ram[1]`` (34.1 ps), ``u_mb_ram[5]`` (32.8 ps) and ``u_mb_ram[6]``
-(35.2 ps). The ECO does not touch the clock tree, so these are route-7's
-leads, read with sign-off's parasitics. A lead over the window costs hold
-margin out of the SRAM and setup margin into it, and every path still meets
-both. The worst hold slack at FF is +15.4 ps into an SRAM and +157.7 ps out of
-one, with 13 hold cells (0.76 µm²) on input paths and 14 (0.82 µm²) on output
-paths. The run records "SRAM clock arrival and hold, route-7" and "Clock
-arrival, one definition, route-7" have the tables and the cause of each lead.
+is judged at SS, where the report fails on a lead outside it. On route-8
+every SRAM's lead lies in the window at SS, from 4.5 ps (``u_mb_ram[0]``) to
+19.5 ps (``u_jd_ram[2]``). At FF the leads are shorter, from 1.0 ps
+(``u_mb_ram[3]``) to 12.5 ps (``u_tag_ram[1]``), and are reported for
+information. The worst hold slack at FF is +27.8 ps into an SRAM
+(``u_tag_ram[3]``) and +162.5 ps out of one, with 14 hold cells (0.82 µm²) on
+input paths and 4 (0.23 µm²) on output paths. Both modes give these figures.
+The run record "Route-8" has the leads of every SRAM against route-7's.
 
 Estimates
 ---------

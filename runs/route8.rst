@@ -15,7 +15,7 @@ What changed and why
 * Revision 2 is ordinary RTL, so the block is synthesized again: 83,995 cells and 22,042 registers
   after synthesis. Release 1.1's ECO had to leave the clock tree and every placement of route-7 as
   they were.
-* Spare cells (MAUVE-RMW design plan, Spare cells): 958 spares and 81 ties in 81 clusters on a
+* Spare cells (MAUVE-RMW design plan, Spare cells): 950 spares and 81 ties in 81 clusters on a
   22 µm grid, added to the globally placed design before the scan chains are stitched.
 * SRAM clock trim. The tree stage now trims each SRAM's clock chain on the late arrival at SS with
   5% OCV, the arrival that the clock reports judge, and aims at the middle of the 0 to 30 ps window.
