@@ -293,9 +293,9 @@ and the block was analysed with this bump map:
 The abstract LEF gives the M9 straps as the supply pins, and the sign-off
 configuration lists the feed points.
 
-With that map the block's own static drop on route-8 is SIGNOFF_TODO% on VDD
-and SIGNOFF_TODO% on VSS, against the specification's 3% per rail, in the
-workload at TT (SIGNOFF_TODO mW), from the sign-off run of route-8 (run record
+With that map the block's own static drop on route-8 is 2.53% on VDD
+and 2.77% on VSS, against the specification's 3% per rail, in the
+workload at TT (154.5 mW), from the sign-off run of route-8 (run record
 "Route-8"). Route-7, on the same grid and bump map, gave 2.52% and 2.38% at
 153.9 mW (run record "Whole sign-off from a clean checkout, route-7"). The
 block takes the whole 3% as its share. The chip's package and grid drop adds

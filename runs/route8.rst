@@ -109,6 +109,31 @@ transition limit (112.5 ps at the output of a BUFx3 that had replaced a BUFx8), 
 flip-flops off the chains failed the CI chain check and left 88 flip-flops unscanned. r8b has both
 fixes.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS="--record"`` from a clean checkout of ``3f6c465``, with ``build/`` empty,
+rebuilt the layout (the same final DEF as r8d, md5 ``4db0f194``), wrote the views and ran the sign-off
+command with the own checks beside it, in 2 h 13 min. An earlier attempt of the same run stopped when
+the disk filled, and was started again from scratch.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed          lines 1536 of 1536, branches 701 of 701
+   PASS  mutants      2 of 2 items passed          28 of 30 (93.3%), 17 of 20 in control (85%)
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        36 of 36 items passed        setup +36.3 ps func SS, hold +10.2 ps FF
+   PASS  ir           2 of 2 items passed          VDD 2.53%, VSS 2.77% (at most 3)
+   PASS  power        4 of 4 items passed          154.5 mW, test=workload, func, TT
+   PASS  routing      6 of 6 items passed          0 opens, 0 shorts, 0 violations
+   figures: synth_cells=83978 cell_area_um2=16605 setup_slack_ns=0.036302 hold_slack_ns=0.01017
+            timed_endpoints=96712 power_mw=154.54
+   SIGNOFF PASS mauve_rmw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds the run's figures (``--record``).
+
 SRAM clock leads
 ----------------
 
@@ -423,7 +448,10 @@ Failed or not checked
 * The own checks of the release run failed twice on faults of their own definition, both fixed after
   the run (commit ``4d101d3``) and run again on the same layout: the model check's flat reference
   ignored the scan enable in shift mode (``scan_in[12]`` setup 6.98 ps apart), and the spare check
-  refused a spare flip-flop that the shift repair had moved to LVT. OWN_RERUN
+  refused a spare flip-flop that the shift repair had moved to LVT. Run again with the fixed scripts on
+  ``build/r8d``, whose final DEF has the release run's md5 (``4db0f194``), every own check passed
+  (``own-checks: PASS mauve_rmw``), and ``make checks-selftest`` passed, each of its 20 cases failing on
+  its bad input, the SRAM lead window and the four broken-spare layouts included.
 * The flow's global routing ended with 1,450 tracks of overflow on 1,350 gcell edges (route-7:
   642), none of them short of tracks; detailed routing closed it with no violation.
 * At the tree stage the north merge-buffer SRAMs could not keep their FF lead inside the window;

@@ -183,12 +183,12 @@ did not produce the figure. The records beside this table give the causes and fi
      - 16,780
      - route8.rst
    * - route-8 (r8d), clean checkout of 3f6c465
-     - GDS, views, whole sign-off (SIGNOFF_ROW_VERDICT)
-     - +37.4 (sign-off SIGNOFF_ROW_SETUP)
+     - GDS, views, whole sign-off (PASS)
+     - +37.4 (sign-off +36.3)
      - 0
-     - +11.3 (sign-off SIGNOFF_ROW_HOLD)
+     - +11.3 (sign-off +10.2)
      - 1,450 tracks, then routed
-     - 0 (router), SIGNOFF_ROW_DRC (sign-off)
+     - 0 (router), 0 (sign-off)
      - 16,601
      - route8.rst
 

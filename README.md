@@ -18,9 +18,11 @@ M7). `runs/route8_spares.png` shows the spare clusters over the same layout.
 (`doc/interface.rst`, Counter clear) is ordinary RTL, and the layout is built from synthesis on
 route-7's outline, pins and pin order, with 950 spare cells for metal-only changes and every SRAM clock
 lead inside its window (`runs/route8.rst`). One `make signoff SIGNOFF_ARGS="--record"` from a clean
-checkout of commit `3f6c465` gave SIGNOFF_VERDICT, and the own checks passed, in SIGNOFF_TIME. The
-final DEF and netlist of that run equal the last trial layout byte for byte. `signoff/pending` is
-empty. Release 1.1 (the counter-clear ECO of route-7, level `mauve_rmw_eco1`) is rebuilt from its own
+checkout of commit `3f6c465` gave `SIGNOFF PASS mauve_rmw: 28 passed` in 2 h 13 min. The own checks beside it failed twice on
+faults of their own definition, fixed after the run (`4d101d3`); run again on the same layout, every own
+check passed, and `make checks-selftest` passed with the new cases. The
+final DEF of that run equals the last trial layout's byte for byte. `signoff/pending` holds two aims of
+the release that were missed (Open items). Release 1.1 (the counter-clear ECO of route-7, level `mauve_rmw_eco1`) is rebuilt from its own
 commit, `27cb99a`, with its own `make signoff`.
 
 ## Targets and results
@@ -45,13 +47,13 @@ for this one.
 | Utilization, as floorplanned | 48% | 48.09%; 49.56% after placement, of which the spares 0.16 points | own check |
 | Outline | 4:3 rectangle, frozen | 318.546 x 238.950 um (76,117 um2), route-7's pins and pin order | sign-off goals |
 | Spare cells | about 1% of the cells (plan) | 950 spares and 81 ties in 81 clusters, 119.1 um2; every flip-flop within 21.9 um of a cluster against a reach of 24 um | own spare check |
-| Static IR drop | 3% per rail | SIGNOFF_IR (estimate), checkerboard bump map | sign-off ir |
-| Power in the workload | | SIGNOFF_POWER at TT (estimate) | sign-off power |
-| Cells | plan 50,000, ceiling 100,000 logic cells | 83,995 after synthesis | sign-off size |
-| Routing | M1 to M7 signals | SIGNOFF_ROUTING | sign-off routing |
-| LVS, DRC | no class beyond a stock block's | SIGNOFF_DECKS | sign-off lvs and drc |
-| Mutants | 85% of 30, 70% of 20 in control | SIGNOFF_MUTANTS | sign-off mutants |
-| Coverage | 90% of lines and branches | SIGNOFF_COVERAGE | sign-off coverage |
+| Static IR drop | 3% per rail | 2.53% VDD, 2.77% VSS (estimate), checkerboard bump map | sign-off ir |
+| Power in the workload | | 154.5 mW at TT (estimate) | sign-off power |
+| Cells | plan 50,000, ceiling 100,000 logic cells | 83,978 after synthesis (sign-off's count) | sign-off size |
+| Routing | M1 to M7 signals | 0 router violations; sign-off: no open, short or rule violation on 108,293 signal nets | sign-off routing |
+| LVS, DRC | no class beyond a stock block's | passed | sign-off lvs and drc |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines (1,536), 100% of branches (701) | sign-off coverage |
 | Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 16.65 ps, pessimistic (`hwdata[20]` hold at SS), after the fix of the check's shift-mode reference | `make check-models` |
 | Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | `make views`, `make check-abstract-access` |
 
@@ -175,7 +177,7 @@ Also open:
 - The own checks of the release run failed twice, on faults of the checks' own definition: the model
   check's flat reference ignored the scan enable in shift mode, and the spare check refused a spare
   flip-flop that the shift repair had moved to LVT. Both were fixed after the run (`4d101d3`) and the
-  own checks run again on the same layout (OWN_RERUN_RESULT).
+  own checks run again on the same layout, where all passed.
 - The lowest SRAM clock lead at SS is 4.5 ps (`u_mb_ram[0]`), inside the window but far from its
   middle, and at the tree stage the north merge-buffer SRAMs' chains could not keep the FF lead inside
   with every buffer bypassed; hanging them higher in the tree was not tried. Hold into every SRAM is met
@@ -212,7 +214,7 @@ the project's own sign-off checks.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (about CI_MINUTES minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
+| `make test` | what CI runs (about 20 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, spares, placement |
 | `make gds views` | clock tree, routing, ECO rounds with the SRAM clock trim, finish, GDS and the hand-off views of both modes (LEF, Liberty per mode and corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make macro-report check-models` | the SRAM clock arrival and hold report beside the views, and the timing models against flat timing |
