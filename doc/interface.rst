@@ -11,8 +11,8 @@ state of all 8,192 tiles in its own tag store.
 
 This document specifies what you can see at the ports and registers. The
 internal structure is described in the MAUVE-RMW design plan. It describes
-revision 2 of the block (ID 0x524D5702, release 1.1). Revision 1 (releases 1.0
-and 1.0.1) differs only in the registers, as listed under Revisions at the end.
+revision 3 of the block (ID 0x524D5703, release 1.3). Revisions 1 and 2 differ
+only in the register interface, as listed under Revisions at the end.
 
 Ports
 -----
@@ -647,11 +647,13 @@ minimum length.
        (reloaded from the registers), BIST status and a running BIST. A running
        tag fill starts again after the reset, and an outstanding counter clear
        is applied again.
-     - Tag store contents, TAG_VALID, every fabric register, STICKY
+     - Tag store contents, TAG_VALID, every fabric register, every STICKY bit
+       (DECODE_ERROR included)
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles and at least 16 ``clk`` cycles (6 ``hclk`` cycles at
        400 MHz)
-     - Every fabric register to its reset value, STICKY, TAG_VALID (so
+     - Every fabric register to its reset value, every STICKY bit
+       (DECODE_ERROR included), TAG_VALID (so
        ``rmw_ready`` falls), an outstanding TAG_FILL or CNT_CLEAR, the mirror
        of core-side registers
      - Every job in flight, which completes normally, the counters, the tag
@@ -685,12 +687,21 @@ a job is accepted in the first cycle in which ``rmw_ready`` is high.
 Registers
 ---------
 
-The registers are reached over 32-bit AHB-Lite on ``hclk``. ``haddr[1:0]`` and
-``hsize`` are ignored, so every access acts on the whole word. IDLE and BUSY
-transfers get OKAY and have no effect. Every OKAY response has no wait state,
-except a read of a core-side register while its mirror is being refreshed
-after a reset (see below). Addresses that are not listed read 0 and ignore
-writes, with OKAY. Writes to read-only registers are ignored with OKAY.
+The registers are reached over 32-bit AHB-Lite on ``hclk`` and decoded from
+``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are ignored, so every access acts
+on the whole word. IDLE and BUSY transfers get OKAY and have no effect, at any
+offset. Every OKAY response has no wait state, except a read of a core-side
+register while its mirror is being refreshed after a reset (see below). Writes
+to read-only registers are ignored with OKAY.
+
+An ERROR response takes two cycles. In the first ``hreadyout`` is 0 and
+``hresp`` 1, in the second both are 1. ``hrdata`` is 0 in both cycles.
+
+The block accepts a transfer when ``hsel`` is 1, ``htrans`` is NONSEQ or SEQ and
+``hready`` is 1. An accepted transfer to an offset that is not listed in the
+table below (0x01C, and 0x030 to 0xFFC) is a decode error. It gets the ERROR
+response, whether it reads or writes, and a write has no effect. A decode error
+sets DECODE_ERROR in STICKY and is not counted in CNT_PROTOCOL.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +717,8 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - ID
      - fabric
      - RO
-     - 0x524D5702
-     - Constant, revision 2
+     - 0x524D5703
+     - Constant, revision 3
    * - 0x004
      - CLEAR_COLOR
      - fabric
@@ -738,7 +749,7 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - fabric
      - RW1C
      - 0x00000000
-     - Bit 0 POISON_LIMIT, bit 1 PROTOCOL_ERROR
+     - Bit 0 POISON_LIMIT, bit 1 PROTOCOL_ERROR, bit 2 DECODE_ERROR
    * - 0x018
      - REPLAY
      - core
@@ -906,20 +917,33 @@ merged from the journal or re-sent for CNT_REPLAY.
    * - STICKY and REPLAY
      - Not changed by the clear.
 
-STICKY bits are set by events in the core and cleared by writing 1. If an event
-and the clearing write fall in the same cycle, the bit stays set. The events
+POISON_LIMIT and PROTOCOL_ERROR are set by events in the core, and
+DECODE_ERROR by a decode error in the fabric domain. Each bit is cleared by
+writing 1 to it, and writing 0 leaves it unchanged. If an event and the
+clearing write fall in the same cycle, the bit stays set. The core's events
 reach STICKY with the mirror, so an event less than about 33 ``clk`` cycles
 before a core reset may not set its bit.
 
+DECODE_ERROR does not wait for the mirror. It is set by every decode error, at
+the clock edge that ends the address phase of the unlisted transfer, so it reads
+1 from the first cycle of the ERROR response on. A STICKY read whose address
+phase is the second cycle of that ERROR already returns bit 2 as 1. The bit is
+cleared by ``hresetn`` and kept through a core reset alone, like bits 0 and 1.
+
+A clearing write meets a decode error when an unlisted transfer follows a STICKY
+write with ``hwdata[2]`` = 1 back to back, because the unlisted transfer's address
+phase is then the write's data phase. DECODE_ERROR reads 1 after that pair.
+Writing 1 to bit 2 in any other cycle clears it.
+
 While CORE_IN_RESET is set, an access to a core-side register (COMMAND, REPLAY
-and the counters) gets a two-cycle ERROR response and a write is dropped. In
-the first cycle ``hreadyout`` is 0 and ``hresp`` 1, in the second both are 1.
-A read that is waiting for the mirror when CORE_IN_RESET rises ends with the
-same ERROR response. CORE_IN_RESET follows ``rst_n`` through a synchronizer,
-so it rises within 3 ``hclk`` cycles (plus one ``clk`` cycle) after ``rst_n``
-is sampled low, and falls as long after ``rst_n`` rises. An access in those
-cycles may get either response. Fabric registers answer normally during a core
-reset.
+and the counters) gets the ERROR response and a write is dropped. This ERROR
+does not set DECODE_ERROR. A read that is waiting for the mirror when
+CORE_IN_RESET rises ends with the same ERROR response. A decode error during a
+core reset gets the ERROR response and sets DECODE_ERROR, as at any other time,
+and fabric registers answer normally. CORE_IN_RESET follows ``rst_n`` through a
+synchronizer, so it rises within 3 ``hclk`` cycles (plus one ``clk`` cycle)
+after ``rst_n`` is sampled low, and falls as long after ``rst_n`` rises. An
+access to a core-side register in those cycles may get either response.
 
 BIST and scan
 -------------
@@ -991,6 +1015,36 @@ case follows.
      - Jobs complete, ``rmw_ready`` falls until the next TAG_FILL
    * - AHB-Lite access to a core-side register during a core reset
      - ERROR, write dropped
+   * - Decode error during a core reset
+     - ERROR, and DECODE_ERROR is set. A core-side register access in the same
+       reset gets its own ERROR and leaves DECODE_ERROR unchanged.
+   * - Decode error right after an ERROR (of a core reset or a decode error)
+     - The transfer is sampled in the second cycle of the first ERROR or later
+       and gets a full ERROR of its own, and DECODE_ERROR is set again. ERROR
+       responses can follow each other back to back.
+   * - Transfer presented in the first cycle of an ERROR
+     - Not sampled, because ``hready`` is 0 in that cycle. You can hold the
+       transfer or change it to IDLE, as AHB-Lite allows during an ERROR. A
+       held transfer is sampled in the second cycle and is handled as a
+       transfer of its own. A listed register gives its normal response and an
+       unlisted offset its own ERROR.
+   * - Decode error after a read that waits for the mirror
+     - The transfer is sampled in the last cycle of the read, when
+       ``hreadyout`` rises, and then gets its ERROR.
+   * - ``hresetn`` sampled low in either cycle of an ERROR
+     - The reset acts from that edge. ``hreadyout`` is 1 and ``hresp`` 0 from
+       then on, and STICKY reads 0, DECODE_ERROR included.
+   * - ``hresetn`` sampled low at the edge that ends an unlisted transfer's
+       address phase
+     - No ERROR starts and DECODE_ERROR stays 0
+   * - Unlisted transfer in the first ``hclk`` cycle after ``hresetn`` rises
+     - Accepted and answered with ERROR, as at any other time, and
+       DECODE_ERROR is set
+   * - DECODE_ERROR set in the cycle of a STICKY write that clears it
+     - DECODE_ERROR stays set. Bits 0 and 1 are cleared by the write as
+       usual.
+   * - IDLE or BUSY transfer to an unlisted offset
+     - OKAY with no wait state and no effect. DECODE_ERROR is not set.
    * - TAG_FILL or BIST start while jobs are unretired
      - Not allowed. The outcome for those jobs is undefined, and the block
        does not hang.
@@ -1005,22 +1059,40 @@ Revisions
 Revision 2 adds a software clear of the event counters. Ports, timing, reset
 values and every other register are as in revision 1.
 
+Revision 3 answers a transfer to an unlisted offset with an ERROR response and
+records it in the DECODE_ERROR bit of STICKY. Everything else is as in revision
+2. Revision 3 is release 1.3, made as the metal-only ECO mauve_rmw_eco2 of the
+route-8 layout. Route-8 itself stays revision 2 as release 1.2.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 22 26 26 26
 
    * - Register
      - Revision 1 (releases 1.0, 1.0.1)
-     - Revision 2 (release 1.1)
+     - Revision 2 (releases 1.1, 1.2)
+     - Revision 3 (release 1.3)
    * - ID
      - 0x524D5701
      - 0x524D5702
+     - 0x524D5703
    * - COMMAND bit 1
      - Ignored
+     - CNT_CLEAR
      - CNT_CLEAR
    * - STATUS bit 7
      - Reads 0
      - CLEAR_BUSY
+     - CLEAR_BUSY
+   * - STICKY bit 2
+     - Reads 0
+     - Reads 0
+     - DECODE_ERROR
    * - CNT_POISON, CNT_ABORT, CNT_REPLAY, CNT_PROTOCOL
      - Cleared only by a core reset
      - Also cleared by CNT_CLEAR
+     - Also cleared by CNT_CLEAR
+   * - Unlisted offsets
+     - Read 0, writes ignored, OKAY
+     - Read 0, writes ignored, OKAY
+     - ERROR, writes ignored
