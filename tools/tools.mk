@@ -87,3 +87,6 @@ define EQUIV_ECO_RUN
 	@cd $$(realpath $(EQUIV_ECO_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep "Verdict" run.log || tail -20 run.log; exit $$status
 endef
+
+# Mapping of a metal-only ECO's patch onto the spare cell types: output, input, allowed cells
+MAP_PATCH = FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) $(CURDIR)/tools/patch_map.tcl
