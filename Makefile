@@ -219,3 +219,7 @@ CHECK_PLACED_DEF := $(FLOW)/scan/scan.def
 -include mk/views.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/metal_eco.mk
+-include mk/eco_bench.mk
+-include mk/masks.mk
+-include mk/joint.mk

@@ -831,8 +831,94 @@ a frozen table against its start and targets derived from its patch report.
 
 Route-7 had no spare cells, so release 1.1's ECO changed every layer (run
 record "Counter clear ECO"). Route-8 holds spare cells (see Spare cells), so a
-small change can be made in metal only by connecting them. The ECO stages copy
-cones into new cells and do not yet map a patch onto spare cells. That step is
-to be written with the first metal-only change, and its input is the listing of
-every spare with its cluster, type and place, which ``make check-spares``
-writes.
+small change is made in metal only by connecting them, as described next.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO changes wires and vias on M1 to M7 and nothing else: no cell
+is added, removed, moved or resized, fill included, and M8, V8 and M9 stay as
+they are. Every layer below the first metal is then unchanged, so the change
+needs new masks for the metal and via layers only. Release 1.3's decode-error
+change (``mauve_rmw_eco2``) is the first one. Its steps follow.
+
+Patch. The patched RTL is synthesized with the frozen script and compared with
+route-8's synthesis netlist endpoint by endpoint, on 32,768 random patterns in
+four sets of 8,192: uniform bits, low values on every bus (bits 0 to 5 random,
+the rest 0, so that address decodes near zero are reached), and single-bit
+sources mostly high and mostly low. An endpoint that reads an added flip-flop
+counts as changed even where the patterns do not reach the difference.
+
+Cone. The new netlist's fan-in of each changed endpoint is cut at every net
+that carries, on all patterns, the value of a net of route-8's routed netlist
+or its complement. Each endpoint is then built the cheapest of these ways, by a
+cost that counts gates and the wires into them: its cut cone; its old net ORed
+or ANDed with one net of either polarity; or its old net joined with the AND of
+two layout nets, of a layout net and a new net, or of two layout nets and an
+added flip-flop. The result is a small module whose inputs are layout nets and
+the added flip-flops' outputs (``scripts/eco/spare_patch.py``).
+
+Mapping. Synthesis maps the module onto the spare types alone (INVx2, BUFx2,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1), every other cell barred,
+for the fewest cells. The mapped module is simulated on the same patterns and
+must give every changed endpoint and added flip-flop input the new netlist's
+value, or the ECO stops.
+
+Assignment. Each added flip-flop takes the free spare flip-flop of its clock
+nearest the patch's endpoints. Each gate takes a free spare that can build it,
+nearest the mean of the pins it connects to, and a refinement then moves or
+swaps gates while the new wire shrinks. A gate may stand on a spare of another
+type where one input is repeated or left on the tie, at a cost of 4 µm of wire
+against its own type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Spares that build it
+   * - INVx2
+     - INVx2; NAND2x1 or NOR2x1 with both inputs joined; AOI21x1 or OAI21x1
+       with all three joined
+   * - BUFx2
+     - BUFx2; AO22x1 with A1 and A2 joined and B1, B2 on the tie; XOR2x1 with
+       B on the tie
+   * - NAND2x1
+     - NAND2x1; OAI21x1 with A1 and A2 joined; AOI21x1 with B on the tie
+   * - NOR2x1
+     - NOR2x1; AOI21x1 with A1 and A2 joined
+   * - AOI21x1, OAI21x1, XOR2x1, AO22x1
+     - their own type only
+
+An input is tapped from whichever layout net of equal value lies nearest its
+gate. A new wire is the distance from a spare pin to the nearest pin of the
+existing net that it joins, or the half-perimeter of a new net. Wires longer
+than the reach of 24 µm are listed with their slack in the run record. The
+assignment writes a table of patch gate, spare, cluster, type, pin map, place
+and longest wire (``scripts/eco/assign_spares.py``), and the nets that it
+touches, from which the ECO's goal on rerouted nets is set.
+
+Rewire. Each used spare's inputs move from the cluster's tie net to the patch
+nets, except those that a stand-in leaves on the tie, and its output drives its
+new net. Each changed endpoint pin moves to the patch's net. Where the patch
+drives an output port, the port keeps its net and the old driver moves to a
+net of its own, which the patch reads. A cell whose output loses every load
+stays in place with its inputs connected and drives a net with no load. Used
+spares lose dont_touch, and unused spares stay tied and dont_touch. A spare
+flip-flop keeps its clock leaf and its place on its chain: its QN still drives
+the next scan input, so the chain order does not change, and in functional mode
+it holds the new state.
+
+Route. The changed nets are routed again on M1 to M7 in a scratch session read
+from the DEF, in which every other net is a special net, so the router sees
+its wires as fixed shapes and moves none of them. Their wires are then spliced
+into the ECO's DEF, which the later steps read.
+
+Repair uses wires only, or spare buffers and inverter pairs where a path
+needs them, derived from the paths that they mend. The finish step extracts
+parasitics, writes the GDS and the hand-off views, and the GDS is compared with
+route-8's by an XOR of every layer. The layers that differ are the change's
+mask set, and none below the first metal may differ. The ECO's sign-off
+configuration keeps ports, pins, pin order, outline, placement, clock tree and
+base layers frozen against route-8, with M8, V8 and M9 as frozen layers, and
+has goals of zero added, removed, moved and resized cells.

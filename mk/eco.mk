@@ -2,6 +2,8 @@
 
 # ECO settings
 ECO_NAME ?= eco2
+# The ECO's kind: metal (spares only, mk/metal_eco.mk) or all (new cells on every layer, release 1.1's flow)
+ECO_KIND ?= metal
 ECO_DIR ?= build/$(ECO_NAME)
 ECO_START ?= $(FLOW)/final/mauve_rmw.odb
 ECO_START_DEF = $(ECO_START:.odb=.def)
@@ -20,7 +22,9 @@ eco_env = FLOW_DIR=$(FLOW) BACKEND_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$
 .PHONY: functional-eco functional-eco-src functional-eco-synth functional-eco-patch functional-eco-equiv \
   functional-eco-picture functional-eco-frozen-except
 
+ifneq ($(ECO_KIND),metal)
 functional-eco: $(ECO_DIR)/final/mauve_rmw.gds $(ECO_DIR)/report/records.txt
+endif
 
 # Content stamps: sources and patches, synthesis inputs, patch finder, layout scripts and settings
 eco_stamp = mkdir -p $(@D) && { $(1); } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
@@ -96,6 +100,9 @@ $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/hash/patch.sha
 	echo "$(ECO_NAME) patch: done in $$(( $$(date +%s) - start )) s" | tee $(@D)/time.txt
 	@sed -n '/^Endpoints changed/,/^  total *flip-flops/p' $(@D)/patch.txt
 
+# The all-layer ECO's steps; the metal-only steps are in mk/metal_eco.mk
+ifneq ($(ECO_KIND),metal)
+
 # Edit the routed database: new cones, dead gates swept, new cells placed, clocks and scan linked
 $(ECO_DIR)/edit/edit.odb: $(ECO_DIR)/hash/edit.sha
 	$(call eco_stage,edit,$(ECO_THREADS))
@@ -116,6 +123,8 @@ $(ECO_DIR)/final/mauve_rmw.odb: $(ECO_DIR)/repair/repair.odb $(ECO_DIR)/hash/fin
 	$(call eco_stage,finish,$(ECO_THREADS))
 	@grep -h "WNS\|cells," $(ECO_DIR)/finish/finish.log
 
+endif
+
 # GDS from the final DEF, merged as the flow's gds rule does
 $(ECO_DIR)/hash/gds.sha: FORCE
 	@$(call eco_stamp,sha256sum flow/gds.py)
@@ -131,6 +140,7 @@ $(ECO_DIR)/final/mauve_rmw.gds: $(ECO_DIR)/final/mauve_rmw.odb $(ECO_DIR)/hash/g
 	echo "$(ECO_NAME) gds: done in $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/final/gds_time.txt
 	@tail -1 $(ECO_DIR)/final/gds.log
 
+ifneq ($(ECO_KIND),metal)
 # Records: each mode's worst slack before and after, cells and wires against the start, chains, times
 $(ECO_DIR)/hash/report.sha: FORCE
 	@$(call eco_stamp,sha256sum flow/functional_eco/timing.tcl scripts/eco/records.py $(eco_layout_common) $(MODE_SDC))
@@ -152,6 +162,8 @@ $(ECO_DIR)/report/records.txt: $(ECO_DIR)/final/mauve_rmw.odb $(ECO_DIR)/hash/re
 	  --eco $(ECO_DIR) --name $(ECO_NAME) --out $(@D) > $(@D)/records.log 2>&1 || { tail -20 $(@D)/records.log; exit 1; }; \
 	echo "$(ECO_NAME) report: done in $$(( $$(date +%s) - start )) s" | tee $(@D)/time.txt
 	@cat $@
+
+endif
 
 # Picture of the ECO's cells and rerouted nets on the final layout
 functional-eco-picture: runs/$(ECO_NAME)_layout.png

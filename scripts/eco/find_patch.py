@@ -11,7 +11,11 @@ from collections import Counter, defaultdict
 
 from netlist import Netlist, compile_function, read_liberty
 
-PATTERNS = 16384
+PATTERN_SET = 8192
+# Pattern sets: name and, for the single-bit sources, how many extra random words bias them high or low
+PATTERN_SETS = (("uniform", 0), ("low_values", 0), ("high", 2), ("low", 2))
+PATTERNS = PATTERN_SET * len(PATTERN_SETS)
+SMALL_BITS = 6
 CLOCK_PINS = {"CLK", "clk"}
 
 
@@ -174,9 +178,45 @@ class Design:
         return values, shapes
 
 
+def bus_bit(key):
+    """The bus, bit and polarity that a source stands for: a port bit, or a register or SRAM output bit"""
+    if key[0] == "port":
+        name, inverted = key[1], False
+    else:
+        name, inverted = key[1] if key[2] in ("Q", "QN") else f"{key[1]}/{key[2]}", key[2] == "QN"
+    base, bracket, rest = name.partition("[")
+    if not bracket:
+        return name, None, inverted
+    digits = rest.split("]", 1)[0]
+    suffix = rest.split("]", 1)[1] if "]" in rest else ""
+    if not digits.isdigit():
+        return name, None, inverted
+    return base + "[]" + suffix, int(digits), inverted
+
+
 def random_words(key):
-    seed = hashlib.blake2b(repr(key).encode(), digest_size=16).digest()
-    return random.Random(seed).getrandbits(PATTERNS)
+    """One random bit a pattern for every source, in sets of PATTERN_SET patterns: uniform bits; then low
+    values on every bus (bits 0 to SMALL_BITS-1 random, the rest 0), so that address decodes and counts
+    near zero are reached, with the single-bit sources uniform, mostly high and mostly low"""
+    bus, bit, inverted = bus_bit(key)
+    words = 0
+    for number, (name, bias) in enumerate(PATTERN_SETS):
+        seed = hashlib.blake2b(repr((key, name)).encode(), digest_size=16).digest()
+        generator = random.Random(seed)
+        if name == "uniform" or bit is None:
+            word = generator.getrandbits(PATTERN_SET)
+            for _ in range(bias):
+                word = (word | generator.getrandbits(PATTERN_SET)) if name == "high" else \
+                    (word & generator.getrandbits(PATTERN_SET))
+        elif bit < SMALL_BITS:
+            bit_seed = hashlib.blake2b(repr((bus, name, bit)).encode(), digest_size=16).digest()
+            word = random.Random(bit_seed).getrandbits(PATTERN_SET)
+        else:
+            word = 0
+        if inverted and name != "uniform" and bit is not None:
+            word ^= (1 << PATTERN_SET) - 1
+        words |= word << (number * PATTERN_SET)
+    return words
 
 
 def main():
@@ -215,6 +255,29 @@ def main():
             shape_only.append(key)
     added = sorted(new.registers - old.registers)
     removed = sorted(old.registers - new.registers)
+
+    # An endpoint that reads an added flip-flop has changed, however rarely the patterns reach it
+    reached = {net for name in added for pin, net in new.instance(name).pins.items()
+               if new.cells[new.instance(name).cell].direction(pin) == "output"}
+    frontier = list(reached)
+    while frontier:
+        net = frontier.pop()
+        for name, pin in new.loads.get(net, []):
+            instance = new.instance(name)
+            if new.cells[instance.cell].sequential:
+                continue
+            for out_pin, out_net in instance.pins.items():
+                if new.cells[instance.cell].direction(out_pin) == "output" and out_net not in reached:
+                    reached.add(out_net)
+                    frontier.append(out_net)
+    for key, net in new_ends.items():
+        if key not in old_ends or key in changed:
+            continue
+        if net in reached:
+            changed.append(key)
+            if key in shape_only:
+                shape_only.remove(key)
+            log(f"endpoint {' '.join(key[1:])} reads an added flip-flop and is taken as changed")
     for kind, old_set, new_set in (("clock gates", old.gates, new.gates), ("SRAMs", old.macros, new.macros)):
         if old_set != new_set:
             sys.exit(f"find_patch: {kind} differ ({sorted(old_set ^ new_set)[:5]}); the layout edit takes flip-flops alone")
