@@ -1,28 +1,123 @@
-Hold with joint input switching, route-7
+Hold with joint input switching, route-8
 ========================================
 
 Flat timing takes every gate one input at a time. The timer of the place-and-route tool can also
 treat two inputs of one gate on the same net as switching together, which shortens the gate's early
 delay, and that setting is the cause of the pessimistic ``hwdata`` and ``hsel`` arcs of the timing
-models (run record "Timing models, ``hwdata`` hold"). In route-7, 19,608 cells have two or more
-inputs on one net, mostly OA332x1, AO32x1, AO332x1 and OA331x1. This run asks whether the block's
-hold sign-off would still hold if that joint switching is physical.
+models (run record "Timing models, ``hwdata`` hold"). In route-8, 20,806 cells have two or more
+inputs on one net, mostly OA332x1, AO32x1, AO332x1 and OA331x1, and 516 of them are spare gates with
+their inputs tied off. This record asks whether the block's hold sign-off would still hold if that
+joint switching is physical.
 
-The place-and-route timer timed the whole routed block at FF and SS in both modes, one corner a
-session, with the mode's constraints as read by sign-off (port drivers included), propagated clocks,
-and once with and once without joint switching. Without it, and on the parasitics that sign-off
-extracts, every register-to-register endpoint agreed with sign-off's flat timing within 0.55 ps at
-FF and 0.70 ps at SS, and the worst hold slack was +10.0 ps at FF. The output ports differed by up to
-20 ps, because the port budgets take their reference clock pin from another register in that timer;
-they are left out of the comparison below.
+How it is measured
+------------------
 
-With the flow's own SPEF, which the views hand off, only about half of the register endpoints
-agreed with sign-off within 1 ps, and some differed by up to 10.8 ps at FF, although the worst slacks
-agreed within 0.1 ps. The run record "Parasitics of the views against sign-off's extraction"
-traces that difference to the capacitance model.
+``make joint-switching`` times the whole routed block in the router's timer, one corner and mode a
+session, at FF and SS in both modes. Each session reads the layout's DEF with the flow's LEF and
+Liberty lists, the mode's constraints as sign-off reads them (port drivers and loads included, behind
+the built tree), propagated clocks, on-chip variation and the given SPEF. It fails on a cell without a
+timing view and on a loaded net without parasitics. It then times the block once one input at a time
+and once with joint switching, and writes the worst slack of every endpoint that is not a port, both
+ways, to ``CORNER_MODE.tsv``. These endpoints are the flip-flops' D and SI pins, the SRAM inputs and
+the clock-gate enables. The sessions run two at a time on four threads each. ``scripts/joint_summary.py``
+then writes ``summary.txt`` with the table below.
 
-Results, in ps, on the sign-off parasitics (the flow's own SPEF gave the same worst slacks within
-0.1 ps):
+======================  =================================================================
+Variable                Meaning
+======================  =================================================================
+``LAYOUT_DEF``          Routed layout (default ``build/flow/final/mauve_rmw.def``)
+``SPEF_SLOW``           Parasitics for SS
+``SPEF_FAST``           Parasitics for FF
+``SIGNOFF_RUN``         Sign-off run folder. The SPEF files default to its
+                        ``parasitics/SS.spef`` and ``FF.spef``, and the summary compares
+                        the one-at-a-time slacks with its ``timing`` folder.
+``OUT``                 Output folder (default ``build/joint``)
+======================  =================================================================
+
+In the table, "One at a time" and "Joint" are the worst slacks. "Endpoints worse by > 1 ps" counts
+the endpoints whose slack is more than 1 ps lower with joint switching, "Largest loss" is the largest
+such drop at one endpoint, and "Failing" counts endpoints with a negative joint slack. The summary
+also lists, for each row, whether the 20 worst endpoints are the same both ways and the lowest joint
+slack among the endpoints that lose more than 1 ps.
+
+Route-8 was timed on the parasitics of its sign-off run:
+
+.. code-block:: shell
+
+   make joint-switching LAYOUT_DEF=build/r8d/final/mauve_rmw.def \
+     SIGNOFF_RUN=/var/cache/mauve_rmw/so_r12/signoff/mauve_rmw OUT=build/joint/r8d
+
+Each session took 8 to 9 s, and the whole target about 20 s. Sign-off's SS and FF files are the same
+extraction, byte for byte. The hand-off views of route-8 carry the same extraction (the files differ
+only in the date and version lines), so route-7's second comparison on the flow's own SPEF has no
+counterpart here.
+
+Agreement with sign-off
+-----------------------
+
+Timed one input at a time, the sessions find exactly the endpoints of sign-off's timing (47,735 for
+hold and 47,741 for setup) with these largest differences in slack:
+
+==========================================  ==========  ==========  ==========
+Endpoints                                   FF hold     SS hold     SS setup
+==========================================  ==========  ==========  ==========
+Flip-flops and clock gates, from registers  0.20        0.50        1.02
+SRAM inputs, from registers                 1.12        1.42        1.48
+Any, from input ports                       1.06        2.51        3.25
+==========================================  ==========  ==========  ==========
+
+The SRAM differences sit on ``u_tag_ram[3]`` and ``u_mb_ram[3]``. The endpoints from input ports differ
+more because the port budgets take their reference clock pin from another register in the router's
+timer. The worst hold slacks agree (+10.16 against +10.17 ps at FF, +31.36 ps in both at SS). The worst
+setup slack at SS is +34.1 ps here against sign-off's +36.3 ps, because its endpoint,
+``u_tag_ram[1]``'s ``addr_in[3]``, starts at the port ``wr_valid``. The worst setup slack of the
+endpoints fed by a register is +51.1 ps in both timers.
+
+Results
+-------
+
+Results on route-8, in ps, on sign-off's parasitics:
+
+============================  ==============  ===========  =========================  ============  =======
+Corner, mode, check           One at a time   Joint        Endpoints worse by > 1 ps  Largest loss  Failing
+============================  ==============  ===========  =========================  ============  =======
+FF, func, hold                +10.2           +10.2        6,915                      19.1          0
+FF, shift, hold               +10.2           +10.2        6,915                      19.1          0
+SS, func, hold                +31.4           +31.4        6,306                      33.4          0
+SS, shift, hold               +31.4           +31.4        6,306                      33.4          0
+SS, func, setup               +34.1           +33.9        1,581                      25.2          0
+============================  ==============  ===========  =========================  ============  =======
+
+No endpoint improves with joint switching by more than 0.01 ps. The two modes give the same hold
+figures, as they do in sign-off. The 20 worst hold endpoints are the same both ways with the same
+slacks, because each is wired straight from one flip-flop's QN, through no gate. All 20 at FF and 19 at
+SS are scan inputs (SI), and the other one at SS is the D input of a shift register stage. Among the
+endpoints that joint switching makes worse, the lowest hold slack at FF is +21.0 ps between registers
+(``u_core.u_ingress.u_write_head.gen_chunk[8].bits[62]``) and +25.1 ps from a port (``hwdata[24]`` into
+``u_control.u_registers.clear_color_q[24]``), and at SS +70.9 ps and +63.1 ps.
+
+The first of these is an example. Its hold slack at FF falls from +25.9 to +21.0 ps, because the joint
+timing finds a faster path from another flip-flop
+(``u_wr_buffer.gen_entry[4].u_entry.gen_chunk[8].bits[62]``). On that path an OA332x1 has inputs B2
+and B3 on the flip-flop's output, and its delay is 17.5 ps one input at a time and 10.0 ps joint. The
+largest loss at FF is at ``u_core.u_unpack.select_data[378]``, from +107.3 to +88.2 ps.
+
+Setup at SS loses 0.2 ps at its worst endpoint, whose path starts at ``wr_valid``, and 25.2 ps at
+most (``u_core.u_pack.packed_data[219]``, from +187.5 to +162.3 ps). Every setup endpoint keeps a
+positive slack.
+
+The block's hold sign-off is therefore not at risk from joint switching on route-8 either. The worst
+hold slack stays +10.2 ps at FF in both modes and no endpoint fails.
+
+Earlier result, route-7
+-----------------------
+
+On route-7 the same measurement was made by hand, one session a corner and mode, without a committed
+script. On sign-off's parasitics every register-to-register endpoint agreed with sign-off's flat timing
+within 0.55 ps at FF and 0.70 ps at SS. With the flow's own SPEF, which the views then handed off, only
+about half of the register endpoints agreed within 1 ps, although the worst slacks agreed within
+0.1 ps (run record "Parasitics of the views against sign-off's extraction"). In route-7, 19,608 cells
+had two or more inputs on one net.
 
 ============================  ==============  ===========  =========================  ============  =======
 Corner, mode, check           One at a time   Joint        Endpoints worse by > 1 ps  Largest loss  Failing
@@ -34,21 +129,34 @@ SS, shift, hold               +29.7           +29.7        6,609                
 SS, func, setup               +40.8           +37.7        1,876                      26.6          0
 ============================  ==============  ===========  =========================  ============  =======
 
-No endpoint improves with joint switching. The 20 worst hold endpoints are the same both ways with the
-same slacks, because all but two of them are direct scan connections from one flip-flop's QN to the
-next one's SI, through no gate (the other two start at ``scan_in[9]`` and ``wr_be[23]``). Among the
-endpoints that joint switching makes worse, the lowest hold slack at FF is +23.6 ps through a port
-(``hresetn``) and +25.1 ps between registers (``u_core.previous_old_beat[153]``), and at SS +55.3 ps
-and +63.6 ps.
+The lowest hold slack among the endpoints that lost was +23.6 ps through a port (``hresetn``) and
++25.1 ps between registers at FF, and +55.3 ps and +63.6 ps at SS. Setup at SS lost 3.1 ps at its
+worst endpoint (``abort_candidate`` from ``da_abort_seq``).
 
-An example at FF is ``u_core.u_unpack.select_data[161]``, whose hold slack falls from +41.8 to
-+28.0 ps. On its path an OA331x1 has inputs B2 and B3 on the launching flip-flop's output (17.9 ps
-one input at a time, 12.2 ps joint), and an AO32x1 has A2 and A3 on one net (20.8 ps against
-12.8 ps).
+Where the figures come from
+---------------------------
 
-The block's hold sign-off is therefore not at risk from joint switching: the worst slack stays
-+10.0 ps at FF in both modes and no endpoint fails. Setup at SS loses 3.1 ps at its worst endpoint
-(``abort_candidate`` from ``da_abort_seq``) and stays positive.
+The route-8 tables, the agreement with sign-off and the lowest slacks come from the
+``make joint-switching`` run above (``summary.txt`` and the four ``.tsv`` files). The count of cells with
+shared inputs is printed by each of its sessions. That the 40 worst hold endpoints are wired straight
+from a flip-flop was read from route-8's final netlist. The example path, with its gate delays, comes
+from a separate session on the same inputs at FF in mode ``func`` that reported the path through the
+OA332x1 both ways. The route-7 figures come from the earlier sessions made by hand.
 
-Not checked: TT, the joint-switching delays against a circuit simulation, and the output ports,
-whose reference pin differs between the two timers.
+ECO layout
+----------
+
+The metal-only ECO (revision 3) has no final layout yet. Once ``build/eco2/final/mauve_rmw.def`` and
+its sign-off run exist, run the target on them:
+
+.. code-block:: shell
+
+   make joint-switching LAYOUT_DEF=build/eco2/final/mauve_rmw.def \
+     SIGNOFF_RUN=FOLDER OUT=build/joint/eco2
+
+Here ``FOLDER`` is the ECO's sign-off run folder (``build/signoff/NAME`` unless ``--out`` named
+another). Without a sign-off run, give ``SPEF_SLOW`` and ``SPEF_FAST`` directly and leave
+``SIGNOFF_RUN`` out. The summary then says that it made no comparison with sign-off.
+
+Not checked: TT, the joint-switching delays against a circuit simulation, the output ports (whose
+reference pin differs between the two timers), setup at FF and in mode ``shift``, and the ECO layout.
