@@ -126,12 +126,19 @@ check-util: $(CHECK_LAYOUT)
 SPARE_LISTING ?= $(LAYOUT_DIR)/spares/spares.tsv
 SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/config.tcl)
 
+# A metal-only ECO level sets its start's listing, its spare assignment and edit, and its start DEF
+SPARE_USED ?=
+SPARE_EDIT ?=
+SPARE_START ?=
+SPARE_ECO = $(if $(SPARE_USED)$(SPARE_EDIT)$(SPARE_START),--used "$(SPARE_USED)" --edit "$(SPARE_EDIT)" \
+  --start "$(SPARE_START)")
+
 # The listing is written also when the check fails, to look into the failure
 check-spares: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
 	status=0; \
 	$(PYTHON) scripts/signoff/spare_check.py --def $(CHECK_FINAL_DEF) --expected $(SPARE_LISTING) \
-	  --reach "$(SPARE_REACH)" || status=1; \
+	  --reach "$(SPARE_REACH)" $(SPARE_ECO) || status=1; \
 	$(PYTHON) scripts/spares/list_spares.py $(CHECK_FINAL_DEF) --config flow/config.tcl --out $(CHECK_DIR)/spares.tsv \
 	  || status=1; \
 	exit $$status
@@ -185,6 +192,12 @@ check-reset: $(CHECK_MODELS) $(CHECK_LAYOUT) $(LEVEL_DESIGN)
 
 # Each check once on a bad input, where failing is the expected outcome
 CHECK_BAD = $(CHECK_DIR)/selftest
+
+# The ECO cases break the level's own ECO, or apply the current ECO's edit to the level's layout first
+SPARE_CASE_USED = $(or $(SPARE_USED),$(ECO_DIR)/spare/assignment.tsv)
+SPARE_CASE_EDIT = $(or $(SPARE_EDIT),$(ECO_DIR)/spare/edit.txt)
+SPARE_CASE_START = $(or $(SPARE_START),$(CHECK_FINAL_DEF))
+SPARE_CASE_ECO = SPARE_USED=$(SPARE_CASE_USED) SPARE_EDIT=$(SPARE_CASE_EDIT) SPARE_START=$(SPARE_CASE_START)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIM='$(SIM)'
 EXPECT_FAIL = scripts/signoff/expect_fail.sh
 
@@ -228,8 +241,19 @@ checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_clock_port.def --case clock-port
 	$(EXPECT_FAIL) check-spares "spare_check: FAIL clocks: spare_.* port net itself" $(CHECK_BAD)/spare_clock_port.log \
 	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_clock_port.def
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_used_tied.def --case used-tie \
+	  --used $(SPARE_CASE_USED) --edit $(SPARE_CASE_EDIT)
+	$(EXPECT_FAIL) check-spares "spare_check: FAIL used: spare_.* is on its tie net .*, but the edit connects it to" \
+	  $(CHECK_BAD)/spare_used_tied.log \
+	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_used_tied.def $(SPARE_CASE_ECO)
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_unused_rewired.def --case unused-rewired \
+	  --used $(SPARE_CASE_USED) --edit $(SPARE_CASE_EDIT)
+	$(EXPECT_FAIL) check-spares "spare_check: FAIL ties: spare_.* no spare tie cell drives, and the ECO does not use" \
+	  $(CHECK_BAD)/spare_unused_rewired.log \
+	  $(CHECK_MAKE) check-spares CHECK_DIR=$(CHECK_BAD) CHECK_FINAL_DEF=$(CHECK_BAD)/spare_unused_rewired.def \
+	  $(SPARE_CASE_ECO)
 	@rm -f $(CHECK_BAD)/spare_removed.def $(CHECK_BAD)/spare_driving.def $(CHECK_BAD)/spare_untied.def \
-	  $(CHECK_BAD)/spare_clock_port.def
+	  $(CHECK_BAD)/spare_clock_port.def $(CHECK_BAD)/spare_used_tied.def $(CHECK_BAD)/spare_unused_rewired.def
 	$(PYTHON) tests/cases/break_netlist.py $(CHECK_NETLIST) $(CHECK_BAD)/scan_enable_low.v --scan-enable-low
 	$(EXPECT_FAIL) check-scan "scan: FAIL" $(CHECK_BAD)/scan.log \
 	  $(CHECK_MAKE) check-scan CHECK_DIR=$(CHECK_BAD) CHECK_NETLIST=$(abspath $(CHECK_BAD)/scan_enable_low.v)

@@ -110,3 +110,22 @@ $(ECO_DIR)/report/paths_eco.txt: $(ECO_DIR)/final/mauve_rmw.odb flow/metal_eco/p
 	done
 
 endif
+
+# The ECO level's own checks, views and model checks, run as the main level's targets on the ECO's folder. The
+# spare check takes route-8's listing and the ECO's assignment and edit.
+ECO_LEVEL_VARS = LEVEL=mauve_rmw_$(ECO_NAME) LAYOUT_DIR=$(ECO_DIR) LEVEL_DESIGN=$(ECO_DIR)/design.json \
+  LEVEL_SOURCE=$(ECO_DIR)/src SPARE_LISTING=$(FLOW)/spares/spares.tsv \
+  SPARE_USED=$(ECO_DIR)/spare/assignment.tsv SPARE_EDIT=$(ECO_DIR)/spare/edit.txt SPARE_START=$(ECO_START_DEF)
+.PHONY: views-eco check-models-eco check-abstract-access-eco own-checks-eco
+views-eco check-models-eco check-abstract-access-eco own-checks-eco:
+	+$(LEVEL_MAKE) $(@:-eco=) $(ECO_LEVEL_VARS)
+
+# Picture of the used spares and their new wires on the final layout
+ifeq ($(ECO_KIND),metal)
+runs/$(ECO_NAME)_spares.png: $(ECO_DIR)/final/mauve_rmw.odb flow/metal_eco/picture.tcl
+	ECO_DIR=$(ECO_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/metal_eco/picture.tcl \
+	  > $(ECO_DIR)/finish/picture.log 2>&1 || { tail -20 $(ECO_DIR)/finish/picture.log; exit 1; }
+	@test -s $@ || { echo "picture: no picture written"; exit 1; }
+	@test $$(stat -c %s $@) -lt 409600 || { echo "picture: $@ is over 400 KB"; exit 1; }
+	@echo "picture: $@ ($$(( $$(stat -c %s $@) / 1024 )) KB)"
+endif

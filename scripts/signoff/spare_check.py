@@ -55,6 +55,80 @@ def read_expected(path):
     return expected
 
 
+def def_name(name):
+    """Name as the DEF writes it, with its bus brackets escaped"""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
+def read_table(path, columns):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise LayoutError(f"cannot read {path}: {error.strerror}")
+    with handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        missing = [column for column in columns if column not in header]
+        if missing:
+            raise LayoutError(f"{path} has no column {' '.join(missing)}")
+        rows = []
+        for number, line in enumerate(handle, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise LayoutError(f"{path} line {number} has {len(fields)} columns, the header {len(header)}")
+            rows.append((number, dict(zip(header, fields))))
+    return rows
+
+
+def read_used(path):
+    """Spares that an ECO uses, each with its cluster, type and pin map (spare pin to gate pin or tie)"""
+    used = {}
+    for number, row in read_table(path, ("gate", "spare", "cluster", "type", "pins")):
+        name = row["spare"]
+        if name in used:
+            raise LayoutError(f"{path} line {number} uses {name} a second time")
+        pins = {}
+        for entry in row["pins"].split(","):
+            pin, equals, role = entry.partition("=")
+            if not equals or not pin or not role or pin in pins:
+                raise LayoutError(f"{path} line {number}: cannot parse the pin map '{row['pins']}'")
+            pins[pin] = role
+        used[name] = {"gate": row["gate"], "cluster": row["cluster"], "type": row["type"], "pins": pins}
+    if not used:
+        raise LayoutError(f"{path} uses no spares")
+    return used
+
+
+def read_edit(path):
+    """Freed spares and connections of an edit, each connection with its net and whether the net is new"""
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise LayoutError(f"cannot read {path}: {error.strerror}")
+    freed = set()
+    connections = {}
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "free" and len(words) == 2:
+                freed.add(words[1])
+            elif words[0] == "connect" and len(words) == 5 and words[4] in ("new", "old"):
+                key = (words[1], words[2])
+                if key in connections and connections[key][0] != words[3]:
+                    raise LayoutError(f"{path} line {number} connects {words[1]} {words[2]} to a second net")
+                connections[key] = (words[3], words[4] == "new")
+            elif words[0] == "route" and len(words) == 2:
+                continue
+            else:
+                raise LayoutError(f"{path} line {number}: cannot parse '{line.strip()}'")
+    if not connections:
+        raise LayoutError(f"{path} makes no connections")
+    return {"freed": freed, "connections": connections}
+
+
 def tcl_default(path, variable):
     """Default of `set VARIABLE [expr {... ? $::env(...) : "VALUE"}]` in a sign-off script."""
     try:
@@ -167,15 +241,18 @@ def is_scan_pin(master, pin):
     return pin in SCAN_PINS and master.startswith("SDFH")
 
 
-def check_ties(layout, masters, spare_names):
+def check_ties(layout, masters, spare_names, used=frozenset()):
     problems = []
+
+    def unused(name):
+        return f", and the ECO does not use {name}" if used else ""
     driven = tie_nets(layout, masters)
     if not driven:
         problems.append("no net is driven by a spare tie cell")
 
     # Find every input but a flip-flop clock on a tie net
     checked = 0
-    for name in spare_names:
+    for name in sorted(spare_names - used):
         master = layout.components[name][0]
         for pin in pins_of(masters, master, "INPUT"):
             if is_clock_pin(master, pin) or is_scan_pin(master, pin):
@@ -183,9 +260,9 @@ def check_ties(layout, masters, spare_names):
             checked += 1
             net = layout.pins.get(name, {}).get(pin)
             if net is None:
-                problems.append(f"{name} {pin} is unconnected, not on a tie net")
+                problems.append(f"{name} {pin} is unconnected, not on a tie net" + unused(name))
             elif net not in driven:
-                problems.append(f"{name} {pin} is on {net}, which no spare tie cell drives")
+                problems.append(f"{name} {pin} is on {net}, which no spare tie cell drives" + unused(name))
 
     # Allow spare inputs only on the tie nets
     for net, (tie, tie_pin) in driven.items():
@@ -201,7 +278,8 @@ def check_ties(layout, masters, spare_names):
                            and not is_scan_pin(master, pin))
             if not spare_input:
                 problems.append(f"tie net {net} carries {instance} {pin} ({master}), not a spare input")
-    return problems, f"{checked} spare inputs on {len(driven)} tie nets, which carry nothing else"
+    what = "inputs of unused spares" if used else "spare inputs"
+    return problems, f"{checked} {what} on {len(driven)} tie nets, which carry nothing else"
 
 
 def clock_root(layout, net):
@@ -259,11 +337,11 @@ def check_clocks(layout, expected, spare_names):
     return problems, f"{len(flops)} spare flip-flop clocks reach their port ({stages} tree stages)"
 
 
-def check_outputs(layout, masters, spare_names):
+def check_outputs(layout, masters, spare_names, what="spare"):
     problems = []
     open_count = 0
     chained = 0
-    for name in spare_names:
+    for name in sorted(spare_names):
         master = layout.components[name][0]
         for pin in pins_of(masters, master, "OUTPUT"):
             net = layout.pins.get(name, {}).get(pin)
@@ -276,7 +354,7 @@ def check_outputs(layout, masters, spare_names):
                 continue
             if loads:
                 problems.append(f"{name} {pin} drives {net} with {sample(f'{i} {p}' for i, p in loads)}")
-    return problems, f"no spare output drives anything ({open_count} unconnected, {chained} flip-flops " \
+    return problems, f"no {what} output drives anything ({open_count} unconnected, {chained} flip-flops " \
                      f"driving only the next scan input of their chain, through its hold buffers)"
 
 
@@ -345,6 +423,173 @@ def check_scan(layout, expected, spare_names):
     return problems, f"{len(flops)} spare flip-flops on scan chains, SE on {SCAN_ENABLE}"
 
 
+def chain_path(layout, name, pin):
+    """Buffers and scan inputs that a flip-flop output reaches along its chain, and its other loads"""
+    buffers, inputs, others = set(), set(), set()
+    net = layout.pins.get(name, {}).get(pin)
+    pending = [(instance, load) for instance, load in layout.nets.get(net, ()) if (instance, load) != (name, pin)]
+    for _ in range(CLOCK_DEPTH * 4):
+        if not pending:
+            return buffers, inputs, others
+        instance, load = pending.pop()
+        master = layout.components.get(instance, ("?",))[0]
+        if chain_input(layout, instance, load):
+            inputs.add(f"{instance} {load}")
+        elif TREE_BUFFER.match(master) and load == "A" and not instance.startswith("spare_"):
+            buffers.add(instance)
+            next_net = layout.pins.get(instance, {}).get("Y")
+            pending += [(i, p) for i, p in layout.nets.get(next_net, ()) if (i, p) != (instance, "Y")]
+        else:
+            others.add(f"{instance} {load}")
+    raise LayoutError(f"the chain after {name} {pin} does not end within {CLOCK_DEPTH * 4} loads")
+
+
+def check_edit(layout, start, expected, used, edit):
+    """The assignment, the edit and the start layout agree on the spares used and the nets"""
+    problems = []
+    freed = edit["freed"]
+    for name in sorted(set(used) - freed):
+        problems.append(f"the assignment uses {name}, which the edit does not free")
+    for name in sorted(freed - set(used)):
+        problems.append(f"the edit frees {name}, which the assignment does not use")
+    for instance, pin in sorted(edit["connections"]):
+        if instance.startswith("spare_") and instance not in used:
+            problems.append(f"the edit connects {instance} {pin}, which the assignment does not use")
+    for name, spare in sorted(used.items()):
+        if name not in expected:
+            problems.append(f"{name} is used but not in the expected listing")
+        elif (spare["cluster"], spare["type"]) != (expected[name]["cluster"], expected[name]["type"]):
+            problems.append(f"{name} is used as {spare['type']} of {spare['cluster']}, listed as "
+                            f"{expected[name]['type']} of {expected[name]['cluster']}")
+    for (instance, pin), (net, new) in sorted(edit["connections"].items()):
+        if new and def_name(net) in start.nets:
+            problems.append(f"the edit takes {net} as a new net for {instance} {pin}, but the start layout has it")
+        elif not new and def_name(net) not in start.nets:
+            problems.append(f"the edit takes {net} as an old net for {instance} {pin}, but the start layout lacks it")
+        if def_name(net) not in layout.nets:
+            problems.append(f"{net}, which the edit connects to {instance} {pin}, is not in the layout")
+    return problems
+
+
+def pin_direction(layout, masters, instance, pin):
+    master = layout.components.get(instance, ("?",))[0]
+    return masters.get(master, {"pins": {}})["pins"].get(pin)
+
+
+def check_used(layout, start, masters, expected, used, edit):
+    """Each used spare connected as the edit says, a used flip-flop on its start clock leaf and chain"""
+    problems = check_edit(layout, start, expected, used, edit)
+    connections = {(def_name(instance), pin): def_name(net) for (instance, pin), (net, _)
+                   in edit["connections"].items()}
+    ties = {spare_parts(tie)[0]: net for net, (tie, pin) in tie_nets(layout, masters).items() if spare_parts(tie)}
+    counts = collections.Counter()
+    for name, spare in sorted(used.items()):
+        if name not in layout.components:
+            continue
+        master = layout.components[name][0]
+        pins = spare["pins"]
+        inputs = [pin for pin in pins_of(masters, master, "INPUT")
+                  if not is_clock_pin(master, pin) and not is_scan_pin(master, pin)]
+        outputs = pins_of(masters, master, "OUTPUT")
+        for pin in sorted(set(pins) - set(inputs) - set(outputs)):
+            problems.append(f"the pin map of {name} names {pin}, which is not a data pin of {master}")
+        for pin in inputs:
+            if pin not in pins:
+                problems.append(f"the pin map of {name} leaves out its input {pin}")
+
+        # Check each input on its edit net or on the tie
+        joined = collections.defaultdict(set)
+        for pin in [pin for pin in inputs if pin in pins]:
+            net = layout.pins.get(name, {}).get(pin)
+            if pins[pin] == "tie":
+                tie = ties.get(spare["cluster"])
+                if (name, pin) in connections:
+                    problems.append(f"{name} {pin} stays on the tie in the pin map, but the edit connects it to "
+                                    f"{connections[(name, pin)]}")
+                elif tie is None:
+                    problems.append(f"{name} {pin} stays on the tie, but cluster {spare['cluster']} has no tie net")
+                elif net != tie:
+                    problems.append(f"{name} {pin} should stay on its tie net {tie}, but is on {net}")
+                else:
+                    counts["tied"] += 1
+                continue
+            wanted = connections.get((name, pin))
+            joined[pins[pin]].add(wanted)
+            if wanted is None:
+                problems.append(f"the edit gives {name} {pin} (gate pin {pins[pin]}) no net")
+            elif net == wanted:
+                counts["inputs"] += 1
+            elif net in ties.values():
+                problems.append(f"{name} {pin} is on its tie net {net}, but the edit connects it to {wanted}")
+            else:
+                problems.append(f"{name} {pin} is on {net}, but the edit connects it to {wanted}")
+        for gate_pin, nets in sorted(joined.items()):
+            if len(nets) > 1:
+                problems.append(f"the edit puts the pins of {name} that gate pin {gate_pin} joins on "
+                                f"{len(nets)} nets")
+
+        # Check each output on its edit net, with loads
+        for pin in outputs:
+            wanted = connections.get((name, pin), start.pins.get(name, {}).get(pin))
+            net = layout.pins.get(name, {}).get(pin)
+            if wanted is None:
+                problems.append(f"the edit gives {name} {pin} no net")
+                continue
+            if net != wanted:
+                found = f"drives {net}" if net else "is unconnected"
+                problems.append(f"{name} {pin} {found}, but the edit names {wanted}")
+                continue
+            members = set(layout.nets[net])
+            drivers = sorted(f"{i} {p}" for i, p in members
+                             if (i, p) != (name, pin) and pin_direction(layout, masters, i, p) == "OUTPUT")
+            if drivers:
+                problems.append(f"{name} {pin} drives {net} together with {sample(drivers)}")
+            missing = sorted(f"{i} {p}" for (i, p), target in connections.items()
+                             if target == net and (i, p) not in members)
+            if missing:
+                problems.append(f"{net} lacks {sample(missing)}, which the edit connects to it")
+            if master.startswith("SDFH"):
+                chain, loads = chain_problems(layout, start, name, pin)
+                problems += chain
+                counts["loads"] += loads
+            elif len(members) < 2:
+                problems.append(f"{name} {pin} drives {net}, which has no load")
+            else:
+                counts["loads"] += len(members) - 1
+            counts["outputs"] += 1
+
+        # Keep a flip-flop on its clock leaf and scan chain
+        if master.startswith("SDFH"):
+            counts["flops"] += 1
+            for pin in ("CLK", "SI", "SE"):
+                net = layout.pins.get(name, {}).get(pin)
+                if net != start.pins.get(name, {}).get(pin):
+                    problems.append(f"{name} {pin} is on {net}, in the start layout on "
+                                    f"{start.pins.get(name, {}).get(pin)}")
+    return problems, f"{len(used)} used spares connected as the edit says ({counts['inputs']} inputs on their nets, " \
+                     f"{counts['tied']} left on the tie, {counts['outputs']} outputs with {counts['loads']} loads " \
+                     f"beside the chains), {counts['flops']} flip-flops on their start clock leaf and chain"
+
+
+def chain_problems(layout, start, name, pin):
+    """A used flip-flop output reaches the next scan input of the start layout, and functional loads beside it"""
+    problems = []
+    start_buffers, start_inputs, start_others = chain_path(start, name, pin)
+    if len(start_inputs) != 1 or start_others:
+        return [f"{name} {pin} drives {sample(sorted(start_inputs | start_others)) or 'nothing'} in the start "
+                f"layout, not only the next scan input"], 0
+    buffers, inputs, others = chain_path(layout, name, pin)
+    if inputs != start_inputs:
+        problems.append(f"{name} {pin} reaches the scan inputs {sample(sorted(inputs)) or 'none'}, in the start "
+                        f"layout {sample(sorted(start_inputs))}")
+    if buffers != start_buffers:
+        problems.append(f"the chain after {name} {pin} passes {sample(sorted(buffers)) or 'no buffer'}, in the "
+                        f"start layout {sample(sorted(start_buffers)) or 'no buffer'}")
+    if not others:
+        problems.append(f"{name} {pin} drives only its chain, no functional load")
+    return problems, len(others)
+
+
 def check_counting(layout, spare_names, scripts):
     problems = []
     hold_patterns = {tcl_default(os.path.join(scripts, "hold_buffers.tcl"), "pattern"),
@@ -387,7 +632,12 @@ def main():
     parser.add_argument("--reach", required=True, help="spare reach in um")
     parser.add_argument("--lef", nargs="+", help="cell LEFs, by default those of the platform")
     parser.add_argument("--scripts", default=SCRIPT_DIR, help="folder of the sign-off scripts")
+    parser.add_argument("--used", help="spare assignment of a metal-only ECO (with --edit and --start)")
+    parser.add_argument("--edit", help="connections that the ECO makes")
+    parser.add_argument("--start", help="DEF of the layout that the ECO starts from")
     args = parser.parse_args()
+    eco = [args.used, args.edit, args.start]
+    eco_given = any(value is not None for value in eco)
 
     # Read the inputs
     try:
@@ -396,12 +646,21 @@ def main():
         say(f"FAIL the reach '{args.reach}' is not a number")
         return 1
     try:
+        if eco_given and not all(eco):
+            raise LayoutError("--used, --edit and --start are needed together, and none may be empty")
         expected = read_expected(args.expected)
         say(f"{len(expected)} expected spares in {args.expected}")
         sites, masters = read_lefs(args.lef or default_lefs())
         say(f"reading {args.def_file}")
         layout = Layout(args.def_file)
         say(f"{layout.component_count} components, {len(layout.nets)} nets")
+        used, edit, start = {}, None, None
+        if eco_given:
+            used = read_used(args.used)
+            edit = read_edit(args.edit)
+            say(f"{len(used)} spares used in {args.used}, {len(edit['connections'])} connections in {args.edit}")
+            say(f"reading the start layout {args.start}")
+            start = Layout(args.start)
     except LayoutError as error:
         say(f"FAIL {error}")
         return 1
@@ -409,12 +668,17 @@ def main():
     # Run each item, and fail one that cannot run
     check = Check()
     spare_names = {name for name in expected if name in layout.components}
+    unused_names = spare_names - set(used)
     items = [
         ("inventory", lambda: check_inventory(layout, expected)),
-        ("ties", lambda: check_ties(layout, masters, spare_names)),
+        ("ties", lambda: check_ties(layout, masters, spare_names, set(used))),
         ("clocks", lambda: check_clocks(layout, expected, spare_names)),
         ("scan", lambda: check_scan(layout, expected, spare_names)),
-        ("outputs", lambda: check_outputs(layout, masters, spare_names)),
+        ("outputs", lambda: check_outputs(layout, masters, unused_names, "unused spare" if used else "spare")),
+    ]
+    if used:
+        items.append(("used", lambda: check_used(layout, start, masters, expected, used, edit)))
+    items += [
         ("counting", lambda: check_counting(layout, spare_names, args.scripts)),
         ("reach", lambda: check_reach(layout, masters, reach)),
     ]
@@ -429,8 +693,12 @@ def main():
         say(f"FAIL {len(check.failed)} of {len(items)} items: {' '.join(check.failed)}")
         return 1
     clusters = {spare["cluster"] for spare in expected.values()}
-    say(f"PASS {len(expected)} spares in {len(clusters)} clusters, tied off, clocked from their trees, on "
-        f"scan chains and driving nothing else, reach {reach:.1f} um")
+    if used:
+        say(f"PASS {len(expected)} spares in {len(clusters)} clusters, {len(used)} used as the edit says, the others "
+            f"tied off, all clocked from their trees and on scan chains, reach {reach:.1f} um")
+    else:
+        say(f"PASS {len(expected)} spares in {len(clusters)} clusters, tied off, clocked from their trees, on "
+            f"scan chains and driving nothing else, reach {reach:.1f} um")
     return 0
 
 
