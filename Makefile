@@ -172,16 +172,26 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) test-eco
 
-# The whole sign-off: the design is built to GDS with its hand-off views, and the sign-off command and the own
-# checks then run side by side. Every part runs to its end, and the target fails if any part failed.
+# The ECO level in CI: the patched RTL and bench, and its constraints on the resynthesized netlist, which CI
+# does not lay out
+test-eco:
+	$(MAKE) functional-eco-synth
+	signoff run signoff/mauve_rmw_eco2.toml --only lock,design,bench --out $(CI)/signoff_eco2 -j 8
+	signoff run signoff/mauve_rmw_eco2.toml --early build/eco2/synth/mauve_rmw.v --out $(CI)/early_eco2 -j 8
+
+# The whole sign-off of both levels: route-8 and its metal-only ECO are built to GDS with their hand-off views,
+# the sign-off command runs on both configurations side by side, and the own checks run on both layouts beside
+# it. Every part runs to its end, and the target fails if any part failed.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 14
-SIGNOFF_LEVELS := mauve_rmw
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LEVELS := mauve_rmw mauve_rmw_eco2
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	$(MAKE) gds views
+	$(MAKE) functional-eco views-eco eco-masks
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level started, log $(SIGNOFF_LOGS)/$$level.log"; \
@@ -189,7 +199,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/$$level.status; } & \
 	done; \
 	echo "signoff: own checks started, log $(SIGNOFF_LOGS)/own_checks.log"; \
-	{ $(MAKE) -k check-models own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	{ $(MAKE) -k check-models check-models-eco own-checks own-checks-eco > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
 	wait
 	@status=0; \

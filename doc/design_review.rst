@@ -4,7 +4,8 @@ MAUVE-RMW design review
 The plan was reviewed against the specification before design work began, by
 working concrete cases through it. Later changes to the architecture were
 reviewed in the same way, the spare cells and the SRAM clock trim of route-8
-among them (R29 to R37). Each fault below is shown by its failing case. The
+among them (R29 to R37), and revision 3 with its metal-only ECO (R38 to R46),
+which a reviewer read against the requirements before the first layout trial. Each fault below is shown by its failing case. The
 fix is part of the MAUVE-RMW design plan, the MAUVE-RMW interface or the flow,
 or the row gives the reason why none is needed, and the last column names the
 testbench run, model or script that covers it.
@@ -394,3 +395,86 @@ testbench run, model or script that covers it.
      - None needed. Buffers are not changed by a logic change, and a change
        at those four gates can be made at their fan-in or fan-out.
      - Own spare check (reach item).
+   * - R38
+     - Revision 3 ECO: ``eco/`` held no bench patch, so the ECO level ran
+       route-8's bench on revision-3 RTL. It expected ID 0x524D5702 and OKAY
+       from unlisted offsets (0x01C to 0xFFC), failed 14 of 16 runs, and
+       tested no revision-3 rule.
+     - high
+     - ``eco/bench.patch`` gives the bench revision 3: the new ID, ERROR
+       checks on unlisted offsets and cases for every new meeting point of the
+       interface.
+     - Sign-off bench of ``mauve_rmw_eco2``; ``make eco2-bench-frozen`` must
+       fail on route-8's RTL in every new case.
+   * - R39
+     - Revision 3 ECO: the mask comparison let every layer named M or V plus a
+       digit differ, V0 below M1 and the supply layers M8, V8, M9 among them,
+       so an added V0 or M8 shape passed.
+     - medium
+     - Only M1 to M7 and V1 to V6 may differ. Every other layer, and the top
+       cell's instance list, must be the same.
+     - ``make eco-masks`` and its self-test (a moved cell must fail).
+   * - R40
+     - Revision 3 ECO: the ECO started from whatever ``build/flow`` held, and
+       a rebuild of route-8 that differed from release 1.2 would have served
+       as start, frozen reference and XOR reference alike.
+     - medium
+     - The ECO's first steps check the start DEF's MD5 sum against release
+       1.2's (4db0f194), and stop on any other.
+     - The cone and rewire steps of ``make functional-eco``.
+   * - R41
+     - Revision 3 ECO: the assignment took every added register's spare from
+       the ``hclk`` flip-flops and used its QN, whatever clock and output the
+       register had, so a core-side register would have been clocked by
+       ``hclk``.
+     - medium
+     - The spare flip-flop is taken by the register's clock, and a register
+       whose output is not QN stops the assignment.
+     - Sign-off ``equiv`` of the ECO level; the assignment's log names the
+       spare and its clock.
+   * - R42
+     - Revision 3 ECO: the held clock nets lost their non-default rule in the
+       scratch route, so new wires could run at single spacing beside a clock
+       trunk. The first trial had seven such places (24 against 48 units on M4
+       and M5, 32 against 64 on M6).
+     - low
+     - The held shapes of those nets are widened by the rule's extra spacing on
+       M4 to M7, and the finish step fails if a new wire comes nearer. Route-8
+       itself has 68 such places among its own nets.
+     - The finish step's held-wire check (nearest new wire 60 units beyond the
+       spacing on the trial that was signed off).
+   * - R43
+     - Revision 3 ECO: the spare set holds one AOI21, OAI21, NAND2 and NOR2
+       each, so this patch needs at least four sets and spread over six
+       clusters, with nine wires beyond the 24 µm reach. Two such wires would
+       cost a ``clk`` path about 113 ps. The plan also said 14 to 28 gates of
+       two inputs or more (12 to 24) and 107 ps (112 ps).
+     - low
+     - The plan's figures are corrected. Stand-in types widen the choice, and
+       the assignment lists every wire beyond the reach. On ``hclk`` the patch
+       keeps over 500 ps of setup slack.
+     - The assignment's log and the run record's path table.
+   * - R44
+     - Revision 3 ECO: every touched existing net is routed again whole
+       (``net19``, the ``hresetn`` buffer, has 27 loads), and only the
+       patch's endpoints were timed.
+     - low
+     - The path report also times each touched net through its driver, which
+       covers every load.
+     - ``make metal-eco-paths``; sign-off slack.
+   * - R45
+     - Revision 3 ECO: a goal of at most 49 rerouted nets fits one assignment,
+       so an assignment of 48 nets with one stray reroute would pass.
+     - low
+     - The finish step checks that the rerouted nets are exactly within the
+       assignment's list, and the goal is taken from that list.
+     - The held-wire check and its self-test (a list short of one net must
+       fail).
+   * - R46
+     - Revision 3 ECO: the plan said that an output port's old driver moves to
+       a net of its own and that the finish step writes the GDS, which the
+       scripts did not do.
+     - low
+     - The plan states that every port keeps its driving inverter or buffer
+       and that the GDS and its comparison follow the finish step.
+     - Reading of the plan against ``flow/metal_eco`` and ``mk/metal_eco.mk``.

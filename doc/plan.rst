@@ -580,8 +580,8 @@ the bulk of the logic, at drive 1, except the inverters, which are INVx2
 because a spare inverter often has to drive a wire to the next cluster.
 
 A metal-only change is meant for a fix of a few terms in one place. The
-clusters within the reach of one point (two to four) hold 20 to 40 gates, 14 to
-28 of them with two inputs or more, and two to four flip-flops of the core
+clusters within the reach of one point (two to four) hold 20 to 40 gates, 12 to
+24 of them with two inputs or more, and two to four flip-flops of the core
 clock. A change the size of the counter clear does not fit: its smallest form,
 a clear term ahead of each of the 128 counter bits and about 30 gates of
 control, needs about 160 gates and 9 flip-flops in one place, where four
@@ -597,7 +597,7 @@ spare drive (AO22x1, 6.7 ps/fF at SS) and the placement wire values (32 Ω and
 ps plus the far load, so two wires of 24 µm add 60 ps, a fifteenth of the
 909 ps cycle. The gate itself adds 20 ps (NAND2x1, NOR2x1 with a short load)
 to 37 ps (AO22x1), and 47 ps with 1.44 fF. With the 5% derate a spare on
-such a path therefore needs 85 to 107 ps of setup slack at SS. On route-8, 383
+such a path therefore needs 85 to 112 ps of setup slack at SS. On route-8, 383
 of the 50,986 register and SRAM data inputs have less than 90 ps and 545
 less than 107 ps, most of them in the range unit, the egress and the header
 table (``make spare-slack``, run record "Route-8"), and a change on those paths
@@ -900,9 +900,11 @@ touches, from which the ECO's goal on rerouted nets is set.
 
 Rewire. Each used spare's inputs move from the cluster's tie net to the patch
 nets, except those that a stand-in leaves on the tie, and its output drives its
-new net. Each changed endpoint pin moves to the patch's net. Where the patch
-drives an output port, the port keeps its net and the old driver moves to a
-net of its own, which the patch reads. A cell whose output loses every load
+new net. Each changed endpoint pin moves to the patch's net. Every output port
+keeps the inverter or buffer that drives it, as sign-off asks, so where an
+output port changes the patch drives that cell's input, and where a port
+itself would be the patch's driver, the old driver moves to a net of its own,
+which the patch reads. An input port is tapped behind its port buffer. A cell whose output loses every load
 stays in place with its inputs connected and drives a net with no load. Used
 spares lose dont_touch, and unused spares stay tied and dont_touch. A spare
 flip-flop keeps its clock leaf and its place on its chain: its QN still drives
@@ -911,14 +913,24 @@ it holds the new state.
 
 Route. The changed nets are routed again on M1 to M7 in a scratch session read
 from the DEF, in which every other net is a special net, so the router sees
-its wires as fixed shapes and moves none of them. Their wires are then spliced
+its wires as fixed shapes and moves none of them. The shapes of the clock's
+non-default-rule nets are widened there by the rule's extra spacing on M4 to
+M7, so new wires keep the double spacing, and the router's violations between
+held shapes that this widening creates are counted and left aside, while any
+violation on a routed net stops the ECO. Their wires are then spliced
 into the ECO's DEF, which the later steps read.
 
 Repair uses wires only, or spare buffers and inverter pairs where a path
 needs them, derived from the paths that they mend. The finish step extracts
-parasitics, writes the GDS and the hand-off views, and the GDS is compared with
-route-8's by an XOR of every layer. The layers that differ are the change's
+parasitics and writes the final database, and it stops unless the final DEF
+holds every cell and the special wiring as they were, no net is rerouted beyond
+the assignment's list, and no new wire on M4 to M7 comes nearer a clock net of
+the non-default rule than that rule's spacing. The GDS and the hand-off views
+follow, and the GDS is compared with route-8's by an XOR of every layer and of
+the top cell's instance list (``make eco-masks``). The layers that differ are the change's
 mask set, and none below the first metal may differ. The ECO's sign-off
 configuration keeps ports, pins, pin order, outline, placement, clock tree and
 base layers frozen against route-8, with M8, V8 and M9 as frozen layers, and
-has goals of zero added, removed, moved and resized cells.
+has goals of zero added, removed, moved and resized cells. The ECO starts only
+from route-8's final DEF as release 1.2 signed it off (its MD5 sum is checked),
+and only metal layers M1 to M7 and vias V1 to V6 may differ in the GDS.

@@ -27,7 +27,7 @@ functional-eco: $(ECO_DIR)/final/mauve_rmw.gds $(ECO_DIR)/report/records.txt
 endif
 
 # Content stamps: sources and patches, synthesis inputs, patch finder, layout scripts and settings
-eco_stamp = mkdir -p $(@D) && { $(1); } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+eco_stamp = mkdir -p $(@D) && { $(1); } > $@.$$$$$$$$ && { cmp -s $@.$$$$$$$$ $@ && rm $@.$$$$$$$$ || mv $@.$$$$$$$$ $@; }
 
 $(ECO_DIR)/hash/src.sha: FORCE
 	@$(call eco_stamp,find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum$(if $(ECO_PATCHES),; sha256sum $(ECO_PATCHES)))

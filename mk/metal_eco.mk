@@ -10,6 +10,11 @@ METAL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 SPARE_REACH_UM = $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/config.tcl)
 METAL_ROUTE_THREADS := 8
 
+# The ECO starts from route-8's final layout as release 1.2 signed it off, and stops on any other
+ECO_START_MD5 ?= 4db0f194f2c24e3d7b62846a925c4f00
+check_start = test "$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1)" = "$(ECO_START_MD5)" \
+  || { echo "$(ECO_NAME): $(ECO_START_DEF) is not route-8's final layout (md5 $(ECO_START_MD5))"; exit 1; }
+
 ifeq ($(ECO_KIND),metal)
 
 .PHONY: functional-eco metal-eco-assign metal-eco-paths
@@ -47,6 +52,7 @@ endef
 # Cut the changed cones at nets of the routed netlist and write the patch as a module
 $(ECO_DIR)/spare/cone.v: $(ECO_DIR)/hash/cone.sha
 	@mkdir -p $(@D)
+	@$(check_start)
 	python3 scripts/eco/spare_patch.py --patch $(ECO_DIR)/patch/patch.json --new $(ECO_DIR)/synth/mauve_rmw.v \
 	  --layout $(ECO_START_NETLIST) $(addprefix --lib ,$(METAL_LIBS)) --out $(@D) > $(@D)/cone.log 2>&1 \
 	  || { tail -20 $(@D)/cone.log; exit 1; }
@@ -64,6 +70,7 @@ $(ECO_DIR)/spare/edit.txt: $(ECO_DIR)/spare/mapped.v $(ECO_DIR)/hash/assign.sha
 	python3 scripts/spares/list_spares.py $(ECO_START_DEF) --config flow/config.tcl --out $(@D)/spares.tsv \
 	  > $(@D)/list.log 2>&1 || { tail -20 $(@D)/list.log; exit 1; }
 	python3 scripts/eco/assign_spares.py --mapped $(@D)/mapped.v --cone $(@D)/cone.json --values $(@D)/cone_values.json \
+	  --patch $(ECO_DIR)/patch/patch.json \
 	  --layout $(ECO_START_NETLIST) --def $(ECO_START_DEF) --spares $(@D)/spares.tsv $(addprefix --lib ,$(METAL_LIBS)) \
 	  $(addprefix --lef ,$(METAL_LEFS)) --reach $(SPARE_REACH_UM) --prefix $(ECO_NAME) --out $(@D) > $(@D)/assign.log 2>&1 \
 	  || { tail -20 $(@D)/assign.log; exit 1; }
@@ -71,6 +78,7 @@ $(ECO_DIR)/spare/edit.txt: $(ECO_DIR)/spare/mapped.v $(ECO_DIR)/hash/assign.sha
 
 # Rewire the spares on the start database and take the wires off the nets to route
 $(ECO_DIR)/rewire/rewire.def: $(ECO_DIR)/spare/edit.txt $(ECO_DIR)/hash/rewire.sha
+	@$(check_start)
 	$(call metal_stage,rewire,4)
 	@grep -h "^edit:\|^connected\|^wires taken" $(ECO_DIR)/rewire/rewire.log
 
@@ -81,26 +89,42 @@ $(ECO_DIR)/route/held.def: $(ECO_DIR)/rewire/rewire.def $(ECO_DIR)/hash/held.sha
 
 $(ECO_DIR)/route/routed.def: $(ECO_DIR)/route/held.def $(ECO_DIR)/hash/metal_route.sha
 	$(call metal_stage,route,$(METAL_ROUTE_THREADS))
-	@grep -h "^nets to route\|violations" $(ECO_DIR)/route/route.log
+	@grep -h "^nets to route\|^detailed route" $(ECO_DIR)/route/route.log
+	python3 scripts/eco/route_def.py drc --report $(ECO_DIR)/route/drc.rpt --nets $(ECO_DIR)/rewire/route_nets.txt \
+	  || { rm -f $@; exit 1; }
 
 $(ECO_DIR)/splice/mauve_rmw.def: $(ECO_DIR)/route/routed.def $(ECO_DIR)/hash/held.sha
 	@mkdir -p $(@D)
 	python3 scripts/eco/route_def.py splice --def $(ECO_DIR)/rewire/rewire.def --routed $< \
 	  --nets $(ECO_DIR)/rewire/route_nets.txt --out $@
 
-# Final database, netlists and parasitics
+# Final database, netlists and parasitics, and the final layout held to the start: the same cells and special
+# wiring, no net rerouted beyond the edit's list, new wires clear of the clock's non-default rule
 $(ECO_DIR)/final/mauve_rmw.odb: $(ECO_DIR)/splice/mauve_rmw.def $(ECO_DIR)/hash/metal_finish.sha
 	$(call metal_stage,finish,4)
 	@grep -h "WNS\|cells,\|^spares:" $(ECO_DIR)/finish/finish.log
+	python3 scripts/eco/route_def.py verify --start $(ECO_START_DEF) --final $(ECO_DIR)/final/mauve_rmw.def \
+	  --nets $(ECO_DIR)/rewire/route_nets.txt || { rm -f $@; exit 1; }
+
+# The held-wire check once on a bad input: a list without one of the rerouted nets must fail
+.PHONY: metal-eco-selftest
+metal-eco-selftest: $(ECO_DIR)/final/mauve_rmw.odb
+	@mkdir -p $(ECO_DIR)/selftest
+	sed 1d $(ECO_DIR)/rewire/route_nets.txt > $(ECO_DIR)/selftest/short_list.txt
+	scripts/signoff/expect_fail.sh route-def-verify "nets rerouted that the edit does not route" \
+	  $(ECO_DIR)/selftest/verify.log python3 scripts/eco/route_def.py verify --start $(ECO_START_DEF) \
+	  --final $(ECO_DIR)/final/mauve_rmw.def --nets $(ECO_DIR)/selftest/short_list.txt
+	@echo "metal-eco-selftest: PASS the held-wire check failed on its bad input"
 
 # Setup and hold of the patch's endpoints on the start and on the ECO
 metal-eco-paths: $(ECO_DIR)/report/paths_eco.txt
 
-$(ECO_DIR)/report/paths_eco.txt: $(ECO_DIR)/final/mauve_rmw.odb flow/metal_eco/paths.tcl
+$(ECO_DIR)/report/paths_eco.txt: $(ECO_DIR)/final/mauve_rmw.odb flow/metal_eco/paths.tcl $(ECO_DIR)/spare/edit.txt
 	@mkdir -p $(@D)
 	@sed -n 's/^connect \(\S*\) \(\S*\) .*/\1\/\2/p' $(ECO_DIR)/spare/edit.txt | grep -v "^spare_" \
 	  | awk '{print "endpoint", $$1}' > $(@D)/endpoints.txt
 	@sed -n 's/^connect \(spare_\S*_ff_\S*\) D .*/flip-flop \1\/D/p' $(ECO_DIR)/spare/edit.txt >> $(@D)/endpoints.txt
+	@sed -n 's/^connect \S* \S* \(\S*\) old$$/net \1/p' $(ECO_DIR)/spare/edit.txt | sort -u >> $(@D)/endpoints.txt
 	@for side in start eco; do \
 	  database=$$(test $$side = start && echo $(ECO_START) || echo $(ECO_DIR)/final/mauve_rmw.odb); \
 	  env $(eco_env) THREADS=4 TIMING_DB=$$database TIMING_SDC=constraints/mauve_rmw_func.sdc \

@@ -174,11 +174,12 @@ module reset_tb;
              write ? $sformatf("%h", data) : "", hresp, hrdata);
   endtask
 
-  // Reads from the first cycle after hresetn ends, a tag fill, and a last status read
+  // Reads from the first cycle after hresetn ends, STICKY among them, a tag fill, and a last status read
   initial begin
     wait (fabric_released === 1'b1);
     ahb_transfer(1'b0, 12'h000, '0);
     ahb_transfer(1'b0, 12'h010, '0);
+    ahb_transfer(1'b0, 12'h014, '0);
     ahb_transfer(1'b0, 12'h018, '0);
     ahb_transfer(1'b1, 12'h00C, 32'h1);
     repeat (60) @(posedge hclk);
