@@ -96,6 +96,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mapped", required=True, help="the patch mapped onto spare types")
     parser.add_argument("--cone", required=True, help="cone.json of the patch cone")
+    parser.add_argument("--patch", required=True, help="patch.json of the patch finder")
     parser.add_argument("--values", required=True, help="the cone's input and output values")
     parser.add_argument("--layout", required=True, help="netlist of the start layout")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the start layout")
@@ -108,7 +109,15 @@ def main():
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
+
+    def cells_output(master, pin):
+        return cells[master].direction(pin) == "output"
     cone = json.load(open(args.cone))
+    patch = json.load(open(args.patch))
+    registers = {}
+    for register in patch["added_registers"]:
+        outputs = [pin for pin in register["pins"] if cells_output(register["master"], pin)]
+        registers[register["name"]] = {"clock": register["clock"], "output": outputs[0] if len(outputs) == 1 else "+".join(outputs)}
     mapped = Netlist(args.mapped)
     gates = mapped.instances
 
@@ -159,7 +168,10 @@ def main():
 
     # Spares in the start layout
     spares = list(csv.DictReader(open(args.spares), delimiter="\t"))
-    hclk_flops = [spare for spare in spares if spare["type"] == "ff_hclk"]
+    free_flops = defaultdict(list)
+    for spare in spares:
+        if spare["type"].startswith("ff_"):
+            free_flops[spare["type"][3:]].append(spare)
 
     wanted = set()
     wanted_pins = set()
@@ -220,8 +232,13 @@ def main():
         middle = (sum(p[0] for p in fixed.values()) / len(fixed), sum(p[1] for p in fixed.values()) / len(fixed))
         for port in register_outputs:
             register = cone["outputs"][port]["register"]
-            best = min(hclk_flops, key=lambda spare: distance((float(spare["x_um"]), float(spare["y_um"])), middle))
-            hclk_flops.remove(best)
+            clock = cone["outputs"][port].get("clock") or registers[register]["clock"]
+            if registers[register]["output"] != "QN":
+                sys.exit(f"assign_spares: {register} has output {registers[register]['output']}, and spare flip-flops have QN alone")
+            if not free_flops[clock]:
+                sys.exit(f"assign_spares: no free spare flip-flop on clock {clock} for {register}")
+            best = min(free_flops[clock], key=lambda spare: distance((float(spare["x_um"]), float(spare["y_um"])), middle))
+            free_flops[clock].remove(best)
             flop_for[register] = best
             fixed[port] = (float(best["x_um"]), float(best["y_um"]))
             for name, entry in added.items():
