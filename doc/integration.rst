@@ -10,13 +10,16 @@ level, and how to read its hand-off views. The block's behaviour at its ports
 is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
 design plan.
 
-This guide is for release 1.2, revision 2 of the block (ID 0x524D5702), whose
-layout is route-8. Route-8 is built from synthesis of revision 2 on route-7's
-outline, pins, macro placement and power grid, and it holds spare cells for
-later metal-only changes (see Spare cells). Every pin has the position, layer
-and shape that it had in release 1.1. Timing and clock figures come from
-route-8 with the parasitics as sign-off extracts them (run record "Route-8"),
-unless a section names another run.
+This guide is for release 1.3, revision 3 of the block (ID 0x524D5703), whose
+layout is ``mauve_rmw_eco2``: route-8 with 23 of its spare cells connected by
+new wires on M1 to M7 (see Revision 3). Every cell, every pin and every layer
+below the first metal is route-8's, and the change needs new masks for M2 to M7
+and V1 to V6 only. Route-8 itself is revision 2 (release 1.2, ID 0x524D5702),
+built from synthesis of revision 2 on route-7's outline, pins, macro placement
+and power grid, and it is still built by ``make``. Timing and clock figures
+come from the ECO layout with the parasitics as sign-off extracts them (run
+record "Decode-error ECO"), or from route-8 where the ECO leaves them as they
+were (run record "Route-8"), unless a section names another run.
 
 Placement in the slice
 ----------------------
@@ -367,6 +370,66 @@ own clock's tree and sit on the scan chains. The instances are named
 ``spare_*``. The spares change no port and, with their ties, add 119.1 µm² of
 cells, and the chip sees them only as load on the block's own clock trees and
 scan chains, which the figures in this guide include.
+
+Revision 3
+----------
+
+Revision 3 answers an AHB-Lite transfer to an unlisted offset with the
+two-cycle ERROR response, sets STICKY bit 2 (DECODE_ERROR) and reads ID
+0x524D5703 (MAUVE-RMW interface, Registers). Software that probed unlisted
+offsets and expected OKAY must not do so, and a fabric whose default slave
+turns ERROR into a bus fault sees one. Ports, pins, the outline, the clock tree,
+the power grid and the scan chains are as in release 1.2, so the block's
+place, its clock and supply connections and its scan test do not change. The
+spare flip-flop that holds DECODE_ERROR keeps its place on its chain, and the
+chains keep their lengths and order.
+
+You must take the ECO's views (``build/eco2/views``) in place of route-8's,
+because the arcs of the AHB-Lite port move. The change reads the address,
+``hsel``, ``htrans[1]``, ``hready``, ``hwrite``, ``hwdata[2]`` and
+``hresetn`` into the new decode through spare gates, and the outputs that the
+patch drives or loads come later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Arc (func mode, views' Liberty)
+     - Change at SS
+     - Change at FF
+   * - ``haddr[2]`` to ``haddr[11]`` setup to ``hclk``
+     - +176 to +296 ps
+     - +74 to +131 ps
+   * - ``hsel``, ``htrans[1]``, ``hready`` setup
+     - +186 ps
+     - +79 ps
+   * - ``hwdata[2]`` setup
+     - +180 ps
+     - +91 ps
+   * - ``hresetn`` setup
+     - +153 ps
+     - +50 ps
+   * - ``hwrite`` setup
+     - +72 ps
+     - +34 ps
+   * - ``hreadyout`` clock to output
+     - +48 ps
+     - +20 ps
+   * - ``hrdata[0]``, ``hrdata[1]``, ``hrdata[2]``, ``hrdata[19]``
+       clock to output
+     - up to +48 ps
+     - up to +40 ps
+   * - ``hclk`` minimum period
+     - +197 ps
+     - +45 ps
+
+Every other arc moves by less than 1 ps except ``hwdata[19]`` setup (10 ps
+shorter at SS) and a few ``hrdata`` and ``dw_data`` arcs by 1 to 20 ps, where
+re-extraction beside the new wires moved their load. Every input still meets
+the AHB-Lite budget of 1.25 ns and every output its own budget in sign-off, and
+the model check compares these views with flat timing on every bit. Take the
+new ID into any software or test that checks it, and the new ERROR into
+verification of the fabric's decoder.
 
 Views
 -----

@@ -186,7 +186,14 @@ counting    a spare that is a hold cell or matches a hold-fix name pattern, or o
             scripts would count as logic
 reach       a flip-flop farther than ``spare_reach`` in ``flow/config.tcl`` (24 µm, Manhattan) from
             the centre of its nearest cluster
+used        on an ECO layout only: a used spare whose pins are not on the nets that the ECO's edit
+            names, a pin that its stand-in leaves on the tie and that is off it, an output without a
+            load or with a second driver, or a used flip-flop that left its clock leaf or its place
+            on its chain
 =========== ==========================================================================================
+
+An ECO level passes its assignment table, its edit and the start DEF (``SPARE_USED``,
+``SPARE_EDIT``, ``SPARE_START``), and the ties and outputs items then judge the unused spares alone.
 
 An item that cannot run fails as well. ``make check-spares`` also writes the listing of the final
 layout's spares, with cluster, type and place, to ``CHECK_DIR/spares.tsv``, also when the check
@@ -264,8 +271,9 @@ check-models      a copy of a timing model with one arc scaled
 check-hold-area   a 0.01% limit
 check-vt          a copy of the final DEF with every cell in SLVT
 check-util        a 60% target, and a missing DEF
-check-spares      four copies of the final DEF: one spare removed, a spare output driving logic, a
-                  spare input off its tie, and a spare flip-flop clocked from the port net
+check-spares      six copies of the final DEF: one spare removed, a spare output driving logic, a
+                  spare input off its tie, a spare flip-flop clocked from the port net, a used
+                  spare's input back on its tie, and an unused spare's input on a signal net
 check-scan        a copy of the netlist with the scan enable of one flip-flop tied low
 check-reset       a copy of the netlist in which the flip-flop behind the first control
                   output that comes straight from one loads its own output, so reset
@@ -274,3 +282,26 @@ check-reset       a copy of the netlist in which the flip-flop behind the first 
 
 ``tests/cases/break_netlist.py`` makes the two broken netlists and ``tests/cases/break_spares.py``
 the four broken layouts at run time.
+
+Metal-only ECO checks
+---------------------
+
+A metal-only ECO (MAUVE-RMW design plan, Metal-only ECOs) adds three checks of its own, which
+``make functional-eco`` and ``make signoff`` run on the ECO level:
+
+================== ============================ ===================================================
+Target or step     Script                       Fails on
+================== ============================ ===================================================
+route step         scripts/eco/route_def.py drc a router violation on one of the routed nets
+finish step        scripts/eco/route_def.py     a component or the special wiring that differs from
+                   verify                       the start, a net rerouted beyond the assignment's
+                                                list, or a new wire on M4 to M7 nearer a clock net
+                                                of the non-default rule than the rule's spacing
+eco-masks          scripts/eco/mask_diff.py     a GDS layer other than M1 to M7 and V1 to V6 that
+                                                differs from the start (by XOR), a changed
+                                                placement in the top cell, or two identical files
+================== ============================ ===================================================
+
+``make metal-eco-selftest`` gives the held-wire check a list of rerouted nets short of one, and
+``make eco-masks-selftest`` gives the mask comparison a copy of the start's GDS with one cell moved
+by a site and an unchanged copy. Each must fail for its own reason.

@@ -227,6 +227,60 @@ The revision-2 bench fails on the frozen revision-1 RTL, at the ID read and in
 every clear case (run record "Counter clear ECO"). The hand-made mutants of the
 clear logic are described under Mutants.
 
+Revision 3
+----------
+
+Revision 3 (release 1.3, the decode error) is a metal-only ECO of route-8, so
+its RTL, testbench and reference model are the patches in ``eco/``, which make
+applies to a copy (``build/eco2/src``). ``eco/bench.patch`` gives the
+testbench the new ID, turns every check of an unlisted offset from OKAY with 0
+into the two-cycle ERROR with no effect, and adds four cases, which run inside
+the 12 runs next to earlier ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it checks
+   * - ``decode_map``
+     - ID 0x524D5703, then all 1,024 words read back to back in random order at
+       any byte and size, and every unlisted word written (0x01C, 0x030 and
+       0xFFC among them): listed words answer as in revision 2, unlisted ones
+       get ERROR with ``hreadyout`` 0 then 1 and ``hresp`` 1 in both cycles and
+       ``hrdata`` 0, and no write has an effect, read back at every register it
+       could have hit. IDLE and BUSY to unlisted offsets and transfers of
+       another slave stay OKAY and set nothing.
+   * - ``decode_sticky``
+     - DECODE_ERROR set at the end of the unlisted address phase (a STICKY
+       read just before reads 0, one in the ERROR's second cycle reads 1),
+       cleared by writing 1 and kept by writing 0, kept through a core reset,
+       and a STICKY write of bit 2 followed back to back by an unlisted access,
+       after which the bit reads 1, with bits 0 and 1 cleared as usual.
+   * - ``decode_meets``
+     - An unlisted transfer straight after a listed one and the reverse,
+       writes landing once, ERROR after ERROR, a transfer held through the
+       ERROR's first cycle or dropped to IDLE there, a decode error in the
+       last cycle of a mirror wait, and an unlisted access during a core reset
+       beside a core-side register, which gets its ERROR without setting
+       DECODE_ERROR.
+   * - ``decode_resets``
+     - From a random start state, ``hresetn`` sampled low at the edge that ends
+       the unlisted address phase, in the ERROR's first cycle and in its second,
+       for reads and writes: OKAY from the reset on, STICKY 0, and an unlisted
+       access in the first cycle after the reset gets its ERROR.
+   * - ``ahb``, ``resets``
+     - As in revision 2, with ERROR expected where they read or write an
+       unlisted offset, and the new ID.
+
+On the patched RTL the sign-off bench passes 16 of 16 items, coverage is 100%
+of lines and branches, and the mutant bars are met (run of the whole sign-off
+in the run record "Decode-error ECO"). ``make eco2-bench-frozen`` runs the same
+testbench on route-8's RTL, where it must fail at the ID read and in every
+decode case, and passes only then. The reference model's register block follows
+revision 3 (``eco/model.patch``, 50 tests, 17 of them new, which fail on the
+frozen model).
+
 Mutants
 -------
 

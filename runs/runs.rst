@@ -191,6 +191,28 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router), 0 (sign-off)
      - 16,601
      - route8.rst
+   * - eco2 trial 1, decode-error ECO of route-8 in metal
+     - GDS
+     - +37.6
+     - 0
+     - +11.3
+     - \-
+     - 0 (router); 7 new wires at single spacing beside clock nets
+     - 16,601
+     - eco2.rst
+   * - eco2 trial 2, clock nets widened by their rule in the route
+     - GDS, views, own checks (PASS)
+     - +37.7
+     - 0
+     - +11.3
+     - \-
+     - 0 on routed nets (router)
+     - 16,601
+     - eco2.rst
+
+Release 1.3 is the metal-only ECO ``mauve_rmw_eco2`` of route-8 (eco2.rst): 23 spare cells connected
+by 49 rerouted nets, no cell added, removed, moved or resized, and twelve metal and via layers changed.
+Area is unchanged, because the spares were already placed.
 
 Release 1.2 is route-8, a new base layout of revision 2 with spare cells and the SRAM clock trim on
 the judged arrival, built from synthesis on route-7's outline and frozen pins (route8.rst). The flow's
