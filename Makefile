@@ -182,22 +182,22 @@ test-eco:
 	signoff run signoff/mauve_rmw_eco2.toml --early build/eco2/synth/mauve_rmw.v --out $(CI)/early_eco2 -j 8
 
 # The whole sign-off of both levels: route-8 and its metal-only ECO are built to GDS with their hand-off views,
-# the sign-off command runs on both configurations side by side, and the own checks run on both layouts beside
-# it. Every part runs to its end, and the target fails if any part failed.
-# SIGNOFF_ARGS passes options such as --record to the command.
+# the sign-off command runs on one configuration after the other, since two side by side ran out of memory
+# (about 14 GB each beside their tools), and the own checks run on both layouts beside it. Every part runs to
+# its end, and the target fails if any part failed. SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 12
 SIGNOFF_LEVELS := mauve_rmw mauve_rmw_eco2
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	$(MAKE) gds views
 	$(MAKE) functional-eco views-eco eco-masks
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@for level in $(SIGNOFF_LEVELS); do \
+	@{ for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level started, log $(SIGNOFF_LOGS)/$$level.log"; \
-	  { signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$level.status; } & \
-	done; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$$level.status; \
+	done; } & \
 	echo "signoff: own checks started, log $(SIGNOFF_LOGS)/own_checks.log"; \
 	{ $(MAKE) -k check-models check-models-eco own-checks own-checks-eco > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
