@@ -281,12 +281,13 @@
      end
      read_counter(REG_REPLAY, value);
      env.check((value & ~32'h0000_003F) == 0, $sformatf("%s: REPLAY %08h while idle", what, value));
-@@ -1057,12 +1056,12 @@
+@@ -1057,12 +1056,13 @@
      // clear STICKY bit by bit
      u_ahb.write(REG_STICKY, 32'h1);
      env.sticky_limit = 0;
 -    u_ahb.read_check(REG_STICKY, {30'd0, env.sticky_protocol, 1'b0}, '1, "STICKY after clearing POISON_LIMIT");
-+    u_ahb.read_check(REG_STICKY, {29'd0, env.sticky_decode, env.sticky_protocol, 1'b0}, '1, "STICKY after clearing POISON_LIMIT");
++    u_ahb.read_check(REG_STICKY, {29'd0, env.sticky_decode, env.sticky_protocol, 1'b0}, '1,
++                     "STICKY after clearing POISON_LIMIT");
      u_ahb.write(REG_STICKY, 32'h0);
 -    u_ahb.read_check(REG_STICKY, {30'd0, env.sticky_protocol, 1'b0}, '1, "STICKY after writing 0");
 +    u_ahb.read_check(REG_STICKY, {29'd0, env.sticky_decode, env.sticky_protocol, 1'b0}, '1, "STICKY after writing 0");
@@ -297,7 +298,7 @@
  
      // a re-send inside a busy journal-read window is a protocol error
      note("re-send breaking the slot rule");
-@@ -1427,7 +1426,7 @@
+@@ -1427,7 +1427,7 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -306,7 +307,7 @@
  
    localparam bit [11:0] UNMAPPED[10] = '{12'h01C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h100,
                                          12'h400, 12'h7F8, 12'h800, 12'hFFC};
-@@ -1537,7 +1536,8 @@
+@@ -1537,7 +1537,8 @@
      u_ahb.wait_limit = 0;
      hcycles(8);
      expect_status(0, '1, "after reset");
@@ -316,7 +317,7 @@
  
      // read-write registers
      note("read-write registers");
-@@ -1551,13 +1551,14 @@
+@@ -1551,13 +1552,14 @@
      end
  
      // writes that must not land
@@ -333,7 +334,7 @@
      u_ahb.write(REG_REPLAY, 32'hFFFFFFFF);
      u_ahb.write(REG_CNT_POISON, 32'hFFFFFFFF);
      u_ahb.write(REG_CNT_ABORT, 32'hFFFFFFFF);
-@@ -1567,9 +1568,14 @@
+@@ -1567,9 +1569,14 @@
      u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID after write");
      u_ahb.read_check(REG_CLEAR_COLOR, 32'hC0FFEE11, '1, "CLEAR_COLOR after other writes");
      u_ahb.read_check(REG_RETRY_LIMIT, 32'h6, '1, "RETRY_LIMIT after other writes");
@@ -350,7 +351,7 @@
      u_ahb.read_check(REG_REPLAY, 0, '1, "REPLAY after write");
      u_ahb.read_check(REG_CNT_POISON, 0, '1, "CNT_POISON after write");
      u_ahb.read_check(REG_CNT_ABORT, 0, '1, "CNT_ABORT after write");
-@@ -1593,7 +1599,7 @@
+@@ -1593,7 +1600,7 @@
      // back-to-back transfers
      note("back-to-back transfers");
      write = '{1, 1, 0, 0, 0, 1, 0, 0};
@@ -359,7 +360,7 @@
      wdata = '{32'hDEAD_BEEF, 32'h2, 0, 0, 0, 32'h0BAD_F00D, 0, 0};
      u_ahb.burst(write, address, wdata, rdata_list);
      env.check(rdata_list[2] == 32'hDEAD_BEEF && rdata_list[3] == 32'h2 && rdata_list[4] == ID_VALUE &&
-@@ -1762,6 +1768,7 @@
+@@ -1762,6 +1769,7 @@
      hresetn = 1;
      env.sticky_limit = 0;
      env.sticky_protocol = 0;
@@ -367,7 +368,19 @@
      env.clear_color = 0;
      env.retry_limit = 3;
      fork
-@@ -2298,15 +2305,15 @@
+@@ -2122,6 +2130,11 @@
+   bit [11:0] got_address[$];
+   longint got_cycle[$];
+ 
++  // held transfers and their replies
++  bus_request bus_plan[$];
++  bus_request bus_sent[$];
++  bus_reply bus_got[$];
++
+   function automatic void plan_clear();
+     plan_write.delete();
+     plan_address.delete();
+@@ -2298,15 +2311,15 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -387,7 +400,7 @@
      u_ahb.read_check(REG_ID, ID_VALUE, '1, "ID");
      expect_status(32'h03, '1, "after start-up");
      u_ahb.read_check(REG_COMMAND, 0, '1, "COMMAND reads 0");
-@@ -2340,6 +2347,18 @@
+@@ -2340,6 +2353,18 @@
        if (got_address[i] == REG_STATUS && !(i < plan_write.size() && plan_write[i]))
          env.check(got_data[i] == 32'h03, $sformatf("STATUS %08h after a write of %03h, expected 00000003", got_data[i],
                                                     got_address[i - 1]));
@@ -406,7 +419,7 @@
      u_ahb.write(REG_CLEAR_COLOR, env.clear_color);
      u_ahb.write(REG_RETRY_LIMIT, 3);
  
-@@ -2796,6 +2815,7 @@
+@@ -2796,6 +2821,7 @@
      hresetn = 1;
      env.sticky_limit = 0;
      env.sticky_protocol = 0;
@@ -414,17 +427,13 @@
    endtask
  
    // kind 0 core reset, 1 fabric reset, 2 both, starting offset hclk cycles after the write
-@@ -3097,6 +3117,547 @@
+@@ -3097,6 +3123,544 @@
    endtask
  
    //--------------------------------------------------------------------------
 +  // decode errors: unlisted offsets, DECODE_ERROR, and where they meet other transfers and resets
 +
 +  localparam bit [31:0] ID_REVISION_3 = 32'h524D5703;
-+
-+  bus_request bus_plan[$];
-+  bus_request bus_sent[$];
-+  bus_reply bus_got[$];
 +
 +  // a transfer of the next sequence, its response given by the offset and the kind
 +  function automatic void add_transfer(bit write, bit [11:0] address, bit [31:0] wdata = 0, bit cancel = 0,
@@ -564,7 +573,8 @@
 +    run_transfers();
 +    u_ahb.read_check(REG_CLEAR_COLOR, color, '1, "CLEAR_COLOR after the unlisted writes");
 +    u_ahb.read_check(REG_RETRY_LIMIT, 3, '1, "RETRY_LIMIT after the unlisted writes");
-+    u_ahb.read_check(REG_STICKY, {29'd1, env.sticky_protocol, env.sticky_limit}, '1, "STICKY after the unlisted writes");
++    u_ahb.read_check(REG_STICKY, {29'd1, env.sticky_protocol, env.sticky_limit}, '1,
++                     "STICKY after the unlisted writes");
 +    u_ahb.read_check(REG_ID, ID_REVISION_3, '1, "ID after the unlisted writes");
 +    expect_status(32'h03, '1, "after the unlisted writes");
 +    hcycles(CLEAR_HCLK);
@@ -962,7 +972,7 @@
    // run selection
  
    // power-up of the next case of a list: bench models back to their defaults, both resets
-@@ -3118,6 +3679,7 @@
+@@ -3118,6 +3682,7 @@
      u_array.quiet_ignored = 0;
      u_ahb.noise_in_reset = 0;
      u_ahb.wait_limit = 0;
@@ -970,7 +980,7 @@
      fork
        begin
          @(posedge clk);
-@@ -3137,6 +3699,7 @@
+@@ -3137,6 +3702,7 @@
      env.fill_tags();
      env.sticky_limit = 0;
      env.sticky_protocol = 0;
@@ -978,7 +988,7 @@
      env.sticky_unsure = 0;
      env.relaxed = 0;
      env.clear_color = 0;
-@@ -3165,6 +3728,10 @@
+@@ -3165,6 +3731,10 @@
        "clear_resets": test_clear_resets();
        "clear_first_access": test_clear_first_access();
        "clear_bist": test_clear_bist();
@@ -989,7 +999,7 @@
        default: env.error($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -3190,7 +3757,8 @@
+@@ -3190,7 +3760,8 @@
        end
      join_none
  
@@ -999,7 +1009,7 @@
      begin
        string names[$];
        int start;
-@@ -3206,8 +3774,16 @@
+@@ -3206,8 +3777,16 @@
          errors_before = env.errors;
          case_name = names[i];
          if (i > 0) restart();
