@@ -146,17 +146,25 @@ OA332x1 both ways. The route-7 figures come from the earlier sessions made by ha
 ECO layout
 ----------
 
-The metal-only ECO (revision 3) has no final layout yet. Once ``build/eco2/final/mauve_rmw.def`` and
-its sign-off run exist, run the target on them:
+The metal-only ECO of revision 3 (``mauve_rmw_eco2``) was measured the same way, on its final layout
+and the parasitics of its sign-off run in the clean-checkout run of commit ``b905f1b``
+(``make joint-switching LAYOUT_DEF=build/eco2/final/mauve_rmw.def SIGNOFF_RUN=build/signoff/mauve_rmw_eco2``):
 
-.. code-block:: shell
+============================  ==============  ===========  =========================  ============  =======
+Corner, mode, check           One at a time   Joint        Endpoints worse by > 1 ps  Largest loss  Failing
+============================  ==============  ===========  =========================  ============  =======
+FF, func, hold                +10.2           +10.2        6,923                      19.1          0
+FF, shift, hold               +10.2           +10.2        6,923                      19.1          0
+SS, func, hold                +31.4           +31.4        6,304                      33.4          0
+SS, shift, hold               +31.4           +31.4        6,304                      33.4          0
+SS, func, setup               +34.1           +33.8        1,579                      25.2          0
+============================  ==============  ===========  =========================  ============  =======
 
-   make joint-switching LAYOUT_DEF=build/eco2/final/mauve_rmw.def \
-     SIGNOFF_RUN=FOLDER OUT=build/joint/eco2
-
-Here ``FOLDER`` is the ECO's sign-off run folder (``build/signoff/NAME`` unless ``--out`` named
-another). Without a sign-off run, give ``SPEF_SLOW`` and ``SPEF_FAST`` directly and leave
-``SIGNOFF_RUN`` out. The summary then says that it made no comparison with sign-off.
+The ECO layout has eight more endpoints worse by more than 1 ps at FF than route-8 and no other worst slack; the 20 worst hold
+endpoints are the same both ways, with the same slacks. The spare gates that the ECO uses hold no two
+inputs on one net, since no stand-in type was needed. One input at a time, every register endpoint
+agreed with sign-off within 1.48 ps; the worst setup reads +34.05 ps here against sign-off's +36.90 ps,
+at a port path whose reference pin differs between the two timers.
 
 Not checked: TT, the joint-switching delays against a circuit simulation, the output ports (whose
-reference pin differs between the two timers), setup at FF and in mode ``shift``, and the ECO layout.
+reference pin differs between the two timers), and setup at FF and in mode ``shift``.

@@ -209,6 +209,15 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 on routed nets (router)
      - 16,601
      - eco2.rst
+   * - eco2, clean checkout of b905f1b (release 1.3)
+     - GDS, views, whole sign-off (PASS)
+     - +37.7 (sign-off +36.9)
+     - 0
+     - +11.3 (sign-off +10.2)
+     - \-
+     - 0 on routed nets (router), 0 (sign-off)
+     - 16,601
+     - eco2.rst
 
 Release 1.3 is the metal-only ECO ``mauve_rmw_eco2`` of route-8 (eco2.rst): 23 spare cells connected
 by 49 rerouted nets, no cell added, removed, moved or resized, and twelve metal and via layers changed.
