@@ -153,7 +153,45 @@ The worst setup slack through a touched net is +538.5 ps, against the AHB-Lite b
 Sign-off
 --------
 
-Sign-off results are given in the run record's last section once the release run is in.
+``make signoff SIGNOFF_ARGS="--record"`` ran from a clean checkout of ``b905f1b`` with an empty
+``build/``. It rebuilt route-8 with the final DEF of release 1.2 byte for byte (MD5 4db0f194), then
+the ECO, whose final DEF equals the trial's (MD5 8396c7ab), and its views, and compared the masks. The
+sign-off of both levels then ran side by side with the own checks, and took 139 minutes in all:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 372 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS mauve_rmw_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own-checks: PASS mauve_rmw
+   own-checks: PASS mauve_rmw_eco2
+
+The goals read cells_added, cells_removed, cells_moved and cells_resized 0 and nets_rerouted 49. The
+ECO level's worst setup slack is +36.9 ps at SS (``wr_valid`` into ``u_tag_ram[1]``, route-8's worst
+path, +36.3 ps on route-8), hold +10.2 ps at FF in both modes, IR drop 2.77%, 154.5 mW at TT, 0 DRC
+violations, mutants 28 of 30 and 17 of 20, coverage 100% of lines and branches. Its own checks match
+route-8's: clock insertion 325.8 ps and skew 68.0 ps at SS, clock-path transition 64.8 ps, SRAM leads
+4.5 to 19.5 ps at SS, hold buffers 3.05%, SLVT 3.07%, every chain shifted (2,236 bits), no control
+output unknown after reset with STICKY read after ``hresetn``, and the model check within 16.70 ps.
+
+Route-8's level in the same run was killed by the kernel for lack of memory after its coverage check:
+each sign-off process held about 14 GB beside its tools and the own checks. ``make signoff`` now runs
+the two levels one after the other. Route-8's level was then run again alone on the same build
+(``signoff run signoff/mauve_rmw.toml --record``), in 2 h 16 min beside nothing else:
+
+.. code-block:: text
+
+   SIGNOFF PASS mauve_rmw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +36.3 ps at SS and hold +10.2 ps at FF, as in release 1.2. The form of ``make signoff``
+that runs the levels in sequence has not been run whole.
+
+The revision-3 bench in ``b905f1b`` passed the sign-off bench, but the simulator warned after ``BENCH
+PASS`` about queues used ahead of their declaration. ``1dcb413`` moves the declarations and changes no
+check; the ECO level's design, bench, coverage, mutants and gate-level checks were run again on it:
+design 14 of 14, bench 16 of 16, coverage 100% of lines and branches, gate-level
+simulation 24 of 24, mutants 28 of 30 and 17 of 20 with the same five survivors as release 1.2, all
+passed (``--only design,bench,coverage,mutants,gatesim`` on the same ECO layout).
 
 Not checked
 -----------

@@ -29,3 +29,18 @@ mauve_rmw_eco1,setup_slack_ns,0.023306
 mauve_rmw_eco1,synth_cells,83978
 mauve_rmw_eco1,timed_endpoints,96532
 mauve_rmw_eco1,wire_length_um,1.64955e+06
+mauve_rmw_eco2,bench_cycles_per_tile,4
+mauve_rmw_eco2,bench_latency_cycles,16
+mauve_rmw_eco2,cell_area_um2,16605.2
+mauve_rmw_eco2,core_area_um2,73726.8
+mauve_rmw_eco2,die_area_um2,76116.6
+mauve_rmw_eco2,excepted_endpoints,764
+mauve_rmw_eco2,exceptions,8
+mauve_rmw_eco2,hold_slack_ns,0.01017
+mauve_rmw_eco2,max_delays_ns,10.909
+mauve_rmw_eco2,period_ns,0.909
+mauve_rmw_eco2,power_mw,154.545
+mauve_rmw_eco2,setup_slack_ns,0.036901
+mauve_rmw_eco2,synth_cells,83737
+mauve_rmw_eco2,timed_endpoints,96714
+mauve_rmw_eco2,wire_length_um,1.65931e+06

@@ -12,53 +12,83 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 Routed layout of route-8: the SRAMs (green) in a north and a south row, the datapath band of standard
 cells (grey) running west to east between them, the pin markers on the west, east and south edges with
 the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to
-M7). `runs/route8_spares.png` shows the spare clusters over the same layout.
+M7). `runs/route8_spares.png` shows the spare clusters over the same layout, and
+`runs/eco2_spares.png` the spares that release 1.3 uses with their new wires.
 
-**Release 1.2.** The released design is route-8, revision 2 (ID 0x524D5702): the counter clear
-(`doc/interface.rst`, Counter clear) is ordinary RTL, and the layout is built from synthesis on
-route-7's outline, pins and pin order, with 950 spare cells for metal-only changes and every SRAM clock
-lead inside its window (`runs/route8.rst`). One `make signoff SIGNOFF_ARGS="--record"` from a clean
-checkout of commit `3f6c465` gave `SIGNOFF PASS mauve_rmw: 28 passed` in 2 h 13 min. The own checks beside it failed twice on
-faults of their own definition, fixed after the run (`4d101d3`); run again on the same layout, every own
-check passed, and `make checks-selftest` passed with the new cases. The
-final DEF of that run equals the last trial layout's byte for byte. `signoff/pending` holds two aims of
-the release that were missed (Open items). Release 1.1 (the counter-clear ECO of route-7, level `mauve_rmw_eco1`) is rebuilt from its own
-commit, `27cb99a`, with its own `make signoff`.
+**Release 1.3.** The released design is revision 3 (ID 0x524D5703): an access to an unlisted AHB-Lite
+offset gets the two-cycle ERROR response and sets STICKY bit 2, DECODE_ERROR (`doc/interface.rst`,
+Registers). It is the metal-only ECO `mauve_rmw_eco2` of route-8, built from route-8's spare cells: 23
+spares connected by 49 rerouted nets on M1 to M7, with no cell added, removed, moved or resized, so
+the change needs new masks for M2 to M7 and V1 to V6 alone (`runs/eco2.rst`). Route-8 (release 1.2,
+revision 2) is still built by `make`, byte for byte, and signed off beside it. One `make signoff SIGNOFF_ARGS="--record"` from a clean checkout
+of `b905f1b` rebuilt both and gave `SIGNOFF PASS mauve_rmw_eco2: 29 passed` (frozen table whole, every
+goal met) and `own-checks: PASS` on both layouts in 139 min. Route-8's level in that run was killed for
+lack of memory, and run again alone on the same build it gave `SIGNOFF PASS mauve_rmw: 28 passed`;
+`make signoff` now runs the two levels one after the other (`6efb504`), a form not yet run whole.
+`1dcb413` fixes a declaration order of the revision-3 bench that only the simulator warned about; the
+ECO level's bench, coverage, mutant and gate-level checks passed again on it. `signoff/pending` holds
+the two aims of release 1.2 that stay missed (Open items).
 
 ## Targets and results
 
-Figures come from route-8, as measured by the whole sign-off run of commit `3f6c465` and by the
-project's own checks in it, which read the parasitics as sign-off extracts them. Timing is at SS 0.63 V
-100 C with 5% OCV for setup and at FF for hold. See `runs/runs.rst` for every run and `runs/route8.rst`
-for this one.
+Figures come from the ECO level `mauve_rmw_eco2`, as measured by the whole sign-off run of commit
+`b905f1b` from a clean checkout and by the project's own checks in it, which read the parasitics as
+sign-off extracts them. Timing is at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold. See
+`runs/runs.rst` for every run and `runs/eco2.rst` for this one.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Result (ECO level) | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | setup slack +36.3 ps at SS (`wr_valid` into the tag-store SRAMs' address pins), 4.2 ps under route-7's | sign-off slack |
+| Core clock | 1.1 GHz (0.909 ns) | setup slack +36.9 ps at SS (`wr_valid` into the tag-store SRAMs' address pins); route-8 +36.3 ps | sign-off slack |
 | Hold, both corners | met | +10.2 ps at FF, both modes (a spare flip-flop into the next scan input) | sign-off slack |
+| Changed paths (AHB-Lite, `hclk`) | met | setup +538.5 ps or more at SS, hold +22.6 ps or more at FF through every touched net (flow's parasitics) | `make metal-eco-paths` |
 | Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload` |
 | Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload` |
-| Core clock insertion delay | at most 350 ps | 325.1 ps at SS, 211.0 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | own clock report |
+| Core clock insertion delay | at most 350 ps | 325.8 ps at SS, 211.5 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | own clock report |
 | Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 68.0 ps at SS, 43.8 ps at FF | own clock report |
 | Clock-path transition | 80 ps (derived in the plan) | 64.8 ps at SS, both modes | own clock-slew check |
 | SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 4.5 to 19.5 ps at SS, all 17 inside; 1.0 to 12.5 ps at FF; hold into every SRAM +27.8 ps or more at FF | `make macro-report` |
 | Hold buffers | at most 10% of cell area | 3.05% | own check |
 | SLVT cells | at most 25% | 3.07% | own check |
-| Utilization, as floorplanned | 48% | 48.09%; 49.56% after placement, of which the spares 0.16 points | own check |
-| Outline | 4:3 rectangle, frozen | 318.546 x 238.950 um (76,117 um2), route-7's pins and pin order | sign-off goals |
-| Spare cells | about 1% of the cells (plan) | 950 spares and 81 ties in 81 clusters, 119.1 um2; every flip-flop within 21.9 um of a cluster against a reach of 24 um | own spare check |
-| Static IR drop | 3% per rail | 2.53% VDD, 2.77% VSS (estimate), checkerboard bump map | sign-off ir |
+| Utilization, as floorplanned | 48% | 48.09%; 50.54% routed (route-8's cells, unchanged) | own check |
+| Metal-only change | no cell added, removed, moved or resized; M8, V8, M9 and base layers frozen | 0, 0, 0, 0; frozen table passed whole; 49 nets rerouted against a goal of 49 | sign-off frozen and goals |
+| Masks | layers below M1 unchanged | 12 layers differ: M2 to M7, V1 to V6 | `make eco-masks` |
+| Spare cells | used as the edit says, the rest tied | 23 used in 6 clusters, 927 tied off; longest new wire 44.3 um (nine over the reach of 24 um, all on `hclk`) | own spare check, `runs/eco2.rst` |
+| Static IR drop | 3% per rail | 2.77% (estimate), checkerboard bump map | sign-off ir |
 | Power in the workload | | 154.5 mW at TT (estimate) | sign-off power |
-| Cells | plan 50,000, ceiling 100,000 logic cells | 83,978 after synthesis (sign-off's count) | sign-off size |
-| Routing | M1 to M7 signals | 0 router violations; sign-off: no open, short or rule violation on 108,293 signal nets | sign-off routing |
+| Cells | plan 50,000, ceiling 100,000 logic cells | 83,434 logic cells (sign-off's count) | sign-off size |
+| Routing | M1 to M7 signals | sign-off: no open, short or rule violation; 0 DRC violations | sign-off routing and drc |
 | LVS, DRC | no class beyond a stock block's | passed | sign-off lvs and drc |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% of lines (1,536), 100% of branches (701) | sign-off coverage |
-| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 16.65 ps, pessimistic (`hwdata[20]` hold at SS), after the fix of the check's shift-mode reference | `make check-models` |
-| Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | `make views`, `make check-abstract-access` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off coverage |
+| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 16.70 ps, pessimistic (`hwdata[20]` hold at SS) | `make check-models-eco` |
+| Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | `make views-eco`, `make check-abstract-access-eco` |
 
 Power, IR drop and every SRAM path rest on the fakeram Liberty views, which hold one typical corner,
 so those figures are estimates.
+
+## Release notes, 1.3
+
+- Revision 3 of the interface: the decode error, STICKY bit 2 DECODE_ERROR (set wins over a
+  write-1-to-clear, as for bits 0 and 1; cleared by `hresetn`, kept through `rst_n`) and ID
+  0x524D5703, with the outcome of every new meeting point (`doc/interface.rst`, Where requests meet).
+- The ECO is a script on route-8's routed database (`make functional-eco`, `mk/metal_eco.mk`): the
+  patch finder's cone is cut at nets of the routed netlist (4 endpoints and a flip-flop, 8 gates),
+  mapped onto the spare types by synthesis (22 gates), assigned to free spares (23 in 6 clusters,
+  `build/eco2/spare/assignment.tsv`), rewired, and routed with every other net held as fixed shapes.
+  The RTL, bench and model changes are patches in `eco/`. The ECO starts only from route-8's final
+  DEF as released.
+- Its own level, `signoff/mauve_rmw_eco2.toml`: the same locked limits, a frozen table against
+  route-8 with ports, pins, pin order, outline, placement, clock tree and base layers, M8, V8 and M9 as
+  frozen layers, and goals of no cell change and at most the 49 nets that the assignment routes.
+- `make eco-masks` compares the GDS with route-8's layer by layer: 12 layers differ (M2 to M7, V1
+  to V6). The spare check knows the used spares, and the finish step holds every other wire to
+  route-8's. Each new check fails on a bad input (`doc/signoff_checks.rst`).
+- The bench gains four revision-3 cases and fails on route-8's RTL (`make eco2-bench-frozen`); the
+  reference model follows revision 3. The reset check reads STICKY after `hresetn`.
+- Joint input switching is measured by `make joint-switching` on route-8 and on the ECO layout
+  (`runs/joint_switching.rst`).
+- A review of revision 3 and the metal-only plan found nine faults before the first layout trial (R38
+  to R46 in `doc/design_review.rst`); each has its fix or reason.
 
 ## Release notes, 1.2
 
@@ -163,42 +193,48 @@ Items of 1.0 closed in 1.0.1:
 
 ## Open items
 
-Two aims of release 1.2 were missed and stand in `signoff/pending` under keys of the project's own:
+Two aims of release 1.2 were missed and stand in `signoff/pending` under keys of the project's own. The
+ECO changes neither, since it leaves every cell and the clock tree as they were:
 
-- `setup_margin`: setup at SS is +36.3 ps, 4.2 ps under route-7's +40.5 ps. The port paths limit it:
-  `wr_valid` into the four tag-store SRAMs' address pins and `da_abort_seq[0]` into the abort
+- `setup_margin`: setup at SS is +36.3 ps on route-8, 4.2 ps under route-7's +40.5 ps. The port paths
+  limit it: `wr_valid` into the four tag-store SRAMs' address pins and `da_abort_seq[0]` into the abort
   register, with the pins frozen at route-7's places (`runs/route8.rst`, Timing).
-- `hclk_skew`: the `hclk` tree's skew is 12.6 ps at SS (12.2 ps without its spare flip-flops), down
-  from release 1.1's 20.2 ps but not back to route-7's 5.2 ps; a skew bound of its own for `hclk`
-  was not tried. The specification sets no limit on it.
+- `hclk_skew`: the `hclk` tree's skew is 12.6 ps at SS on route-8 (12.2 ps on the ECO layout), down
+  from release 1.1's 20.2 ps but not back to route-7's 5.2 ps; a skew bound of its own for `hclk` was
+  not tried. The specification sets no limit on it.
 
 Also open:
 
-- The own checks of the release run failed twice, on faults of the checks' own definition: the model
-  check's flat reference ignored the scan enable in shift mode, and the spare check refused a spare
-  flip-flop that the shift repair had moved to LVT. Both were fixed after the run (`4d101d3`) and the
-  own checks run again on the same layout, where all passed.
+- Nine new wires of the ECO are longer than the plan's reach of 24 um (up to 44.3 um). All lie on
+  `hclk` paths with more than 538 ps of setup slack, but a change on a `clk` path could not afford
+  them, and the spare sets hold one AOI21, OAI21, NAND2 and NOR2 each (R43).
+- The ECO's route counts 1,198 router violations between held shapes, which the widening of the clock
+  nets by their non-default rule makes overlap; they lie in no routed net and are left aside, and
+  sign-off's DRC of the final GDS is the judge. Route-8 itself has 68 places where its own wires come
+  nearer a clock net than that rule's spacing.
+- The ECO's patch finder and the check of the mapped patch rest on 32,768 random patterns; the
+  sign-off equivalence of the ECO's netlist with the resynthesized patched RTL is the proof.
 - The lowest SRAM clock lead at SS is 4.5 ps (`u_mb_ram[0]`), inside the window but far from its
   middle, and at the tree stage the north merge-buffer SRAMs' chains could not keep the FF lead inside
   with every buffer bypassed; hanging them higher in the tree was not tried. Hold into every SRAM is met
   at FF by 27.8 ps or more.
-- The ECO stages copy whole cones into new cells and do not yet map a patch onto spare cells; that
-  step is to be written with the first metal-only change. A change the size of the counter clear does
-  not fit the spares in reach of one place (R31).
-- A spare and its wires need 85 to 107 ps of setup slack at SS; 383 register and SRAM inputs have less
-  than 90 ps and 545 less than 107 ps, mostly in the range unit, the egress and the header table.
+- A spare and its wires need 85 to 112 ps of setup slack at SS on a `clk` path; 383 register and SRAM
+  inputs have less than 90 ps and 545 less than 107 ps, mostly in the range unit, the egress and the
+  header table. A change the size of the counter clear does not fit the spares in reach of one place
+  (R31) and takes the all-layer ECO flow.
 - Five mutants of the RTL survive, and six hand-made mutants of the clear logic survive the bench, each
   with a reason why the ports cannot show it (`doc/verification.rst`).
-- The timing models are pessimistic against flat timing, up to 16.65 ps (`hwdata[20]` hold at SS); the largest arcs were not
-  traced cell by cell.
-- Flat timing takes every gate one input at a time. If two inputs on one net switch together, about
-  7,200 endpoints of route-7 lost up to 18 ps of hold at FF (`runs/joint_switching.rst`); this was not
-  measured again on route-8 and not checked against a circuit simulation.
+- The timing models are pessimistic against flat timing, up to 16.65 ps (`hwdata[20]` hold at SS); the
+  largest arcs were not traced cell by cell.
+- Flat timing takes every gate one input at a time. With two inputs on one net switching together,
+  6,915 endpoints of route-8 lose more than 1 ps of hold at FF, up to 19.1 ps, and the worst hold stays
+  +10.2 ps (`runs/joint_switching.rst`); this was not checked against a circuit simulation.
 - No router at hand refuses a pin under an obstruction, so the test top's wires are checked against
   the obstructions by the project's own script.
 - The insertion delay counts from the driver that the constraints assume at the `clk` port, which the
   timing models leave out.
-- ASAP7 here has no LVS deck and no antenna rules; the SRAMs are black boxes without layout.
+- ASAP7 here has no LVS deck and no antenna rules; the SRAMs are black boxes without layout, so their
+  masks are not compared by the ECO's mask check.
 
 RTL freeze is declared at commit `bb2ea1a`: the RTL, the outline (318.546 x 238.950 um, 48.0% by the
 plan's definition) and the pin placement are fixed. One change has been made since: `7f8bdce` writes
@@ -214,7 +250,7 @@ the project's own sign-off checks.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (about 20 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
+| `make test` | what CI runs (about 25 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets; the ECO level's synthesis, design, bench and early checks |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, spares, placement |
 | `make gds views` | clock tree, routing, ECO rounds with the SRAM clock trim, finish, GDS and the hand-off views of both modes (LEF, Liberty per mode and corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make macro-report check-models` | the SRAM clock arrival and hold report beside the views, and the timing models against flat timing |
@@ -223,8 +259,10 @@ the project's own sign-off checks.
 | `make checks-selftest` | each own check run once on a bad input, where it must fail |
 | `make route-picture spares-picture` | the layout picture above, and the spare clusters over the layout |
 | `make bench-sim` | the 12 runs of the testbench on the simulator |
-| `make functional-eco` | a functional ECO of the routed layout (`ECO_NAME`, `ECO_START`, `ECO_PATCHES` in `mk/eco.mk`): patched sources, synthesis, patch, edit, route, repair, fill, GDS and its records; `make functional-eco-equiv` proves it against its synthesis |
-| `make signoff` | the design to GDS with its views, then `signoff run` on `signoff/mauve_rmw.toml` (options in `SIGNOFF_ARGS`), with the model checks and own checks beside it |
+| `make functional-eco` | the ECO of route-8 (`ECO_NAME`, `ECO_KIND`, `ECO_START`, `ECO_PATCHES` in `mk/eco.mk`): patched sources, synthesis, patch, and for the metal-only kind the cone on layout nets, spare mapping and assignment, rewire, held-wire route, finish, GDS and the changed paths; `ECO_KIND=all` gives release 1.1's all-layer flow |
+| `make views-eco own-checks-eco eco-masks` | the ECO level's views and own checks, and its GDS against route-8's, layer by layer |
+| `make eco2-bench-frozen joint-switching` | the revision-3 bench on route-8's RTL, where it must fail, and hold with joint input switching |
+| `make signoff` | route-8 and its ECO to GDS with their views, then `signoff run` on `signoff/mauve_rmw.toml` and `signoff/mauve_rmw_eco2.toml` side by side (options in `SIGNOFF_ARGS`), with the model checks and own checks of both beside them |
 | `make own-checks` | clock insertion and skew, clock slew, hold-buffer area, SLVT share, utilization, spares, scan shift, the four-state reset run, the SRAM clock report and the abstract's pin access |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the rumur package) |
 
@@ -236,6 +274,6 @@ simulation and equivalence run on the tools named in `tools/README.rst`, which a
 and which step each runs. OpenROAD draws the pictures and KLayout merges the GDS. `.ci/run` installs
 what CI needs from Debian's packages.
 
-Layout: `eco/` (where a functional ECO's RTL, bench and model patches go, none at present), `constraints/` (one SDC per mode, shared clock and port files), `flow/` (stage scripts and
+Layout: `eco/` (revision 3's RTL, bench and model patches), `constraints/` (one SDC per mode, shared clock and port files), `flow/` (stage scripts and
 settings), `rtl/`, `macros/` (behavioural SRAM and clock-gate models for simulation), `tb/`, `model/`
 (reference model and Murphi models), `tests/`, `scripts/`, `signoff/`, `runs/`.
