@@ -172,41 +172,26 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) test-eco
 
-# The ECO level in CI: the patched RTL and bench, and its constraints on the resynthesized netlist, which CI
-# does not lay out
-test-eco:
-	$(MAKE) functional-eco-synth
-	signoff run signoff/mauve_rmw_eco2.toml --only lock,design,bench --out $(CI)/signoff_eco2 -j 8
-	signoff run signoff/mauve_rmw_eco2.toml --early build/eco2/synth/mauve_rmw.v --out $(CI)/early_eco2 -j 8
-
-# The whole sign-off of both levels: route-8 and its metal-only ECO are built to GDS with their hand-off views,
-# the sign-off command runs on one configuration after the other, since two side by side ran out of memory
-# (about 14 GB each beside their tools), and the own checks run on both layouts beside it. Every part runs to
-# its end, and the target fails if any part failed. SIGNOFF_ARGS passes options such as --record to the command.
+# The whole sign-off: the layout is built to GDS with its hand-off views, the sign-off command runs on it, and
+# the own checks run beside it. Every part runs to its end, and the target fails if any part failed.
+# SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 12
-SIGNOFF_LEVELS := mauve_rmw mauve_rmw_eco2
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	$(MAKE) gds views
-	$(MAKE) functional-eco views-eco eco-masks
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@{ for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level started, log $(SIGNOFF_LOGS)/$$level.log"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$$level.status; \
-	done; } & \
+	@{ echo "signoff: mauve_rmw started, log $(SIGNOFF_LOGS)/mauve_rmw.log"; \
+	  signoff run signoff/mauve_rmw.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/mauve_rmw.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/mauve_rmw.status; } & \
 	echo "signoff: own checks started, log $(SIGNOFF_LOGS)/own_checks.log"; \
-	{ $(MAKE) -k check-models check-models-eco own-checks own-checks-eco > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	{ $(MAKE) -k check-models own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
 	wait
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" $(SIGNOFF_LOGS)/$$level.log || tail -5 $(SIGNOFF_LOGS)/$$level.log; \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 || { echo "signoff: $$level failed"; status=1; }; \
-	done; \
+	grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" $(SIGNOFF_LOGS)/mauve_rmw.log || tail -5 $(SIGNOFF_LOGS)/mauve_rmw.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/mauve_rmw.status)" = 0 || { echo "signoff: mauve_rmw failed"; status=1; }; \
 	grep -h "PASS\|FAIL" $(SIGNOFF_LOGS)/own_checks.log | grep -v "^\s*$$" | tail -60; \
 	test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || { echo "signoff: own checks failed"; status=1; }; \
 	exit $$status
@@ -215,7 +200,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(FLOW) $(CI) $(ECO_DIR)
+	rm -rf $(FLOW) $(CI)
 
 # Placed layout on which the own sign-off checks judge utilization, at every level. It is judged as
 # floorplanned, with the scan flip-flops in and before placement sizes cells. The final layout, netlist and
@@ -228,8 +213,4 @@ CHECK_PLACED_DEF := $(FLOW)/scan/scan.def
 -include mk/backend.mk
 -include mk/views.mk
 -include mk/checks.mk
--include mk/eco.mk
--include mk/metal_eco.mk
--include mk/eco_bench.mk
--include mk/masks.mk
 -include mk/joint.mk

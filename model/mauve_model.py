@@ -16,9 +16,39 @@ RR_MAX_AGE = 16
 WINDOW = 32
 TAG_TILES = 8192
 
-ID_VALUE = 0x524D5702
+ID_VALUE = 0x524D5703
+RETRY_LIMIT_RESET = 3
 COMMAND_TAG_FILL = 0x1
 COMMAND_CNT_CLEAR = 0x2
+
+STATUS_READY = 0x01
+STATUS_TAG_VALID = 0x02
+STATUS_CORE_IN_RESET = 0x08
+
+STICKY_POISON_LIMIT = 0x1
+STICKY_PROTOCOL_ERROR = 0x2
+STICKY_DECODE_ERROR = 0x4
+
+REG_ID = 0x000
+REG_CLEAR_COLOR = 0x004
+REG_RETRY_LIMIT = 0x008
+REG_COMMAND = 0x00C
+REG_STATUS = 0x010
+REG_STICKY = 0x014
+REG_REPLAY = 0x018
+REG_CNT_POISON = 0x020
+REG_CNT_ABORT = 0x024
+REG_CNT_REPLAY = 0x028
+REG_CNT_PROTOCOL = 0x02C
+CORE_REGISTERS = (REG_COMMAND, REG_REPLAY, REG_CNT_POISON, REG_CNT_ABORT, REG_CNT_REPLAY, REG_CNT_PROTOCOL)
+LISTED_REGISTERS = (REG_ID, REG_CLEAR_COLOR, REG_RETRY_LIMIT, REG_STATUS, REG_STICKY) + CORE_REGISTERS
+
+HTRANS_IDLE = 0
+HTRANS_BUSY = 1
+HTRANS_NONSEQ = 2
+HTRANS_SEQ = 3
+RESP_OKAY = 0
+RESP_ERROR = 1
 
 STATE_CLEAR = 0
 STATE_UNCOMPRESSED = 5
@@ -294,14 +324,28 @@ class Counters:
     protocol: int = 0
     poison_limit: bool = False
     protocol_error: bool = False
+    decode_error: bool = False
+
+
+@dataclass
+class Response:
+    resp: int
+    rdata: int = 0
+
+    def data_phase(self):
+        """(hreadyout, hresp, hrdata) of each data-phase cycle, mirror waits left out."""
+        if self.resp == RESP_ERROR:
+            return [(0, 1, 0), (1, 1, 0)]
+        return [(1, 0, self.rdata)]
 
 
 class RmwModel:
     """Jobs applied in sequence order, as seen at the ports."""
 
-    def __init__(self, clear_color=0, retry_limit=3):
+    def __init__(self, clear_color=0, retry_limit=RETRY_LIMIT_RESET):
         self.clear_color = clear_color
         self.retry_limit = retry_limit
+        self.tag_valid = False
         self.tags = TagStore()
         self.array = {}
         self.tile_poison = {}
@@ -310,6 +354,7 @@ class RmwModel:
 
     def fill(self):
         self.tags.fill()
+        self.tag_valid = True
 
     def command(self, value, core_in_reset=False):
         """COMMAND write. Returns False for the ERROR response during a core reset, which drops both bits."""
@@ -331,6 +376,20 @@ class RmwModel:
     def core_reset(self):
         """The counters restart from zero. The tag store and STICKY keep their contents."""
         self.clear_counters()
+
+    def fabric_reset(self):
+        """Fabric registers, STICKY and TAG_VALID to reset. Counters and the tag store are kept.
+
+        hresetn in either cycle of an ERROR acts after that transfer's
+        access() call. A transfer whose address phase ends at the reset edge
+        is never accepted, so it has no call at all.
+        """
+        self.clear_color = 0
+        self.retry_limit = RETRY_LIMIT_RESET
+        self.tag_valid = False
+        self.counters.poison_limit = False
+        self.counters.protocol_error = False
+        self.counters.decode_error = False
 
     def stored_line(self, tile):
         return self.array.get(tile, 0)
@@ -404,6 +463,84 @@ class RmwModel:
         resent = sent_unretired[sent_unretired.index(seq):]
         self.counters.replay = _saturate(self.counters.replay + len(resent))
         return [self.sends[number] for number in resent]
+
+    # Register block
+
+    def access(self, haddr, write=False, wdata=0, htrans=HTRANS_NONSEQ, core_in_reset=False):
+        """One AHB-Lite transfer, called in bus order. Returns its Response.
+
+        core_in_reset is STATUS.CORE_IN_RESET as the transfer is sampled.
+        Core-side registers read the core's own values, as they are once the
+        mirror has caught up.
+        """
+        if htrans not in (HTRANS_NONSEQ, HTRANS_SEQ):
+            return Response(RESP_OKAY)
+        offset = haddr & 0xFFC
+
+        # Unlisted offset
+        if offset not in LISTED_REGISTERS:
+            self.counters.decode_error = True
+            return Response(RESP_ERROR)
+
+        # Core-side register in core reset
+        if core_in_reset and offset in CORE_REGISTERS:
+            return Response(RESP_ERROR)
+
+        if write:
+            self._write_register(offset, wdata & 0xFFFFFFFF)
+            return Response(RESP_OKAY)
+        return Response(RESP_OKAY, self._read_register(offset, core_in_reset))
+
+    def clear_sticky(self, value):
+        """STICKY write, a 1 clears its bit. An event in the same cycle is applied after this call, so it wins.
+
+        For DECODE_ERROR that event is an unlisted transfer back to back
+        after the write, which is the next access() call.
+        """
+        if value & STICKY_POISON_LIMIT:
+            self.counters.poison_limit = False
+        if value & STICKY_PROTOCOL_ERROR:
+            self.counters.protocol_error = False
+        if value & STICKY_DECODE_ERROR:
+            self.counters.decode_error = False
+
+    def sticky(self):
+        counters = self.counters
+        return ((STICKY_POISON_LIMIT if counters.poison_limit else 0)
+                | (STICKY_PROTOCOL_ERROR if counters.protocol_error else 0)
+                | (STICKY_DECODE_ERROR if counters.decode_error else 0))
+
+    def _read_register(self, offset, core_in_reset):
+        # Commands act at once and faults resolve inside job(), so the busy bits and REPLAY read 0 between calls
+        status = STATUS_TAG_VALID if self.tag_valid else 0
+        if core_in_reset:
+            status |= STATUS_CORE_IN_RESET
+        elif self.tag_valid:
+            status |= STATUS_READY
+        values = {
+            REG_ID: ID_VALUE,
+            REG_CLEAR_COLOR: self.clear_color,
+            REG_RETRY_LIMIT: self.retry_limit,
+            REG_COMMAND: 0,
+            REG_STATUS: status,
+            REG_STICKY: self.sticky(),
+            REG_REPLAY: 0,
+            REG_CNT_POISON: self.counters.poison,
+            REG_CNT_ABORT: self.counters.abort,
+            REG_CNT_REPLAY: self.counters.replay,
+            REG_CNT_PROTOCOL: self.counters.protocol,
+        }
+        return values[offset]
+
+    def _write_register(self, offset, value):
+        if offset == REG_CLEAR_COLOR:
+            self.clear_color = value
+        elif offset == REG_RETRY_LIMIT:
+            self.retry_limit = value & 0xF
+        elif offset == REG_COMMAND:
+            self.command(value)
+        elif offset == REG_STICKY:
+            self.clear_sticky(value)
 
     def _protocol(self):
         self.counters.protocol = _saturate(self.counters.protocol + 1)

@@ -272,7 +272,7 @@ def test_abort_resends_identical_lines():
 # Counter clear
 
 def counted_model():
-    """A model with every counter above zero and both STICKY bits set."""
+    """A model with every counter above zero and STICKY bits 0 and 1 set."""
     model = m.RmwModel(retry_limit=0)
     model.job(5, 0, *full_write(constant_tile(0x01020304)))
     model.job(5, 1, *NO_WRITE, returns=(True,))
@@ -335,10 +335,6 @@ def test_other_command_bits_clear_nothing():
     assert model.tags.read(5) == m.STATE_UNCOMPRESSED
 
 
-def test_revision_2_id():
-    assert m.ID_VALUE == 0x524D5702
-
-
 def test_forwarding_window():
     assert m.forwards(100, None, True)
     assert m.forwards(100, 76, False)
@@ -351,6 +347,204 @@ def test_reread_slot_rule():
     assert m.reread_slot_ok(40, [32, 44], [30, 31, 48])
     assert not m.reread_slot_ok(40, [37], [])
     assert not m.reread_slot_ok(40, [], [47])
+
+
+# Register block
+
+UNLISTED = (0x01C, 0x030, 0x034, 0x100, 0x800, 0xFFC)
+OKAY_CYCLE = (1, 0)
+ERROR_CYCLES = [(0, 1, 0), (1, 1, 0)]
+
+
+def read(model, haddr, **options):
+    response = model.access(haddr, **options)
+    assert response.resp == m.RESP_OKAY
+    assert len(response.data_phase()) == 1
+    return response.rdata
+
+
+def write(model, haddr, value, **options):
+    return model.access(haddr, write=True, wdata=value, **options)
+
+
+def listed_values(model):
+    return {offset: read(model, offset) for offset in m.LISTED_REGISTERS}
+
+
+def test_revision_3_id():
+    assert m.ID_VALUE == 0x524D5703
+    response = m.RmwModel().access(m.REG_ID)
+    assert response.data_phase() == [OKAY_CYCLE + (0x524D5703,)]
+
+
+def test_listed_registers_read_and_write():
+    model = m.RmwModel()
+    assert read(model, m.REG_RETRY_LIMIT) == m.RETRY_LIMIT_RESET
+    assert write(model, m.REG_CLEAR_COLOR, 0xAABBCCDD).resp == m.RESP_OKAY
+    assert write(model, m.REG_RETRY_LIMIT, 0xFFFFFFF7).resp == m.RESP_OKAY
+    assert read(model, m.REG_CLEAR_COLOR) == 0xAABBCCDD
+    assert read(model, m.REG_RETRY_LIMIT) == 7
+    assert model.retry_limit == 7
+    assert read(model, m.REG_COMMAND) == 0
+
+    # Byte address bits are ignored
+    assert read(model, m.REG_ID | 3) == m.ID_VALUE
+    assert read(model, m.REG_CLEAR_COLOR | 2) == 0xAABBCCDD
+
+
+def test_read_only_writes_are_ignored_with_okay():
+    read_only = (m.REG_ID, m.REG_STATUS, m.REG_REPLAY, m.REG_CNT_POISON, m.REG_CNT_ABORT, m.REG_CNT_REPLAY,
+                 m.REG_CNT_PROTOCOL)
+    model = counted_model()
+    before = listed_values(model)
+    for offset in read_only:
+        response = write(model, offset, 0xFFFFFFFF)
+        assert response.data_phase() == [OKAY_CYCLE + (0,)]
+    assert listed_values(model) == before
+    assert not model.counters.decode_error
+
+
+def test_status_reports_fill_and_core_reset():
+    model = m.RmwModel()
+    assert read(model, m.REG_STATUS) == 0
+    write(model, m.REG_COMMAND, m.COMMAND_TAG_FILL)
+    assert read(model, m.REG_STATUS) == m.STATUS_READY | m.STATUS_TAG_VALID
+    assert read(model, m.REG_STATUS, core_in_reset=True) == m.STATUS_TAG_VALID | m.STATUS_CORE_IN_RESET
+    model.fabric_reset()
+    assert read(model, m.REG_STATUS) == 0
+
+
+def test_unlisted_read_gets_two_cycle_error():
+    for offset in UNLISTED:
+        for low_bits in (0, 1, 3):
+            model = m.RmwModel()
+            response = model.access(offset | low_bits)
+            assert response.resp == m.RESP_ERROR
+            assert response.data_phase() == ERROR_CYCLES
+
+
+def test_unlisted_write_gets_error_and_has_no_effect():
+    model = counted_model()
+    write(model, m.REG_CLEAR_COLOR, 0x12345678)
+    before = listed_values(model)
+    for offset in UNLISTED:
+        response = write(model, offset, 0xFFFFFFFF)
+        assert response.data_phase() == ERROR_CYCLES
+    after = listed_values(model)
+    assert after.pop(m.REG_STICKY) == before.pop(m.REG_STICKY) | m.STICKY_DECODE_ERROR
+    assert after == before
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+
+
+def test_idle_and_busy_stay_okay_without_effect():
+    model = m.RmwModel()
+    for htrans in (m.HTRANS_IDLE, m.HTRANS_BUSY):
+        for offset in UNLISTED + (m.REG_CLEAR_COLOR, m.REG_STICKY):
+            response = write(model, offset, 0xFFFFFFFF, htrans=htrans)
+            assert response.data_phase() == [OKAY_CYCLE + (0,)]
+            assert model.access(offset, htrans=htrans).resp == m.RESP_OKAY
+    assert read(model, m.REG_CLEAR_COLOR) == 0
+    assert read(model, m.REG_STICKY) == 0
+
+
+def test_seq_transfer_gets_error_too():
+    model = m.RmwModel()
+    assert model.access(0x01C, htrans=m.HTRANS_SEQ).resp == m.RESP_ERROR
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+
+
+def test_decode_error_sets_sticky_bit_2():
+    model = m.RmwModel()
+    assert read(model, m.REG_STICKY) == 0
+    model.access(0x030)
+
+    # A STICKY read sampled in the ERROR's second cycle sees the bit
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+    assert not (model.counters.poison_limit or model.counters.protocol_error)
+
+
+def test_decode_error_write_one_to_clear():
+    model = m.RmwModel()
+    model.access(0x01C)
+    write(model, m.REG_STICKY, 0)
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+    write(model, m.REG_STICKY, m.STICKY_POISON_LIMIT | m.STICKY_PROTOCOL_ERROR)
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+    write(model, m.REG_STICKY, m.STICKY_DECODE_ERROR)
+    assert read(model, m.REG_STICKY) == 0
+
+
+def test_decode_error_wins_over_a_clear_in_the_same_cycle():
+    model = counted_model()
+    model.access(0x01C)
+    assert read(model, m.REG_STICKY) == 0x7
+
+    # Unlisted transfer back to back after the STICKY write
+    write(model, m.REG_STICKY, 0x7)
+    model.access(0x040)
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+
+
+def test_clear_after_the_error_clears():
+    model = m.RmwModel()
+    model.access(0x040)
+    write(model, m.REG_STICKY, m.STICKY_DECODE_ERROR)
+    assert read(model, m.REG_STICKY) == 0
+
+
+def test_errors_back_to_back():
+    model = m.RmwModel()
+    assert model.access(0x01C).resp == m.RESP_ERROR
+    assert write(model, 0x030, 1).resp == m.RESP_ERROR
+    write(model, m.REG_STICKY, m.STICKY_DECODE_ERROR)
+    assert write(model, m.REG_COMMAND, m.COMMAND_CNT_CLEAR, core_in_reset=True).resp == m.RESP_ERROR
+    assert model.access(0x100, core_in_reset=True).resp == m.RESP_ERROR
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+
+
+def test_decode_error_during_core_reset():
+    model = counted_model()
+    response = model.access(0x01C, core_in_reset=True)
+    assert response.data_phase() == ERROR_CYCLES
+    assert read(model, m.REG_STICKY, core_in_reset=True) == 0x7
+    assert read(model, m.REG_ID, core_in_reset=True) == m.ID_VALUE
+
+
+def test_core_side_error_does_not_set_decode_error():
+    model = counted_model()
+    for offset in m.CORE_REGISTERS:
+        assert model.access(offset, core_in_reset=True).data_phase() == ERROR_CYCLES
+        assert write(model, offset, 0x3, core_in_reset=True).data_phase() == ERROR_CYCLES
+    assert model.counters.poison == 1
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+    assert read(model, m.REG_STICKY) == m.STICKY_POISON_LIMIT | m.STICKY_PROTOCOL_ERROR
+
+
+def test_decode_error_kept_through_core_reset_and_counter_clear():
+    model = m.RmwModel()
+    model.access(0x01C)
+    model.core_reset()
+    write(model, m.REG_COMMAND, m.COMMAND_CNT_CLEAR)
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
+
+
+def test_fabric_reset_clears_decode_error():
+    model = counted_model()
+    write(model, m.REG_CLEAR_COLOR, 0x55555555)
+    write(model, m.REG_RETRY_LIMIT, 9)
+
+    # hresetn in either ERROR cycle acts after the transfer
+    model.access(0x01C)
+    model.fabric_reset()
+    assert read(model, m.REG_STICKY) == 0
+    assert read(model, m.REG_CLEAR_COLOR) == 0
+    assert read(model, m.REG_RETRY_LIMIT) == m.RETRY_LIMIT_RESET
+    assert read(model, m.REG_CNT_POISON) == 1
+    assert model.tags.read(5) == m.STATE_UNCOMPRESSED
+
+    # First transfer after the reset is handled normally
+    assert model.access(0x01C).data_phase() == ERROR_CYCLES
+    assert read(model, m.REG_STICKY) == m.STICKY_DECODE_ERROR
 
 
 # Committed codec vectors

@@ -16,13 +16,16 @@ module rmw_ahb_slave (
   input  logic        mirror_valid,
   output logic [9:0]  access_index,
   output logic        write_strobe,
-  output logic        read_enable
+  output logic        read_enable,
+  output logic        decode_error
 );
 
   logic       accept;
   logic [9:0] address_index;
   logic       core_register;
   logic       mirror_register;
+  logic       listed_register;
+  logic       unlisted_access;
 
   logic       phase_valid;
   logic       phase_write;
@@ -35,6 +38,8 @@ module rmw_ahb_slave (
   assign address_index = haddr[11:2];
   assign mirror_register = (address_index == 10'd6) || (address_index[9:2] == 8'd2);
   assign core_register = mirror_register || (address_index == 10'd3);
+  assign listed_register = (address_index <= 10'd6) || (address_index[9:2] == 8'd2);
+  assign unlisted_access = accept && !listed_register;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -56,7 +61,7 @@ module rmw_ahb_slave (
       ready_q <= 1'b1;
       resp_q <= 1'b0;
     end else if (ready_q) begin
-      if (accept && core_register && core_in_reset) begin
+      if (unlisted_access || (accept && core_register && core_in_reset)) begin
         ready_q <= 1'b0;
         resp_q <= 1'b1;
       end else if (accept && mirror_register && !hwrite && !mirror_valid) begin
@@ -80,5 +85,6 @@ module rmw_ahb_slave (
   assign access_index = phase_index;
   assign write_strobe = phase_valid & phase_write & ready_q & ~resp_q;
   assign read_enable = phase_valid & ~phase_write & ready_q & ~resp_q;
+  assign decode_error = ready_q & unlisted_access;
 
 endmodule

@@ -75,6 +75,7 @@ module rmw_control (
   logic         snapshot_taken;
   logic         clear_counters;
   logic         ready_q;
+  logic         decode_error;
 
   // AHB-Lite port and registers
   rmw_ahb_slave u_ahb_slave (
@@ -91,7 +92,8 @@ module rmw_control (
     .mirror_valid  (mirror_valid),
     .access_index  (access_index),
     .write_strobe  (write_strobe),
-    .read_enable   (read_enable)
+    .read_enable   (read_enable),
+    .decode_error  (decode_error)
   );
 
   rmw_registers u_registers (
@@ -119,6 +121,7 @@ module rmw_control (
     .bist_fail_seen   (bist_fail_seen),
     .mirror           (mirror),
     .mirror_loaded    (mirror_loaded),
+    .decode_error     (decode_error),
     .mirror_valid     (mirror_valid)
   );
 

@@ -25,17 +25,19 @@ module rmw_registers (
   input  logic         bist_fail_seen,
   input  logic [138:0] mirror,
   input  logic         mirror_loaded,
+  input  logic         decode_error,
   output logic         mirror_valid
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h524D_5702;
+  localparam logic [31:0] ID_VALUE = 32'h524D_5703;
   localparam logic [3:0] RETRY_LIMIT_RESET = 4'd3;
 
   logic [31:0] clear_color_q;
   logic [3:0]  retry_limit_q;
   logic        pending_q;
-  logic [1:0]  sticky_q;
-  logic [1:0]  sticky_clear;
+  logic [2:0]  sticky_q;
+  logic [2:0]  sticky_clear;
+  logic [2:0]  sticky_set;
   logic        mirror_valid_q;
   logic        write_clear_color;
   logic        write_retry_limit;
@@ -79,15 +81,14 @@ module rmw_registers (
   end
 
   // Sticky status, a new event wins over a clear
-  assign sticky_clear = write_sticky ? hwdata[1:0] : 2'b00;
+  assign sticky_clear = write_sticky ? hwdata[2:0] : 3'b000;
+  assign sticky_set = {decode_error, mirror_loaded ? mirror[138:137] : 2'b00};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      sticky_q <= 2'b00;
-    end else if (mirror_loaded) begin
-      sticky_q <= (sticky_q & ~sticky_clear) | mirror[138:137];
+      sticky_q <= 3'b000;
     end else begin
-      sticky_q <= sticky_q & ~sticky_clear;
+      sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
     end
   end
 
@@ -113,7 +114,7 @@ module rmw_registers (
       10'd1: read_data = clear_color_q;
       10'd2: read_data = {28'd0, retry_limit_q};
       10'd4: read_data = status;
-      10'd5: read_data = {30'd0, sticky_q};
+      10'd5: read_data = {29'd0, sticky_q};
       10'd6: read_data = replay;
       10'd8: read_data = mirror[31:0];
       10'd9: read_data = mirror[63:32];

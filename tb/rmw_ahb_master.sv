@@ -34,7 +34,10 @@ module rmw_ahb_master (
   bit previous_ready = 1;
   bit previous_resp = 0;
 
-  assign hready = hreadyout;
+  // another slave of the bus holding hready low
+  bit other_wait = 0;
+
+  assign hready = hreadyout & ~other_wait;
 
   initial begin
     hsel = 0;
@@ -268,6 +271,144 @@ module rmw_ahb_master (
     end
     transfers += rdata.size();
     hwdata = $urandom();
+  endtask
+
+  // the response a transfer of a sequence got, against the one it must get
+  function automatic void judge(bus_request request, bus_reply reply);
+    string what;
+    string got;
+    what = "read";
+    if (request.write) what = "write";
+    what = $sformatf("ahb: %s %03h", what, request.address);
+    got = "OKAY";
+    if (reply.error) got = "ERROR";
+    got = $sformatf("%s after %0d wait states, %0d ERROR cycles", got, reply.waits, reply.error_cycles);
+    case (request.response)
+      RESPONSE_OKAY:
+        env.check(!reply.error && reply.waits <= wait_limit, $sformatf("%s gets %s, expected OKAY", what, got));
+      RESPONSE_WAIT:
+        env.check(!reply.error, $sformatf("%s gets %s, expected OKAY", what, got));
+      RESPONSE_REFUSED:
+        env.check(reply.error && reply.error_cycles == 2, $sformatf("%s gets %s, expected ERROR", what, got));
+      RESPONSE_DECODE: begin
+        env.check(reply.error && reply.error_cycles == 2 && reply.waits == 0,
+                  $sformatf("%s gets %s, expected a decode ERROR", what, got));
+        env.check(reply.error_data == 0, $sformatf("%s: hrdata %08h during the ERROR", what, reply.error_data));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Transfers back to back. Each address phase is held while hready is low, and a request marked cancel that
+  // meets the first cycle of an ERROR turns to IDLE in the second, as AHB-Lite allows. A request's hold is the
+  // number of cycles that another slave keeps hready low while it is shown.
+  task automatic transfer_list(input bus_request requests[$], output bus_reply replies[$]);
+    bus_reply reply;
+    int pending[$];
+    int holds[$];
+    int current;
+    int shown;
+    bit cancel_now;
+    bit done;
+    replies.delete();
+    foreach (requests[i]) begin
+      reply = '{default: 0};
+      replies.push_back(reply);
+      pending.push_back(i);
+      holds.push_back(requests[i].hold);
+    end
+    current = -1;
+    cancel_now = 0;
+    done = 0;
+    noise_on_bus = 0;
+    if (hclk !== 1'b1) next_cycle();
+    else #(0.01);
+
+    while (!done) begin
+      // address phase of the next request
+      shown = (pending.size() > 0 && !cancel_now) ? pending[0] : -1;
+      if (shown >= 0) begin
+        hsel = requests[pending[0]].select;
+        haddr = requests[pending[0]].address;
+        htrans = requests[pending[0]].kind;
+        hwrite = requests[pending[0]].write;
+        hsize = requests[pending[0]].size;
+      end else begin
+        hsel = 0;
+        htrans = IDLE;
+        haddr = $urandom();
+        hwrite = $urandom();
+      end
+      other_wait = current < 0 && pending.size() > 0 && holds[pending[0]] > 0;
+      if (other_wait) holds[pending[0]]--;
+      cancel_now = 0;
+      phase_active = current >= 0 && requests[current].select && requests[current].kind[1];
+      if (current >= 0) hwdata = requests[current].write ? requests[current].wdata : $urandom();
+
+      // data phase of the request before
+      @(negedge hclk);
+      if (current >= 0) begin
+        if (hresp) begin
+          reply.error = 1;
+          reply.error_cycles++;
+          reply.error_data |= hrdata;
+        end else if (!hreadyout) begin
+          reply.waits++;
+        end else begin
+          reply.rdata = hrdata;
+        end
+        if (reply.waits > 64) begin
+          env.error($sformatf("ahb: transfer to %03h stalls", requests[current].address));
+          break;
+        end
+      end
+
+      // end of the data phase, and the address phase sampled
+      if (hready) begin
+        if (current >= 0) begin
+          replies[current] = reply;
+          judge(requests[current], reply);
+          transfers++;
+          if (reply.error) errors_seen++;
+          waits_seen += reply.waits;
+        end
+        current = -1;
+        if (shown >= 0) begin
+          current = pending.pop_front();
+          reply = '{default: 0};
+        end else if (pending.size() == 0) begin
+          done = 1;
+        end
+      end else if (current >= 0 && hresp && pending.size() > 0 && requests[pending[0]].cancel) begin
+        replies[pending[0]].cancelled = 1;
+        void'(pending.pop_front());
+        cancel_now = 1;
+      end
+      next_cycle();
+    end
+    hsel = 0;
+    htrans = IDLE;
+    other_wait = 0;
+    phase_active = 0;
+    hwdata = $urandom();
+  endtask
+
+  // one address phase in the current cycle, nothing held
+  task automatic address_phase(input bit write, input bit [11:0] address, input bit [1:0] kind = NONSEQ);
+    noise_on_bus = 0;
+    hsel = 1;
+    haddr = address;
+    htrans = kind;
+    hwrite = write;
+    hsize = 3'd2;
+  endtask
+
+  task automatic bus_idle();
+    hsel = 0;
+    htrans = IDLE;
+    haddr = $urandom();
+    phase_active = 0;
+    other_wait = 0;
   endtask
 
   task automatic idle(int cycles);

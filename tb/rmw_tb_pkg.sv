@@ -120,6 +120,41 @@ package rmw_tb_pkg;
     endfunction
   endclass
 
+  // registers at haddr[11:2] 0 to 11, except 7
+  function automatic bit listed_offset(bit [11:0] address);
+    return address[11:2] <= 10'd11 && address[11:2] != 10'd7;
+  endfunction
+
+  // one AHB-Lite transfer of a sequence and the response it must get
+  typedef enum int {
+    RESPONSE_OKAY,
+    RESPONSE_WAIT,
+    RESPONSE_REFUSED,
+    RESPONSE_DECODE,
+    RESPONSE_ANY
+  } response_t;
+
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    bit [1:0] kind;
+    bit select;
+    bit cancel;
+    int hold;
+    response_t response;
+  } bus_request;
+
+  typedef struct {
+    bit error;
+    bit cancelled;
+    int waits;
+    int error_cycles;
+    bit [31:0] rdata;
+    bit [31:0] error_data;
+  } bus_reply;
+
   // handle tests kept out of compound conditions, which the simulator folds wrongly
   function automatic bit none(rmw_job job);
     return job == null;
@@ -214,6 +249,7 @@ package rmw_tb_pkg;
     longint abort_extra;
     bit sticky_limit;
     bit sticky_protocol;
+    bit sticky_decode;
     bit sticky_unsure;
     longint last_protocol;
     longint last_limit;
@@ -242,6 +278,7 @@ package rmw_tb_pkg;
       clear_counters();
       sticky_limit = 0;
       sticky_protocol = 0;
+      sticky_decode = 0;
       sticky_unsure = 0;
       last_protocol = -1000;
       last_limit = -1000;
