@@ -526,6 +526,7 @@ module rmw_core (
   reg [7:0] unpack_codes_held;
   reg [31:0] unpack_bases_held;
   reg [2:0] unpack_mode_held;
+  reg [31:0] unpack_clear_held;
   reg [511:0] previous_old_beat;
 
   always_ff @(posedge clk) begin
@@ -533,6 +534,7 @@ module rmw_core (
       unpack_codes_held <= old_beat[7:0];
       unpack_bases_held <= old_beat[39:8];
       unpack_mode_held <= unpack_mode(first_state);
+      unpack_clear_held <= cfg_clear_color;
     end
     previous_old_beat <= old_beat;
   end
@@ -559,7 +561,7 @@ module rmw_core (
     .in_mode(stream_active ? unpack_mode_held : unpack_mode(first_state)),
     .in_codes(stream_active ? unpack_codes_held : old_beat[7:0]),
     .in_bases(stream_active ? unpack_bases_held : old_beat[39:8]),
-    .in_clear_color(cfg_clear_color),
+    .in_clear_color(stream_active ? unpack_clear_held : cfg_clear_color),
     .in_beat(old_beat),
     .in_prev_beat(previous_old_beat),
     .out_valid(unpack_out_valid),

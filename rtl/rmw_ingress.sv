@@ -64,9 +64,11 @@ module rmw_ingress (
   output protocol_error
 );
 
-  // Accept beats while ready
+  // Accept beats while ready, and read returns while a job waits for its re-sent return.
+  // After a fabric reset ready stays low until a fill, which waits for the faulted job to complete.
+  wire resend_wanted = |awaited;
   wire wr_accept = wr_valid && ready;
-  wire rr_accept = rr_valid && ready;
+  wire rr_accept = rr_valid && (ready || resend_wanted);
 
   reg [1:0] wr_count;
   reg [1:0] rr_count;
@@ -114,6 +116,7 @@ module rmw_ingress (
   reg rr_in_valid;
   reg [1:0] rr_in_beat;
   reg rr_in_new;
+  reg rr_in_ready;
   reg rr_in_awaited;
   reg [3:0] rr_in_state;
   reg not_ready_beat;
@@ -131,11 +134,12 @@ module rmw_ingress (
     end else begin
       wr_in_valid <= wr_accept;
       rr_in_valid <= rr_accept;
-      not_ready_beat <= (wr_valid || rr_valid) && !ready;
+      not_ready_beat <= (wr_valid || (rr_valid && !resend_wanted)) && !ready;
     end
     wr_in_beat <= wr_count;
     rr_in_beat <= rr_count;
     rr_in_new <= !rr_started || rr_seq == rr_expect;
+    rr_in_ready <= ready;
     rr_in_awaited <= awaited[rr_seq[4:0]];
     rr_in_state <= states[4 * rr_seq[4:0] +: 4];
   end
@@ -172,6 +176,9 @@ module rmw_ingress (
   wire wr_first = wr_in_valid && wr_in_beat == 2'd0;
   wire wr_seq_error = wr_first && wr_started && wr_in_seq != wr_expect;
 
+  wire rr_drop;
+  wire [5:0] rr_drop_seq;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_started <= 1'b0;
@@ -181,6 +188,9 @@ module rmw_ingress (
       wr_started <= 1'b1;
       wr_expect <= wr_in_seq + 6'd1;
       wr_current <= wr_in_seq[4:0];
+    end else if (rr_drop) begin
+      wr_started <= 1'b1;
+      wr_expect <= rr_drop_seq + 6'd1;
     end
   end
 
@@ -202,10 +212,14 @@ module rmw_ingress (
   reg [5:0] rr_current;
   reg [1:0] rr_class;
   wire rr_first = rr_in_valid && rr_in_beat == 2'd0;
-  wire rr_is_new = rr_in_new;
+  // A first return while ready is low is taken only as a re-sent return
+  wire rr_is_new = rr_in_new && rr_in_ready;
   wire [1:0] rr_kind = rr_first ? (rr_is_new ? RETURN_NEW : (rr_in_awaited ? RETURN_RESENT : RETURN_DROP)) : rr_class;
   wire rr_seq_error = (rr_in_valid && !rr_first && rr_in_seq != rr_current) || (rr_first && rr_kind == RETURN_DROP);
 
+
+  wire orphan_start;
+  wire [5:0] orphan_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,12 +227,17 @@ module rmw_ingress (
       rr_expect <= 6'd0;
       rr_current <= 6'd0;
       rr_class <= RETURN_DROP;
-    end else if (rr_first) begin
-      rr_current <= rr_in_seq;
-      rr_class <= rr_kind;
-      if (rr_is_new) begin
+    end else begin
+      if (rr_first) begin
+        rr_current <= rr_in_seq;
+        rr_class <= rr_kind;
+      end
+      if (rr_first && rr_is_new) begin
         rr_started <= 1'b1;
         rr_expect <= rr_in_seq + 6'd1;
+      end else if (orphan_start) begin
+        rr_started <= 1'b1;
+        rr_expect <= orphan_seq + 6'd1;
       end
     end
   end
@@ -231,6 +250,7 @@ module rmw_ingress (
   reg [1:0] stream_left;
   reg [2:0] wr_age;
   reg [2:0] rr_age;
+  reg stream_orphan;
 
   wire wr_head_now = wr_first;
   wire rr_head_now = rr_first && rr_kind == RETURN_NEW;
@@ -244,27 +264,42 @@ module rmw_ingress (
   wire [5:0] rr_pair_seq = rr_waiting != 2'd0 ? rr_queue[0] : rr_in_seq;
   wire pair_error = align && wr_pair_seq != rr_pair_seq;
 
+  // Give up on a channel start whose partner has not come within the skew limit.
+  // A lone write start still runs its pass with an unreadable old line, so that the job leaves and retires in order;
+  // a lone return is dropped with its beats. Either way the other channel expects the next sequence number.
+  wire resent_candidate = rr_first && !rr_in_new;
+  wire wr_alone = wr_waiting != 2'd0 && wr_age >= 3'd3 && rr_waiting == 2'd0 && !rr_head_now;
+  wire rr_alone = rr_waiting != 2'd0 && rr_age >= 3'd3 && wr_waiting == 2'd0 && !wr_head_now;
+  assign orphan_start = wr_alone && !stream_busy && !resent_now && !resent_candidate;
+  assign orphan_seq = wr_queue[0][5:0];
+  assign rr_drop = rr_alone;
+  assign rr_drop_seq = rr_queue[0];
+  wire wr_leave = align || orphan_start;
+  wire rr_leave = align || rr_drop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_waiting <= 2'd0;
       rr_waiting <= 2'd0;
       stream_left <= 2'd0;
+      stream_orphan <= 1'b0;
       wr_age <= 3'd0;
       rr_age <= 3'd0;
     end else begin
-      wr_waiting <= wr_waiting + 2'(wr_head_now) - 2'(align);
-      rr_waiting <= rr_waiting + 2'(rr_head_now) - 2'(align);
-      if (align || resent_start) begin
+      wr_waiting <= wr_waiting + 2'(wr_head_now) - 2'(wr_leave);
+      rr_waiting <= rr_waiting + 2'(rr_head_now) - 2'(rr_leave);
+      if (align || resent_start || orphan_start) begin
         stream_left <= 2'd3;
+        stream_orphan <= orphan_start;
       end else if (stream_busy) begin
         stream_left <= stream_left - 2'd1;
       end
-      if (align || wr_waiting == 2'd0) begin
+      if (wr_leave || wr_waiting == 2'd0) begin
         wr_age <= 3'd0;
       end else if (wr_age != 3'd7) begin
         wr_age <= wr_age + 3'd1;
       end
-      if (align || rr_waiting == 2'd0) begin
+      if (rr_leave || rr_waiting == 2'd0) begin
         rr_age <= 3'd0;
       end else if (rr_age != 3'd7) begin
         rr_age <= rr_age + 3'd1;
@@ -274,19 +309,21 @@ module rmw_ingress (
 
   // Queue waiting channel starts
   always_ff @(posedge clk) begin
-    if (align) begin
+    if (wr_leave) begin
       wr_queue[0] <= wr_queue[1];
+    end
+    if (rr_leave) begin
       rr_queue[0] <= rr_queue[1];
     end
     if (wr_head_now) begin
-      if (wr_waiting == 2'd0 || (wr_waiting == 2'd1 && align)) begin
+      if (wr_waiting == 2'd0 || (wr_waiting == 2'd1 && wr_leave)) begin
         wr_queue[0] <= wr_header_now;
       end else begin
         wr_queue[1] <= wr_header_now;
       end
     end
     if (rr_head_now) begin
-      if (rr_waiting == 2'd0 || (rr_waiting == 2'd1 && align)) begin
+      if (rr_waiting == 2'd0 || (rr_waiting == 2'd1 && rr_leave)) begin
         rr_queue[0] <= rr_in_seq;
       end else begin
         rr_queue[1] <= rr_in_seq;
@@ -296,12 +333,12 @@ module rmw_ingress (
 
   wire skew_error = (wr_age == 3'd3 && wr_waiting != 2'd0 && !align) || (rr_age == 3'd3 && rr_waiting != 2'd0 && !align);
 
-  assign pass_start = align || resent_start;
+  assign pass_start = align || resent_start || orphan_start;
   assign pass_resent = resent_start;
-  // Choose the pass header without the pairing decision, which comes late in the cycle
-  wire resent_candidate = rr_first && !rr_in_new;
+  // Choose the pass header without the pairing decision, which comes late in the cycle.
+  // A reserved state marks the old line of a lone write start as unreadable.
   assign pass_seq = resent_candidate ? rr_in_seq : wr_pair_seq;
-  assign pass_state = resent_candidate ? rr_in_state : wr_pair[9:6];
+  assign pass_state = resent_candidate ? rr_in_state : (wr_alone ? 4'hf : wr_pair[9:6]);
   assign pass_found = !resent_candidate && wr_pair[10];
   assign pass_source = wr_pair[16:11];
   assign stream_group = stream_busy ? 2'd0 - stream_left : 2'd0;
@@ -309,7 +346,8 @@ module rmw_ingress (
 
   // Take old-line beats from the buffer head while it holds any
   // A re-sent return finds the buffer empty, so its beats come straight from the ingress register.
-  wire old_active = pass_start || stream_busy;
+  // The pass of a lone write start reads no return beats.
+  wire old_active = align || resent_start || (stream_busy && !stream_orphan);
   wire rr_buffer_empty;
   wire [512:0] rr_buffer_head;
   wire rr_new_beat = rr_in_valid && rr_kind == RETURN_NEW;
@@ -327,6 +365,7 @@ module rmw_ingress (
     .push(rr_push),
     .push_data({rr_in_poison, rr_in_data}),
     .pop(rr_pop),
+    .flush(rr_drop),
     .head(rr_buffer_head),
     .empty(rr_buffer_empty)
   );
@@ -334,19 +373,23 @@ module rmw_ingress (
   assign old_beat = rr_buffer_empty ? rr_in_data : rr_buffer_head[511:0];
   assign old_poison = rr_buffer_empty ? rr_in_poison : rr_buffer_head[512];
 
-  // Hold write beats until the merge in c5+g, moving each into a head register in c4+g
+  // Hold write beats until the merge in c5+g, moving each into a head register in c4+g.
+  // Each beat keeps its number, and a pass takes the head only for its own group, so a cut job leaves no
+  // beats behind and takes none of the next job's. A missing beat merges with no byte enabled.
   reg [2:0] new_pass_delay;
   reg [1:0] write_left;
   wire write_fetch = new_pass_delay[2] || write_left != 2'd0;
+  wire [1:0] write_group = new_pass_delay[2] ? 2'd0 : 2'd0 - write_left;
   wire wr_buffer_empty;
-  wire [575:0] wr_buffer_head;
+  wire [577:0] wr_buffer_head;
+  wire write_match = !wr_buffer_empty && wr_buffer_head[577:576] == write_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       new_pass_delay <= 3'd0;
       write_left <= 2'd0;
     end else begin
-      new_pass_delay <= {new_pass_delay[1:0], align};
+      new_pass_delay <= {new_pass_delay[1:0], align || orphan_start};
       if (new_pass_delay[2]) begin
         write_left <= 2'd3;
       end else if (write_left != 2'd0) begin
@@ -356,7 +399,7 @@ module rmw_ingress (
   end
 
   rmw_skew_buffer #(
-    .WIDTH(576),
+    .WIDTH(578),
     .DEPTH(7),
     .INDEX(3)
   ) u_wr_buffer (
@@ -364,8 +407,9 @@ module rmw_ingress (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(wr_in_valid),
-    .push_data({wr_in_enables, wr_in_data}),
-    .pop(write_fetch),
+    .push_data({wr_in_beat, wr_in_enables, wr_in_data}),
+    .pop(write_fetch && write_match),
+    .flush(1'b0),
     .head(wr_buffer_head),
     .empty(wr_buffer_empty)
   );
@@ -376,7 +420,7 @@ module rmw_ingress (
     .clk(clk),
     .scan_en(scan_en),
     .enable(write_fetch),
-    .d(wr_buffer_head),
+    .d({wr_buffer_head[575:512] & {64{write_match}}, wr_buffer_head[511:0]}),
     .q({write_enables, write_beat})
   );
 

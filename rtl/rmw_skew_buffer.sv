@@ -11,6 +11,7 @@ module rmw_skew_buffer #(
   input push,
   input [WIDTH-1:0] push_data,
   input pop,
+  input flush,
   output [WIDTH-1:0] head,
   output empty
 );
@@ -30,10 +31,15 @@ module rmw_skew_buffer #(
       if (push) begin
         write_pointer <= write_pointer == INDEX'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (pop && count != 0) begin
+      // Drop every entry but one pushed in the same cycle
+      if (flush) begin
+        read_pointer <= write_pointer;
+      end else if (pop && count != 0) begin
         read_pointer <= read_pointer == INDEX'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      if (push && !(pop && count != 0)) begin
+      if (flush) begin
+        count <= {{INDEX{1'b0}}, push};
+      end else if (push && !(pop && count != 0)) begin
         count <= count + 1'b1;
       end else if (!push && pop && count != 0) begin
         count <= count - 1'b1;
