@@ -331,7 +331,8 @@ a job's c0. You must keep these rules:
 * At most 32 jobs are unretired. A job counts from its first beat on either
   channel until it retires. You derive retirement from ``dw_`` and ``da_``
   as described under Retirement.
-* You send beats only while ``rmw_ready`` is high.
+* You send beats only while ``rmw_ready`` is high, except a requested re-sent
+  return (see Poison and re-read).
 
 ``rmw_ready`` is a level, not a per-beat handshake. It is high while all of
 these hold: the core is out of reset, the core has loaded its copy of the
@@ -340,7 +341,10 @@ a tag fill is running. A beat that arrives while ``rmw_ready`` is low is
 dropped and counted as a protocol error. ``rmw_ready`` falls only when
 ``hresetn`` is asserted, when BIST starts and when a tag fill starts. Start
 BIST and TAG_FILL only while no job is unretired. A job that is cut by
-``rmw_ready`` falling is a protocol error.
+``rmw_ready`` falling is a protocol error. The job after it carries the next
+sequence number. A cut job whose ``wr_`` beat 0 was taken still leaves, in
+sequence order, and retires. Its line and new state are undefined. A job cut
+before its ``wr_`` beat 0 never leaves.
 
 Tile and compressed format
 --------------------------
@@ -523,6 +527,13 @@ of their own:
 A re-sent return that was not requested is ignored and counted as a protocol
 error. One that breaks the slot rules is a protocol error too.
 
+A requested re-sent return may be sent while ``rmw_ready`` is low, and the
+block takes it. While any job waits for its re-sent return, ``rr_`` beats are
+taken whatever ``rmw_ready`` is, and a first return sent while ``rmw_ready`` is
+low is dropped as a beat while ``rmw_ready`` is low. After a fabric reset you
+must still answer every request, because the faulted job and the jobs behind it
+complete before TAG_FILL.
+
 While a job waits for its clean return, later jobs to other tiles are merged
 and parked, and wait in order. Later jobs to the same tile are dependent. They
 wait as well, and are merged from the journal in sequence order after the
@@ -612,14 +623,21 @@ error adds one to CNT_PROTOCOL and sets the sticky PROTOCOL_ERROR bit.
      - Outcome
    * - Beat while ``rmw_ready`` is low
      - Beat dropped. One count per cycle with a dropped beat. Beats while
-       ``rst_n`` is low are ignored and not counted.
+       ``rst_n`` is low are ignored and not counted. A requested re-sent
+       return is taken (see Poison and re-read).
+   * - A channel start whose other channel does not start within 4 cycles
+       (skew)
+     - At least one count. A lone ``wr_`` start leaves and retires like a cut
+       job (see Jobs), and a lone ``rr_`` start is dropped. The next job
+       carries the next sequence number. The tile of the job has undefined
+       contents afterwards.
    * - Abort naming a retired, unsent or unknown job
      - Ignored, one count per abort
    * - Re-sent return without a request
      - Ignored, one count
    * - Reserved old state
      - As under Poison, one count per job
-   * - Any other break of the job rules (skew, spacing, sequence, window,
+   * - Any other break of the job rules (spacing, sequence, window,
        re-sent return slot)
      - At least one count. The data of the jobs involved is undefined.
 
@@ -1012,7 +1030,9 @@ case follows.
    * - Core reset with jobs in flight
      - Jobs lost, their tiles undefined, other tiles intact
    * - Fabric reset with jobs in flight
-     - Jobs complete, ``rmw_ready`` falls until the next TAG_FILL
+     - Jobs complete, a faulted one once you send its requested re-sent
+       return while ``rmw_ready`` is low. ``rmw_ready`` falls until the next
+       TAG_FILL. A job cut by the fall leaves as a cut job (see Jobs).
    * - AHB-Lite access to a core-side register during a core reset
      - ERROR, write dropped
    * - Decode error during a core reset
