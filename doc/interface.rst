@@ -457,8 +457,8 @@ beat. ``tu_valid``, ``tu_tile`` and ``tu_state`` go with beat 0, and
 The data array schedules the write when it issues the job, and it gives no
 backpressure. Each job therefore has an issue slot. Beat 0 leaves in cycle
 c0+16, and beat k in c0+16+k. Writes leave in sequence order. While no fault
-or abort is pending, every job leaves exactly in its issue slot, so the block
-takes one job every 4 cycles. A job can only meet its issue slot with its first
+or abort is pending and egress is not behind (see Late writes), every job
+leaves exactly in its issue slot, so the block takes one job every 4 cycles. A job can only meet its issue slot with its first
 send. A send outside the issue slot is late, and only happens while
 ``dw_replay`` is high (see Late writes).
 
@@ -540,7 +540,10 @@ wait as well, and are merged from the journal in sequence order after the
 faulted job, in cycles with no ``wr_`` beat. Such cycles must come, because no
 job after the faulted one retires and the 32-job window fills. When the clean
 return arrives, the faulted job is merged from the journal, and egress resumes
-with it and sends every parked job in order. These sends are late.
+with it and sends every parked job in order. These sends are late. Jobs before
+a faulted job are sent as if no fault were pending. A faulted job that is the
+oldest unsent job leaves within 48 cycles after beat 0 of its clean
+re-sent return.
 
 RETRY_LIMIT (reset 3) bounds the re-reads of one job. If the return after the
 last allowed re-read is poisoned as well, or the first return when RETRY_LIMIT
@@ -548,7 +551,8 @@ is 0, the job completes without another request. Its old bytes are taken as
 zero, it is merged from the journal, and it sets its poison bit and the sticky
 POISON_LIMIT bit. Every poisoned return counts once in CNT_POISON, so with
 RETRY_LIMIT = 3 a line that is always poisoned gives three requests and four
-counts. The core's copy of RETRY_LIMIT at the time of the fault applies.
+counts. Each poisoned return is judged against the core's copy of
+RETRY_LIMIT when it arrives.
 
 Every job has a poison bit. It is set at the retry limit, by inheritance when
 the job forwards from a job whose bit is set, and by a reserved old state. A
@@ -573,7 +577,8 @@ discarded the write of s and every later write. The block accepts it when beat
   array discards them with the rest.
 * The next beat 0 to leave after cycle u+2 is that of the re-send of s. The
   block then re-sends the jobs in sequence order and continues with the jobs
-  that were never sent.
+  that were never sent. A send whose beat 0 leaves in cycle u+1 or u+2 is the
+  one that would have left without the abort.
 
 A re-send packs the job's parked merged tile again with the widths, bases,
 state, beat count and poison bit kept for it, so it gives exactly the same
@@ -600,13 +605,15 @@ rules:
   slot.
 * It rises no later than cycle u+2 after an abort accepted in cycle u, and no
   later than cycle c0+16 of a faulted job.
-* It falls within 2 cycles after the last beat of the last late send, once no
-  fault is pending and no later job has missed its issue slot. It is low
-  whenever no job is unretired.
+* It is low from the second cycle after the last beat of the last late send,
+  once no fault is pending and no later job has missed, or must miss, its
+  issue slot. It is low whenever no job is unretired.
 
-Under sustained full-rate traffic with incompressible tiles, egress cannot
-catch up after a fault, because it needs all 4 cycles of each job. In that case
-``dw_replay`` stays high until the traffic eases.
+Beats 0 of successive sends are at least 4 cycles apart, whatever their beat
+count, so a job whose issue slot comes less than 4 cycles after beat 0 of a
+late send leaves late as well. Under sustained full-rate traffic egress
+therefore cannot catch up after a fault or an abort, and ``dw_replay`` stays
+high until the traffic eases.
 
 Protocol errors
 ---------------
@@ -646,10 +653,10 @@ Resets
 
 Both resets are synchronous to their own clock at the port and are asserted and
 released on its rising edge, as AMBA defines HRESETn. A reset acts from the
-first edge that samples it low. Every valid output of its domain is low no
-later than the second cycle after that edge, and stays low until the reset
-ends. The two resets may overlap in any way, as long as each meets its own
-minimum length.
+first edge that samples it low. Every valid output of its domain is low from
+the cycle that begins at the next edge after the one that samples the reset
+low, and stays low until the reset ends. The two resets may overlap in any
+way, as long as each meets its own minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -690,9 +697,10 @@ and must be written in full or filled before use. Every other tile keeps its
 state and line.
 
 After a fabric reset alone, ``rmw_ready`` falls within one ``hclk`` and four
-``clk`` cycles after ``hresetn`` is sampled low. TAG_VALID is clear, so you
-must let the jobs in flight retire and then issue TAG_FILL before
-``rmw_ready`` rises again. A fill that was running completes, but it does not
+``clk`` cycles after ``hresetn`` is sampled low. If a core reset or a tag fill
+ends in those cycles, ``rmw_ready`` can rise in them before it falls.
+TAG_VALID is clear, so you must let the jobs in flight retire and then issue
+TAG_FILL before ``rmw_ready`` rises again. A fill that was running completes, but it does not
 set TAG_VALID. The
 fabric sends its reset configuration to the core, and the core-side registers
 wait for the mirror's first refresh, which comes at most 40 ``hclk`` cycles
@@ -714,6 +722,7 @@ to read-only registers are ignored with OKAY.
 
 An ERROR response takes two cycles. In the first ``hreadyout`` is 0 and
 ``hresp`` 1, in the second both are 1. ``hrdata`` is 0 in both cycles.
+Outside its own data phases the block drives ``hreadyout`` 1 and ``hresp`` 0.
 
 The block accepts a transfer when ``hsel`` is 1, ``htrans`` is NONSEQ or SEQ and
 ``hready`` is 1. An accepted transfer to an offset that is not listed in the
@@ -854,13 +863,18 @@ an abort.
    * - [17:16]
      - REPLAY_STATE
      - 0 idle, 1 waiting for a clean return, 2 merging from the journal,
-       3 re-sending after an abort
+       3 re-sending after an abort. When more than one applies, the lowest
+       is shown.
+
+While a re-sent return is read, its job counts as merging (FAULT_PENDING 0,
+REPLAY_STATE 2) until a poisoned beat puts it back to waiting.
 
 The core-side registers are read from a mirror in the fabric domain that the
 core refreshes by handshake, so a value read is at most 40 ``hclk`` cycles old.
 After a fabric reset, and after a core reset until the core has sent its first
 refresh, the mirror holds no value. A read of a core-side register then waits,
-with ``hreadyout`` low, until the mirror is refreshed.
+with ``hreadyout`` low, until the mirror is refreshed. A read of COMMAND
+returns 0 at once and never waits for the mirror.
 Writes of CLEAR_COLOR and RETRY_LIMIT reach the core's copy by handshake within
 20 ``hclk`` cycles. A job in flight during a change may use either value, so
 change the configuration while no job is in flight. The same holds for the
@@ -869,7 +883,8 @@ reset values that the fabric sends after a fabric reset.
 A TAG_FILL command crosses to the core by handshake. The fill waits while BIST
 runs, and a fill that BIST overlaps, or that a core reset cuts, starts again
 from the beginning. A command written while another is outstanding adds one
-more fill. TAG_VALID is set when a fill completes and is not cleared by the
+more fill. Further writes before that fill has started are merged into it.
+TAG_VALID is set when a fill completes and is not cleared by the
 command itself, but ``rmw_ready`` is low while the fill runs.
 
 Counter clear
@@ -896,8 +911,11 @@ ports within 24 ``clk`` cycles before or after the end of the write's data
 phase, or while an earlier clear is outstanding, may fall on either side. An
 earlier event is cleared, and a later one counts after the clear. The event is
 the poisoned ``rr_`` beat for CNT_POISON, the ``da_abort`` cycle for CNT_ABORT,
-the cycle of the error for CNT_PROTOCOL, and the first ``dw_`` beat of the job
-merged from the journal or re-sent for CNT_REPLAY.
+the cycle of the error for CNT_PROTOCOL, and for CNT_REPLAY the first ``dw_``
+beat of a re-send after an abort or the merge of a job from the journal. A
+faulted job merges at beat 0 of its clean re-sent return, and a dependent job
+or a job at the retry limit in any cycle from beat 0 of the return that ends
+the fault up to its first ``dw_`` beat.
 
 .. list-table::
    :header-rows: 1

@@ -534,4 +534,5 @@ testbench waits up to the bound below before it reports an error.
    * - BIST run
      - 2,000 to 4,000 ``clk`` cycles
    * - Valid outputs low after a reset edge
-     - the second cycle after the edge
+     - low from the cycle that begins at the next edge after the one that
+       samples the reset low
