@@ -180,6 +180,8 @@ module rmw_core (
     .old_poison(old_poison),
     .write_beat(write_beat),
     .write_enables(write_enables),
+    .resent_refused(resent_refused),
+    .resent_refused_seq(resent_refused_seq),
     .beat_seen(beat_seen),
     .quiet(ingress_quiet),
     .protocol_error(ingress_error)
@@ -228,6 +230,9 @@ module rmw_core (
   wire resend_event;
   wire [5:0] next_commit;
   wire next_merged;
+  wire next_hole;
+  wire resent_refused;
+  wire [5:0] resent_refused_seq;
   wire abort_taken;
   wire [5:0] abort_taken_seq;
   wire [5:0] unsent_after;
@@ -776,6 +781,7 @@ module rmw_core (
     .seq_tile(tile),
     .merged_slot(next_commit[4:0]),
     .slot_merged(next_merged),
+    .slot_hole(next_hole),
     .mark_dependent(dependent_event),
     .mark_slot(dependent_slot),
     .fault(fault_event),
@@ -789,6 +795,8 @@ module rmw_core (
     .complete_poison(complete_poison),
     .slot_missed(missed_event),
     .slot_missed_slot(missed_slot),
+    .rerequest(resent_refused),
+    .rerequest_seq(resent_refused_seq),
     .sent_first(sent_first),
     .sent_first_slot(sent_first_slot),
     .sent_last(sent_last),
@@ -942,6 +950,7 @@ module rmw_core (
     .next_commit(next_commit),
     .next_merged(next_merged),
     .next_blocked(next_blocked),
+    .next_hole(next_hole),
     .header_slot(header_slot),
     .header_codes(header_codes),
     .header_bases(header_bases),

@@ -24,6 +24,7 @@ module rmw_egress (
   output reg [5:0] next_commit,
   input next_merged,
   input next_blocked,
+  input next_hole,
 
   // Header table and tile for a late send
   output [4:0] header_slot,
@@ -173,6 +174,8 @@ module rmw_egress (
 
   wire late_commit = !slot_candidate && next_ready && !pointer_moved && !next_blocked && pack_free && !hold_commit;
   wire commit = slot_commit || late_commit;
+  // Step over the number of a job cut before its write beat 0, while the job after it is inside the window
+  wire skip_hole = next_hole && started && position(next_commit, oldest) < 6'd31 && !commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,7 +183,7 @@ module rmw_egress (
       pointer_moved <= 1'b0;
     end else begin
       next_ready <= next_merged;
-      pointer_moved <= commit || cancel_now || abort_taken;
+      pointer_moved <= commit || skip_hole || cancel_now || abort_taken;
     end
   end
 
@@ -211,7 +214,7 @@ module rmw_egress (
       commit_next = first_seq;
       unsent_next = first_seq;
     end
-    if (commit) begin
+    if (commit || skip_hole) begin
       commit_next = next_commit + 6'd1;
     end
     if (first_now) begin

@@ -58,22 +58,34 @@ module rmw_ingress (
   output [511:0] write_beat,
   output [63:0] write_enables,
 
+  // Requested re-sent return that a lone start's pass kept out
+  output resent_refused,
+  output [5:0] resent_refused_seq,
+
   // Activity
   output beat_seen,
   output quiet,
   output protocol_error
 );
 
-  // Accept beats while ready, and read returns while a job waits for its re-sent return.
-  // After a fabric reset ready stays low until a fill, which waits for the faulted job to complete.
+  // Accept beats while ready, and read returns while a job waits for its re-sent return, with the rest of
+  // a re-sent return once its job is merging. After a fabric reset ready stays low until a fill, which
+  // waits for the faulted job to complete.
+  localparam RETURN_NEW = 2'd0;
+  localparam RETURN_RESENT = 2'd1;
+  localparam RETURN_DROP = 2'd2;
+
+  reg [1:0] rr_class;
   wire resend_wanted = |awaited;
   wire wr_accept = wr_valid && ready;
-  wire rr_accept = rr_valid && (ready || resend_wanted);
+  wire rr_accept;
 
   reg [1:0] wr_count;
   reg [1:0] rr_count;
   reg wr_active;
   reg rr_active;
+
+  assign rr_accept = rr_valid && (ready || resend_wanted || (rr_active && rr_class == RETURN_RESENT));
 
   assign tag_read = wr_accept && !wr_active;
   assign tag_read_tile = wr_tile;
@@ -81,6 +93,7 @@ module rmw_ingress (
   // Expect the next first return
   reg rr_started;
   reg [5:0] rr_expect;
+  wire [5:0] rr_lead = rr_seq - rr_expect;
 
   // Count beats at the port
   always_ff @(posedge clk) begin
@@ -134,11 +147,12 @@ module rmw_ingress (
     end else begin
       wr_in_valid <= wr_accept;
       rr_in_valid <= rr_accept;
-      not_ready_beat <= (wr_valid || (rr_valid && !resend_wanted)) && !ready;
+      not_ready_beat <= (wr_valid && !ready) || (rr_valid && !rr_accept);
     end
     wr_in_beat <= wr_count;
     rr_in_beat <= rr_count;
-    rr_in_new <= !rr_started || rr_seq == rr_expect;
+    // A first return at or ahead of the expected number is new, so a lone write start does not hold back the next job
+    rr_in_new <= !rr_started || !rr_lead[5];
     rr_in_ready <= ready;
     rr_in_awaited <= awaited[rr_seq[4:0]];
     rr_in_state <= states[4 * rr_seq[4:0] +: 4];
@@ -188,7 +202,7 @@ module rmw_ingress (
       wr_started <= 1'b1;
       wr_expect <= wr_in_seq + 6'd1;
       wr_current <= wr_in_seq[4:0];
-    end else if (rr_drop) begin
+    end else if (rr_drop && wr_expect == rr_drop_seq) begin
       wr_started <= 1'b1;
       wr_expect <= rr_drop_seq + 6'd1;
     end
@@ -205,12 +219,7 @@ module rmw_ingress (
   assign journal_enables = wr_in_enables;
 
   // Classify read returns
-  localparam RETURN_NEW = 2'd0;
-  localparam RETURN_RESENT = 2'd1;
-  localparam RETURN_DROP = 2'd2;
-
   reg [5:0] rr_current;
-  reg [1:0] rr_class;
   wire rr_first = rr_in_valid && rr_in_beat == 2'd0;
   // A first return while ready is low is taken only as a re-sent return
   wire rr_is_new = rr_in_new && rr_in_ready;
@@ -235,7 +244,7 @@ module rmw_ingress (
       if (rr_first && rr_is_new) begin
         rr_started <= 1'b1;
         rr_expect <= rr_in_seq + 6'd1;
-      end else if (orphan_start) begin
+      end else if (orphan_start && rr_expect == orphan_seq) begin
         rr_started <= 1'b1;
         rr_expect <= orphan_seq + 6'd1;
       end
@@ -250,39 +259,64 @@ module rmw_ingress (
   reg [1:0] stream_left;
   reg [2:0] wr_age;
   reg [2:0] rr_age;
-  reg stream_orphan;
+  reg stream_paired;
 
   wire wr_head_now = wr_first;
   wire rr_head_now = rr_first && rr_kind == RETURN_NEW;
   wire stream_busy = stream_left != 2'd0;
-  wire align = (wr_waiting != 2'd0 || wr_head_now) && (rr_waiting != 2'd0 || rr_head_now) && !stream_busy;
-  wire resent_now = rr_first && rr_kind == RETURN_RESENT;
-  wire resent_start = resent_now && !stream_busy && !align;
+  wire wr_avail = wr_waiting != 2'd0 || wr_head_now;
+  wire rr_avail = rr_waiting != 2'd0 || rr_head_now;
   wire [16:0] wr_header_now = {live_source, live_found, live_state, wr_in_seq};
   wire [16:0] wr_pair = wr_waiting != 2'd0 ? wr_queue[0] : wr_header_now;
   wire [5:0] wr_pair_seq = wr_pair[5:0];
   wire [5:0] rr_pair_seq = rr_waiting != 2'd0 ? rr_queue[0] : rr_in_seq;
-  wire pair_error = align && wr_pair_seq != rr_pair_seq;
-
-  // Give up on a channel start whose partner has not come within the skew limit.
-  // A lone write start still runs its pass with an unreadable old line, so that the job leaves and retires in order;
-  // a lone return is dropped with its beats. Either way the other channel expects the next sequence number.
+  wire pair_match = wr_pair_seq == rr_pair_seq;
+  wire [5:0] pair_lead = rr_pair_seq - wr_pair_seq;
+  // The pass header is chosen from a re-sent candidate before the pairing is known, so a re-sent return
+  // goes first and an alignment in its cycle waits
   wire resent_candidate = rr_first && !rr_in_new;
-  wire wr_alone = wr_waiting != 2'd0 && wr_age >= 3'd3 && rr_waiting == 2'd0 && !rr_head_now;
-  wire rr_alone = rr_waiting != 2'd0 && rr_age >= 3'd3 && wr_waiting == 2'd0 && !wr_head_now;
-  assign orphan_start = wr_alone && !stream_busy && !resent_now && !resent_candidate;
+  wire align = wr_avail && rr_avail && pair_match && !stream_busy && !resent_candidate;
+  wire resent_now = rr_first && rr_kind == RETURN_RESENT;
+  wire resent_start = resent_now && !stream_busy;
+  wire pair_error = wr_avail && rr_avail && !pair_match;
+
+  // Give up on a channel start whose partner has not come within the skew limit, or that meets a later job's
+  // start on the other channel. A lone write start still runs its pass with an unreadable old line, so that the
+  // job leaves and retires in order; a lone return is dropped with its beats. While a re-read is outstanding a
+  // lone write start that no later return presses waits, so that its pass cannot keep out the re-sent return.
+  wire wr_behind = pair_error && !pair_lead[5];
+  wire rr_behind = pair_error && pair_lead[5];
+  wire wr_alone = wr_waiting != 2'd0 && ((wr_age >= 3'd3 && !rr_avail) || wr_behind);
+  wire rr_alone = rr_waiting != 2'd0 && ((rr_age >= 3'd3 && !wr_avail) || rr_behind);
+  assign orphan_start = wr_alone && !stream_busy && !resent_now && !resent_candidate && (wr_behind || !resend_wanted);
   assign orphan_seq = wr_queue[0][5:0];
   assign rr_drop = rr_alone;
   assign rr_drop_seq = rr_queue[0];
   wire wr_leave = align || orphan_start;
   wire rr_leave = align || rr_drop;
 
+  // Ask again for a re-sent return that a lone start's pass, or an alignment that it delayed, kept out
+  reg [2:0] recover_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recover_left <= 3'd0;
+    end else if (orphan_start) begin
+      recover_left <= 3'd7;
+    end else if (recover_left != 3'd0) begin
+      recover_left <= recover_left - 3'd1;
+    end
+  end
+
+  assign resent_refused = resent_now && !resent_start && recover_left != 3'd0;
+  assign resent_refused_seq = rr_in_seq;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_waiting <= 2'd0;
       rr_waiting <= 2'd0;
       stream_left <= 2'd0;
-      stream_orphan <= 1'b0;
+      stream_paired <= 1'b0;
       wr_age <= 3'd0;
       rr_age <= 3'd0;
     end else begin
@@ -290,7 +324,7 @@ module rmw_ingress (
       rr_waiting <= rr_waiting + 2'(rr_head_now) - 2'(rr_leave);
       if (align || resent_start || orphan_start) begin
         stream_left <= 2'd3;
-        stream_orphan <= orphan_start;
+        stream_paired <= align;
       end else if (stream_busy) begin
         stream_left <= stream_left - 2'd1;
       end
@@ -344,15 +378,16 @@ module rmw_ingress (
   assign stream_group = stream_busy ? 2'd0 - stream_left : 2'd0;
   assign stream_active = stream_busy;
 
-  // Take old-line beats from the buffer head while it holds any
-  // A re-sent return finds the buffer empty, so its beats come straight from the ingress register.
-  // The pass of a lone write start reads no return beats.
-  wire old_active = align || resent_start || (stream_busy && !stream_orphan);
+  // Take a paired pass's old-line beats from the buffer head while it holds any, else from the ingress register.
+  // A re-sent return's beats always come from the ingress register, and the pass of a lone write start reads
+  // none. The select uses registered terms only, since it feeds the decompressor.
+  wire paired_active = align || (stream_busy && stream_paired);
   wire rr_buffer_empty;
   wire [512:0] rr_buffer_head;
   wire rr_new_beat = rr_in_valid && rr_kind == RETURN_NEW;
-  wire rr_pop = old_active && !rr_buffer_empty;
-  wire rr_push = rr_new_beat && !(old_active && rr_buffer_empty);
+  wire rr_take_buffer = !rr_buffer_empty && !resent_candidate && !(stream_busy && !stream_paired);
+  wire rr_pop = paired_active && rr_take_buffer;
+  wire rr_push = rr_new_beat && !(paired_active && !rr_take_buffer);
 
   rmw_skew_buffer #(
     .WIDTH(513),
@@ -370,8 +405,8 @@ module rmw_ingress (
     .empty(rr_buffer_empty)
   );
 
-  assign old_beat = rr_buffer_empty ? rr_in_data : rr_buffer_head[511:0];
-  assign old_poison = rr_buffer_empty ? rr_in_poison : rr_buffer_head[512];
+  assign old_beat = rr_take_buffer ? rr_buffer_head[511:0] : rr_in_data;
+  assign old_poison = rr_take_buffer ? rr_buffer_head[512] : rr_in_poison;
 
   // Hold write beats until the merge in c5+g, moving each into a head register in c4+g.
   // Each beat keeps its number, and a pass takes the head only for its own group, so a cut job leaves no
@@ -453,7 +488,10 @@ module rmw_ingress (
   assign beat_seen = wr_in_valid || rr_in_valid;
   assign quiet = wr_waiting == 2'd0 && rr_waiting == 2'd0 && !wr_active && !rr_active && rr_buffer_empty && !stream_busy && wr_buffer_empty;
 
-  assign protocol_error = not_ready_beat || wr_gap || rr_gap || wr_seq_error || rr_seq_error || pair_error || skew_error
+  // Every beat of a first return taken while not ready counts
+  wire rr_not_ready_beat = rr_in_valid && !rr_in_ready && rr_kind == RETURN_DROP;
+
+  assign protocol_error = not_ready_beat || rr_not_ready_beat || wr_gap || rr_gap || wr_seq_error || rr_seq_error || pair_error || skew_error
                           || resent_close || resent_crowded || (resent_now && !resent_start);
 
 endmodule

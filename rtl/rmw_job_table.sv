@@ -28,6 +28,7 @@ module rmw_job_table (
   output [12:0] seq_tile,
   input [4:0] merged_slot,
   output slot_merged,
+  output slot_hole,
 
   // Pass events
   input mark_dependent,
@@ -43,6 +44,8 @@ module rmw_job_table (
   input complete_poison,
   input slot_missed,
   input [4:0] slot_missed_slot,
+  input rerequest,
+  input [5:0] rerequest_seq,
 
   // Send events
   input sent_first,
@@ -149,6 +152,11 @@ module rmw_job_table (
   assign seq_tile = tile[tile_seq];
   assign slot_merged = status[merged_slot] == MERGED;
 
+  // A number with no job while the next number has one belongs to a job cut before its write beat 0, which
+  // never comes. The window and egress step over it.
+  assign slot_hole = status[merged_slot] == IDLE && status[merged_slot + 5'd1] != IDLE;
+  wire oldest_hole = window_open && status[oldest[4:0]] == IDLE && status[oldest[4:0] + 5'd1] != IDLE;
+
   // Find the abort and rollback ranges
   wire [5:0] taken_position = position(abort_taken_seq, oldest);
   // Mark jobs whose send an abort discarded, one cycle after the abort
@@ -230,27 +238,37 @@ module rmw_job_table (
       if (create && !window_open) begin
         window_open <= 1'b1;
         oldest <= create_seq;
-      end else if (retire_now) begin
+      end else if (retire_now || oldest_hole) begin
         oldest <= oldest + 6'd1;
       end
     end
   end
 
-  // Re-read or complete a faulted job
+  // Re-read or complete a faulted job. A request again for a re-sent return that was kept out waits a cycle
+  // behind a fault's request.
   wire [4:0] fault_slot = fault_seq[4:0];
   wire retry_left = retries[fault_slot] < retry_limit;
+  wire request_new = fault && retry_left;
+  reg request_again;
+  reg [5:0] request_again_seq;
+  wire rerequest_wanted = rerequest && status[rerequest_seq[4:0]] == FAULT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reread_valid <= 1'b0;
       poison_event <= 1'b0;
       limit_event <= 1'b0;
+      request_again <= 1'b0;
     end else begin
-      reread_valid <= fault && retry_left;
+      reread_valid <= request_new || request_again || rerequest_wanted;
       poison_event <= fault;
       limit_event <= fault && !retry_left;
+      request_again <= request_new && (request_again || rerequest_wanted);
     end
-    reread_seq <= fault_seq;
+    reread_seq <= request_new ? fault_seq : (request_again ? request_again_seq : rerequest_seq);
+    if (!request_again || request_new) begin
+      request_again_seq <= request_again ? request_again_seq : rerequest_seq;
+    end
   end
 
   // Update the per-job status
