@@ -344,7 +344,8 @@ BIST and TAG_FILL only while no job is unretired. A job that is cut by
 ``rmw_ready`` falling is a protocol error. The job after it carries the next
 sequence number. A cut job whose ``wr_`` beat 0 was taken still leaves, in
 sequence order, and retires. Its line and new state are undefined. A job cut
-before its ``wr_`` beat 0 never leaves.
+before its ``wr_`` beat 0 never leaves, and it counts as unretired until every
+job before it has retired.
 
 Tile and compressed format
 --------------------------
@@ -512,7 +513,8 @@ state table) has ``rr_poison`` set. Poison on an unused beat is ignored. A
 faulted job sends nothing in its issue slot. At most 8 cycles after the last
 beat of the poisoned return, the block raises ``rmw_reread_valid`` for one
 cycle with ``rmw_reread_seq`` set to the job's sequence number. Requests for
-different jobs come in the order of their faults.
+different jobs come in the order of their faults, apart from a request made
+again after a skew error (see Protocol errors).
 
 You answer each request by sending that job's return again, as four ``rr_``
 beats with the same ``rr_seq`` and no ``wr_`` beats with them. Re-sent returns come
@@ -633,11 +635,14 @@ error adds one to CNT_PROTOCOL and sets the sticky PROTOCOL_ERROR bit.
        ``rst_n`` is low are ignored and not counted. A requested re-sent
        return is taken (see Poison and re-read).
    * - A channel start whose other channel does not start within 4 cycles
-       (skew)
+       (skew), or starts a later job first
      - At least one count. A lone ``wr_`` start leaves and retires like a cut
-       job (see Jobs), and a lone ``rr_`` start is dropped. The next job
-       carries the next sequence number. The tile of the job has undefined
-       contents afterwards.
+       job, and a lone ``rr_`` start is dropped like a job cut before its
+       ``wr_`` beat 0 (see Jobs). The next job carries the next sequence
+       number. The tile of the job has undefined contents afterwards. A
+       requested re-sent return that arrives within 8 cycles after the block
+       gives up a lone start may be dropped, and the block then requests it
+       again.
    * - Abort naming a retired, unsent or unknown job
      - Ignored, one count per abort
    * - Re-sent return without a request

@@ -129,6 +129,7 @@ module rmw_core (
   wire [3:0] pass_state;
   wire pass_found;
   wire [5:0] pass_source;
+  wire pass_delayed;
   wire stream_active;
   wire [1:0] stream_group;
   wire [511:0] old_beat;
@@ -174,6 +175,7 @@ module rmw_core (
     .pass_state(pass_state),
     .pass_found(pass_found),
     .pass_source(pass_source),
+    .pass_delayed(pass_delayed),
     .stream_active(stream_active),
     .stream_group(stream_group),
     .old_beat(old_beat),
@@ -276,6 +278,7 @@ module rmw_core (
   reg stage_poisoned [2:10];
   reg [3:0] stage_issued [2:10];
   reg [3:0] stage_state [2:10];
+  reg stage_delayed [2:10];
 
   // Give every stage one view
   reg view_valid [1:10];
@@ -290,6 +293,7 @@ module rmw_core (
   reg view_poisoned [1:10];
   reg [3:0] view_issued [1:10];
   reg [3:0] view_state [1:10];
+  reg view_delayed [1:10];
 
   // Take journal merges from the replay engine
   wire launch_valid;
@@ -318,6 +322,7 @@ module rmw_core (
     view_poisoned[1] = pass_start && old_poison && first_used[0];
     view_issued[1] = 4'd0;
     view_state[1] = first_state;
+    view_delayed[1] = pass_start && pass_delayed;
     for (int k = 2; k <= 10; k++) begin
       view_valid[k] = stage_valid[k];
       view_kind[k] = stage_kind[k];
@@ -331,6 +336,7 @@ module rmw_core (
       view_poisoned[k] = stage_poisoned[k];
       view_issued[k] = stage_issued[k];
       view_state[k] = stage_state[k];
+      view_delayed[k] = stage_delayed[k];
     end
   end
 
@@ -504,6 +510,7 @@ module rmw_core (
       stage_poisoned[k] <= view_poisoned[k - 1];
       stage_issued[k] <= view_issued[k - 1];
       stage_state[k] <= view_state[k - 1];
+      stage_delayed[k] <= view_delayed[k - 1];
     end
     // Classify in c2
     if (mark_dependent) begin
@@ -942,6 +949,7 @@ module rmw_core (
     .retiring_due(retiring_due),
     .slot_candidate(view_valid[8] && !view_cancel[8] && view_kind[8] == KIND_NEW),
     .slot_seq(view_seq[8]),
+    .slot_delayed(view_delayed[8]),
     .slot_missed(slot_missed),
     .slot_codes(choice_codes),
     .slot_bases(choice_bases),

@@ -14,6 +14,7 @@ module rmw_egress (
   // In-slot candidate in c8, header from the width choice in c10 to c13
   input slot_candidate,
   input [5:0] slot_seq,
+  input slot_delayed,
   output slot_missed,
   input [7:0] slot_codes,
   input [31:0] slot_bases,
@@ -166,7 +167,7 @@ module rmw_egress (
   wire cancel_now = read_valid && pack_cancel;
   wire hold_commit = abort_taken || cancel_now || !started;
 
-  wire slot_commit = slot_candidate && slot_seq == next_commit && pack_free && !hold_commit;
+  wire slot_commit = slot_candidate && !slot_delayed && slot_seq == next_commit && pack_free && !hold_commit;
   assign slot_missed = slot_candidate && !slot_commit;
   // The next job's merged state is looked up a cycle ahead, so a send waits a cycle after the pointer moves.
   reg next_ready;

@@ -49,6 +49,7 @@ module rmw_ingress (
   output [3:0] pass_state,
   output pass_found,
   output [5:0] pass_source,
+  output pass_delayed,
   output stream_active,
   output [1:0] stream_group,
 
@@ -369,6 +370,8 @@ module rmw_ingress (
 
   assign pass_start = align || resent_start || orphan_start;
   assign pass_resent = resent_start;
+  // A pass that starts after the later channel's beat 0 has missed the job's issue slot, so its job leaves late
+  assign pass_delayed = orphan_start || (align && wr_waiting != 2'd0 && rr_waiting != 2'd0);
   // Choose the pass header without the pairing decision, which comes late in the cycle.
   // A reserved state marks the old line of a lone write start as unreadable.
   assign pass_seq = resent_candidate ? rr_in_seq : wr_pair_seq;
