@@ -388,7 +388,7 @@ module rmw_ingress (
   wire rr_buffer_empty;
   wire [512:0] rr_buffer_head;
   wire rr_new_beat = rr_in_valid && rr_kind == RETURN_NEW;
-  wire rr_take_buffer = !rr_buffer_empty && !resent_candidate && !(stream_busy && !stream_paired);
+  wire rr_take_buffer = !rr_buffer_empty && (stream_busy ? stream_paired : !resent_candidate);
   wire rr_pop = paired_active && rr_take_buffer;
   wire rr_push = rr_new_beat && !(paired_active && !rr_take_buffer);
 
