@@ -230,12 +230,10 @@ clear logic are described under Mutants.
 Revision 3
 ----------
 
-Revision 3 (release 1.3, the decode error) is a metal-only ECO of route-8, so
-its RTL, testbench and reference model are the patches in ``eco/``, which make
-applies to a copy (``build/eco2/src``). ``eco/bench.patch`` gives the
-testbench the new ID, turns every check of an unlisted offset from OKAY with 0
-into the two-cycle ERROR with no effect, and adds four cases, which run inside
-the 12 runs next to earlier ones:
+Revision 3 adds the decode error. From route-9 on its RTL, testbench and
+reference model are in the tree. The testbench reads the new ID, expects the
+two-cycle ERROR with no effect at every unlisted offset, and has the cases
+below, which run inside the 12 runs next to earlier ones:
 
 .. list-table::
    :header-rows: 1
@@ -272,14 +270,58 @@ the 12 runs next to earlier ones:
    * - ``ahb``, ``resets``
      - As in revision 2, with ERROR expected where they read or write an
        unlisted offset, and the new ID.
+   * - ``cut_job_reset``
+     - ``hresetn`` sampled low one cycle before a job starts, so that
+       ``rmw_ready`` falls inside it, with two ``wr_`` beats and no ``rr_``
+       beat, with both channels started, and with two ``rr_`` beats and no
+       ``wr_`` beat. A job cut after its ``wr_`` beat 0 leaves in order with
+       any line and state and retires, and one cut before it never leaves.
+       After the fill, a job in the first cycle of ``rmw_ready`` and the 20
+       behind it, numbered on from the cut job, all leave in their issue
+       slots. CNT_PROTOCOL rises for the cut and not after it.
+   * - ``fault_in_reset``
+     - A job poisoned on a used beat, five jobs to other tiles behind it, and a
+       fabric reset 20 cycles after the re-read request. The re-sent return is
+       sent while ``rmw_ready`` is low, once during the reset and once 200
+       cycles after the request. The faulted job and the five jobs leave late
+       with ``dw_replay`` high and retire before the fill, and the re-sent
+       beats are not counted in CNT_PROTOCOL.
+   * - ``clear_color_change``
+     - A job with no byte enabled to a clear tile while CLEAR_COLOR changes,
+       with the end of the write's data phase in each cycle from 12 before to
+       12 after the job's ``rr_`` beat 0. Each tile leaves as state 1 in one
+       beat, with every pixel in the old colour or every pixel in the new one.
+   * - ``lone_starts``
+     - A lone ``rr_`` start followed 5, 6 and 8 cycles later by jobs every 4
+       cycles, and a lone ``wr_`` start followed 4, 5, 6 and 8 cycles later.
+       Every later job is written with its merged tile, the lone ``wr_`` job
+       leaves and retires, and CNT_PROTOCOL rises. Then a requested re-sent
+       return 4 to 9 cycles after a lone ``wr_`` start, sent again if the
+       block drops it and requests it again, and a first return sent while
+       ``rmw_ready`` is low with a re-read outstanding, which adds 4 to
+       CNT_PROTOCOL while the faulted job still completes.
 
-On the patched RTL the sign-off bench passes 16 of 16 items, coverage is 100%
-of lines and branches, and the mutant bars are met (run of the whole sign-off
-in the run record "Decode-error ECO"). ``make eco2-bench-frozen`` runs the same
-testbench on route-8's RTL, where it must fail at the ID read and in every
-decode case, and passes only then. The reference model's register block follows
-revision 3 (``eco/model.patch``, 50 tests, 17 of them new, which fail on the
-frozen model).
+The last four cases check how the block recovers from a job cut by
+``rmw_ready`` falling and from a lone channel start, a re-read across a fabric
+reset, and a CLEAR_COLOR write during the decode of a clear tile. Each of them
+fails on the RTL of release 1.3.
+
+The four decode cases fail on route-8's RTL at the ID read and in every decode
+case (``make eco2-bench-frozen`` at ``bb73eca``). The reference model's register
+block follows revision 3 (50 tests, 17 of them new). The figures of the
+sign-off bench, coverage and mutants on route-9 are in the run record
+"Route-9".
+
+The bench does not check the bound of 48 cycles from the clean re-sent return
+to the send of a faulted job that is the oldest unsent one (MAUVE-RMW
+interface, Poison and re-read); random runs with seeds 1 to 14 saw 20 to 27
+cycles. ``+test=random +seed=8``, which is not among the 12 runs, fails on
+CNT_REPLAY (13 where the bench expects 14 to 18 after phase 7). The fault is
+the bench's: ``commit()`` in ``tb/rmw_tb_pkg.sv`` passes the must-count mark
+of a dependent job down a chain of forwarding jobs after the chain's faulted
+job has merged, so it expects a count for a job (seq 57) that forwards
+normally and is never merged from the journal. The run fails in the same way
+on the RTL of release 1.3, and the check is not yet corrected.
 
 Mutants
 -------

@@ -226,7 +226,12 @@ module mauve_rmw_tb;
     end
   end
 
-  always @(posedge clk) env.cycle++;
+  // cycle count and the time of its edge
+  realtime clk_rise = 0;
+  always @(posedge clk) begin
+    env.cycle++;
+    clk_rise = $realtime;
+  end
   always @(posedge hclk) hcycle++;
 
   // rmw_ready against the bench's expectation, once steady
@@ -3661,6 +3666,353 @@ module mauve_rmw_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // cut_job_reset: jobs cut by rmw_ready falling at a fabric reset, and legal jobs after the fill
+
+  // Start a job in the cycle after hresetn is sampled low, so that rmw_ready falls inside it.
+  task automatic cut_by_fabric_reset(bit [12:0] tile, int skew, output rmw_job job);
+    rmw_job cut_job;
+    longint sampled;
+    u_pipe.running = 0;
+    if (env.waiting.size() > 0) env.error($sformatf("bench: %0d jobs waiting before the cut", env.waiting.size()));
+    cut_job = queue_job(tile, random_tile(), '1, skew);
+    fork
+      fabric_reset(6);
+      begin
+        wait (hresetn === 1'b0);
+        @(posedge hclk);
+        sampled = env.cycle;
+        cut_job.not_before = sampled + 1;
+        u_pipe.running = 1;
+        while (env.cycle < sampled + 1) @(negedge clk);
+        u_pipe.running = 0;
+      end
+    join
+    if (cut_job.started()) begin
+      note($sformatf("hresetn sampled low in cycle %0d, seq %0d starts in cycle %0d", sampled, cut_job.seq, sampled + 1));
+    end else begin
+      env.error($sformatf("bench: rmw_ready low in cycle %0d, the first after hresetn was sampled low", sampled + 1));
+      env.drop_waiting();
+    end
+    job = cut_job;
+  endtask
+
+  task automatic test_cut_job_reset();
+    bit [12:0] pool[$];
+    bit [31:0] color;
+    int skews[3] = '{4, 1, -4};
+    color = $urandom();
+    start_up(color, 3);
+    u_pipe.cut_when_not_ready = 1;
+    seed_tiles(pool, 24, 600);
+    foreach (skews[round]) begin
+      rmw_job job;
+      rmw_job first;
+      bit [31:0] value;
+      longint protocol_before;
+      longint slots_before;
+      int errors_before;
+      errors_before = env.errors;
+      note($sformatf("fabric reset inside a job with skew %0d", skews[round]));
+      traffic(pool, 20);
+      wait_idle("traffic before the cut");
+      check_counters("before the cut");
+      protocol_before = env.cnt_protocol;
+      cut_by_fabric_reset(13'(726 + round), skews[round], job);
+      env.sticky_protocol = 1;
+      env.sticky_unsure = 1;
+      if (skews[round] == 4 || skews[round] == -4)
+        env.check(job.cut, $sformatf("bench: seq %0d ran in full before rmw_ready fell", job.seq));
+      wait_idle("cut job", 3000);
+      if (job.cut && !job.dropped) env.check(job.sent_done, $sformatf("seq %0d, cut after its wr_ beat 0, did not leave",
+                                                                      job.seq));
+
+      // count the cut, then nothing more
+      hcycles(MIRROR_HCLK + 8);
+      u_ahb.wait_limit = 48;
+      u_ahb.read(REG_CNT_PROTOCOL, value);
+      u_ahb.wait_limit = 0;
+      if (job.cut) env.check(value > protocol_before, $sformatf("CNT_PROTOCOL %0d after seq %0d was cut, expected more than %0d",
+                                                                value, job.seq, protocol_before));
+      note($sformatf("CNT_PROTOCOL %0d after the cut, %0d before it", value, protocol_before));
+      env.cnt_protocol = value;
+
+      // fill, then start a job in the first cycle of rmw_ready and 20 behind it, each due in its issue slot
+      env.clear_color = 0;
+      env.retry_limit = 3;
+      hcycles(CONFIG_HCLK + 4);
+      color = $urandom();
+      configure(color, 3);
+      u_array.exact_slots = 1;
+      slots_before = env.on_slot;
+      first = queue_random(13'(611 + round), -1);
+      traffic(pool, 20);
+      u_pipe.running = 1;
+      tag_fill();
+      wait_ready(READY_AFTER_RESET, "fill after the cut");
+      wait_idle("jobs after the cut", 3000);
+      u_array.exact_slots = 0;
+      env.check(first.seq == job.seq + 6'd1, $sformatf("bench: seq %0d follows cut seq %0d", first.seq, job.seq));
+      env.check(env.on_slot - slots_before == 21, $sformatf("%0d of 21 jobs after the fill left in their issue slot",
+                                                            env.on_slot - slots_before));
+      check_counters("after the cut");
+
+      // start the next round from a core reset if this one failed, so that each round tells its own outcome
+      if (env.errors > errors_before) begin
+        u_array.exact_slots = 0;
+        core_reset(16);
+        u_pipe.running = 1;
+        wait_ready(READY_AFTER_RESET, "core reset after a failed round");
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // fault_in_reset: a faulted job whose re-sent return comes while rmw_ready is low after a fabric reset
+
+  task automatic test_fault_in_reset();
+    bit [12:0] pool[$];
+    bit [31:0] color;
+    color = $urandom();
+    start_up(color, 3);
+    u_pipe.cut_when_not_ready = 1;
+    for (int round = 0; round < 2; round++) begin
+      rmw_job fault;
+      longint request;
+      int waited;
+      pool.delete();
+      seed_tiles(pool, 12, 6100);
+      for (int k = 0; k < 16; k++) void'(queue_random(pool[$urandom_range(1, pool.size() - 1)], 1));
+      wait_idle("traffic before the fault");
+      cycles(FWD_HOLD + 16);
+
+      // poison a job, queue five behind it, and reset the fabric 20 cycles after the request
+      note(round == 0 ? "re-sent return during a fabric reset" : "re-sent return 200 cycles after the request");
+      u_pipe.hold_resends = 1;
+      fault = queue_poisoned(13'(6100), 1);
+      for (int k = 0; k < 5; k++) void'(queue_random(pool[1 + k] ^ 13'h1000, 0));
+      wait_rereads(fault);
+      request = env.cycle;
+      while (env.cycle < request + 20) @(negedge clk);
+      env.check(env.waiting.size() == 0, "bench: jobs behind the fault not started before the reset");
+      fork
+        fabric_reset(6);
+        begin
+          wait_not_ready(60, "fabric reset with a fault pending");
+          if (round == 0) u_pipe.hold_resends = 0;
+        end
+      join
+      if (round == 1) while (env.cycle < request + 200) @(negedge clk);
+      u_pipe.hold_resends = 0;
+
+      // wait for the faulted job and the jobs behind it, which complete before the fill
+      waited = 0;
+      while (fault.resolved_at < 0 && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      note($sformatf("request for seq %0d in cycle %0d, re-sent return in cycle %0d", fault.seq, request,
+                     fault.resolved_at));
+      waited = 0;
+      while (!fault.sent_done && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!fault.sent_done) begin
+        env.error($sformatf("seq %0d not sent 3000 cycles after its re-sent return: %0d jobs unretired, rmw_ready %0d, dw_replay %0d",
+                            fault.seq, u_pipe.window_count(env.cycle), rmw_ready, dw_replay));
+        return;
+      end
+      wait_idle("jobs behind the fault", 3000);
+
+      // fill, then run legal jobs
+      env.clear_color = 0;
+      env.retry_limit = 3;
+      hcycles(CONFIG_HCLK + 4);
+      configure(color, 3);
+      tag_fill();
+      wait_ready(READY_AFTER_RESET, "fill after the fault");
+      for (int k = 0; k < 6; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], 1));
+      wait_idle("jobs after the fill");
+      check_counters($sformatf("fault_in_reset round %0d", round));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clear_color_change: a CLEAR_COLOR write that reaches the core while a clear tile is decoded
+
+  localparam int WRITE_LEAD = 8;
+
+  task automatic test_clear_color_change();
+    bit [31:0] colors[2] = '{32'h5a92cf01, 32'hd33506fe};
+    int taken;
+    int jobs;
+    start_up(colors[0], 3);
+    taken = 0;
+    jobs = 0;
+    for (int offset = -12; offset <= 12; offset++) begin
+      rmw_job job;
+      realtime write_end;
+      longint end_cycle;
+      longint rr_cycle;
+
+      // place the end of the write's data phase offset cycles after the job's rr_ beat 0
+      @(posedge hclk);
+      #(u_ahb.drive_delay);
+      write_end = $realtime - u_ahb.drive_delay + (WRITE_LEAD + 2) * hclk_period_ns;
+      end_cycle = env.cycle + longint'($floor((write_end - clk_rise) / period_ns));
+      rr_cycle = end_cycle - offset;
+      env.color_changing = 1;
+      env.next_clear_color = colors[(jobs + 1) % 2];
+      job = queue_job(13'(11 + 16 * jobs), random_tile(), '0, -4);
+      job.not_before = rr_cycle;
+      repeat (WRITE_LEAD) @(posedge hclk);
+      #(u_ahb.drive_delay);
+      u_ahb.write(REG_CLEAR_COLOR, env.next_clear_color);
+      wait_idle("clear tile during a CLEAR_COLOR write");
+      env.check(job.rr_start == rr_cycle, $sformatf("bench: rr_ beat 0 in cycle %0d, planned for %0d", job.rr_start,
+                                                    rr_cycle));
+      note($sformatf("write ends in cycle %0d, rr_ beat 0 of seq %0d in cycle %0d, %s", end_cycle, job.seq,
+                     job.rr_start, !env.known(job.tile) ? "colours mixed" :
+                                   job.alternative_taken ? "new colour" : "old colour"));
+
+      // settle the new colour
+      u_ahb.idle(CONFIG_HCLK + 4);
+      env.clear_color = env.next_clear_color;
+      env.color_changing = 0;
+      if (job.alternative_taken) taken++;
+      jobs++;
+    end
+    note($sformatf("%0d of %0d jobs took the new colour", taken, jobs));
+    check_counters("clear_color_change");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // lone_starts: a channel start whose other channel never comes, with traffic and faults around it
+
+  // a job sent on one channel alone
+  function automatic rmw_job queue_lone(bit write, bit [12:0] tile, longint start);
+    rmw_job job;
+    job = queue_job(tile, random_tile(), '1, 0);
+    job.lone_write = write;
+    job.lone_return = !write;
+    job.not_before = start;
+    return job;
+  endfunction
+
+  // CNT_PROTOCOL must have risen since the last exact count, and counts exactly from here
+  task automatic protocol_rose(longint counted, longint extra, string what);
+    bit [31:0] value;
+    hcycles(MIRROR_HCLK + 8);
+    u_ahb.read(REG_CNT_PROTOCOL, value);
+    env.check(value > counted, $sformatf("%s: CNT_PROTOCOL %0d, expected more than %0d", what, value, counted));
+    note($sformatf("%s: CNT_PROTOCOL %0d, %0d before", what, value, counted));
+    env.cnt_protocol = value;
+    env.protocol_extra = extra;
+    env.sticky_protocol = 1;
+  endtask
+
+  // a lone start, then jobs every 4 cycles from offset cycles after its beat 0
+  task automatic lone_then_jobs(bit [12:0] pool[$], bit write, int offset, bit [12:0] tile);
+    rmw_job lone;
+    rmw_job next;
+    longint counted;
+    longint extra;
+    note($sformatf("lone %s start, jobs from %0d cycles after it", write ? "wr_" : "rr_", offset));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    lone = queue_lone(write, tile, env.cycle + 10);
+    next = queue_random(pool[$urandom_range(0, pool.size() - 1)], 0);
+    next.not_before = env.cycle + 10 + offset;
+    for (int k = 0; k < 12; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, 0));
+    wait_idle("jobs after a lone start", 3000);
+    env.check(next.earlier_start() == lone.c0() + offset, $sformatf("bench: seq %0d starts %0d cycles after the lone start",
+                                                                    next.seq, next.earlier_start() - lone.c0()));
+    if (write) env.check(lone.sent_done, $sformatf("lone wr_ start seq %0d did not leave", lone.seq));
+    protocol_rose(counted, extra, "lone start");
+    check_counters("lone start");
+  endtask
+
+  task automatic test_lone_starts();
+    bit [12:0] pool[$];
+    int return_offsets[3] = '{5, 6, 8};
+    int write_offsets[4] = '{4, 5, 6, 8};
+    bit [12:0] tile;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 2200);
+    tile = 13'(7200);
+
+    // start each channel alone with traffic behind
+    foreach (return_offsets[i]) begin
+      lone_then_jobs(pool, 0, return_offsets[i], tile);
+      tile++;
+    end
+    foreach (write_offsets[i]) begin
+      lone_then_jobs(pool, 1, write_offsets[i], tile);
+      tile++;
+    end
+
+    // send a requested re-sent return 4 to 9 cycles after a lone wr_ start
+    for (int offset = 4; offset <= 9; offset++) begin
+      rmw_job fault;
+      rmw_job lone;
+      longint start;
+      longint counted;
+      longint extra;
+      note($sformatf("re-sent return %0d cycles after a lone wr_ start", offset));
+      counted = env.cnt_protocol;
+      extra = env.protocol_extra;
+      u_pipe.hold_resends = 1;
+      fault = queue_poisoned(13'(quiet_tile(pool)), 1);
+      wait_rereads(fault);
+      start = env.cycle + 10;
+      lone = queue_lone(1, tile, start);
+      tile++;
+      if (offset >= 8) begin
+        rmw_job between;
+        between = queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, 0);
+        between.not_before = start + 4;
+      end
+      while (env.cycle < start + offset - 1) @(negedge clk);
+      u_pipe.hold_resends = 0;
+      wait_idle("re-sent return after a lone start", 3000);
+      env.check(fault.sent_done, $sformatf("faulted seq %0d not written", fault.seq));
+      protocol_rose(counted, extra, "re-sent return after a lone start");
+      check_counters("re-sent return after a lone start");
+    end
+
+    // send a first return while rmw_ready is low, with a re-read outstanding
+    begin
+      rmw_job fault;
+      bit [31:0] color;
+      note("first return while rmw_ready is low, with a re-read outstanding");
+      u_pipe.cut_when_not_ready = 1;
+      u_pipe.hold_resends = 1;
+      fault = queue_poisoned(13'(quiet_tile(pool)), 1);
+      wait_rereads(fault);
+      fork
+        fabric_reset(6);
+        wait_not_ready(60, "fabric reset with a re-read outstanding");
+      join
+      u_pipe.raw_return(env.cycle + 4, env.next_seq, noise_line());
+      env.protocol_error(4);
+      cycles(12);
+      u_pipe.hold_resends = 0;
+      wait_idle("faulted job after the fabric reset", 3000);
+      env.check(fault.sent_done, $sformatf("faulted seq %0d not written", fault.seq));
+      env.clear_color = 0;
+      env.retry_limit = 3;
+      hcycles(CONFIG_HCLK + 4);
+      color = $urandom();
+      configure(color, 3);
+      tag_fill();
+      wait_ready(READY_AFTER_RESET, "fill after the fault");
+      for (int k = 0; k < 6; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], 0));
+      wait_idle("jobs after the fill");
+      check_counters("lone_starts");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // run selection
 
   // power-up of the next case of a list: bench models back to their defaults, both resets
@@ -3675,11 +4027,13 @@ module mauve_rmw_tb;
     u_pipe.hold_resends = 0;
     u_pipe.reset_noise = 0;
     u_pipe.resend_break = 0;
+    u_pipe.cut_when_not_ready = 0;
     u_pipe.resend_delay_max = 6;
     u_pipe.ignore_window = 0;
     u_pipe.relaxed = 0;
     u_array.relaxed = 0;
     u_array.quiet_ignored = 0;
+    u_array.exact_slots = 0;
     u_ahb.noise_in_reset = 0;
     u_ahb.wait_limit = 0;
     u_ahb.bus_idle();
@@ -3706,6 +4060,7 @@ module mauve_rmw_tb;
     env.sticky_unsure = 0;
     env.relaxed = 0;
     env.clear_color = 0;
+    env.color_changing = 0;
     env.retry_limit = 3;
     bist_done_expected = 0;
     bist_fail_expected = 0;
@@ -3735,6 +4090,10 @@ module mauve_rmw_tb;
       "decode_sticky": test_decode_sticky();
       "decode_meets": test_decode_meets();
       "decode_resets": test_decode_resets();
+      "cut_job_reset": test_cut_job_reset();
+      "fault_in_reset": test_fault_in_reset();
+      "clear_color_change": test_clear_color_change();
+      "lone_starts": test_lone_starts();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -26,11 +26,13 @@ module rmw_data_array (
   bit trace = 0;
   int replay_fall = 2;
   bit quiet_ignored = 0;
+  bit exact_slots = 0;
 
   // send in progress
   rmw_job sending = null;
   int send_beat = 0;
   bit send_discard = 0;
+  bit send_open = 0;
 
   // abort in flight
   bit abort_request = 0;
@@ -89,6 +91,7 @@ module rmw_data_array (
     sending = null;
     send_beat = 0;
     send_discard = 0;
+    send_open = 0;
     abort_spill = null;
     abort_last = null;
     abort_accepted = 0;
@@ -161,6 +164,51 @@ module rmw_data_array (
     end
   endfunction
 
+  // A send whose line and state are open: only its framing is checked, and what it writes is kept for the L2
+  // model.
+  function automatic void open_beat(rmw_job job, int b);
+    env.check(dw_seq == job.seq, $sformatf("dw_seq %0d, expected %0d", dw_seq, job.seq));
+    env.check(dw_tile == job.tile, $sformatf("seq %0d: dw_tile %0h, expected %0h", job.seq, dw_tile, job.tile));
+    env.check(dw_beat == 2'(b), $sformatf("seq %0d: dw_beat %0d, expected %0d", job.seq, dw_beat, b));
+    if (b == 0) begin
+      env.check(tu_valid === 1'b1 && tu_tile == job.tile, $sformatf("seq %0d: no tu_ update with beat 0", job.seq));
+      job.state = tu_state;
+      job.line = '0;
+    end else begin
+      env.check(tu_valid === 1'b0, $sformatf("seq %0d: tu_valid on beat %0d", job.seq, b));
+    end
+    job.line[512*b +: 512] = dw_data;
+  endfunction
+
+  // take the outcome with the colour that beat 0 shows, or follow the send open after one error
+  function automatic void choose_outcome(rmw_job job);
+    if (tu_state == job.state && dw_data == job.line[511:0]) return;
+    if (tu_state == job.alternative_state && dw_data == job.alternative_line[511:0]) begin
+      env.take_alternative(job);
+      return;
+    end
+    env.error($sformatf("seq %0d tile %0h: tu_state %0d, expected state %0d with every pixel %08h or every pixel %08h",
+                        job.seq, job.tile, tu_state, job.state, env.clear_color, env.next_clear_color));
+    send_open = 1;
+    env.tile_known[job.tile] = 0;
+  endfunction
+
+  // pixels of each colour in a send that mixed them
+  function automatic void report_colors(rmw_job job, int beats);
+    line_t pixels;
+    int old_count;
+    int new_count;
+    pixels = decode(job.line, job.state, env.clear_color);
+    old_count = 0;
+    new_count = 0;
+    for (int p = 0; p < 64; p++) begin
+      if (pixel(pixels, p) == pixel(job.alternative_pixels, p)) new_count++;
+      else if (pixel(pixels, p) == pixel(env.pixels_of(job.tile), p)) old_count++;
+    end
+    $display("  seq %0d left in %0d beats as state %0d: %0d pixels of the old colour, %0d of the new, %0d of neither",
+             job.seq, beats, job.state, old_count, new_count, 64 - old_count - new_count);
+  endfunction
+
   // one cycle of the egress port
   task automatic sample(longint t);
     rmw_job due;
@@ -188,13 +236,16 @@ module rmw_data_array (
         env.error($sformatf("dw_ beat for seq %0d with no job due", dw_seq));
       end else if (due.faults > 0 && due.resolved_at < 0) begin
         env.error($sformatf("seq %0d sent before its clean return", due.seq));
-      end else if (t < due.slot()) begin
+      end else if (t < due.slot() && !due.cut) begin
         env.error($sformatf("seq %0d sent in cycle %0d before its issue slot %0d", due.seq, t, due.slot()));
       end else begin
         sending = due;
         send_beat = 0;
         send_start = t;
+        send_open = due.cut;
         on_slot = (due.starts == 0 && t == due.slot());
+        if (exact_slots && !due.cut && !on_slot)
+          env.error($sformatf("seq %0d left in cycle %0d, not in its issue slot %0d", due.seq, t, due.slot()));
         if (due.starts > 0 && !send_discard) begin
           if (!due.spilled) env.replay_min++;
           env.replay_max++;
@@ -219,15 +270,18 @@ module rmw_data_array (
         env.error($sformatf("seq %0d: write stops after %0d beats", sending.seq, send_beat));
         sending = null;
       end else begin
-        check_beat(sending, send_beat, t);
-        late = !(sending.starts == 1 && t == sending.slot() + send_beat) || send_discard;
+        if (send_beat == 0 && sending.alternative && !send_open) choose_outcome(sending);
+        if (send_open) open_beat(sending, send_beat);
+        else check_beat(sending, send_beat, t);
+        late = !(sending.starts == 1 && t == sending.slot() + send_beat && sending.has_slot()) || send_discard;
         if (late) begin
           last_late_beat = t;
           if (!dw_replay) env.error($sformatf("seq %0d beat %0d leaves outside its issue slot with dw_replay low",
                                               sending.seq, send_beat));
         end
         send_beat++;
-        if (send_beat == sending.beats()) begin
+        if (send_open ? (dw_last || send_beat == 4) : send_beat == sending.beats()) begin
+          if (send_open && !sending.cut) report_colors(sending, send_beat);
           if (send_discard) begin
             discarded_writes++;
           end else begin
@@ -241,6 +295,7 @@ module rmw_data_array (
           end
           sending = null;
           send_discard = 0;
+          send_open = 0;
         end
       end
     end else begin
@@ -263,8 +318,11 @@ module rmw_data_array (
       end
     end
 
-    // dw_replay
+    // dw_replay, open while a cut job is due
     due = env.head_job();
+    if (!none(due) && due.cut) return;
+    if (exact_slots && none(sending) && !none(due) && due.started() && due.starts == 0 && t == due.slot())
+      env.error($sformatf("seq %0d: nothing left in its issue slot %0d", due.seq, due.slot()));
     must_high = 0;
     may_low = 1;
     if (!none(due) && due.started() && due.starts > 0 && !same(sending, due)) begin

@@ -52,6 +52,7 @@ module rmw_tag_pipeline (
   bit hold_resends = 0;
   bit reset_noise = 0;
   bit resend_break = 0;
+  bit cut_when_not_ready = 0;
   int reread_allowance = 8;
   int resend_delay_max = 6;
   longint ready_low_beats = 0;
@@ -65,12 +66,17 @@ module rmw_tag_pipeline (
   longint last_rr_start = -100;
   longint last_resend = -100;
   longint last_c0 = -100;
+  longint last_lone = -100;
 
   rmw_job resend_queue[$];
   longint resend_earliest[$];
   rmw_job reread_expect[$];
   longint reread_from[$];
   longint reread_deadline[$];
+
+  // re-sent returns that the block may drop next to a lone start, and request again
+  rmw_job repeat_job[$];
+  longint repeat_deadline[$];
 
   bit ready_sampled = 0;
 
@@ -97,10 +103,13 @@ module rmw_tag_pipeline (
     reread_expect.delete();
     reread_from.delete();
     reread_deadline.delete();
+    repeat_job.delete();
+    repeat_deadline.delete();
     last_wr_start = env.cycle - 100;
     last_rr_start = env.cycle - 100;
     last_resend = env.cycle - 100;
     last_c0 = env.cycle - 100;
+    last_lone = env.cycle - 100;
   endfunction
 
   function automatic bit idle();
@@ -124,16 +133,24 @@ module rmw_tag_pipeline (
     return line;
   endfunction
 
-  // jobs unretired in this cycle, as the window counts them
+  // Jobs unretired in this cycle, as the window counts them. A job cut before its wr_ beat 0 counts until every
+  // job before it has retired.
   function automatic int window_count(longint t);
     int count;
+    bit older;
     count = 0;
+    older = 0;
     for (int i = env.retired; i < env.order.size(); i++) begin
       rmw_job job;
       job = env.order[i];
-      if (job.lost || job.dropped) continue;
+      if (job.lost) continue;
+      if (job.dropped) begin
+        if (job.cut && older) count++;
+        continue;
+      end
       if (job.sent_done && t > job.last_beat + RETIRE_CYCLES) continue;
       count++;
+      older = 1;
     end
     return count;
   endfunction
@@ -174,6 +191,11 @@ module rmw_tag_pipeline (
     end else if (resend) begin
       job.resolved_at = start;
     end
+    if (resend && start <= last_lone + 12) begin
+      repeat_job.push_back(job);
+      repeat_deadline.push_back(start + 3 + reread_allowance);
+      env.protocol_extra++;
+    end
   endfunction
 
   // start a job with its earlier channel in cycle t, if the rules allow it
@@ -185,9 +207,11 @@ module rmw_tag_pipeline (
     job = env.waiting[0];
     ws = (job.skew >= 0) ? t : t - job.skew;
     rs = (job.skew >= 0) ? t + job.skew : t;
+    if (job.lone_return) ws = -1;
+    if (job.lone_write) rs = -1;
     c0 = (ws > rs) ? ws : rs;
-    if (ws < last_wr_start + 4 || rs < last_rr_start + 4) return 0;
-    if (ws < last_resend + 8 || rs < last_resend + 4) return 0;
+    if (ws >= 0 && (ws < last_wr_start + 4 || ws < last_resend + 8)) return 0;
+    if (rs >= 0 && (rs < last_rr_start + 4 || rs < last_resend + 4)) return 0;
     if (job.gap > 0 && c0 < last_c0 + job.gap) return 0;
     if (job.not_before > t) return 0;
     if (!ignore_window && window_count(t) + 1 > WINDOW) return 0;
@@ -199,11 +223,21 @@ module rmw_tag_pipeline (
     env.commit(job);
     if (trace) $display("      fwd %0d used %b faults %0d limit %0d dep %0d poison %0d state %0d plan %p",
                         job.forwarded, job.used, job.faults, job.limit, job.dependent, job.poison_out, job.state, job.poison);
-    wr_plan.push_back('{job, ws});
-    plan_return(job, rs, 0);
-    last_wr_start = ws;
-    last_rr_start = rs;
+    if (ws >= 0) begin
+      wr_plan.push_back('{job, ws});
+      last_wr_start = ws;
+    end
+    if (rs >= 0) begin
+      plan_return(job, rs, 0);
+      last_rr_start = rs;
+    end
     last_c0 = c0;
+
+    // give up a start on one channel alone at the skew limit
+    if (job.lone_write || job.lone_return) begin
+      env.cut(job, c0 + 4);
+      last_lone = c0;
+    end
     return 1;
   endfunction
 
@@ -238,6 +272,24 @@ module rmw_tag_pipeline (
       raw_rr[start + b] = '{1'b1, line[512*b +: 512], '0, '0, seq, poison[b]};
   endfunction
 
+  function automatic longint beats_before(longint start, longint t);
+    if (t <= start) return 0;
+    return (t - start > 4) ? 4 : t - start;
+  endfunction
+
+  // stop the job's beats, as a tag pipeline does when rmw_ready falls inside a job
+  function automatic void cut(rmw_job job, longint t);
+    env.cut(job, t);
+    last_lone = job.earlier_start();
+    for (int i = wr_plan.size() - 1; i >= 0; i--)
+      if (same(wr_plan[i].job, job)) wr_plan.delete(i);
+    for (int i = rr_plan.size() - 1; i >= 0; i--)
+      if (same(rr_plan[i].job, job) && !rr_plan[i].resend) rr_plan.delete(i);
+    $display("[%0d] seq %0d cut by rmw_ready falling after %0d wr_ and %0d rr_ beats, %s", t, job.seq,
+             beats_before(job.wr_start, t), beats_before(job.rr_start, t),
+             job.dropped ? "so it never leaves" : "so it must leave");
+  endfunction
+
   // drive one cycle
   task automatic drive(longint t);
     bit ready_now;
@@ -247,7 +299,7 @@ module rmw_tag_pipeline (
 
     if (rst_n) begin
       due = resend_queue.size() > 0 && resend_earliest[0] <= t && !hold_resends;
-      if (due && (ready_now || ignore_ready)) void'(try_resend(t));
+      if (due) void'(try_resend(t));
       if ((!due || resend_break) && running && env.waiting.size() > 0 && (ready_now || ignore_ready))
         void'(try_start(t));
     end
@@ -261,6 +313,7 @@ module rmw_tag_pipeline (
       wr_seq = $urandom();
     end
     while (wr_plan.size() > 0 && wr_plan[0].start + 3 < t) void'(wr_plan.pop_front());
+    while (wr_plan.size() > 0 && wr_plan[0].start <= t && cut_when_not_ready && !ready_now) cut(wr_plan[0].job, t);
     if (wr_plan.size() > 0 && wr_plan[0].start <= t) begin
       rmw_job job;
       int b;
@@ -292,6 +345,8 @@ module rmw_tag_pipeline (
       rr_seq = $urandom();
     end
     while (rr_plan.size() > 0 && rr_plan[0].start + 3 < t) void'(rr_plan.pop_front());
+    while (rr_plan.size() > 0 && rr_plan[0].start <= t && !rr_plan[0].resend && cut_when_not_ready && !ready_now)
+      cut(rr_plan[0].job, t);
     if (rr_plan.size() > 0 && rr_plan[0].start <= t) begin
       int b;
       b = int'(t - rr_plan[0].start);
@@ -299,7 +354,7 @@ module rmw_tag_pipeline (
       rr_data = rr_plan[0].line[512*b +: 512];
       rr_poison = rr_plan[0].poison[b];
       rr_seq = rr_plan[0].job.seq;
-      if (!ready_now && !ignore_ready) ready_low_beats++;
+      if (!ready_now && !ignore_ready && !rr_plan[0].resend) ready_low_beats++;
     end
     if (raw_rr.exists(t)) begin
       rr_valid = raw_rr[t].valid;
@@ -340,7 +395,23 @@ module rmw_tag_pipeline (
       reread_from.delete();
       reread_deadline.delete();
     end else if (checking && rst_n) begin
-      if (rmw_reread_valid) begin
+      while (repeat_job.size() > 0 && t > repeat_deadline[0]) begin
+        void'(repeat_job.pop_front());
+        void'(repeat_deadline.pop_front());
+      end
+      if (rmw_reread_valid && repeat_job.size() > 0 && repeat_job[0].seq == rmw_reread_seq) begin
+        rmw_job job;
+        job = repeat_job[0];
+        job.rereads++;
+        job.resolved_at = -1;
+        env.protocol_error();
+        env.protocol_extra--;
+        $display("[%0d] re-sent return of seq %0d dropped next to a lone start, and requested again", t, job.seq);
+        resend_queue.push_back(job);
+        resend_earliest.push_back(t + 1 + ((resend_delay_max > 0) ? $urandom_range(0, resend_delay_max) : 0));
+        void'(repeat_job.pop_front());
+        void'(repeat_deadline.pop_front());
+      end else if (rmw_reread_valid) begin
         if (reread_expect.size() == 0) begin
           env.error($sformatf("re-read request for seq %0d that no fault explains", rmw_reread_seq));
         end else if (reread_expect[0].seq != rmw_reread_seq) begin

@@ -55,6 +55,19 @@ package rmw_tb_pkg;
     bit dropped;
     bit spilled;
 
+    // cut by rmw_ready falling or sent on one channel alone, so its line and state are open
+    bit cut;
+    longint cut_at;
+    bit lone_write;
+    bit lone_return;
+
+    // outcome with the new CLEAR_COLOR, while a write of it crosses to the core
+    bit alternative;
+    line_t alternative_line;
+    bit [3:0] alternative_state;
+    line_t alternative_pixels;
+    bit alternative_taken;
+
     function new(int id);
       this.id = id;
       seq = 0;
@@ -92,6 +105,15 @@ package rmw_tb_pkg;
       lost = 0;
       dropped = 0;
       spilled = 0;
+      cut = 0;
+      cut_at = -1;
+      lone_write = 0;
+      lone_return = 0;
+      alternative = 0;
+      alternative_line = '0;
+      alternative_state = 0;
+      alternative_pixels = '0;
+      alternative_taken = 0;
     endfunction
 
     function longint c0();
@@ -108,6 +130,11 @@ package rmw_tb_pkg;
 
     function int beats();
       return write_beats(state);
+    endfunction
+
+    // a cut job has an issue slot only if beat 0 of both channels was taken
+    function bit has_slot();
+      return !cut || (wr_start >= 0 && rr_start >= 0 && wr_start < cut_at && rr_start < cut_at);
     endfunction
 
     function bit started();
@@ -222,6 +249,10 @@ package rmw_tb_pkg;
     bit [31:0] clear_color;
     int retry_limit;
 
+    // CLEAR_COLOR written and not yet known to have reached the core
+    bit color_changing;
+    bit [31:0] next_clear_color;
+
     // tiles in sequence order
     line_t tile_pixels[int];
     bit tile_written[int];
@@ -270,6 +301,8 @@ package rmw_tb_pkg;
       checks = 0;
       clear_color = 0;
       retry_limit = 3;
+      color_changing = 0;
+      next_clear_color = 0;
       memory = new();
       next_id = 0;
       next_seq = 0;
@@ -422,12 +455,43 @@ package rmw_tb_pkg;
       end else begin
         encode(merged, job.line, job.state);
       end
+
+      // allow either colour for a clear tile, but one colour for all its groups
+      if (color_changing && !job.given && !job.limit && !job.forwarded &&
+          !(tile_written.exists(job.tile) && tile_written[job.tile])) begin
+        for (int p = 0; p < 64; p++) old[32*p +: 32] = next_clear_color;
+        job.alternative = 1;
+        job.alternative_pixels = merge(old, job.data, job.enables);
+        if (job.poison_out) begin
+          job.alternative_line = job.alternative_pixels;
+          job.alternative_state = 5;
+        end else begin
+          encode(job.alternative_pixels, job.alternative_line, job.alternative_state);
+        end
+      end
       tile_pixels[job.tile] = merged;
       tile_written[job.tile] = 1;
       tile_known[job.tile] = 1;
       tile_last[job.tile] = job;
       if (relaxed) tile_known[job.tile] = 0;
       order.push_back(job);
+    endfunction
+
+    // the job took the new CLEAR_COLOR
+    function void take_alternative(rmw_job job);
+      job.line = job.alternative_line;
+      job.state = job.alternative_state;
+      job.alternative_taken = 1;
+      if (tile_last.exists(job.tile) && same(tile_last[job.tile], job)) tile_pixels[job.tile] = job.alternative_pixels;
+    endfunction
+
+    // A job cut in cycle t leaves, with any line and state, only if its wr_ beat 0 was taken. Its tile is
+    // undefined until a full write or a fill.
+    function void cut(rmw_job job, longint t);
+      job.cut = 1;
+      job.cut_at = t;
+      if (!(job.wr_start >= 0 && job.wr_start < t)) job.dropped = 1;
+      tile_known[job.tile] = 0;
     endfunction
 
     // data of jobs in flight is undefined from now on
