@@ -5,7 +5,12 @@ The plan was reviewed against the specification before design work began, by
 working concrete cases through it. Later changes to the architecture were
 reviewed in the same way, the spare cells and the SRAM clock trim of route-8
 among them (R29 to R37), and revision 3 with its metal-only ECO (R38 to R46),
-which a reviewer read against the requirements before the first layout trial. Each fault below is shown by its failing case. The
+which a reviewer read against the requirements before the first layout trial.
+R47 to R49 are faults of revision 3 that inputs within the interface's rules
+showed after release 1.3; route-9's RTL mends them. A reviewer then worked
+cases through the first form of that mend, before layout, and found R50 to
+R55. Each fault below is shown
+by its failing case. The
 fix is part of the MAUVE-RMW design plan, the MAUVE-RMW interface or the flow,
 or the row gives the reason why none is needed, and the last column names the
 testbench run, model or script that covers it.
@@ -478,3 +483,84 @@ testbench run, model or script that covers it.
      - The plan states that every port keeps its driving inverter or buffer
        and that the GDS and its comparison follow the finish step.
      - Reading of the plan against ``flow/metal_eco`` and ``mk/metal_eco.mk``.
+   * - R47
+     - A fabric reset in traffic cuts seq 45 after two ``wr_`` beats and no
+       ``rr_`` beat. The ingress keeps the lone write start and its beats for
+       ever, the return of seq 46 after the fill is dropped as an unrequested
+       re-send, and 20 later legal jobs raise CNT_PROTOCOL by 24 with none
+       written. Any skew break does the same.
+     - high
+     - A start whose other channel has not come 4 cycles later is given up. A
+       lone write start runs its pass with an unreadable old line and leaves
+       and retires in order, a lone return is dropped with its beats, and the
+       other channel expects the next sequence number. Write beats carry their
+       number, so a cut job leaves none behind.
+     - Testbench case ``cut_job_reset``.
+   * - R48
+     - A job poisoned just before a fabric reset never completes: ``rr_``
+       beats are taken only while ``rmw_ready`` is high, which stays low until
+       a fill that must wait for the job. 3,000 cycles later six jobs are
+       unretired and ``dw_replay`` is high.
+     - high
+     - ``rr_`` beats are taken while any job waits for its re-sent return,
+       and the interface tells you to send that return while ``rmw_ready`` is
+       low.
+     - Testbench case ``fault_in_reset``.
+   * - R49
+     - CLEAR_COLOR reaches the core's copy while a clear tile's groups are
+       decoded, and the tile mixes the two colours (state 5 in 4 beats where
+       one colour gives state 1).
+     - medium
+     - The clear colour is held at the pass start with the codes, bases and
+       mode.
+     - Testbench case ``clear_color_change``.
+   * - R50
+     - First mend: a lone ``rr_`` start (a job cut before its ``wr_`` beat 0)
+       is dropped, but its number never gets a job, so egress and the window
+       wait for it: after the fill no later job is written.
+     - high
+     - The job table reports a number with no job whose successor has one,
+       and egress and the window base step over it. The interface says that
+       such a job counts as unretired until the jobs before it retire.
+     - Testbench case ``lone_starts``; ``cut_job_reset``.
+   * - R51
+     - First mend: a requested re-sent return 5 to 7 cycles after a lone
+       ``wr_`` start meets that start's pass on the stream and is dropped with
+       no new request, and the faulted job waits for ever.
+     - high
+     - A lone write start waits while a re-read is outstanding unless a later
+       return presses it, a re-sent return goes ahead of an alignment in its
+       cycle, and one kept out within 7 cycles after a lone start's pass
+       begins is requested again.
+     - Testbench case ``lone_starts``.
+   * - R52
+     - First mend: beats 2 and 3 of a re-sent return taken while
+       ``rmw_ready`` is low are refused, because its job stops being awaited
+       at the pass start, and the faulted job merges a wrong line.
+     - high
+     - The rest of a re-sent return is taken once its job merges.
+     - Testbench case ``fault_in_reset``.
+   * - R53
+     - First mend: after a lone ``wr_`` start, the next job's return 4 or 5
+       cycles later is taken for an unrequested re-send, and every later job
+       is poisoned.
+     - high
+     - A first return at or ahead of the expected number is new, and the two
+       channels pair by sequence number, giving up the older of two unequal
+       heads at once. A pass that starts after its job's later beat 0 is
+       marked, and the job leaves late with ``dw_replay`` high.
+     - Testbench case ``lone_starts``.
+   * - R54
+     - First mend: a lone return dropped in the cycle in which a re-sent
+       return's pass starts lets that pass decode the dropped beat 0.
+     - medium
+     - A re-sent pass always reads the ingress register.
+     - Testbench case ``lone_starts``.
+   * - R55
+     - First mend: a first return taken while ``rmw_ready`` is low and a
+       re-read is outstanding counts once, where the interface counts each
+       dropped beat.
+     - low
+     - Each beat of such a return counts.
+     - Testbench case ``lone_starts``.
+

@@ -658,8 +658,8 @@ synthesis keeps 22,613 of them.
      - Flip-flops
      - Basis
    * - Write skew buffer
-     - 4,620
-     - 8 entries of 576 bits
+     - 4,622
+     - 7 entries of 578 bits and a 576-bit head
    * - Packer, with its line buffer
      - 3,730
      -
@@ -833,6 +833,12 @@ Route-7 had no spare cells, so release 1.1's ECO changed every layer (run
 record "Counter clear ECO"). Route-8 holds spare cells (see Spare cells), so a
 small change is made in metal only by connecting them, as described next.
 
+From route-9 on, both ECO flows stay in the tree outside the build: their make
+rules (``mk/eco.mk``, ``mk/metal_eco.mk``, ``mk/eco_bench.mk``,
+``mk/masks.mk``), their scripts and patches and the metal-only ECO's sign-off
+configuration (``eco/mauve_rmw_eco2.toml``) run at commit ``bb73eca``, where
+route-8 is the start layout.
+
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
@@ -934,3 +940,67 @@ base layers frozen against route-8, with M8, V8 and M9 as frozen layers, and
 has goals of zero added, removed, moved and resized cells. The ECO starts only
 from route-8's final DEF as release 1.2 signed it off (its MD5 sum is checked),
 and only metal layers M1 to M7 and vias V1 to V6 may differ in the GDS.
+
+Revision 3 in RTL (route-9)
+---------------------------
+
+Route-9 is built from synthesis of revision 3, with the decode error in the
+RTL and three mends, on the outline, frozen pins, macro placement, power grid,
+channels and spare-cell plan of route-8.
+
+Lone channel starts. The ingress pairs the two channels' starts by sequence
+number. A start is given up when its other channel has not started 4 cycles
+later, or at once when the other channel's head belongs to a later job. A lone
+write start runs a pass of its own with a reserved state in place of the tag
+state, so its old line is unreadable and the job merges with zero old bytes and
+its poison bit set (or forwards as usual), and it leaves late and retires in
+sequence order. While a re-read is outstanding it waits, unless a later job's
+return presses it, so that its pass cannot keep out the re-sent return. A lone
+return is dropped from the queue and the read skew buffer is flushed of its
+beats. Its number then has no job while the next number has one, and the job
+table and egress step over it. A job that ``rmw_ready`` cuts is the same case,
+since the cut leaves one channel alone or short. Each write beat keeps its beat
+number in the write skew buffer, and the fetch for group g takes the head only
+when it holds beat g, with no byte enabled otherwise, so a job cut after some
+beats leaves none behind and takes none of the next job's. A first return at or
+ahead of the expected number counts as new, so the next job after a lone start
+is not taken for a re-send.
+
+A pass that starts after the later channel's beat 0, as the next job's can
+behind a lone start's pass, has missed its issue slot: the ingress marks it,
+the mark goes down the pass stages, and egress counts the slot as missed, so the
+job leaves late with ``dw_replay`` high. A re-sent return goes ahead of an
+alignment in the same cycle, because the pass header is chosen from a re-sent
+candidate before the pairing is known, and its beats always come from the
+ingress register. A requested re-sent return that a busy stream keeps out
+within 7 cycles after a lone start's pass begins is requested again.
+
+Re-sent return while not ready. ``rr_`` beats are taken while any job waits
+for its re-sent return, and the rest of a re-sent return once its job merges,
+whatever ``rmw_ready`` is, so the jobs in flight at a fabric reset complete, a
+faulted one included. Each beat of a first return taken while ``rmw_ready`` is
+low is dropped and counted.
+
+Clear colour. The decompressor's clear colour is held at the pass start with
+the codes, bases and mode, so every group of a pass uses one value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Part
+     - ``clk`` flip-flops
+     - Logic
+   * - Clear colour hold
+     - 32
+     - A 2:1 select into the decompressor's base
+   * - Beat numbers in the write skew buffer
+     - 14
+     - A 2-bit compare at the head and an AND on the 64 enables
+   * - Lone starts, delayed passes and re-requests
+     - 21
+     - Sequence compare of the two heads, age tests, queue and expectation
+       updates, the read buffer flush, a delay mark in pass stages 2 to 10,
+       a 3-bit recovery count, a pending request, the step over a missing
+       number in the job table and egress
+
