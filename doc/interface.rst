@@ -640,9 +640,9 @@ error adds one to CNT_PROTOCOL and sets the sticky PROTOCOL_ERROR bit.
        job, and a lone ``rr_`` start is dropped like a job cut before its
        ``wr_`` beat 0 (see Jobs). The next job carries the next sequence
        number. The tile of the job has undefined contents afterwards. A
-       requested re-sent return that arrives within 8 cycles after the block
-       gives up a lone start may be dropped, and the block then requests it
-       again.
+       requested re-sent return that meets the pass of a lone start, or of a
+       job whose pass a lone start delayed, may be dropped, and the block then
+       requests it again.
    * - Abort naming a retired, unsent or unknown job
      - Ignored, one count per abort
    * - Re-sent return without a request

@@ -972,8 +972,9 @@ the mark goes down the pass stages, and egress counts the slot as missed, so the
 job leaves late with ``dw_replay`` high. A re-sent return goes ahead of an
 alignment in the same cycle, because the pass header is chosen from a re-sent
 candidate before the pairing is known, and its beats always come from the
-ingress register. A requested re-sent return that a busy stream keeps out
-within 7 cycles after a lone start's pass begins is requested again.
+ingress register. A requested re-sent return that the stream of a lone start's
+pass, or of a delayed pass, keeps out is requested again. A pass on time never
+meets a re-sent return that keeps the slot rules.
 
 Re-sent return while not ready. ``rr_`` beats are taken while any job waits
 for its re-sent return, and the rest of a re-sent return once its job merges,
@@ -998,9 +999,9 @@ the codes, bases and mode, so every group of a pass uses one value.
      - 14
      - A 2-bit compare at the head and an AND on the 64 enables
    * - Lone starts, delayed passes and re-requests
-     - 21
+     - 19
      - Sequence compare of the two heads, age tests, queue and expectation
-       updates, the read buffer flush, a delay mark in pass stages 2 to 10,
-       a 3-bit recovery count, a pending request, the step over a missing
-       number in the job table and egress
+       updates, the read buffer flush, a delay mark in pass stages 2 to 10
+       and on the stream, a pending request, the step over a missing number
+       in the job table and egress
 

@@ -296,20 +296,11 @@ module rmw_ingress (
   wire wr_leave = align || orphan_start;
   wire rr_leave = align || rr_drop;
 
-  // Ask again for a re-sent return that a lone start's pass, or an alignment that it delayed, kept out
-  reg [2:0] recover_left;
+  // Ask again for a re-sent return that the pass of a lone start, or of a job that one delayed, kept out.
+  // A pass on time never meets a re-sent return that keeps the slot rules.
+  reg stream_late;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recover_left <= 3'd0;
-    end else if (orphan_start) begin
-      recover_left <= 3'd7;
-    end else if (recover_left != 3'd0) begin
-      recover_left <= recover_left - 3'd1;
-    end
-  end
-
-  assign resent_refused = resent_now && !resent_start && recover_left != 3'd0;
+  assign resent_refused = resent_now && stream_busy && stream_late;
   assign resent_refused_seq = rr_in_seq;
 
   always_ff @(posedge clk) begin
@@ -318,6 +309,7 @@ module rmw_ingress (
       rr_waiting <= 2'd0;
       stream_left <= 2'd0;
       stream_paired <= 1'b0;
+      stream_late <= 1'b0;
       wr_age <= 3'd0;
       rr_age <= 3'd0;
     end else begin
@@ -326,6 +318,7 @@ module rmw_ingress (
       if (align || resent_start || orphan_start) begin
         stream_left <= 2'd3;
         stream_paired <= align;
+        stream_late <= pass_delayed;
       end else if (stream_busy) begin
         stream_left <= stream_left - 2'd1;
       end
