@@ -530,8 +530,8 @@ testbench run, model or script that covers it.
      - high
      - A lone write start waits while a re-read is outstanding unless a later
        return presses it, a re-sent return goes ahead of an alignment in its
-       cycle, and one kept out within 7 cycles after a lone start's pass
-       begins is requested again.
+       cycle, and one that the stream of a lone start's pass or of a delayed
+       pass keeps out is requested again.
      - Testbench case ``lone_starts``.
    * - R52
      - First mend: beats 2 and 3 of a re-sent return taken while
