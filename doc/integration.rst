@@ -10,16 +10,11 @@ level, and how to read its hand-off views. The block's behaviour at its ports
 is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
 design plan.
 
-This guide is for release 1.3, revision 3 of the block (ID 0x524D5703), whose
-layout is ``mauve_rmw_eco2``: route-8 with 23 of its spare cells connected by
-new wires on M1 to M7 (see Revision 3). Every cell, every pin and every layer
-below the first metal is route-8's, and the change needs new masks for M2 to M7
-and V1 to V6 only. Route-8 itself is revision 2 (release 1.2, ID 0x524D5702),
-built from synthesis of revision 2 on route-7's outline, pins, macro placement
-and power grid, and it is still built by ``make``. Timing and clock figures
-come from the ECO layout with the parasitics as sign-off extracts them (run
-record "Decode-error ECO"), or from route-8 where the ECO leaves them as they
-were (run record "Route-8"), unless a section names another run.
+This guide is for release 1.4, revision 3 of the block (ID 0x524D5703) with
+the ingress recovery of route-9. Route-9 is built from synthesis of that RTL on
+route-8's outline, pins, pin order, macro placement and power grid. Timing and
+clock figures come from route-9 with the parasitics as sign-off extracts them
+(run record "Route-9"), unless a section names another run.
 
 Placement in the slice
 ----------------------
@@ -135,20 +130,18 @@ Clocks
 
 ``clk`` (1.1 GHz, 0.909 ns) enters at x = 159.28 µm on the south edge, on M5,
 and drives a tree of LVT and SLVT buffers with clock gates at the leaves.
-``hclk`` (400 MHz) enters at x = 175.21 µm and drives 266 flip-flops in the
-south-east, 9 of them spares. The two clocks are asynchronous, and every
+``hclk`` (400 MHz) enters at x = 175.21 µm and drives 263 flip-flops in the
+south-east, 5 of them spares. The two clocks are asynchronous, and every
 crossing between them goes through the block's own synchronizers, so the chip
 needs no timing relation between them. In scan shift both run at 100 MHz.
 
 The chip's clock tree must balance the block's insertion delay, measured to
 the flip-flop and SRAM clock pins with the routed wires. The table gives
-route-8's figures from the project's clock report, on the late (max) rising
+route-9's figures from the project's clock report, on the late (max) rising
 arrival with the constraints' 5% OCV, which is the arrival that the plan
 judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put on
-the ``clk`` port, while the timing models leave that driver out. The driver
-and the wire to the root buffer take 16.2 ps at SS, 11.0 ps at TT and 8.7 ps
-at FF. The earliest ``clk`` sink is an SRAM clock pin, which leads its
-flip-flops by design.
+the ``clk`` port, while the timing models leave that driver out. The earliest
+``clk`` sink is an SRAM clock pin, which leads its flip-flops by design.
 
 .. list-table::
    :header-rows: 1
@@ -160,27 +153,26 @@ flip-flops by design.
      - ``hclk`` insertion (ps)
      - ``hclk`` skew (ps)
    * - SS, 0.63 V, 100 C
-     - 257.1
-     - 325.1
-     - 68.0
-     - 129.5
-     - 12.6
+     - 279.4
+     - 336.1
+     - 56.7
+     - 109.3
+     - 3.6
    * - TT
-     - 198.6
-     - 249.5
-     - 50.9
-     - 96.0
-     - 10.7
+     - 214.0
+     - 263.0
+     - 49.0
+     - 80.7
+     - 3.7
    * - FF
-     - 167.3
-     - 211.0
-     - 43.8
-     - 78.7
-     - 10.5
+     - 178.8
+     - 225.4
+     - 46.6
+     - 65.9
+     - 3.8
 
-The ``hclk`` figures include its 9 spare flip-flops, and one of them is the
-earliest ``hclk`` sink at every corner. Without the spares the ``hclk`` skew is
-12.2 ps at SS.
+The ``hclk`` figures include its 5 spare flip-flops; without them the
+figures are the same.
 
 The Liberty models carry this latency in their arcs, so a chip that times the
 block from its models needs no extra latency figure. The clock paths carry a
@@ -296,11 +288,11 @@ and the block was analysed with this bump map:
 The abstract LEF gives the M9 straps as the supply pins, and the sign-off
 configuration lists the feed points.
 
-With that map the block's own static drop on route-8 is 2.53% on VDD
-and 2.77% on VSS, against the specification's 3% per rail, in the
-workload at TT (154.5 mW), from the sign-off run of route-8 (run record
-"Route-8"). Route-7, on the same grid and bump map, gave 2.52% and 2.38% at
-153.9 mW (run record "Whole sign-off from a clean checkout, route-7"). The
+With that map the block's own static drop on route-9 is 2.54% on VDD
+and 2.48% on VSS, against the specification's 3% per rail, in the
+workload at TT (154.6 mW), from the sign-off run of route-9 (run record
+"Route-9"). Route-8, on the same grid and bump map, gave 2.53% and 2.77% at
+154.5 mW (run record "Route-8"). The
 block takes the whole 3% as its share. The chip's package and grid drop adds
 to the block's, so if the chip spends part of the 3% above M9, the block's
 figure must fit in what is left, and a map with fewer bumps than the one above
@@ -333,16 +325,16 @@ Every flip-flop is a scan flip-flop. Scan shift is the ``shift`` mode, with
      - Length (flip-flops)
    * - 0 to 13
      - ``clk``
-     - 1,458 each
+     - 1,462 each
    * - 14
      - ``clk``
-     - 1,454
+     - 1,459
    * - 15
      - ``hclk``
-     - 266
+     - 263
 
 Every chain passes its data through without inversion, so ``scan_out``
-equals ``scan_in`` shifted. The 90 spare flip-flops sit on the chains of their
+equals ``scan_in`` shifted. The 84 spare flip-flops sit on the chains of their
 own clock like any other flip-flop.
 
 The chains are stitched by placement order, so their order follows the layout
@@ -362,80 +354,47 @@ stays low while BIST runs.
 Spare cells
 -----------
 
-The block holds 950 spare cells and 81 tie cells in 81 clusters, spread over
+The block holds 974 spare cells and 79 tie cells in 79 clusters, spread over
 the logic, so that a later fix can be made by changing metal only. Every
-spare gate has its inputs tied off and its output open. The 90 spare
-flip-flops (81 on ``clk`` and 9 on ``hclk``) are clocked from leaves of their
+spare gate has its inputs tied off and its output open. The 84 spare
+flip-flops (79 on ``clk`` and 5 on ``hclk``) are clocked from leaves of their
 own clock's tree and sit on the scan chains. The instances are named
-``spare_*``. The spares change no port and, with their ties, add 119.1 µm² of
+``spare_*``. The spares change no port and, with their ties, add 119.7 µm² of
 cells, and the chip sees them only as load on the block's own clock trees and
 scan chains, which the figures in this guide include.
 
-Revision 3
-----------
+Revision 3 and route-9
+----------------------
 
 Revision 3 answers an AHB-Lite transfer to an unlisted offset with the
 two-cycle ERROR response, sets STICKY bit 2 (DECODE_ERROR) and reads ID
 0x524D5703 (MAUVE-RMW interface, Registers). Software that probed unlisted
 offsets and expected OKAY must not do so, and a fabric whose default slave
-turns ERROR into a bus fault sees one. Ports, pins, the outline, the clock tree,
-the power grid and the scan chains are as in release 1.2, so the block's
-place, its clock and supply connections and its scan test do not change. The
-spare flip-flop that holds DECODE_ERROR keeps its place on its chain, and the
-chains keep their lengths and order.
+turns ERROR into a bus fault sees one.
 
-You must take the ECO's views (``build/eco2/views``) in place of route-8's,
-because the arcs of the AHB-Lite port move. The change reads the address,
-``hsel``, ``htrans[1]``, ``hready``, ``hwrite``, ``hwdata[2]`` and
-``hresetn`` into the new decode through spare gates, and the outputs that the
-patch drives or loads come later:
+Route-9 also changes what the tag pipeline may rely on around a fabric reset
+and a broken job (MAUVE-RMW interface, Jobs, Poison and re-read and Protocol
+errors):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 32 32
+* Answer every re-read request, also while ``rmw_ready`` is low. After a
+  fabric reset the faulted job and the jobs behind it complete only once their
+  re-sent returns are in, and TAG_FILL must wait for them.
+* A job that ``rmw_ready`` cuts after its ``wr_`` beat 0 still leaves, late
+  and with ``dw_replay`` high, and retires, so count it in the window until
+  then and let the data array take its write. Its tile is undefined afterwards.
+  A job cut before its ``wr_`` beat 0 never leaves and counts until the jobs
+  before it retire. Number the next job on from the cut one.
+* After a skew error the block may ask for a re-sent return a second time.
 
-   * - Arc (func mode, views' Liberty)
-     - Change at SS
-     - Change at FF
-   * - ``haddr[2]`` to ``haddr[11]`` setup to ``hclk``
-     - +176 to +296 ps
-     - +74 to +131 ps
-   * - ``hsel``, ``htrans[1]``, ``hready`` setup
-     - +186 ps
-     - +79 ps
-   * - ``hwdata[2]`` setup
-     - +180 ps
-     - +91 ps
-   * - ``hresetn`` setup
-     - +153 ps
-     - +50 ps
-   * - ``hwrite`` setup
-     - +72 ps
-     - +34 ps
-   * - ``hreadyout`` clock to output
-     - +48 ps
-     - +20 ps
-   * - ``hrdata[0]``, ``hrdata[1]``, ``hrdata[2]``, ``hrdata[19]``
-       clock to output
-     - up to +48 ps
-     - up to +40 ps
-   * - ``hclk`` minimum period
-     - +197 ps
-     - +45 ps
-
-Every other arc moves by less than 1 ps except ``hwdata[19]`` setup (10 ps
-shorter at SS) and a few ``hrdata`` and ``dw_data`` arcs by 1 to 20 ps, where
-re-extraction beside the new wires moved their load. Every input still meets
-the AHB-Lite budget of 1.25 ns and every output its own budget in sign-off, and
-the model check compares these views with flat timing on every bit. Take the
-new ID into any software or test that checks it, and the new ERROR into
-verification of the fabric's decoder.
+Ports, pins, the outline and the power grid are as in release 1.2. The layout
+is new, so every timing arc of the views moves: take route-9's views whole in
+place of those of earlier releases.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 into
-``build/flow/views`` once the flow has written the final layout. Each timing
+``make views`` writes the hand-off views into ``build/flow/views`` once the
+flow has written the final layout. Each timing
 model is written in a session of its own with one corner loaded, because a
 session with several corners gives the fast model the slow clock-to-output,
 and without the port drivers, which the writer would otherwise count into
@@ -527,7 +486,7 @@ wire of another net on the pin layer.
 window is obstructed, if a window holds another net's wire, or if a pin is
 missing or lies on another edge than in the DEF. ``make check-abstract-access``
 routes a test top with a register beside each pin and checks the routed wires
-against the obstructions. Both pass on route-8, where every pin of the test top
+against the obstructions. Both pass on route-9, where every pin of the test top
 is reached and routed without a violation, and both fail on the 1.0 abstract,
 whose obstructions covered the pins (run record "Pin access of the abstract").
 
@@ -558,51 +517,44 @@ pessimistic side. For the early clock to output, a figure below it is. The check
 missing file, arc or bit, on a bit whose optimistic difference is over 5 ps
 (which would hide a miss at the chip) and on one whose pessimistic difference
 is over 25 ps. A Liberty file with one arc scaled makes it fail, and that case
-is part of ``make checks-selftest``. The table gives mode ``func`` on route-8.
-Mode ``shift`` gave the same differences, and its figures differ only in the
-worst ``scan_in`` setup on ``clk`` at FF (-11.35 ps in the model, -11.36 ps in
-flat timing). In the sign-off run of release 1.2 the check failed because its
-flat reference ignored the scan enable in mode ``shift``. The figures are from
-the check with that fault fixed, run again on the same layout and views (run
-record "Route-8").
+is part of ``make checks-selftest``. The table gives mode ``func`` on route-9,
+from the sign-off run's own checks. Mode ``shift`` gave the same figures.
 
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 Port           Clock  Kind                    SS model  SS flat  SS bit diff  FF model  FF flat  FF bit diff
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
-``wr_data``    clk    setup                      13.95    13.96  -0.25 [347]    -40.98   -40.91  -0.12 [347]
-``wr_data``    clk    hold                      224.39   224.30   0.14 [294]    148.77   148.69   0.15 [367]
-``rr_data``    clk    setup                      -8.29    -8.25  -0.07 [499]    -56.32   -56.33    0.04 [94]
-``rr_data``    clk    hold                      165.32   165.33  -0.05 [445]    134.07   134.07    0.03 [61]
-``da_abort``   clk    setup                     -66.85   -66.81        -0.04    -65.26   -66.19         0.93
-``da_abort``   clk    hold                      182.89   182.80         0.09    130.44   130.41         0.03
-``hsel``       hclk   setup                     257.08   252.59         4.49    115.18   112.88         2.30
-``hsel``       hclk   hold                      -60.07   -60.65         0.58    -17.27   -17.48         0.21
-``hwdata``     hclk   setup                     137.10   136.87     4.80 [2]     61.81    61.69    3.43 [30]
-``hwdata``     hclk   hold                       24.27    13.19   16.65 [20]     26.86    21.84    8.97 [20]
-``scan_in``    clk    setup                      53.76    53.71     0.17 [5]    -10.66   -10.66     0.12 [3]
-``scan_in``    clk    hold                      187.42   187.38    -0.17 [0]    138.66   138.60    -0.10 [3]
-``scan_in``    hclk   setup                      82.21    82.28        -0.07     20.43    20.37         0.06
-``scan_in``    hclk   hold                       13.46    13.46         0.00     18.59    18.63        -0.04
-``dw_data``    clk    clock to output, late     526.48   526.28   0.71 [321]    295.28   295.03   0.52 [445]
-``dw_data``    clk    clock to output, early    345.45   345.42  -0.73 [470]    212.99   213.04   -0.43 [25]
-``tu_state``   clk    clock to output, late     566.01   565.89     0.57 [2]    323.11   322.71     0.50 [3]
-``tu_state``   clk    clock to output, early    451.51   451.70    -0.26 [1]    273.21   273.23    -0.17 [1]
-``rmw_ready``  clk    clock to output, late     563.68   563.68         0.00    337.42   337.39         0.03
-``rmw_ready``  clk    clock to output, early    485.94   486.11        -0.17    288.34   288.66        -0.32
-``hrdata``     hclk   clock to output, late     667.13   666.09    1.54 [30]    341.12   340.56    0.72 [15]
-``hrdata``     hclk   clock to output, early    247.14   247.14  -14.68 [28]    136.19   136.28   -7.96 [28]
-``scan_out``   clk    clock to output, late     806.27   805.85     1.14 [8]    464.04   463.50     0.81 [8]
-``scan_out``   clk    clock to output, early    477.52   477.77    -0.50 [6]    283.40   283.39    -0.44 [0]
-``scan_out``   hclk   clock to output, late     474.44   473.95         0.49    247.52   247.27         0.25
-``scan_out``   hclk   clock to output, early    422.23   422.45        -0.22    216.44   216.52        -0.08
+``wr_data``    clk    setup                       9.87     9.94  -0.26 [470]    -48.62   -48.56   0.11 [499]
+``wr_data``    clk    hold                      235.88   235.71   0.24 [504]    162.83   162.81  -0.13 [469]
+``rr_data``    clk    setup                      36.49    36.49  -0.12 [413]    -48.82   -48.83  -0.08 [305]
+``rr_data``    clk    hold                      190.51   190.49   0.13 [397]    149.78   149.71  -0.10 [411]
+``da_abort``   clk    setup                    -103.94  -103.91        -0.03    -84.29   -84.24        -0.05
+``da_abort``   clk    hold                      219.16   219.02         0.14    151.85   151.84         0.01
+``hsel``       hclk   setup                     286.28   280.16         6.12    130.92   128.14         2.78
+``hsel``       hclk   hold                      -59.81   -75.24        15.43    -19.10   -26.20         7.10
+``hwdata``     hclk   setup                     127.17   122.21     4.96 [2]     56.09    52.52     3.57 [2]
+``hwdata``     hclk   hold                        9.93     2.99   16.76 [28]     18.20    16.78    8.90 [28]
+``scan_in``    clk    setup                      24.97    24.92    -0.19 [6]    -28.09   -28.12     0.08 [2]
+``scan_in``    clk    hold                      209.07   208.91     0.26 [5]    152.90   152.83    -0.14 [2]
+``scan_in``    hclk   setup                       4.06     4.06         0.00     -4.90    -4.91         0.01
+``scan_in``    hclk   hold                       52.08    52.09        -0.01     35.53    35.56        -0.03
+``dw_data``    clk    clock to output, late     554.04   554.69    0.92 [23]    318.74   318.84    0.57 [51]
+``dw_data``    clk    clock to output, early    373.50   373.47  -0.51 [463]    231.95   231.98   -0.36 [25]
+``tu_state``   clk    clock to output, late     600.84   600.55     0.52 [3]    348.57   348.29     0.34 [1]
+``tu_state``   clk    clock to output, early    463.72   463.93    -0.43 [2]    284.47   284.49    -0.21 [0]
+``rmw_ready``  clk    clock to output, late     583.26   582.93         0.33    349.96   349.45         0.51
+``rmw_ready``  clk    clock to output, early    502.98   502.95         0.03    302.06   301.99         0.07
+``hrdata``     hclk   clock to output, late     653.59   652.46    7.49 [17]    339.02   335.56    3.46 [17]
+``hrdata``     hclk   clock to output, early    236.15   245.34  -15.77 [30]    127.78   132.42   -8.49 [30]
+``scan_out``   clk    clock to output, late     836.52   835.28     1.31 [9]    474.76   474.00     0.91 [6]
+``scan_out``   clk    clock to output, early    502.14   502.12    -0.54 [1]    299.08   299.06    -0.37 [2]
+``scan_out``   hclk   clock to output, late     381.20   380.58         0.62    205.37   205.11         0.26
+``scan_out``   hclk   clock to output, early    331.81   331.80         0.01    177.09   177.09         0.00
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 
-The largest difference is 16.65 ps, at the hold of ``hwdata`` on ``hclk`` at
-SS (bit 20). In ``hwdata`` bits 8 and 17 to 31 the model asks 15.9 to 16.7 ps
-more hold than flat timing at SS (8.1 to 9.0 ps at FF), while the other bits
-agree within 0.7 ps. The worst bits of the two sides differ by 11.08 ps because
-they are different bits, ``hwdata[24]`` in the model and ``hwdata[10]`` in flat
-timing.
+The largest difference is 16.76 ps, at the hold of ``hwdata`` on ``hclk`` at
+SS (bit 28), and the ``hsel`` hold differs by 15.43 ps. The worst bits of the
+two sides can differ by more than the largest bit difference because they are
+different bits.
 
 The cause was traced on route-7 with the flow's parasitics, where the same
 pattern showed in ``hwdata`` bits 16 to 31 and in the ``hsel`` hold. Both rows
@@ -613,15 +565,14 @@ capturing registers (an AO32x1) had two inputs on the port's net, and its
 early fall was 15.3 ps faster at SS (7.9 ps at FF) in the model than in flat
 timing. With that joint-input timing turned off in a scratch session, the
 rewritten models matched flat timing within 0.7 ps on every row, ``hsel``
-included. On route-8 the ``hsel`` hold agrees within 0.6 ps, and ``hsel``
-differs instead in its setup, by 4.49 ps at SS (2.30 ps at FF). Route-8's
-``hwdata`` bits and its ``hsel`` setup were not traced cell by cell.
+included. On route-9 both rows show again (``hsel`` hold 15.43 ps and setup
+6.12 ps at SS); route-9's arcs were not traced cell by cell.
 
 The models are therefore pessimistic on these hold arcs and never
 optimistic, so a hold check that you make with the models is safe against
 flat sign-off timing, at the cost of up to 17 ps of margin on ``hwdata`` at
-SS. The early ``hrdata`` outputs (14.7 ps at SS), the ``hwdata`` setup
-(4.8 ps) and the ``hsel`` setup (4.5 ps) are also pessimistic. The models
+SS. The early ``hrdata`` outputs (15.8 ps at SS), the ``hwdata`` setup
+(5.0 ps) and the ``hsel`` setup (6.1 ps) are also pessimistic. The models
 flag the ``hrdata`` pins as behind gates with joint inputs, and these rows
 were not traced further. The ``clk`` rows agree within 1.2 ps. The trace is
 in the run record "Timing models, ``hwdata`` hold".
@@ -636,14 +587,13 @@ those that capture its outputs (each against the pin), the lead of the pin
 over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
 hold slack at FF into and out of the SRAM, and the hold cells on those paths.
 Arrivals are late (max) rising edges, as in the clock report, and the window
-is judged at SS, where the report fails on a lead outside it. On route-8
-every SRAM's lead lies in the window at SS, from 4.5 ps (``u_mb_ram[0]``) to
-19.5 ps (``u_jd_ram[2]``). At FF the leads are shorter, from 1.0 ps
-(``u_mb_ram[3]``) to 12.5 ps (``u_tag_ram[1]``), and are reported for
-information. The worst hold slack at FF is +27.8 ps into an SRAM
-(``u_tag_ram[3]``) and +162.5 ps out of one, with 14 hold cells (0.82 µm²) on
-input paths and 4 (0.23 µm²) on output paths. Both modes give these figures.
-The run record "Route-8" has the leads of every SRAM against route-7's.
+is judged at SS, where the report fails on a lead outside it. On route-9
+every SRAM's lead lies in the window at SS, from 7.0 ps (``u_mb_ram[2]``) to
+21.3 ps (``u_mb_ram[4]``). At FF the leads are shorter, from 4.2 ps to
+19.2 ps on the same SRAMs, and are reported for information. The worst hold
+slack at FF is +15.9 ps into an SRAM (``u_tag_ram[3]``) and +161.4 ps out of
+one, with 36 hold cells (2.10 µm²) on input paths and 13 (0.76 µm²) on output
+paths. Both modes give these figures.
 
 Estimates
 ---------

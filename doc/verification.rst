@@ -328,9 +328,8 @@ Mutants
 
 The sign-off mutant check changes one operator, condition, constant or
 register of the RTL at a time, inverted or stuck, and at least one run must
-fail on each mutant. The run ``signoff run signoff/mauve_rmw.toml --only
-design,bench,coverage,mutants -j 4`` on the revision-2 RTL gives the score
-below, with the 12 runs of ``design.json``. The place, change and verdict of
+fail on each mutant. The whole sign-off run of route-9 (run record
+"Route-9") gives the score below, with the 12 runs of ``design.json``. The place, change and verdict of
 every mutant are listed in ``mutants/mutants.csv`` of the output folder.
 
 .. list-table::
@@ -350,13 +349,14 @@ every mutant are listed in ``mutants/mutants.csv`` of the output folder.
      - 70%
      - 2 proved equivalent
 
-The same run gives 100% of lines (1,536 of 1,536) and 100% of branches (701 of
-701) for the coverage check, against 99.47% and 99.26% at release 1.1. Three
-additions to the ahb and protocol runs reach the eight lines and five branches
-that were left. They are BIST started during a fill (``rmw_fill_control.sv``),
-a read waiting for the mirror when CORE_IN_RESET rises (``rmw_ahb_slave.sv``),
-and the two breaks of the skew rule that fill the second entry of a pairing
-queue and hold a channel's age at its limit (``rmw_ingress.sv``).
+The same run gives 99.74% of lines (1,556 of 1,560) and 99.31% of branches
+(714 of 719) for the coverage check. The points not reached are the second
+entry of each pairing queue and the saturation of a channel's age in
+``rmw_ingress.sv``, which earlier runs reached by two skew breaks in a row
+but which a lone start no longer reaches, since it is given up at the skew
+limit or at once against a later job, and the request held back a cycle behind
+a fault's own request in ``rmw_job_table.sv``, which needs a re-sent return
+kept out in the cycle of another job's fault. No case drives them.
 
 The testbench sees the design only at its ports. The sign-off design check
 rejects a bench that names a signal inside ``dut`` or binds a checker into a
@@ -383,7 +383,7 @@ mutant report.
 
    * - Mutant
      - Reason it survives
-   * - ``rmw_job_table.sv`` line 326, ``retry_left`` stuck at 1 in the retry
+   * - ``rmw_job_table.sv`` line 344, ``retry_left`` stuck at 1 in the retry
        count (95, control)
      - The count also rises at the fault that reaches the limit. It is read
        only by a later fault of the same job, and there is none. At the
@@ -391,20 +391,20 @@ mutant report.
        re-read is requested, a re-sent return for it is ignored as
        unrequested, and the count is cleared when the slot takes its next
        job.
-   * - ``rmw_core.sv`` line 392, ``pass_seq == view_source[k]`` stuck at 0,
+   * - ``rmw_core.sv`` line 403, ``pass_seq == view_source[k]`` stuck at 0,
        stage 4 (105, control)
      - A pass entering c1 then no longer blocks the read of the job in c4
        that forwards from it. A new pass is never the source of a job ahead
        of it, and a re-sent return 3 cycles after the beat 0 of another job
        breaks the slot rule of re-sent returns.
-   * - ``rmw_core.sv`` line 397, ``view_valid[k] && view_forward[k] &&
+   * - ``rmw_core.sv`` line 408, ``view_valid[k] && view_forward[k] &&
        !view_cancel[k]`` stuck at 1, stage 3 and group 1 (30, all)
      - Adds a read of group 1 for whatever holds stage 3. It is picked only
        when stages 4 to 7 have no candidate, is never at its deadline and
        never displaces a pack read. It can take the read port, or holding
        entry 1 for one cycle, from the job in c2, which then loses only the
        earliest slot of a group.
-   * - ``rmw_core.sv`` line 401, ``view_valid[j] && view_seq[j] ==
+   * - ``rmw_core.sv`` line 412, ``view_valid[j] && view_seq[j] ==
        view_source[k]`` stuck at 1, stage 5, source stage 8 and group 3
        (100, control)
      - Blocks the read of group 3 in c5, its earliest slot. The read still

@@ -1,5 +1,5 @@
-Hold with joint input switching, route-8
-========================================
+Hold with joint input switching
+===============================
 
 Flat timing takes every gate one input at a time. The timer of the place-and-route tool can also
 treat two inputs of one gate on the same net as switching together, which shortens the gate's early
@@ -108,6 +108,41 @@ positive slack.
 
 The block's hold sign-off is therefore not at risk from joint switching on route-8 either. The worst
 hold slack stays +10.2 ps at FF in both modes and no endpoint fails.
+
+Route-9
+-------
+
+Route-9 (release 1.4) was timed in the same way on the parasitics of its whole sign-off run, with
+CHECKOUT the clean checkout of ``a4eb674`` in which that run was made:
+
+.. code-block:: shell
+
+   make joint-switching LAYOUT_DEF=CHECKOUT/build/flow/final/mauve_rmw.def \
+     SPEF_SLOW=CHECKOUT/build/signoff/mauve_rmw/parasitics/SS.spef \
+     SPEF_FAST=CHECKOUT/build/signoff/mauve_rmw/parasitics/FF.spef OUT=build/joint9
+   python3 scripts/joint_summary.py --dir build/joint9 \
+     --signoff-timing CHECKOUT/build/signoff/mauve_rmw/timing
+
+One input at a time the sessions find the same endpoints as sign-off (47,864 for hold, 47,870 for
+setup), and the worst slacks agree: +9.51 against +9.42 ps for hold at FF, +29.09 against +29.10 ps at
+SS, and +30.00 against +30.12 ps for setup at SS. Between registers the largest difference is 1.25 ps
+for hold at FF and 1.50 ps for setup at SS.
+
+============================  ==============  ===========  =========================  ============  =======
+Corner, mode, check           One at a time   Joint        Endpoints worse by > 1 ps  Largest loss  Failing
+============================  ==============  ===========  =========================  ============  =======
+FF, func, hold                +9.5            +9.5         6,862                      18.6          0
+FF, shift, hold               +9.5            +9.5         6,858                      18.6          0
+SS, func, hold                +29.1           +29.1        6,496                      36.4          0
+SS, shift, hold               +29.1           +29.1        6,494                      36.4          0
+SS, func, setup               +30.0           +30.0        2,376                      22.9          0
+============================  ==============  ===========  =========================  ============  =======
+
+The 20 worst hold endpoints are the same both ways with equal slacks. Among the endpoints that joint
+switching makes worse, the lowest hold slack at FF is +23.2 ps between registers (the write head of the
+ingress) and +23.0 ps from a port (``hresetn`` into STICKY bit 2), and the largest loss is at
+``u_core.u_unpack.delta_data[434]`` (+141.3 to +122.7 ps). No endpoint fails either way, so route-9's
+hold sign-off is not at risk from joint switching.
 
 Earlier result, route-7
 -----------------------

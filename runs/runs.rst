@@ -218,6 +218,55 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 on routed nets (router), 0 (sign-off)
      - 16,601
      - eco2.rst
+   * - r9a, revision 3 in RTL, no mend
+     - GDS
+     - +49.1
+     - 0
+     - +11.2
+     - 652 tracks, then routed
+     - 0 (router)
+     - 16,622
+     - route9.rst
+   * - r9b, first form of the ingress and decoder mends
+     - GDS, views, sign-off slack (stopped)
+     - +64.5
+     - 0
+     - +11.1
+     - 658 tracks, then routed
+     - 0 (router)
+     - 16,570
+     - route9.rst
+   * - r9c, second form after the review
+     - GDS, views, own checks and sign-off slack and electrical (PASS)
+     - +21.3 (sign-off +23.9)
+     - 0
+     - +11.1 (sign-off +9.6)
+     - 809 tracks, then routed
+     - 0 (router)
+     - 16,844
+     - route9.rst
+   * - r9d, a running stream keeps its source, clean checkout of b2a79ef
+     - GDS, views, whole sign-off (stopped for route-9)
+     - +52.7
+     - 0
+     - +11.2
+     - not kept
+     - 0 (router)
+     - 16,863
+     - route9.rst
+   * - route-9, clean checkout of a4eb674 (release 1.4)
+     - GDS, views, whole sign-off (PASS)
+     - +24.2 (sign-off +30.1)
+     - 0
+     - +11.3 (sign-off +9.4)
+     - 460 tracks, then routed
+     - 0 (router), 0 (sign-off)
+     - 16,764
+     - route9.rst
+
+Release 1.4 is route-9, a new base layout of revision 3 with the ingress and decoder mends, built from
+synthesis on route-8's outline, frozen pins, macro placement, power grid and spare-cell plan
+(route9.rst). The metal-only ECO of release 1.3 runs at ``bb73eca``.
 
 Release 1.3 is the metal-only ECO ``mauve_rmw_eco2`` of route-8 (eco2.rst): 23 spare cells connected
 by 49 rerouted nets, no cell added, removed, moved or resized, and twelve metal and via layers changed.

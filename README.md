@@ -9,64 +9,85 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 
 <img src="runs/mauve_rmw_route.png" alt="Routed layout" width="360">
 
-Routed layout of route-8: the SRAMs (green) in a north and a south row, the datapath band of standard
+Routed layout of route-9: the SRAMs (green) in a north and a south row, the datapath band of standard
 cells (grey) running west to east between them, the pin markers on the west, east and south edges with
 the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to
-M7). `runs/route8_spares.png` shows the spare clusters over the same layout, and
-`runs/eco2_spares.png` the spares that release 1.3 uses with their new wires.
+M7). `runs/route9_spares.png` shows the spare clusters over the same layout.
 
-**Release 1.3.** The released design is revision 3 (ID 0x524D5703): an access to an unlisted AHB-Lite
-offset gets the two-cycle ERROR response and sets STICKY bit 2, DECODE_ERROR (`doc/interface.rst`,
-Registers). It is the metal-only ECO `mauve_rmw_eco2` of route-8, built from route-8's spare cells: 23
-spares connected by 49 rerouted nets on M1 to M7, with no cell added, removed, moved or resized, so
-the change needs new masks for M2 to M7 and V1 to V6 alone (`runs/eco2.rst`). Route-8 (release 1.2,
-revision 2) is still built by `make`, byte for byte, and signed off beside it. One `make signoff SIGNOFF_ARGS="--record"` from a clean checkout
-of `b905f1b` rebuilt both and gave `SIGNOFF PASS mauve_rmw_eco2: 29 passed` (frozen table whole, every
-goal met) and `own-checks: PASS` on both layouts in 139 min. Route-8's level in that run was killed for
-lack of memory, and run again alone on the same build it gave `SIGNOFF PASS mauve_rmw: 28 passed`;
-`make signoff` now runs the two levels one after the other (`6efb504`), a form not yet run whole.
-`1dcb413` fixes a declaration order of the revision-3 bench that only the simulator warned about; the
-ECO level's bench, coverage, mutant and gate-level checks passed again on it. `signoff/pending` holds
-the two aims of release 1.2 that stay missed (Open items).
+**Release 1.4.** The released design is revision 3 (ID 0x524D5703) with three mends of its ingress and
+decoder, laid out again from synthesis as route-9 on route-8's outline, pins and floorplan
+(`runs/route9.rst`). A job cut by a fabric reset, or any lone channel start, no longer misaligns the
+jobs after it; a job faulted just before a fabric reset completes, because a requested re-sent return
+is taken while `rmw_ready` is low; and a CLEAR_COLOR write during a clear tile's decode no longer mixes
+two colours (`doc/interface.rst`, Jobs, Poison and re-read and Protocol errors). One
+`make signoff SIGNOFF_ARGS="--record"` from a clean checkout of `a4eb674` built route-9 and gave
+`SIGNOFF PASS mauve_rmw: 28 passed` and `own-checks: PASS` in 194 min. `signoff/pending` holds the one aim of
+release 1.2 that stays missed (Open items).
 
 ## Targets and results
 
-Figures come from the ECO level `mauve_rmw_eco2`, as measured by the whole sign-off run of commit
-`b905f1b` from a clean checkout and by the project's own checks in it, which read the parasitics as
-sign-off extracts them. Timing is at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold. See
-`runs/runs.rst` for every run and `runs/eco2.rst` for this one.
+Figures come from route-9, as measured by the whole sign-off run of commit `a4eb674` from a clean
+checkout and by the project's own checks in it, which read the parasitics as sign-off extracts them.
+Timing is at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold. See `runs/runs.rst` for every
+run and `runs/route9.rst` for this one.
 
-| Target | Limit | Result (ECO level) | Source |
+| Target | Limit | Result (route-9) | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | setup slack +36.9 ps at SS (`wr_valid` into the tag-store SRAMs' address pins); route-8 +36.3 ps | sign-off slack |
-| Hold, both corners | met | +10.2 ps at FF, both modes (a spare flip-flop into the next scan input) | sign-off slack |
-| Changed paths (AHB-Lite, `hclk`) | met | setup +538.5 ps or more at SS, hold +22.6 ps or more at FF through every touched net (flow's parasitics) | `make metal-eco-paths` |
+| Core clock | 1.1 GHz (0.909 ns) | setup slack +30.1 ps at SS (merge-buffer SRAM `u_mb_ram[6]` into the range unit, an estimate on the typical-only SRAM view) | sign-off slack |
+| Hold, both corners | met | +9.4 ps at FF, both modes (`scan_in[15]` into the mirror register) | sign-off slack |
 | Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload` |
 | Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload` |
-| Core clock insertion delay | at most 350 ps | 325.8 ps at SS, 211.5 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | own clock report |
-| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 68.0 ps at SS, 43.8 ps at FF | own clock report |
-| Clock-path transition | 80 ps (derived in the plan) | 64.8 ps at SS, both modes | own clock-slew check |
-| SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 4.5 to 19.5 ps at SS, all 17 inside; 1.0 to 12.5 ps at FF; hold into every SRAM +27.8 ps or more at FF | `make macro-report` |
-| Hold buffers | at most 10% of cell area | 3.05% | own check |
-| SLVT cells | at most 25% | 3.07% | own check |
-| Utilization, as floorplanned | 48% | 48.09%; 50.54% routed (route-8's cells, unchanged) | own check |
-| Metal-only change | no cell added, removed, moved or resized; M8, V8, M9 and base layers frozen | 0, 0, 0, 0; frozen table passed whole; 49 nets rerouted against a goal of 49 | sign-off frozen and goals |
-| Masks | layers below M1 unchanged | 12 layers differ: M2 to M7, V1 to V6 | `make eco-masks` |
-| Spare cells | used as the edit says, the rest tied | 23 used in 6 clusters, 927 tied off; longest new wire 44.3 um (nine over the reach of 24 um, all on `hclk`) | own spare check, `runs/eco2.rst` |
-| Static IR drop | 3% per rail | 2.77% (estimate), checkerboard bump map | sign-off ir |
-| Power in the workload | | 154.5 mW at TT (estimate) | sign-off power |
-| Cells | plan 50,000, ceiling 100,000 logic cells | 83,434 logic cells (sign-off's count) | sign-off size |
-| Routing | M1 to M7 signals | sign-off: no open, short or rule violation; 0 DRC violations | sign-off routing and drc |
+| Core clock insertion delay | at most 350 ps | 336.1 ps at SS, 225.4 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | own clock report |
+| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 56.7 ps at SS, 46.6 ps at FF | own clock report |
+| Clock-path transition | 80 ps (derived in the plan) | 72.4 ps at SS, both modes | own clock-slew check |
+| SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 7.0 to 21.3 ps at SS, all 17 inside; 4.2 to 19.2 ps at FF; hold into every SRAM +15.9 ps or more at FF | `make macro-report` |
+| Hold buffers | at most 10% of cell area | 3.32% | own check |
+| SLVT cells | at most 25% | 3.52% | own check |
+| Utilization, as floorplanned | 48% | 48.36%; 50.76% routed | own check |
+| Spare cells | tied off, on their clock trees and chains | 974 spares and 79 ties in 79 clusters, every flip-flop within 24 um of a cluster | own spare check |
+| Static IR drop | 3% per rail | 2.54% on VDD, 2.48% on VSS (estimate), checkerboard bump map | sign-off ir |
+| Power in the workload | | 154.6 mW at TT (estimate) | sign-off power |
+| Cells | plan 50,000, ceiling 100,000 logic cells | 85,418 logic cells (sign-off's count) | sign-off size |
+| Routing | M1 to M7 signals | sign-off: 0 opens, 0 shorts, 0 rule violations; 0 DRC violations | sign-off routing and drc |
 | LVS, DRC | no class beyond a stock block's | passed | sign-off lvs and drc |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off coverage |
-| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 16.70 ps, pessimistic (`hwdata[20]` hold at SS) | `make check-models-eco` |
-| Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | `make views-eco`, `make check-abstract-access-eco` |
+| Coverage | 90% of lines and branches | 99.74% of lines (1,556 of 1,560), 99.31% of branches (714 of 719) | sign-off coverage |
+| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 16.76 ps, pessimistic (`hwdata[28]` hold at SS) | `make check-models` |
+| Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | `make views`, `make check-abstract-access` |
 
 Power, IR drop and every SRAM path rest on the fakeram Liberty views, which hold one typical corner,
 so those figures are estimates.
 
+## Release notes, 1.4
+
+- Route-9, a new base layout of revision 3, built from synthesis with the decode error in the RTL. The
+  outline, frozen pins, pin order, macro placement, power grid, channels and spare-cell plan are
+  route-8's.
+- The ingress pairs the two channels by sequence number and gives up a lone start: a lone write start
+  (or a job cut after its `wr_` beat 0) runs its pass with an unreadable old line and leaves late and
+  in order, and the number of a lone return (a job cut before its `wr_` beat 0) is stepped over by the
+  window and egress. Write beats carry their beat number, so a cut job leaves none behind. A pass that
+  starts after its job's issue slot leaves late with `dw_replay` high, and a re-sent return kept out
+  next to a lone start is requested again.
+- `rr_` beats are taken while any job waits for its re-sent return, whatever `rmw_ready` is, and each
+  beat of a first return taken while not ready counts as a protocol error.
+- The decompressor holds the clear colour for the whole pass.
+- The interface gains these rules and closes two false statements and thirteen gaps (late writes
+  under full-rate traffic, the CNT_REPLAY event, RETRY_LIMIT per return, TAG_FILL merges, the reset
+  edge for valid outputs, REPLAY states, COMMAND reads, a bound on a faulted job's send, `hreadyout`
+  outside a data phase, and more).
+- The bench gains `cut_job_reset`, `fault_in_reset`, `clear_color_change` and `lone_starts`, each
+  failing on release 1.3's RTL, inside the 12 runs. The tag pipeline sends requested re-sent returns
+  whatever `rmw_ready` is.
+- The faults of revision 3 and the six that a review of the first mend found are R47 to R55 in
+  `doc/design_review.rst`.
+- The metal-only ECO of release 1.3 (`eco/`, `mk/eco.mk`, `mk/metal_eco.mk`, `mk/eco_bench.mk`,
+  `mk/masks.mk`, `scripts/eco/`, `flow/functional_eco/`, `flow/metal_eco/`, `eco/mauve_rmw_eco2.toml`)
+  stays in the tree outside the build and CI. It runs at commit `bb73eca`, where route-8 is its start.
+
 ## Release notes, 1.3
+
+The make targets named here run at `bb73eca`.
 
 - Revision 3 of the interface: the decode error, STICKY bit 2 DECODE_ERROR (set wins over a
   write-1-to-clear, as for bits 0 and 1; cleared by `hresetn`, kept through `rst_n`) and ID
@@ -193,54 +214,50 @@ Items of 1.0 closed in 1.0.1:
 
 ## Open items
 
-Two aims of release 1.2 were missed and stand in `signoff/pending` under keys of the project's own. The
-ECO changes neither, since it leaves every cell and the clock tree as they were:
+One aim of release 1.2 stays missed and stands in `signoff/pending` under a key of the project's own:
 
-- `setup_margin`: setup at SS is +36.3 ps on route-8, 4.2 ps under route-7's +40.5 ps. The port paths
-  limit it: `wr_valid` into the four tag-store SRAMs' address pins and `da_abort_seq[0]` into the abort
-  register, with the pins frozen at route-7's places (`runs/route8.rst`, Timing).
-- `hclk_skew`: the `hclk` tree's skew is 12.6 ps at SS on route-8 (12.2 ps on the ECO layout), down
-  from release 1.1's 20.2 ps but not back to route-7's 5.2 ps; a skew bound of its own for `hclk` was
-  not tried. The specification sets no limit on it.
+- `setup_margin`: setup at SS is +30.1 ps on route-9, under route-7's +40.5 ps. Reads of the
+  merge-buffer SRAM `u_mb_ram[6]` into the range unit limit it, a path that rests on the SRAM's
+  typical-only timing view (`runs/route9.rst`, Timing).
+
+Release 1.2's other aim, `hclk_skew`, is met on route-9: the `hclk` tree's skew is 3.6 ps at SS, under
+route-7's 5.2 ps.
 
 Also open:
 
-- Nine new wires of the ECO are longer than the plan's reach of 24 um (up to 44.3 um). All lie on
-  `hclk` paths with more than 538 ps of setup slack, but a change on a `clk` path could not afford
-  them, and the spare sets hold one AOI21, OAI21, NAND2 and NOR2 each (R43).
-- The ECO's route counts 1,198 router violations between held shapes, which the widening of the clock
-  nets by their non-default rule makes overlap; they lie in no routed net and are left aside, and
-  sign-off's DRC of the final GDS is the judge. Route-8 itself has 68 places where its own wires come
-  nearer a clock net than that rule's spacing.
-- The ECO's patch finder and the check of the mapped patch rest on 32,768 random patterns; the
-  sign-off equivalence of the ECO's netlist with the resynthesized patched RTL is the proof.
-- The lowest SRAM clock lead at SS is 4.5 ps (`u_mb_ram[0]`), inside the window but far from its
-  middle, and at the tree stage the north merge-buffer SRAMs' chains could not keep the FF lead inside
-  with every buffer bypassed; hanging them higher in the tree was not tried. Hold into every SRAM is met
-  at FF by 27.8 ps or more.
-- A spare and its wires need 85 to 112 ps of setup slack at SS on a `clk` path; 383 register and SRAM
-  inputs have less than 90 ps and 545 less than 107 ps, mostly in the range unit, the egress and the
-  header table. A change the size of the counter clear does not fit the spares in reach of one place
-  (R31) and takes the all-layer ECO flow.
+- `+test=random +seed=8`, which is not among the bench's 12 runs, fails on CNT_REPLAY because the
+  bench expects a count for a job that forwards from a dependent job after the fault has ended; the
+  block follows the interface, and the bench's check is not yet corrected (`doc/verification.rst`).
+- Coverage is 99.74% of lines and 99.31% of branches: the second entry of each pairing queue, the
+  saturation of a channel's age and a request held back behind a fault's own request are not reached
+  by any case (`doc/verification.rst`, Mutants).
+- The bound of 48 cycles from a faulted job's clean re-sent return to its send (interface, Poison and
+  re-read) comes from the egress commit rules and is not checked by the bench; random runs saw at
+  most 27 cycles.
+- After a skew error the block may drop a requested re-sent return that comes within 8 cycles of
+  giving up a lone start and ask for it again, so requests then come out of fault order once.
+- The lowest SRAM clock lead at SS is 7.0 ps (`u_mb_ram[2]`), inside the window. Hold into every SRAM is met at FF
+  by 15.9 ps or more.
+- A spare and its wires need 85 to 112 ps of setup slack at SS on a `clk` path (plan, Spare cells);
+  a change the size of the counter clear does not fit the spares in reach of one place (R31).
 - Five mutants of the RTL survive, and six hand-made mutants of the clear logic survive the bench, each
   with a reason why the ports cannot show it (`doc/verification.rst`).
-- The timing models are pessimistic against flat timing, up to 16.65 ps (`hwdata[20]` hold at SS); the
-  largest arcs were not traced cell by cell.
+- The timing models are pessimistic against flat timing, up to 16.76 ps (`hwdata[28]` hold at SS); the largest arcs were not
+  traced cell by cell.
 - Flat timing takes every gate one input at a time. With two inputs on one net switching together,
-  6,915 endpoints of route-8 lose more than 1 ps of hold at FF, up to 19.1 ps, and the worst hold stays
-  +10.2 ps (`runs/joint_switching.rst`); this was not checked against a circuit simulation.
+  route-8 lost up to 19.1 ps of hold at FF on 6,915 endpoints and kept +10.2 ps (`runs/joint_switching.rst`);
+  this was not measured on route-9 and not checked against a circuit simulation.
 - No router at hand refuses a pin under an obstruction, so the test top's wires are checked against
   the obstructions by the project's own script.
 - The insertion delay counts from the driver that the constraints assume at the `clk` port, which the
   timing models leave out.
-- ASAP7 here has no LVS deck and no antenna rules; the SRAMs are black boxes without layout, so their
-  masks are not compared by the ECO's mask check.
+- ASAP7 here has no LVS deck and no antenna rules; the SRAMs are black boxes without layout.
 
-RTL freeze is declared at commit `bb2ea1a`: the RTL, the outline (318.546 x 238.950 um, 48.0% by the
-plan's definition) and the pin placement are fixed. One change has been made since: `7f8bdce` writes
-the tag word's nibble by constant indexes, because the mutant check's flattened netlist turned the
-run-time part-select into a select that its simulator evaluates wrongly; synthesis gives the same cell
-count and layout.
+RTL freeze was declared at commit `bb2ea1a`, with the outline (318.546 x 238.950 um, 48.0% by the
+plan's definition) and the pin placement. The outline and pins stay fixed; the RTL has changed since by
+the tag-nibble rewrite `7f8bdce`, revision 2 (the counter clear), revision 3 (the decode error) and
+route-9's ingress and decoder mends, each laid out again from synthesis or, for releases 1.1 and 1.3,
+as an ECO.
 
 ## Using it
 
@@ -250,7 +267,7 @@ the project's own sign-off checks.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (about 25 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets; the ECO level's synthesis, design, bench and early checks |
+| `make test` | what CI runs (about 25 minutes): sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, spares, placement |
 | `make gds views` | clock tree, routing, ECO rounds with the SRAM clock trim, finish, GDS and the hand-off views of both modes (LEF, Liberty per mode and corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make macro-report check-models` | the SRAM clock arrival and hold report beside the views, and the timing models against flat timing |
@@ -259,21 +276,22 @@ the project's own sign-off checks.
 | `make checks-selftest` | each own check run once on a bad input, where it must fail |
 | `make route-picture spares-picture` | the layout picture above, and the spare clusters over the layout |
 | `make bench-sim` | the 12 runs of the testbench on the simulator |
-| `make functional-eco` | the ECO of route-8 (`ECO_NAME`, `ECO_KIND`, `ECO_START`, `ECO_PATCHES` in `mk/eco.mk`): patched sources, synthesis, patch, and for the metal-only kind the cone on layout nets, spare mapping and assignment, rewire, held-wire route, finish, GDS and the changed paths; `ECO_KIND=all` gives release 1.1's all-layer flow |
-| `make views-eco own-checks-eco eco-masks` | the ECO level's views and own checks, and its GDS against route-8's, layer by layer |
-| `make eco2-bench-frozen joint-switching` | the revision-3 bench on route-8's RTL, where it must fail, and hold with joint input switching |
-| `make signoff` | route-8 and its ECO to GDS with their views, then `signoff run` on `signoff/mauve_rmw.toml` and `signoff/mauve_rmw_eco2.toml` side by side (options in `SIGNOFF_ARGS`), with the model checks and own checks of both beside them |
+| `make joint-switching` | hold and setup with joint input switching (`mk/joint.mk`, `runs/joint_switching.rst`) |
+| `make signoff` | route-9 to GDS with its views, then `signoff run` on `signoff/mauve_rmw.toml` (options in `SIGNOFF_ARGS`), with the model checks and own checks beside it |
 | `make own-checks` | clock insertion and skew, clock slew, hold-buffer area, SLVT share, utilization, spares, scan shift, the four-state reset run, the SRAM clock report and the abstract's pin access |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the rumur package) |
 
-To rebuild release 1.1, check out commit `27cb99a` and run its own `make signoff`, which builds route-7
-and its ECO level and signs off both.
+To rebuild release 1.3, check out commit `bb73eca` and run its own `make signoff`, which builds route-8
+and its metal-only ECO level and signs off both; release 1.1 is commit `27cb99a` likewise, with route-7
+and its ECO. The ECO flows' files stay in this tree (`eco/`, `mk/eco.mk`, `mk/metal_eco.mk`,
+`mk/eco_bench.mk`, `mk/masks.mk`, `scripts/eco/`, `flow/functional_eco/`, `flow/metal_eco/`), outside
+the build and CI, and run at those commits.
 
 Tools: the project needs the `signoff` command, which is the sign-off. Synthesis, place and route,
 simulation and equivalence run on the tools named in `tools/README.rst`, which also lists their versions
 and which step each runs. OpenROAD draws the pictures and KLayout merges the GDS. `.ci/run` installs
 what CI needs from Debian's packages.
 
-Layout: `eco/` (revision 3's RTL, bench and model patches), `constraints/` (one SDC per mode, shared clock and port files), `flow/` (stage scripts and
+Layout: `eco/` (release 1.3's patches and ECO sign-off configuration), `constraints/` (one SDC per mode, shared clock and port files), `flow/` (stage scripts and
 settings), `rtl/`, `macros/` (behavioural SRAM and clock-gate models for simulation), `tb/`, `model/`
 (reference model and Murphi models), `tests/`, `scripts/`, `signoff/`, `runs/`.
