@@ -459,9 +459,10 @@ The data array schedules the write when it issues the job, and it gives no
 backpressure. Each job therefore has an issue slot. Beat 0 leaves in cycle
 c0+16, and beat k in c0+16+k. Writes leave in sequence order. While no fault
 or abort is pending and egress is not behind (see Late writes), every job
-leaves exactly in its issue slot, so the block takes one job every 4 cycles. A job can only meet its issue slot with its first
-send. A send outside the issue slot is late, and only happens while
-``dw_replay`` is high (see Late writes).
+leaves exactly in its issue slot, so the block takes one job every 4 cycles.
+A job can only meet its issue slot with its first send. A send outside the
+issue slot is late, and only happens while ``dw_replay`` is high (see Late
+writes).
 
 Retirement
 ----------
