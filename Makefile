@@ -167,6 +167,7 @@ check-floorplan: $(FLOW)/place/place.odb
 
 # What CI runs
 test:
+	$(MAKE) strict-read
 	signoff run signoff/mauve_rmw.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff -j 8
 	$(MAKE) ci-flow
 	$(MAKE) equiv
@@ -209,6 +210,7 @@ CHECK_PLACED_DEF := $(FLOW)/scan/scan.def
 
 # Models, back end and own sign-off checks
 -include mk/model.mk
+-include mk/lint.mk
 -include mk/bench.mk
 -include mk/backend.mk
 -include mk/views.mk

@@ -139,6 +139,8 @@ module rmw_core (
   wire beat_seen;
   wire ingress_quiet;
   wire ingress_error;
+  wire resent_refused;
+  wire [5:0] resent_refused_seq;
 
   rmw_ingress u_ingress (
     .clk(clk),
@@ -233,8 +235,6 @@ module rmw_core (
   wire [5:0] next_commit;
   wire next_merged;
   wire next_hole;
-  wire resent_refused;
-  wire [5:0] resent_refused_seq;
   wire abort_taken;
   wire [5:0] abort_taken_seq;
   wire [5:0] unsent_after;
