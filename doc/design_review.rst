@@ -9,7 +9,9 @@ which a reviewer read against the requirements before the first layout trial.
 R47 to R49 are faults of revision 3 that inputs within the interface's rules
 showed after release 1.3; route-9's RTL mends them. A reviewer then worked
 cases through the first form of that mend, before layout, and found R50 to
-R55. Each fault below is shown
+R55. R56 to R60 are faults of release 1.4's recovery from lone channel
+starts, each shown by inputs in which only the lone start breaks a rule;
+route-10's RTL mends them. Each fault below is shown
 by its failing case. The
 fix is part of the MAUVE-RMW design plan, the MAUVE-RMW interface or the flow,
 or the row gives the reason why none is needed, and the last column names the
@@ -563,4 +565,52 @@ testbench run, model or script that covers it.
      - low
      - Each beat of such a return counts.
      - Testbench case ``lone_starts``.
-
+   * - R56
+     - A lone ``rr_`` start is given up while its return is still arriving
+       (the next job's ``wr_`` beat 0 comes first). The read skew buffer
+       keeps the beat pushed in the drop cycle and takes the rest of the
+       return, so every later pass decodes the beats of the job before it:
+       wrong ``dw_data`` and ``tu_state``, and clean returns draw re-reads.
+     - high
+     - A return start ages from its arrival, so a dropped return's beats
+       are the newest in the buffer. The drop takes exactly those back from
+       the tail and refuses the rest of the return; a later return's beat 0
+       in the drop cycle and the beats that a running pass still reads stay.
+     - Testbench case ``lone_return_tail``.
+   * - R57
+     - With a lone ``rr_`` start between them, two successive jobs have
+       numbers of one parity. The merge buffer placed a job by ``seq[0]``,
+       so the later job's merge writes meet the earlier job's pack reads on
+       the same macro pair, and the earlier job leaves a group of another
+       part of its tile.
+     - high
+     - Each new pass takes the other ping-pong group than the pass before
+       it, and the job slot keeps it for the job's later reads and merges.
+     - Testbench case ``lone_return_parity``.
+   * - R58
+     - Two or more numbers in a row without a job (two lone ``rr_``
+       starts, or a job whose number skips two ahead) stop egress for good:
+       the job table and egress stepped over a number only when the next
+       number had a job.
+     - high
+     - A number with no job ahead of the newest job is stepped over, one a
+       cycle, however many stand in a row.
+     - Testbench case ``missing_run``.
+   * - R59
+     - ``rmw_core.sv`` connected two nets to the ingress instance before
+       declaring them, which the language makes implicit one-bit nets; a
+       strict front end stops on it.
+     - low
+     - The nets are declared ahead of the instance.
+     - ``make strict-read``, in ``make test``.
+   * - R60
+     - A job that leaves one or two cycles after the job before a number
+       without a job (a 4-beat job, a dropped lone return, then a 1-beat
+       job) never retires: its retirement looked for the number after the
+       retiring job, which has no job, and was dropped. The window then
+       stops and stale jobs leave 32 numbers later.
+     - high
+     - A due job retires when no job stands between the window base and
+       it, and the base moves past it and the numbers without a job before
+       it.
+     - Testbench case ``lone_return_parity``.

@@ -652,7 +652,10 @@ error adds one to CNT_PROTOCOL and sets the sticky PROTOCOL_ERROR bit.
      - As under Poison, one count per job
    * - Any other break of the job rules (spacing, sequence, window,
        re-sent return slot)
-     - At least one count. The data of the jobs involved is undefined.
+     - At least one count. The data of the jobs involved is undefined. A
+       job whose number skips ahead of the expected one is taken, and the
+       numbers that it skips are stepped over like those of jobs cut before
+       their ``wr_`` beat 0, so it and the jobs after it leave.
 
 Resets
 ------

@@ -114,7 +114,7 @@ ping-pong group. The stage cycles are those of the plan:
 Merge-buffer mapping and forwarding schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ping-pong group (``seq[0]``) has two macro pairs, and a pair holds one
+Each ping-pong group (taken by successive jobs in turn) has two macro pairs, and a pair holds one
 512-bit pixel group per row. Pixel groups 0 and 2 are placed on pair 0 and
 groups 1 and 3 on pair 1, in both ping-pong groups. A job's own accesses to a
 pair then fall in an 8-cycle span (writes at c5 to c8, reads at c9 to c12), and

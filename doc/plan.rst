@@ -167,14 +167,19 @@ in the cycle after the access and holds until the next one.
      - 8,192 states of 4 bits
 
 The merge buffer holds a job's merged tile in macro ``u_mb_ram[4p + 2q + h]``
-at row {``seq[5:1]``, g[1]}, where p = ``seq[0]`` is the ping-pong group, q =
-g[0] is the macro pair of pixel group g and h is the half of the group (0 for
-bits [255:0], 1 for bits [511:256]). Groups 0 and 2 share pair 0, and groups 1
-and 3 pair 1. Both macros of a pair are always accessed together. The merge
-writes group g in c5+g and the pack reads it in c9+g. A pair therefore sees a
-write in c5 and c7 and a read in c9 and c11 (pair 0), or c6, c8, c10 and c12
-(pair 1). Jobs of one ping-pong group start at least 8 cycles apart, so these
-accesses never collide.
+at row {``seq[5:1]``, g[1]}, where p is the job's ping-pong group, q = g[0] is
+the macro pair of pixel group g and h is the half of the group (0 for bits
+[255:0], 1 for bits [511:256]). Each new pass takes the other ping-pong group
+than the pass before it, and a register of one bit per job slot keeps the group
+for the job's later reads, re-sent return and journal merges. Successive jobs
+therefore alternate, also where a number between them has no job (a dropped
+lone return, a job cut before its ``wr_`` beat 0, or numbers that a sequence
+error skips). The two numbers of a row are successive jobs, so every job has a
+place of its own. Groups 0 and 2 share pair 0, and groups 1 and 3 pair 1. Both
+macros of a pair are always accessed together. The merge writes group g in c5+g
+and the pack reads it in c9+g. A pair therefore sees a write in c5 and c7 and a
+read in c9 and c11 (pair 0), or c6, c8, c10 and c12 (pair 1). Jobs of one
+ping-pong group start at least 8 cycles apart, so these accesses never collide.
 
 A forwarding read of group g issues in the earliest cycle that is at least c2,
 at least one cycle after the source job's write of that group, and free of
@@ -956,9 +961,17 @@ state, so its old line is unreadable and the job merges with zero old bytes and
 its poison bit set (or forwards as usual), and it leaves late and retires in
 sequence order. While a re-read is outstanding it waits, unless a later job's
 return presses it, so that its pass cannot keep out the re-sent return. A lone
-return is dropped from the queue and the read skew buffer is flushed of its
-beats. Its number then has no job while the next number has one, and the job
-table and egress step over it. A job that ``rmw_ready`` cuts is the same case,
+return is dropped from the queue. A return start ages from its arrival, also
+while second in the queue, so it is given up no later than the next return's
+beat 0; its beats are then the newest in the read skew buffer, and the drop
+takes exactly those back from the buffer's tail (a beat 0 of the next return
+pushed in the same cycle stays) and refuses the rest of the return still
+arriving. Beats that a running pass still reads stay at the head. A number
+with no job ahead of the newest job never gets one: the job table and egress
+step over it, one number a cycle, however many stand in a row, and a job that
+retires takes the window base past the numbers without a job before it, so its
+retirement never waits for the base to reach it. A job that
+``rmw_ready`` cuts is the same case,
 since the cut leaves one channel alone or short. Each write beat keeps its beat
 number in the write skew buffer, and the fetch for group g takes the head only
 when it holds beat g, with no byte enabled otherwise, so a job cut after some
@@ -999,9 +1012,16 @@ the codes, bases and mode, so every group of a pass uses one value.
      - 14
      - A 2-bit compare at the head and an AND on the 64 enables
    * - Lone starts, delayed passes and re-requests
-     - 19
-     - Sequence compare of the two heads, age tests, queue and expectation
-       updates, the read buffer flush, a delay mark in pass stages 2 to 10
-       and on the stream, a pending request, the step over a missing number
-       in the job table and egress
+     - 37
+     - Sequence compare of the two heads, age tests (the read queue's per
+       entry), queue and expectation updates, the read buffer's tail count
+       and cut, a delay mark in pass stages 2 to 10 and on the stream, a
+       pending request, the next number to be taken, the step over numbers
+       without a job in the job table and egress, and the number of the job
+       retiring
+   * - Merge-buffer ping-pong group by pass order
+     - 53
+     - One bit per job slot and the next group; the group carried with the
+       job and its source in pass stages 2 to 10, with the merge write and
+       with the pack read; 32:1 selects by slot
 

@@ -221,6 +221,7 @@ module rmw_core (
   wire [5:0] oldest;
   wire retiring;
   wire retiring_due;
+  wire [5:0] retiring_seq;
   wire [31:0] dependent;
   wire [4:0] candidate_slot;
   wire candidate_ready;
@@ -255,6 +256,7 @@ module rmw_core (
   wire header_poison;
   wire pack_read;
   wire [5:0] pack_seq;
+  wire pack_bank;
   wire [1:0] pack_group;
   wire pack_late;
   wire [511:0] pack_data;
@@ -279,6 +281,8 @@ module rmw_core (
   reg [3:0] stage_issued [2:10];
   reg [3:0] stage_state [2:10];
   reg stage_delayed [2:10];
+  reg stage_bank [2:10];
+  reg stage_source_bank [2:10];
 
   // Give every stage one view
   reg view_valid [1:10];
@@ -294,12 +298,30 @@ module rmw_core (
   reg [3:0] view_issued [1:10];
   reg [3:0] view_state [1:10];
   reg view_delayed [1:10];
+  reg view_bank [1:10];
+  reg view_source_bank [1:10];
 
   // Take journal merges from the replay engine
   wire launch_valid;
   wire [5:0] launch_seq;
   wire [5:0] launch_source;
   wire launch_zero;
+
+  // Give each new pass the other merge-buffer bank than the pass before it, and keep the bank of each slot.
+  // Successive passes then never share a bank, also where a number between them has no job.
+  reg [31:0] bank;
+  reg bank_next;
+  wire new_pass = pass_start && !pass_resent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank <= 32'd0;
+      bank_next <= 1'b0;
+    end else if (new_pass) begin
+      bank[pass_seq[4:0]] <= bank_next;
+      bank_next <= !bank_next;
+    end
+  end
 
   // Look up the job table
   wire classify_blocked;
@@ -323,6 +345,8 @@ module rmw_core (
     view_issued[1] = 4'd0;
     view_state[1] = first_state;
     view_delayed[1] = pass_start && pass_delayed;
+    view_bank[1] = pass_start ? (pass_resent ? bank[pass_seq[4:0]] : bank_next) : bank[launch_seq[4:0]];
+    view_source_bank[1] = bank[pass_start ? first_source[4:0] : launch_source[4:0]];
     for (int k = 2; k <= 10; k++) begin
       view_valid[k] = stage_valid[k];
       view_kind[k] = stage_kind[k];
@@ -337,6 +361,8 @@ module rmw_core (
       view_issued[k] = stage_issued[k];
       view_state[k] = stage_state[k];
       view_delayed[k] = stage_delayed[k];
+      view_bank[k] = stage_bank[k];
+      view_source_bank[k] = stage_source_bank[k];
     end
   end
 
@@ -376,6 +402,7 @@ module rmw_core (
   reg merge_write;
   reg merge_first;
   reg [5:0] merge_seq;
+  reg merge_bank;
   reg [1:0] merge_group;
 
   // Schedule forwarding reads, oldest pass first and groups in order, each due by c4+g
@@ -383,6 +410,7 @@ module rmw_core (
   // Each candidate (stage k, group g) is checked against the sources in flight on its own, so the pick
   // is a flat select ahead of the merge-buffer ports.
   reg [5:0] forward_source;
+  reg forward_bank;
   reg [1:0] forward_group;
   reg forward_due;
   reg [3:0] forward_candidate [2:7];
@@ -414,13 +442,13 @@ module rmw_core (
         end
       end
     end
-    // Check the ports of each candidate's pair {source[0], g[0]}; merge writes and pack reads win,
+    // Check the ports of each candidate's pair {source bank, g[0]}; merge writes and pack reads win,
     // except that a late pack read gives way to a read at its deadline
     for (int k = 2; k <= 7; k++) begin
       for (int g = 0; g < 4; g++) begin
-        forward_pack_busy[k][g] = pack_read && pack_seq[0] == view_source[k][0] && pack_group[0] == 1'(g)
+        forward_pack_busy[k][g] = pack_read && pack_bank == view_source_bank[k] && pack_group[0] == 1'(g)
                                   && !(pack_seq == view_source[k] && pack_group == 2'(g));
-        forward_free[k][g] = !(merge_write && merge_seq[0] == view_source[k][0] && merge_group[0] == 1'(g))
+        forward_free[k][g] = !(merge_write && merge_bank == view_source_bank[k] && merge_group[0] == 1'(g))
                              && (!forward_pack_busy[k][g] || (pack_late && k == 4 + g));
       end
     end
@@ -445,6 +473,7 @@ module rmw_core (
     end
     // Drive the picked read
     forward_source = 6'd0;
+    forward_bank = 1'b0;
     forward_group = 2'd0;
     forward_due = 1'b0;
     forward_grant = 1'b0;
@@ -452,6 +481,7 @@ module rmw_core (
     for (int k = 2; k <= 7; k++) begin
       if (forward_pick[k] != 4'd0) begin
         forward_source = forward_source | view_source[k];
+        forward_bank = forward_bank | view_source_bank[k];
       end
       for (int g = 0; g < 4; g++) begin
         if (forward_pick[k][g]) begin
@@ -511,6 +541,8 @@ module rmw_core (
       stage_issued[k] <= view_issued[k - 1];
       stage_state[k] <= view_state[k - 1];
       stage_delayed[k] <= view_delayed[k - 1];
+      stage_bank[k] <= view_bank[k - 1];
+      stage_source_bank[k] <= view_source_bank[k - 1];
     end
     // Classify in c2
     if (mark_dependent) begin
@@ -604,11 +636,13 @@ module rmw_core (
     end
     merge_first <= 1'b0;
     merge_seq <= 6'd0;
+    merge_bank <= 1'b0;
     merge_group <= 2'd0;
     for (int k = 4; k <= 7; k++) begin
       if (view_valid[k]) begin
         merge_first <= k == 4;
         merge_seq <= view_seq[k];
+        merge_bank <= view_bank[k];
         merge_group <= 2'(k - 4);
       end
     end
@@ -744,15 +778,18 @@ module rmw_core (
     .scan_en(scan_en),
     .write(merge_write),
     .write_seq(merge_seq),
+    .write_bank(merge_bank),
     .write_group(merge_group),
     .write_data(merged_pixels),
     .pack_read(pack_read),
     .pack_seq(pack_seq),
+    .pack_bank(pack_bank),
     .pack_group(pack_group),
     .pack_cancel(pack_cancel),
     .pack_data(pack_data),
     .forward_read(forward_grant),
     .forward_source(forward_source),
+    .forward_bank(forward_bank),
     .forward_group(forward_group),
     .forward_due(forward_due),
     .hold_even(hold_even),
@@ -823,6 +860,7 @@ module rmw_core (
     .oldest(oldest),
     .retiring(retiring),
     .retiring_due(retiring_due),
+    .retiring_seq(retiring_seq),
     .dependent(dependent),
     .candidate_slot(candidate_slot),
     .candidate_ready(candidate_ready),
@@ -843,13 +881,14 @@ module rmw_core (
     for (int j = 1; j <= 7; j++) begin
       for (int g = 0; g < 4; g++) begin
         if (view_valid[j] && !view_cancel[j] && g + 3 - j >= 0 && g + 3 - j <= 3 && ((g + 3 - j) % 2) == (g % 2)) begin
-          blocked_group[view_seq[j][0]] <= 1'b1;
+          blocked_group[view_bank[j]] <= 1'b1;
         end
       end
     end
   end
 
-  wire next_blocked = blocked_group[next_commit[0]];
+  wire next_bank = bank[next_commit[4:0]];
+  wire next_blocked = blocked_group[next_bank];
 
   // Launch journal merges
   reg pipeline_busy;
@@ -947,6 +986,7 @@ module rmw_core (
     .oldest(oldest),
     .retiring(retiring),
     .retiring_due(retiring_due),
+    .retiring_seq(retiring_seq),
     .slot_candidate(view_valid[8] && !view_cancel[8] && view_kind[8] == KIND_NEW),
     .slot_seq(view_seq[8]),
     .slot_delayed(view_delayed[8]),
@@ -956,6 +996,7 @@ module rmw_core (
     .slot_state(complete_state),
     .slot_poison(complete_poison),
     .next_commit(next_commit),
+    .next_bank(next_bank),
     .next_merged(next_merged),
     .next_blocked(next_blocked),
     .next_hole(next_hole),
@@ -968,6 +1009,7 @@ module rmw_core (
     .tile(tile),
     .pack_read(pack_read),
     .pack_seq(pack_seq),
+    .pack_bank(pack_bank),
     .pack_group(pack_group),
     .pack_late(pack_late),
     .pack_cancel(pack_cancel),

@@ -10,6 +10,7 @@ module rmw_egress (
   input [5:0] oldest,
   input retiring,
   input retiring_due,
+  input [5:0] retiring_seq,
 
   // In-slot candidate in c8, header from the width choice in c10 to c13
   input slot_candidate,
@@ -23,6 +24,7 @@ module rmw_egress (
 
   // Late send of the next job
   output reg [5:0] next_commit,
+  input next_bank,
   input next_merged,
   input next_blocked,
   input next_hole,
@@ -39,6 +41,7 @@ module rmw_egress (
   // Merge-buffer reads, group g in P+g
   output pack_read,
   output [5:0] pack_seq,
+  output pack_bank,
   output [1:0] pack_group,
   output pack_late,
   input pack_cancel,
@@ -115,7 +118,7 @@ module rmw_egress (
 
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      abort_open[e] = sent_mask[e] && !(retiring_due && 6'(e) == oldest) && !(retired_last && 6'(e) == retired_seq);
+      abort_open[e] = sent_mask[e] && !(retiring_due && 6'(e) == retiring_seq) && !(retired_last && 6'(e) == retired_seq);
     end
   end
 
@@ -133,7 +136,7 @@ module rmw_egress (
       abort_in <= da_abort;
       taken_last <= abort_taken;
     end
-    retired_seq <= oldest;
+    retired_seq <= retiring_seq;
     abort_in_seq <= da_abort_seq;
     taken_last_seq <= abort_in_seq;
   end
@@ -158,6 +161,7 @@ module rmw_egress (
   reg read_valid;
   reg [1:0] read_group;
   reg [5:0] read_seq;
+  reg read_bank;
   reg read_late;
   reg read_stopped;
   reg [1:0] read_entry;
@@ -175,8 +179,8 @@ module rmw_egress (
 
   wire late_commit = !slot_candidate && next_ready && !pointer_moved && !next_blocked && pack_free && !hold_commit;
   wire commit = slot_commit || late_commit;
-  // Step over the number of a job cut before its write beat 0, while the job after it is inside the window
-  wire skip_hole = next_hole && started && position(next_commit, oldest) < 6'd31 && !commit;
+  // Step over a number that has no job and never will, one number a cycle
+  wire skip_hole = next_hole && started && !commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,6 +277,7 @@ module rmw_egress (
     if (commit) begin
       read_group <= 2'd0;
       read_seq <= next_commit;
+      read_bank <= next_bank;
       read_late <= !slot_commit;
       read_entry <= entry_next;
     end else if (read_valid) begin
@@ -284,6 +289,7 @@ module rmw_egress (
   wire read_aborted = abort_taken && position(read_seq, abort_taken_seq) < 6'd32;
   assign pack_read = read_valid && !read_stopped && !read_aborted;
   assign pack_seq = read_seq;
+  assign pack_bank = read_bank;
   assign pack_group = read_group;
   assign pack_late = read_late;
 

@@ -77,6 +77,10 @@ module rmw_ingress (
   localparam RETURN_DROP = 2'd2;
 
   reg [1:0] rr_class;
+
+  function automatic [2:0] older(input [2:0] age);
+    older = age == 3'd7 ? 3'd7 : age + 3'd1;
+  endfunction
   wire resend_wanted = |awaited;
   wire wr_accept = wr_valid && ready;
   wire rr_accept;
@@ -193,6 +197,7 @@ module rmw_ingress (
 
   wire rr_drop;
   wire [5:0] rr_drop_seq;
+  wire rr_drop_rest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,6 +246,8 @@ module rmw_ingress (
       if (rr_first) begin
         rr_current <= rr_in_seq;
         rr_class <= rr_kind;
+      end else if (rr_drop_rest) begin
+        rr_class <= RETURN_DROP;
       end
       if (rr_first && rr_is_new) begin
         rr_started <= 1'b1;
@@ -260,6 +267,7 @@ module rmw_ingress (
   reg [1:0] stream_left;
   reg [2:0] wr_age;
   reg [2:0] rr_age;
+  reg [2:0] rr_age_next;
   reg stream_paired;
 
   wire wr_head_now = wr_first;
@@ -327,11 +335,16 @@ module rmw_ingress (
       end else if (wr_age != 3'd7) begin
         wr_age <= wr_age + 3'd1;
       end
-      if (rr_leave || rr_waiting == 2'd0) begin
+      // A return start ages from its arrival, also while second in the queue, so that it is given up before
+      // the next return's beats arrive behind it
+      if (rr_waiting == 2'd0) begin
         rr_age <= 3'd0;
-      end else if (rr_age != 3'd7) begin
-        rr_age <= rr_age + 3'd1;
+      end else if (rr_leave) begin
+        rr_age <= rr_waiting == 2'd2 ? older(rr_age_next) : 3'd0;
+      end else begin
+        rr_age <= older(rr_age);
       end
+      rr_age_next <= rr_waiting == 2'd2 && !rr_leave ? older(rr_age_next) : 3'd0;
     end
   end
 
@@ -359,7 +372,8 @@ module rmw_ingress (
     end
   end
 
-  wire skew_error = (wr_age == 3'd3 && wr_waiting != 2'd0 && !align) || (rr_age == 3'd3 && rr_waiting != 2'd0 && !align);
+  wire skew_error = (wr_age == 3'd3 && wr_waiting != 2'd0 && !align) || (rr_age == 3'd3 && rr_waiting != 2'd0 && !align)
+                    || (rr_age_next == 3'd3 && rr_waiting == 2'd2);
 
   assign pass_start = align || resent_start || orphan_start;
   assign pass_resent = resent_start;
@@ -383,7 +397,24 @@ module rmw_ingress (
   wire rr_new_beat = rr_in_valid && rr_kind == RETURN_NEW;
   wire rr_take_buffer = !rr_buffer_empty && (stream_busy ? stream_paired : !resent_candidate);
   wire rr_pop = paired_active && rr_take_buffer;
-  wire rr_push = rr_new_beat && !(paired_active && !rr_take_buffer);
+
+  // A dropped return's beats are the newest in the buffer (a return start is given up before the next one's
+  // beats arrive), so a drop takes them back from the tail, and refuses the rest of the return still arriving.
+  // A beat pushed in the drop cycle is a later return's beat 0 and stays.
+  reg [2:0] rr_tail;
+  assign rr_drop_rest = rr_drop && rr_class == RETURN_NEW && rr_current == rr_drop_seq;
+  wire rr_drop_beat = rr_drop_rest && rr_in_valid && !rr_first;
+  wire rr_push = rr_new_beat && !rr_drop_beat && !(paired_active && !rr_take_buffer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rr_tail <= 3'd0;
+    end else if (rr_drop || (rr_first && rr_kind == RETURN_NEW)) begin
+      rr_tail <= {2'd0, rr_push && rr_first};
+    end else if (rr_push) begin
+      rr_tail <= rr_tail + 3'd1;
+    end
+  end
 
   rmw_skew_buffer #(
     .WIDTH(513),
@@ -396,7 +427,7 @@ module rmw_ingress (
     .push(rr_push),
     .push_data({rr_in_poison, rr_in_data}),
     .pop(rr_pop),
-    .flush(rr_drop),
+    .cut(rr_drop ? rr_tail : 3'd0),
     .head(rr_buffer_head),
     .empty(rr_buffer_empty)
   );
@@ -440,7 +471,7 @@ module rmw_ingress (
     .push(wr_in_valid),
     .push_data({wr_in_beat, wr_in_enables, wr_in_data}),
     .pop(write_fetch && write_match),
-    .flush(1'b0),
+    .cut(4'd0),
     .head(wr_buffer_head),
     .empty(wr_buffer_empty)
   );

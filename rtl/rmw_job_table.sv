@@ -69,6 +69,7 @@ module rmw_job_table (
   output reg [5:0] oldest,
   output retiring,
   output retiring_due,
+  output [5:0] retiring_seq,
   output [31:0] dependent,
   input [4:0] candidate_slot,
   output candidate_ready,
@@ -152,10 +153,21 @@ module rmw_job_table (
   assign seq_tile = tile[tile_seq];
   assign slot_merged = status[merged_slot] == MERGED;
 
-  // A number with no job while the next number has one belongs to a job cut before its write beat 0, which
-  // never comes. The window and egress step over it.
-  assign slot_hole = status[merged_slot] == IDLE && status[merged_slot + 5'd1] != IDLE;
-  wire oldest_hole = window_open && status[oldest[4:0]] == IDLE && status[oldest[4:0] + 5'd1] != IDLE;
+  // A number with no job ahead of the newest job belongs to a job cut before its write beat 0, to a dropped
+  // lone return or to a number that a sequence error skipped; its job never comes. The window and egress step
+  // over it, however many such numbers stand in a row.
+  reg [5:0] create_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      create_next <= 6'd0;
+    end else if (create) begin
+      create_next <= create_seq + 6'd1;
+    end
+  end
+
+  assign slot_hole = status[merged_slot] == IDLE && position(next_commit, oldest) < position(create_next, oldest);
+  wire oldest_hole = window_open && status[oldest[4:0]] == IDLE && oldest != create_next;
 
   // Find the abort and rollback ranges
   wire [5:0] taken_position = position(abort_taken_seq, oldest);
@@ -189,16 +201,19 @@ module rmw_job_table (
 
   // Retire jobs. The last-beat event comes one cycle late, the job is due at the end of t+8
   // and leaves the window at the end of t+9 unless the abort taken then covers it.
+  // Sends and retirements are in order, so numbers between the head and a due job have no job: the window
+  // base moves past them with the job.
   reg [6:0] retire_valid;
   reg [5:0] retire_seq [0:6];
   reg retire_pending;
+  reg [5:0] retire_pending_seq;
   reg [15:0] hold_valid;
   reg [5:0] hold_seq [0:15];
-  wire [5:0] retire_head = retire_pending ? oldest + 6'd1 : oldest;
-  wire retire_due = retire_valid[6] && retire_seq[6] == retire_head
+  wire [5:0] retire_head = retire_pending ? retire_pending_seq + 6'd1 : oldest;
+  wire retire_due = retire_valid[6] && position(retire_seq[6], retire_head) < position(create_next, retire_head)
                     && !(abort_taken && position(retire_seq[6], oldest) >= taken_position);
-  wire retire_now = retire_pending && !(abort_taken && abort_taken_seq == oldest);
-  wire [4:0] retire_slot = oldest[4:0];
+  wire retire_now = retire_pending && !(abort_taken && abort_taken_seq == retire_pending_seq);
+  wire [4:0] retire_slot = retire_pending_seq[4:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,11 +230,12 @@ module rmw_job_table (
       retire_pending <= retire_due;
       hold_valid <= {hold_valid[14:0], retire_now};
     end
+    retire_pending_seq <= retire_seq[6];
     retire_seq[0] <= sent_last_seq;
     for (int k = 1; k < 7; k++) begin
       retire_seq[k] <= retire_seq[k - 1];
     end
-    hold_seq[0] <= oldest;
+    hold_seq[0] <= retire_pending_seq;
     for (int k = 1; k < 16; k++) begin
       hold_seq[k] <= hold_seq[k - 1];
     end
@@ -227,6 +243,7 @@ module rmw_job_table (
 
   assign retiring = retire_now;
   assign retiring_due = retire_pending;
+  assign retiring_seq = retire_pending_seq;
 
   // Move the window base
 
@@ -238,7 +255,9 @@ module rmw_job_table (
       if (create && !window_open) begin
         window_open <= 1'b1;
         oldest <= create_seq;
-      end else if (retire_now || oldest_hole) begin
+      end else if (retire_now) begin
+        oldest <= retire_pending_seq + 6'd1;
+      end else if (oldest_hole) begin
         oldest <= oldest + 6'd1;
       end
     end

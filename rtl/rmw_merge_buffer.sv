@@ -8,12 +8,14 @@ module rmw_merge_buffer (
   // Merge write of group g in c5+g
   input write,
   input [5:0] write_seq,
+  input write_bank,
   input [1:0] write_group,
   input [511:0] write_data,
 
   // Pack read, data in the next cycle, unless a forwarding read takes its pair
   input pack_read,
   input [5:0] pack_seq,
+  input pack_bank,
   input [1:0] pack_group,
   input pack_cancel,
   output [511:0] pack_data,
@@ -21,6 +23,7 @@ module rmw_merge_buffer (
   // Granted forwarding read, held in entry group[0] unless issued at its deadline
   input forward_read,
   input [5:0] forward_source,
+  input forward_bank,
   input [1:0] forward_group,
   input forward_due,
 
@@ -37,12 +40,13 @@ module rmw_merge_buffer (
   input [2047:0] ram_rdata
 );
 
-  // Place a group in pair {seq[0], group[0]} and row {seq[5:1], group[1]}
-  wire [1:0] write_pair = {write_seq[0], write_group[0]};
+  // Place a group in pair {bank, group[0]} and row {seq[5:1], group[1]}. Successive passes take the two banks
+  // in turn, and the two numbers of a row are successive jobs, so each job has a place of its own.
+  wire [1:0] write_pair = {write_bank, write_group[0]};
   wire [5:0] write_row = {write_seq[5:1], write_group[1]};
-  wire [1:0] pack_pair = {pack_seq[0], pack_group[0]};
+  wire [1:0] pack_pair = {pack_bank, pack_group[0]};
   wire [5:0] pack_row = {pack_seq[5:1], pack_group[1]};
-  wire [1:0] forward_pair = {forward_source[0], forward_group[0]};
+  wire [1:0] forward_pair = {forward_bank, forward_group[0]};
   wire [5:0] forward_row = {forward_source[5:1], forward_group[1]};
 
   wire pack_go = pack_read && !pack_cancel;

@@ -11,7 +11,7 @@ module rmw_skew_buffer #(
   input push,
   input [WIDTH-1:0] push_data,
   input pop,
-  input flush,
+  input [INDEX:0] cut,
   output [WIDTH-1:0] head,
   output empty
 );
@@ -21,6 +21,12 @@ module rmw_skew_buffer #(
   reg [INDEX:0] count;
   wire [WIDTH-1:0] entry [0:DEPTH-1];
 
+  // Take back the newest cut entries; a push in the same cycle lands after the entries that stay
+  wire [INDEX:0] write_wide = {1'b0, write_pointer};
+  wire [INDEX:0] back_wide = write_wide >= cut ? write_wide - cut : write_wide + (INDEX + 1)'(DEPTH) - cut;
+  wire [INDEX-1:0] write_index = back_wide[INDEX-1:0];
+  wire popped = pop && count != 0;
+
   // Move the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -29,21 +35,14 @@ module rmw_skew_buffer #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer == INDEX'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_index == INDEX'(DEPTH - 1) ? '0 : write_index + 1'b1;
+      end else begin
+        write_pointer <= write_index;
       end
-      // Drop every entry but one pushed in the same cycle
-      if (flush) begin
-        read_pointer <= write_pointer;
-      end else if (pop && count != 0) begin
+      if (popped) begin
         read_pointer <= read_pointer == INDEX'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      if (flush) begin
-        count <= {{INDEX{1'b0}}, push};
-      end else if (push && !(pop && count != 0)) begin
-        count <= count + 1'b1;
-      end else if (!push && pop && count != 0) begin
-        count <= count - 1'b1;
-      end
+      count <= count - cut + (INDEX + 1)'(push) - (INDEX + 1)'(popped);
     end
   end
 
@@ -57,7 +56,7 @@ module rmw_skew_buffer #(
     ) u_entry (
       .clk(clk),
       .scan_en(scan_en),
-      .enable(push && write_pointer == INDEX'(e)),
+      .enable(push && write_index == INDEX'(e)),
       .d(push_data),
       .q(entry[e])
     );
