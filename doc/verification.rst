@@ -300,11 +300,38 @@ below, which run inside the 12 runs next to earlier ones:
        block drops it and requests it again, and a first return sent while
        ``rmw_ready`` is low with a re-read outstanding, which adds 4 to
        CNT_PROTOCOL while the faulted job still completes.
+   * - ``lone_return_tail``
+     - A lone ``rr_`` start with the next job's ``wr_`` beat 0 on each of its
+       beats 1 to 3 and after it, the next job poisoned on beat 3, a clean
+       job behind, both to one tag word, then traffic that uses every job
+       slot again. The lone start is counted, no clean return draws a
+       re-read, and every job leaves its own merged line.
+   * - ``lone_return_parity``
+     - A lone ``rr_`` start between two jobs whose numbers then share their
+       parity, over 11 shapes of skew and offset, two of them with a 4-beat
+       job and a 1-beat job that leave and retire within a few cycles across
+       the dropped number. Both jobs and the traffic after them leave their
+       merged tiles.
+   * - ``missing_run``
+     - Two and three lone ``rr_`` starts in a row, then twenty jobs; behind a
+       long gap every job leaves in its issue slot. Then a job whose number
+       is two ahead of the expected one, after a 4-beat job and with a 1-beat
+       job behind it: it and every job after it leave (its own line and
+       state are open), and enough jobs follow for the skipped numbers to
+       carry jobs again.
 
-The last four cases check how the block recovers from a job cut by
-``rmw_ready`` falling and from a lone channel start, a re-read across a fabric
-reset, and a CLEAR_COLOR write during the decode of a clear tile. Each of them
-fails on the RTL of release 1.3.
+The last seven cases check how the block recovers from a job cut by
+``rmw_ready`` falling and from lone channel starts, a re-read across a fabric
+reset, and a CLEAR_COLOR write during the decode of a clear tile. The first
+four fail on the RTL of release 1.3; ``lone_return_tail``,
+``lone_return_parity`` and ``missing_run`` fail on the RTL of release 1.4
+(21, 32 and 21 errors, seed 1) and pass on route-10's RTL, seeds 1 to 5 each.
+
+``make strict-read``, the first step of ``make test``, reads the RTL with a
+strict SystemVerilog front end (slang inside Yosys) against the Liberty views
+of the SRAMs and the clock gate and fails on any error or warning. It is shown
+first to reject a small case with a net used before its declaration, and it
+fails on release 1.4's ``rmw_core.sv``.
 
 The four decode cases fail on route-8's RTL at the ID read and in every decode
 case (``make eco2-bench-frozen`` at ``bb73eca``). The reference model's register

@@ -4013,6 +4013,260 @@ module mauve_rmw_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // lone_return_tail: a lone return still arriving when the next job's wr_ beat 0 comes
+
+  // stored line of state 1 to 4
+  function automatic line_t compressed_tile(int state);
+    int widths[4][4] = '{'{4, 2, 0, 0}, '{8, 4, 2, 0}, '{8, 8, 4, 2}, '{8, 8, 8, 4}};
+    return shaped_tile(widths[state - 1]);
+  endfunction
+
+  function automatic enables_t partial_enables();
+    enables_t value;
+    for (int k = 0; k < 8; k++) value[32*k +: 32] = $urandom();
+    return value;
+  endfunction
+
+  // Run jobs to the pool at any skew. A count above WINDOW uses every job slot again, which shows a job that the
+  // block still holds after it has left.
+  task automatic pool_traffic(bit [12:0] pool[$], int count);
+    for (int k = 0; k < count; k++) begin
+      void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], $urandom_range(0, 8) - 4));
+      while (env.waiting.size() > 8) @(negedge clk);
+    end
+  endtask
+
+  // start the next round from a core reset if this one failed, so that each round tells its own outcome
+  task automatic reset_after_failure(int errors_before);
+    if (env.errors == errors_before) return;
+    recover();
+    u_pipe.running = 1;
+  endtask
+
+  // A lone rr_ start, wr_ beat 0 of the next job on its beat offset, and a clean job behind, both to one tag
+  // word. The next job is poisoned on beat 3, which faults only when its tile's state uses that beat.
+  task automatic lone_return_tail_round(bit [12:0] pool[$], int offset, int skew, int state, bit [12:0] word,
+                                        bit [12:0] lone_tile);
+    rmw_job lone;
+    rmw_job poisoned;
+    rmw_job clean;
+    bit [12:0] first_tile;
+    bit [12:0] second_tile;
+    longint start;
+    longint counted;
+    longint extra;
+    first_tile = word | 13'(5 << 2);
+    second_tile = word | 13'(7 << 2);
+
+    // store both tiles compressed
+    void'(queue_job(first_tile, compressed_tile(state), '1, 0));
+    void'(queue_job(second_tile, compressed_tile($urandom_range(1, 4)), '1, 0));
+    wait_idle("storing the tiles");
+    cycles(FWD_HOLD + 8);
+
+    // lone start, the two jobs, then traffic and both tiles again
+    note($sformatf("lone rr_ start, next wr_ beat 0 on its beat %0d with skew %0d, poison on a beat that state %0d %s",
+                   offset, skew, state, state == 4 ? "uses" : "does not use"));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    start = env.cycle + 10;
+    lone = queue_lone(0, lone_tile, start);
+    poisoned = queue_job(first_tile, random_tile(), partial_enables(), skew);
+    poisoned.not_before = start + offset;
+    poisoned.poison.push_back(4'b1000);
+    clean = queue_job(second_tile, random_tile(), partial_enables(), 3);
+    clean.not_before = start + offset + 6;
+    pool_traffic(pool, WINDOW + 2);
+    void'(queue_random(first_tile, 1, 4));
+    void'(queue_random(second_tile, -1, 4));
+    wait_idle("jobs after a lone return", 3000);
+
+    // check the shape, then the counts
+    env.check(lone.rr_start == start && poisoned.wr_start == start + offset &&
+              poisoned.rr_start == start + offset + skew && clean.wr_start == start + offset + 6,
+              $sformatf("bench: lone rr_ start in cycle %0d, seq %0d in %0d/%0d, seq %0d in %0d, planned from %0d",
+                        lone.rr_start, poisoned.seq, poisoned.wr_start, poisoned.rr_start, clean.seq, clean.wr_start,
+                        start));
+    note($sformatf("lone seq %0d, seq %0d with %0d re-reads, seq %0d with %0d", lone.seq, poisoned.seq,
+                   poisoned.rereads, clean.seq, clean.rereads));
+    protocol_rose(counted, extra, "lone return tail");
+    check_counters("lone return tail");
+  endtask
+
+  task automatic test_lone_return_tail();
+    bit [12:0] pool[$];
+    int offsets[7] = '{3, 3, 3, 2, 2, 1, 1};
+    int skews[7] = '{2, 1, 4, 2, 4, 3, 4};
+    int round;
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 2600);
+    round = 0;
+    foreach (offsets[i]) begin
+      for (int state = 4; state >= 3; state--) begin
+        int errors_before;
+        errors_before = env.errors;
+        lone_return_tail_round(pool, offsets[i], skews[i], state, 13'(32 * round), 13'(7400 + round));
+        reset_after_failure(errors_before);
+        round++;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // lone_return_parity: a lone return between two jobs of one sequence parity
+
+  // The first job starts in cycle s, its rr_ beat 0 there too. The lone rr_ start follows lone_offset cycles later
+  // and the next job's earlier channel next_offset cycles after that. With close set, the first job writes 4 beats
+  // and the next one 1 beat, so that the two retire within a few cycles across the dropped number.
+  task automatic lone_return_parity_round(bit [12:0] pool[$], int first_skew, int lone_offset, int next_offset,
+                                          int next_skew, bit close, int state, bit [12:0] first_tile,
+                                          bit [12:0] next_tile, bit [12:0] lone_tile);
+    rmw_job first;
+    rmw_job lone;
+    rmw_job next;
+    longint start;
+    longint counted;
+    longint extra;
+
+    // store the first tile compressed and the next one in any state
+    void'(queue_job(first_tile, compressed_tile(state), '1, 0));
+    void'(queue_job(next_tile, random_tile(), '1, 0));
+    wait_idle("storing the tiles");
+    cycles(FWD_HOLD + 8);
+
+    // first job, lone start, next job, then traffic and both tiles again
+    note($sformatf("lone rr_ start %0d cycles after a job of skew %0d to state %0d, next job %0d cycles later, skew %0d%s",
+                   lone_offset, first_skew, state, next_offset, next_skew, close ? ", 4 beats then 1" : ""));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    start = env.cycle + 10;
+    if (close) first = queue_job(first_tile, shaped_tile('{8, 8, 8, 8}), '1, first_skew);
+    else first = queue_job(first_tile, random_tile(), partial_enables(), first_skew);
+    first.not_before = start;
+    lone = queue_lone(0, lone_tile, start + lone_offset);
+    if (close) next = queue_job(next_tile, compressed_tile(1), '1, next_skew);
+    else next = queue_job(next_tile, random_tile(), partial_enables(), next_skew);
+    next.not_before = start + lone_offset + next_offset;
+    pool_traffic(pool, WINDOW + 2);
+    void'(queue_random(first_tile, 2, 4));
+    void'(queue_random(next_tile, -2, 4));
+    wait_idle("jobs around a lone return", 3000);
+
+    // check the shape, then the counts
+    env.check(first.rr_start == start && lone.rr_start == start + lone_offset &&
+              next.earlier_start() == start + lone_offset + next_offset && first.seq[0] == next.seq[0],
+              $sformatf("bench: seq %0d from %0d, lone seq %0d in %0d, seq %0d from %0d, planned from %0d",
+                        first.seq, first.rr_start, lone.seq, lone.rr_start, next.seq, next.earlier_start(), start));
+    protocol_rose(counted, extra, "lone return between jobs");
+    check_counters("lone return between jobs");
+  endtask
+
+  task automatic test_lone_return_parity();
+    bit [12:0] pool[$];
+    int shapes[11][5] = '{'{-4, 4, 4, 2, 0}, '{-4, 4, 4, 0, 0}, '{-4, 4, 4, -2, 0}, '{-4, 5, 3, 2, 0},
+                          '{-3, 4, 4, 2, 0}, '{-2, 4, 4, 1, 0}, '{0, 4, 4, 2, 0}, '{-4, 6, 4, 1, 0}, '{-4, 4, 5, 4, 0},
+                          '{-4, 4, 4, 1, 1}, '{-4, 4, 4, -1, 1}};
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 2600);
+    foreach (shapes[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      lone_return_parity_round(pool, shapes[i][0], shapes[i][1], shapes[i][2], shapes[i][3], shapes[i][4] != 0,
+                               1 + i % 4, 13'(4 + 128 * i), 13'(51 + 128 * i), 13'(7400 + i));
+      reset_after_failure(errors_before);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // missing_run: two or more numbers in a row without a job
+
+  // Lone rr_ starts 4 cycles apart, then twenty jobs from offset cycles after the last one. Behind a long gap
+  // (on_slot) nothing is pending, so every job must leave in its issue slot.
+  task automatic missing_round(bit [12:0] pool[$], int missing, int offset, bit on_slot, bit [12:0] lone_tile);
+    rmw_job lone[$];
+    rmw_job first;
+    longint start;
+    longint counted;
+    longint extra;
+    note($sformatf("%0d lone rr_ starts in a row, jobs from %0d cycles after the last", missing, offset));
+    for (int k = 0; k < 8; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], 1));
+    wait_idle("traffic before the lone starts");
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    start = env.cycle + 10;
+    for (int k = 0; k < missing; k++) lone.push_back(queue_lone(0, 13'(lone_tile + k), start + 4 * k));
+    first = queue_random(pool[$urandom_range(0, pool.size() - 1)], -2);
+    first.not_before = start + 4 * (missing - 1) + offset;
+    for (int k = 0; k < 19; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], -2, $urandom_range(4, 5)));
+    u_array.exact_slots = on_slot;
+    wait_idle("jobs after lone starts", 3000);
+    u_array.exact_slots = 0;
+    env.check(first.rr_start == start + 4 * (missing - 1) + offset,
+              $sformatf("bench: seq %0d starts in cycle %0d", first.seq, first.rr_start));
+    note($sformatf("lone seqs %0d to %0d, seq %0d left in cycle %0d, issue slot %0d", lone[0].seq, lone[missing - 1].seq,
+                   first.seq, first.last_beat - first.beats() + 1, first.slot()));
+    protocol_rose(counted, extra, "lone starts in a row");
+    check_counters("lone starts in a row");
+  endtask
+
+  // A job whose number is ahead of the expected one, behind lead legal jobs and a job of 4 beats. Its line and
+  // state are open, and it and every job after it must leave.
+  task automatic skipped_round(bit [12:0] pool[$], int ahead, int lead, bit [12:0] tile);
+    rmw_job wide;
+    rmw_job skipped;
+    rmw_job last;
+    longint counted;
+    longint extra;
+    int skew;
+    note($sformatf("job %0d numbers ahead, behind %0d jobs", ahead, lead));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    for (int k = 0; k < lead; k++) void'(queue_random(pool[$urandom_range(0, pool.size() - 1)], 1));
+
+    // Send 4 beats and then 1 beat 4 cycles later, so that the two jobs around the skipped numbers retire in
+    // successive cycles.
+    skew = $urandom_range(0, 8) - 4;
+    wide = queue_job(pool[$urandom_range(0, pool.size() - 1)], shaped_tile('{8, 8, 8, 8}), '1, skew);
+    env.next_seq = env.next_seq + 6'(ahead);
+    skipped = queue_job(tile, compressed_tile(1), '1, skew, 4);
+    skipped.ahead = 1;
+
+    // run enough jobs after it for the numbers to wrap, so that the skipped numbers carry jobs again
+    pool_traffic(pool, 69);
+    last = queue_random(pool[$urandom_range(0, pool.size() - 1)], 0);
+    wait_idle("jobs after a skipped number", 3000);
+    env.check(skipped.sent_done, $sformatf("seq %0d, %0d numbers ahead, did not leave", skipped.seq, ahead));
+    note($sformatf("seq %0d last beat in cycle %0d, seq %0d in %0d", wide.seq, wide.last_beat, skipped.seq,
+                   skipped.last_beat));
+    env.check(last.sent_done, $sformatf("seq %0d, the last job after the skipped numbers, did not leave", last.seq));
+    protocol_rose(counted, extra, "skipped number");
+    check_counters("skipped number");
+  endtask
+
+  task automatic test_missing_run();
+    bit [12:0] pool[$];
+    int missing[4] = '{2, 3, 2, 3};
+    int offsets[4] = '{48, 48, 4, 5};
+    bit on_slot[4] = '{1, 1, 0, 0};
+    int aheads[4] = '{1, 2, 2, 3};
+    int leads[4] = '{4, 0, 4, 4};
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 2900);
+    foreach (missing[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      missing_round(pool, missing[i], offsets[i], on_slot[i], 13'(7400 + 4 * i));
+      reset_after_failure(errors_before);
+    end
+    foreach (aheads[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      skipped_round(pool, aheads[i], leads[i], 13'(7500 + i));
+      reset_after_failure(errors_before);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // run selection
 
   // power-up of the next case of a list: bench models back to their defaults, both resets
@@ -4094,6 +4348,9 @@ module mauve_rmw_tb;
       "fault_in_reset": test_fault_in_reset();
       "clear_color_change": test_clear_color_change();
       "lone_starts": test_lone_starts();
+      "lone_return_tail": test_lone_return_tail();
+      "lone_return_parity": test_lone_return_parity();
+      "missing_run": test_missing_run();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask

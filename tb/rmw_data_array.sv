@@ -346,6 +346,7 @@ module rmw_data_array (
         may_low = 0;
         if (t >= job.slot()) must_high = 1;
       end
+      if (job.after_lone && t >= job.c0()) may_low = 0;
     end
     if (t - last_late_beat <= replay_fall) may_low = 0;
     if (must_high && !dw_replay) env.error("dw_replay low while a write is late");

@@ -232,12 +232,16 @@ module rmw_tag_pipeline (
       last_rr_start = rs;
     end
     last_c0 = c0;
+    if (!job.lone_write && !job.lone_return && job.earlier_start() <= last_lone + 4) job.after_lone = 1;
 
     // give up a start on one channel alone at the skew limit
     if (job.lone_write || job.lone_return) begin
       env.cut(job, c0 + 4);
       last_lone = c0;
     end
+
+    // open the outcome of a job whose number is ahead
+    if (job.ahead) env.cut(job, c0 + 4);
     return 1;
   endfunction
 

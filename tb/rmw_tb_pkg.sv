@@ -61,6 +61,12 @@ package rmw_tb_pkg;
     bit lone_write;
     bit lone_return;
 
+    // carries a number ahead of the expected one, so it leaves with any line and state
+    bit ahead;
+
+    // started while a lone start waited, so its pass may start late and miss the issue slot
+    bit after_lone;
+
     // outcome with the new CLEAR_COLOR, while a write of it crosses to the core
     bit alternative;
     line_t alternative_line;
@@ -109,6 +115,8 @@ package rmw_tb_pkg;
       cut_at = -1;
       lone_write = 0;
       lone_return = 0;
+      ahead = 0;
+      after_lone = 0;
       alternative = 0;
       alternative_line = '0;
       alternative_state = 0;
