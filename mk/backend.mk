@@ -84,7 +84,7 @@ runs/mauve_rmw_route.png: $(FLOW)/final/mauve_rmw.odb flow/route_picture.tcl
 	@echo "picture: $@"
 
 # Picture of the spare clusters on the routed design
-spares-picture: runs/route9_spares.png
+spares-picture: runs/mauve_rmw_spares.png
 
-runs/route9_spares.png: $(FLOW)/final/mauve_rmw.odb scripts/spares/picture.py
+runs/mauve_rmw_spares.png: $(FLOW)/final/mauve_rmw.odb scripts/spares/picture.py
 	$(PYTHON_EXE) scripts/spares/picture.py $(FLOW)/final/mauve_rmw.def $@

@@ -12,7 +12,7 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 Routed layout of route-9: the SRAMs (green) in a north and a south row, the datapath band of standard
 cells (grey) running west to east between them, the pin markers on the west, east and south edges with
 the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to
-M7). `runs/route9_spares.png` shows the spare clusters over the same layout.
+M7). `runs/mauve_rmw_spares.png` shows the spare clusters over the same layout.
 
 **Release 1.4.** The released design is revision 3 (ID 0x524D5703) with three mends of its ingress and
 decoder, laid out again from synthesis as route-9 on route-8's outline, pins and floorplan
