@@ -946,12 +946,12 @@ has goals of zero added, removed, moved and resized cells. The ECO starts only
 from route-8's final DEF as release 1.2 signed it off (its MD5 sum is checked),
 and only metal layers M1 to M7 and vias V1 to V6 may differ in the GDS.
 
-Revision 3 in RTL (route-9)
----------------------------
+Revision 3 in RTL (route-10)
+----------------------------
 
-Route-9 is built from synthesis of revision 3, with the decode error in the
-RTL and three mends, on the outline, frozen pins, macro placement, power grid,
-channels and spare-cell plan of route-8.
+Route-10 is built from synthesis of revision 3, with the decode error in the
+RTL and the mends below, on the outline, frozen pins, macro placement, power
+grid, channels and spare-cell plan of route-8.
 
 Lone channel starts. The ingress pairs the two channels' starts by sequence
 number. A start is given up when its other channel has not started 4 cycles

@@ -301,10 +301,11 @@ below, which run inside the 12 runs next to earlier ones:
        ``rmw_ready`` is low with a re-read outstanding, which adds 4 to
        CNT_PROTOCOL while the faulted job still completes.
    * - ``lone_return_tail``
-     - A lone ``rr_`` start with the next job's ``wr_`` beat 0 on each of its
-       beats 1 to 3 and after it, the next job poisoned on beat 3, a clean
-       job behind, both to one tag word, then traffic that uses every job
-       slot again. The lone start is counted, no clean return draws a
+     - A lone ``rr_`` start with the next job's ``wr_`` beat 0 on its beat
+       3, 2 or 1 at several skews, that job poisoned on beat 3 (a re-read on
+       a state-4 tile, the poison ignored on a state-3 tile), a clean job
+       behind to the same tag word, then 34 jobs that use every job slot
+       again. The lone start is counted, no clean return draws a
        re-read, and every job leaves its own merged line.
    * - ``lone_return_parity``
      - A lone ``rr_`` start between two jobs whose numbers then share their
@@ -315,17 +316,17 @@ below, which run inside the 12 runs next to earlier ones:
    * - ``missing_run``
      - Two and three lone ``rr_`` starts in a row, then twenty jobs; behind a
        long gap every job leaves in its issue slot. Then a job whose number
-       is two ahead of the expected one, after a 4-beat job and with a 1-beat
-       job behind it: it and every job after it leave (its own line and
-       state are open), and enough jobs follow for the skipped numbers to
-       carry jobs again.
+       is one, two or three ahead of the expected one, after a 4-beat job:
+       it leaves and counts (its own line and state are open), every job
+       after it leaves with its merged tile, and enough jobs follow for the
+       skipped numbers to carry jobs again.
 
 The last seven cases check how the block recovers from a job cut by
 ``rmw_ready`` falling and from lone channel starts, a re-read across a fabric
 reset, and a CLEAR_COLOR write during the decode of a clear tile. The first
 four fail on the RTL of release 1.3; ``lone_return_tail``,
 ``lone_return_parity`` and ``missing_run`` fail on the RTL of release 1.4
-(21, 32 and 21 errors, seed 1) and pass on route-10's RTL, seeds 1 to 5 each.
+(21, 32 and 21 errors, seed 1) and pass on route-10's RTL, seeds 1 to 10 each.
 
 ``make strict-read``, the first step of ``make test``, reads the RTL with a
 strict SystemVerilog front end (slang inside Yosys) against the Liberty views
@@ -355,8 +356,8 @@ Mutants
 
 The sign-off mutant check changes one operator, condition, constant or
 register of the RTL at a time, inverted or stuck, and at least one run must
-fail on each mutant. The whole sign-off run of route-9 (run record
-"Route-9") gives the score below, with the 12 runs of ``design.json``. The place, change and verdict of
+fail on each mutant. The whole sign-off run of route-10 (run record
+"Route-10") gives the score below, with the 12 runs of ``design.json``. The place, change and verdict of
 every mutant are listed in ``mutants/mutants.csv`` of the output folder.
 
 .. list-table::
@@ -372,13 +373,14 @@ every mutant are listed in ``mutants/mutants.csv`` of the output folder.
      - 85%
      - 1 set aside (RAM pins only)
    * - Control logic
-     - 17 of 20 (85%)
+     - 16 of 20 (80%)
      - 70%
-     - 2 proved equivalent
+     - 1 proved equivalent
 
-The same run gives 99.74% of lines (1,556 of 1,560) and 99.31% of branches
-(714 of 719) for the coverage check. The points not reached are the second
-entry of each pairing queue and the saturation of a channel's age in
+The same run gives 99.75% of lines (1,592 of 1,596) and 99.05% of branches
+(731 of 738) for the coverage check. The points not reached are the second
+entry of each pairing queue, with the age that a second return start keeps
+and hands to the head, and the saturation of a channel's age in
 ``rmw_ingress.sv``, which earlier runs reached by two skew breaks in a row
 but which a lone start no longer reaches, since it is given up at the skew
 limit or at once against a later job, and the request held back a cycle behind
@@ -396,9 +398,12 @@ through their effect on the outputs. The testbench does check the port side of
 both (one re-read request for each poisoned return up to RETRY_LIMIT and none
 after it, and the data of every forwarding job against the reference).
 
-Five mutants survive. Each is one instance of an expression inside a loop, and
-the stage k, source stage j and group g below are those of the instance
-drawn. None of them can change a port while the job rules hold, for the
+Six mutants survive. The one in the pack unit cannot change any value, as its
+row says. Each of the other five is one instance of an expression inside a
+loop, and the stage k, source stage j and group g below are those of the
+instance drawn, as traced on route-9's draw; route-10's draw holds the same
+five expressions under new numbers, and their instances were not traced
+again. None of them can change a port while the job rules hold, for the
 reasons given, so no bench case can catch them. That is an argument from the
 pipeline's rules, supported by the monitor run described after the table, not
 a formal proof. Line numbers and the numbers in brackets are those of the
@@ -410,32 +415,41 @@ mutant report.
 
    * - Mutant
      - Reason it survives
-   * - ``rmw_job_table.sv`` line 344, ``retry_left`` stuck at 1 in the retry
-       count (95, control)
+   * - ``rmw_job_table.sv`` line 363, ``retry_left`` stuck at 1 in the retry
+       count (93, control)
      - The count also rises at the fault that reaches the limit. It is read
        only by a later fault of the same job, and there is none. At the
        limit the job is merged from the journal with a zero old tile, no
        re-read is requested, a re-sent return for it is ignored as
        unrequested, and the count is cleared when the slot takes its next
        job.
-   * - ``rmw_core.sv`` line 403, ``pass_seq == view_source[k]`` stuck at 0,
-       stage 4 (105, control)
+   * - ``rmw_core.sv`` line 431, ``pass_seq == view_source[k]`` stuck at 0,
+       stage 4 (103, control)
      - A pass entering c1 then no longer blocks the read of the job in c4
        that forwards from it. A new pass is never the source of a job ahead
        of it, and a re-sent return 3 cycles after the beat 0 of another job
        breaks the slot rule of re-sent returns.
-   * - ``rmw_core.sv`` line 408, ``view_valid[k] && view_forward[k] &&
+   * - ``rmw_core.sv`` line 436, ``view_valid[k] && view_forward[k] &&
        !view_cancel[k]`` stuck at 1, stage 3 and group 1 (30, all)
      - Adds a read of group 1 for whatever holds stage 3. It is picked only
        when stages 4 to 7 have no candidate, is never at its deadline and
        never displaces a pack read. It can take the read port, or holding
        entry 1 for one cycle, from the job in c2, which then loses only the
        earliest slot of a group.
-   * - ``rmw_core.sv`` line 412, ``view_valid[j] && view_seq[j] ==
+   * - ``rmw_core.sv`` line 440, ``view_valid[j] && view_seq[j] ==
        view_source[k]`` stuck at 1, stage 5, source stage 8 and group 3
-       (100, control)
+       (98, control)
      - Blocks the read of group 3 in c5, its earliest slot. The read still
        issues in c6 or c7, as explained below.
+   * - ``rmw_pack.sv`` line 235, bit 0 of ``7'(w)`` inverted in
+       ``7'(w) < packed_end`` for word w = 0 (91, control)
+     - Word 0 is then written when the group's end is above 1 in place of
+       above 0. Word 0 is written only by a group that starts at word 0: an
+       uncompressed group 0 (end 16), a compressed group 0 with the header
+       (end 16, or 2 and more), or no group (end 0). No group ends at word
+       1, so the mask is the same in every reachable state; the row was
+       found by tracing the mutant's net in the mutant netlist to the
+       instance for w = 0 and reading the three sources of the end.
    * - ``rmw_replay.sv`` line 49, bit 2 of ``oldest[4:0] + 5'(k)`` inverted
        for k = 24 (12, all)
      - The search for the oldest dependent job reads offset 20 or 28 in place

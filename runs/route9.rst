@@ -17,7 +17,7 @@ What changed and why
   design review, R47 to R49): a fabric reset that cuts a job on one channel misaligned every later
   job, a job poisoned just before a fabric reset never completed, and a CLEAR_COLOR write during a
   clear tile's decode mixed two colours. The mends are described in the MAUVE-RMW design plan,
-  Revision 3 in RTL (route-9).
+  Revision 3 in RTL.
 * A review of the first form of the mend found six more faults (R50 to R55), all in the recovery
   from a lone channel start; the second form mends them.
 
