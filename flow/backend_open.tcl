@@ -81,11 +81,13 @@ proc report_cell_mix {label} {
     $hold_cells $hold_area [expr {100.0 * $hold_area / $area}] [expr {100.0 * $slvt / $cells}]]
 }
 
-# Put a buffer between each switching port and the logic gates that it meets, as sign-off asks. Repairs can
-# take a port buffer out or join a gate to the port again, so each stage calls this after its last repair.
+# Put a buffer between each switching port and the logic gates and flip-flops that it meets, as sign-off asks
+# (a flip-flop is logic there, and an input that hold repair leaves without a delay cell would meet one).
+# Repairs can take a port buffer out or join a gate to the port again, so each stage calls this after its
+# last repair.
 proc buffer_bare_ports {} {
   global port_buffer
-  set kept {^(BUF|INV|HB|SDF|DFF|ICG)}
+  set kept {^(BUF|INV|HB|ICG)}
   set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
   set buffered {}
   foreach bterm [[ord::get_db_block] getBTerms] {
