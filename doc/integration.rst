@@ -10,11 +10,13 @@ level, and how to read its hand-off views. The block's behaviour at its ports
 is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
 design plan.
 
-This guide is for release 1.4, revision 3 of the block (ID 0x524D5703) with
-the ingress recovery of route-9. Route-9 is built from synthesis of that RTL on
-route-8's outline, pins, pin order, macro placement and power grid. Timing and
-clock figures come from route-9 with the parasitics as sign-off extracts them
-(run record "Route-9"), unless a section names another run.
+This guide is for route-10, the candidate for release 1.5: revision 3 of the
+block (ID 0x524D5703) with the finished recovery from lone channel starts,
+built from synthesis on route-8's outline, pins, pin order, macro placement and
+power grid. Route-10 has not had a whole sign-off run, so it is not released;
+the released views are release 1.4's (route-9). Timing and clock figures come
+from route-10 with the parasitics as sign-off extracts them (run record
+"Route-10"), unless a section names another run.
 
 Placement in the slice
 ----------------------
@@ -137,7 +139,7 @@ needs no timing relation between them. In scan shift both run at 100 MHz.
 
 The chip's clock tree must balance the block's insertion delay, measured to
 the flip-flop and SRAM clock pins with the routed wires. The table gives
-route-9's figures from the project's clock report, on the late (max) rising
+route-10's figures from the project's clock report, on the late (max) rising
 arrival with the constraints' 5% OCV, which is the arrival that the plan
 judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put on
 the ``clk`` port, while the timing models leave that driver out. The earliest
@@ -153,23 +155,23 @@ the ``clk`` port, while the timing models leave that driver out. The earliest
      - ``hclk`` insertion (ps)
      - ``hclk`` skew (ps)
    * - SS, 0.63 V, 100 C
-     - 279.4
-     - 336.1
-     - 56.7
-     - 109.3
-     - 3.6
+     - 281.9
+     - 334.5
+     - 52.6
+     - 109.2
+     - 4.7
    * - TT
-     - 214.0
-     - 263.0
-     - 49.0
-     - 80.7
-     - 3.7
-   * - FF
-     - 178.8
-     - 225.4
-     - 46.6
-     - 65.9
+     - 218.5
+     - 263.9
+     - 45.4
+     - 80.1
      - 3.8
+   * - FF
+     - 182.8
+     - 227.3
+     - 44.5
+     - 65.6
+     - 3.9
 
 The ``hclk`` figures include its 5 spare flip-flops; without them the
 figures are the same.
@@ -288,10 +290,11 @@ and the block was analysed with this bump map:
 The abstract LEF gives the M9 straps as the supply pins, and the sign-off
 configuration lists the feed points.
 
-With that map the block's own static drop on route-9 is 2.54% on VDD
-and 2.48% on VSS, against the specification's 3% per rail, in the
-workload at TT (154.6 mW), from the sign-off run of route-9 (run record
-"Route-9"). Route-8, on the same grid and bump map, gave 2.53% and 2.77% at
+With that map the block's own static drop on r10b, the first build of
+route-10's RTL, is 2.53% on VDD and 2.37% on VSS, against the specification's
+3% per rail, in the workload at TT, from r10b's whole sign-off run (run record
+"Route-10"); route-10 was not analysed. Route-9 gave 2.54% and 2.48% at
+154.6 mW (run record "Route-9"). Route-8, on the same grid and bump map, gave 2.53% and 2.77% at
 154.5 mW (run record "Route-8"). The
 block takes the whole 3% as its share. The chip's package and grid drop adds
 to the block's, so if the chip spends part of the 3% above M9, the block's
@@ -363,8 +366,8 @@ own clock's tree and sit on the scan chains. The instances are named
 cells, and the chip sees them only as load on the block's own clock trees and
 scan chains, which the figures in this guide include.
 
-Revision 3 and route-9
-----------------------
+Revision 3 and route-10
+-----------------------
 
 Revision 3 answers an AHB-Lite transfer to an unlisted offset with the
 two-cycle ERROR response, sets STICKY bit 2 (DECODE_ERROR) and reads ID
@@ -372,7 +375,7 @@ two-cycle ERROR response, sets STICKY bit 2 (DECODE_ERROR) and reads ID
 offsets and expected OKAY must not do so, and a fabric whose default slave
 turns ERROR into a bus fault sees one.
 
-Route-9 also changes what the tag pipeline may rely on around a fabric reset
+Route-9 and route-10 also change what the tag pipeline may rely on around a fabric reset
 and a broken job (MAUVE-RMW interface, Jobs, Poison and re-read and Protocol
 errors):
 
@@ -385,9 +388,13 @@ errors):
   A job cut before its ``wr_`` beat 0 never leaves and counts until the jobs
   before it retire. Number the next job on from the cut one.
 * After a skew error the block may ask for a re-sent return a second time.
+* A number that no job carries (a lone ``rr_`` start, a job cut before its
+  ``wr_`` beat 0, or numbers that a sequence error skips) is stepped over, so
+  the jobs after it leave; a job whose number skips ahead is taken and leaves
+  with an undefined line.
 
 Ports, pins, the outline and the power grid are as in release 1.2. The layout
-is new, so every timing arc of the views moves: take route-9's views whole in
+is new, so every timing arc of the views moves: take route-10's views whole in
 place of those of earlier releases.
 
 Views
@@ -518,7 +525,9 @@ missing file, arc or bit, on a bit whose optimistic difference is over 5 ps
 (which would hide a miss at the chip) and on one whose pessimistic difference
 is over 25 ps. A Liberty file with one arc scaled makes it fail, and that case
 is part of ``make checks-selftest``. The table gives mode ``func`` on route-9,
-from the sign-off run's own checks. Mode ``shift`` gave the same figures.
+from its sign-off run's own checks. Mode ``shift`` gave the same figures. On
+route-10 the check passes with its largest difference 16.94 ps, pessimistic,
+at the hold of ``hwdata[23]`` at SS; its table was not copied here.
 
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 Port           Clock  Kind                    SS model  SS flat  SS bit diff  FF model  FF flat  FF bit diff
@@ -587,13 +596,11 @@ those that capture its outputs (each against the pin), the lead of the pin
 over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
 hold slack at FF into and out of the SRAM, and the hold cells on those paths.
 Arrivals are late (max) rising edges, as in the clock report, and the window
-is judged at SS, where the report fails on a lead outside it. On route-9
-every SRAM's lead lies in the window at SS, from 7.0 ps (``u_mb_ram[2]``) to
-21.3 ps (``u_mb_ram[4]``). At FF the leads are shorter, from 4.2 ps to
-19.2 ps on the same SRAMs, and are reported for information. The worst hold
-slack at FF is +15.9 ps into an SRAM (``u_tag_ram[3]``) and +161.4 ps out of
-one, with 36 hold cells (2.10 µm²) on input paths and 13 (0.76 µm²) on output
-paths. Both modes give these figures.
+is judged at SS, where the report fails on a lead outside it. On route-10
+every SRAM's lead lies in the window at SS, from 11.1 ps (``u_jd_ram[2]``) to
+24.6 ps (``u_mb_ram[0]``). At FF the leads are shorter, from 5.5 ps to
+20.1 ps, and are reported for information. The worst hold slack at FF is
++18.1 ps into an SRAM (``u_tag_ram[3]``).
 
 Estimates
 ---------

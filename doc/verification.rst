@@ -337,8 +337,8 @@ fails on release 1.4's ``rmw_core.sv``.
 The four decode cases fail on route-8's RTL at the ID read and in every decode
 case (``make eco2-bench-frozen`` at ``bb73eca``). The reference model's register
 block follows revision 3 (50 tests, 17 of them new). The figures of the
-sign-off bench, coverage and mutants on route-9 are in the run record
-"Route-9".
+sign-off bench, coverage and mutants on route-10's RTL are in the run record
+"Route-10" (the whole sign-off run of r10b).
 
 The bench does not check the bound of 48 cycles from the clean re-sent return
 to the send of a faulted job that is the oldest unsent one (MAUVE-RMW
@@ -356,8 +356,9 @@ Mutants
 
 The sign-off mutant check changes one operator, condition, constant or
 register of the RTL at a time, inverted or stuck, and at least one run must
-fail on each mutant. The whole sign-off run of route-10 (run record
-"Route-10") gives the score below, with the 12 runs of ``design.json``. The place, change and verdict of
+fail on each mutant. The whole sign-off run of r10b, the first build of
+route-10's RTL, which route-10 shares (run record "Route-10"), gives the score
+below, with the 12 runs of ``design.json``. The place, change and verdict of
 every mutant are listed in ``mutants/mutants.csv`` of the output folder.
 
 .. list-table::

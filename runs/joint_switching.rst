@@ -144,6 +144,42 @@ ingress) and +23.0 ps from a port (``hresetn`` into STICKY bit 2), and the large
 ``u_core.u_unpack.delta_data[434]`` (+141.3 to +122.7 ps). No endpoint fails either way, so route-9's
 hold sign-off is not at risk from joint switching.
 
+r10b
+----
+
+r10b, the first build of route-10's RTL (run record "Route-10"), was timed in the same way on the
+parasitics of its whole sign-off run, with CHECKOUT the clean checkout of ``98d0133`` in which that run
+was made, and the layout DEF of the working tree at the time, which was byte for byte that checkout's
+(md5 ``22d80fb5``). Route-10 adds 1,045 port buffers to it and was not measured:
+
+.. code-block:: shell
+
+   make joint-switching SIGNOFF_RUN=CHECKOUT/build/signoff/mauve_rmw OUT=build/joint10
+   python3 scripts/joint_summary.py --dir build/joint10 \
+     --signoff-timing CHECKOUT/build/signoff/mauve_rmw/timing
+
+The first command stopped at the summary, because the run's timing folder was not yet written; the
+second, once it was, wrote the summary. One input at a time the sessions find the same endpoints as
+sign-off (47,996 for hold, 48,002 for setup), and the worst slacks agree: +8.08 against +7.81 ps for
+hold at FF, +17.06 against +17.26 ps at SS, and +55.47 against +55.59 ps for setup at SS. Between
+registers the largest difference is 0.31 ps for hold at FF and 0.90 ps for setup at SS.
+
+============================  ==============  ===========  =========================  ============  =======
+Corner, mode, check           One at a time   Joint        Endpoints worse by > 1 ps  Largest loss  Failing
+============================  ==============  ===========  =========================  ============  =======
+FF, func, hold                +8.1            +8.1         7,054                      19.9          0
+FF, shift, hold               +8.1            +8.1         7,054                      19.9          0
+SS, func, hold                +17.1           +17.1        6,951                      35.0          0
+SS, shift, hold               +17.1           +17.1        6,951                      35.0          0
+SS, func, setup               +55.5           +55.2        3,068                      27.3          0
+============================  ==============  ===========  =========================  ============  =======
+
+The 20 worst hold endpoints are the same both ways with equal slacks. Among the endpoints that joint
+switching makes worse, the lowest hold slack at FF is +24.2 ps between registers (the ingress's write
+queue) and +22.3 ps from a port (``hwdata[21]`` into CLEAR_COLOR), and the largest loss is at
+``u_core.u_unpack.delta_data[210]`` (+125.2 to +105.3 ps). No endpoint fails either way, so r10b's
+hold sign-off is not at risk from joint switching.
+
 Earlier result, route-7
 -----------------------
 

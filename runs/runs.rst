@@ -263,6 +263,37 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router), 0 (sign-off)
      - 16,764
      - route9.rst
+   * - r10a, first form of the lone-start mends
+     - GDS
+     - +55.9
+     - 0
+     - +11.1
+     - not kept
+     - 0 (router)
+     - 16,860
+     - route10.rst
+   * - r10b, clean checkout of 98d0133
+     - GDS, views, whole sign-off (FAIL: electrical, 2 ports without a buffer)
+     - +44.1 (sign-off +55.6)
+     - 0
+     - +11.2 (sign-off +7.8)
+     - 389 tracks, then routed
+     - 0 (router), 0 (sign-off)
+     - 16,853
+     - route10.rst
+   * - route-10, working tree at 604c27a
+     - GDS, views, sign-off electrical, slack and routing (PASS), own checks
+     - +60.5 (sign-off +63.7)
+     - 0
+     - +11.2 (sign-off +9.1)
+     - 411 tracks, then routed
+     - 0 (router), 0 opens and shorts (sign-off)
+     - 17,003
+     - route10.rst
+
+The tree builds route-10, the candidate for release 1.5: the finished recovery from lone channel
+starts on route-8's outline, frozen pins, macro placement, power grid and spare-cell plan, with a port
+buffer at every data input (route10.rst). It has not had a whole sign-off run, so it is not released.
 
 Release 1.4 is route-9, a new base layout of revision 3 with the ingress and decoder mends, built from
 synthesis on route-8's outline, frozen pins, macro placement, power grid and spare-cell plan
