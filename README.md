@@ -63,7 +63,7 @@ and at FF for hold. See `runs/runs.rst` for every run and `runs/route10.rst` for
 Power, IR drop and every SRAM path rest on the fakeram Liberty views, which hold one typical corner,
 so those figures are estimates.
 
-## Release notes, 1.5
+## Release notes, 1.5 (candidate, not released: no whole sign-off of route-10 yet)
 
 - Route-10, a new base layout of revision 3, built from synthesis on route-8's outline, frozen pins,
   pin order, macro placement, power grid, channels and spare-cell plan, as route-9 was.
