@@ -307,18 +307,20 @@ module rmw_core (
   wire [5:0] launch_source;
   wire launch_zero;
 
-  // Give each new pass the other merge-buffer bank than the pass before it, and keep the bank of each slot.
-  // Successive passes then never share a bank, also where a number between them has no job.
-  reg [31:0] bank;
+  // Give each new pass the other merge-buffer bank than the pass before it, and keep the bank of each number.
+  // Successive passes then never share a bank, also where a number between them has no job. The table is
+  // indexed by the whole number, because a retired job stays a forwarding source while the job 32 numbers
+  // after it has its pass.
+  reg [63:0] bank;
   reg bank_next;
   wire new_pass = pass_start && !pass_resent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank <= 32'd0;
+      bank <= 64'd0;
       bank_next <= 1'b0;
     end else if (new_pass) begin
-      bank[pass_seq[4:0]] <= bank_next;
+      bank[pass_seq] <= bank_next;
       bank_next <= !bank_next;
     end
   end
@@ -345,8 +347,8 @@ module rmw_core (
     view_issued[1] = 4'd0;
     view_state[1] = first_state;
     view_delayed[1] = pass_start && pass_delayed;
-    view_bank[1] = pass_start ? (pass_resent ? bank[pass_seq[4:0]] : bank_next) : bank[launch_seq[4:0]];
-    view_source_bank[1] = bank[pass_start ? first_source[4:0] : launch_source[4:0]];
+    view_bank[1] = pass_start ? (pass_resent ? bank[pass_seq] : bank_next) : bank[launch_seq];
+    view_source_bank[1] = bank[pass_start ? first_source : launch_source];
     for (int k = 2; k <= 10; k++) begin
       view_valid[k] = stage_valid[k];
       view_kind[k] = stage_kind[k];
@@ -887,7 +889,7 @@ module rmw_core (
     end
   end
 
-  wire next_bank = bank[next_commit[4:0]];
+  wire next_bank = bank[next_commit];
   wire next_blocked = blocked_group[next_bank];
 
   // Launch journal merges

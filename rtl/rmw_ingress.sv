@@ -292,12 +292,14 @@ module rmw_ingress (
   // Give up on a channel start whose partner has not come within the skew limit, or that meets a later job's
   // start on the other channel. A lone write start still runs its pass with an unreadable old line, so that the
   // job leaves and retires in order; a lone return is dropped with its beats. While a re-read is outstanding a
-  // lone write start that no later return presses waits, so that its pass cannot keep out the re-sent return.
+  // lone write start waits until a later return presses it or a later write start comes, so that its pass cannot
+  // keep out the re-sent return. Waiting longer would delay every later pass by up to eight cycles, more than the
+  // write skew buffer holds.
   wire wr_behind = pair_error && !pair_lead[5];
   wire rr_behind = pair_error && pair_lead[5];
   wire wr_alone = wr_waiting != 2'd0 && ((wr_age >= 3'd3 && !rr_avail) || wr_behind);
   wire rr_alone = rr_waiting != 2'd0 && ((rr_age >= 3'd3 && !wr_avail) || rr_behind);
-  assign orphan_start = wr_alone && !stream_busy && !resent_now && !resent_candidate && (wr_behind || !resend_wanted);
+  assign orphan_start = wr_alone && !stream_busy && !resent_now && !resent_candidate && (wr_behind || wr_head_now || !resend_wanted);
   assign orphan_seq = wr_queue[0][5:0];
   assign rr_drop = rr_alone;
   assign rr_drop_seq = rr_queue[0];
@@ -416,10 +418,12 @@ module rmw_ingress (
     end
   end
 
+  // The buffer holds every beat of both queued return starts. Passes of lone write starts can delay a paired
+  // pass until eight beats wait for it.
   rmw_skew_buffer #(
     .WIDTH(513),
-    .DEPTH(4),
-    .INDEX(2)
+    .DEPTH(8),
+    .INDEX(3)
   ) u_rr_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -427,7 +431,7 @@ module rmw_ingress (
     .push(rr_push),
     .push_data({rr_in_poison, rr_in_data}),
     .pop(rr_pop),
-    .cut(rr_drop ? rr_tail : 3'd0),
+    .cut(rr_drop ? {1'b0, rr_tail} : 4'd0),
     .head(rr_buffer_head),
     .empty(rr_buffer_empty)
   );

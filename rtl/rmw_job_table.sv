@@ -337,14 +337,16 @@ module rmw_job_table (
         status[retire_slot] <= IDLE;
         late[retire_slot] <= 1'b0;
       end
+      // Mark only numbers that have a job. A number without one is stepped over and never sent or retired,
+      // so its mark would stay until the slot is taken again.
       for (int e = 0; e < 32; e++) begin
-        if (abort_taken && entry_position[e] >= taken_position && entry_position[e] < commit_position) begin
+        if (abort_taken && status[e] != IDLE && entry_position[e] >= taken_position && entry_position[e] < commit_position) begin
           late[e] <= 1'b1;
         end
-        if (resend_mark && entry_position[e] >= mark_from && entry_position[e] < mark_to) begin
+        if (resend_mark && status[e] != IDLE && entry_position[e] >= mark_from && entry_position[e] < mark_to) begin
           resend[e] <= 1'b1;
         end
-        if (rollback && entry_position[e] >= rollback_position && entry_position[e] < commit_position) begin
+        if (rollback && status[e] != IDLE && entry_position[e] >= rollback_position && entry_position[e] < commit_position) begin
           late[e] <= 1'b1;
         end
       end
