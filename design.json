@@ -11,7 +11,7 @@
   "bench": {"top": "mauve_rmw_tb",
             "files": ["tb/rmw_format_pkg.sv", "tb/rmw_tb_pkg.sv", "tb/rmw_ahb_master.sv", "tb/rmw_tag_pipeline.sv", "tb/rmw_data_array.sv", "tb/mauve_rmw_tb.sv"],
             "inc": [], "data": ["tests/cases/codec_vectors.hex"], "seconds": 4,
-            "plusargs": ["+test=workload", "+test=codec,same_tile", "+test=poison,decode_map,fault_in_reset,lone_return_parity", "+test=abort,decode_sticky,lone_starts,lone_return_tail,missing_run", "+test=resets,decode_resets +verilator+rand+reset+2", "+test=clear_resets,clear_first_access,decode_meets +verilator+rand+reset+2", "+test=ahb,clear_id,clear_in_reset,clear_fill,clear_bist,clear_color_change", "+test=protocol,clear_traffic,clear_repeat,cut_job_reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=bist_fault +stuck_macro=u_jb_ram +stuck_bit=5 +stuck_value=1"]},
+            "plusargs": ["+test=workload", "+test=codec,same_tile,lone_write_burst", "+test=poison,decode_map,fault_in_reset,lone_return_parity", "+test=abort,decode_sticky,lone_starts,lone_return_tail,missing_run", "+test=resets,decode_resets,forward_after_hole +verilator+rand+reset+2", "+test=clear_resets,clear_first_access,decode_meets,late_mark_hole +verilator+rand+reset+2", "+test=ahb,clear_id,clear_in_reset,clear_fill,clear_bist,clear_color_change", "+test=protocol,clear_traffic,clear_repeat,cut_job_reset,lone_write_reread", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=bist_fault +stuck_macro=u_jb_ram +stuck_bit=5 +stuck_value=1"]},
   "spec": "doc/interface.rst",
   "model": "model/mauve_model.py",
   "macros": ["fakeram7_64x256", "fakeram7_256x32", "fakeram7_128x64"],

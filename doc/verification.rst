@@ -320,13 +320,48 @@ below, which run inside the 12 runs next to earlier ones:
        it leaves and counts (its own line and state are open), every job
        after it leaves with its merged tile, and enough jobs follow for the
        skipped numbers to carry jobs again.
+   * - ``lone_write_burst``
+     - Two or three lone ``wr_`` starts 4 to 6 cycles apart, then a job to a
+       compressed tile whose ``rr_`` beat 0 comes 1 to 4 cycles after the
+       last of them, at skews -4 to 0, and a second job 5 cycles later, over
+       10 shapes. The passes of the lone starts delay both jobs' passes, and
+       both leave their own old lines merged with their writes.
+   * - ``forward_after_hole``
+     - A poisoned job, then 31 numbers at full rate with a lone ``rr_`` start
+       at one of five places, so the window stays full until the clean
+       re-sent return. The job 32 numbers after the source has its pass after
+       the source retires, and a partial write to the source's tile within
+       FWD_HOLD forwards from it and leaves the source's result merged with
+       its write.
+   * - ``late_mark_hole``
+     - An accepted abort, or a cancelled pack read, whose range holds a
+       number without a job (a lone ``rr_`` start), over 6 abort shapes and
+       12 shapes of two lone ``wr_`` starts and a lone ``rr_`` start in a row.
+       ``dw_replay`` must fall once no job is unretired and stay low for 40
+       cycles.
+   * - ``lone_write_reread``
+     - A lone ``wr_`` start while a re-read is outstanding, then 10 to 16
+       jobs at full rate whose ``rr_`` comes 3 or 4 cycles after their
+       ``wr_`` (or 4 before), then the clean re-sent return, over 6 shapes.
+       Every job other than the lone start leaves its merged line.
 
-The last seven cases check how the block recovers from a job cut by
+The last eleven cases check how the block recovers from a job cut by
 ``rmw_ready`` falling and from lone channel starts, a re-read across a fabric
 reset, and a CLEAR_COLOR write during the decode of a clear tile. The first
 four fail on the RTL of release 1.3; ``lone_return_tail``,
 ``lone_return_parity`` and ``missing_run`` fail on the RTL of release 1.4
 (21, 32 and 21 errors, seed 1) and pass on route-10's RTL, seeds 1 to 10 each.
+The last four fail on route-10's RTL (seeds 1 to 5: 21 to 26, 20 to 21, 21 and
+23 to 27 errors, where a run stops after 20) and pass on route-11's,
+seeds 1 to 5 each. In ``late_mark_hole`` the rollback shapes hit the fault in
+1 round of 12 at seed 1, the abort shapes in every round.
+
+The data array's check of ``dw_replay`` against the issue slots is known to be
+too strict in one shape that no run of the bench contains: a job sent in its
+issue slot while a lone ``wr_`` start behind it has not yet been sent, where
+the block raises ``dw_replay`` early for the lone start. The check then fails
+although the rule allows it. The ``late_mark_hole`` rollback shapes put the
+lone starts first to avoid it.
 
 ``make strict-read``, the first step of ``make test``, reads the RTL with a
 strict SystemVerilog front end (slang inside Yosys) against the Liberty views

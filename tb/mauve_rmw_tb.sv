@@ -4267,6 +4267,283 @@ module mauve_rmw_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // lone_write_burst: lone wr_ starts in a row, then jobs whose returns wait behind their passes
+
+  // Lone wr_ starts lone_gap cycles apart, then a job whose rr_ beat 0 comes offset cycles after the last of them
+  // and a second job 5 cycles later, both rr_ first and to compressed tiles.
+  task automatic lone_write_burst_round(bit [12:0] pool[$], int lones, int lone_gap, int offset, int first_skew,
+                                        bit [12:0] first_tile, bit [12:0] second_tile, bit [12:0] lone_tile);
+    rmw_job lone[$];
+    rmw_job first;
+    rmw_job second;
+    longint start;
+    longint last_lone;
+    longint counted;
+    longint extra;
+
+    // store both tiles compressed
+    void'(queue_job(first_tile, compressed_tile($urandom_range(1, 4)), '1, 0));
+    void'(queue_job(second_tile, compressed_tile($urandom_range(1, 4)), '1, 0));
+    wait_idle("storing the tiles");
+    cycles(FWD_HOLD + 8);
+
+    // lone starts, the two jobs, then traffic and both tiles again
+    note($sformatf("%0d lone wr_ starts %0d cycles apart, next rr_ beat 0 %0d cycles after the last, skew %0d",
+                   lones, lone_gap, offset, first_skew));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    start = env.cycle + 10;
+    for (int k = 0; k < lones; k++) lone.push_back(queue_lone(1, 13'(lone_tile + k), start + lone_gap * k));
+    last_lone = start + lone_gap * (lones - 1);
+    first = queue_job(first_tile, random_tile(), partial_enables(), first_skew);
+    first.not_before = last_lone + offset;
+    second = queue_job(second_tile, random_tile(), partial_enables(), -4);
+    second.not_before = last_lone + offset + 5;
+    pool_traffic(pool, 12);
+    void'(queue_random(first_tile, 1, 4));
+    void'(queue_random(second_tile, -2, 4));
+    pool_traffic(pool, 8);
+    wait_idle("jobs after lone wr_ starts", 3000);
+
+    // check the shape, then the counts
+    env.check(lone[lones - 1].wr_start == last_lone && first.rr_start == last_lone + offset &&
+              second.rr_start == last_lone + offset + 5,
+              $sformatf("bench: last lone wr_ start in cycle %0d, seq %0d rr_ in %0d, seq %0d rr_ in %0d, planned from %0d",
+                        lone[lones - 1].wr_start, first.seq, first.rr_start, second.seq, second.rr_start, start));
+    foreach (lone[i]) env.check(lone[i].sent_done, $sformatf("lone wr_ start seq %0d did not leave", lone[i].seq));
+    note($sformatf("lone seqs %0d to %0d, seq %0d left in cycle %0d, seq %0d in %0d", lone[0].seq, lone[lones - 1].seq,
+                   first.seq, first.last_beat - first.beats() + 1, second.seq, second.last_beat - second.beats() + 1));
+    protocol_rose(counted, extra, "lone wr_ starts in a row");
+    check_counters("lone wr_ starts in a row");
+  endtask
+
+  task automatic test_lone_write_burst();
+    bit [12:0] pool[$];
+    int shapes[10][4] = '{'{3, 6, 1, -3}, '{3, 5, 1, -3}, '{3, 4, 2, -2}, '{3, 6, 3, -1}, '{3, 4, 4, 0},
+                          '{2, 6, 1, -3}, '{2, 4, 2, -3}, '{2, 5, 3, -2}, '{2, 4, 4, -1}, '{3, 4, 1, -4}};
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 2300);
+    foreach (shapes[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      lone_write_burst_round(pool, shapes[i][0], shapes[i][1], shapes[i][2], shapes[i][3], 13'(49 + 128 * i),
+                             13'(18 + 128 * i), 13'(7400 + 4 * i));
+      reset_after_failure(errors_before);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // forward_after_hole: a job forwards from a retired job 32 numbers back, with a number without a pass between
+
+  // A poisoned job to the source tile, then 31 numbers at full rate with a lone rr_ start at position hole, so that
+  // the window is full until the source retires. Two jobs follow at once, the second to the source tile.
+  task automatic forward_after_hole_round(bit [12:0] pool[$], int hole, int skew, bit [12:0] source_tile,
+                                          bit [12:0] between_tile, bit [12:0] lone_tile);
+    rmw_job source;
+    rmw_job last;
+    rmw_job between;
+    rmw_job later;
+    longint counted;
+    longint extra;
+
+    // store the source tile compressed
+    void'(queue_job(source_tile, compressed_tile($urandom_range(1, 4)), '1, 0));
+    wait_idle("storing the source tile");
+    cycles(FWD_HOLD + 8);
+
+    // fault, the run of numbers with its hole, then the two jobs behind the window
+    note($sformatf("lone rr_ start %0d numbers after a poisoned job, window full, skew %0d", hole + 1, skew));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    u_pipe.hold_resends = 1;
+    source = queue_job(source_tile, random_tile(), partial_enables(), skew);
+    source.poison.push_back(used_poison(source_tile));
+    source.poison.push_back(4'b0000);
+    for (int k = 0; k < WINDOW - 1; k++) begin
+      if (k == hole) last = queue_lone(0, lone_tile, 0);
+      else last = queue_random(pool[$urandom_range(0, pool.size() - 1)], skew);
+    end
+    between = queue_random(between_tile, skew);
+    later = queue_job(source_tile, random_tile(), partial_enables(), skew);
+    wait_rereads(source);
+    wait_started(last);
+    if (!last.lone_return) cycles(8);
+    u_pipe.hold_resends = 0;
+    wait_idle("jobs behind a full window", 3000);
+
+    // check the shape, then the counts
+    env.check(later.forwarded && same(later.previous, source) && later.seq == source.seq + 6'd33 &&
+              between.earlier_start() > source.last_beat + RETIRE_CYCLES,
+              $sformatf("bench: seq %0d from cycle %0d forwards %0d from seq %0d, last beat %0d, seq %0d from %0d",
+                        later.seq, later.wr_start, later.forwarded, source.seq, source.last_beat, between.seq,
+                        between.earlier_start()));
+    note($sformatf("seq %0d last beat in cycle %0d, seq %0d wr_ beat 0 in %0d", source.seq, source.last_beat,
+                   later.seq, later.wr_start));
+    pool_traffic(pool, 8);
+    void'(queue_random(source_tile, 0, 4));
+    wait_idle("traffic after the forwarding job");
+    protocol_rose(counted, extra, "forward after a hole");
+    check_counters("forward after a hole");
+  endtask
+
+  task automatic test_forward_after_hole();
+    bit [12:0] pool[$];
+    int holes[6] = '{28, 0, 15, 29, 29, 7};
+    int skews[6] = '{1, 0, -2, 4, -4, 2};
+    start_up($urandom(), 3);
+    seed_tiles(pool, 31, 9);
+    foreach (holes[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      forward_after_hole_round(pool, holes[i], skews[i], 13'(4096 + 64 * i), 13'(4097 + 64 * i), 13'(7400 + i));
+      reset_after_failure(errors_before);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // late_mark_hole: a number without a job inside the range of an abort or a rollback
+
+  // dw_replay low from the second cycle after the last late beat, once nothing is unretired
+  task automatic replay_falls(string what);
+    longint waited;
+    waited = 0;
+    while (!(env.all_retired() && u_pipe.idle() && none(u_array.sending)) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 3000) env.error($sformatf("%s: jobs still in flight after %0d cycles", what, waited));
+    repeat (3) @(negedge clk);
+    for (int k = 0; k < 40; k++) begin
+      env.check(dw_replay === 1'b0, $sformatf("%s: dw_replay high %0d cycles after the last late beat in %0d, no job unretired",
+                                              what, env.cycle - u_array.last_late_beat, u_array.last_late_beat));
+      if (dw_replay !== 1'b0) break;
+      @(negedge clk);
+    end
+  endtask
+
+  // A job wr_ first, a lone rr_ start, a second job wr_ first, and an abort of the first in the cycle after its
+  // beat 0. Nothing follows.
+  task automatic abort_hole_round(int lone_offset, int next_offset, int skew, int abort_delay, bit [12:0] first_tile,
+                                  bit [12:0] next_tile, bit [12:0] lone_tile);
+    rmw_job first;
+    rmw_job lone;
+    rmw_job next;
+    longint start;
+    longint counted;
+    longint extra;
+    note($sformatf("lone rr_ start %0d cycles after a job of skew %0d, next job %0d later, abort %0d after beat 0",
+                   lone_offset, skew, next_offset, abort_delay));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    start = env.cycle + 10;
+    first = queue_job(first_tile, random_tile(), '1, skew);
+    first.not_before = start;
+    lone = queue_lone(0, lone_tile, start + lone_offset);
+    next = queue_job(next_tile, random_tile(), '1, skew);
+    next.not_before = start + lone_offset + next_offset;
+    wait_started(first);
+    abort_at(first.seq, first.slot() + abort_delay);
+    replay_falls("abort over a hole");
+    env.check(first.starts == 2 && lone.rr_start == start + lone_offset &&
+              next.earlier_start() == start + lone_offset + next_offset,
+              $sformatf("bench: seq %0d sent %0d times, lone seq %0d in %0d, seq %0d from %0d, planned from %0d",
+                        first.seq, first.starts, lone.seq, lone.rr_start, next.seq, next.earlier_start(), start));
+    protocol_rose(counted, extra, "abort over a hole");
+    check_counters("abort over a hole", 0);
+  endtask
+
+  // Two lone wr_ starts, a lone rr_ start next, then jobs at full rate to three tiles at any skew, so that egress
+  // runs late and forwarding reads meet late pack reads. Nothing follows.
+  task automatic rollback_hole_round(int gap, int offset, int jobs, bit [12:0] tile, bit [12:0] lone_tile);
+    rmw_job first;
+    longint start;
+    longint counted;
+    longint extra;
+    note($sformatf("two lone wr_ starts and a lone rr_ start %0d cycles apart, %0d jobs from %0d cycles later",
+                   gap, jobs, offset));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    start = env.cycle + 10;
+    void'(queue_lone(1, lone_tile, start));
+    void'(queue_lone(1, 13'(lone_tile + 1), start + gap));
+    void'(queue_lone(0, 13'(lone_tile + 2), start + 2 * gap));
+    first = queue_random(tile, $urandom_range(0, 8) - 4);
+    first.not_before = start + 2 * gap + offset;
+    for (int k = 1; k < jobs; k++) void'(queue_random(13'(tile + 8 * $urandom_range(0, 2)), $urandom_range(0, 8) - 4));
+    replay_falls("lone starts before late jobs");
+    protocol_rose(counted, extra, "lone starts before late jobs");
+    check_counters("lone starts before late jobs", 0);
+  endtask
+
+  task automatic test_late_mark_hole();
+    int abort_shapes[6][4] = '{'{10, 1, 4, 1}, '{10, 2, 4, 1}, '{8, 1, 3, 1}, '{10, 1, 4, 2}, '{6, 2, 2, 1}, '{9, 3, 4, 1}};
+    int rollback_shapes[12][3] = '{'{4, 3, 12}, '{4, 1, 12}, '{5, 1, 10}, '{6, 4, 12}, '{5, 5, 8}, '{4, 3, 10},
+                                    '{6, 1, 12}, '{4, 2, 12}, '{5, 2, 12}, '{4, 4, 10}, '{6, 3, 10}, '{5, 3, 12}};
+    start_up($urandom(), 3);
+    foreach (abort_shapes[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      abort_hole_round(abort_shapes[i][0], abort_shapes[i][1], abort_shapes[i][2], abort_shapes[i][3],
+                       13'(59 + 128 * i), 13'(49 + 128 * i), 13'(7400 + i));
+      reset_after_failure(errors_before);
+    end
+    foreach (rollback_shapes[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      rollback_hole_round(rollback_shapes[i][0], rollback_shapes[i][1], rollback_shapes[i][2], 13'(7500 + 32 * i),
+                          13'(7800 + 4 * i));
+      reset_after_failure(errors_before);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // lone_write_reread: a lone wr_ start while a re-read is outstanding, then jobs at the widest skew
+
+  task automatic lone_write_reread_round(bit [12:0] pool[$], int jobs, int lead, int skew, bit [12:0] lone_tile);
+    rmw_job fault;
+    rmw_job lone;
+    rmw_job first;
+    rmw_job last;
+    longint start;
+    longint counted;
+    longint extra;
+    note($sformatf("lone wr_ start with a re-read outstanding, %0d jobs %0d cycles later at skew %0d", jobs, lead, skew));
+    counted = env.cnt_protocol;
+    extra = env.protocol_extra;
+    u_pipe.hold_resends = 1;
+    fault = queue_poisoned(13'(quiet_tile(pool)), 1);
+    wait_rereads(fault);
+    start = env.cycle + 10;
+    lone = queue_lone(1, lone_tile, start);
+    first = queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, skew);
+    first.not_before = start + lead;
+    last = first;
+    for (int k = 1; k < jobs; k++) last = queue_random(pool[$urandom_range(0, pool.size() - 1)] ^ 13'h1000, skew);
+    wait_started(last);
+    cycles(12);
+    u_pipe.hold_resends = 0;
+    wait_idle("jobs behind a lone wr_ start", 3000);
+    env.check(fault.sent_done && lone.sent_done && first.earlier_start() == start + lead,
+              $sformatf("bench: faulted seq %0d sent %0d, lone seq %0d sent %0d, seq %0d from %0d, planned from %0d",
+                        fault.seq, fault.sent_done, lone.seq, lone.sent_done, first.seq, first.earlier_start(), start));
+    protocol_rose(counted, extra, "lone wr_ start with a re-read outstanding");
+    check_counters("lone wr_ start with a re-read outstanding");
+  endtask
+
+  task automatic test_lone_write_reread();
+    bit [12:0] pool[$];
+    int shapes[6][3] = '{'{10, 4, 4}, '{12, 5, 4}, '{10, 6, 4}, '{16, 4, 3}, '{10, 8, 4}, '{12, 4, -4}};
+    start_up($urandom(), 3);
+    seed_tiles(pool, 24, 3300);
+    foreach (shapes[i]) begin
+      int errors_before;
+      errors_before = env.errors;
+      lone_write_reread_round(pool, shapes[i][0], shapes[i][1], shapes[i][2], 13'(7400 + i));
+      reset_after_failure(errors_before);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // run selection
 
   // power-up of the next case of a list: bench models back to their defaults, both resets
@@ -4351,6 +4628,10 @@ module mauve_rmw_tb;
       "lone_return_tail": test_lone_return_tail();
       "lone_return_parity": test_lone_return_parity();
       "missing_run": test_missing_run();
+      "lone_write_burst": test_lone_write_burst();
+      "forward_after_hole": test_forward_after_hole();
+      "late_mark_hole": test_late_mark_hole();
+      "lone_write_reread": test_lone_write_reread();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask
