@@ -157,7 +157,15 @@ early: $(FLOW)/place/place.odb
 
 # Floorplan and scan targets on the placed design, and a bad case that must be rejected
 check-floorplan: $(FLOW)/place/place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/scan/scan.def --config flow/config.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --floorplan $(FLOW)/scan/scan.def --config flow/config.tcl \
+	  --pending signoff/pending
+	@echo "check-floorplan: an open item on a check that is met must be rejected"
+	@mkdir -p $(CI)
+	@echo "aspect  listed although met" > $(CI)/pending_met.txt
+	@if python3 scripts/check_floorplan.py --def $(FLOW)/place/place.def --config flow/config.tcl --only aspect \
+	    --pending $(CI)/pending_met.txt > $(CI)/bad_pending.txt 2>&1; then \
+	  cat $(CI)/bad_pending.txt; echo "check-floorplan: the bad case passed"; exit 1; fi
+	@grep "FAIL aspect.*listed as open but met" $(CI)/bad_pending.txt && echo "check-floorplan: bad case rejected as expected"
 	@echo "check-floorplan: a west pin on the north edge must be rejected"
 	@mkdir -p $(CI)
 	@if python3 scripts/check_floorplan.py --def tests/cases/west_pin_north.def --config flow/config.tcl \

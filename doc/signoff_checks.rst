@@ -15,6 +15,14 @@ figures that decided it, and it exits non-zero on a failure. A check that cannot
 a missing file, a layout without the expected macros, a netlist line that the tracer cannot read or
 a cell without a timing view all end in ``FAIL``.
 
+A target that is not met yet can stand as an open item in ``signoff/pending``, in a row whose key
+has no colon and names the check (``utilization``), followed by the figure and its cause. The
+utilization check and the floorplan check of CI then print ``OPEN`` with the row's text in place of
+``FAIL`` and do not fail, and ``make own-checks`` ends with ``OPEN`` and the keys of such rows in
+place of ``PASS``. A row on a check that is met fails that check, so the row must go once the
+figure is met. Both scripts are shown to fail on such a row (``make checks-selftest`` and
+``make check-floorplan``).
+
 Inputs
 ------
 

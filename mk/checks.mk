@@ -48,7 +48,9 @@ CHECK_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
 
 own-checks: check-clock check-clock-slew check-hold-area check-vt check-util check-spares check-scan check-reset \
   macro-report check-abstract-access
-	@echo "own-checks: PASS $(LEVEL)"
+	@open=$$(grep -v '^\s*#' signoff/pending 2>/dev/null | awk 'NF && $$1 !~ /:/ {print $$1}' | tr '\n' ' '); \
+	if [ -n "$$open" ]; then echo "own-checks: OPEN $(LEVEL), open items in signoff/pending: $$open"; \
+	else echo "own-checks: PASS $(LEVEL)"; fi
 
 # Clock reports and clock slew, one run a mode and corner
 define check_timing_run
@@ -225,7 +227,10 @@ checks-selftest: $(VIEW_WORK)/flat_func_slow.txt
 	$(EXPECT_FAIL) check-vt "FAIL SLVT" $(CHECK_BAD)/vt.log \
 	  $(CHECK_MAKE) check-vt CHECK_FINAL_DEF=$(CHECK_BAD)/all_slvt.def
 	$(EXPECT_FAIL) check-util "FAIL placed layout utilization" $(CHECK_BAD)/util.log \
-	  env UTIL_TARGET_PCT=60 $(CHECK_MAKE) check-util
+	  env UTIL_TARGET_PCT=60 CHECK_PENDING=/dev/null $(CHECK_MAKE) check-util
+	echo "utilization  listed although met" > $(CHECK_BAD)/pending_met.txt
+	$(EXPECT_FAIL) check-util "listed as open but met" $(CHECK_BAD)/util_pending.log \
+	  env UTIL_TOLERANCE_PCT=100 CHECK_PENDING=$(CHECK_BAD)/pending_met.txt $(CHECK_MAKE) check-util
 	$(EXPECT_FAIL) check-util "cannot read CHECK_DEF" $(CHECK_BAD)/util_def.log \
 	  $(CHECK_MAKE) check-util CHECK_PLACED_DEF=$(CHECK_BAD)/missing.def
 	$(PYTHON) tests/cases/break_spares.py $(CHECK_FINAL_DEF) $(CHECK_BAD)/spare_removed.def --case remove

@@ -21,6 +21,20 @@ def read_settings(config):
     return dict(line.split("\t", 1) for line in output.splitlines() if "\t" in line)
 
 
+def read_pending(path):
+    """Rows of the open-items file whose key has no colon, which are the project's own checks."""
+    rows = {}
+    if not path or not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            fields = line.strip().split(None, 1)
+            if not fields or fields[0].startswith("#") or ":" in fields[0]:
+                continue
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 def tcl_list(value):
     return [braced or plain for braced, plain in re.findall(r"\{([^}]*)\}|(\S+)", value)]
 
@@ -120,9 +134,20 @@ class Checker:
         self.settings = settings
         self.pin_edges = pin_edges
         self.units = design["units"]
+        self.pending = {}
         self.results = []
+        self.opened = []
 
     def report(self, check, ok, text):
+        # A miss listed in the open items is printed as open; a listed check that passes fails, so that its row goes
+        if check in self.pending:
+            if ok:
+                ok = False
+                text += f"; listed as open but met, remove its row ({self.pending[check]})"
+            else:
+                self.opened.append(check)
+                print(f"check_floorplan: OPEN {check}: {text} (open item: {self.pending[check]})")
+                return
         self.results.append((check, ok))
         print(f"check_floorplan: {'ok  ' if ok else 'FAIL'} {check}: {text}")
 
@@ -331,6 +356,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan with scan, for utilization; default the placed DEF")
     parser.add_argument("--config", required=True)
     parser.add_argument("--only", default=",".join(CHECKS))
+    parser.add_argument("--pending", help="open-items file whose rows without a colon name this script's checks")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -345,10 +371,11 @@ def main():
     spec.loader.exec_module(pins)
 
     checker = Checker(design, floorplan, masters, settings, pins.edge_of)
+    checker.pending = {key: reason for key, reason in read_pending(args.pending).items() if key in CHECKS}
     for check in args.only.split(","):
         getattr(checker, f"check_{check}")()
     failed = sum(not ok for _, ok in checker.results)
-    print(f"check_floorplan: {len(checker.results) - failed} passed, {failed} failed")
+    print(f"check_floorplan: {len(checker.results) - failed} passed, {len(checker.opened)} open, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

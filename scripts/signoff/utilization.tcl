@@ -62,7 +62,28 @@ if {$stage eq "routed"} {
   puts "$script: PASS $stage layout $summary (reported only)"
   exit 0
 }
-if {abs($utilization - $target_pct) > $tolerance_pct} {
+# A miss listed in the open items is printed as open; a listed figure that is met fails, so that its row goes
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set open_reason ""
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^utilization\s+(.*)$} $line -> reason]} {
+      set open_reason $reason
+    }
+  }
+  close $handle
+}
+set met [expr {abs($utilization - $target_pct) <= $tolerance_pct}]
+if {$open_reason ne ""} {
+  if {$met} {
+    puts "$script: FAIL $stage layout $summary, listed as open but met, remove its row in $pending_file"
+    exit 1
+  }
+  puts "$script: OPEN $stage layout $summary (open item: $open_reason)"
+  exit 0
+}
+if {!$met} {
   puts "$script: FAIL $stage layout $summary"
   exit 1
 }
