@@ -614,3 +614,44 @@ testbench run, model or script that covers it.
        it, and the base moves past it and the numbers without a job before
        it.
      - Testbench case ``lone_return_parity``.
+   * - R61
+     - Two or three lone ``wr_`` starts in a row, then a job whose return
+       comes during the last one's beats. Each lone start's pass holds the
+       stream for four cycles, so that job's pass starts up to eight cycles
+       after its return's beat 0, and the next return's beat 0 overwrites the
+       head of the four-entry read skew buffer: the job leaves with a wrong
+       line and state.
+     - high
+     - The read skew buffer holds eight beats, every beat of both queued
+       return starts. The outline is fixed, so utilization as floorplanned
+       rises to 49.73% and stands as an open item.
+     - Testbench case ``lone_write_burst``.
+   * - R62
+     - While a re-read is outstanding a lone ``wr_`` start waited until a
+       later return pressed it. With returns 4 cycles after their writes,
+       every later pass then ran 8 cycles after its ``wr_`` beat 0, more
+       than the seven-entry write skew buffer holds: later jobs leave with
+       wrong data or beat counts.
+     - high
+     - The lone start also goes once the next ``wr_`` beat 0 comes, so a
+       pass runs at most 4 cycles after its ``wr_`` beat 0 (later only
+       behind a re-sent return, whose slot keeps ``wr_`` beats away).
+     - Testbench case ``lone_write_reread``.
+   * - R63
+     - A job forwards from a retired source while the job 32 numbers after
+       the source has its pass, with a number without a pass between them.
+       The merge-buffer group was kept by ``seq[4:0]``, so that pass wrote
+       the source's entry, and the forwarding job read the other group.
+     - high
+     - The group is kept for each of the 64 numbers, for the source, journal
+       merges and egress alike.
+     - Testbench case ``forward_after_hole``.
+   * - R64
+     - An accepted abort, or a cancelled pack read, whose range holds a
+       number without a job marked that number late. It is never sent or
+       retired, so ``dw_replay`` stayed high with no job unretired until the
+       slot was taken again.
+     - medium
+     - Only numbers that have a job are marked late, or marked for a
+       re-send.
+     - Testbench case ``late_mark_hole``.

@@ -170,8 +170,9 @@ The merge buffer holds a job's merged tile in macro ``u_mb_ram[4p + 2q + h]``
 at row {``seq[5:1]``, g[1]}, where p is the job's ping-pong group, q = g[0] is
 the macro pair of pixel group g and h is the half of the group (0 for bits
 [255:0], 1 for bits [511:256]). Each new pass takes the other ping-pong group
-than the pass before it, and a register of one bit per job slot keeps the group
-for the job's later reads, re-sent return and journal merges. Successive jobs
+than the pass before it, and a register of one bit per sequence number keeps the
+group for the job's later reads, re-sent return and journal merges, and for a
+later job that forwards from it after it retires. Successive jobs
 therefore alternate, also where a number between them has no job (a dropped
 lone return, a job cut before its ``wr_`` beat 0, or numbers that a sequence
 error skips). The two numbers of a row are successive jobs, so every job has a
@@ -959,8 +960,9 @@ later, or at once when the other channel's head belongs to a later job. A lone
 write start runs a pass of its own with a reserved state in place of the tag
 state, so its old line is unreadable and the job merges with zero old bytes and
 its poison bit set (or forwards as usual), and it leaves late and retires in
-sequence order. While a re-read is outstanding it waits, unless a later job's
-return presses it, so that its pass cannot keep out the re-sent return. A lone
+sequence order. While a re-read is outstanding it waits, until a later job's
+return presses it or a later job's ``wr_`` beat 0 comes, so that its pass cannot
+keep out the re-sent return. A lone
 return is dropped from the queue. A return start ages from its arrival, also
 while second in the queue, so it is given up no later than the next return's
 beat 0; its beats are then the newest in the read skew buffer, and the drop
@@ -1024,4 +1026,50 @@ the codes, bases and mode, so every group of a pass uses one value.
      - One bit per job slot and the next group; the group carried with the
        job and its source in pass stages 2 to 10, with the merge write and
        with the pack read; 32:1 selects by slot
+
+Recovery mends (route-11)
+-------------------------
+
+Route-11 is built from synthesis of route-10's RTL with three more mends of the
+recovery from lone starts, on the same outline, pins, floorplan and spare-cell
+plan.
+
+Pass delay. A lone write start that waits for an outstanding re-read goes as
+soon as the next ``wr_`` beat 0 comes, so a pass starts at most 4 cycles after
+its own ``wr_`` beat 0, as the write skew buffer of seven entries allows. Only a
+re-sent return can delay a pass further, and its slot keeps the next ``wr_``
+beats away meanwhile. A pass can still start 8 cycles after its return's beat
+0, when the passes of two lone starts run just before it, so the read skew
+buffer holds eight beats, which are every beat of both return starts that the
+read queue holds.
+
+Merge-buffer group. The group is kept for each of the 64 sequence numbers, not
+for each of the 32 job slots. A retired job stays a forwarding source for
+FWD_HOLD cycles, while the job 32 numbers later can already have had its pass.
+
+Late marks. An abort or a cancelled pack read marks late only the numbers in
+its range that have a job. A number without a job is stepped over and never
+sent, so a mark on it held ``dw_replay`` high until its slot was taken again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Part
+     - ``clk`` flip-flops
+     - Logic
+   * - Read skew buffer, four more entries
+     - 2,052
+     - An 8:1 select in place of the 4:1, and a fourth pointer bit
+   * - Merge-buffer group by sequence number
+     - 32
+     - 64:1 selects in place of the 32:1
+   * - Late and re-send marks
+     - 0
+     - A state test on each of the 32 entries
+
+The outline was sized for 48% utilization at RTL freeze and cannot follow the
+netlist, so utilization as floorplanned rises from 48.40% to 49.73% and stands
+as an open item in ``signoff/pending``. After placement and repair it is
+51.11%.
 
