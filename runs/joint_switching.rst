@@ -180,6 +180,39 @@ queue) and +22.3 ps from a port (``hwdata[21]`` into CLEAR_COLOR), and the large
 ``u_core.u_unpack.delta_data[210]`` (+125.2 to +105.3 ps). No endpoint fails either way, so r10b's
 hold sign-off is not at risk from joint switching.
 
+Route-11
+--------
+
+Route-11 (run record "Route-11") was timed in the same way on the parasitics of a sign-off run of the
+slack check alone (``signoff run --only slack`` on the working tree's build ``build/tr34a`` of
+``1668a68``, final DEF md5 ``bd5f549b``):
+
+.. code-block:: shell
+
+   make joint-switching SIGNOFF_RUN=build/so_r11_slack LAYOUT_DEF=build/tr34a/final/mauve_rmw.def \
+     OUT=build/joint11
+
+One input at a time the sessions find the same endpoints as sign-off (52,208 for hold, 52,214 for
+setup), and the worst slacks agree: +10.08 against +10.03 ps for hold at FF, +30.66 against +30.55 ps
+at SS, and +36.76 against +38.23 ps for setup at SS. Between registers the largest difference is
+0.43 ps for hold at FF and 1.24 ps for setup at SS.
+
+============================  ==============  ===========  =========================  ============  =======
+Corner, mode, check           One at a time   Joint        Endpoints worse by > 1 ps  Largest loss  Failing
+============================  ==============  ===========  =========================  ============  =======
+FF, func, hold                +10.1           +10.1        6,771                      17.6          0
+FF, shift, hold               +10.1           +10.1        6,771                      17.6          0
+SS, func, hold                +30.7           +30.7        5,980                      33.0          0
+SS, shift, hold               +30.7           +30.7        5,980                      33.0          0
+SS, func, setup               +36.8           +36.5        1,865                      18.6          0
+============================  ==============  ===========  =========================  ============  =======
+
+The 20 worst hold endpoints are the same both ways with equal slacks. Among the endpoints that joint
+switching makes worse, the lowest hold slack at FF is +25.0 ps between registers (a read skew buffer
+entry into the decompressor's previous beat) and +22.6 ps from a port (``hwdata[23]`` into
+CLEAR_COLOR), and the lowest setup slack at SS is +42.8 ps between registers (the replay engine's
+candidate search). No endpoint fails either way.
+
 Earlier result, route-7
 -----------------------
 
