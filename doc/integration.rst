@@ -10,13 +10,13 @@ level, and how to read its hand-off views. The block's behaviour at its ports
 is specified in the MAUVE-RMW interface, and its structure in the MAUVE-RMW
 design plan.
 
-This guide is for route-10, the candidate for release 1.5: revision 3 of the
+This guide is for route-11, the candidate for release 1.5: revision 3 of the
 block (ID 0x524D5703) with the finished recovery from lone channel starts,
 built from synthesis on route-8's outline, pins, pin order, macro placement and
-power grid. Route-10 has not had a whole sign-off run, so it is not released;
-the released views are release 1.4's (route-9). Timing and clock figures come
-from route-10 with the parasitics as sign-off extracts them (run record
-"Route-10"), unless a section names another run.
+power grid. Route-11's whole sign-off run failed on static IR drop (see Power
+grid), so it is not released; the released views are release 1.4's (route-9).
+Timing and clock figures come from route-11's whole sign-off run and the own
+checks in it (run record "Route-11"), unless a section names another run.
 
 Placement in the slice
 ----------------------
@@ -132,14 +132,14 @@ Clocks
 
 ``clk`` (1.1 GHz, 0.909 ns) enters at x = 159.28 µm on the south edge, on M5,
 and drives a tree of LVT and SLVT buffers with clock gates at the leaves.
-``hclk`` (400 MHz) enters at x = 175.21 µm and drives 263 flip-flops in the
-south-east, 5 of them spares. The two clocks are asynchronous, and every
+``hclk`` (400 MHz) enters at x = 175.21 µm and drives 264 flip-flops in the
+south-east, 6 of them spares. The two clocks are asynchronous, and every
 crossing between them goes through the block's own synchronizers, so the chip
 needs no timing relation between them. In scan shift both run at 100 MHz.
 
 The chip's clock tree must balance the block's insertion delay, measured to
 the flip-flop and SRAM clock pins with the routed wires. The table gives
-route-10's figures from the project's clock report, on the late (max) rising
+route-11's figures from the project's clock report, on the late (max) rising
 arrival with the constraints' 5% OCV, which is the arrival that the plan
 judges. Each figure includes the BUFx4_ASAP7_75t_R that the constraints put on
 the ``clk`` port, while the timing models leave that driver out. The earliest
@@ -155,25 +155,25 @@ the ``clk`` port, while the timing models leave that driver out. The earliest
      - ``hclk`` insertion (ps)
      - ``hclk`` skew (ps)
    * - SS, 0.63 V, 100 C
-     - 281.9
-     - 334.5
-     - 52.6
-     - 109.2
-     - 4.7
+     - 251.7
+     - 304.1
+     - 52.5
+     - 108.4
+     - 5.2
    * - TT
-     - 218.5
-     - 263.9
-     - 45.4
-     - 80.1
-     - 3.8
+     - 191.7
+     - 235.7
+     - 44.0
+     - 80.2
+     - 6.0
    * - FF
-     - 182.8
-     - 227.3
-     - 44.5
-     - 65.6
-     - 3.9
+     - 159.0
+     - 202.4
+     - 43.3
+     - 65.4
+     - 6.8
 
-The ``hclk`` figures include its 5 spare flip-flops; without them the
+The ``hclk`` figures include its 6 spare flip-flops; without them the
 figures are the same.
 
 The Liberty models carry this latency in their arcs, so a chip that times the
@@ -290,10 +290,13 @@ and the block was analysed with this bump map:
 The abstract LEF gives the M9 straps as the supply pins, and the sign-off
 configuration lists the feed points.
 
-With that map the block's own static drop on r10b, the first build of
-route-10's RTL, is 2.53% on VDD and 2.37% on VSS, against the specification's
-3% per rail, in the workload at TT, from r10b's whole sign-off run (run record
-"Route-10"); route-10 was not analysed. Route-9 gave 2.54% and 2.48% at
+With that map the block's own static drop on route-11 is 2.51% on VDD and
+3.50% on VSS, in the workload at TT, from route-11's whole sign-off run (run
+record "Route-11"), so VSS misses the specification's 3% per rail. The drop is
+confined to one rail below the north journal SRAMs, which the grid's SRAM halo
+leaves without vias to its straps over the SRAMs' width; the next layout must
+connect it. r10b, the first build of route-10's RTL, gave 2.53% and 2.37%
+(run record "Route-10"). Route-9 gave 2.54% and 2.48% at
 154.6 mW (run record "Route-9"). Route-8, on the same grid and bump map, gave 2.53% and 2.77% at
 154.5 mW (run record "Route-8"). The
 block takes the whole 3% as its share. The chip's package and grid drop adds
@@ -328,16 +331,16 @@ Every flip-flop is a scan flip-flop. Scan shift is the ``shift`` mode, with
      - Length (flip-flops)
    * - 0 to 13
      - ``clk``
-     - 1,462 each
+     - 1,606 each
    * - 14
      - ``clk``
-     - 1,459
+     - 1,599
    * - 15
      - ``hclk``
-     - 263
+     - 264
 
 Every chain passes its data through without inversion, so ``scan_out``
-equals ``scan_in`` shifted. The 84 spare flip-flops sit on the chains of their
+equals ``scan_in`` shifted. The 90 spare flip-flops sit on the chains of their
 own clock like any other flip-flop.
 
 The chains are stitched by placement order, so their order follows the layout
@@ -357,17 +360,17 @@ stays low while BIST runs.
 Spare cells
 -----------
 
-The block holds 974 spare cells and 79 tie cells in 79 clusters, spread over
+The block holds 1,020 spare cells and 84 tie cells in 84 clusters, spread over
 the logic, so that a later fix can be made by changing metal only. Every
-spare gate has its inputs tied off and its output open. The 84 spare
-flip-flops (79 on ``clk`` and 5 on ``hclk``) are clocked from leaves of their
+spare gate has its inputs tied off and its output open. The 90 spare
+flip-flops (84 on ``clk`` and 6 on ``hclk``) are clocked from leaves of their
 own clock's tree and sit on the scan chains. The instances are named
-``spare_*``. The spares change no port and, with their ties, add 119.7 µm² of
+``spare_*``. The spares change no port and, with their ties, add 126.0 µm² of
 cells, and the chip sees them only as load on the block's own clock trees and
 scan chains, which the figures in this guide include.
 
-Revision 3 and route-10
------------------------
+Revision 3, route-10 and route-11
+---------------------------------
 
 Revision 3 answers an AHB-Lite transfer to an unlisted offset with the
 two-cycle ERROR response, sets STICKY bit 2 (DECODE_ERROR) and reads ID
@@ -375,7 +378,7 @@ two-cycle ERROR response, sets STICKY bit 2 (DECODE_ERROR) and reads ID
 offsets and expected OKAY must not do so, and a fabric whose default slave
 turns ERROR into a bus fault sees one.
 
-Route-9 and route-10 also change what the tag pipeline may rely on around a fabric reset
+Route-9, route-10 and route-11 also change what the tag pipeline may rely on around a fabric reset
 and a broken job (MAUVE-RMW interface, Jobs, Poison and re-read and Protocol
 errors):
 
@@ -394,7 +397,7 @@ errors):
   with an undefined line.
 
 Ports, pins, the outline and the power grid are as in release 1.2. The layout
-is new, so every timing arc of the views moves: take route-10's views whole in
+is new, so every timing arc of the views moves: take route-11's views whole in
 place of those of earlier releases.
 
 Views
@@ -526,8 +529,8 @@ missing file, arc or bit, on a bit whose optimistic difference is over 5 ps
 is over 25 ps. A Liberty file with one arc scaled makes it fail, and that case
 is part of ``make checks-selftest``. The table gives mode ``func`` on route-9,
 from its sign-off run's own checks. Mode ``shift`` gave the same figures. On
-route-10 the check passes with its largest difference 16.94 ps, pessimistic,
-at the hold of ``hwdata[23]`` at SS; its table was not copied here.
+route-11 the check passes with its largest difference 20.62 ps, pessimistic,
+at the setup of ``hsel`` at SS; its table was not copied here.
 
 =============  =====  ======================  ========  =======  ===========  ========  =======  ===========
 Port           Clock  Kind                    SS model  SS flat  SS bit diff  FF model  FF flat  FF bit diff
@@ -596,11 +599,11 @@ those that capture its outputs (each against the pin), the lead of the pin
 over its driving flip-flops against the plan's window of 0 to 30 ps, the worst
 hold slack at FF into and out of the SRAM, and the hold cells on those paths.
 Arrivals are late (max) rising edges, as in the clock report, and the window
-is judged at SS, where the report fails on a lead outside it. On route-10
-every SRAM's lead lies in the window at SS, from 11.1 ps (``u_jd_ram[2]``) to
-24.6 ps (``u_mb_ram[0]``). At FF the leads are shorter, from 5.5 ps to
-20.1 ps, and are reported for information. The worst hold slack at FF is
-+18.1 ps into an SRAM (``u_tag_ram[3]``).
+is judged at SS, where the report fails on a lead outside it. On route-11
+every SRAM's lead lies in the window at SS, from 9.3 ps (``u_jb_ram``) to
+25.5 ps (``u_mb_ram[7]``). At FF the leads are shorter, from 1.8 ps to
+19.6 ps, and are reported for information. The worst hold slack at FF is
++24.0 ps into an SRAM (``u_tag_ram[0]``).
 
 Estimates
 ---------

@@ -391,9 +391,8 @@ Mutants
 
 The sign-off mutant check changes one operator, condition, constant or
 register of the RTL at a time, inverted or stuck, and at least one run must
-fail on each mutant. The whole sign-off run of r10b, the first build of
-route-10's RTL, which route-10 shares (run record "Route-10"), gives the score
-below, with the 12 runs of ``design.json``. The place, change and verdict of
+fail on each mutant. The whole sign-off run of route-11 (run record
+"Route-11") gives the score below, with the 12 runs of ``design.json``. The place, change and verdict of
 every mutant are listed in ``mutants/mutants.csv`` of the output folder.
 
 .. list-table::
@@ -409,14 +408,13 @@ every mutant are listed in ``mutants/mutants.csv`` of the output folder.
      - 85%
      - 1 set aside (RAM pins only)
    * - Control logic
-     - 16 of 20 (80%)
+     - 17 of 20 (85%)
      - 70%
-     - 1 proved equivalent
+     - 2 proved equivalent
 
-The same run gives 99.75% of lines (1,592 of 1,596) and 99.05% of branches
-(731 of 738) for the coverage check. The points not reached are the second
-entry of each pairing queue, with the age that a second return start keeps
-and hands to the head, and the saturation of a channel's age in
+The same run gives 99.87% of lines (1,594 of 1,596) and 99.46% of branches
+(734 of 738) for the coverage check. The points not reached are the second
+entry of the write pairing queue, and the saturation of a channel's age in
 ``rmw_ingress.sv``, which earlier runs reached by two skew breaks in a row
 but which a lone start no longer reaches, since it is given up at the skew
 limit or at once against a later job, and the request held back a cycle behind
@@ -434,12 +432,13 @@ through their effect on the outputs. The testbench does check the port side of
 both (one re-read request for each poisoned return up to RETRY_LIMIT and none
 after it, and the data of every forwarding job against the reference).
 
-Six mutants survive. The one in the pack unit cannot change any value, as its
-row says. Each of the other five is one instance of an expression inside a
+Five mutants survive. Each is one instance of an expression inside a
 loop, and the stage k, source stage j and group g below are those of the
-instance drawn, as traced on route-9's draw; route-10's draw holds the same
-five expressions under new numbers, and their instances were not traced
-again. None of them can change a port while the job rules hold, for the
+instance drawn, as traced on route-9's draw; route-11's draw holds the same
+five expressions under new numbers and lines, and their instances were not
+traced again. The mutant of the pack unit that survived route-10's draw
+(``rmw_pack.sv`` line 235, shown below to change no value) is not in
+route-11's draw. None of them can change a port while the job rules hold, for the
 reasons given, so no bench case can catch them. That is an argument from the
 pipeline's rules, supported by the monitor run described after the table, not
 a formal proof. Line numbers and the numbers in brackets are those of the
@@ -451,7 +450,7 @@ mutant report.
 
    * - Mutant
      - Reason it survives
-   * - ``rmw_job_table.sv`` line 363, ``retry_left`` stuck at 1 in the retry
+   * - ``rmw_job_table.sv`` line 365, ``retry_left`` stuck at 1 in the retry
        count (93, control)
      - The count also rises at the fault that reaches the limit. It is read
        only by a later fault of the same job, and there is none. At the
@@ -459,20 +458,20 @@ mutant report.
        re-read is requested, a re-sent return for it is ignored as
        unrequested, and the count is cleared when the slot takes its next
        job.
-   * - ``rmw_core.sv`` line 431, ``pass_seq == view_source[k]`` stuck at 0,
+   * - ``rmw_core.sv`` line 433, ``pass_seq == view_source[k]`` stuck at 0,
        stage 4 (103, control)
      - A pass entering c1 then no longer blocks the read of the job in c4
        that forwards from it. A new pass is never the source of a job ahead
        of it, and a re-sent return 3 cycles after the beat 0 of another job
        breaks the slot rule of re-sent returns.
-   * - ``rmw_core.sv`` line 436, ``view_valid[k] && view_forward[k] &&
+   * - ``rmw_core.sv`` line 438, ``view_valid[k] && view_forward[k] &&
        !view_cancel[k]`` stuck at 1, stage 3 and group 1 (30, all)
      - Adds a read of group 1 for whatever holds stage 3. It is picked only
        when stages 4 to 7 have no candidate, is never at its deadline and
        never displaces a pack read. It can take the read port, or holding
        entry 1 for one cycle, from the job in c2, which then loses only the
        earliest slot of a group.
-   * - ``rmw_core.sv`` line 440, ``view_valid[j] && view_seq[j] ==
+   * - ``rmw_core.sv`` line 442, ``view_valid[j] && view_seq[j] ==
        view_source[k]`` stuck at 1, stage 5, source stage 8 and group 3
        (98, control)
      - Blocks the read of group 3 in c5, its earliest slot. The read still
@@ -487,7 +486,7 @@ mutant report.
        found by tracing the mutant's net in the mutant netlist to the
        instance for w = 0 and reading the three sources of the end.
    * - ``rmw_replay.sv`` line 49, bit 2 of ``oldest[4:0] + 5'(k)`` inverted
-       for k = 24 (12, all)
+       for k = 24 (13, all)
      - The search for the oldest dependent job reads offset 20 or 28 in place
        of offset 24. A wrong find names a slot that is not ready, and a missed
        dependent job is found as soon as the oldest job retires and the
