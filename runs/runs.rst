@@ -290,10 +290,24 @@ did not produce the figure. The records beside this table give the causes and fi
      - 0 (router), 0 opens and shorts (sign-off)
      - 17,003
      - route10.rst
+   * - route-11, clean checkout of 1668a68
+     - GDS, views, whole sign-off (FAIL: ir, VSS 3.50%)
+     - +37.9 (sign-off +38.2)
+     - 0
+     - +11.1 (sign-off +10.0)
+     - 758 tracks, then routed
+     - 0 (router), 0 (sign-off)
+     - 18,164
+     - route11.rst
 
-The tree builds route-10, the candidate for release 1.5: the finished recovery from lone channel
-starts on route-8's outline, frozen pins, macro placement, power grid and spare-cell plan, with a port
-buffer at every data input (route10.rst). It has not had a whole sign-off run, so it is not released.
+The tree builds route-11: route-10 with three more mends of the recovery from lone channel starts,
+whose read skew buffer of eight entries takes utilization as floorplanned to 49.73% on the fixed
+outline (route11.rst). Its whole sign-off failed one item, static IR drop on VSS (3.50%), on a rail
+that the power grid leaves without vias under the north SRAMs, so it is not released.
+
+Route-10 finished the recovery from lone channel starts on route-8's outline, frozen pins, macro
+placement, power grid and spare-cell plan, with a port buffer at every data input (route10.rst). It had
+no whole sign-off run.
 
 Release 1.4 is route-9, a new base layout of revision 3 with the ingress and decoder mends, built from
 synthesis on route-8's outline, frozen pins, macro placement, power grid and spare-cell plan

@@ -9,7 +9,7 @@ one flat block, `mauve_rmw`, in ASAP7 at 1.1 GHz, with 17 SRAM macros.
 
 <img src="runs/mauve_rmw_route.png" alt="Routed layout" width="360">
 
-Routed layout of route-10: the SRAMs (green) in a north and a south row, the datapath band of standard
+Routed layout of route-11: the SRAMs (green) in a north and a south row, the datapath band of standard
 cells (grey) running west to east between them, the pin markers on the west, east and south edges with
 the port nets, and the clock trunk from the `clk` pin at the middle of the south edge (wires on M4 to
 M7). `runs/mauve_rmw_spares.png` shows the spare clusters over the same layout.
@@ -18,73 +18,80 @@ M7). `runs/mauve_rmw_spares.png` shows the spare clusters over the same layout.
 signed off by one `make signoff SIGNOFF_ARGS="--record"` from a clean checkout of `a4eb674`
 (`SIGNOFF PASS mauve_rmw: 28 passed`, `own-checks: PASS`; `runs/route9.rst`).
 
-**This tree: route-10, the candidate for release 1.5, not signed off.** The tree finishes the recovery
-from lone channel starts (release notes 1.5 below) and `make` builds route-10 from it, on route-8's
-outline, pins and floorplan (`runs/route10.rst`). The whole sign-off of its first build, r10b (clean
-checkout of `98d0133`), failed one item, a port buffer missing at two `wr_data` inputs; the flow now
-buffers them, and route-10 passes the sign-off groups that this moves (electrical, slack and routing)
-and the own checks. The whole sign-off command has not been run on route-10, so release 1.5 is not
-made (Open items).
+**This tree: route-11, not signed off.** The tree finishes the recovery from lone channel starts
+(release notes 1.5 below) and `make` builds route-11 from it, on route-8's outline, pins and floorplan
+(`runs/route11.rst`). Its whole sign-off from a clean checkout of `1668a68` ended `SIGNOFF FAIL`
+on one item: static IR drop on VSS is 3.50% against 3%, on one rail below the north SRAMs that the
+power grid leaves without vias to its straps. Utilization as floorplanned is 49.73% against the 48%
+that the fixed outline was sized for, because the read skew buffer doubled, and setup at SS is
++38.2 ps, below route-7's +40.5 ps. All three stand in `signoff/pending`, and release 1.5 is not made
+(Open items).
 
 ## Targets and results
 
-Figures come from route-10, as measured by a sign-off run of the electrical, slack and routing groups
-on the working tree's build of `604c27a` (`partial`) and by the project's own checks on the same build,
-which read the parasitics as sign-off extracts them; figures that the layout does not set, or that only
-a whole run measures, come from the whole sign-off run of r10b (clean checkout of `98d0133`, the same
-RTL and bench, 1,045 fewer port buffers) and say so. Timing is at SS 0.63 V 100 C with 5% OCV for setup
-and at FF for hold. See `runs/runs.rst` for every run and `runs/route10.rst` for these.
+Figures come from route-11's whole sign-off run, from a clean checkout of `1668a68`, and from the
+project's own checks in the same run, which read the parasitics as sign-off extracts them. Timing is at
+SS 0.63 V 100 C with 5% OCV for setup and at FF for hold. See `runs/runs.rst` for every run and
+`runs/route11.rst` for these.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | setup slack +63.7 ps at SS (merge-buffer SRAM `u_mb_ram[7]` into the range unit, an estimate on the typical-only SRAM view) | sign-off slack, partial |
-| Hold, both corners | met | +9.1 ps at FF, both modes (`scan_in[11]` into an event counter's scan input) | sign-off slack, partial |
-| Port buffers and electrical limits | a buffer at each switching port; Liberty and SDC limits | 13 of 13 items | sign-off electrical, partial (r10b: 12 of 13, two ports bare) |
-| Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload`, r10b |
-| Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload`, r10b |
-| Core clock insertion delay | at most 350 ps | 334.5 ps at SS, 227.3 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | own clock report |
-| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 52.6 ps at SS, 44.5 ps at FF | own clock report |
-| Clock-path transition | 80 ps (derived in the plan) | 66.8 ps at SS, both modes | own clock-slew check |
-| SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 11.1 to 24.6 ps at SS, all 17 inside | own SRAM clock check |
-| Hold buffers | at most 10% of cell area | 3.16% | own check |
-| SLVT cells | at most 25% | 4.06% | own check |
-| Utilization, as floorplanned | 48% | 48.40%; 51.08% routed | own check |
-| Spare cells | tied off, on their clock trees and chains | 978 spares in 82 clusters, every flip-flop within 24 um of a cluster | own spare check |
-| Static IR drop | 3% per rail | 2.53% on VDD, 2.37% on VSS (estimate), checkerboard bump map | sign-off ir, r10b |
-| Power in the workload | | 155.0 mW at TT (estimate) | sign-off power, r10b |
-| Cells | plan 50,000, ceiling 100,000 logic cells | 85,943 logic cells (sign-off's count) | sign-off size, r10b |
-| Routing | M1 to M7 signals | 0 opens, 0 shorts, 0 rule violations (6 of 6 items) | sign-off routing, partial |
-| LVS, DRC | no class beyond a stock block's | passed (LVS 7 of 7 items, DRC 3 of 3) | sign-off lvs and drc, r10b |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | sign-off mutants, r10b |
-| Coverage | 90% of lines and branches | 99.75% of lines (1,592 of 1,596), 99.05% of branches (731 of 738) | sign-off coverage, r10b |
-| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 16.94 ps, pessimistic (`hwdata[23]` hold at SS) | `make check-models` |
+| Core clock | 1.1 GHz (0.909 ns) | setup slack +38.2 ps at SS (`wr_valid` into the tag SRAM `u_tag_ram[1]`, an estimate on the typical-only SRAM view) | sign-off slack |
+| Hold, both corners | met | +10.0 ps at FF, both modes (a read skew buffer entry into the decompressor) | sign-off slack |
+| Port buffers and electrical limits | a buffer at each switching port; Liberty and SDC limits | 13 of 13 items | sign-off electrical |
+| Throughput | 1 tile every 4 cycles | 4.0 cycles per tile | sign-off bench, `test=workload` |
+| Latency, later west beat 0 to east beat 0 | at most 16 cycles | 16 cycles | sign-off bench, `test=workload` |
+| Core clock insertion delay | at most 350 ps | 304.1 ps at SS, 202.4 ps at FF (latest sink, late arrival, with the port driver that the constraints assume) | own clock report |
+| Skew, core flip-flops and 17 SRAM clock pins | at most 80 ps | 52.5 ps at SS, 43.3 ps at FF | own clock report |
+| Clock-path transition | 80 ps (derived in the plan) | 67.3 ps at SS, both modes | own clock-slew check |
+| SRAM clock lead over its flip-flops | 0 to 30 ps at SS (plan) | 9.3 to 25.5 ps at SS, all 17 inside | own SRAM clock check |
+| Hold buffers | at most 10% of cell area | 3.67% | own check |
+| SLVT cells | at most 25% | 3.76% | own check |
+| Utilization, as floorplanned | 48% | **49.73%** (open item); 52.66% routed | own check |
+| Spare cells | tied off, on their clock trees and chains | 1,020 spares in 84 clusters, every flip-flop within 24 um of a cluster | own spare check |
+| Static IR drop | 3% per rail | 2.51% on VDD, **3.50% on VSS** (estimate, open item), checkerboard bump map | sign-off ir |
+| Power in the workload | | 156.5 mW at TT (estimate) | sign-off power |
+| Cells | plan 50,000, ceiling 100,000 logic cells | 89,257 logic cells (sign-off's count) | sign-off size |
+| Routing | M1 to M7 signals | 0 opens of 119,807 nets, 0 shorts, 0 rule violations (6 of 6 items) | sign-off routing |
+| LVS, DRC | no class beyond a stock block's | passed (LVS 7 of 7 items, DRC 3 of 3) | sign-off lvs and drc |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.87% of lines (1,594 of 1,596), 99.46% of branches (734 of 738) | sign-off coverage |
+| Timing models against flat timing, every bit | own bound: 5 ps optimistic, 25 ps pessimistic | largest 20.62 ps, pessimistic (`hsel` setup at SS) | `make check-models` |
 | Abstract pin access | every signal pin reachable on its layer | 1,812 of 1,812 pins | `make views`, `make check-abstract-access` |
 
 Power, IR drop and every SRAM path rest on the fakeram Liberty views, which hold one typical corner,
 so those figures are estimates.
 
-## Release notes, 1.5 (candidate, not released: no whole sign-off of route-10 yet)
+## Release notes, 1.5 (candidate, not released: route-11's whole sign-off failed on IR drop)
 
-- Route-10, a new base layout of revision 3, built from synthesis on route-8's outline, frozen pins,
-  pin order, macro placement, power grid, channels and spare-cell plan, as route-9 was.
-- The recovery from lone channel starts is finished (R56 to R60 in `doc/design_review.rst`):
+- Route-11, a new base layout of revision 3, built from synthesis on route-8's outline, frozen pins,
+  pin order, macro placement, power grid, channels and spare-cell plan, as route-9 and route-10 were.
+- The recovery from lone channel starts is finished (R56 to R64 in `doc/design_review.rst`):
   - a lone `rr_` start given up while its return still arrives no longer leaves beats behind: a
     return start ages from its arrival, and the drop takes exactly its beats back from the read skew
     buffer's tail and refuses the rest;
-  - the merge buffer's ping-pong group is taken by successive passes in turn and kept per job, so two
-    jobs around a dropped number no longer share macro pairs and corrupt each other's reads;
+  - the merge buffer's ping-pong group is taken by successive passes in turn and kept for each
+    sequence number, so two jobs around a dropped number no longer share macro pairs, and a job that
+    forwards from a retired job reads the source's own group;
   - any run of numbers without a job (lone `rr_` starts, jobs cut before `wr_` beat 0, numbers that a
-    sequence error skips) is stepped over by the window and egress, and a job retires across them.
+    sequence error skips) is stepped over by the window and egress, and a job retires across them;
+  - the read skew buffer holds eight beats, so the passes of lone `wr_` starts in a row no longer let
+    the next return overwrite a waiting one, and a lone `wr_` start that waits for a re-read goes once
+    the next `wr_` beat 0 comes, so no pass runs later than the write skew buffer allows;
+  - an abort or a cancelled pack read marks only numbers that have a job, so `dw_replay` falls when no
+    job is unretired.
 - `rmw_core.sv` declares two nets before the instance that uses them; `make strict-read`, now the first
   step of `make test`, reads the RTL with a strict SystemVerilog front end and fails on any error or
   warning.
-- The bench gains `lone_return_tail`, `lone_return_parity` and `missing_run` inside the 12 runs; each
-  fails on release 1.4's RTL.
+- The bench gains `lone_return_tail`, `lone_return_parity` and `missing_run` (each failing on release
+  1.4's RTL) and `lone_write_burst`, `forward_after_hole`, `late_mark_hole` and `lone_write_reread`
+  (each failing on route-10's RTL), inside the 12 runs.
 - The interface says that a job whose number skips ahead is taken and leaves, with the numbers it
   skips stepped over (Protocol errors).
-- The flow puts a port buffer at every switching input that meets a flip-flop (1,045 on route-10);
-  the step had counted flip-flops as buffers, and r10b's sign-off found two data inputs bare.
-- `signoff/pending` is empty: route-10's setup at SS (+63.7 ps) is above route-7's +40.5 ps.
+- The flow puts a port buffer at every switching input that meets a flip-flop; the step had counted
+  flip-flops as buffers, and a sign-off run of route-10's first build found two data inputs bare.
+- The floorplan check and the own utilization check print a miss listed in `signoff/pending` as open
+  and fail on a listed check that is met.
 
 ## Release notes, 1.4
 
@@ -242,39 +249,46 @@ Items of 1.0 closed in 1.0.1:
 
 ## Open items
 
-- Release 1.5 is not made: the whole sign-off command has not been run on route-10. Its first build,
-  r10b, failed `electrical` on two ports without a buffer (`wr_data[330]`, `wr_data[359]`); the flow's
-  port-buffer step now counts a flip-flop as logic, and route-10 passes that group, slack and routing,
-  but the rest (DRC, LVS, IR drop, power, clocks, equivalence, gate-level simulation, the bench on the
-  netlist and more) was last run on r10b (`runs/route10.rst`).
-- `signoff/pending` is empty. Release 1.2's aim `setup_margin` (keep route-7's +40.5 ps of setup at SS)
-  is met on route-10 at +63.7 ps by the sign-off slack check of the partial run; `hclk_skew` is met at
-  4.7 ps against route-7's 5.2 ps (own clock report).
+- Release 1.5 is not made: route-11's whole sign-off failed one item, and two own figures miss their
+  aims. Each stands in `signoff/pending` with its figure:
+  - `mauve_rmw:ir:drop/VSS`: 3.50% at SS against 3%, on the VSS rail at y = 185.76 um below
+    `u_jd_ram[0]` and `u_jd_ram[1]`. The power grid's SRAM halo leaves the rails at y = 185.76 and
+    47.52 um without vias to the M5 straps under each pair of SRAMs, so they are fed from their ends,
+    and route-11 placed a clock leaf buffer on one. The grid is route-8's. A trial layout with the
+    grid's SRAM halo half a row smaller connected the rails and gave 2.33% and 2.36%, but it was not
+    signed off as a whole, so it is not in this tree (`runs/route11.rst`).
+  - `utilization`: 49.73% as floorplanned against the 48% that the outline, fixed at RTL freeze, was
+    sized for. The read skew buffer's four new entries (2,052 flip-flops) need it, and synthesis for
+    area takes back under 0.2% of the cell area.
+  - `setup_margin`: +38.2 ps at SS against route-7's +40.5 ps, which release 1.2 aimed to keep; the
+    worst paths are not in the logic that route-11 changed. `hclk_skew` is met at 5.2 ps against
+    route-7's 5.2 ps (own clock report).
+- Released 1.4 (route-9) has the faults that route-10 and route-11 mend (R56 to R64): lone channel
+  starts can corrupt the data of later jobs that keep the rules.
 
 Also open:
 
 - `+test=random +seed=8`, which is not among the bench's 12 runs, fails on CNT_REPLAY because the
   bench expects a count for a job that forwards from a dependent job after the fault has ended; the
   block follows the interface, and the bench's check is not yet corrected (`doc/verification.rst`).
-- Coverage is 99.75% of lines and 99.05% of branches: the second entry of each pairing queue (with the
-  age that a second return start keeps), the saturation of a channel's age and a request held back
-  behind a fault's own request are not reached by any case (`doc/verification.rst`, Mutants).
+- Coverage is 99.87% of lines and 99.46% of branches: the second entry of the write pairing queue, the
+  saturation of a channel's age and a request held back behind a fault's own request are not reached
+  by any case (`doc/verification.rst`, Mutants).
 - The bound of 48 cycles from a faulted job's clean re-sent return to its send (interface, Poison and
   re-read) comes from the egress commit rules and is not checked by the bench; random runs saw at
   most 27 cycles.
 - After a skew error the block may drop a requested re-sent return that comes within 8 cycles of
   giving up a lone start and ask for it again, so requests then come out of fault order once.
-- The lowest SRAM clock lead at SS is 11.1 ps (`u_jd_ram[2]`), inside the window.
+- The lowest SRAM clock lead at SS is 9.3 ps (`u_jb_ram`), inside the window.
 - A spare and its wires need 85 to 112 ps of setup slack at SS on a `clk` path (plan, Spare cells);
   a change the size of the counter clear does not fit the spares in reach of one place (R31).
-- Six mutants of the RTL survive (one of them shown unable to change any value), and six hand-made mutants of the clear logic survive the bench, each
+- Five mutants of the RTL survive, and seven hand-made mutants of the clear logic survive the bench, each
   with a reason why the ports cannot show it (`doc/verification.rst`).
-- The timing models are pessimistic against flat timing, up to 16.94 ps on route-10 (`hwdata[23]` hold
-  at SS); the largest arcs were not traced cell by cell.
+- The timing models are pessimistic against flat timing, up to 20.62 ps on route-11 (`hsel` setup at
+  SS); the largest arcs were not traced cell by cell.
 - Flat timing takes every gate one input at a time. With two inputs on one net switching together,
-  r10b lost up to 19.9 ps of hold at FF on 7,054 endpoints and kept +8.1 ps, with no endpoint failing
-  (`runs/joint_switching.rst`); this was not measured on route-10 and not checked against a circuit
-  simulation.
+  route-11 lost up to 17.6 ps of hold at FF on 6,771 endpoints and kept +10.1 ps, with no endpoint
+  failing (`runs/joint_switching.rst`); this was not checked against a circuit simulation.
 - No router at hand refuses a pin under an obstruction, so the test top's wires are checked against
   the obstructions by the project's own script.
 - The insertion delay counts from the driver that the constraints assume at the `clk` port, which the
@@ -284,7 +298,7 @@ Also open:
 RTL freeze was declared at commit `bb2ea1a`, with the outline (318.546 x 238.950 um, 48.0% by the
 plan's definition) and the pin placement. The outline and pins stay fixed; the RTL has changed since by
 the tag-nibble rewrite `7f8bdce`, revision 2 (the counter clear), revision 3 (the decode error) and
-the ingress, decoder and lone-start mends of route-9 and route-10, each laid out again from synthesis
+the ingress, decoder and lone-start mends of route-9, route-10 and route-11, each laid out again from synthesis
 or, for releases 1.1 and 1.3, as an ECO.
 
 ## Using it
@@ -295,7 +309,7 @@ the project's own sign-off checks.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (about 25 minutes): the strict read of the RTL; sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
+| `make test` | what CI runs (about 40 minutes beside other runs): the strict read of the RTL; sign-off of lock, design, bench, coverage and mutants; synthesis through placement with its checks; equivalence of the placed netlist with the RTL; early sign-off of the constraints; floorplan and scan targets |
 | `make place` | synthesis, floorplan, SRAMs, pins, power grid, scan, spares, placement |
 | `make gds views` | clock tree, routing, ECO rounds with the SRAM clock trim, finish, GDS and the hand-off views of both modes (LEF, Liberty per mode and corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make macro-report check-models` | the SRAM clock arrival and hold report beside the views, and the timing models against flat timing |
@@ -305,7 +319,7 @@ the project's own sign-off checks.
 | `make route-picture spares-picture` | the layout picture above, and the spare clusters over the layout |
 | `make bench-sim` | the 12 runs of the testbench on the simulator |
 | `make joint-switching` | hold and setup with joint input switching (`mk/joint.mk`, `runs/joint_switching.rst`) |
-| `make signoff` | route-10 to GDS with its views, then `signoff run` on `signoff/mauve_rmw.toml` (options in `SIGNOFF_ARGS`), with the model checks and own checks beside it |
+| `make signoff` | route-11 to GDS with its views, then `signoff run` on `signoff/mauve_rmw.toml` (options in `SIGNOFF_ARGS`), with the model checks and own checks beside it |
 | `make own-checks` | clock insertion and skew, clock slew, hold-buffer area, SLVT share, utilization, spares, scan shift, the four-state reset run, the SRAM clock report and the abstract's pin access |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the rumur package) |
 
